@@ -1,0 +1,559 @@
+PDCP receive engine interface
+=============================
+
+The engine (``pdcp_top``) takes 128-bit descriptors on two ingress legs, runs the
+PDCP receive procedure of 3GPP TS 38.323 (section 5.2.2) for 2,048 bearers and
+returns every handle it receives on one of three output streams. Payloads never
+enter the engine. This document gives what you see at the ports and in the
+registers. Every number that a testbench needs is given here once.
+
+Streams and handshakes
+----------------------
+
+Every stream is a valid/ready handshake on the rising edge of ``clk``. A transfer
+takes place in a cycle where ``valid`` and ``ready`` are both high. A sender holds
+``valid`` and the data stable until the transfer. ``ready`` may depend on nothing
+but registers, and the engine never lowers ``valid`` before a transfer.
+
+.. list-table:: Ports of ``pdcp_top``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``tb_clk``
+     - in
+     - 1
+     - time-base clock, 125 MHz, asynchronous to ``clk``
+   * - ``tb_rst_n``
+     - in
+     - 1
+     - time-base reset, active low
+   * - ``ing_a_valid``, ``ing_a_ready``, ``ing_a_data``
+     - in, out, in
+     - 1, 1, 128
+     - ingress leg A: PDUs and configuration
+   * - ``ing_b_valid``, ``ing_b_ready``, ``ing_b_data``
+     - in, out, in
+     - 1, 1, 128
+     - ingress leg B: PDUs
+   * - ``egr_0_valid``, ``egr_0_ready``, ``egr_0_data``
+     - out, in, out
+     - 1, 1, 128
+     - egress stream 0: deliveries and discards
+   * - ``egr_1_valid``, ``egr_1_ready``, ``egr_1_data``
+     - out, in, out
+     - 1, 1, 128
+     - egress stream 1: deliveries and discards
+   * - ``exc_valid``, ``exc_ready``, ``exc_data``
+     - out, in, out
+     - 1, 1, 128
+     - exception stream to the control processor
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan shift enable, scan test mode (low in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 64, 64
+     - scan chain ends (tied low in the RTL, connected by the scan step)
+
+``scan_mode`` must be low in functional use. While it is high the reset
+synchronizers are bypassed and every clock gate is open.
+
+Descriptor format
+-----------------
+
+All words on all five streams share one header layout. Bits not listed are
+reserved: the engine ignores them on input and drives them low on output.
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [127:124]
+     - ``type``
+     - word type, see below
+   * - [123:120]
+     - ``sub``
+     - configuration space, event detail or slow-path reason
+   * - [118:108]
+     - ``bearer``
+     - bearer number 0 to 2047; ``bearer[1:0]`` selects the lane
+   * - [107:96]
+     - ``reg``
+     - register number inside a configuration space
+   * - [95:64]
+     - ``count``
+     - ingress PDU: SN in the low bits; outputs: COUNT
+   * - [63:32]
+     - ``data_hi``
+     - configuration data [63:32]; slow path: received SN
+   * - [31:0]
+     - ``handle``
+     - packet-buffer handle; configuration data [31:0]
+
+.. list-table:: Ingress word types
+   :header-rows: 1
+
+   * - ``type``
+     - Word
+     - Used fields
+   * - 0
+     - PDU
+     - ``bearer``, SN in ``count[17:0]`` (18-bit SN) or ``count[11:0]`` (12-bit SN), ``handle``
+   * - 1
+     - configuration write (leg A only)
+     - ``sub`` (space), ``bearer``, ``reg``, data in [63:0]
+   * - 2
+     - configuration read (leg A only)
+     - ``sub`` (space), ``bearer``, ``reg``
+   * - 3 to 15
+     - not defined
+     - rejected, see exception stream
+
+.. list-table:: Egress word types (``egr_0``, ``egr_1``)
+   :header-rows: 1
+
+   * - ``type``
+     - ``sub``
+     - Meaning
+   * - 1
+     - 0
+     - delivery in COUNT order: ``bearer``, ``count`` (COUNT), ``handle``
+   * - 2
+     - 1
+     - discard, stale (COUNT below RX_DELIV)
+   * - 2
+     - 2
+     - discard, duplicate (its bitmap slot already holds this COUNT)
+
+.. list-table:: Exception word types (``exc``)
+   :header-rows: 1
+
+   * - ``type``
+     - ``sub``
+     - Meaning
+   * - 3
+     - reason
+     - PDU sent to the slow path: ``bearer``, ``count`` (COUNT as derived, 0 for reason 4),
+       ``data_hi`` (the received SN), ``handle``
+   * - 4
+     - space
+     - read response: ``bearer``, ``reg`` and data [63:0] as requested
+   * - 6
+     - original ``type``
+     - rejected word: bits [119:0] of the ingress word unchanged
+
+.. list-table:: Slow-path reasons
+   :header-rows: 1
+
+   * - ``sub``
+     - Name
+     - Cause
+   * - 1
+     - ``beyond_window``
+     - COUNT is at or above RX_DELIV + 128 and no drain of the bearer is in progress
+   * - 2
+     - ``no_context``
+     - the PDU needs a reorder context and none is free
+   * - 3
+     - ``recovery``
+     - the bearer is in recovery after ``no_context``
+   * - 4
+     - ``disabled``
+     - the bearer is not enabled
+
+Every handle that enters the engine leaves it exactly once, on egress (types 1
+and 2) or on the exception stream (type 3), except that a ``clk`` reset drops
+the handles parked at that time.
+
+Steering and order
+------------------
+
+The lane of a bearer is ``bearer[1:0]``. The bearer's egress stream is the
+``egress`` bit of its configuration. Output order is defined only inside one
+bearer and one stream: for one bearer, deliveries leave in increasing COUNT.
+Order between legs is not defined. When both legs present a word for the same
+lane in one cycle, the lane takes one in that cycle and the other in a later
+cycle, round-robin by default (see ``LEG_POLICY``). Two words on one leg are
+taken in order.
+
+Configuration
+-------------
+
+Configuration words arrive on leg A only. A configuration word on leg B, and a
+word of an undefined type on either leg, is sent to the exception stream as a
+rejected word (type 6) and has no other effect. Every read produces exactly one
+read response (type 4) on the exception stream.
+
+.. list-table:: Configuration spaces
+   :header-rows: 1
+
+   * - Space (``sub``)
+     - Held in
+     - Registers
+   * - 0
+     - lane of ``bearer``
+     - ``BEARER_CFG`` (reg 0), ``BEARER_WINDOW`` (reg 1)
+   * - 1
+     - delivery
+     - ``BEARER_COUNTERS`` (reg 0)
+   * - 2
+     - top
+     - ``TIMER_UNIT`` (reg 0), ``LEG_POLICY`` (reg 1)
+   * - 3
+     - delivery
+     - ``BEYOND_WINDOW`` (reg 0), reserved
+
+A write to a register not listed, or to a read-only register, has no effect. A
+read of a register not listed returns 0.
+
+.. list-table:: ``BEARER_CFG`` (space 0, reg 0), read-write
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - [0]
+     - ``enable``
+     - 0
+     - PDUs of a disabled bearer go to the slow path (reason 4)
+   * - [1]
+     - ``sn18``
+     - 0
+     - SN size: 0 for 12 bits, 1 for 18 bits
+   * - [2]
+     - ``egress``
+     - 0
+     - egress stream of the bearer's deliveries and discards
+   * - [3]
+     - ``ooo``
+     - 0
+     - out-of-order delivery flag; stored and read back, no effect in revision A
+   * - [4]
+     - ``recovery``
+     - 0
+     - read-only; set on ``no_context``, cleared by a write of this register
+   * - [31:16]
+     - ``t_reordering``
+     - 0
+     - t-Reordering duration in timer units
+   * - [63:32]
+     - ``rx_deliv``
+     - 0
+     - RX_DELIV; a write sets RX_DELIV, RX_NEXT and RX_REORD to this value
+
+A write of ``BEARER_CFG`` replaces the bearer's window. If the bearer owns a
+reorder context at that time, the write is a flush: every parked handle is
+delivered in COUNT order (type 1), the bitmap is cleared, the timer is stopped
+and the context is freed, and only then is the write applied. Data words of the
+bearer that follow the write on leg A see the new window.
+
+.. list-table:: ``BEARER_WINDOW`` (space 0, reg 1), read-only
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:32]
+     - RX_NEXT
+   * - [31:0]
+     - RX_REORD
+
+A read of space 0 travels down the lane pipeline in order with the bearer's
+PDUs from leg A, so it returns the window after every earlier word of leg A.
+
+.. list-table:: ``BEARER_COUNTERS`` (space 1, reg 0), read-only
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - deliveries (type 1) of the bearer, wrapping
+   * - [31:16]
+     - discards (type 2) of the bearer, wrapping
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Description
+   * - ``TIMER_UNIT`` (space 2, reg 0)
+     - [15:0]
+     - 1000
+     - time-base ticks (1 us each) per timer unit; 0 is taken as 1
+   * - ``LEG_POLICY`` (space 2, reg 1)
+     - [0]
+     - 0
+     - 0: round-robin between the legs; 1: leg A first
+   * - ``BEYOND_WINDOW`` (space 3, reg 0)
+     - [63:0]
+     - 0
+     - reserved, read-only, reads 0 in revision A
+
+Receive procedure
+-----------------
+
+A lane keeps, for every bearer, RX_DELIV, RX_NEXT and RX_REORD as 32-bit COUNTs
+and follows section 5.2.2 of 3GPP TS 38.323 with a reorder window of 128 COUNTs.
+Let ``n`` be the SN size and ``SN_DELIV = RX_DELIV mod 2^n``. The COUNT of a
+received SN comes from the
+signed distance ``d = (SN - SN_DELIV) mod 2^n``, read as an ``n``-bit two's
+complement number, added to RX_DELIV: ``COUNT = RX_DELIV + d``. A PDU with
+``d`` below zero is stale. The bitmap slot of a COUNT is ``COUNT[6:0]``, which
+equals ``SN[6:0]``.
+
+A bearer that has a gap owns one of ``NUM_CONTEXTS`` reorder contexts of its
+lane. The context holds the window and a bitmap of 128 slots, one per COUNT
+modulo 128, and the parked handles. Besides RX_DELIV the context has a release
+pointer ``RP``. Every parked handle from ``RP`` up to RX_DELIV is owed to
+egress and is being delivered by the lane's release engine. ``RP`` equals
+RX_DELIV when nothing is owed. A bearer without a context has ``RP`` =
+RX_DELIV = RX_NEXT and no parked handle.
+
+A PDU is classified by the first row of this table that holds. The rows are
+checked in this order, so the ranges decide before the bitmap does.
+
+.. list-table:: PDU actions
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - bearer not enabled
+     - slow path ``disabled``
+   * - bearer in recovery
+     - slow path ``recovery``
+   * - COUNT < RX_DELIV
+     - discard, stale
+   * - COUNT >= RX_DELIV + 128, engine draining the bearer
+     - hold until the drain stops, then classify again
+   * - COUNT >= RX_DELIV + 128
+     - slow path ``beyond_window``; RX_NEXT = COUNT + 1; timer as in 3GPP
+   * - COUNT >= RP + 128
+     - hold until the engine has released slot COUNT - 128, then classify again
+   * - bitmap slot of COUNT set
+     - discard, duplicate
+   * - COUNT = RX_DELIV and RP = RX_DELIV and RX_NEXT <= COUNT + 1
+     - deliver at once; RX_DELIV = RX_NEXT = COUNT + 1
+   * - COUNT = RX_DELIV and RP = RX_DELIV
+     - deliver at once; RX_DELIV = COUNT + 1; the engine drains the successors
+   * - otherwise
+     - park: set the slot, store the handle, RX_NEXT = max(RX_NEXT, COUNT + 1); timer as in 3GPP
+
+A PDU that needs a context (park, or ``beyond_window``) and whose bearer owns
+none takes a free one. If none is free, the PDU goes to the slow path with
+reason ``no_context`` and sets the bearer's ``recovery`` bit. From then on every
+PDU of the bearer goes to the slow path with reason ``recovery`` until firmware
+writes ``BEARER_CFG``. This keeps the engine from deriving a COUNT with a wrong
+HFN after a long loss.
+
+t-Reordering follows 3GPP: the timer starts with RX_REORD = RX_NEXT when it is
+not running and RX_DELIV < RX_NEXT, and stops when RX_DELIV >= RX_REORD. On
+expiry RX_DELIV moves to RX_REORD at once, every parked handle below RX_REORD is
+delivered in COUNT order (holes are skipped), then the run of parked COUNTs from
+RX_REORD, and the timer restarts if RX_DELIV is still below RX_NEXT. A PDU that
+arrives for a skipped hole after the expiry is stale. A context is freed when
+RX_DELIV = RX_NEXT, nothing is owed and the timer is stopped.
+
+Timer resolution
+----------------
+
+``now`` is a 16-bit count of timer units. A timer armed with duration ``D`` > 0
+expires when ``now`` reaches the value at the arm plus ``D`` + 1, so it never
+expires early and expires at most one timer unit late. With ``D`` = 0 it expires
+at the next scan. The scanner visits every timer once in 128 cycles of ``clk``.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes of simultaneous requests
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - same bearer on legs A and B in one cycle
+     - both are taken, one cycle apart; which first follows ``LEG_POLICY``
+   * - configuration write and PDU of one bearer
+     - taken in leg A order; a PDU on leg B is ordered against it only by arrival at the lane
+   * - PDU and drain, expiry or flush of one context
+     - the PDU sees the window as the engine has moved it in the PDU's update cycle; a copy of
+       a COUNT that the engine releases in that cycle is discarded as stale or as duplicate
+   * - park and release on one handle bank
+     - the release read goes first; the park waits in the bank's write buffer
+   * - timer arm, stop and expiry of one context
+     - a stop cancels a pending arm; an expiry whose generation is not the context's current one is ignored
+   * - counter read and update on one word
+     - the read returns the count including every event that left delivery's merge before the read was taken
+   * - exception queue read and write
+     - first in, first out; an entry written into an empty queue can leave in the next cycle
+
+Stalls
+------
+
+``ing_a_ready`` and ``ing_b_ready`` are low during a ``clk`` reset and until
+every partition has cleared its memories (128 cycles after the reset ends). A
+leg's ready is low while its register toward the addressed lane is full. Inside
+a lane, the input stops only for these reasons:
+
+.. list-table:: Lane input stalls
+   :header-rows: 1
+
+   * - Reason
+     - Length
+   * - reset and the memory clear after it
+     - until the clear ends
+   * - output queue in delivery full
+     - while full
+   * - a handle bank's write buffer full
+     - until a write-back
+   * - hold: COUNT at or above RP + 128
+     - until the engine releases that slot
+   * - hold: COUNT at or above RX_DELIV + 128 during a drain
+     - until the drain stops
+   * - configuration flush
+     - until the flush ends
+   * - context write-back, timer expiry taken in
+     - one cycle each
+   * - the release engine and the pipeline need the lane output, a bitmap port or a handle bank in one cycle
+     - one cycle; the engine wins at least every second such cycle
+
+In-order traffic on bearers that own no context meets none of these, so a lane
+takes one descriptor per cycle.
+
+Resets
+------
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - clears all ``clk``-domain state, drops every parked handle, clears the
+       bearer-state, bitmap, timer and counter memories in 128 cycles; both
+       ingress readies stay low until the clear ends; ``TIMER_UNIT`` and
+       ``LEG_POLICY`` return to reset values
+   * - ``tb_rst_n``
+     - stops the time base; at most the tick in flight is lost; ``clk``-domain
+       state, ``now`` and the running timers are kept
+
+No port accepts a transfer while the logic behind it is in reset. Outputs are
+low during a ``clk`` reset. The first transfer can take place in the cycle after
+``ing_a_ready`` rises.
+
+Partition ports
+---------------
+
+The top instantiates four ``pdcp_lane`` (``u_lane0`` to ``u_lane3``) and one
+``pdcp_delivery`` (``u_delivery``), with no parameter override. Every partition
+port is registered inside the partition. Each partition has ``clk``, ``rst_n``,
+``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` like the top, and
+synchronizes ``rst_n`` itself.
+
+.. list-table:: Ports of ``pdcp_lane``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``in_valid``, ``in_ready``, ``in_data``
+     - in, out, in
+     - 1, 1, 128
+     - descriptors of the lane's bearers, types 0 to 2, space 0 only
+   * - ``rel_valid``, ``rel_ready``, ``rel_data``, ``rel_dest``
+     - out, in, out, out
+     - 1, 1, 128, 2
+     - events in output format; ``rel_dest`` 0 and 1 for the egress streams, 2 for the
+       exception stream; ``bearer[1:0]`` is 0 (delivery inserts the lane)
+   * - ``tmr_arm_valid``, ``tmr_arm_ready``, ``tmr_arm_ctx``, ``tmr_arm_gen``, ``tmr_arm_dur``
+     - out, in, out, out, out
+     - 1, 1, 5, 4, 16
+     - arm the context's timer with a generation and a duration in timer units
+   * - ``tmr_stop_valid``, ``tmr_stop_ctx``
+     - out, out
+     - 1, 5
+     - stop the context's timer; always taken
+   * - ``tmr_exp_valid``, ``tmr_exp_ready``, ``tmr_exp_ctx``, ``tmr_exp_gen``
+     - in, out, in, in
+     - 1, 1, 5, 4
+     - expiry of the context's timer with the generation it was armed with
+   * - ``init_done``
+     - out
+     - 1
+     - the memory clear after reset has ended
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - scan chain ends
+
+.. list-table:: Ports of ``pdcp_delivery``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rel0_valid`` ... ``rel3_dest``
+     - as the lane's
+     - 
+     - events of lanes 0 to 3
+   * - ``tmr0_arm_valid`` ... ``tmr3_exp_gen``
+     - as the lane's, reversed
+     - 
+     - timer interface of lanes 0 to 3
+   * - ``cfg_valid``, ``cfg_ready``, ``cfg_data``
+     - in, out, in
+     - 1, 1, 128
+     - configuration words of spaces 1 and 3, and finished exception words
+       (rejected words, read responses of space 2) in ``type`` 4 or 6 format
+   * - ``tick``
+     - in
+     - 1
+     - one ``clk`` cycle high per timer unit; advances ``now``
+   * - ``egr0_valid``, ``egr0_ready``, ``egr0_data``
+     - out, in, out
+     - 1, 1, 128
+     - egress stream 0 toward the top's port register
+   * - ``egr1_valid``, ``egr1_ready``, ``egr1_data``
+     - out, in, out
+     - 1, 1, 128
+     - egress stream 1
+   * - ``exc_valid``, ``exc_ready``, ``exc_data``
+     - out, in, out
+     - 1, 1, 128
+     - exception stream
+   * - ``init_done``
+     - out
+     - 1
+     - the memory clear after reset has ended
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chain ends
+
+The top's own scan chains take ``scan_in[7:0]`` and ``scan_out[7:0]``, one of
+them for the ``tb_clk`` domain. Lane ``k`` takes bits ``8 + 12k`` to ``19 +
+12k`` and delivery bits 56 to 63.
+
+Latency and rate
+----------------
+
+An in-order PDU of a bearer without a context takes at most 12 cycles from
+its transfer on an ingress leg to its transfer on egress when no stream is
+blocked. Each lane accepts one descriptor per cycle, so two legs that address
+different lanes carry 1.7 G descriptors per second at 850 MHz.
