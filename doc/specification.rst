@@ -1,0 +1,323 @@
+PDCP receive engine specification
+=================================
+
+The engine runs the PDCP receive procedure of 3GPP TS 38.323 (section 5.2.2) on
+128-bit descriptors for 2,048 bearers of a 5G central-unit user plane. A
+descriptor carries the bearer, the SN and a 32-bit packet-buffer handle, and the
+payload stays in the packet buffer. Two ingress legs feed four reorder lanes of
+512 bearers each. A lane derives the 32-bit COUNT, discards stale PDUs and
+duplicates, parks out-of-order handles and releases them in COUNT order. One
+delivery partition merges the lanes' events onto two egress streams, runs the
+t-Reordering timers, counts deliveries and discards per bearer and queues
+slow-path traffic for the exception stream.
+
+What you see at the ports and in the registers is given in the interface
+specification. This document gives the structure, the sizes, the clocking and
+the floorplan, and derives the main budgets.
+
+Structure
+---------
+
+The design has three levels, each signed off on its own.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Own cells, planned
+     - Macros
+   * - ``pdcp_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 24,000
+     - 13
+   * - ``pdcp_delivery``
+     - ``u_delivery``
+     - 18,000
+     - 10
+   * - ``pdcp_top``
+     - top
+     - 12,000
+     - none of its own
+
+The engine holds about 126,000 placed cells and 62 SRAM macros. Measured cell
+counts are recorded in the run records.
+
+Data flow and latency
+---------------------
+
+The top registers every port, steers each descriptor to the lane of
+``bearer[1:0]`` and arbitrates between the legs where both address one lane in
+one cycle. A lane emits at most one event per cycle: a delivery, a discard, a
+slow-path entry or a read response. Deliveries and discards leave on the
+bearer's egress stream, so the packet processor frees every handle. Delivery
+keeps a queue per lane and per stream, so one blocked stream leaves the other
+streams of every lane running until that lane's queue for the blocked stream is
+full.
+
+.. list-table:: Pipeline of an in-order PDU
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 1
+     - top
+     - ingress port register
+   * - 2
+     - top
+     - steering and leg arbitration, register at the lane's edge
+   * - 3
+     - lane
+     - input register
+   * - 4
+     - lane
+     - bearer-state, bitmap and context reads
+   * - 5
+     - lane
+     - registered reads
+   * - 6
+     - lane
+     - update, the one-cycle window loop
+   * - 7
+     - lane
+     - action and memory writes
+   * - 8
+     - lane
+     - output register
+   * - 9
+     - delivery
+     - per-lane queue
+   * - 10
+     - delivery
+     - merge and egress register
+   * - 11
+     - top
+     - egress port register
+   * - 12
+     - spare
+     - one retiming stage on the longest top wires, if placement needs it
+
+The limit of 12 cycles from ingress pin to egress pin therefore holds with one
+stage to spare.
+
+The update cycle is the one loop that can't be pipelined, because the next PDU
+of a bearer must see the window that the previous one left. It holds the match
+of the bearer against operations in flight, the select of forwarded state, the
+COUNT derivation against the forwarded RX_DELIV, the 32-bit compares and the
+update select. It is fed only from registers.
+
+Lane
+----
+
+A lane holds the state of 512 bearers and ``NUM_CONTEXTS`` reorder contexts.
+A context belongs to one bearer while that bearer has a gap, and holds its
+window in flip-flops, a 128-slot bitmap and 128 handle slots. While a bearer
+owns a context, the context table is the only copy of its window that the update
+stage uses. The release engine walks a context from its release pointer,
+delivers each parked handle, clears its bit and moves RX_DELIV over the run of
+parked slots that follows. It writes the context table directly and takes no
+pipeline slot.
+
+Bearer state is 128 bits a bearer in two 64-bit halves. The bank is
+``index[8:7]`` of the lane-local bearer index and the address ``index[6:0]``.
+The bitmap word of a COUNT is ``{context, COUNT[6]}``. A handle word holds four
+consecutive COUNTs of one context in bank ``COUNT[3:2]`` at address
+``{context, COUNT[6:4]}``. Each handle bank has a write buffer that merges
+parks, forwards to the release engine and writes back in cycles where the bank
+is idle.
+
+.. list-table:: Lane memories
+   :header-rows: 1
+
+   * - Function
+     - Macro
+     - Count
+     - Organisation
+   * - bearer state
+     - ``fakeregfile_128x64``
+     - 8
+     - 4 banks of 128 bearers, two macros for 128 bits
+   * - bitmap
+     - ``fakeregfile_64x64``
+     - 1
+     - 32 contexts of two 64-bit words, written with the bit mask
+   * - handles
+     - ``fakeram_256x128``
+     - 4
+     - 32 contexts of 128 handles of 32 bits
+
+``NUM_CONTEXTS`` is 32 in the plan and may lie between 24 and 32. The macros are
+sized for 32 contexts. Above 32 the handle store, the bitmap and the timer table
+would need more macros than the 62 that the engine may have.
+
+Delivery
+--------
+
+.. list-table:: Delivery memories
+   :header-rows: 1
+
+   * - Function
+     - Macro
+     - Count
+     - Organisation
+   * - t-Reordering timers
+     - ``fakeregfile_128x64``
+     - 1
+     - entry ``{lane, context}``: expiry time and generation
+   * - counters
+     - ``fakeregfile_128x64``
+     - 8
+     - macro ``{lane, kind}``, four 16-bit wrapping counters a word
+   * - exception queue
+     - ``fakeram_256x128``
+     - 1
+     - FIFO with a flip-flop bypass
+
+Armed bits live in flip-flops in delivery and in the lanes' context tables, so a
+stop never touches the timer macro. A lane arms a timer through a handshake and
+keeps the arm pending until it is taken. The scanner reads one entry a cycle and
+visits all 128 in 128 cycles (151 ns), which is small against a timer unit of
+1 ms. An expiry carries the generation of its arm, and a lane ignores a stale
+one.
+
+Top
+---
+
+The top holds the port registers of all five streams, the steering, one leg
+arbiter per lane, the configuration decoder, the global registers, the time base
+and the synchronizers. Configuration words to bearer state travel down the lane
+pipeline, so they are ordered with the bearer's PDUs on leg A.
+
+Sizes
+-----
+
+.. list-table:: Memory sizes
+   :header-rows: 1
+
+   * - Memory
+     - Need
+     - Macros
+   * - bearer state, a lane
+     - 512 bearers of 128 bits
+     - 8 x 128 x 64
+   * - bitmap, a lane
+     - 32 contexts of 128 bits
+     - 1 x 64 x 64
+   * - handles, a lane
+     - 32 contexts x 128 slots x 32 bits = 131,072 bits
+     - 4 x 256 x 128
+   * - timers
+     - 4 lanes x 32 contexts
+     - 1 x 128 x 64
+   * - counters
+     - 4 lanes x 2 kinds x 512 bearers x 16 bits
+     - 8 x 128 x 64
+   * - exception queue
+     - bursts of up to 256 entries while ``exc_ready`` is low
+     - 1 x 256 x 128
+
+That gives 13 macros a lane and 10 in delivery, 62 in all. The descriptor rate is
+two legs at 850 MHz, or 1.7 G descriptors per second, when the legs address
+different lanes.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - everything but the time base
+   * - ``tb_clk``
+     - 8.0 ns (125 MHz)
+     - time-base divider, asynchronous to ``clk``
+
+The time base divides ``tb_clk`` by 125 to a one-microsecond tick. The tick
+crosses into the ``clk`` domain as a level pulse one ``tb_clk`` cycle (8 ns, six
+``clk`` cycles) wide, through a two-flop synchronizer and an edge detector. It is
+the only signal that crosses. The top counts ``TIMER_UNIT`` ticks into one timer
+unit and passes it to delivery as ``tick``.
+
+``rst_n`` and ``tb_rst_n`` each assert asynchronously and are released through a
+synchronizer in each level. Registers take a synchronous reset from that
+synchronizer, because the kit's scan flip-flops have no asynchronous reset. The
+outcome of each reset alone is given in the interface specification.
+
+Modes are functional (``func``) and scan shift (``shift``, 100 MHz on both clock
+ports). ``scan_mode`` bypasses the reset synchronizers and opens the clock gates'
+test enables. Chains are stitched per clock domain, at most 600 flip-flops each,
+and no chain ends on a synchronizer's first stage. The top has 64 chains: 12 in
+each lane, 8 in delivery and 8 of its own, one of them in the ``tb_clk`` domain.
+
+Timing budgets
+--------------
+
+Every level closes at 1.176 ns at the slow corner (SS, 0.63 V, 100 C) with 35 ps
+of setup uncertainty and 5% OCV, and holds at the slow and fast corners with
+8 ps of uncertainty. The SRAM macros have a typical view only, so their arcs are
+derated by 10% and every slack through them is an estimate.
+
+Every partition port is registered on the partition's side. A partition may use
+at most 40% of the period, 470 ps, on any path through a port, so its SDC gives
+each partition port an outside delay of 60% of the period (706 ps). The top's
+ports are registered at once. An ingress input has 420 ps outside, which leaves
+756 ps less the register's setup and the uncertainty for the input wire and
+buffer. Egress outputs have 450 ps outside and the exception stream 600 ps,
+because it is forwarded to the control processor.
+
+Floorplan
+---------
+
+The top is a 3:2 rectangle whose long south edge abuts the packet processor. All
+five streams, about 650 pins, leave the south edge in the packet processor's
+order: ``egr_0``, ``ing_a``, ``exc``, ``ing_b``, ``egr_1`` from west to east, each
+group with valid and ready first and then the data bits in order. Clocks and
+resets enter on the north edge, scan inputs on the west and scan outputs on the
+east.
+
+Delivery and the top's own logic form a centre column. Delivery stands at the
+south end of the column above a strip of the top's port registers under the pin
+stretch, and the steering and configuration logic fills the column north of
+delivery. ``u_lane0`` (north) and ``u_lane1`` (south) stand west of the column,
+``u_lane2`` and ``u_lane3`` east of it, mirrored (MY), so that every partition
+faces its ports to the column. Lanes 1 and 3 meet delivery's west and east edges
+across a channel, and lanes 0 and 2 reach its north edge through the column.
+Channels between two partitions are at most 12 um wide.
+
+Partitions route on M1 to M6. The top adds M7, which runs north-south over the
+partitions and takes no buffers there, so every top wire that needs a buffer
+runs in the column, the channels or the port strip.
+
+Inside a lane the macros line the edges away from the column with their pins
+facing the logic. The state register files sit nearest the update stage and the
+four handle banks form one group beside the release engine.
+
+Starting utilization is 46% in every partition. It is the synthesized
+standard-cell area over the core area left after the macros and their halos.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail, shared as 1.5% inside each partition
+and 1.5% in the top grid down to the partitions' pins, because the two drops
+add. For the IR analysis each 256x128 macro counts 2.0 mW, each 128x64 1.0 mW
+and each 64x64 0.8 mW, which gives 16.8 mW of macro power in a lane and 11.0 mW
+in delivery.
+
+Revision B
+----------
+
+Revision B takes two functional ECOs as scripts on the routed databases of
+revision A: out-of-order delivery when a bearer's ``ooo`` flag is set, and a
+sticky flag with an 8-bit saturating count of PDUs sent to the slow path as
+``beyond_window``, read through ``BEYOND_WINDOW``. Revision A prepares them. The
+``ooo`` flag is stored in bearer state, copied into the context table and carried
+to the release engine's select, so that the engine can clear the bit of a COUNT
+delivered out of order without releasing a stale handle. The slow-path reason
+code already separates ``beyond_window``, and delivery decodes the read-only
+address of the counter.
