@@ -187,8 +187,9 @@ The lane of a bearer is ``bearer[1:0]``. The bearer's egress stream is the
 bearer and one stream: for one bearer, deliveries leave in increasing COUNT.
 Order between legs is not defined. When both legs present a word for the same
 lane in one cycle, the lane takes one in that cycle and the other in a later
-cycle, round-robin by default (see ``LEG_POLICY``). Two words on one leg are
-taken in order.
+cycle. By default the leg that was not served last goes first, and leg A after
+a reset. With ``LEG_POLICY`` bit 0 set, leg A goes first. The same rule orders
+the rejected words of both legs. Two words on one leg are taken in order.
 
 Configuration
 -------------
@@ -217,8 +218,11 @@ read response (type 4) on the exception stream.
      - delivery
      - ``BEYOND_WINDOW`` (reg 0), reserved
 
-A write to a register not listed, or to a read-only register, has no effect. A
-read of a register not listed returns 0.
+A write to a register not listed, to a space not listed (4 to 15) or to a
+read-only register has no effect. A read of a register or space not listed
+returns one read response with data 0. Read responses of space 2 and rejected
+words reach the exception stream in leg order through delivery's configuration
+path.
 
 .. list-table:: ``BEARER_CFG`` (space 0, reg 0), read-write
    :header-rows: 1
@@ -376,6 +380,9 @@ Timer resolution
 expires when ``now`` reaches the value at the arm plus ``D`` + 1, so it never
 expires early and expires at most one timer unit late. With ``D`` = 0 it expires
 at the next scan. The scanner visits every timer once in 128 cycles of ``clk``.
+After a reset the first timer unit is a whole one. A write of ``TIMER_UNIT``
+applies to the unit in progress, which ends at the next tick if its count has
+already reached the new value.
 
 Where requests meet
 -------------------
@@ -405,9 +412,11 @@ Stalls
 ------
 
 ``ing_a_ready`` and ``ing_b_ready`` are low during a ``clk`` reset and until
-every partition has cleared its memories (128 cycles after the reset ends). A
-leg's ready is low while its register toward the addressed lane is full. Inside
-a lane, the input stops only for these reasons:
+every partition has cleared its memories. They rise two cycles after the last
+partition reports its clear done. A leg's ready falls when the word at the head
+of the leg can't move on and a second word has arrived behind it, and it rises
+in the cycle after the head moves on. Inside a lane, the input stops only for
+these reasons:
 
 .. list-table:: Lane input stalls
    :header-rows: 1
@@ -546,7 +555,9 @@ synchronizes ``rst_n`` itself.
      - 8, 8
      - scan chain ends
 
-The top's own scan chains take ``scan_in[7:0]`` and ``scan_out[7:0]``, one of
+In the RTL every partition ties its ``scan_out`` low and the top passes the
+partitions' slices through, so every scan output reads 0 until the scan step
+stitches the chains. The top's own scan chains take ``scan_in[7:0]`` and ``scan_out[7:0]``, one of
 them for the ``tb_clk`` domain. Lane ``k`` takes bits ``8 + 12k`` to ``19 +
 12k`` and delivery bits 56 to 63.
 
