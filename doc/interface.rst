@@ -148,7 +148,7 @@ reserved: the engine ignores them on input and drives them low on output.
    * - 3
      - reason
      - PDU sent to the slow path: ``bearer``, ``count`` (COUNT as derived, 0 for reason 4),
-       ``data_hi`` (the received SN), ``handle``
+       ``data_hi`` (the received SN masked to the bearer's SN size), ``handle``
    * - 4
      - space
      - read response: ``bearer``, ``reg`` and data [63:0] as requested
@@ -346,7 +346,7 @@ checked in this order, so the ranges decide before the bitmap does.
    * - COUNT >= RX_DELIV + 128, engine draining the bearer
      - hold until the drain stops, then classify again
    * - COUNT >= RX_DELIV + 128
-     - slow path ``beyond_window``; RX_NEXT = COUNT + 1; timer as in 3GPP
+     - slow path ``beyond_window``; RX_NEXT = max(RX_NEXT, COUNT + 1); timer as in 3GPP
    * - COUNT >= RP + 128
      - hold until the engine has released slot COUNT - 128, then classify again
    * - bitmap slot of COUNT set
@@ -367,7 +367,7 @@ HFN after a long loss.
 
 t-Reordering follows 3GPP: the timer starts with RX_REORD = RX_NEXT when it is
 not running and RX_DELIV < RX_NEXT, and stops when RX_DELIV >= RX_REORD. On
-expiry RX_DELIV moves to RX_REORD at once, every parked handle below RX_REORD is
+expiry RX_DELIV moves to max(RX_DELIV, RX_REORD) at once, every parked handle below RX_REORD is
 delivered in COUNT order (holes are skipped), then the run of parked COUNTs from
 RX_REORD, and the timer restarts if RX_DELIV is still below RX_NEXT. A PDU that
 arrives for a skipped hole after the expiry is stale. A context is freed when
@@ -435,7 +435,7 @@ these reasons:
      - until the drain stops
    * - configuration flush
      - until the flush ends
-   * - context write-back, timer expiry taken in
+   * - context write-back, timer expiry taken in, release engine bitmap read
      - one cycle each
    * - the release engine and the pipeline need the lane output, a bitmap port or a handle bank in one cycle
      - one cycle; the engine wins at least every second such cycle
@@ -472,6 +472,24 @@ The top instantiates four ``pdcp_lane`` (``u_lane0`` to ``u_lane3``) and one
 port is registered inside the partition. Each partition has ``clk``, ``rst_n``,
 ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` like the top, and
 synchronizes ``rst_n`` itself.
+
+Partition streams use one of two handshakes, and every ``ready`` comes from a
+register.
+
+.. list-table:: Partition handshakes
+   :header-rows: 1
+
+   * - Handshake
+     - Streams
+     - Rule
+   * - valid and ready
+     - lane ``in_``; delivery ``cfg_``, ``egr0_``, ``egr1_``, ``exc_``
+     - a transfer takes place in a cycle where ``valid`` and ``ready`` are both high
+   * - credit
+     - lane ``rel_`` and ``tmr_arm_`` into delivery; delivery ``tmr_exp_`` into a lane
+     - every cycle with ``valid`` high is a transfer; the sender registers ``ready``
+       and may send for up to two cycles after it falls, and the receiver lowers
+       ``ready`` early enough to take those words
 
 .. list-table:: Ports of ``pdcp_lane``
    :header-rows: 1

@@ -1,0 +1,897 @@
+// Reorder lane pipeline
+
+module pdcp_lane_pipe #(
+  parameter int NUM_CONTEXTS = 32,
+  parameter int OP_WIDTH     = 97
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          init_done,
+
+  // input queue
+  input  logic                          iss_valid,
+  input  logic [OP_WIDTH-1:0]           iss_op,
+  output logic                          iss_take,
+  output logic                          cmt_take,
+  output logic                          rewind,
+  input  logic                          exp_valid,
+  input  logic [4:0]                    exp_ctx,
+  input  logic [3:0]                    exp_gen,
+  output logic                          exp_pop,
+
+  // bearer state memories
+  output logic [3:0]                    st_rd_en,
+  output logic [6:0]                    st_rd_addr,
+  input  logic [3:0][127:0]             st_rd_data,
+  output logic [3:0]                    st_wr_en,
+  output logic [6:0]                    st_wr_addr,
+  output logic [127:0]                  st_wr_data,
+
+  // bitmap memory
+  output logic                          bm_rd_en,
+  output logic [5:0]                    bm_rd_addr,
+  input  logic [63:0]                   bm_rd_data,
+  output logic                          bm_wr_en,
+  output logic [5:0]                    bm_wr_addr,
+  output logic [63:0]                   bm_wr_data,
+  output logic [63:0]                   bm_wr_mask,
+
+  // release engine
+  input  logic                          eng_bm_rd_req,
+  input  logic [5:0]                    eng_bm_rd_addr,
+  input  logic                          eng_clr_req,
+  input  logic [5:0]                    eng_clr_addr,
+  input  logic [63:0]                   eng_clr_mask,
+  output logic                          eng_clr_grant,
+  input  logic                          eng_in_stop,
+  input  logic [4:0]                    eng_ctx,
+  input  logic                          eng_word_valid,
+  input  logic [4:0]                    eng_word_ctx,
+  input  logic                          eng_word_half,
+  input  logic [63:0]                   eng_clear_pending,
+  input  logic                          eng_ev_valid,
+  output logic                          eng_out_ok,
+  output logic                          s6_ctx_valid,
+  output logic [4:0]                    s6_ctx,
+  output logic                          bw_prev_valid,
+  output logic [5:0]                    bw_prev_addr,
+  output logic [63:0]                   bw_prev_set,
+  output logic [63:0]                   bw_prev_clr,
+  output logic                          bw_now_valid,
+  output logic [5:0]                    bw_now_addr,
+  output logic [63:0]                   bw_now_set,
+  output logic [63:0]                   bw_now_clr,
+
+  // context table
+  input  logic [NUM_CONTEXTS-1:0]       ctx_owned,
+  input  logic [NUM_CONTEXTS-1:0][8:0]  ctx_owner,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_rp,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_next,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_armed,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_arm_pend,
+  input  logic [NUM_CONTEXTS-1:0][3:0]  ctx_gen,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_flush,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_work,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_free_req,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_ooo,
+  input  logic [NUM_CONTEXTS-1:0][7:0]  ctx_parked,
+
+  // context table writes
+  output logic                          upd_en,
+  output logic [4:0]                    upd_ctx,
+  output logic                          upd_alloc,
+  output logic [8:0]                    upd_owner,
+  output logic [31:0]                   upd_init_deliv,
+  output logic                          upd_ooo,
+  output logic                          upd_egress,
+  output logic [15:0]                   upd_treord,
+  output logic                          upd_deliv_we,
+  output logic [31:0]                   upd_deliv,
+  output logic                          upd_rp_we,
+  output logic                          upd_next_we,
+  output logic [31:0]                   upd_next,
+  output logic                          upd_arm,
+  output logic [31:0]                   upd_reord,
+  output logic                          upd_stop,
+  output logic                          upd_expire,
+  output logic                          upd_work_set,
+  output logic                          upd_work_clr,
+  output logic                          upd_flush_set,
+  output logic                          upd_free_req,
+  output logic                          upd_free_req_clr,
+  output logic                          upd_park,
+  output logic [7:0]                    upd_parked_value,
+  output logic                          upd_free,
+
+  // handle store
+  output logic                          park_valid,
+  output logic [1:0]                    park_bank,
+  output logic [7:0]                    park_addr,
+  output logic [1:0]                    park_slot,
+  output logic [31:0]                   park_handle,
+  output logic [3:0]                    park_occupied,
+  output logic                          hold_valid,
+  output logic [1:0]                    hold_bank,
+  output logic [7:0]                    hold_addr,
+  input  logic [3:0][1:0]               buf_valid,
+  input  logic [3:0][1:0][7:0]          buf_addr,
+
+  // output queue
+  input  logic [3:0]                    out_used,
+  output logic                          ev_valid,
+  output logic [129:0]                  ev_data
+);
+
+  // op fields
+  localparam int KIND_PDU   = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_READ  = 2;
+  localparam int INJ_NONE   = 0;
+  localparam int INJ_EXPIRY = 1;
+  localparam int INJ_FREE   = 2;
+
+  // bearer state fields
+  localparam int ST_DELIV    = 0;
+  localparam int ST_NEXT     = 32;
+  localparam int ST_REORD    = 64;
+  localparam int ST_TREORD   = 96;
+  localparam int ST_ENABLE   = 112;
+  localparam int ST_SN18     = 113;
+  localparam int ST_EGRESS   = 114;
+  localparam int ST_OOO      = 115;
+  localparam int ST_RECOVERY = 116;
+
+  function automatic logic [63:0] merge_write(
+    input logic [63:0] word,
+    input logic [5:0]  addr,
+    input logic        wr_valid,
+    input logic [5:0]  wr_addr,
+    input logic [63:0] wr_set,
+    input logic [63:0] wr_clr
+  );
+    if (wr_valid && (wr_addr == addr)) begin
+      return (word & ~wr_clr) | wr_set;
+    end
+    return word;
+  endfunction
+
+  typedef struct packed {
+    logic                valid;
+    logic [OP_WIDTH-1:0] op;
+    logic [1:0]          inj;
+    logic [3:0]          gen;
+    logic                owned;
+    logic [4:0]          ctx;
+  } issue_t;
+
+  issue_t       s4;
+  issue_t       s5;
+  issue_t       s6;
+  logic [127:0] s5_state;
+  logic [63:0]  s5_word;
+  logic [127:0] s6_state;
+  logic [63:0]  s6_word;
+  logic         s6_fwd;
+
+  logic         s7_rec_valid;
+  logic [8:0]   s7_bearer;
+  logic [127:0] s7_state;
+  logic         s7_owned;
+  logic [4:0]   s7_ctx;
+  logic         s8_rec_valid;
+  logic [8:0]   s8_bearer;
+  logic [127:0] s8_state;
+
+  logic         s7_bm_valid;
+  logic [5:0]   s7_bm_addr;
+  logic [5:0]   s7_bm_bit;
+
+  logic         exp_inflight;
+  logic         free_inflight;
+  logic         squash;
+  logic         commit;
+
+  // Issue and read (cycle 3)
+
+  logic                    free_pick_valid;
+  logic [4:0]              free_pick;
+  logic [NUM_CONTEXTS-1:0] free_cand;
+  logic                    out_block;
+  logic                    issue_block;
+  issue_t                  issue;
+  logic [8:0]              issue_bearer;
+  logic [NUM_CONTEXTS-1:0] match;
+  logic                    match_any;
+  logic [4:0]              match_ctx;
+  logic [2:0]              pipe_events;
+
+  // pick a context to free
+  assign free_cand = ctx_free_req & ctx_owned;
+
+  always_comb begin
+    free_pick_valid = 1'b0;
+    free_pick = '0;
+    for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
+      if (free_cand[i]) begin
+        free_pick_valid = 1'b1;
+        free_pick = 5'(i);
+      end
+    end
+  end
+
+  // keep room in the output queue for every op in flight
+  assign pipe_events = {2'd0, s4.valid} + {2'd0, s5.valid} + {2'd0, s6.valid} + {2'd0, ev_valid};
+  assign out_block   = ({1'b0, out_used} + {2'd0, pipe_events} + {4'd0, eng_ev_valid} + 5'd2) > 5'd8;
+  assign eng_out_ok  = !out_block;
+
+  assign issue_block = !init_done || eng_bm_rd_req || out_block || squash;
+
+  // choose the op: expiry, then context free, then the input queue
+  always_comb begin
+    issue       = '0;
+    iss_take    = 1'b0;
+    if (!issue_block) begin
+      if (exp_valid && !exp_inflight) begin
+        issue.valid = 1'b1;
+        issue.inj   = 2'(INJ_EXPIRY);
+        issue.gen   = exp_gen;
+        issue.ctx   = exp_ctx;
+        issue.owned = 1'b1;
+        issue.op    = '0;
+        issue.op[OP_WIDTH-1 -: 2] = 2'd3;
+        issue.op[OP_WIDTH-7 -: 9] = ctx_owner[exp_ctx];
+      end else if (free_pick_valid && !free_inflight) begin
+        issue.valid = 1'b1;
+        issue.inj   = 2'(INJ_FREE);
+        issue.ctx   = free_pick;
+        issue.owned = 1'b1;
+        issue.op    = '0;
+        issue.op[OP_WIDTH-1 -: 2] = 2'd3;
+        issue.op[OP_WIDTH-7 -: 9] = ctx_owner[free_pick];
+      end else if (iss_valid) begin
+        issue.valid = 1'b1;
+        issue.op    = iss_op;
+        issue.owned = match_any;
+        issue.ctx   = match_ctx;
+        iss_take    = 1'b1;
+      end
+    end
+  end
+
+  // match the bearer against the context owners
+  assign issue_bearer = iss_op[90:82];
+
+  always_comb begin
+    match_any = 1'b0;
+    match_ctx = '0;
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      match[i] = ctx_owned[i] && (ctx_owner[i] == issue_bearer);
+      if (match[i]) begin
+        match_any = 1'b1;
+        match_ctx = match_ctx | 5'(i);
+      end
+    end
+  end
+
+  // read bearer state and bitmap
+  always_comb begin
+    st_rd_en   = '0;
+    st_rd_addr = issue.op[88:82];
+    if (issue.valid) begin
+      st_rd_en[issue.op[90:89]] = 1'b1;
+    end
+    if (eng_bm_rd_req) begin
+      bm_rd_en   = 1'b1;
+      bm_rd_addr = eng_bm_rd_addr;
+    end else begin
+      bm_rd_en   = issue.valid && issue.owned;
+      bm_rd_addr = {issue.ctx, issue.op[70]};
+    end
+  end
+
+  // Registered reads and forwarding (cycles 4 and 5)
+
+  logic         s4_fwd7;
+  logic         s4_fwd8;
+  logic [127:0] s4_state;
+  logic         s4_owned;
+  logic [4:0]   s4_ctx;
+  logic [63:0]  s4_word;
+  logic         s5_fwd7;
+  logic [127:0] s5_state_next;
+  logic         s5_owned;
+  logic [4:0]   s5_ctx;
+  logic [63:0]  s5_word_next;
+
+  // forward the two writes that the read missed
+  always_comb begin
+    s4_fwd7  = s7_rec_valid && (s7_bearer == s4.op[90:82]);
+    s4_fwd8  = s8_rec_valid && (s8_bearer == s4.op[90:82]);
+    s4_state = st_rd_data[s4.op[90:89]];
+    if (s4_fwd7) begin
+      s4_state = s7_state;
+    end else if (s4_fwd8) begin
+      s4_state = s8_state;
+    end
+    s4_owned = s4.owned;
+    s4_ctx   = s4.ctx;
+    s4_word  = s4.owned ? bm_rd_data : '0;
+    if (s4_fwd7 && (s4.inj == 2'(INJ_NONE))) begin
+      s4_owned = s7_owned;
+      s4_ctx   = s7_ctx;
+      if ((s7_owned != s4.owned) || (s7_ctx != s4.ctx)) begin
+        s4_word = '0;
+      end
+    end
+    s4_word = merge_write(s4_word, {s4_ctx, s4.op[70]}, bw_prev_valid, bw_prev_addr, bw_prev_set, bw_prev_clr);
+    s4_word = merge_write(s4_word, {s4_ctx, s4.op[70]}, bw_now_valid, bw_now_addr, bw_now_set, bw_now_clr);
+  end
+
+  // forward the write of the op two ahead
+  always_comb begin
+    s5_fwd7       = s7_rec_valid && (s7_bearer == s5.op[90:82]);
+    s5_state_next = s5_fwd7 ? s7_state : s5_state;
+    s5_owned      = s5.owned;
+    s5_ctx        = s5.ctx;
+    s5_word_next  = s5_word;
+    if (s5_fwd7 && (s5.inj == 2'(INJ_NONE))) begin
+      s5_owned = s7_owned;
+      s5_ctx   = s7_ctx;
+      if ((s7_owned != s5.owned) || (s7_ctx != s5.ctx)) begin
+        s5_word_next = '0;
+      end
+    end
+    s5_word_next = merge_write(s5_word_next, {s5_ctx, s5.op[70]}, bw_now_valid, bw_now_addr, bw_now_set, bw_now_clr);
+  end
+
+  // advance the read stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4       <= '0;
+      s5       <= '0;
+      s6       <= '0;
+      s5_state <= '0;
+      s5_word  <= '0;
+      s6_state <= '0;
+      s6_word  <= '0;
+      s6_fwd   <= 1'b0;
+    end else begin
+      s4       <= issue;
+
+      s5       <= s4;
+      s5.valid <= s4.valid && !squash;
+      s5.owned <= s4_owned;
+      s5.ctx   <= s4_ctx;
+      s5_state <= s4_state;
+      s5_word  <= s4_word;
+
+      s6       <= s5;
+      s6.valid <= s5.valid && !squash;
+      s6.owned <= s5_owned;
+      s6.ctx   <= s5_ctx;
+      s6_state <= s5_state_next;
+      s6_word  <= s5_word_next;
+      s6_fwd   <= (s5.op[90:82] == s6.op[90:82]) && (s6.inj != 2'(INJ_EXPIRY));
+    end
+  end
+
+  // Update (cycle 6)
+
+  logic         use_fwd;
+  logic [127:0] st;
+  logic         owned;
+  logic [4:0]   cx;
+  logic [63:0]  word;
+  logic [8:0]   bearer;
+  logic [17:0]  sn;
+  logic [1:0]   kind;
+  logic         c_owned;
+  logic [8:0]   c_owner;
+  logic [31:0]  c_deliv;
+  logic [31:0]  c_rp;
+  logic [31:0]  c_next;
+  logic [31:0]  c_reord;
+  logic         c_armed;
+  logic         c_arm_pend;
+  logic [3:0]   c_gen;
+  logic         c_flush;
+  logic         c_work;
+  logic         c_ooo;
+  logic [7:0]   c_parked;
+  logic [31:0]  w_deliv;
+  logic [31:0]  w_rp;
+  logic [31:0]  w_next;
+  logic [31:0]  w_reord;
+  logic [17:0]  diff;
+  logic [31:0]  distance;
+  logic [31:0]  count;
+  logic [31:0]  count1;
+  logic [31:0]  owed;
+  logic [31:0]  ahead;
+  logic         stale;
+  logic         beyond;
+  logic         hold_rp;
+  logic         at_deliv;
+  logic         none_owed;
+  logic         successors;
+  logic         next_moves;
+  logic [31:0]  next_new;
+  logic         deliv_ge_reord;
+  logic         deliv_lt_next;
+  logic         deliv_eq_next;
+  logic         slot_set;
+  logic [3:0]   slot_group;
+  logic         walking;
+  logic         absorb;
+  logic         live_ok;
+  logic [1:0]   tgt_bank;
+  logic [7:0]   tgt_addr;
+  logic [4:0]   tgt_ctx;
+  logic         space_ok;
+  logic         s7_park_alloc;
+  logic [1:0]   free_entries;
+
+  // select the newest bearer record
+  assign use_fwd = s6_fwd && s7_rec_valid;
+  assign st      = use_fwd ? s7_state : s6_state;
+  assign bearer  = s6.op[90:82];
+  assign sn      = s6.op[81:64];
+  assign kind    = s6.op[96:95];
+
+  always_comb begin
+    owned = s6.owned;
+    cx    = s6.ctx;
+    word  = s6_word;
+    if (use_fwd && (s6.inj == 2'(INJ_NONE))) begin
+      owned = s7_owned;
+      cx    = s7_ctx;
+      if ((s7_owned != s6.owned) || (s7_ctx != s6.ctx)) begin
+        word = '0;
+      end
+    end
+    word = merge_write(word, {cx, sn[6]}, bw_now_valid, bw_now_addr, bw_now_set, '0);
+    if (eng_word_valid && (eng_word_ctx == cx) && (eng_word_half == sn[6])) begin
+      word = word & ~eng_clear_pending;
+    end
+  end
+
+  assign s6_ctx_valid = s6.valid && owned;
+  assign s6_ctx       = cx;
+
+  // read the context entry
+  assign c_owned    = ctx_owned[cx];
+  assign c_owner    = ctx_owner[cx];
+  assign c_deliv    = ctx_deliv[cx];
+  assign c_rp       = ctx_rp[cx];
+  assign c_next     = ctx_next[cx];
+  assign c_reord    = ctx_reord[cx];
+  assign c_armed    = ctx_armed[cx];
+  assign c_arm_pend = ctx_arm_pend[cx];
+  assign c_gen      = ctx_gen[cx];
+  assign c_flush    = ctx_flush[cx];
+  assign c_work     = ctx_work[cx];
+  assign c_ooo      = ctx_ooo[cx];
+  assign c_parked   = ctx_parked[cx];
+  assign live_ok    = c_owned && (c_owner == bearer);
+
+  // window of the bearer
+  assign w_deliv = owned ? c_deliv : st[ST_DELIV +: 32];
+  assign w_rp    = owned ? c_rp    : st[ST_DELIV +: 32];
+  assign w_next  = owned ? c_next  : st[ST_NEXT +: 32];
+  assign w_reord = owned ? c_reord : st[ST_REORD +: 32];
+
+  // derive COUNT from the signed SN distance
+  assign diff   = sn - w_deliv[17:0];
+  assign distance   = st[ST_SN18] ? {{14{diff[17]}}, diff} : {{20{diff[11]}}, diff[11:0]};
+  assign count  = w_deliv + distance;
+  assign count1 = count + 32'd1;
+
+  // compare through distances so that no compare waits for COUNT
+  assign owed           = w_deliv - w_rp;
+  assign ahead          = w_next - w_deliv;
+  assign stale          = distance[31];
+  assign beyond         = !distance[31] && (|distance[30:7]);
+  assign hold_rp        = (|owed[31:7]) || (({1'b0, owed[6:0]} + {1'b0, distance[6:0]}) >= 8'd128);
+  assign at_deliv       = distance == 32'd0;
+  assign none_owed      = owed == 32'd0;
+  assign successors     = |ahead[31:1];
+  assign next_moves     = (ahead[31:18] == 14'd0) && (distance[17:0] >= ahead[17:0]);
+  assign next_new       = next_moves ? count1 : w_next;
+  assign deliv_ge_reord = w_deliv >= w_reord;
+  assign deliv_lt_next  = w_deliv < w_next;
+  assign deliv_eq_next  = w_deliv == w_next;
+  assign slot_set       = word[sn[5:0]];
+  assign slot_group     = word[{sn[5:2], 2'b00} +: 4];
+  assign walking        = c_work && !(eng_in_stop && (eng_ctx == cx));
+  assign absorb         = c_work && eng_in_stop && (eng_ctx == cx);
+
+  logic                    free_any;
+  logic [4:0]              free_pick_any;
+
+  // handle buffer room for a park
+  assign tgt_ctx  = owned ? cx : free_pick_any;
+  assign tgt_bank = sn[3:2];
+  assign tgt_addr = {tgt_ctx, sn[6:4]};
+
+  always_comb begin
+    free_any = 1'b0;
+    free_pick_any = '0;
+    for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
+      if (!ctx_owned[i]) begin
+        free_any = 1'b1;
+        free_pick_any = 5'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    logic hit;
+    logic s7_hit;
+    hit    = 1'b0;
+    s7_hit = 1'b0;
+    free_entries = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (buf_valid[tgt_bank][e] && (buf_addr[tgt_bank][e] == tgt_addr)) begin
+        hit = 1'b1;
+      end
+      if (!buf_valid[tgt_bank][e]) begin
+        free_entries = free_entries + 2'd1;
+      end
+      if (buf_valid[park_bank][e] && (buf_addr[park_bank][e] == park_addr)) begin
+        s7_hit = 1'b1;
+      end
+    end
+    s7_park_alloc = park_valid && !s7_hit;
+    space_ok = hit
+               || (park_valid && (park_bank == tgt_bank) && (park_addr == tgt_addr))
+               || (free_entries > ((s7_park_alloc && (park_bank == tgt_bank)) ? 2'd1 : 2'd0));
+  end
+
+  assign upd_parked_value = c_parked + 8'd1;
+
+  assign hold_valid = s6.valid && (kind == 2'(KIND_PDU)) && (s6.inj == 2'(INJ_NONE));
+  assign hold_bank  = tgt_bank;
+  assign hold_addr  = tgt_addr;
+
+  // decide the action
+  logic         hold;
+  logic         do_park;
+  logic         rec_valid;
+  logic [127:0] st_new;
+  logic         rec_owned;
+  logic [4:0]   rec_ctx;
+  logic         out_valid;
+  logic [129:0] out_event;
+  logic         new_work;
+
+  function automatic logic [129:0] make_event(
+    input logic [1:0]  dest,
+    input logic [3:0]  word_type,
+    input logic [3:0]  sub,
+    input logic [8:0]  ev_bearer,
+    input logic [11:0] reg_number,
+    input logic [31:0] ev_count,
+    input logic [31:0] data_hi,
+    input logic [31:0] data_lo
+  );
+    return {dest, word_type, sub, 1'b0, ev_bearer, 2'b00, reg_number, ev_count, data_hi, data_lo};
+  endfunction
+
+  always_comb begin
+    hold             = 1'b0;
+    do_park          = 1'b0;
+    rec_valid        = 1'b0;
+    st_new           = st;
+    rec_owned        = owned;
+    rec_ctx          = cx;
+    out_valid        = 1'b0;
+    out_event        = '0;
+    new_work         = 1'b0;
+    upd_en           = 1'b0;
+    upd_ctx          = cx;
+    upd_alloc        = 1'b0;
+    upd_owner        = bearer;
+    upd_init_deliv   = st[ST_DELIV +: 32];
+    upd_ooo          = st[ST_OOO];
+    upd_egress       = st[ST_EGRESS];
+    upd_treord       = st[ST_TREORD +: 16];
+    upd_deliv_we     = 1'b0;
+    upd_deliv        = count1;
+    upd_rp_we        = 1'b0;
+    upd_next_we      = 1'b0;
+    upd_next         = next_new;
+    upd_arm          = 1'b0;
+    upd_reord        = next_new;
+    upd_stop         = 1'b0;
+    upd_expire       = 1'b0;
+    upd_work_set     = 1'b0;
+    upd_work_clr     = 1'b0;
+    upd_flush_set    = 1'b0;
+    upd_free_req     = 1'b0;
+    upd_free_req_clr = 1'b0;
+    upd_park         = 1'b0;
+    upd_free         = 1'b0;
+
+    if (s6.inj == 2'(INJ_EXPIRY)) begin
+      // take an expiry of the current generation
+      if (c_owned && c_armed && (c_gen == s6.gen) && !c_flush) begin
+        upd_en       = 1'b1;
+        upd_expire   = 1'b1;
+        upd_work_set = 1'b1;
+        upd_deliv_we = c_reord > c_deliv;
+        upd_deliv    = c_reord;
+      end
+    end else if (s6.inj == 2'(INJ_FREE)) begin
+      // free a context whose window has closed
+      upd_en           = 1'b1;
+      upd_free_req_clr = 1'b1;
+      if (c_owned && deliv_eq_next && none_owed && !c_armed && !c_arm_pend && !c_work && !c_flush
+          && (c_parked == 8'd0) && !(eng_word_valid && (eng_word_ctx == cx) && (|eng_clear_pending))) begin
+        upd_free                 = 1'b1;
+        rec_valid                = 1'b1;
+        rec_owned                = 1'b0;
+        st_new[ST_DELIV +: 32]   = c_deliv;
+        st_new[ST_NEXT +: 32]    = c_deliv;
+        st_new[ST_REORD +: 32]   = c_reord;
+        st_new[ST_OOO]           = c_ooo;
+      end
+    end else if (owned && !live_ok) begin
+      // the context changed under the op, so read again
+      hold = 1'b1;
+    end else begin
+      rec_valid = 1'b1;
+      case (kind)
+        2'(KIND_PDU): begin
+          if (!st[ST_ENABLE]) begin
+            out_valid = 1'b1;
+            out_event = make_event(2'd2, 4'd3, 4'd4, bearer, 12'd0, 32'd0,
+                                   {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
+          end else if (st[ST_RECOVERY]) begin
+            out_valid = 1'b1;
+            out_event = make_event(2'd2, 4'd3, 4'd3, bearer, 12'd0, count,
+                                   {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
+          end else if (stale) begin
+            out_valid = 1'b1;
+            out_event = make_event({1'b0, st[ST_EGRESS]}, 4'd2, 4'd1, bearer, 12'd0, count, 32'd0, s6.op[31:0]);
+          end else if (beyond && owned && walking) begin
+            hold = 1'b1;
+          end else if (!beyond && owned && hold_rp) begin
+            hold = 1'b1;
+          end else if (!beyond && owned && slot_set) begin
+            out_valid = 1'b1;
+            out_event = make_event({1'b0, st[ST_EGRESS]}, 4'd2, 4'd2, bearer, 12'd0, count, 32'd0, s6.op[31:0]);
+          end else if (beyond || !at_deliv || !none_owed) begin
+            // park or go beyond the window; both need a context
+            if (!owned && !free_any) begin
+              out_valid = 1'b1;
+              out_event = make_event(2'd2, 4'd3, 4'd2, bearer, 12'd0, count,
+                                     {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
+              st_new[ST_RECOVERY] = 1'b1;
+            end else if (!beyond && !space_ok) begin
+              hold = 1'b1;
+            end else begin
+              upd_en      = 1'b1;
+              upd_next_we = 1'b1;
+              if (!owned) begin
+                upd_alloc = 1'b1;
+                upd_ctx   = free_pick_any;
+                rec_owned = 1'b1;
+                rec_ctx   = free_pick_any;
+              end
+              if (beyond) begin
+                out_valid = 1'b1;
+                out_event = make_event(2'd2, 4'd3, 4'd1, bearer, 12'd0, count,
+                                       {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
+              end else begin
+                do_park  = 1'b1;
+                upd_park = 1'b1;
+              end
+              // start t-Reordering unless the engine will decide at its stop
+              if (!owned) begin
+                upd_arm = 1'b1;
+              end else if (!walking) begin
+                upd_stop     = c_armed && deliv_ge_reord;
+                upd_arm      = !c_armed || deliv_ge_reord;
+                upd_work_clr = absorb;
+              end
+            end
+          end else begin
+            // deliver at once
+            out_valid = 1'b1;
+            out_event = make_event({1'b0, st[ST_EGRESS]}, 4'd1, 4'd0, bearer, 12'd0, count, 32'd0, s6.op[31:0]);
+            if (owned) begin
+              upd_en       = 1'b1;
+              upd_deliv_we = 1'b1;
+              upd_rp_we    = 1'b1;
+              if (successors) begin
+                new_work     = 1'b1;
+                upd_work_set = 1'b1;
+              end else begin
+                upd_next_we  = 1'b1;
+                upd_stop     = c_armed;
+                upd_free_req = 1'b1;
+                upd_work_clr = absorb;
+              end
+            end else begin
+              st_new[ST_DELIV +: 32] = count1;
+              st_new[ST_NEXT +: 32]  = count1;
+            end
+          end
+        end
+        2'(KIND_WRITE): begin
+          if ((s6.op[94:91] == 4'd0) && (sn[11:0] == 12'd0)) begin
+            if (owned) begin
+              // flush the context first, then take the write again
+              hold = 1'b1;
+              if (!c_flush) begin
+                upd_en        = 1'b1;
+                upd_flush_set = 1'b1;
+              end
+            end else begin
+              st_new[ST_DELIV +: 32]  = s6.op[63:32];
+              st_new[ST_NEXT +: 32]   = s6.op[63:32];
+              st_new[ST_REORD +: 32]  = s6.op[63:32];
+              st_new[ST_TREORD +: 16] = s6.op[31:16];
+              st_new[ST_ENABLE]       = s6.op[0];
+              st_new[ST_SN18]         = s6.op[1];
+              st_new[ST_EGRESS]       = s6.op[2];
+              st_new[ST_OOO]          = s6.op[3];
+              st_new[ST_RECOVERY]     = 1'b0;
+            end
+          end
+        end
+        2'(KIND_READ): begin
+          out_valid = 1'b1;
+          if ((s6.op[94:91] == 4'd0) && (sn[11:0] == 12'd0)) begin
+            out_event = make_event(2'd2, 4'd4, s6.op[94:91], bearer, sn[11:0], 32'd0, w_deliv,
+                                   {st[ST_TREORD +: 16], 11'd0, st[ST_RECOVERY], st[ST_OOO], st[ST_EGRESS],
+                                    st[ST_SN18], st[ST_ENABLE]});
+          end else if ((s6.op[94:91] == 4'd0) && (sn[11:0] == 12'd1)) begin
+            out_event = make_event(2'd2, 4'd4, s6.op[94:91], bearer, sn[11:0], 32'd0, w_next, w_reord);
+          end else begin
+            out_event = make_event(2'd2, 4'd4, s6.op[94:91], bearer, sn[11:0], 32'd0, 32'd0, 32'd0);
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // take over the stop of an engine that yielded to this op
+      if (!hold && owned && absorb && !upd_en && !new_work) begin
+        upd_en       = 1'b1;
+        upd_stop     = c_armed && deliv_ge_reord;
+        upd_arm      = (!c_armed || deliv_ge_reord) && deliv_lt_next;
+        upd_reord    = w_next;
+        upd_free_req = deliv_eq_next && none_owed;
+        upd_work_clr = 1'b1;
+      end
+    end
+
+    if (hold) begin
+      rec_valid = 1'b0;
+      out_valid = 1'b0;
+      do_park   = 1'b0;
+      upd_en    = upd_flush_set;
+    end
+    if (!s6.valid) begin
+      rec_valid = 1'b0;
+      out_valid = 1'b0;
+      do_park   = 1'b0;
+      upd_en    = 1'b0;
+      hold      = 1'b0;
+    end
+  end
+
+  assign squash   = hold;
+  assign commit   = s6.valid && !hold;
+  assign rewind   = squash;
+  assign cmt_take = commit && (s6.inj == 2'(INJ_NONE));
+  assign exp_pop  = commit && (s6.inj == 2'(INJ_EXPIRY));
+
+  // track the injected ops in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_inflight  <= 1'b0;
+      free_inflight <= 1'b0;
+    end else begin
+      if (squash || exp_pop) begin
+        exp_inflight <= 1'b0;
+      end else if (issue.valid && (issue.inj == 2'(INJ_EXPIRY))) begin
+        exp_inflight <= 1'b1;
+      end
+      if (squash || (commit && (s6.inj == 2'(INJ_FREE)))) begin
+        free_inflight <= 1'b0;
+      end else if (issue.valid && (issue.inj == 2'(INJ_FREE))) begin
+        free_inflight <= 1'b1;
+      end
+    end
+  end
+
+  // Action and memory writes (cycle 7)
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_rec_valid  <= 1'b0;
+      s7_bearer     <= '0;
+      s7_state      <= '0;
+      s7_owned      <= 1'b0;
+      s7_ctx        <= '0;
+      s8_rec_valid  <= 1'b0;
+      s8_bearer     <= '0;
+      s8_state      <= '0;
+      ev_valid      <= 1'b0;
+      ev_data       <= '0;
+      park_valid    <= 1'b0;
+      park_bank     <= '0;
+      park_addr     <= '0;
+      park_slot     <= '0;
+      park_handle   <= '0;
+      park_occupied <= '0;
+      s7_bm_valid   <= 1'b0;
+      s7_bm_addr    <= '0;
+      s7_bm_bit     <= '0;
+    end else begin
+      s7_rec_valid  <= rec_valid;
+      s7_bearer     <= bearer;
+      s7_state      <= st_new;
+      s7_owned      <= rec_owned;
+      s7_ctx        <= rec_ctx;
+      s8_rec_valid  <= s7_rec_valid;
+      s8_bearer     <= s7_bearer;
+      s8_state      <= s7_state;
+      ev_valid      <= out_valid;
+      ev_data       <= out_event;
+      park_valid    <= do_park;
+      park_bank     <= sn[3:2];
+      park_addr     <= {rec_ctx, sn[6:4]};
+      park_slot     <= sn[1:0];
+      park_handle   <= s6.op[31:0];
+      park_occupied <= owned ? slot_group : 4'd0;
+      s7_bm_valid   <= do_park;
+      s7_bm_addr    <= {rec_ctx, sn[6]};
+      s7_bm_bit     <= sn[5:0];
+    end
+  end
+
+  // write bearer state
+  assign st_wr_addr = s7_bearer[6:0];
+  assign st_wr_data = s7_state;
+
+  always_comb begin
+    st_wr_en = '0;
+    if (s7_rec_valid) begin
+      st_wr_en[s7_bearer[8:7]] = 1'b1;
+    end
+  end
+
+  // share the bitmap write port between parks and the engine's clears
+  logic [63:0] park_mask;
+
+  assign park_mask     = 64'd1 << s7_bm_bit;
+  assign eng_clr_grant = eng_clr_req && (!s7_bm_valid || (s7_bm_addr == eng_clr_addr));
+  assign bw_now_valid  = s7_bm_valid || eng_clr_grant;
+  assign bw_now_addr   = s7_bm_valid ? s7_bm_addr : eng_clr_addr;
+  assign bw_now_set    = s7_bm_valid ? park_mask : '0;
+  assign bw_now_clr    = eng_clr_grant ? (eng_clr_mask & ~bw_now_set) : '0;
+  assign bm_wr_en      = bw_now_valid;
+  assign bm_wr_addr    = bw_now_addr;
+  assign bm_wr_data    = bw_now_set;
+  assign bm_wr_mask    = bw_now_set | bw_now_clr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bw_prev_valid <= 1'b0;
+      bw_prev_addr  <= '0;
+      bw_prev_set   <= '0;
+      bw_prev_clr   <= '0;
+    end else begin
+      bw_prev_valid <= bw_now_valid;
+      bw_prev_addr  <= bw_now_addr;
+      bw_prev_set   <= bw_now_set;
+      bw_prev_clr   <= bw_now_clr;
+    end
+  end
+
+endmodule

@@ -1,0 +1,365 @@
+// Reorder lane release engine
+
+module pdcp_lane_release #(
+  parameter int NUM_CONTEXTS = 32
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // context table
+  input  logic [NUM_CONTEXTS-1:0]       ctx_owned,
+  input  logic [NUM_CONTEXTS-1:0][8:0]  ctx_owner,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_rp,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_next,
+  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_armed,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_flush,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_work,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_egress,
+  input  logic [NUM_CONTEXTS-1:0][7:0]  ctx_parked,
+
+  // context table writes
+  output logic                          eng_en,
+  output logic [4:0]                    eng_ctx,
+  output logic                          eng_rp_inc,
+  output logic                          eng_deliv_inc,
+  output logic                          eng_rp_jump,
+  output logic [31:0]                   eng_rp_value,
+  output logic [31:0]                   eng_deliv_value,
+  output logic [7:0]                    eng_parked_value,
+  output logic                          eng_release,
+  output logic                          eng_stop,
+  output logic                          eng_arm,
+  output logic                          eng_work_clr,
+  output logic                          eng_free_req,
+  output logic                          eng_flush_free,
+
+  // state seen by the update stage
+  output logic                          eng_in_stop,
+  output logic                          word_valid,
+  output logic [4:0]                    word_ctx,
+  output logic                          word_half,
+  output logic [63:0]                   clear_pending,
+
+  // context in the update stage this cycle
+  input  logic                          s6_ctx_valid,
+  input  logic [4:0]                    s6_ctx,
+
+  // bitmap read and write
+  output logic                          bm_rd_req,
+  output logic [5:0]                    bm_rd_addr,
+  input  logic [63:0]                   bm_rd_data,
+  output logic                          bm_clr_req,
+  output logic [5:0]                    bm_clr_addr,
+  output logic [63:0]                   bm_clr_mask,
+  input  logic                          bm_clr_grant,
+  input  logic                          bw_prev_valid,
+  input  logic [5:0]                    bw_prev_addr,
+  input  logic [63:0]                   bw_prev_set,
+  input  logic [63:0]                   bw_prev_clr,
+  input  logic                          bw_now_valid,
+  input  logic [5:0]                    bw_now_addr,
+  input  logic [63:0]                   bw_now_set,
+  input  logic [63:0]                   bw_now_clr,
+
+  // parks in the action stage
+  input  logic                          park_valid,
+  input  logic [1:0]                    park_bank,
+  input  logic [7:0]                    park_addr,
+  input  logic [1:0]                    park_slot,
+  input  logic [31:0]                   park_handle,
+
+  // handle store read
+  output logic                          hd_rd_req,
+  output logic [1:0]                    hd_rd_bank,
+  output logic [7:0]                    hd_rd_addr,
+  input  logic                          hd_rd_valid,
+  input  logic [3:0][31:0]              hd_rd_data,
+
+  // release events
+  input  logic                          out_ok,
+  output logic                          ev_valid,
+  output logic [129:0]                  ev_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WALK,
+    READ_BITMAP,
+    WAIT_BITMAP,
+    WAIT_HANDLE,
+    STOP,
+    FLUSH_END
+  } state_t;
+
+  state_t          state;
+  state_t          state_next;
+  logic [4:0]      ctx;
+  logic [63:0]     word_bits;
+  logic            hw_valid;
+  logic [1:0]      hw_bank;
+  logic [7:0]      hw_addr;
+  logic [3:0][31:0] hw_data;
+  logic            pick_valid;
+  logic [4:0]      pick;
+  logic [NUM_CONTEXTS-1:0] pick_cand;
+
+  logic [31:0]     rp;
+  logic [31:0]     deliv;
+  logic [31:0]     next;
+  logic [31:0]     reord;
+  logic            armed;
+  logic            flushing;
+  logic            work;
+  logic [7:0]      parked;
+  logic            word_ok;
+  logic            bit_set;
+  logic            hw_ok;
+  logic            yield;
+  logic            release_now;
+  logic            dirty;
+  logic [5:0]      park_bm_addr;
+  logic [5:0]      park_bm_bit;
+  logic            park_hits_word;
+
+  assign rp       = ctx_rp[ctx];
+  assign deliv    = ctx_deliv[ctx];
+  assign next     = ctx_next[ctx];
+  assign reord    = ctx_reord[ctx];
+  assign armed    = ctx_armed[ctx];
+  assign flushing = ctx_flush[ctx];
+  assign work     = ctx_work[ctx];
+  assign parked   = ctx_parked[ctx];
+
+  assign dirty         = |clear_pending;
+  assign word_ok       = word_valid && (word_half == rp[6]);
+  // a park in the action stage is not yet in the word, so look at it too
+  assign bit_set       = word_bits[rp[5:0]]
+                         || (park_valid && (park_bm_addr == {ctx, rp[6]}) && (park_bm_bit == rp[5:0]));
+  assign hw_ok         = hw_valid && (hw_bank == rp[3:2]) && (hw_addr == {ctx, rp[6:4]});
+  assign yield         = s6_ctx_valid && (s6_ctx == ctx);
+  assign eng_in_stop   = state == STOP;
+
+  // decode the park in the action stage
+  assign park_bm_addr        = {park_addr[7:3], park_addr[2]};
+  assign park_bm_bit         = {park_addr[1:0], park_bank, park_slot};
+  assign park_hits_word      = park_valid && word_valid && (park_bm_addr == {word_ctx, word_half});
+
+  // take the handle of a slot parked in this very cycle from the action stage
+  logic park_same_slot;
+
+  assign park_same_slot = park_valid && (park_bank == rp[3:2]) && (park_addr == {ctx, rp[6:4]})
+                          && (park_slot == rp[1:0]);
+
+  // pick the lowest context with work
+  assign pick_cand = ctx_work & ctx_owned;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick = '0;
+    for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
+      if (pick_cand[i]) begin
+        pick_valid = 1'b1;
+        pick = 5'(i);
+      end
+    end
+  end
+
+  // write pending clears whenever the bitmap port is free
+  assign bm_clr_req  = dirty;
+  assign bm_clr_addr = {word_ctx, word_half};
+  assign bm_clr_mask = clear_pending;
+
+  // walk one slot per cycle
+  always_comb begin
+    state_next     = state;
+    eng_en         = 1'b0;
+    eng_rp_inc     = 1'b0;
+    eng_deliv_inc  = 1'b0;
+    eng_rp_jump    = 1'b0;
+    eng_release    = 1'b0;
+    eng_stop       = 1'b0;
+    eng_arm        = 1'b0;
+    eng_work_clr   = 1'b0;
+    eng_free_req   = 1'b0;
+    eng_flush_free = 1'b0;
+    hd_rd_req      = 1'b0;
+    release_now    = 1'b0;
+    case (state)
+      IDLE: begin
+        if (pick_valid && !dirty) begin
+          state_next = WALK;
+        end
+      end
+      WALK: begin
+        eng_en = 1'b1;
+        if (!word_ok) begin
+          if (!dirty) begin
+            state_next = READ_BITMAP;
+          end
+        end else if (flushing && (parked == 8'd0)) begin
+          state_next = FLUSH_END;
+        end else if (!flushing && (rp != deliv) && (parked == 8'd0)) begin
+          eng_rp_jump = 1'b1;
+        end else if (bit_set) begin
+          if (!hw_ok) begin
+            hd_rd_req  = 1'b1;
+            state_next = WAIT_HANDLE;
+          end else if (out_ok) begin
+            release_now   = 1'b1;
+            eng_release   = 1'b1;
+            eng_rp_inc    = 1'b1;
+            eng_deliv_inc = !flushing && (rp == deliv);
+          end
+        end else if (flushing || (rp != deliv)) begin
+          eng_rp_inc = 1'b1;
+        end else begin
+          state_next = STOP;
+        end
+      end
+      READ_BITMAP: begin
+        state_next = WAIT_BITMAP;
+      end
+      WAIT_BITMAP: begin
+        state_next = WALK;
+      end
+      WAIT_HANDLE: begin
+        state_next = WALK;
+      end
+      STOP: begin
+        if (!yield) begin
+          if (flushing || (work && ((rp != deliv) || !word_ok || bit_set))) begin
+            state_next = WALK;
+          end else if (!work) begin
+            state_next = IDLE;
+          end else begin
+            // apply the timer rules once the drain has ended
+            eng_en       = 1'b1;
+            eng_stop     = armed && (deliv >= reord);
+            eng_arm      = (!armed || (deliv >= reord)) && (deliv < next);
+            eng_free_req = deliv == next;
+            eng_work_clr = 1'b1;
+            state_next   = IDLE;
+          end
+        end
+      end
+      FLUSH_END: begin
+        if (!yield && !dirty) begin
+          eng_en         = 1'b1;
+          eng_flush_free = 1'b1;
+          state_next     = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // request the bitmap port a cycle ahead so the input issue sees a register
+  assign bm_rd_req        = state == READ_BITMAP;
+  assign eng_ctx          = ctx;
+  assign eng_rp_value     = eng_rp_jump ? deliv : rp + 32'd1;
+  assign eng_deliv_value  = deliv + 32'd1;
+  assign eng_parked_value = parked - 8'd1;
+  assign bm_rd_addr = {ctx, rp[6]};
+  assign hd_rd_bank = rp[3:2];
+  assign hd_rd_addr = {ctx, rp[6:4]};
+
+  // engine state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ctx   <= '0;
+    end else begin
+      state <= state_next;
+      if ((state == IDLE) && pick_valid && !dirty) begin
+        ctx <= pick;
+      end
+    end
+  end
+
+  // bitmap word of the walk and its pending clears
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid    <= 1'b0;
+      word_ctx      <= '0;
+      word_half     <= 1'b0;
+      word_bits     <= '0;
+      clear_pending <= '0;
+    end else begin
+      if ((state == IDLE) && pick_valid && !dirty) begin
+        word_valid <= 1'b0;
+      end else if (state == WAIT_BITMAP) begin
+        logic [63:0] loaded;
+        loaded = bm_rd_data;
+        if (bw_prev_valid && (bw_prev_addr == {ctx, rp[6]})) begin
+          loaded = (loaded & ~bw_prev_clr) | bw_prev_set;
+        end
+        if (bw_now_valid && (bw_now_addr == {ctx, rp[6]})) begin
+          loaded = (loaded & ~bw_now_clr) | bw_now_set;
+        end
+        word_valid <= 1'b1;
+        word_ctx   <= ctx;
+        word_half  <= rp[6];
+        word_bits  <= loaded;
+      end else begin
+        logic [63:0] bits;
+        logic [63:0] pend;
+        bits = word_bits;
+        pend = clear_pending;
+        if (bm_clr_grant) begin
+          pend = '0;
+        end
+        if (release_now) begin
+          bits[rp[5:0]] = 1'b0;
+          pend[rp[5:0]] = 1'b1;
+        end
+        if (park_hits_word) begin
+          bits[park_bm_bit] = 1'b1;
+          pend[park_bm_bit] = 1'b0;
+        end
+        word_bits     <= bits;
+        clear_pending <= pend;
+      end
+    end
+  end
+
+  // handle word of the walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hw_valid <= 1'b0;
+      hw_bank  <= '0;
+      hw_addr  <= '0;
+      hw_data  <= '0;
+    end else begin
+      if ((state == IDLE) && pick_valid && !dirty) begin
+        hw_valid <= 1'b0;
+      end else if ((state == WAIT_HANDLE) && hd_rd_valid) begin
+        hw_valid <= 1'b1;
+        hw_bank  <= rp[3:2];
+        hw_addr  <= {ctx, rp[6:4]};
+        hw_data  <= hd_rd_data;
+        if (park_valid && (park_bank == rp[3:2]) && (park_addr == {ctx, rp[6:4]})) begin
+          hw_data[park_slot] <= park_handle;
+        end
+      end else if (park_valid && hw_valid && (park_bank == hw_bank) && (park_addr == hw_addr)) begin
+        hw_data[park_slot] <= park_handle;
+      end
+    end
+  end
+
+  // release event
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      ev_data  <= '0;
+    end else begin
+      ev_valid <= release_now;
+      ev_data  <= {1'b0, ctx_egress[ctx], 4'd1, 4'd0, 1'b0, ctx_owner[ctx], 2'b00, 12'd0, rp, 32'd0,
+                   park_same_slot ? park_handle : hw_data[rp[1:0]]};
+    end
+  end
+
+endmodule
