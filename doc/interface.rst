@@ -254,7 +254,7 @@ path.
    * - [31:16]
      - ``t_reordering``
      - 0
-     - t-Reordering duration in timer units
+     - t-Reordering duration in timer units, at most 32,766
    * - [63:32]
      - ``rx_deliv``
      - 0
@@ -402,9 +402,11 @@ Where requests meet
    * - park and release on one handle bank
      - the release read goes first; the park waits in the bank's write buffer
    * - timer arm, stop and expiry of one context
-     - a stop cancels a pending arm; an expiry whose generation is not the context's current one is ignored
+     - a stop cancels a pending arm, also one that delivery takes in the same cycle; an expiry
+       whose generation is not the context's current one is ignored
    * - counter read and update on one word
-     - the read returns the count including every event that left delivery's merge before the read was taken
+     - the read returns the count including every event that left delivery's merge before the
+       read was taken; the read may keep the bearer's lane out of the merge for one cycle
    * - exception queue read and write
      - first in, first out; an entry written into an empty queue can leave in the next cycle
 
