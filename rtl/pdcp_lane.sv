@@ -1,7 +1,7 @@
 // Reorder lane
 
 module pdcp_lane #(
-  parameter int NUM_CONTEXTS = 32
+  parameter int NUM_CONTEXTS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,14 +49,19 @@ module pdcp_lane #(
   );
 
   // clear the state and bitmap memories after reset
+  // The port keeps a register of its own, so that the wide fan-out of the
+  // clear's end stays off the path to the partition boundary.
   logic [7:0] clear_count;
+  logic       clear_done;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       clear_count <= '0;
+      clear_done  <= 1'b0;
       init_done   <= 1'b0;
-    end else if (!init_done) begin
+    end else if (!clear_done) begin
       clear_count <= clear_count + 8'd1;
+      clear_done  <= clear_count == 8'd127;
       init_done   <= clear_count == 8'd127;
     end
   end
@@ -92,8 +97,8 @@ module pdcp_lane #(
   logic [NUM_CONTEXTS-1:0]       ctx_owned;
   logic [NUM_CONTEXTS-1:0][8:0]  ctx_owner;
   logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv;
-  logic [NUM_CONTEXTS-1:0][31:0] ctx_rp;
-  logic [NUM_CONTEXTS-1:0][31:0] ctx_next;
+  logic [NUM_CONTEXTS-1:0][17:0] ctx_rp;
+  logic [NUM_CONTEXTS-1:0][17:0] ctx_next;
   logic [NUM_CONTEXTS-1:0][31:0] ctx_reord;
   logic [NUM_CONTEXTS-1:0]       ctx_armed;
   logic [NUM_CONTEXTS-1:0]       ctx_arm_pend;
@@ -107,7 +112,7 @@ module pdcp_lane #(
   logic [NUM_CONTEXTS-1:0][7:0]  ctx_parked;
 
   logic                          upd_en;
-  logic [4:0]                    upd_ctx;
+  logic [NUM_CONTEXTS-1:0]       upd_sel;
   logic                          upd_alloc;
   logic [8:0]                    upd_owner;
   logic [31:0]                   upd_init_deliv;
@@ -118,7 +123,7 @@ module pdcp_lane #(
   logic [31:0]                   upd_deliv;
   logic                          upd_rp_we;
   logic                          upd_next_we;
-  logic [31:0]                   upd_next;
+  logic [17:0]                   upd_next;
   logic                          upd_arm;
   logic [31:0]                   upd_reord;
   logic                          upd_stop;
@@ -137,7 +142,8 @@ module pdcp_lane #(
   logic                          eng_rp_inc;
   logic                          eng_deliv_inc;
   logic                          eng_rp_jump;
-  logic [31:0]                   eng_rp_value;
+  logic [17:0]                   eng_rp_value;
+  logic [31:0]                   eng_reord_value;
   logic [31:0]                   eng_deliv_value;
   logic [7:0]                    eng_parked_value;
   logic                          eng_release;
@@ -160,6 +166,10 @@ module pdcp_lane #(
   logic                          eng_out_ok;
   logic                          eng_ev_valid;
   logic [129:0]                  eng_ev_data;
+  logic                          fill_valid;
+  logic [4:0]                    fill_ctx;
+  logic                          fill_half;
+  logic [63:0]                   fill_word;
   logic                          s6_ctx_valid;
   logic [4:0]                    s6_ctx;
   logic                          bw_prev_valid;
@@ -206,7 +216,7 @@ module pdcp_lane #(
   ) u_input (
     .clk           (clk),
     .rst_n         (rst_sync_n),
-    .init_done     (init_done),
+    .init_done     (clear_done),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_ready      (in_ready),
@@ -231,7 +241,7 @@ module pdcp_lane #(
   ) u_pipe (
     .clk               (clk),
     .rst_n             (rst_sync_n),
-    .init_done         (init_done),
+    .init_done         (clear_done),
     .iss_valid         (iss_valid),
     .iss_op            (iss_op),
     .iss_take          (iss_take),
@@ -268,6 +278,10 @@ module pdcp_lane #(
     .eng_clear_pending (eng_clear_pending),
     .eng_ev_valid      (eng_ev_valid),
     .eng_out_ok        (eng_out_ok),
+    .fill_valid        (fill_valid),
+    .fill_ctx          (fill_ctx),
+    .fill_half         (fill_half),
+    .fill_word         (fill_word),
     .s6_ctx_valid      (s6_ctx_valid),
     .s6_ctx            (s6_ctx),
     .bw_prev_valid     (bw_prev_valid),
@@ -293,7 +307,7 @@ module pdcp_lane #(
     .ctx_ooo           (ctx_ooo),
     .ctx_parked        (ctx_parked),
     .upd_en            (upd_en),
-    .upd_ctx           (upd_ctx),
+    .upd_sel           (upd_sel),
     .upd_alloc         (upd_alloc),
     .upd_owner         (upd_owner),
     .upd_init_deliv    (upd_init_deliv),
@@ -339,7 +353,7 @@ module pdcp_lane #(
     .clk              (clk),
     .rst_n            (rst_sync_n),
     .upd_en           (upd_en),
-    .upd_ctx          (upd_ctx),
+    .upd_sel          (upd_sel),
     .upd_alloc        (upd_alloc),
     .upd_owner        (upd_owner),
     .upd_init_deliv   (upd_init_deliv),
@@ -369,6 +383,7 @@ module pdcp_lane #(
     .eng_deliv_inc    (eng_deliv_inc),
     .eng_rp_jump      (eng_rp_jump),
     .eng_rp_value     (eng_rp_value),
+    .eng_reord_value  (eng_reord_value),
     .eng_deliv_value  (eng_deliv_value),
     .eng_parked_value (eng_parked_value),
     .eng_release      (eng_release),
@@ -417,6 +432,7 @@ module pdcp_lane #(
     .ctx_flush      (ctx_flush),
     .ctx_work       (ctx_work),
     .ctx_egress     (ctx_egress),
+    .ctx_ooo        (ctx_ooo),
     .ctx_parked     (ctx_parked),
     .eng_en         (eng_en),
     .eng_ctx        (eng_ctx),
@@ -424,6 +440,7 @@ module pdcp_lane #(
     .eng_deliv_inc  (eng_deliv_inc),
     .eng_rp_jump    (eng_rp_jump),
     .eng_rp_value   (eng_rp_value),
+    .eng_reord_value (eng_reord_value),
     .eng_deliv_value (eng_deliv_value),
     .eng_parked_value (eng_parked_value),
     .eng_release    (eng_release),
@@ -437,6 +454,10 @@ module pdcp_lane #(
     .word_ctx       (eng_word_ctx),
     .word_half      (eng_word_half),
     .clear_pending  (eng_clear_pending),
+    .fill_valid     (fill_valid),
+    .fill_ctx       (fill_ctx),
+    .fill_half      (fill_half),
+    .fill_word      (fill_word),
     .s6_ctx_valid   (s6_ctx_valid),
     .s6_ctx         (s6_ctx),
     .bm_rd_req      (eng_bm_rd_req),
@@ -514,9 +535,9 @@ module pdcp_lane #(
         .rd_en   (st_rd_en[b]),
         .rd_addr (st_rd_addr),
         .rd_data (st_rd_data[b][64*h +: 64]),
-        .wr_en   (init_done ? st_wr_en[b] : 1'b1),
-        .wr_addr (init_done ? st_wr_addr : clear_count[6:0]),
-        .wr_data (init_done ? st_wr_data[64*h +: 64] : 64'd0),
+        .wr_en   (clear_done ? st_wr_en[b] : 1'b1),
+        .wr_addr (clear_done ? st_wr_addr : clear_count[6:0]),
+        .wr_data (clear_done ? st_wr_data[64*h +: 64] : 64'd0),
         .wr_mask ({64{1'b1}})
       );
     end
@@ -528,10 +549,10 @@ module pdcp_lane #(
     .rd_en   (bm_rd_en),
     .rd_addr (bm_rd_addr),
     .rd_data (bm_rd_data),
-    .wr_en   (init_done ? bm_wr_en : 1'b1),
-    .wr_addr (init_done ? bm_wr_addr : clear_count[5:0]),
-    .wr_data (init_done ? bm_wr_data : 64'd0),
-    .wr_mask (init_done ? bm_wr_mask : {64{1'b1}})
+    .wr_en   (clear_done ? bm_wr_en : 1'b1),
+    .wr_addr (clear_done ? bm_wr_addr : clear_count[5:0]),
+    .wr_data (clear_done ? bm_wr_data : 64'd0),
+    .wr_mask (clear_done ? bm_wr_mask : {64{1'b1}})
   );
 
 endmodule

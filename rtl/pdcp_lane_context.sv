@@ -8,7 +8,7 @@ module pdcp_lane_context #(
 
   // update stage writes
   input  logic                          upd_en,
-  input  logic [4:0]                    upd_ctx,
+  input  logic [NUM_CONTEXTS-1:0]       upd_sel,
   input  logic                          upd_alloc,
   input  logic [8:0]                    upd_owner,
   input  logic [31:0]                   upd_init_deliv,
@@ -19,7 +19,7 @@ module pdcp_lane_context #(
   input  logic [31:0]                   upd_deliv,
   input  logic                          upd_rp_we,
   input  logic                          upd_next_we,
-  input  logic [31:0]                   upd_next,
+  input  logic [17:0]                   upd_next,
   input  logic                          upd_arm,
   input  logic [31:0]                   upd_reord,
   input  logic                          upd_stop,
@@ -39,7 +39,8 @@ module pdcp_lane_context #(
   input  logic                          eng_rp_inc,
   input  logic                          eng_deliv_inc,
   input  logic                          eng_rp_jump,
-  input  logic [31:0]                   eng_rp_value,
+  input  logic [17:0]                   eng_rp_value,
+  input  logic [31:0]                   eng_reord_value,
   input  logic [31:0]                   eng_deliv_value,
   input  logic [7:0]                    eng_parked_value,
   input  logic                          eng_release,
@@ -53,8 +54,8 @@ module pdcp_lane_context #(
   output logic [NUM_CONTEXTS-1:0]       ctx_owned,
   output logic [NUM_CONTEXTS-1:0][8:0]  ctx_owner,
   output logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv,
-  output logic [NUM_CONTEXTS-1:0][31:0] ctx_rp,
-  output logic [NUM_CONTEXTS-1:0][31:0] ctx_next,
+  output logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
+  output logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
   output logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
   output logic [NUM_CONTEXTS-1:0]       ctx_armed,
   output logic [NUM_CONTEXTS-1:0]       ctx_arm_pend,
@@ -137,7 +138,7 @@ module pdcp_lane_context #(
     logic stop_now;
     logic arm_now;
 
-    assign u        = upd_en && (upd_ctx == 5'(i));
+    assign u        = upd_en && upd_sel[i];
     assign g        = eng_en && (eng_ctx == 5'(i));
     assign arm_sent = arm_pick_valid && tmr_arm_ready_q && (arm_pick == 5'(i));
     assign arm_now  = (u && upd_arm) || (g && eng_arm);
@@ -185,9 +186,9 @@ module pdcp_lane_context #(
 
         // release pointer
         if (u && upd_alloc) begin
-          ctx_rp[i] <= upd_init_deliv;
+          ctx_rp[i] <= upd_init_deliv[17:0];
         end else if (u && upd_rp_we) begin
-          ctx_rp[i] <= upd_deliv;
+          ctx_rp[i] <= upd_deliv[17:0];
         end else if (g && (eng_rp_jump || eng_rp_inc)) begin
           ctx_rp[i] <= eng_rp_value;
         end
@@ -196,14 +197,14 @@ module pdcp_lane_context #(
         if (u && upd_next_we) begin
           ctx_next[i] <= upd_next;
         end else if (u && upd_alloc) begin
-          ctx_next[i] <= upd_init_deliv;
+          ctx_next[i] <= upd_init_deliv[17:0];
         end
 
         // RX_REORD
         if (u && upd_arm) begin
           ctx_reord[i] <= upd_reord;
         end else if (g && eng_arm) begin
-          ctx_reord[i] <= ctx_next[i];
+          ctx_reord[i] <= eng_reord_value;
         end else if (u && upd_alloc) begin
           ctx_reord[i] <= upd_init_deliv;
         end

@@ -51,6 +51,10 @@ module pdcp_lane_pipe #(
   input  logic [63:0]                   eng_clear_pending,
   input  logic                          eng_ev_valid,
   output logic                          eng_out_ok,
+  output logic                          fill_valid,
+  output logic [4:0]                    fill_ctx,
+  output logic                          fill_half,
+  output logic [63:0]                   fill_word,
   output logic                          s6_ctx_valid,
   output logic [4:0]                    s6_ctx,
   output logic                          bw_prev_valid,
@@ -66,8 +70,8 @@ module pdcp_lane_pipe #(
   input  logic [NUM_CONTEXTS-1:0]       ctx_owned,
   input  logic [NUM_CONTEXTS-1:0][8:0]  ctx_owner,
   input  logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv,
-  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_rp,
-  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_next,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
   input  logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
   input  logic [NUM_CONTEXTS-1:0]       ctx_armed,
   input  logic [NUM_CONTEXTS-1:0]       ctx_arm_pend,
@@ -80,7 +84,7 @@ module pdcp_lane_pipe #(
 
   // context table writes
   output logic                          upd_en,
-  output logic [4:0]                    upd_ctx,
+  output logic [NUM_CONTEXTS-1:0]       upd_sel,
   output logic                          upd_alloc,
   output logic [8:0]                    upd_owner,
   output logic [31:0]                   upd_init_deliv,
@@ -91,7 +95,7 @@ module pdcp_lane_pipe #(
   output logic [31:0]                   upd_deliv,
   output logic                          upd_rp_we,
   output logic                          upd_next_we,
-  output logic [31:0]                   upd_next,
+  output logic [17:0]                   upd_next,
   output logic                          upd_arm,
   output logic [31:0]                   upd_reord,
   output logic                          upd_stop,
@@ -173,7 +177,13 @@ module pdcp_lane_pipe #(
   logic [63:0]  s5_word;
   logic [127:0] s6_state;
   logic [63:0]  s6_word;
-  logic         s6_fwd;
+  logic [NUM_CONTEXTS-1:0] s6_sel;
+  logic         fwd6;
+  logic         s6_owned_in;
+  logic [4:0]   s6_ctx_in;
+  logic [NUM_CONTEXTS-1:0] s6_sel_in;
+  logic [127:0] s6_state_in;
+  logic [63:0]  s6_word_in;
 
   logic         s7_rec_valid;
   logic [8:0]   s7_bearer;
@@ -226,7 +236,7 @@ module pdcp_lane_pipe #(
   assign out_block   = ({1'b0, out_used} + {2'd0, pipe_events} + {4'd0, eng_ev_valid} + 5'd2) > 5'd8;
   assign eng_out_ok  = !out_block;
 
-  assign issue_block = !init_done || eng_bm_rd_req || out_block || squash;
+  assign issue_block = !init_done || eng_bm_rd_req || out_block;
 
   // choose the op: expiry, then context free, then the input queue
   always_comb begin
@@ -356,9 +366,10 @@ module pdcp_lane_pipe #(
       s5_word  <= '0;
       s6_state <= '0;
       s6_word  <= '0;
-      s6_fwd   <= 1'b0;
+      s6_sel   <= '0;
     end else begin
       s4       <= issue;
+      s4.valid <= issue.valid && !squash;
 
       s5       <= s4;
       s5.valid <= s4.valid && !squash;
@@ -369,17 +380,16 @@ module pdcp_lane_pipe #(
 
       s6       <= s5;
       s6.valid <= s5.valid && !squash;
-      s6.owned <= s5_owned;
-      s6.ctx   <= s5_ctx;
-      s6_state <= s5_state_next;
-      s6_word  <= s5_word_next;
-      s6_fwd   <= (s5.op[90:82] == s6.op[90:82]) && (s6.inj != 2'(INJ_EXPIRY));
+      s6.owned <= s6_owned_in;
+      s6.ctx   <= s6_ctx_in;
+      s6_sel   <= s6_sel_in;
+      s6_state <= s6_state_in;
+      s6_word  <= s6_word_in;
     end
   end
 
   // Update (cycle 6)
 
-  logic         use_fwd;
   logic [127:0] st;
   logic         owned;
   logic [4:0]   cx;
@@ -390,8 +400,8 @@ module pdcp_lane_pipe #(
   logic         c_owned;
   logic [8:0]   c_owner;
   logic [31:0]  c_deliv;
-  logic [31:0]  c_rp;
-  logic [31:0]  c_next;
+  logic [17:0]  c_rp;
+  logic [17:0]  c_next;
   logic [31:0]  c_reord;
   logic         c_armed;
   logic         c_arm_pend;
@@ -401,15 +411,14 @@ module pdcp_lane_pipe #(
   logic         c_ooo;
   logic [7:0]   c_parked;
   logic [31:0]  w_deliv;
-  logic [31:0]  w_rp;
   logic [31:0]  w_next;
   logic [31:0]  w_reord;
   logic [17:0]  diff;
   logic [31:0]  distance;
   logic [31:0]  count;
   logic [31:0]  count1;
-  logic [31:0]  owed;
-  logic [31:0]  ahead;
+  logic [17:0]  owed;
+  logic [17:0]  ahead;
   logic         stale;
   logic         beyond;
   logic         hold_rp;
@@ -433,25 +442,16 @@ module pdcp_lane_pipe #(
   logic         s7_park_alloc;
   logic [1:0]   free_entries;
 
-  // select the newest bearer record
-  assign use_fwd = s6_fwd && s7_rec_valid;
-  assign st      = use_fwd ? s7_state : s6_state;
-  assign bearer  = s6.op[90:82];
-  assign sn      = s6.op[81:64];
-  assign kind    = s6.op[96:95];
+  assign st     = s6_state;
+  assign owned  = s6.owned;
+  assign cx     = s6.ctx;
+  assign bearer = s6.op[90:82];
+  assign sn     = s6.op[81:64];
+  assign kind   = s6.op[96:95];
 
+  // drop the slots that the engine has released but not yet cleared
   always_comb begin
-    owned = s6.owned;
-    cx    = s6.ctx;
-    word  = s6_word;
-    if (use_fwd && (s6.inj == 2'(INJ_NONE))) begin
-      owned = s7_owned;
-      cx    = s7_ctx;
-      if ((s7_owned != s6.owned) || (s7_ctx != s6.ctx)) begin
-        word = '0;
-      end
-    end
-    word = merge_write(word, {cx, sn[6]}, bw_now_valid, bw_now_addr, bw_now_set, '0);
+    word = s6_word;
     if (eng_word_valid && (eng_word_ctx == cx) && (eng_word_half == sn[6])) begin
       word = word & ~eng_clear_pending;
     end
@@ -460,26 +460,43 @@ module pdcp_lane_pipe #(
   assign s6_ctx_valid = s6.valid && owned;
   assign s6_ctx       = cx;
 
-  // read the context entry
-  assign c_owned    = ctx_owned[cx];
-  assign c_owner    = ctx_owner[cx];
-  assign c_deliv    = ctx_deliv[cx];
-  assign c_rp       = ctx_rp[cx];
-  assign c_next     = ctx_next[cx];
-  assign c_reord    = ctx_reord[cx];
-  assign c_armed    = ctx_armed[cx];
-  assign c_arm_pend = ctx_arm_pend[cx];
-  assign c_gen      = ctx_gen[cx];
-  assign c_flush    = ctx_flush[cx];
-  assign c_work     = ctx_work[cx];
-  assign c_ooo      = ctx_ooo[cx];
-  assign c_parked   = ctx_parked[cx];
-  assign live_ok    = c_owned && (c_owner == bearer);
+  // read the context entry through the one-hot select
+  always_comb begin
+    c_owned    = 1'b0;
+    c_owner    = '0;
+    c_deliv    = '0;
+    c_rp       = '0;
+    c_next     = '0;
+    c_reord    = '0;
+    c_armed    = 1'b0;
+    c_arm_pend = 1'b0;
+    c_gen      = '0;
+    c_flush    = 1'b0;
+    c_work     = 1'b0;
+    c_ooo      = 1'b0;
+    c_parked   = '0;
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      c_owned    = c_owned    | (s6_sel[i] & ctx_owned[i]);
+      c_owner    = c_owner    | ({9{s6_sel[i]}} & ctx_owner[i]);
+      c_deliv    = c_deliv    | ({32{s6_sel[i]}} & ctx_deliv[i]);
+      c_rp       = c_rp       | ({18{s6_sel[i]}} & ctx_rp[i]);
+      c_next     = c_next     | ({18{s6_sel[i]}} & ctx_next[i]);
+      c_reord    = c_reord    | ({32{s6_sel[i]}} & ctx_reord[i]);
+      c_armed    = c_armed    | (s6_sel[i] & ctx_armed[i]);
+      c_arm_pend = c_arm_pend | (s6_sel[i] & ctx_arm_pend[i]);
+      c_gen      = c_gen      | ({4{s6_sel[i]}} & ctx_gen[i]);
+      c_flush    = c_flush    | (s6_sel[i] & ctx_flush[i]);
+      c_work     = c_work     | (s6_sel[i] & ctx_work[i]);
+      c_ooo      = c_ooo      | (s6_sel[i] & ctx_ooo[i]);
+      c_parked   = c_parked   | ({8{s6_sel[i]}} & ctx_parked[i]);
+    end
+  end
+
+  assign live_ok = c_owned && (c_owner == bearer);
 
   // window of the bearer
   assign w_deliv = owned ? c_deliv : st[ST_DELIV +: 32];
-  assign w_rp    = owned ? c_rp    : st[ST_DELIV +: 32];
-  assign w_next  = owned ? c_next  : st[ST_NEXT +: 32];
+  assign w_next  = owned ? (c_deliv + {14'd0, ahead}) : st[ST_NEXT +: 32];
   assign w_reord = owned ? c_reord : st[ST_REORD +: 32];
 
   // derive COUNT from the signed SN distance
@@ -489,19 +506,20 @@ module pdcp_lane_pipe #(
   assign count1 = count + 32'd1;
 
   // compare through distances so that no compare waits for COUNT
-  assign owed           = w_deliv - w_rp;
-  assign ahead          = w_next - w_deliv;
+  // recover the window distances from the low bits of RP and RX_NEXT
+  assign owed           = owned ? (c_deliv[17:0] - c_rp) : 18'd0;
+  assign ahead          = owned ? (c_next - c_deliv[17:0]) : (st[ST_NEXT +: 18] - st[ST_DELIV +: 18]);
   assign stale          = distance[31];
   assign beyond         = !distance[31] && (|distance[30:7]);
-  assign hold_rp        = (|owed[31:7]) || (({1'b0, owed[6:0]} + {1'b0, distance[6:0]}) >= 8'd128);
+  assign hold_rp        = (|owed[17:7]) || (({1'b0, owed[6:0]} + {1'b0, distance[6:0]}) >= 8'd128);
   assign at_deliv       = distance == 32'd0;
-  assign none_owed      = owed == 32'd0;
-  assign successors     = |ahead[31:1];
-  assign next_moves     = (ahead[31:18] == 14'd0) && (distance[17:0] >= ahead[17:0]);
+  assign none_owed      = owed == 18'd0;
+  assign successors     = |ahead[17:1];
+  assign next_moves     = distance[17:0] >= ahead;
   assign next_new       = next_moves ? count1 : w_next;
   assign deliv_ge_reord = w_deliv >= w_reord;
-  assign deliv_lt_next  = w_deliv < w_next;
-  assign deliv_eq_next  = w_deliv == w_next;
+  assign deliv_lt_next  = ahead != 18'd0;
+  assign deliv_eq_next  = ahead == 18'd0;
   assign slot_set       = word[sn[5:0]];
   assign slot_group     = word[{sn[5:2], 2'b00} +: 4];
   assign walking        = c_work && !(eng_in_stop && (eng_ctx == cx));
@@ -509,6 +527,7 @@ module pdcp_lane_pipe #(
 
   logic                    free_any;
   logic [4:0]              free_pick_any;
+  logic [NUM_CONTEXTS-1:0] free_sel;
 
   // handle buffer room for a park
   assign tgt_ctx  = owned ? cx : free_pick_any;
@@ -516,12 +535,15 @@ module pdcp_lane_pipe #(
   assign tgt_addr = {tgt_ctx, sn[6:4]};
 
   always_comb begin
-    free_any = 1'b0;
+    free_any      = 1'b0;
     free_pick_any = '0;
+    free_sel      = '0;
     for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
       if (!ctx_owned[i]) begin
-        free_any = 1'b1;
+        free_any      = 1'b1;
         free_pick_any = 5'(i);
+        free_sel      = '0;
+        free_sel[i]   = 1'b1;
       end
     end
   end
@@ -550,6 +572,15 @@ module pdcp_lane_pipe #(
   end
 
   assign upd_parked_value = c_parked + 8'd1;
+
+  // give the bitmap write port to the engine after it has lost it once
+  // A park into another word is held and re-run when the park ahead of it
+  // already takes the port from the engine's clears in this cycle.
+  logic clear_lost;
+  logic park_blocked;
+
+  assign clear_lost   = eng_clr_req && s7_bm_valid && (s7_bm_addr != eng_clr_addr);
+  assign park_blocked = clear_lost && ({tgt_ctx, sn[6]} != eng_clr_addr);
 
   assign hold_valid = s6.valid && (kind == 2'(KIND_PDU)) && (s6.inj == 2'(INJ_NONE));
   assign hold_bank  = tgt_bank;
@@ -590,7 +621,6 @@ module pdcp_lane_pipe #(
     out_event        = '0;
     new_work         = 1'b0;
     upd_en           = 1'b0;
-    upd_ctx          = cx;
     upd_alloc        = 1'b0;
     upd_owner        = bearer;
     upd_init_deliv   = st[ST_DELIV +: 32];
@@ -601,7 +631,7 @@ module pdcp_lane_pipe #(
     upd_deliv        = count1;
     upd_rp_we        = 1'b0;
     upd_next_we      = 1'b0;
-    upd_next         = next_new;
+    upd_next         = next_new[17:0];
     upd_arm          = 1'b0;
     upd_reord        = next_new;
     upd_stop         = 1'b0;
@@ -669,14 +699,13 @@ module pdcp_lane_pipe #(
               out_event = make_event(2'd2, 4'd3, 4'd2, bearer, 12'd0, count,
                                      {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
               st_new[ST_RECOVERY] = 1'b1;
-            end else if (!beyond && !space_ok) begin
+            end else if (!beyond && (!space_ok || park_blocked)) begin
               hold = 1'b1;
             end else begin
               upd_en      = 1'b1;
               upd_next_we = 1'b1;
               if (!owned) begin
                 upd_alloc = 1'b1;
-                upd_ctx   = free_pick_any;
                 rec_owned = 1'b1;
                 rec_ctx   = free_pick_any;
               end
@@ -784,6 +813,33 @@ module pdcp_lane_pipe #(
     end
   end
 
+  // write the table entry of the bearer, or the one it takes
+  assign upd_sel = upd_alloc ? free_sel : s6_sel;
+
+  // forward the result of this op to the op behind it
+  always_comb begin
+    fwd6        = rec_valid && (s5.op[90:82] == bearer);
+    s6_owned_in = s5_owned;
+    s6_ctx_in   = s5_ctx;
+    s6_state_in = s5_state_next;
+    s6_word_in  = s5_word_next;
+    if (fwd6) begin
+      s6_state_in = st_new;
+      if (s5.inj == 2'(INJ_NONE)) begin
+        s6_owned_in = rec_owned;
+        s6_ctx_in   = rec_ctx;
+        if ((rec_owned != s5_owned) || (rec_ctx != s5_ctx)) begin
+          s6_word_in = '0;
+        end
+      end
+    end
+    if (do_park && ({rec_ctx, sn[6]} == {s6_ctx_in, s5.op[70]})) begin
+      s6_word_in[sn[5:0]] = 1'b1;
+    end
+    s6_sel_in = '0;
+    s6_sel_in[s6_ctx_in] = 1'b1;
+  end
+
   assign squash   = hold;
   assign commit   = s6.valid && !hold;
   assign rewind   = squash;
@@ -829,6 +885,10 @@ module pdcp_lane_pipe #(
       park_slot     <= '0;
       park_handle   <= '0;
       park_occupied <= '0;
+      fill_valid    <= 1'b0;
+      fill_ctx      <= '0;
+      fill_half     <= 1'b0;
+      fill_word     <= '0;
       s7_bm_valid   <= 1'b0;
       s7_bm_addr    <= '0;
       s7_bm_bit     <= '0;
@@ -849,6 +909,10 @@ module pdcp_lane_pipe #(
       park_slot     <= sn[1:0];
       park_handle   <= s6.op[31:0];
       park_occupied <= owned ? slot_group : 4'd0;
+      fill_valid    <= new_work && !hold && s6.valid && (sn[5:0] != 6'd63);
+      fill_ctx      <= cx;
+      fill_half     <= sn[6];
+      fill_word     <= word;
       s7_bm_valid   <= do_park;
       s7_bm_addr    <= {rec_ctx, sn[6]};
       s7_bm_bit     <= sn[5:0];

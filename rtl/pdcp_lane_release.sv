@@ -10,13 +10,14 @@ module pdcp_lane_release #(
   input  logic [NUM_CONTEXTS-1:0]       ctx_owned,
   input  logic [NUM_CONTEXTS-1:0][8:0]  ctx_owner,
   input  logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv,
-  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_rp,
-  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_next,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
   input  logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
   input  logic [NUM_CONTEXTS-1:0]       ctx_armed,
   input  logic [NUM_CONTEXTS-1:0]       ctx_flush,
   input  logic [NUM_CONTEXTS-1:0]       ctx_work,
   input  logic [NUM_CONTEXTS-1:0]       ctx_egress,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_ooo,
   input  logic [NUM_CONTEXTS-1:0][7:0]  ctx_parked,
 
   // context table writes
@@ -25,7 +26,8 @@ module pdcp_lane_release #(
   output logic                          eng_rp_inc,
   output logic                          eng_deliv_inc,
   output logic                          eng_rp_jump,
-  output logic [31:0]                   eng_rp_value,
+  output logic [17:0]                   eng_rp_value,
+  output logic [31:0]                   eng_reord_value,
   output logic [31:0]                   eng_deliv_value,
   output logic [7:0]                    eng_parked_value,
   output logic                          eng_release,
@@ -43,6 +45,10 @@ module pdcp_lane_release #(
   output logic [63:0]                   clear_pending,
 
   // context in the update stage this cycle
+  input  logic                          fill_valid,
+  input  logic [4:0]                    fill_ctx,
+  input  logic                          fill_half,
+  input  logic [63:0]                   fill_word,
   input  logic                          s6_ctx_valid,
   input  logic [4:0]                    s6_ctx,
 
@@ -105,9 +111,13 @@ module pdcp_lane_release #(
   logic [4:0]      pick;
   logic [NUM_CONTEXTS-1:0] pick_cand;
 
-  logic [31:0]     rp;
+  logic [17:0]     rp;
+  logic [31:0]     rp_count;
+  logic [17:0]     rp_offset;
+  logic            at_deliv;
+  logic            has_next;
   logic [31:0]     deliv;
-  logic [31:0]     next;
+  logic [17:0]     next;
   logic [31:0]     reord;
   logic            armed;
   logic            flushing;
@@ -131,6 +141,14 @@ module pdcp_lane_release #(
   assign flushing = ctx_flush[ctx];
   assign work     = ctx_work[ctx];
   assign parked   = ctx_parked[ctx];
+
+  // The table keeps RP and RX_NEXT as their low 18 bits. Both stay within
+  // 2^17 of RX_DELIV (the SN distance bounds RX_NEXT, and RP trails RX_DELIV
+  // by at most one expiry jump), so the low bits give the full values.
+  assign rp_offset     = rp - deliv[17:0];
+  assign rp_count      = deliv + {{14{rp_offset[17]}}, rp_offset};
+  assign at_deliv      = rp == deliv[17:0];
+  assign has_next      = next != deliv[17:0];
 
   assign dirty         = |clear_pending;
   assign word_ok       = word_valid && (word_half == rp[6]);
@@ -200,7 +218,7 @@ module pdcp_lane_release #(
           end
         end else if (flushing && (parked == 8'd0)) begin
           state_next = FLUSH_END;
-        end else if (!flushing && (rp != deliv) && (parked == 8'd0)) begin
+        end else if (!flushing && !at_deliv && (parked == 8'd0)) begin
           eng_rp_jump = 1'b1;
         end else if (bit_set) begin
           if (!hw_ok) begin
@@ -210,9 +228,9 @@ module pdcp_lane_release #(
             release_now   = 1'b1;
             eng_release   = 1'b1;
             eng_rp_inc    = 1'b1;
-            eng_deliv_inc = !flushing && (rp == deliv);
+            eng_deliv_inc = !flushing && at_deliv;
           end
-        end else if (flushing || (rp != deliv)) begin
+        end else if (flushing || !at_deliv) begin
           eng_rp_inc = 1'b1;
         end else begin
           state_next = STOP;
@@ -229,7 +247,7 @@ module pdcp_lane_release #(
       end
       STOP: begin
         if (!yield) begin
-          if (flushing || (work && ((rp != deliv) || !word_ok || bit_set))) begin
+          if (flushing || (work && (!at_deliv || !word_ok || bit_set))) begin
             state_next = WALK;
           end else if (!work) begin
             state_next = IDLE;
@@ -237,8 +255,8 @@ module pdcp_lane_release #(
             // apply the timer rules once the drain has ended
             eng_en       = 1'b1;
             eng_stop     = armed && (deliv >= reord);
-            eng_arm      = (!armed || (deliv >= reord)) && (deliv < next);
-            eng_free_req = deliv == next;
+            eng_arm      = (!armed || (deliv >= reord)) && has_next;
+            eng_free_req = !has_next;
             eng_work_clr = 1'b1;
             state_next   = IDLE;
           end
@@ -260,23 +278,43 @@ module pdcp_lane_release #(
   // request the bitmap port a cycle ahead so the input issue sees a register
   assign bm_rd_req        = state == READ_BITMAP;
   assign eng_ctx          = ctx;
-  assign eng_rp_value     = eng_rp_jump ? deliv : rp + 32'd1;
+  assign eng_rp_value     = eng_rp_jump ? deliv[17:0] : rp + 18'd1;
   assign eng_deliv_value  = deliv + 32'd1;
+  assign eng_reord_value  = deliv + {14'd0, next - deliv[17:0]};
   assign eng_parked_value = parked - 8'd1;
   assign bm_rd_addr = {ctx, rp[6]};
   assign hd_rd_bank = rp[3:2];
   assign hd_rd_addr = {ctx, rp[6:4]};
 
   // engine state
+  // The out-of-order delivery flag of the drained context is held next to
+  // the release select, where revision B needs it; revision A never reads it.
+  logic ooo;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       ctx   <= '0;
+      ooo   <= 1'b0;
     end else begin
       state <= state_next;
       if ((state == IDLE) && pick_valid && !dirty) begin
         ctx <= pick;
+        ooo <= ctx_ooo[pick];
       end
+    end
+  end
+
+  // take the word of a gap fill from the update stage instead of reading it
+  logic        take_fill;
+  logic [63:0] fill_bits;
+
+  assign take_fill = (state == IDLE) && pick_valid && !dirty && fill_valid && (fill_ctx == pick);
+
+  always_comb begin
+    fill_bits = fill_word;
+    if (bw_now_valid && (bw_now_addr == {fill_ctx, fill_half})) begin
+      fill_bits = (fill_bits & ~bw_now_clr) | bw_now_set;
     end
   end
 
@@ -289,7 +327,12 @@ module pdcp_lane_release #(
       word_bits     <= '0;
       clear_pending <= '0;
     end else begin
-      if ((state == IDLE) && pick_valid && !dirty) begin
+      if (take_fill) begin
+        word_valid <= 1'b1;
+        word_ctx   <= fill_ctx;
+        word_half  <= fill_half;
+        word_bits  <= fill_bits;
+      end else if ((state == IDLE) && pick_valid && !dirty) begin
         word_valid <= 1'b0;
       end else if (state == WAIT_BITMAP) begin
         logic [63:0] loaded;
@@ -312,13 +355,14 @@ module pdcp_lane_release #(
         if (bm_clr_grant) begin
           pend = '0;
         end
-        if (release_now) begin
-          bits[rp[5:0]] = 1'b0;
-          pend[rp[5:0]] = 1'b1;
-        end
+        // a slot parked and released in one cycle ends cleared
         if (park_hits_word) begin
           bits[park_bm_bit] = 1'b1;
           pend[park_bm_bit] = 1'b0;
+        end
+        if (release_now) begin
+          bits[rp[5:0]] = 1'b0;
+          pend[rp[5:0]] = 1'b1;
         end
         word_bits     <= bits;
         clear_pending <= pend;
@@ -357,7 +401,7 @@ module pdcp_lane_release #(
       ev_data  <= '0;
     end else begin
       ev_valid <= release_now;
-      ev_data  <= {1'b0, ctx_egress[ctx], 4'd1, 4'd0, 1'b0, ctx_owner[ctx], 2'b00, 12'd0, rp, 32'd0,
+      ev_data  <= {1'b0, ctx_egress[ctx], 4'd1, 4'd0, 1'b0, ctx_owner[ctx], 2'b00, 12'd0, rp_count, 32'd0,
                    park_same_slot ? park_handle : hw_data[rp[1:0]]};
     end
   end
