@@ -149,7 +149,53 @@ is idle.
 
 ``NUM_CONTEXTS`` is 32 in the plan and may lie between 24 and 32. The macros are
 sized for 32 contexts. Above 32 the handle store, the bitmap and the timer table
-would need more macros than the 62 that the engine may have.
+would need more macros than the 62 that the engine may have. The lane uses 24
+contexts, the legal value nearest its cell estimate, because each context costs
+about 450 cells of table, select and compare logic. A first synthesis at 32
+contexts gave 47,454 cells, so the planned lane size is corrected from the
+measured count (see the run records). With 24 contexts, 24 bearers of a lane can
+hold gaps at once, and the rest of the lane's bearers still take in-order
+traffic.
+
+The context table holds RX_DELIV and RX_REORD as full COUNTs, and RP and RX_NEXT
+as their low 18 bits. The full values are rebuilt from RX_DELIV, which is exact
+while each lies within 2^17 of it. RX_NEXT - RX_DELIV stays below 2^17 because
+COUNT comes from a signed SN distance of at most 2^17 from RX_DELIV and RX_DELIV
+never falls. RX_DELIV - RP stays below 2^17 because only an expiry opens a gap
+between them, and the next expiry needs a new arm, which comes only after RP has
+caught up. During a flush RP runs at most 128 past RX_DELIV.
+
+Window rules from the model check
+---------------------------------
+
+The lane protocol was model-checked before the lane's RTL was written, at the
+smallest sizes where its requests collide. The checks settled these rules, which
+the lane keeps.
+
+- A ``beyond_window`` PDU sets RX_NEXT to max(RX_NEXT, COUNT + 1), as a park does.
+  Setting it to COUNT + 1 let a later, lower COUNT pull RX_NEXT below a running
+  RX_REORD, and the context was then never freed.
+- A delivery in the action stage goes out ahead of an engine release of the same
+  bearer, whatever the arbitration state. Otherwise a gap filler that hands its
+  successor to the engine can leave after it.
+- The engine applies the timer rules as it moves RX_DELIV. It stops the timer
+  once RX_DELIV reaches RX_REORD, and it starts one only when the run at RX_DELIV
+  has ended, so RX_REORD is the RX_NEXT of 3GPP after the whole run.
+- When no slot between RP and RX_DELIV is parked, RP moves to RX_DELIV in one
+  step, so a walk after an expiry past a long loss ends in bounded time.
+- A flush stops the timer as it starts, so an expiry during the flush is stale.
+  The flush walk moves RX_DELIV with RP, and the configuration write then writes
+  bearer state.
+- The timer generation counts up on every arm and is kept when the context is
+  freed. Arms and stops of a context reach delivery in the order they were issued.
+  A stale expiry is told apart while fewer than 16 arms of the context happen
+  during its flight.
+- Freeing a context is a write-back request that the update stage checks again
+  when it arrives. A park or a flush in between cancels it. Until then the context
+  is not free, so another bearer can meet ``no_context`` in those cycles.
+
+The models, their sizes and what they leave out are described beside them in
+``model/``. ``make model`` runs them. It is not part of CI.
 
 Delivery
 --------
