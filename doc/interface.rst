@@ -439,11 +439,16 @@ these reasons:
      - until the flush ends
    * - context write-back, timer expiry taken in, release engine bitmap read
      - one cycle each
-   * - the release engine and the pipeline need the lane output, a bitmap port or a handle bank in one cycle
+   * - the release engine and the pipeline need the lane output or a handle bank in one cycle
      - one cycle; the engine wins at least every second such cycle
+   * - parks into two bitmap words other than the one the engine is clearing, within two cycles
+     - the second park is taken again, about four cycles
 
 In-order traffic on bearers that own no context meets none of these, so a lane
-takes one descriptor per cycle.
+takes one descriptor per cycle. A lane also takes one descriptor per cycle for
+swapped pairs on one bearer and for a split bearer whose legs interleave parks
+and gap fills. A bitmap write that loses to the release engine waits one cycle
+in a deferred write and costs no input cycle.
 
 Resets
 ------

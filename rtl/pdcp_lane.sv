@@ -167,6 +167,7 @@ module pdcp_lane #(
   logic                          eng_ev_valid;
   logic [129:0]                  eng_ev_data;
   logic                          fill_valid;
+  logic                          fill_seen;
   logic [4:0]                    fill_ctx;
   logic                          fill_half;
   logic [63:0]                   fill_word;
@@ -180,6 +181,9 @@ module pdcp_lane #(
   logic [5:0]                    bw_now_addr;
   logic [63:0]                   bw_now_set;
   logic [63:0]                   bw_now_clr;
+  logic                          def_valid;
+  logic [5:0]                    def_addr;
+  logic [63:0]                   def_set;
 
   logic                          park_valid;
   logic [1:0]                    park_bank;
@@ -279,6 +283,7 @@ module pdcp_lane #(
     .eng_ev_valid      (eng_ev_valid),
     .eng_out_ok        (eng_out_ok),
     .fill_valid        (fill_valid),
+    .fill_seen         (fill_seen),
     .fill_ctx          (fill_ctx),
     .fill_half         (fill_half),
     .fill_word         (fill_word),
@@ -292,6 +297,9 @@ module pdcp_lane #(
     .bw_now_addr       (bw_now_addr),
     .bw_now_set        (bw_now_set),
     .bw_now_clr        (bw_now_clr),
+    .def_valid         (def_valid),
+    .def_addr          (def_addr),
+    .def_set           (def_set),
     .ctx_owned         (ctx_owned),
     .ctx_owner         (ctx_owner),
     .ctx_deliv         (ctx_deliv),
@@ -455,6 +463,7 @@ module pdcp_lane #(
     .word_half      (eng_word_half),
     .clear_pending  (eng_clear_pending),
     .fill_valid     (fill_valid),
+    .fill_seen      (fill_seen),
     .fill_ctx       (fill_ctx),
     .fill_half      (fill_half),
     .fill_word      (fill_word),
@@ -475,6 +484,9 @@ module pdcp_lane #(
     .bw_now_addr    (bw_now_addr),
     .bw_now_set     (bw_now_set),
     .bw_now_clr     (bw_now_clr),
+    .def_valid      (def_valid),
+    .def_addr       (def_addr),
+    .def_set        (def_set),
     .park_valid     (park_valid),
     .park_bank      (park_bank),
     .park_addr      (park_addr),

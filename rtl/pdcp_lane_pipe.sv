@@ -52,6 +52,7 @@ module pdcp_lane_pipe #(
   input  logic                          eng_ev_valid,
   output logic                          eng_out_ok,
   output logic                          fill_valid,
+  output logic                          fill_seen,
   output logic [4:0]                    fill_ctx,
   output logic                          fill_half,
   output logic [63:0]                   fill_word,
@@ -65,6 +66,9 @@ module pdcp_lane_pipe #(
   output logic [5:0]                    bw_now_addr,
   output logic [63:0]                   bw_now_set,
   output logic [63:0]                   bw_now_clr,
+  output logic                          def_valid,
+  output logic [5:0]                    def_addr,
+  output logic [63:0]                   def_set,
 
   // context table
   input  logic [NUM_CONTEXTS-1:0]       ctx_owned,
@@ -197,6 +201,15 @@ module pdcp_lane_pipe #(
   logic         s7_bm_valid;
   logic [5:0]   s7_bm_addr;
   logic [5:0]   s7_bm_bit;
+  logic [63:0]  def_raw;
+  logic         def_valid_next;
+  logic [5:0]   def_addr_next;
+  logic [63:0]  def_set_next;
+  logic         eng_turn;
+  logic         eng_turn_next;
+
+  // drop the slots of the deferred park that the engine has released since
+  assign def_set = def_raw & ~((eng_word_valid && ({eng_word_ctx, eng_word_half} == def_addr)) ? eng_clear_pending : '0);
 
   logic         exp_inflight;
   logic         free_inflight;
@@ -217,7 +230,14 @@ module pdcp_lane_pipe #(
   logic [4:0]              match_ctx;
   logic [2:0]              pipe_events;
 
-  // pick a context to free
+  // pick a context to free and look up its owner a cycle ahead
+  // The pick can be a cycle old, so the update stage checks the owner again,
+  // and a free that has just committed blocks the next pick for a cycle.
+  logic                    free_q_valid;
+  logic [4:0]              free_q_ctx;
+  logic [8:0]              free_q_owner;
+  logic                    free_done;
+
   assign free_cand = ctx_free_req & ctx_owned;
 
   always_comb begin
@@ -231,6 +251,18 @@ module pdcp_lane_pipe #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q_valid <= 1'b0;
+      free_q_ctx   <= '0;
+      free_q_owner <= '0;
+    end else begin
+      free_q_valid <= free_pick_valid;
+      free_q_ctx   <= free_pick;
+      free_q_owner <= ctx_owner[free_pick];
+    end
+  end
+
   // keep room in the output queue for every op in flight
   assign pipe_events = {2'd0, s4.valid} + {2'd0, s5.valid} + {2'd0, s6.valid} + {2'd0, ev_valid};
   assign out_block   = ({1'b0, out_used} + {2'd0, pipe_events} + {4'd0, eng_ev_valid} + 5'd2) > 5'd8;
@@ -239,6 +271,7 @@ module pdcp_lane_pipe #(
   assign issue_block = !init_done || eng_bm_rd_req || out_block;
 
   // choose the op: expiry, then context free, then the input queue
+  // An expiry touches only the context table, so it carries no bearer.
   always_comb begin
     issue       = '0;
     iss_take    = 1'b0;
@@ -251,15 +284,14 @@ module pdcp_lane_pipe #(
         issue.owned = 1'b1;
         issue.op    = '0;
         issue.op[OP_WIDTH-1 -: 2] = 2'd3;
-        issue.op[OP_WIDTH-7 -: 9] = ctx_owner[exp_ctx];
-      end else if (free_pick_valid && !free_inflight) begin
+      end else if (free_q_valid && !free_inflight && !free_done) begin
         issue.valid = 1'b1;
         issue.inj   = 2'(INJ_FREE);
-        issue.ctx   = free_pick;
+        issue.ctx   = free_q_ctx;
         issue.owned = 1'b1;
         issue.op    = '0;
         issue.op[OP_WIDTH-1 -: 2] = 2'd3;
-        issue.op[OP_WIDTH-7 -: 9] = ctx_owner[free_pick];
+        issue.op[OP_WIDTH-7 -: 9] = free_q_owner;
       end else if (iss_valid) begin
         issue.valid = 1'b1;
         issue.op    = iss_op;
@@ -336,6 +368,8 @@ module pdcp_lane_pipe #(
       end
     end
     s4_word = merge_write(s4_word, {s4_ctx, s4.op[70]}, bw_prev_valid, bw_prev_addr, bw_prev_set, bw_prev_clr);
+    s4_word = merge_write(s4_word, {s4_ctx, s4.op[70]}, def_valid, def_addr, def_set, '0);
+    s4_word = merge_write(s4_word, {s4_ctx, s4.op[70]}, s7_bm_valid, s7_bm_addr, 64'd1 << s7_bm_bit, '0);
     s4_word = merge_write(s4_word, {s4_ctx, s4.op[70]}, bw_now_valid, bw_now_addr, bw_now_set, bw_now_clr);
   end
 
@@ -353,6 +387,7 @@ module pdcp_lane_pipe #(
         s5_word_next = '0;
       end
     end
+    s5_word_next = merge_write(s5_word_next, {s5_ctx, s5.op[70]}, s7_bm_valid, s7_bm_addr, 64'd1 << s7_bm_bit, '0);
     s5_word_next = merge_write(s5_word_next, {s5_ctx, s5.op[70]}, bw_now_valid, bw_now_addr, bw_now_set, bw_now_clr);
   end
 
@@ -573,14 +608,12 @@ module pdcp_lane_pipe #(
 
   assign upd_parked_value = c_parked + 8'd1;
 
-  // give the bitmap write port to the engine after it has lost it once
-  // A park into another word is held and re-run when the park ahead of it
-  // already takes the port from the engine's clears in this cycle.
-  logic clear_lost;
+  // hold a park that would meet a full deferred write in the engine's turn
+  // Only a third bitmap word in two cycles does this, which one bearer never makes.
   logic park_blocked;
 
-  assign clear_lost   = eng_clr_req && s7_bm_valid && (s7_bm_addr != eng_clr_addr);
-  assign park_blocked = clear_lost && ({tgt_ctx, sn[6]} != eng_clr_addr);
+  assign park_blocked = eng_turn_next && def_valid_next && ({tgt_ctx, sn[6]} != def_addr_next)
+                        && ({tgt_ctx, sn[6]} != eng_clr_addr);
 
   assign hold_valid = s6.valid && (kind == 2'(KIND_PDU)) && (s6.inj == 2'(INJ_NONE));
   assign hold_bank  = tgt_bank;
@@ -655,9 +688,9 @@ module pdcp_lane_pipe #(
       end
     end else if (s6.inj == 2'(INJ_FREE)) begin
       // free a context whose window has closed
-      upd_en           = 1'b1;
+      upd_en           = live_ok;
       upd_free_req_clr = 1'b1;
-      if (c_owned && deliv_eq_next && none_owed && !c_armed && !c_arm_pend && !c_work && !c_flush
+      if (live_ok && deliv_eq_next && none_owed && !c_armed && !c_arm_pend && !c_work && !c_flush
           && (c_parked == 8'd0) && !(eng_word_valid && (eng_word_ctx == cx) && (|eng_clear_pending))) begin
         upd_free                 = 1'b1;
         rec_valid                = 1'b1;
@@ -851,7 +884,9 @@ module pdcp_lane_pipe #(
     if (!rst_n) begin
       exp_inflight  <= 1'b0;
       free_inflight <= 1'b0;
+      free_done     <= 1'b0;
     end else begin
+      free_done <= commit && (s6.inj == 2'(INJ_FREE));
       if (squash || exp_pop) begin
         exp_inflight <= 1'b0;
       end else if (issue.valid && (issue.inj == 2'(INJ_EXPIRY))) begin
@@ -886,6 +921,7 @@ module pdcp_lane_pipe #(
       park_handle   <= '0;
       park_occupied <= '0;
       fill_valid    <= 1'b0;
+      fill_seen     <= 1'b0;
       fill_ctx      <= '0;
       fill_half     <= 1'b0;
       fill_word     <= '0;
@@ -910,6 +946,7 @@ module pdcp_lane_pipe #(
       park_handle   <= s6.op[31:0];
       park_occupied <= owned ? slot_group : 4'd0;
       fill_valid    <= new_work && !hold && s6.valid && (sn[5:0] != 6'd63);
+      fill_seen     <= s6.valid && !hold && owned && live_ok && (s6.inj == 2'(INJ_NONE));
       fill_ctx      <= cx;
       fill_half     <= sn[6];
       fill_word     <= word;
@@ -931,18 +968,69 @@ module pdcp_lane_pipe #(
   end
 
   // share the bitmap write port between parks and the engine's clears
+  // A park that loses the port waits in a one-entry deferred write, which
+  // every read merges. The engine goes first in the cycle after it lost, so
+  // it wins at least every second contested cycle.
   logic [63:0] park_mask;
+  logic        park_any;
+  logic [5:0]  park_first;
+  logic        eng_first;
+  logic [5:0]  port_addr;
+  logic        def_hit;
+  logic        p_hit;
+  logic        e_hit;
 
-  assign park_mask     = 64'd1 << s7_bm_bit;
-  assign eng_clr_grant = eng_clr_req && (!s7_bm_valid || (s7_bm_addr == eng_clr_addr));
-  assign bw_now_valid  = s7_bm_valid || eng_clr_grant;
-  assign bw_now_addr   = s7_bm_valid ? s7_bm_addr : eng_clr_addr;
-  assign bw_now_set    = s7_bm_valid ? park_mask : '0;
-  assign bw_now_clr    = eng_clr_grant ? (eng_clr_mask & ~bw_now_set) : '0;
+  assign park_mask  = 64'd1 << s7_bm_bit;
+  assign park_any   = def_valid || s7_bm_valid;
+  assign park_first = def_valid ? def_addr : s7_bm_addr;
+  assign eng_first  = eng_clr_req && (eng_turn || !park_any);
+  assign port_addr  = eng_first ? eng_clr_addr : park_first;
+  assign def_hit    = def_valid && (def_addr == port_addr);
+  assign p_hit      = s7_bm_valid && (s7_bm_addr == port_addr);
+  assign e_hit      = eng_clr_req && (eng_clr_addr == port_addr);
+
+  assign eng_clr_grant = e_hit;
+  assign bw_now_valid  = park_any || eng_clr_req;
+  assign bw_now_addr   = port_addr;
+  assign bw_now_set    = (def_hit ? def_set : '0) | (p_hit ? park_mask : '0);
+  assign bw_now_clr    = e_hit ? (eng_clr_mask & ~bw_now_set) : '0;
   assign bm_wr_en      = bw_now_valid;
   assign bm_wr_addr    = bw_now_addr;
   assign bm_wr_data    = bw_now_set;
   assign bm_wr_mask    = bw_now_set | bw_now_clr;
+
+  // keep the park that lost, merged with a later park into the same word
+  always_comb begin
+    def_valid_next = 1'b0;
+    def_addr_next  = s7_bm_addr;
+    def_set_next   = park_mask;
+    if (def_valid && !def_hit) begin
+      def_valid_next = 1'b1;
+      def_addr_next  = def_addr;
+      def_set_next   = def_set;
+      if (s7_bm_valid && !p_hit && (s7_bm_addr == def_addr)) begin
+        def_set_next = def_set | park_mask;
+      end
+    end else if (s7_bm_valid && !p_hit) begin
+      def_valid_next = 1'b1;
+    end
+  end
+
+  assign eng_turn_next = eng_clr_req && !e_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      def_valid   <= 1'b0;
+      def_addr    <= '0;
+      def_raw     <= '0;
+      eng_turn    <= 1'b0;
+    end else begin
+      def_valid   <= def_valid_next;
+      def_addr    <= def_addr_next;
+      def_raw     <= def_set_next;
+      eng_turn    <= eng_turn_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

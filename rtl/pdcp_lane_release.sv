@@ -46,6 +46,7 @@ module pdcp_lane_release #(
 
   // context in the update stage this cycle
   input  logic                          fill_valid,
+  input  logic                          fill_seen,
   input  logic [4:0]                    fill_ctx,
   input  logic                          fill_half,
   input  logic [63:0]                   fill_word,
@@ -68,6 +69,9 @@ module pdcp_lane_release #(
   input  logic [5:0]                    bw_now_addr,
   input  logic [63:0]                   bw_now_set,
   input  logic [63:0]                   bw_now_clr,
+  input  logic                          def_valid,
+  input  logic [5:0]                    def_addr,
+  input  logic [63:0]                   def_set,
 
   // parks in the action stage
   input  logic                          park_valid,
@@ -156,6 +160,20 @@ module pdcp_lane_release #(
   assign bit_set       = word_bits[rp[5:0]]
                          || (park_valid && (park_bm_addr == {ctx, rp[6]}) && (park_bm_bit == rp[5:0]));
   assign hw_ok         = hw_valid && (hw_bank == rp[3:2]) && (hw_addr == {ctx, rp[6:4]});
+
+  // read the next handle word while the last slot of this one is walked
+  // The word arrives with the first slot of the next word, which releases
+  // straight from the read, so a walk keeps one slot per cycle.
+  logic        hd_pend;
+  logic [1:0]  hd_pend_bank;
+  logic [7:0]  hd_pend_addr;
+  logic        hd_ok;
+  logic        prefetch;
+  logic [6:0]  rp_step;
+
+  assign rp_step  = rp[6:0] + 7'd1;
+  assign hd_ok    = hd_pend && hd_rd_valid && (hd_pend_bank == rp[3:2]) && (hd_pend_addr == {ctx, rp[6:4]});
+  assign prefetch = (state == WALK) && word_ok && hw_ok && (rp[1:0] == 2'd3);
   assign yield         = s6_ctx_valid && (s6_ctx == ctx);
   assign eng_in_stop   = state == STOP;
 
@@ -202,7 +220,7 @@ module pdcp_lane_release #(
     eng_work_clr   = 1'b0;
     eng_free_req   = 1'b0;
     eng_flush_free = 1'b0;
-    hd_rd_req      = 1'b0;
+    hd_rd_req      = prefetch;
     release_now    = 1'b0;
     case (state)
       IDLE: begin
@@ -213,7 +231,7 @@ module pdcp_lane_release #(
       WALK: begin
         eng_en = 1'b1;
         if (!word_ok) begin
-          if (!dirty) begin
+          if (!dirty && !take_seen) begin
             state_next = READ_BITMAP;
           end
         end else if (flushing && (parked == 8'd0)) begin
@@ -221,7 +239,7 @@ module pdcp_lane_release #(
         end else if (!flushing && !at_deliv && (parked == 8'd0)) begin
           eng_rp_jump = 1'b1;
         end else if (bit_set) begin
-          if (!hw_ok) begin
+          if (!hw_ok && !hd_ok) begin
             hd_rd_req  = 1'b1;
             state_next = WAIT_HANDLE;
           end else if (out_ok) begin
@@ -275,6 +293,19 @@ module pdcp_lane_release #(
     endcase
   end
 
+  // track the handle read in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hd_pend      <= 1'b0;
+      hd_pend_bank <= '0;
+      hd_pend_addr <= '0;
+    end else begin
+      hd_pend      <= hd_rd_req;
+      hd_pend_bank <= hd_rd_bank;
+      hd_pend_addr <= hd_rd_addr;
+    end
+  end
+
   // request the bitmap port a cycle ahead so the input issue sees a register
   assign bm_rd_req        = state == READ_BITMAP;
   assign eng_ctx          = ctx;
@@ -283,8 +314,8 @@ module pdcp_lane_release #(
   assign eng_reord_value  = deliv + {14'd0, next - deliv[17:0]};
   assign eng_parked_value = parked - 8'd1;
   assign bm_rd_addr = {ctx, rp[6]};
-  assign hd_rd_bank = rp[3:2];
-  assign hd_rd_addr = {ctx, rp[6:4]};
+  assign hd_rd_bank = prefetch ? rp_step[3:2] : rp[3:2];
+  assign hd_rd_addr = prefetch ? {ctx, rp_step[6:4]} : {ctx, rp[6:4]};
 
   // engine state
   // The out-of-order delivery flag of the drained context is held next to
@@ -311,8 +342,16 @@ module pdcp_lane_release #(
 
   assign take_fill = (state == IDLE) && pick_valid && !dirty && fill_valid && (fill_ctx == pick);
 
+  // take the next word of a walk from an op of the context in the update stage
+  logic take_seen;
+
+  assign take_seen = (state == WALK) && !word_ok && !dirty && fill_seen && (fill_ctx == ctx) && (fill_half == rp[6]);
+
   always_comb begin
     fill_bits = fill_word;
+    if (park_valid && (park_bm_addr == {fill_ctx, fill_half})) begin
+      fill_bits[park_bm_bit] = 1'b1;
+    end
     if (bw_now_valid && (bw_now_addr == {fill_ctx, fill_half})) begin
       fill_bits = (fill_bits & ~bw_now_clr) | bw_now_set;
     end
@@ -327,7 +366,7 @@ module pdcp_lane_release #(
       word_bits     <= '0;
       clear_pending <= '0;
     end else begin
-      if (take_fill) begin
+      if (take_fill || take_seen) begin
         word_valid <= 1'b1;
         word_ctx   <= fill_ctx;
         word_half  <= fill_half;
@@ -339,6 +378,12 @@ module pdcp_lane_release #(
         loaded = bm_rd_data;
         if (bw_prev_valid && (bw_prev_addr == {ctx, rp[6]})) begin
           loaded = (loaded & ~bw_prev_clr) | bw_prev_set;
+        end
+        if (def_valid && (def_addr == {ctx, rp[6]})) begin
+          loaded = loaded | def_set;
+        end
+        if (park_valid && (park_bm_addr == {ctx, rp[6]})) begin
+          loaded[park_bm_bit] = 1'b1;
         end
         if (bw_now_valid && (bw_now_addr == {ctx, rp[6]})) begin
           loaded = (loaded & ~bw_now_clr) | bw_now_set;
@@ -380,7 +425,7 @@ module pdcp_lane_release #(
     end else begin
       if ((state == IDLE) && pick_valid && !dirty) begin
         hw_valid <= 1'b0;
-      end else if ((state == WAIT_HANDLE) && hd_rd_valid) begin
+      end else if (hd_ok) begin
         hw_valid <= 1'b1;
         hw_bank  <= rp[3:2];
         hw_addr  <= {ctx, rp[6:4]};
@@ -402,7 +447,7 @@ module pdcp_lane_release #(
     end else begin
       ev_valid <= release_now;
       ev_data  <= {1'b0, ctx_egress[ctx], 4'd1, 4'd0, 1'b0, ctx_owner[ctx], 2'b00, 12'd0, rp_count, 32'd0,
-                   park_same_slot ? park_handle : hw_data[rp[1:0]]};
+                   park_same_slot ? park_handle : (hw_ok ? hw_data[rp[1:0]] : hd_rd_data[rp[1:0]])};
     end
   end
 
