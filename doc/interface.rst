@@ -64,7 +64,7 @@ but registers, and the engine never lowers ``valid`` before a transfer.
      - scan shift enable, scan test mode (low in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 64, 64
+     - 86, 86
      - scan chain ends (tied low in the RTL, connected by the scan step)
 
 ``scan_mode`` must be low in functional use. While it is high the reset
@@ -532,7 +532,7 @@ register.
      - the memory clear after reset has ended
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12, 12
+     - 16, 16
      - scan chain ends
 
 .. list-table:: Ports of ``pdcp_delivery``
@@ -577,14 +577,14 @@ register.
      - the memory clear after reset has ended
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
+     - 14, 14
      - scan chain ends
 
 In the RTL every partition ties its ``scan_out`` low and the top passes the
 partitions' slices through, so every scan output reads 0 until the scan step
 stitches the chains. The top's own scan chains take ``scan_in[7:0]`` and ``scan_out[7:0]``, one of
-them for the ``tb_clk`` domain. Lane ``k`` takes bits ``8 + 12k`` to ``19 +
-12k`` and delivery bits 56 to 63.
+them for the ``tb_clk`` domain. Lane ``k`` takes bits ``8 + 16k`` to ``23 +
+16k`` and delivery bits 72 to 85.
 
 Latency and rate
 ----------------

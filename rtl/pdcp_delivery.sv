@@ -5,8 +5,8 @@ module pdcp_delivery (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [13:0]  scan_in,
+  output logic [13:0]  scan_out,
 
   input  logic         rel0_valid,
   output logic         rel0_ready,
@@ -171,7 +171,7 @@ module pdcp_delivery (
   end
 
   assign init_done = init_done_port;
-  assign scan_out  = 8'd0;
+  assign scan_out  = 14'd0;
 
   // gather the lane ports
   assign rel_valid = {rel3_valid, rel2_valid, rel1_valid, rel0_valid};

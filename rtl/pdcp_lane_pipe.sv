@@ -45,6 +45,15 @@ module pdcp_lane_pipe #(
   output logic                          eng_clr_grant,
   input  logic                          eng_in_stop,
   input  logic [4:0]                    eng_ctx,
+  input  logic                          eng_en,
+  input  logic                          eng_rp_inc,
+  input  logic                          eng_deliv_inc,
+  input  logic                          eng_rp_jump,
+  input  logic [17:0]                   eng_rp_value,
+  input  logic [31:0]                   eng_deliv_value,
+  input  logic [31:0]                   eng_reord_value,
+  input  logic                          eng_arm,
+  input  logic                          eng_flush_free,
   input  logic                          eng_word_valid,
   input  logic [4:0]                    eng_word_ctx,
   input  logic                          eng_word_half,
@@ -165,6 +174,26 @@ module pdcp_lane_pipe #(
     return word;
   endfunction
 
+  // compare two COUNTs through a tree of 4-bit groups
+  function automatic logic above(
+    input logic [31:0] a,
+    input logic [31:0] b
+  );
+    logic [7:0] gt;
+    logic [7:0] eq;
+    for (int g = 0; g < 8; g++) begin
+      gt[g] = a[4*g +: 4] > b[4*g +: 4];
+      eq[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int g = 0; g < 8; g = g + 2 * span) begin
+        gt[g] = gt[g + span] | (eq[g + span] & gt[g]);
+        eq[g] = eq[g + span] & eq[g];
+      end
+    end
+    return gt[0];
+  endfunction
+
   typedef struct packed {
     logic                valid;
     logic [OP_WIDTH-1:0] op;
@@ -181,7 +210,9 @@ module pdcp_lane_pipe #(
   logic [63:0]  s5_word;
   logic [127:0] s6_state;
   logic [63:0]  s6_word;
+  logic [NUM_CONTEXTS-1:0] s5_sel;
   logic [NUM_CONTEXTS-1:0] s6_sel;
+  logic [NUM_CONTEXTS-1:0] s7_sel;
   logic         fwd6;
   logic         s6_owned_in;
   logic [4:0]   s6_ctx_in;
@@ -399,6 +430,7 @@ module pdcp_lane_pipe #(
       s6       <= '0;
       s5_state <= '0;
       s5_word  <= '0;
+      s5_sel   <= '0;
       s6_state <= '0;
       s6_word  <= '0;
       s6_sel   <= '0;
@@ -412,6 +444,8 @@ module pdcp_lane_pipe #(
       s5.ctx   <= s4_ctx;
       s5_state <= s4_state;
       s5_word  <= s4_word;
+      s5_sel   <= '0;
+      s5_sel[s4_ctx] <= 1'b1;
 
       s6       <= s5;
       s6.valid <= s5.valid && !squash;
@@ -433,7 +467,6 @@ module pdcp_lane_pipe #(
   logic [17:0]  sn;
   logic [1:0]   kind;
   logic         c_owned;
-  logic [8:0]   c_owner;
   logic [31:0]  c_deliv;
   logic [17:0]  c_rp;
   logic [17:0]  c_next;
@@ -495,14 +528,8 @@ module pdcp_lane_pipe #(
   assign s6_ctx_valid = s6.valid && owned;
   assign s6_ctx       = cx;
 
-  // read the context entry through the one-hot select
+  // read the flags of the context entry through the one-hot select
   always_comb begin
-    c_owned    = 1'b0;
-    c_owner    = '0;
-    c_deliv    = '0;
-    c_rp       = '0;
-    c_next     = '0;
-    c_reord    = '0;
     c_armed    = 1'b0;
     c_arm_pend = 1'b0;
     c_gen      = '0;
@@ -511,12 +538,6 @@ module pdcp_lane_pipe #(
     c_ooo      = 1'b0;
     c_parked   = '0;
     for (int i = 0; i < NUM_CONTEXTS; i++) begin
-      c_owned    = c_owned    | (s6_sel[i] & ctx_owned[i]);
-      c_owner    = c_owner    | ({9{s6_sel[i]}} & ctx_owner[i]);
-      c_deliv    = c_deliv    | ({32{s6_sel[i]}} & ctx_deliv[i]);
-      c_rp       = c_rp       | ({18{s6_sel[i]}} & ctx_rp[i]);
-      c_next     = c_next     | ({18{s6_sel[i]}} & ctx_next[i]);
-      c_reord    = c_reord    | ({32{s6_sel[i]}} & ctx_reord[i]);
       c_armed    = c_armed    | (s6_sel[i] & ctx_armed[i]);
       c_arm_pend = c_arm_pend | (s6_sel[i] & ctx_arm_pend[i]);
       c_gen      = c_gen      | ({4{s6_sel[i]}} & ctx_gen[i]);
@@ -527,18 +548,52 @@ module pdcp_lane_pipe #(
     end
   end
 
-  assign live_ok = c_owned && (c_owner == bearer);
-
   // window of the bearer
   assign w_deliv = owned ? c_deliv : st[ST_DELIV +: 32];
-  assign w_next  = owned ? (c_deliv + {14'd0, ahead}) : st[ST_NEXT +: 32];
+  assign w_next  = owned ? {c_deliv[31:18] + {13'd0, c_next < c_deliv[17:0]}, c_next} : st[ST_NEXT +: 32];
   assign w_reord = owned ? c_reord : st[ST_REORD +: 32];
 
   // derive COUNT from the signed SN distance
-  assign diff   = sn - w_deliv[17:0];
-  assign distance   = st[ST_SN18] ? {{14{diff[17]}}, diff} : {{20{diff[11]}}, diff[11:0]};
-  assign count  = w_deliv + distance;
-  assign count1 = count + 32'd1;
+  assign diff     = sn - w_deliv[17:0];
+  assign distance = st[ST_SN18] ? {{14{diff[17]}}, diff} : {{20{diff[11]}}, diff[11:0]};
+
+  // build COUNT from the SN and the high bits of RX_DELIV
+  // The high bits are those of RX_DELIV, one step lower or higher where the
+  // signed distance crosses an SN wrap, so no 32-bit sum follows the distance.
+  logic [31:0] sn_unit;
+  logic [31:0] sn_mask;
+  logic [31:0] deliv_down;
+  logic [31:0] deliv_up;
+  logic [31:0] deliv_up2;
+  logic        sn_wrapped;
+  logic        sn_last;
+  logic [17:0] sn_step;
+
+  assign sn_unit    = st[ST_SN18] ? 32'h0004_0000 : 32'h0000_1000;
+  assign sn_mask    = st[ST_SN18] ? 32'h0003_ffff : 32'h0000_0fff;
+  assign deliv_down = w_deliv - sn_unit;
+  assign deliv_up   = w_deliv + sn_unit;
+  assign deliv_up2  = w_deliv + {sn_unit[30:0], 1'b0};
+  assign sn_wrapped = st[ST_SN18] ? (sn < w_deliv[17:0]) : (sn[11:0] < w_deliv[11:0]);
+  assign sn_last    = st[ST_SN18] ? (sn == 18'h3ffff) : (sn[11:0] == 12'hfff);
+  assign sn_step    = sn + 18'd1;
+
+  always_comb begin
+    logic [31:0] high;
+    logic [31:0] high1;
+    if (stale && !sn_wrapped) begin
+      high  = deliv_down;
+      high1 = sn_last ? w_deliv : deliv_down;
+    end else if (!stale && sn_wrapped) begin
+      high  = deliv_up;
+      high1 = sn_last ? deliv_up2 : deliv_up;
+    end else begin
+      high  = w_deliv;
+      high1 = sn_last ? deliv_up : w_deliv;
+    end
+    count  = (high & ~sn_mask) | ({14'd0, sn} & sn_mask);
+    count1 = (high1 & ~sn_mask) | ({14'd0, sn_step} & sn_mask);
+  end
 
   // compare through distances so that no compare waits for COUNT
   // recover the window distances from the low bits of RP and RX_NEXT
@@ -552,7 +607,7 @@ module pdcp_lane_pipe #(
   assign successors     = |ahead[17:1];
   assign next_moves     = distance[17:0] >= ahead;
   assign next_new       = next_moves ? count1 : w_next;
-  assign deliv_ge_reord = w_deliv >= w_reord;
+  assign deliv_ge_reord = !above(w_reord, w_deliv);
   assign deliv_lt_next  = ahead != 18'd0;
   assign deliv_eq_next  = ahead == 18'd0;
   assign slot_set       = word[sn[5:0]];
@@ -569,18 +624,76 @@ module pdcp_lane_pipe #(
   assign tgt_bank = sn[3:2];
   assign tgt_addr = {tgt_ctx, sn[6:4]};
 
+  // pick the free context for an allocation a cycle ahead
+  // The two lowest free contexts are registered. The first is used unless
+  // the last cycle took it, and a context freed in the last cycle stands in
+  // when neither is left.
+  logic                    first_valid;
+  logic [4:0]              first_ctx;
+  logic                    second_valid;
+  logic [4:0]              second_ctx;
+  logic                    first_q_valid;
+  logic [4:0]              first_q;
+  logic                    second_q_valid;
+  logic [4:0]              second_q;
+  logic                    freed_q_valid;
+  logic [4:0]              freed_q;
+  logic                    took_q;
+  logic [4:0]              took_ctx_q;
+  logic                    took_first;
+
   always_comb begin
-    free_any      = 1'b0;
-    free_pick_any = '0;
-    free_sel      = '0;
+    first_valid  = 1'b0;
+    first_ctx    = '0;
+    second_valid = 1'b0;
+    second_ctx   = '0;
     for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
       if (!ctx_owned[i]) begin
-        free_any      = 1'b1;
-        free_pick_any = 5'(i);
-        free_sel      = '0;
-        free_sel[i]   = 1'b1;
+        second_valid = first_valid;
+        second_ctx   = first_ctx;
+        first_valid  = 1'b1;
+        first_ctx    = 5'(i);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_q_valid  <= 1'b0;
+      first_q        <= '0;
+      second_q_valid <= 1'b0;
+      second_q       <= '0;
+      freed_q_valid  <= 1'b0;
+      freed_q        <= '0;
+      took_q         <= 1'b0;
+      took_ctx_q     <= '0;
+    end else begin
+      first_q_valid  <= first_valid;
+      first_q        <= first_ctx;
+      second_q_valid <= second_valid;
+      second_q       <= second_ctx;
+      freed_q_valid  <= (upd_en && upd_free) || (eng_en && eng_flush_free);
+      freed_q        <= (upd_en && upd_free) ? cx : eng_ctx;
+      took_q         <= upd_en && upd_alloc;
+      took_ctx_q     <= free_pick_any;
+    end
+  end
+
+  assign took_first = took_q && (took_ctx_q == first_q);
+
+  always_comb begin
+    if (first_q_valid && !took_first) begin
+      free_any      = 1'b1;
+      free_pick_any = first_q;
+    end else if (second_q_valid && took_first) begin
+      free_any      = 1'b1;
+      free_pick_any = second_q;
+    end else begin
+      free_any      = freed_q_valid;
+      free_pick_any = freed_q;
+    end
+    free_sel = '0;
+    free_sel[free_pick_any] = 1'b1;
   end
 
   always_comb begin
@@ -683,7 +796,7 @@ module pdcp_lane_pipe #(
         upd_en       = 1'b1;
         upd_expire   = 1'b1;
         upd_work_set = 1'b1;
-        upd_deliv_we = c_reord > c_deliv;
+        upd_deliv_we = above(c_reord, c_deliv);
         upd_deliv    = c_reord;
       end
     end else if (s6.inj == 2'(INJ_FREE)) begin
@@ -873,6 +986,142 @@ module pdcp_lane_pipe #(
     s6_sel_in[s6_ctx_in] = 1'b1;
   end
 
+  // read the window of the next op's context a cycle early
+  // The registers hold the entry as it is when that op updates, so every write
+  // of this cycle to that entry, by this op or by the engine, is forwarded with
+  // the context table's own priorities. Where this op sets the next op's
+  // context, the entry is this op's own or one it takes now.
+  logic         fwd_ctx;
+  logic [NUM_CONTEXTS-1:0] early_sel;
+  logic         early_owned;
+  logic         early_live;
+  logic [31:0]  early_deliv;
+  logic [17:0]  early_rp;
+  logic [17:0]  early_next;
+  logic [31:0]  early_reord;
+  logic         upd_hit;
+  logic         eng_hit;
+  logic         next_owned;
+  logic         next_live;
+  logic [31:0]  next_deliv;
+  logic [17:0]  next_rp;
+  logic [17:0]  next_next;
+  logic [31:0]  next_reord;
+
+  assign fwd_ctx   = fwd6 && (s5.inj == 2'(INJ_NONE));
+  assign early_sel = (s5_fwd7 && (s5.inj == 2'(INJ_NONE))) ? s7_sel : s5_sel;
+
+  // select the entry one-hot and compare every owner with the bearer at once
+  always_comb begin
+    early_owned = 1'b0;
+    early_live  = 1'b0;
+    early_deliv = '0;
+    early_rp    = '0;
+    early_next  = '0;
+    early_reord = '0;
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      early_owned = early_owned | (early_sel[i] & ctx_owned[i]);
+      early_live  = early_live  | (early_sel[i] & ctx_owned[i] & (ctx_owner[i] == s5.op[90:82]));
+      early_deliv = early_deliv | ({32{early_sel[i]}} & ctx_deliv[i]);
+      early_rp    = early_rp    | ({18{early_sel[i]}} & ctx_rp[i]);
+      early_next  = early_next  | ({18{early_sel[i]}} & ctx_next[i]);
+      early_reord = early_reord | ({32{early_sel[i]}} & ctx_reord[i]);
+    end
+  end
+
+  always_comb begin
+    logic [31:0] base_deliv;
+    logic [17:0] base_rp;
+    logic [17:0] base_next;
+    logic [31:0] base_reord;
+    if (fwd_ctx) begin
+      upd_hit    = upd_en;
+      eng_hit    = eng_en && (eng_ctx == rec_ctx);
+      base_deliv = c_deliv;
+      base_rp    = c_rp;
+      base_next  = c_next;
+      base_reord = c_reord;
+    end else begin
+      upd_hit    = upd_en && (upd_alloc ? (free_pick_any == s5_ctx) : (cx == s5_ctx));
+      eng_hit    = eng_en && (eng_ctx == s5_ctx);
+      base_deliv = early_deliv;
+      base_rp    = early_rp;
+      base_next  = early_next;
+      base_reord = early_reord;
+    end
+
+    if (upd_hit && upd_alloc) begin
+      next_deliv = upd_init_deliv;
+    end else if (upd_hit && upd_deliv_we) begin
+      next_deliv = upd_deliv;
+    end else if (eng_hit && eng_deliv_inc) begin
+      next_deliv = eng_deliv_value;
+    end else begin
+      next_deliv = base_deliv;
+    end
+
+    if (upd_hit && upd_alloc) begin
+      next_rp = upd_init_deliv[17:0];
+    end else if (upd_hit && upd_rp_we) begin
+      next_rp = upd_deliv[17:0];
+    end else if (eng_hit && (eng_rp_jump || eng_rp_inc)) begin
+      next_rp = eng_rp_value;
+    end else begin
+      next_rp = base_rp;
+    end
+
+    if (upd_hit && upd_next_we) begin
+      next_next = upd_next;
+    end else if (upd_hit && upd_alloc) begin
+      next_next = upd_init_deliv[17:0];
+    end else begin
+      next_next = base_next;
+    end
+
+    if (upd_hit && upd_arm) begin
+      next_reord = upd_reord;
+    end else if (eng_hit && eng_arm) begin
+      next_reord = eng_reord_value;
+    end else if (upd_hit && upd_alloc) begin
+      next_reord = upd_init_deliv;
+    end else begin
+      next_reord = base_reord;
+    end
+
+    // ownership, and whether the next op's bearer is the owner
+    if (fwd_ctx) begin
+      next_owned = rec_owned && !(eng_hit && eng_flush_free);
+      next_live  = next_owned;
+    end else if (upd_hit && upd_alloc) begin
+      next_owned = 1'b1;
+      next_live  = s5.op[90:82] == bearer;
+    end else if ((upd_hit && upd_free) || (eng_hit && eng_flush_free)) begin
+      next_owned = 1'b0;
+      next_live  = 1'b0;
+    end else begin
+      next_owned = early_owned;
+      next_live  = early_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_owned <= 1'b0;
+      live_ok <= 1'b0;
+      c_deliv <= '0;
+      c_rp    <= '0;
+      c_next  <= '0;
+      c_reord <= '0;
+    end else begin
+      c_owned <= next_owned;
+      live_ok <= next_live;
+      c_deliv <= next_deliv;
+      c_rp    <= next_rp;
+      c_next  <= next_next;
+      c_reord <= next_reord;
+    end
+  end
+
   assign squash   = hold;
   assign commit   = s6.valid && !hold;
   assign rewind   = squash;
@@ -909,6 +1158,7 @@ module pdcp_lane_pipe #(
       s7_state      <= '0;
       s7_owned      <= 1'b0;
       s7_ctx        <= '0;
+      s7_sel        <= '0;
       s8_rec_valid  <= 1'b0;
       s8_bearer     <= '0;
       s8_state      <= '0;
@@ -934,6 +1184,7 @@ module pdcp_lane_pipe #(
       s7_state      <= st_new;
       s7_owned      <= rec_owned;
       s7_ctx        <= rec_ctx;
+      s7_sel        <= upd_alloc ? free_sel : s6_sel;
       s8_rec_valid  <= s7_rec_valid;
       s8_bearer     <= s7_bearer;
       s8_state      <= s7_state;

@@ -52,6 +52,10 @@ module pdcp_lane_release #(
   input  logic [63:0]                   fill_word,
   input  logic                          s6_ctx_valid,
   input  logic [4:0]                    s6_ctx,
+  input  logic                          upd_en,
+  input  logic                          upd_deliv_we,
+  input  logic                          upd_rp_we,
+  input  logic [31:0]                   upd_deliv,
 
   // bitmap read and write
   output logic                          bm_rd_req,
@@ -93,6 +97,26 @@ module pdcp_lane_release #(
   output logic [129:0]                  ev_data
 );
 
+  // compare two COUNTs through a tree of 4-bit groups
+  function automatic logic above(
+    input logic [31:0] a,
+    input logic [31:0] b
+  );
+    logic [7:0] gt;
+    logic [7:0] eq;
+    for (int g = 0; g < 8; g++) begin
+      gt[g] = a[4*g +: 4] > b[4*g +: 4];
+      eq[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int g = 0; g < 8; g = g + 2 * span) begin
+        gt[g] = gt[g + span] | (eq[g + span] & gt[g]);
+        eq[g] = eq[g + span] & eq[g];
+      end
+    end
+    return gt[0];
+  endfunction
+
   typedef enum logic [2:0] {
     IDLE,
     WALK,
@@ -117,7 +141,6 @@ module pdcp_lane_release #(
 
   logic [17:0]     rp;
   logic [31:0]     rp_count;
-  logic [17:0]     rp_offset;
   logic            at_deliv;
   logic            has_next;
   logic [31:0]     deliv;
@@ -137,20 +160,59 @@ module pdcp_lane_release #(
   logic [5:0]      park_bm_bit;
   logic            park_hits_word;
 
-  assign rp       = ctx_rp[ctx];
-  assign deliv    = ctx_deliv[ctx];
-  assign next     = ctx_next[ctx];
-  assign reord    = ctx_reord[ctx];
-  assign armed    = ctx_armed[ctx];
-  assign flushing = ctx_flush[ctx];
-  assign work     = ctx_work[ctx];
-  assign parked   = ctx_parked[ctx];
+  // read the engine's context entry through two one-hot selects
+  // The walk's fields have a select of their own, so that neither copy drives
+  // every bit of the entry.
+  logic [NUM_CONTEXTS-1:0] walk_sel;
+  logic [NUM_CONTEXTS-1:0] info_sel;
+  logic [NUM_CONTEXTS-1:0] pick_sel;
+  logic                    egress;
+  logic [8:0]              owner;
+
+  always_comb begin
+    parked   = '0;
+    flushing = 1'b0;
+    next     = '0;
+    reord    = '0;
+    armed    = 1'b0;
+    work     = 1'b0;
+    egress   = 1'b0;
+    owner    = '0;
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      parked   = parked   | ({8{walk_sel[i]}} & ctx_parked[i]);
+      flushing = flushing | (walk_sel[i] & ctx_flush[i]);
+      next     = next     | ({18{info_sel[i]}} & ctx_next[i]);
+      reord    = reord    | ({32{info_sel[i]}} & ctx_reord[i]);
+      armed    = armed    | (info_sel[i] & ctx_armed[i]);
+      work     = work     | (info_sel[i] & ctx_work[i]);
+      egress   = egress   | (info_sel[i] & ctx_egress[i]);
+      owner    = owner    | ({9{info_sel[i]}} & ctx_owner[i]);
+    end
+  end
 
   // The table keeps RP and RX_NEXT as their low 18 bits. Both stay within
   // 2^17 of RX_DELIV (the SN distance bounds RX_NEXT, and RP trails RX_DELIV
   // by at most one expiry jump), so the low bits give the full values.
-  assign rp_offset     = rp - deliv[17:0];
-  assign rp_count      = deliv + {{14{rp_offset[17]}}, rp_offset};
+  // RP lies within 2^17 of RX_DELIV on either side, so the high bits of its
+  // COUNT are those of RX_DELIV, one step off where the low bits wrap.
+  logic [17:0] rp_offset;
+  logic        rp_wrap;
+  logic [13:0] rp_high;
+
+  assign rp_offset = rp - deliv[17:0];
+  assign rp_wrap   = rp < deliv[17:0];
+
+  always_comb begin
+    if (rp_offset[17] && !rp_wrap) begin
+      rp_high = deliv[31:18] - 14'd1;
+    end else if (!rp_offset[17] && rp_wrap) begin
+      rp_high = deliv[31:18] + 14'd1;
+    end else begin
+      rp_high = deliv[31:18];
+    end
+  end
+
+  assign rp_count      = {rp_high, rp};
   assign at_deliv      = rp == deliv[17:0];
   assign has_next      = next != deliv[17:0];
 
@@ -193,11 +255,14 @@ module pdcp_lane_release #(
 
   always_comb begin
     pick_valid = 1'b0;
-    pick = '0;
+    pick       = '0;
+    pick_sel   = '0;
     for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
       if (pick_cand[i]) begin
-        pick_valid = 1'b1;
-        pick = 5'(i);
+        pick_valid  = 1'b1;
+        pick        = 5'(i);
+        pick_sel    = '0;
+        pick_sel[i] = 1'b1;
       end
     end
   end
@@ -269,12 +334,12 @@ module pdcp_lane_release #(
             state_next = WALK;
           end else if (!work) begin
             state_next = IDLE;
-          end else begin
+          end else if (stop_calm) begin
             // apply the timer rules once the drain has ended
             eng_en       = 1'b1;
-            eng_stop     = armed && (deliv >= reord);
-            eng_arm      = (!armed || (deliv >= reord)) && has_next;
-            eng_free_req = !has_next;
+            eng_stop     = armed && stop_reached;
+            eng_arm      = (!armed || stop_reached) && stop_has_next;
+            eng_free_req = !stop_has_next;
             eng_work_clr = 1'b1;
             state_next   = IDLE;
           end
@@ -306,12 +371,80 @@ module pdcp_lane_release #(
     end
   end
 
+  // register the timer figures of the stop a cycle ahead
+  // RX_NEXT lies less than 2^17 above RX_DELIV, so its high bits are those of
+  // RX_DELIV, plus one where the low bits have wrapped.
+  // They hold in STOP only if no op of the context passed the update stage in
+  // the cycle before, so the stop waits one cycle after such an op. The walk
+  // writes nothing in the cycle that enters STOP.
+  logic        stop_calm;
+  logic        stop_reached;
+  logic        stop_has_next;
+  logic [31:0] stop_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_calm     <= 1'b0;
+      stop_reached  <= 1'b0;
+      stop_has_next <= 1'b0;
+      stop_next     <= '0;
+    end else begin
+      stop_calm     <= ((state == WALK) || (state == STOP)) && !yield;
+      stop_reached  <= !above(reord, deliv);
+      stop_has_next <= has_next;
+      stop_next     <= {deliv[31:18] + {13'd0, next < deliv[17:0]}, next};
+    end
+  end
+
+  // keep RP and RX_DELIV of the engine's context in registers
+  // Besides the engine, only an op of the context in the update stage writes
+  // them, and the copies take that write as the table does.
+  logic        take_ctx;
+  logic        load_upd;
+  logic        keep_upd;
+  logic [17:0] pick_rp;
+  logic [31:0] pick_deliv;
+
+  assign take_ctx = (state == IDLE) && pick_valid && !dirty;
+  assign load_upd = s6_ctx_valid && (s6_ctx == pick) && upd_en;
+  assign keep_upd = yield && upd_en;
+
+  always_comb begin
+    pick_rp    = '0;
+    pick_deliv = '0;
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      pick_rp    = pick_rp    | ({18{pick_sel[i]}} & ctx_rp[i]);
+      pick_deliv = pick_deliv | ({32{pick_sel[i]}} & ctx_deliv[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rp    <= '0;
+      deliv <= '0;
+    end else if (take_ctx) begin
+      rp    <= (load_upd && upd_rp_we) ? upd_deliv[17:0] : pick_rp;
+      deliv <= (load_upd && upd_deliv_we) ? upd_deliv : pick_deliv;
+    end else begin
+      if (keep_upd && upd_rp_we) begin
+        rp <= upd_deliv[17:0];
+      end else if (eng_en && (eng_rp_jump || eng_rp_inc)) begin
+        rp <= eng_rp_value;
+      end
+      if (keep_upd && upd_deliv_we) begin
+        deliv <= upd_deliv;
+      end else if (eng_en && eng_deliv_inc) begin
+        deliv <= eng_deliv_value;
+      end
+    end
+  end
+
   // request the bitmap port a cycle ahead so the input issue sees a register
   assign bm_rd_req        = state == READ_BITMAP;
   assign eng_ctx          = ctx;
   assign eng_rp_value     = eng_rp_jump ? deliv[17:0] : rp + 18'd1;
   assign eng_deliv_value  = deliv + 32'd1;
-  assign eng_reord_value  = deliv + {14'd0, next - deliv[17:0]};
+  assign eng_reord_value  = stop_next;
   assign eng_parked_value = parked - 8'd1;
   assign bm_rd_addr = {ctx, rp[6]};
   assign hd_rd_bank = prefetch ? rp_step[3:2] : rp[3:2];
@@ -324,14 +457,18 @@ module pdcp_lane_release #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      ctx   <= '0;
-      ooo   <= 1'b0;
+      state    <= IDLE;
+      ctx      <= '0;
+      walk_sel <= '0;
+      info_sel <= '0;
+      ooo      <= 1'b0;
     end else begin
       state <= state_next;
       if ((state == IDLE) && pick_valid && !dirty) begin
-        ctx <= pick;
-        ooo <= ctx_ooo[pick];
+        ctx      <= pick;
+        walk_sel <= pick_sel;
+        info_sel <= pick_sel;
+        ooo      <= ctx_ooo[pick];
       end
     end
   end
@@ -446,7 +583,7 @@ module pdcp_lane_release #(
       ev_data  <= '0;
     end else begin
       ev_valid <= release_now;
-      ev_data  <= {1'b0, ctx_egress[ctx], 4'd1, 4'd0, 1'b0, ctx_owner[ctx], 2'b00, 12'd0, rp_count, 32'd0,
+      ev_data  <= {1'b0, egress, 4'd1, 4'd0, 1'b0, owner, 2'b00, 12'd0, rp_count, 32'd0,
                    park_same_slot ? park_handle : (hw_ok ? hw_data[rp[1:0]] : hd_rd_data[rp[1:0]])};
     end
   end
