@@ -117,7 +117,9 @@ owns a context, the context table is the only copy of its window that the update
 stage uses. The release engine walks a context from its release pointer,
 delivers each parked handle, clears its bit and moves RX_DELIV over the run of
 parked slots that follows. It writes the context table directly and takes no
-pipeline slot.
+pipeline slot. The update cycle starts from registers only: the owning
+context's window is read in cycle 5 into registers, with that cycle's writes
+by the op ahead and by the engine forwarded in.
 
 Bearer state is 128 bits a bearer in two 64-bit halves. The bank is
 ``index[8:7]`` of the lane-local bearer index and the address ``index[6:0]``.
