@@ -1,0 +1,78 @@
+# Engine top, functional mode
+
+# Core clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Time-base clock
+create_clock -name tb_clk -period 8000 [get_ports tb_clk]
+set_clock_uncertainty -setup 35 [get_clocks tb_clk]
+set_clock_uncertainty -hold 8 [get_clocks tb_clk]
+
+# Hold scan off in functional use
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Derate the SRAM macros by 10%, since they have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+
+# Drivers and loads of the packet processor
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Ingress legs
+set ingress_inputs [get_ports {ing_a_valid ing_a_data[*] ing_b_valid ing_b_data[*]}]
+set_input_delay {*}$outside -max 420 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 450 [get_ports {ing_a_ready ing_b_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {ing_a_ready ing_b_ready}]
+
+# Egress streams
+set egress_outputs [get_ports {egr_0_valid egr_0_data[*] egr_1_valid egr_1_data[*]}]
+set_output_delay {*}$outside -max 450 $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs
+set_input_delay {*}$outside -max 420 [get_ports {egr_0_ready egr_1_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {egr_0_ready egr_1_ready}]
+
+# Exception stream
+set exception_outputs [get_ports {exc_valid exc_data[*]}]
+set_output_delay {*}$outside -max 600 $exception_outputs
+set_output_delay {*}$outside -min 0 $exception_outputs
+set_input_delay {*}$outside -max 420 [get_ports exc_ready]
+set_input_delay {*}$outside -min 0 [get_ports exc_ready]
+
+# Scan chain ends
+# Scan ports carry the ingress budgets in functional mode too, so that no
+# endpoint is left without a constraint once the chains are stitched.
+set_input_delay {*}$outside -max 420 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Time-base tick
+# The tick is the only signal from tb_clk to clk. It is a level one tb_clk
+# cycle (8 ns) wide into a two-flop synchronizer, so only its delay matters.
+# Bound it to one clk period so that the synchronizer samples it within a
+# cycle of its launch, and drop the hold check, which is meaningless between
+# asynchronous clocks.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
+
+# Resets
+# rst_n and tb_rst_n assert asynchronously and are released through a
+# synchronizer in every level. Bound their paths to the synchronizers' clear
+# pins to one core period instead of a recovery check against a port delay,
+# and drop the hold check, because a release is resampled twice before any
+# register sees it.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n tb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n tb_rst_n}]

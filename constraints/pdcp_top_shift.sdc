@@ -1,0 +1,50 @@
+# Engine top, scan shift
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name tb_clk -period 10000 [get_ports tb_clk]
+set_clock_uncertainty -setup 35 [get_clocks tb_clk]
+set_clock_uncertainty -hold 8 [get_clocks tb_clk]
+
+# Hold scan_mode and scan_en high while shifting
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Derate the SRAM macros by 10%, since they have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+
+# Drivers and loads of the tester
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Tester ports of the core clock
+# Every port takes 40% of the shift period (4000 ps) outside. scan_mode
+# bypasses the reset synchronizers, so the tester drives rst_n as a
+# synchronous input here.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports -filter "direction == input" {ing_* egr_* exc_* scan_in* rst_n}]
+set core_outputs [get_ports -filter "direction == output" {ing_* egr_* exc_* scan_out*}]
+set_input_delay {*}$outside -max 4000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 4000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Tester ports of the time-base clock
+set tb_outside [at_mean_arrival tb_clk]
+set_input_delay {*}$tb_outside -max 4000 [get_ports tb_rst_n]
+set_input_delay {*}$tb_outside -min 0 [get_ports tb_rst_n]
+
+# Time-base tick
+# The tick crossing stays asynchronous while the tester runs both clocks.
+# Bound it to one functional core period and drop its hold check, as in the
+# functional mode.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
