@@ -1,0 +1,255 @@
+# Floorplan and placement of the three levels with laypnr in the stock flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PNR_TOOL := /usr/local/bin/laypnr
+export PNR_VTS ?= $(if $(SYNTH_VTS),$(SYNTH_VTS),RVT LVT)
+export PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*
+PNR_CORES := 4
+PNR_LEVELS := pdcp_lane pdcp_delivery pdcp_top
+pnr_netlist = $(if $(PNR_NETLIST_$(1)),$(PNR_NETLIST_$(1)),build/$(1)/synth/$(1).v)
+
+.PHONY: place-lane place-delivery place-top floorplan-lane floorplan-delivery floorplan-top
+.PHONY: abstract-lane abstract-delivery pnr-pictures FORCE
+.PHONY: check-floorplan-lane check-floorplan-delivery check-floorplan-top
+.PHONY: congestion-lane congestion-delivery congestion-top ir-lane ir-delivery
+
+# Run a level's targets under a lock of the level, so that a second make
+# waits for the first and then finds the stages up to date
+PNR_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+pnr_locked = @mkdir -p build/$(1) && flock build/$(1)/pnr.lock \
+  $(MAKE) --no-print-directory -f $(PNR_MAKEFILE) PNR_VTS="$(PNR_VTS)" $(2)
+
+place-lane: $(call pnr_netlist,pdcp_lane)
+	$(call pnr_locked,pdcp_lane,build/pdcp_lane/place/checks.ok)
+place-delivery: $(call pnr_netlist,pdcp_delivery)
+	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/place/checks.ok)
+place-top: $(call pnr_netlist,pdcp_top) abstract-lane abstract-delivery
+	$(call pnr_locked,pdcp_top,build/pdcp_top/place/checks.ok)
+floorplan-lane: $(call pnr_netlist,pdcp_lane)
+	$(call pnr_locked,pdcp_lane,build/pdcp_lane/floorplan/pdcp_lane.def)
+floorplan-delivery: $(call pnr_netlist,pdcp_delivery)
+	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/floorplan/pdcp_delivery.def)
+floorplan-top: $(call pnr_netlist,pdcp_top) abstract-lane abstract-delivery
+	$(call pnr_locked,pdcp_top,build/pdcp_top/floorplan/pdcp_top.def)
+check-floorplan-lane:
+	$(call pnr_locked,pdcp_lane,check-floorplan-pdcp_lane)
+check-floorplan-delivery:
+	$(call pnr_locked,pdcp_delivery,check-floorplan-pdcp_delivery)
+check-floorplan-top:
+	$(call pnr_locked,pdcp_top,check-floorplan-pdcp_top)
+congestion-lane:
+	$(call pnr_locked,pdcp_lane,congestion-pdcp_lane)
+congestion-delivery:
+	$(call pnr_locked,pdcp_delivery,congestion-pdcp_delivery)
+congestion-top:
+	$(call pnr_locked,pdcp_top,congestion-pdcp_top)
+ir-lane:
+	$(call pnr_locked,pdcp_lane,ir-pdcp_lane)
+ir-delivery:
+	$(call pnr_locked,pdcp_delivery,ir-pdcp_delivery)
+abstract-lane:
+	$(call pnr_locked,pdcp_lane,build/pdcp_lane/abstract/pdcp_lane.lef)
+abstract-delivery:
+	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/abstract/pdcp_delivery.lef)
+
+# Stock flow of one level, four threads
+pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  PDCP_ROOT=$(CURDIR) NUM_CORES=$(PNR_CORES) OPENROAD_EXE=$(PNR_TOOL) \
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)"
+pnr_results = build/$(1)/orfs/results/asap7/$(1)/base
+pnr_logs = build/$(1)/orfs/logs/asap7/$(1)/base
+
+# Stages, their steps in the stock flow, the flow's part that reads their
+# settings, and the project files that they read
+PNR_STAGES := import floorplan macros tapcell pdn global_place resize detail_place repair
+pnr_steps_import := 1_synth
+pnr_steps_floorplan := 2_1_floorplan
+pnr_steps_macros := 2_2_floorplan_macro
+pnr_steps_tapcell := 2_3_floorplan_tapcell
+pnr_steps_pdn := 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
+pnr_steps_global_place := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+pnr_steps_resize := 3_4_place_resized
+pnr_steps_detail_place := 3_5_place_dp 3_place 3_place.sdc
+pnr_steps_repair := place_repair
+pnr_part_import := synth
+pnr_part_floorplan := floorplan
+pnr_part_macros := floorplan
+pnr_part_tapcell := floorplan
+pnr_part_pdn := floorplan
+pnr_part_global_place := place
+pnr_part_resize := place
+pnr_part_detail_place := place
+pnr_part_repair := place
+pnr_files_import = $(call pnr_netlist,$(1)) constraints/$(1)_func.sdc /opt/signoff/sdc.tcl \
+  $(if $(filter pdcp_top,$(1)),$(pnr_abstract_views))
+pnr_files_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl
+pnr_files_macros = flow/macros.tcl
+pnr_files_tapcell = $(FLOW_HOME)/platforms/asap7/openRoad/tapcell.tcl
+pnr_files_pdn = flow/pdn.tcl
+pnr_files_global_place = flow/scan.tcl
+pnr_files_resize =
+pnr_files_detail_place =
+pnr_files_repair = flow/place_repair.tcl
+pnr_previous_import := -
+pnr_previous_floorplan := import
+pnr_previous_macros := floorplan
+pnr_previous_tapcell := macros
+pnr_previous_pdn := tapcell
+pnr_previous_global_place := pdn
+pnr_previous_resize := global_place
+pnr_previous_detail_place := resize
+pnr_previous_repair := detail_place
+
+pnr_abstract_views = $(foreach part,pdcp_lane pdcp_delivery,build/$(part)/abstract/$(part).lef \
+  build/$(part)/abstract/$(part)_slow.lib build/$(part)/abstract/$(part)_fast.lib)
+
+# Key each stage by content, so that the key file changes only with its inputs
+define pnr_stage
+build/$(1)/stamps/$(2).key: FORCE $(if $(filter -,$(pnr_previous_$(2))),$(call pnr_netlist,$(1)),build/$(1)/stamps/$(pnr_previous_$(2)).key)
+	@mkdir -p $$(@D)
+	@python3 tools/pnr_key.py flow/$(1)/config.mk $(pnr_part_$(2)) \
+	  $(if $(filter -,$(pnr_previous_$(2))),-,build/$(1)/stamps/$(pnr_previous_$(2)).key) $$@ \
+	  flow/$(1)/config.mk $(call pnr_files_$(2),$(1))
+
+build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2).key \
+  $(if $(filter -,$(pnr_previous_$(2))),,build/$(1)/stamps/$(pnr_previous_$(2)).done)
+	@echo "pnr: $(1) $(2), log in $(call pnr_logs,$(1))"
+	@start=$$$$(date +%s); : > build/$(1)/stamps/$(2).log; \
+	$(if $(filter import,$(2)),mkdir -p $(call pnr_results,$(1)) && \
+	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v && \
+	  cp constraints/$(1)_func.sdc $(call pnr_results,$(1))/1_2_yosys.sdc && ) \
+	for step in $(pnr_steps_$(2)); do \
+	  if [ $$$$step = place_repair ]; then \
+	    target="run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair"; \
+	  else target=do-$$$$step; fi; \
+	  $(call pnr_flow,$(1)) $$$$target >> build/$(1)/stamps/$(2).log 2>&1 \
+	    || { tail -n 40 build/$(1)/stamps/$(2).log; exit 1; }; \
+	done; \
+	$(if $(filter repair,$(2)),cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.odb; ) \
+	echo "pnr: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
+	@touch $$@
+endef
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(level),$(stage)))))
+
+# Save the floorplan and the placement as database and DEF
+define pnr_export
+build/$(1)/floorplan/$(1).def: build/$(1)/stamps/pdn.done
+	@mkdir -p $$(@D)
+	@cp $(call pnr_results,$(1))/2_floorplan.odb build/$(1)/floorplan/$(1).odb
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=export_floorplan \
+	  EXPORT_ODB=$(CURDIR)/build/$(1)/floorplan/$(1).odb EXPORT_DEF=$(CURDIR)/$$@ > build/$(1)/floorplan/export.log 2>&1 \
+	  || { tail -n 20 build/$(1)/floorplan/export.log; exit 1; }
+	@echo "pnr: $$@ written"
+
+build/$(1)/place/$(1)_gp.def: build/$(1)/stamps/global_place.done
+	@mkdir -p $$(@D)
+	@cp $(call pnr_results,$(1))/3_3_place_gp.odb build/$(1)/place/$(1)_gp.odb
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=export_gp \
+	  EXPORT_ODB=$(CURDIR)/build/$(1)/place/$(1)_gp.odb EXPORT_DEF=$(CURDIR)/$$@ > build/$(1)/place/export_gp.log 2>&1 \
+	  || { tail -n 20 build/$(1)/place/export_gp.log; exit 1; }
+	@echo "pnr: $$@ written"
+
+build/$(1)/place/$(1).def: build/$(1)/stamps/repair.done build/$(1)/place/$(1)_gp.def
+	@mkdir -p $$(@D)
+	@cp $(call pnr_results,$(1))/3_place.odb build/$(1)/place/$(1).odb
+	@cp $(call pnr_results,$(1))/3_place.sdc build/$(1)/place/$(1).sdc
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=export_place \
+	  EXPORT_ODB=$(CURDIR)/build/$(1)/place/$(1).odb EXPORT_DEF=$(CURDIR)/$$@ \
+	  EXPORT_NETLIST=$(CURDIR)/build/$(1)/place/$(1).v > build/$(1)/place/export.log 2>&1 \
+	  || { tail -n 20 build/$(1)/place/export.log; exit 1; }
+	@echo "pnr: $$@ and build/$(1)/place/$(1).v written"
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_export,$(level))))
+
+# Checks that fail a placement: constraints, legality and supplies
+# Warnings of the constraint reader name what an SDC line failed to match.
+# The check was seen to fail on a copy of the delivery SDC with an added
+# set_false_path from a port that does not exist.
+pnr_sdc_warnings = grep -hE '\[WARNING STA-[0-9]+\].*(not found|does nothing)' \
+  $(call pnr_logs,$(1))/1_synth.log $(call pnr_logs,$(1))/3_3_place_gp.log
+
+define pnr_checks
+.PHONY: check-floorplan-$(1)
+build/$(1)/place/checks.ok: build/$(1)/place/$(1).def flow/place_checks.tcl
+	@rm -f $$@
+	@echo "pnr: $(1) checks, reports in build/$(1)/place"
+	@if $(call pnr_sdc_warnings,$(1)) > build/$(1)/place/sdc_warnings.rpt; then \
+	  cat build/$(1)/place/sdc_warnings.rpt; echo "FAIL: constraints that match nothing"; exit 1; fi
+	@echo "PASS: every constraint matches"
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+	  CHECK_REPORTS=$(CURDIR)/build/$(1)/place > build/$(1)/place/place_checks.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|WNS|TNS)' build/$(1)/place/place_checks.log; \
+	  grep -q '^place checks done' build/$(1)/place/place_checks.log || { tail -n 20 build/$(1)/place/place_checks.log; exit 1; }; \
+	  exit $$$$status
+	@python3 tools/pnr_summary.py $(call pnr_logs,$(1)) build/$(1)/place/place_checks.log \
+	  | tee build/$(1)/place/timing_summary.txt
+	@touch $$@
+
+# Floorplan and scan targets of the placed level
+check-floorplan-$(1): build/$(1)/place/checks.ok scripts/check_floorplan.tcl
+	@CHECK_LEVEL=$(1) CHECK_DEF=build/$(1)/place/$(1).def CHECK_NETLIST=$(call pnr_netlist,$(1)) $(PNR_TOOL) -exit scripts/check_floorplan.tcl \
+	  > build/$(1)/place/check_floorplan.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' build/$(1)/place/check_floorplan.log; \
+	  grep -q '^check_floorplan: $(1), ' build/$(1)/place/check_floorplan.log || { tail -n 20 build/$(1)/place/check_floorplan.log; exit 1; }; \
+	  exit $$$$status
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_checks,$(level))))
+
+# Congestion of the placement by a global route, which changes nothing saved
+define pnr_congestion
+.PHONY: congestion-$(1)
+congestion-$(1): build/$(1)/place/checks.ok flow/congestion.tcl
+	@echo "pnr: $(1) global route for congestion"
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  CONGESTION_REPORT=$(CURDIR)/build/$(1)/place/congestion.rpt > build/$(1)/place/congestion.log 2>&1 \
+	  || { tail -n 20 build/$(1)/place/congestion.log; exit 1; }
+	@grep -E '^(Layer|M[0-9]|Total)|overflow|^congestion:' build/$(1)/place/congestion.log
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_congestion,$(level))))
+
+# Static IR drop of a placed partition, fed over its top grid layer
+define pnr_ir
+.PHONY: ir-$(1)
+ir-$(1): build/$(1)/place/checks.ok flow/ir.tcl
+	@echo "pnr: $(1) static IR drop"
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir \
+	  > build/$(1)/place/ir.log 2>&1 || { tail -n 20 build/$(1)/place/ir.log; exit 1; }
+	@grep -E '^(Total power|Worstcase IR drop|Percentage drop)' build/$(1)/place/ir.log
+endef
+$(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_ir,$(level))))
+
+# Abstracts of a placed partition, one corner a session, from an SDC
+# without driving cells, so that no arc counts the port's driver
+define pnr_abstract
+build/$(1)/abstract/$(1).lef: build/$(1)/place/checks.ok flow/abstract.tcl
+	@mkdir -p $$(@D)
+	@grep -v '^set_driving_cell' constraints/$(1)_func.sdc > build/$(1)/abstract/$(1)_views.sdc
+	@for corner in slow fast; do \
+	  echo "pnr: $(1) timing view at $$$$corner"; \
+	  $(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    CORNERS=$$$$corner ABSTRACT_ODB=$(CURDIR)/build/$(1)/place/$(1).odb \
+	    ABSTRACT_SDC=$(CURDIR)/build/$(1)/abstract/$(1)_views.sdc ABSTRACT_DIR=$(CURDIR)/build/$(1)/abstract \
+	    > build/$(1)/abstract/abstract_$$$$corner.log 2>&1 || { tail -n 20 build/$(1)/abstract/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_fast.lib: build/$(1)/abstract/$(1).lef
+endef
+$(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_abstract,$(level))))
+
+build/pdcp_top/stamps/import.key: $(pnr_abstract_views)
+
+# Pictures of the placed levels
+pnr-pictures: $(foreach level,$(PNR_LEVELS),runs/$(level)_place.png)
+
+define pnr_picture
+runs/$(1)_place.png: build/$(1)/place/$(1).def scripts/picture.tcl
+	@mkdir -p runs
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=build/$(1)/place/$(1).def PICTURE_PNG=$$@ \
+	  openroad -no_splash -exit scripts/picture.tcl > build/$(1)/place/picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/place/picture.log; exit 1; }
+	@echo "pnr: $$@ drawn"
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_picture,$(level))))
+
+FORCE:
