@@ -18,10 +18,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Derate the SRAM macros by 10%, since they have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
-
 # Drivers and loads of the packet processor
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -53,11 +49,25 @@ set_input_delay {*}$outside -min 0 [get_ports exc_ready]
 
 # Scan chain ends
 # Scan ports carry the ingress budgets in functional mode too, so that no
-# endpoint is left without a constraint once the chains are stitched.
-set_input_delay {*}$outside -max 420 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 450 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# endpoint is left without a constraint once the chains are stitched. Chain 7
+# is the time-base chain and is timed against tb_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 86} {incr bit} {
+  if {$bit != 7} {
+    lappend core_scan_in [get_ports "scan_in\[$bit\]"]
+    lappend core_scan_out [get_ports "scan_out\[$bit\]"]
+  }
+}
+set_input_delay {*}$outside -max 420 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 450 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set tb_outside [at_mean_arrival tb_clk]
+set_input_delay {*}$tb_outside -max 420 [get_ports {scan_in[7]}]
+set_input_delay {*}$tb_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$tb_outside -max 450 [get_ports {scan_out[7]}]
+set_output_delay {*}$tb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Time-base tick
 # The tick is the only signal from tb_clk to clk. It is a level one tb_clk
@@ -76,3 +86,8 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 # register sees it.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n tb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n tb_rst_n}]
+
+# Partition resets
+# Each partition synchronizes rst_n itself, and its timing view has no check
+# on the pin, so bound the top's wire to it with the same period.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_lane*/rst_n u_delivery/rst_n}]

@@ -16,10 +16,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Derate the SRAM macros by 10%, since they have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
-
 # Drivers and loads of the tester
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -30,8 +26,14 @@ set_load 5 [all_outputs]
 # synchronous input here.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports -filter "direction == input" {ing_* egr_* exc_* scan_in* rst_n}]
-set core_outputs [get_ports -filter "direction == output" {ing_* egr_* exc_* scan_out*}]
+set core_inputs [get_ports -filter "direction == input" {ing_* egr_* exc_* rst_n}]
+set core_outputs [get_ports -filter "direction == output" {ing_* egr_* exc_*}]
+for {set bit 0} {$bit < 86} {incr bit} {
+  if {$bit != 7} {
+    lappend core_inputs [get_ports "scan_in\[$bit\]"]
+    lappend core_outputs [get_ports "scan_out\[$bit\]"]
+  }
+}
 set_input_delay {*}$outside -max 4000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 4000 $core_outputs
@@ -39,8 +41,10 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # Tester ports of the time-base clock
 set tb_outside [at_mean_arrival tb_clk]
-set_input_delay {*}$tb_outside -max 4000 [get_ports tb_rst_n]
-set_input_delay {*}$tb_outside -min 0 [get_ports tb_rst_n]
+set_input_delay {*}$tb_outside -max 4000 [get_ports {tb_rst_n scan_in[7]}]
+set_input_delay {*}$tb_outside -min 0 [get_ports {tb_rst_n scan_in[7]}]
+set_output_delay {*}$tb_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$tb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Time-base tick
 # The tick crossing stays asynchronous while the tester runs both clocks.
@@ -48,3 +52,8 @@ set_input_delay {*}$tb_outside -min 0 [get_ports tb_rst_n]
 # functional mode.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
+
+# Partition resets
+# The partitions' timing views have no check on rst_n, so bound the top's wire
+# to each partition's pin by the shift period less the 4000 ps outside.
+set_max_delay 6000 -from [get_ports rst_n] -to [get_pins {u_lane*/rst_n u_delivery/rst_n}]

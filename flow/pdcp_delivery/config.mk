@@ -1,0 +1,40 @@
+# Delivery
+
+export PLATFORM = asap7
+export DESIGN_NAME = pdcp_delivery
+export DESIGN_NICKNAME = pdcp_delivery
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PDCP_ROOT)/build/pdcp_delivery/synth/pdcp_delivery.v
+export SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_delivery_func.sdc
+
+# Corners, with the SRAM views in both
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export GDS_ALLOW_EMPTY = fake.*
+
+# Keep every setting in every stage, so that the pin placement step still
+# sees FOOTPRINT_TCL and leaves the pins where pins.tcl put them
+export KEEP_VARS = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PDCP_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PDCP_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PDCP_ROOT)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PDCP_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PDCP_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PDCP_ROOT)/flow/scan.tcl

@@ -1,0 +1,90 @@
+Placement of the three levels
+=============================
+
+Each level was placed from its synthesized netlist with the scan chains
+stitched, and timed at the slow corner with 5% OCV, 35 ps of setup
+uncertainty and ideal clocks. The top was placed with the two partitions as
+abstracts of these placements. A level takes about a minute on four threads
+(``make place-lane``, ``make place-delivery``, ``make place-top``).
+
+.. list-table:: Setup slack by stage
+   :header-rows: 1
+
+   * - Level
+     - Global placement
+     - Detailed placement
+     - After setup repair
+     - After a global route
+     - Cell area, synthesis to repair
+   * - ``pdcp_lane``
+     - 44.3 ps
+     - 25.1 ps
+     - 60.7 ps
+     - 11.6 ps
+     - 6,326 to 7,734 um2
+   * - ``pdcp_delivery``
+     - 38.1 ps
+     - 5.6 ps
+     - 67.7 ps
+     - 34.7 ps
+     - 4,242 to 5,236 um2
+   * - ``pdcp_top``, clock ``clk``
+     - -334.9 ps
+     - -183.4 ps
+     - 67.7 ps
+     - not read by clock
+     - 1,261 to 2,036 um2
+
+No setup endpoint of the lane or delivery fails at any stage. The global
+route overflows nowhere. In the lane 105 gcell edges exceed the derated
+capacity, all with free tracks, most of them horizontal and in the strip just
+below the regfile row, where the regfiles' pin zones open onto the logic.
+
+Scan-out on a shared constant net
+---------------------------------
+
+The first stitched delivery read -639 ps at ``egr0_data[32]``. Synthesis had
+tied ``scan_out[7]`` and several constant data outputs to one net, and the
+stitch drove that whole net from the last flip-flop of chain 7. The stitch now
+gives each scan-out port a net of its own and removes a constant driver that
+is left without loads. The same run then read 50.4 ps.
+
+Repair after detailed placement
+-------------------------------
+
+The stock repair step after detailed placement brought the first lane netlist
+from -266.7 ps to 31.2 ps, but it runs without the list of cells that layout
+avoids and it repairs hold on ideal clocks. It used ``INVxp33`` and
+``HB1xp67`` cells and put hold buffers on the scan inputs. The flow now runs
+its own step, which bars those cells, repairs setup only and leaves hold to
+the clock tree. That lane then read -11.3 ps, with its worst endpoints in the
+context table, fed from ``u_pipe.s7_rec_valid`` and ``u_pipe.s6`` through
+about 38 cells. With the reworked lane RTL those paths meet, and the worst
+lane endpoint is ``u_pipe.c_reord`` at 60.7 ps.
+
+Supply straps
+-------------
+
+With M5 straps every 5.4 um, delivery's grid dropped 1.66% (VDD) and 1.60%
+(VSS) at 46 mW, over the partition's budget of 1.5%. Halving the M6 pitch
+gained 0.06 points, and halving the M5 pitch brought it to 0.64%, so the M1
+and M2 rails between the M5 straps carried most of the drop. The grid now has
+M5 straps every 2.7 um: delivery drops 0.73% and the lane 0.28%.
+
+The top's scan and reset ports
+------------------------------
+
+The top reads -797.7 ps on one endpoint, ``scan_in[7]`` into the ``tb_clk``
+chain. The constraints give every scan input a delay on ``clk``, so this path
+is timed from ``clk`` to the asynchronous ``tb_clk`` with 8 ps between the
+nearest edges. The partitions' ``rst_n`` pins are unconstrained endpoints at
+the top, because the abstracts carry no check at ``rst_n``. The top's
+constraints also derate ``*/fake*`` cells, which the top does not have. So
+``make place-top`` stops at its constraint check.
+
+Not yet checked
+---------------
+
+Hold, the clock tree, routing and the IR drop of the top's grid are not part
+of these runs. The SRAM models are typical-only views, so the figures near
+them are estimates.
