@@ -86,8 +86,3 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 # register sees it.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n tb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n tb_rst_n}]
-
-# Partition resets
-# Each partition synchronizes rst_n itself, and its timing view has no check
-# on the pin, so bound the top's wire to it with the same period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_lane*/rst_n u_delivery/rst_n}]

@@ -52,8 +52,3 @@ set_output_delay {*}$tb_outside -min 0 [get_ports {scan_out[7]}]
 # functional mode.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
-
-# Partition resets
-# The partitions' timing views have no check on rst_n, so bound the top's wire
-# to each partition's pin by the shift period less the 4000 ps outside.
-set_max_delay 6000 -from [get_ports rst_n] -to [get_pins {u_lane*/rst_n u_delivery/rst_n}]

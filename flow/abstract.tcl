@@ -12,7 +12,29 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set name $::env(DESIGN_NAME)
-write_timing_model -corner $corner -library_name ${name}_$corner $::env(ABSTRACT_DIR)/${name}_$corner.lib
+set view $::env(ABSTRACT_DIR)/${name}_$corner.lib
+write_timing_model -corner $corner -library_name ${name}_$corner $view
+
+# Mark the checks on rst_n as recovery and removal. The model writes the
+# recovery of the partition's reset synchronizer as a setup check, and the top
+# would then time the asynchronous reset as data.
+set handle [open $view]
+set text [read $handle]
+close $handle
+set start [string first {pin("rst_n")} $text]
+if {$start < 0} {
+  error "abstract: no rst_n pin in $view"
+}
+set end [string first {pin(} $text [expr {$start + 10}]]
+if {$end < 0} {
+  set end [string length $text]
+}
+set block [string range $text $start [expr {$end - 1}]]
+set block [string map {setup_rising recovery_rising hold_rising removal_rising} $block]
+set text [string replace $text $start [expr {$end - 1}] $block]
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
 }
