@@ -65,7 +65,8 @@
       "+test=config",
       "+test=resets",
       "+test=review",
-      "+test=duplicates"
+      "+test=duplicates",
+      "+test=corner +seed=1"
     ],
     "instance": "dut.u_delivery"
   },

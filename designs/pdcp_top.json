@@ -77,7 +77,8 @@
       "+test=config",
       "+test=resets",
       "+test=review",
-      "+test=duplicates"
+      "+test=duplicates",
+      "+test=corner +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
