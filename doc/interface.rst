@@ -177,7 +177,9 @@ reserved: the engine ignores them on input and drives them low on output.
 
 Every handle that enters the engine leaves it exactly once, on egress (types 1
 and 2) or on the exception stream (type 3), except that a ``clk`` reset drops
-the handles parked at that time.
+the handles parked or in flight at that time. Fields that a word type does not
+use (for example ``reg`` and ``data_hi`` on egress, ``count`` on read
+responses) are 0.
 
 Steering and order
 ------------------
@@ -264,7 +266,9 @@ A write of ``BEARER_CFG`` replaces the bearer's window. If the bearer owns a
 reorder context at that time, the write is a flush: every parked handle is
 delivered in COUNT order (type 1), the bitmap is cleared, the timer is stopped
 and the context is freed, and only then is the write applied. Data words of the
-bearer that follow the write on leg A see the new window.
+bearer that follow the write on leg A see the new window. If the write changes
+the bearer's stream, the flushed handles leave on the old stream, and order
+between the two streams is free.
 
 .. list-table:: ``BEARER_WINDOW`` (space 0, reg 1), read-only
    :header-rows: 1
@@ -299,11 +303,12 @@ PDUs from leg A, so it returns the window after every earlier word of leg A.
    * - ``TIMER_UNIT`` (space 2, reg 0)
      - [15:0]
      - 1000
-     - time-base ticks (1 us each) per timer unit; 0 is taken as 1
+     - time-base ticks (1 us each) per timer unit; a written 0 is taken as 1 and reads back as 0
    * - ``LEG_POLICY`` (space 2, reg 1)
      - [0]
      - 0
-     - 0: round-robin between the legs; 1: leg A first
+     - 0: round-robin between the legs; 1: leg A first, and leg B takes at most 4 words
+       for a lane while leg A has words waiting for it
    * - ``BEYOND_WINDOW`` (space 3, reg 0)
      - [63:0]
      - 0
@@ -321,8 +326,7 @@ complement number, added to RX_DELIV: ``COUNT = RX_DELIV + d``. A PDU with
 ``d`` below zero is stale. The bitmap slot of a COUNT is ``COUNT[6:0]``, which
 equals ``SN[6:0]``.
 
-A bearer that has a gap owns one of ``NUM_CONTEXTS`` reorder contexts of its
-lane. The context holds the window and a bitmap of 128 slots, one per COUNT
+A bearer that has a gap owns one of the 24 reorder contexts of its lane. The context holds the window and a bitmap of 128 slots, one per COUNT
 modulo 128, and the parked handles. Besides RX_DELIV the context has a release
 pointer ``RP``. Every parked handle from ``RP`` up to RX_DELIV is owed to
 egress and is being delivered by the lane's release engine. ``RP`` equals
@@ -330,7 +334,9 @@ RX_DELIV when nothing is owed. A bearer without a context has ``RP`` =
 RX_DELIV = RX_NEXT and no parked handle.
 
 A PDU is classified by the first row of this table that holds. The rows are
-checked in this order, so the ranges decide before the bitmap does.
+checked in this order, so the ranges decide before the bitmap does. Every
+comparison of COUNTs is taken modulo 2^32 as a signed distance, so a window can
+run across COUNT 2^32.
 
 .. list-table:: PDU actions
    :header-rows: 1
@@ -365,8 +371,12 @@ PDU of the bearer goes to the slow path with reason ``recovery`` until firmware
 writes ``BEARER_CFG``. This keeps the engine from deriving a COUNT with a wrong
 HFN after a long loss.
 
-t-Reordering follows 3GPP: the timer starts with RX_REORD = RX_NEXT when it is
-not running and RX_DELIV < RX_NEXT, and stops when RX_DELIV >= RX_REORD. On
+t-Reordering follows 3GPP: the timer starts with RX_REORD = RX_NEXT and a full
+duration when it is not running and RX_DELIV < RX_NEXT, and stops when RX_DELIV
+>= RX_REORD. When the release engine moves RX_DELIV to or past RX_REORD, the
+timer stops at that point and starts again at once if RX_DELIV is still below
+RX_NEXT. An expiry is taken only while the timer runs. ``BEARER_WINDOW`` returns
+the RX_REORD that the procedure set last. On
 expiry RX_DELIV moves to max(RX_DELIV, RX_REORD) at once, every parked handle below RX_REORD is
 delivered in COUNT order (holes are skipped), then the run of parked COUNTs from
 RX_REORD, and the timer restarts if RX_DELIV is still below RX_NEXT. A PDU that
@@ -398,7 +408,8 @@ Where requests meet
      - taken in leg A order; a PDU on leg B is ordered against it only by arrival at the lane
    * - PDU and drain, expiry or flush of one context
      - the PDU sees the window as the engine has moved it in the PDU's update cycle; a copy of
-       a COUNT that the engine releases in that cycle is discarded as stale or as duplicate
+       any COUNT in a run that the engine is delivering, including COUNTs that joined the run
+       during the drain, is discarded as stale or as duplicate
    * - park and release on one handle bank
      - the release read goes first; the park waits in the bank's write buffer
    * - timer arm, stop and expiry of one context
