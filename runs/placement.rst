@@ -28,11 +28,11 @@ abstracts of these placements. A level takes about a minute on four threads
      - 67.7 ps
      - 34.7 ps
      - 4,242 to 5,236 um2
-   * - ``pdcp_top``, clock ``clk``
-     - -334.9 ps
-     - -183.4 ps
-     - 67.7 ps
-     - not read by clock
+   * - ``pdcp_top``
+     - -332.3 ps
+     - -154.0 ps
+     - 54.7 ps
+     - not run
      - 1,261 to 2,036 um2
 
 No setup endpoint of the lane or delivery fails at any stage. The global
@@ -74,13 +74,32 @@ M5 straps every 2.7 um: delivery drops 0.73% and the lane 0.28%.
 The top's scan and reset ports
 ------------------------------
 
-The top reads -797.7 ps on one endpoint, ``scan_in[7]`` into the ``tb_clk``
-chain. The constraints give every scan input a delay on ``clk``, so this path
-is timed from ``clk`` to the asynchronous ``tb_clk`` with 8 ps between the
-nearest edges. The partitions' ``rst_n`` pins are unconstrained endpoints at
-the top, because the abstracts carry no check at ``rst_n``. The top's
-constraints also derate ``*/fake*`` cells, which the top does not have. So
-``make place-top`` stops at its constraint check.
+The first placement of the top read -797.7 ps on one endpoint, ``scan_in[7]``
+into the ``tb_clk`` chain. The constraints gave every scan input a delay on
+``clk``, so this path was timed from ``clk`` to the asynchronous ``tb_clk`` with
+8 ps between the nearest edges. The partitions' ``rst_n`` pins were five
+unconstrained endpoints, and the top's constraints derated ``*/fake*`` cells,
+which the top does not have, so ``make place-top`` stopped at its constraint
+check.
+
+Chain 7 is now timed against ``tb_clk`` in both modes, and the top's
+constraints no longer derate SRAMs. The ``rst_n`` endpoints came from the
+partitions' timing views, which wrote the recovery check of each partition's
+reset synchronizer as a setup check on ``rst_n``. The top then read its own
+asynchronous reset as data. A first attempt gave ``rst_n`` an input delay on
+``clk``, which made the check clean but timed the reset through the port
+gates to the outputs and read -192.9 ps. The views now mark the checks on
+``rst_n`` as recovery and removal, and the top places cleanly:
+
+.. code-block:: text
+
+   PASS: every constraint matches
+   PASS: no unconstrained endpoint, unclocked register or loop (0 report lines, check_setup.rpt)
+   PASS: placement is legal
+   stage                    WNS ps       TNS ps  hold WNS ps
+   global placement         -332.3      -2498.7         20.7
+   detailed placement       -154.0       -970.7         19.8
+   repair_timing              54.7          0.0
 
 Not yet checked
 ---------------
