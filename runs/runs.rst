@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack
+at the slow corner with 5% OCV and 35 ps of uncertainty, with ideal clocks
+before the clock tree. Hold is read on ideal clocks and is repaired only after
+the tree. Area is the standard-cell area at the end of the stage. The record
+of each decision is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``pdcp_lane``, 32 contexts
+     - first
+     - synthesis
+     - -203 ps (estimate)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 8,105 um2
+     - Synthesis and the lane's context count
+   * - ``pdcp_lane``
+     - first rework
+     - placement and repair
+     - -11.3 ps
+     - -102.9 ps
+     - not read
+     - not run
+     - not run
+     - 10,303 um2
+     - Placement of the three levels
+   * - ``pdcp_lane``
+     - fourth pass
+     - placement, repair, trial global route
+     - +60.7 ps (+11.6 ps at global route)
+     - 0
+     - -9.9 ps
+     - 0
+     - not run
+     - 7,734 um2
+     - Placement of the three levels
+   * - ``pdcp_delivery``
+     - first
+     - placement, repair, trial global route
+     - +67.7 ps (+34.7 ps at global route)
+     - 0
+     - 0.0 ps
+     - 0
+     - not run
+     - 5,236 um2
+     - Placement of the three levels
+   * - ``pdcp_top``
+     - first
+     - placement checks failed
+     - -797.7 ps
+     - not read
+     - not read
+     - not run
+     - not run
+     - 2,036 um2
+     - Placement of the three levels
+   * - ``pdcp_top``
+     - first
+     - placement and repair
+     - +54.7 ps
+     - 0
+     - 19.8 ps
+     - not run
+     - not run
+     - 2,036 um2
+     - Placement of the three levels
+
+No level has been through the clock tree, routing or DRC yet.
