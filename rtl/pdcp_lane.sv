@@ -100,6 +100,10 @@ module pdcp_lane #(
   logic [NUM_CONTEXTS-1:0][17:0] ctx_rp;
   logic [NUM_CONTEXTS-1:0][17:0] ctx_next;
   logic [NUM_CONTEXTS-1:0][31:0] ctx_reord;
+  logic [NUM_CONTEXTS-1:0][17:0] ctx_start;
+  logic [NUM_CONTEXTS-1:0]       ctx_leapt;
+  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap;
+  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap_from;
   logic [NUM_CONTEXTS-1:0]       ctx_armed;
   logic [NUM_CONTEXTS-1:0]       ctx_arm_pend;
   logic [NUM_CONTEXTS-1:0][3:0]  ctx_gen;
@@ -129,6 +133,8 @@ module pdcp_lane #(
   logic                          upd_stop;
   logic                          upd_expire;
   logic                          upd_work_set;
+  logic [17:0]                   upd_start;
+  logic                          upd_leap;
   logic                          upd_work_clr;
   logic                          upd_flush_set;
   logic                          upd_free_req;
@@ -153,6 +159,9 @@ module pdcp_lane #(
   logic                          eng_free_req;
   logic                          eng_flush_free;
   logic                          eng_in_stop;
+  logic                          eng_leap_passed;
+  logic                          eng_mark_valid;
+  logic [31:0]                   eng_mark;
   logic                          eng_word_valid;
   logic [4:0]                    eng_word_ctx;
   logic                          eng_word_half;
@@ -275,6 +284,8 @@ module pdcp_lane #(
     .eng_clr_mask      (eng_clr_mask),
     .eng_clr_grant     (eng_clr_grant),
     .eng_in_stop       (eng_in_stop),
+    .eng_mark_valid     (eng_mark_valid),
+    .eng_mark   (eng_mark),
     .eng_ctx           (eng_ctx),
     .eng_en            (eng_en),
     .eng_rp_inc        (eng_rp_inc),
@@ -341,6 +352,8 @@ module pdcp_lane #(
     .upd_stop          (upd_stop),
     .upd_expire        (upd_expire),
     .upd_work_set      (upd_work_set),
+    .upd_start         (upd_start),
+    .upd_leap          (upd_leap),
     .upd_work_clr      (upd_work_clr),
     .upd_flush_set     (upd_flush_set),
     .upd_free_req      (upd_free_req),
@@ -387,6 +400,8 @@ module pdcp_lane #(
     .upd_stop         (upd_stop),
     .upd_expire       (upd_expire),
     .upd_work_set     (upd_work_set),
+    .upd_start        (upd_start),
+    .upd_leap         (upd_leap),
     .upd_work_clr     (upd_work_clr),
     .upd_flush_set    (upd_flush_set),
     .upd_free_req     (upd_free_req),
@@ -415,6 +430,11 @@ module pdcp_lane #(
     .ctx_rp           (ctx_rp),
     .ctx_next         (ctx_next),
     .ctx_reord        (ctx_reord),
+    .ctx_start        (ctx_start),
+    .ctx_leapt        (ctx_leapt),
+    .ctx_leap         (ctx_leap),
+    .ctx_leap_from    (ctx_leap_from),
+    .eng_leap_passed  (eng_leap_passed),
     .ctx_armed        (ctx_armed),
     .ctx_arm_pend     (ctx_arm_pend),
     .ctx_gen          (ctx_gen),
@@ -445,6 +465,11 @@ module pdcp_lane #(
     .ctx_rp         (ctx_rp),
     .ctx_next       (ctx_next),
     .ctx_reord      (ctx_reord),
+    .ctx_start      (ctx_start),
+    .ctx_leapt      (ctx_leapt),
+    .ctx_leap       (ctx_leap),
+    .ctx_leap_from  (ctx_leap_from),
+    .eng_leap_passed (eng_leap_passed),
     .ctx_armed      (ctx_armed),
     .ctx_flush      (ctx_flush),
     .ctx_work       (ctx_work),
@@ -467,6 +492,8 @@ module pdcp_lane #(
     .eng_free_req   (eng_free_req),
     .eng_flush_free (eng_flush_free),
     .eng_in_stop    (eng_in_stop),
+    .eng_mark_valid  (eng_mark_valid),
+    .eng_mark (eng_mark),
     .word_valid     (eng_word_valid),
     .word_ctx       (eng_word_ctx),
     .word_half      (eng_word_half),
@@ -481,6 +508,7 @@ module pdcp_lane #(
     .upd_en         (upd_en),
     .upd_deliv_we   (upd_deliv_we),
     .upd_rp_we      (upd_rp_we),
+    .upd_work_set   (upd_work_set),
     .upd_deliv      (upd_deliv),
     .bm_rd_req      (eng_bm_rd_req),
     .bm_rd_addr     (eng_bm_rd_addr),

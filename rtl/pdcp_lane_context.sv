@@ -25,6 +25,8 @@ module pdcp_lane_context #(
   input  logic                          upd_stop,
   input  logic                          upd_expire,
   input  logic                          upd_work_set,
+  input  logic [17:0]                   upd_start,
+  input  logic                          upd_leap,
   input  logic                          upd_work_clr,
   input  logic                          upd_flush_set,
   input  logic                          upd_free_req,
@@ -49,6 +51,7 @@ module pdcp_lane_context #(
   input  logic                          eng_work_clr,
   input  logic                          eng_free_req,
   input  logic                          eng_flush_free,
+  input  logic                          eng_leap_passed,
 
   // table contents
   output logic [NUM_CONTEXTS-1:0]       ctx_owned,
@@ -57,6 +60,10 @@ module pdcp_lane_context #(
   output logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
   output logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
   output logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
+  output logic [NUM_CONTEXTS-1:0][17:0] ctx_start,
+  output logic [NUM_CONTEXTS-1:0]       ctx_leapt,
+  output logic [NUM_CONTEXTS-1:0][17:0] ctx_leap,
+  output logic [NUM_CONTEXTS-1:0][17:0] ctx_leap_from,
   output logic [NUM_CONTEXTS-1:0]       ctx_armed,
   output logic [NUM_CONTEXTS-1:0]       ctx_arm_pend,
   output logic [NUM_CONTEXTS-1:0][3:0]  ctx_gen,
@@ -152,6 +159,10 @@ module pdcp_lane_context #(
         ctx_rp[i]       <= '0;
         ctx_next[i]     <= '0;
         ctx_reord[i]    <= '0;
+        ctx_start[i]    <= '0;
+        ctx_leapt[i]    <= 1'b0;
+        ctx_leap[i]     <= '0;
+        ctx_leap_from[i] <= '0;
         ctx_armed[i]    <= 1'b0;
         ctx_arm_pend[i] <= 1'b0;
         stop_pend[i]    <= 1'b0;
@@ -207,6 +218,20 @@ module pdcp_lane_context #(
           ctx_reord[i] <= eng_reord_value;
         end else if (u && upd_alloc) begin
           ctx_reord[i] <= upd_init_deliv;
+        end
+
+        // RX_NEXT when the engine is handed a run, and around the open leap
+        // A hand-over while a run is still owed keeps the marks of the first.
+        // A leap is a park above RX_NEXT, which leaves a hole from the old
+        // RX_NEXT. The leap kept is the lowest whose hole the walk has not
+        // passed yet.
+        if (u && upd_work_set && !ctx_work[i]) begin
+          ctx_start[i] <= upd_start;
+          ctx_leapt[i] <= 1'b0;
+        end else if (u && upd_leap && ctx_work[i] && (!ctx_leapt[i] || (eng_leap_passed && (eng_ctx == 5'(i))))) begin
+          ctx_leapt[i]     <= 1'b1;
+          ctx_leap[i]      <= upd_next;
+          ctx_leap_from[i] <= upd_start;
         end
 
         // timer state

@@ -44,6 +44,8 @@ module pdcp_lane_pipe #(
   input  logic [63:0]                   eng_clr_mask,
   output logic                          eng_clr_grant,
   input  logic                          eng_in_stop,
+  input  logic                          eng_mark_valid,
+  input  logic [31:0]                   eng_mark,
   input  logic [4:0]                    eng_ctx,
   input  logic                          eng_en,
   input  logic                          eng_rp_inc,
@@ -114,6 +116,8 @@ module pdcp_lane_pipe #(
   output logic                          upd_stop,
   output logic                          upd_expire,
   output logic                          upd_work_set,
+  output logic [17:0]                   upd_start,
+  output logic                          upd_leap,
   output logic                          upd_work_clr,
   output logic                          upd_flush_set,
   output logic                          upd_free_req,
@@ -174,16 +178,23 @@ module pdcp_lane_pipe #(
     return word;
   endfunction
 
-  // compare two COUNTs through a tree of 4-bit groups
+  // compare two COUNTs modulo 2^32 through a tree of 4-bit groups
+  // COUNTs wrap, so a lies above b when a - b is positive as a signed number.
+  // The tree compares the low 31 bits, and a difference in bit 31 turns the
+  // result around.
   function automatic logic above(
     input logic [31:0] a,
     input logic [31:0] b
   );
-    logic [7:0] gt;
-    logic [7:0] eq;
+    logic [31:0] a_low;
+    logic [31:0] b_low;
+    logic [7:0]  gt;
+    logic [7:0]  eq;
+    a_low = {1'b0, a[30:0]};
+    b_low = {1'b0, b[30:0]};
     for (int g = 0; g < 8; g++) begin
-      gt[g] = a[4*g +: 4] > b[4*g +: 4];
-      eq[g] = a[4*g +: 4] == b[4*g +: 4];
+      gt[g] = a_low[4*g +: 4] > b_low[4*g +: 4];
+      eq[g] = a_low[4*g +: 4] == b_low[4*g +: 4];
     end
     for (int span = 1; span < 8; span = span * 2) begin
       for (int g = 0; g < 8; g = g + 2 * span) begin
@@ -191,7 +202,7 @@ module pdcp_lane_pipe #(
         eq[g] = eq[g + span] & eq[g];
       end
     end
-    return gt[0];
+    return !eq[0] && (gt[0] ^ a[31] ^ b[31]);
   endfunction
 
   typedef struct packed {
@@ -494,6 +505,7 @@ module pdcp_lane_pipe #(
   logic         none_owed;
   logic         successors;
   logic         next_moves;
+  logic         next_leaps;
   logic [31:0]  next_new;
   logic         deliv_ge_reord;
   logic         deliv_lt_next;
@@ -606,6 +618,7 @@ module pdcp_lane_pipe #(
   assign none_owed      = owed == 18'd0;
   assign successors     = |ahead[17:1];
   assign next_moves     = distance[17:0] >= ahead;
+  assign next_leaps     = distance[17:0] != ahead;
   assign next_new       = next_moves ? count1 : w_next;
   assign deliv_ge_reord = !above(w_reord, w_deliv);
   assign deliv_lt_next  = ahead != 18'd0;
@@ -720,6 +733,7 @@ module pdcp_lane_pipe #(
   end
 
   assign upd_parked_value = c_parked + 8'd1;
+  assign upd_start        = c_next;
 
   // hold a park that would meet a full deferred write in the engine's turn
   // Only a third bitmap word in two cycles does this, which one bearer never makes.
@@ -783,6 +797,7 @@ module pdcp_lane_pipe #(
     upd_stop         = 1'b0;
     upd_expire       = 1'b0;
     upd_work_set     = 1'b0;
+    upd_leap         = 1'b0;
     upd_work_clr     = 1'b0;
     upd_flush_set    = 1'b0;
     upd_free_req     = 1'b0;
@@ -850,6 +865,7 @@ module pdcp_lane_pipe #(
             end else begin
               upd_en      = 1'b1;
               upd_next_we = 1'b1;
+              upd_leap    = next_moves && next_leaps;
               if (!owned) begin
                 upd_alloc = 1'b1;
                 rec_owned = 1'b1;
@@ -870,6 +886,10 @@ module pdcp_lane_pipe #(
                 upd_stop     = c_armed && deliv_ge_reord;
                 upd_arm      = !c_armed || deliv_ge_reord;
                 upd_work_clr = absorb;
+                // take RX_REORD from the stop that this op takes over
+                if (absorb && eng_mark_valid) begin
+                  upd_reord = eng_mark;
+                end
               end
             end
           end else begin
@@ -938,7 +958,7 @@ module pdcp_lane_pipe #(
         upd_en       = 1'b1;
         upd_stop     = c_armed && deliv_ge_reord;
         upd_arm      = (!c_armed || deliv_ge_reord) && deliv_lt_next;
-        upd_reord    = w_next;
+        upd_reord    = eng_mark_valid ? eng_mark : w_next;
         upd_free_req = deliv_eq_next && none_owed;
         upd_work_clr = 1'b1;
       end

@@ -13,6 +13,10 @@ module pdcp_lane_release #(
   input  logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
   input  logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
   input  logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_start,
+  input  logic [NUM_CONTEXTS-1:0]       ctx_leapt,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap,
+  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap_from,
   input  logic [NUM_CONTEXTS-1:0]       ctx_armed,
   input  logic [NUM_CONTEXTS-1:0]       ctx_flush,
   input  logic [NUM_CONTEXTS-1:0]       ctx_work,
@@ -36,9 +40,12 @@ module pdcp_lane_release #(
   output logic                          eng_work_clr,
   output logic                          eng_free_req,
   output logic                          eng_flush_free,
+  output logic                          eng_leap_passed,
 
   // state seen by the update stage
   output logic                          eng_in_stop,
+  output logic                          eng_mark_valid,
+  output logic [31:0]                   eng_mark,
   output logic                          word_valid,
   output logic [4:0]                    word_ctx,
   output logic                          word_half,
@@ -55,6 +62,7 @@ module pdcp_lane_release #(
   input  logic                          upd_en,
   input  logic                          upd_deliv_we,
   input  logic                          upd_rp_we,
+  input  logic                          upd_work_set,
   input  logic [31:0]                   upd_deliv,
 
   // bitmap read and write
@@ -97,16 +105,23 @@ module pdcp_lane_release #(
   output logic [129:0]                  ev_data
 );
 
-  // compare two COUNTs through a tree of 4-bit groups
+  // compare two COUNTs modulo 2^32 through a tree of 4-bit groups
+  // COUNTs wrap, so a lies above b when a - b is positive as a signed number.
+  // The tree compares the low 31 bits, and a difference in bit 31 turns the
+  // result around.
   function automatic logic above(
     input logic [31:0] a,
     input logic [31:0] b
   );
-    logic [7:0] gt;
-    logic [7:0] eq;
+    logic [31:0] a_low;
+    logic [31:0] b_low;
+    logic [7:0]  gt;
+    logic [7:0]  eq;
+    a_low = {1'b0, a[30:0]};
+    b_low = {1'b0, b[30:0]};
     for (int g = 0; g < 8; g++) begin
-      gt[g] = a[4*g +: 4] > b[4*g +: 4];
-      eq[g] = a[4*g +: 4] == b[4*g +: 4];
+      gt[g] = a_low[4*g +: 4] > b_low[4*g +: 4];
+      eq[g] = a_low[4*g +: 4] == b_low[4*g +: 4];
     end
     for (int span = 1; span < 8; span = span * 2) begin
       for (int g = 0; g < 8; g = g + 2 * span) begin
@@ -114,7 +129,7 @@ module pdcp_lane_release #(
         eq[g] = eq[g + span] & eq[g];
       end
     end
-    return gt[0];
+    return !eq[0] && (gt[0] ^ a[31] ^ b[31]);
   endfunction
 
   typedef enum logic [2:0] {
@@ -146,6 +161,10 @@ module pdcp_lane_release #(
   logic [31:0]     deliv;
   logic [17:0]     next;
   logic [31:0]     reord;
+  logic [17:0]     start;
+  logic            leapt;
+  logic [17:0]     leap;
+  logic [17:0]     leap_from;
   logic            armed;
   logic            flushing;
   logic            work;
@@ -174,6 +193,10 @@ module pdcp_lane_release #(
     flushing = 1'b0;
     next     = '0;
     reord    = '0;
+    start    = '0;
+    leapt    = 1'b0;
+    leap     = '0;
+    leap_from = '0;
     armed    = 1'b0;
     work     = 1'b0;
     egress   = 1'b0;
@@ -183,6 +206,10 @@ module pdcp_lane_release #(
       flushing = flushing | (walk_sel[i] & ctx_flush[i]);
       next     = next     | ({18{info_sel[i]}} & ctx_next[i]);
       reord    = reord    | ({32{info_sel[i]}} & ctx_reord[i]);
+      start    = start    | ({18{info_sel[i]}} & ctx_start[i]);
+      leapt    = leapt    | (info_sel[i] & ctx_leapt[i]);
+      leap     = leap     | ({18{info_sel[i]}} & ctx_leap[i]);
+      leap_from = leap_from | ({18{info_sel[i]}} & ctx_leap_from[i]);
       armed    = armed    | (info_sel[i] & ctx_armed[i]);
       work     = work     | (info_sel[i] & ctx_work[i]);
       egress   = egress   | (info_sel[i] & ctx_egress[i]);
@@ -315,7 +342,7 @@ module pdcp_lane_release #(
           end
         end else if (flushing || !at_deliv) begin
           eng_rp_inc = 1'b1;
-        end else begin
+        end else if (!handover) begin
           state_next = STOP;
         end
       end
@@ -329,7 +356,9 @@ module pdcp_lane_release #(
         state_next = WALK;
       end
       STOP: begin
-        if (!yield) begin
+        if (handover) begin
+          state_next = WALK;
+        end else if (!yield) begin
           if (flushing || (work && (!at_deliv || !word_ok || bit_set))) begin
             state_next = WALK;
           end else if (!work) begin
@@ -377,10 +406,27 @@ module pdcp_lane_release #(
   // They hold in STOP only if no op of the context passed the update stage in
   // the cycle before, so the stop waits one cycle after such an op. The walk
   // writes nothing in the cycle that enters STOP.
+  // pick RX_REORD for a timer that the stop starts
+  // 3GPP starts the timer at the gap fill or expiry that handed over the run,
+  // with RX_NEXT as it stood then, the start mark. PDUs parked during the walk
+  // came later. Once the run has passed the start mark, the window was full,
+  // and the first leap above RX_NEXT started the timer, so its RX_NEXT counts.
+  // The update stage takes the same value when it takes over a stop.
   logic        stop_calm;
   logic        stop_reached;
   logic        stop_has_next;
   logic [31:0] stop_next;
+  logic        stop_marked;
+  logic [31:0] stop_mark;
+  logic [17:0] start_ahead;
+  logic [17:0] leap_ahead;
+  logic        start_open;
+  logic        leap_open;
+
+  assign start_ahead = start - deliv[17:0];
+  assign leap_ahead  = leap - deliv[17:0];
+  assign start_open  = !start_ahead[17] && (start_ahead != 18'd0);
+  assign leap_open   = leapt && !leap_ahead[17] && (leap_ahead != 18'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -388,13 +434,34 @@ module pdcp_lane_release #(
       stop_reached  <= 1'b0;
       stop_has_next <= 1'b0;
       stop_next     <= '0;
+      stop_marked   <= 1'b0;
+      stop_mark     <= '0;
     end else begin
       stop_calm     <= ((state == WALK) || (state == STOP)) && !yield;
       stop_reached  <= !above(reord, deliv);
       stop_has_next <= has_next;
       stop_next     <= {deliv[31:18] + {13'd0, next < deliv[17:0]}, next};
+      stop_marked   <= start_open || leap_open;
+      if (start_open) begin
+        stop_mark <= {deliv[31:18] + {13'd0, start < deliv[17:0]}, start};
+      end else begin
+        stop_mark <= {deliv[31:18] + {13'd0, leap < deliv[17:0]}, leap};
+      end
     end
   end
+
+  assign eng_mark_valid = stop_marked;
+  assign eng_mark       = stop_mark;
+
+  // tell the table when the walk has passed the hole of the kept leap
+  // The walk is past it once RX_DELIV lies above the hole's first slot, or
+  // stands on it with the slot parked.
+  logic [17:0] leap_behind;
+
+  assign leap_behind     = deliv[17:0] - leap_from;
+  assign eng_leap_passed = (state != IDLE)
+                           && ((!leap_behind[17] && (leap_behind != 18'd0))
+                               || ((state == WALK) && at_deliv && (leap_behind == 18'd0) && word_ok && bit_set));
 
   // keep RP and RX_DELIV of the engine's context in registers
   // Besides the engine, only an op of the context in the update stage writes
@@ -402,12 +469,19 @@ module pdcp_lane_release #(
   logic        take_ctx;
   logic        load_upd;
   logic        keep_upd;
+  logic        handover;
   logic [17:0] pick_rp;
   logic [31:0] pick_deliv;
 
   assign take_ctx = (state == IDLE) && pick_valid && !dirty;
   assign load_upd = s6_ctx_valid && (s6_ctx == pick) && upd_en;
   assign keep_upd = yield && upd_en;
+
+  // walk on when an op of the context hands over a new run
+  // A gap fill or an expiry in the update stage moves RX_DELIV past the slot
+  // that the walk has just found empty. The engine must not stop on that old
+  // slot, or the op behind it would take over the stop and drop the run.
+  assign handover = keep_upd && upd_work_set;
 
   always_comb begin
     pick_rp    = '0;
@@ -444,7 +518,7 @@ module pdcp_lane_release #(
   assign eng_ctx          = ctx;
   assign eng_rp_value     = eng_rp_jump ? deliv[17:0] : rp + 18'd1;
   assign eng_deliv_value  = deliv + 32'd1;
-  assign eng_reord_value  = stop_next;
+  assign eng_reord_value  = stop_marked ? stop_mark : stop_next;
   assign eng_parked_value = parked - 8'd1;
   assign bm_rd_addr = {ctx, rp[6]};
   assign hd_rd_bank = prefetch ? rp_step[3:2] : rp[3:2];
