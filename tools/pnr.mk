@@ -47,9 +47,9 @@ ir-lane:
 	$(call pnr_locked,pdcp_lane,ir-pdcp_lane)
 ir-delivery:
 	$(call pnr_locked,pdcp_delivery,ir-pdcp_delivery)
-abstract-lane:
+abstract-lane: $(call pnr_netlist,pdcp_lane)
 	$(call pnr_locked,pdcp_lane,build/pdcp_lane/abstract/pdcp_lane.lef)
-abstract-delivery:
+abstract-delivery: $(call pnr_netlist,pdcp_delivery)
 	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/abstract/pdcp_delivery.lef)
 
 # Stock flow of one level, four threads
