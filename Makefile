@@ -31,6 +31,7 @@ ci:
 	$(MAKE) synth
 	@echo "ci: lane floorplan, placement and their checks"
 	$(MAKE) place-lane
+	$(MAKE) check-floorplan-lane
 	@echo "ci: early sign-off"
 	$(MAKE) early
 	@echo "ci: lane equivalence"

@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0 [get_ports exc_ready]
 # is the time-base chain and is timed against tb_clk.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 86} {incr bit} {
+for {set bit 0} {$bit < 102} {incr bit} {
   if {$bit != 7} {
     lappend core_scan_in [get_ports "scan_in\[$bit\]"]
     lappend core_scan_out [get_ports "scan_out\[$bit\]"]

@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports -filter "direction == input" {ing_* egr_* exc_* rst_n}]
 set core_outputs [get_ports -filter "direction == output" {ing_* egr_* exc_*}]
-for {set bit 0} {$bit < 86} {incr bit} {
+for {set bit 0} {$bit < 102} {incr bit} {
   if {$bit != 7} {
     lappend core_inputs [get_ports "scan_in\[$bit\]"]
     lappend core_outputs [get_ports "scan_out\[$bit\]"]

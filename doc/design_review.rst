@@ -6,7 +6,7 @@ and had only the requirements and the plan. They worked concrete cases through
 it by reading and arithmetic. A second review of the plan followed, in the same
 way. Each finding below was fixed in the plan and the specification, and each
 names the bench run or flow run that covers it. The state gives the result of
-that run on the design as it stands.
+that run on the design as it stands, as recorded in the run records.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -25,16 +25,16 @@ that run on the design as it stands.
      - high
      - A gap fill sets RX_DELIV to COUNT + 1 in the update cycle. The release
        pointer trails it.
-     - bench ``review``; pipeline model
-     - open
+     - bench ``duplicates``; pipeline model
+     - passes
    * - DR-02
      - 0 and 1 missing, 2 to 5 parked, RX_REORD = 3. PDU 1 arrived during the expiry
        release and was parked behind the engine, so its handle leaked and its bit
        stayed set for the next owner.
      - high
      - Expiry sets RX_DELIV to RX_REORD at once, so the late PDU is stale.
-     - bench ``review``; pipeline model
-     - open
+     - bench ``reorder``; pipeline model
+     - passes
    * - DR-03
      - RX_DELIV = 63, 64 to 70 parked. PDU 63 read only its own bitmap word and was
        delivered without a drain, so the bearer waited for t-Reordering.
@@ -42,15 +42,15 @@ that run on the design as it stands.
      - A drain starts whenever RX_NEXT is above COUNT + 1. The engine reads across
        both words.
      - bench ``window``; pipeline model
-     - open
+     - passes
    * - DR-04
      - A split bearer interleaved on both legs parked into alternate words of one
        single-port handle bank, needing a read and a write in one cycle.
      - high
      - A write buffer per bank with forwarding and idle-cycle write-back, and an
        input stall when it fills.
-     - bench ``review`` prints the rate
-     - open
+     - bench ``duplicates`` prints the rate
+     - passes; 0.90 a cycle
    * - DR-05
      - Swapped pairs on all lanes give one arm or stop per lane per cycle, which a
        single-port timer table shared with the scanner could not take.
@@ -58,14 +58,14 @@ that run on the design as it stands.
      - Armed bits and generations in flip-flops, a 1R1W timer table, an arm
        handshake with a pending bit per context.
      - bench ``review``; message model
-     - open
+     - passes
    * - DR-06
      - Drain operations took pipeline slots, so a lane took two descriptors in three
        cycles on swapped pairs.
      - medium
      - The release engine writes the context table directly.
      - bench ``review`` measures the lane's rate
-     - open
+     - passes; 0.98 a cycle for one bearer, 0.78 for eight interleaved
    * - DR-07
      - A ``rst_n`` pulse cleared the flip-flops but left bearer state, bitmap and
        timers in the macros, so a later owner of a context discarded good PDUs.
@@ -73,14 +73,14 @@ that run on the design as it stands.
      - Every partition clears its macros after reset, and the top holds the ingress
        readies low until all report the clear done.
      - bench ``resets``
-     - open
+     - passes
    * - DR-08
      - After a loss of 128 PDUs every later PDU went to the slow path with no state
        change, so no timer ever started.
      - high
      - A PDU beyond the window still moves RX_NEXT and starts t-Reordering.
      - bench ``window``
-     - open
+     - passes
    * - DR-09
      - A configuration write replaced the window of a bearer that owned a context
        with parked handles, which then leaked.
@@ -88,35 +88,35 @@ that run on the design as it stands.
      - Such a write is a flush that delivers every parked handle and frees the
        context before the write is applied.
      - bench ``config``; pipeline model
-     - open
+     - passes
    * - DR-10
      - The lane's 13 macros and its logic needed 91% of a 73 x 205 um box.
      - high
      - Boxes are sized from a real macro arrangement, and 46% applies to the area
        left after macros and halos.
      - floorplan check at placement
-     - open
+     - passes; 46.0%
    * - DR-11
      - Delivery's 1,100 ports did not fit on a 42 um south edge.
      - high
      - Centre-column floorplan with lanes on delivery's west, east and north edges.
      - floorplan check; global route of the top
-     - open
+     - pin sides pass; top route not run
    * - DR-12
      - COUNT 129 arrives while COUNT 1, in the same bitmap slot, is parked. Read from
        the top, the action table discarded a PDU that was never received.
      - high
      - The ranges are decided before the bitmap, and the rows are exclusive.
-     - bench ``review``
-     - open
+     - bench ``window``
+     - passes
    * - DR-13
      - During a drain of 1 to 127, PDU 129 arrived before the engine had moved
        RX_DELIV and went to the slow path although it lay inside the window.
      - high
      - A PDU at or above RX_DELIV + 128 is held while the bearer drains and is
        classified again when the drain stops.
-     - bench ``review``; pipeline model
-     - open
+     - bench ``window``; pipeline model
+     - passes
    * - DR-14
      - In revision B a PDU delivered out of order sets its bit, and a later drain
        released the stale handle left in its slot.
@@ -124,7 +124,7 @@ that run on the design as it stands.
      - Revision A copies the ``ooo`` flag into the context table and brings it to the
        engine's release select.
      - revision B bench, after the ECO
-     - open
+     - not built; revision B
    * - DR-15
      - A bearer found no free context for longer than half its SN space, and its HFN
        then stayed one too low.
@@ -132,19 +132,20 @@ that run on the design as it stands.
      - ``no_context`` puts the bearer into recovery, and all its later PDUs go to the
        slow path until firmware writes its window.
      - bench ``contexts``
-     - open
+     - passes
    * - DR-16
      - Full-rate in-order traffic on other bearers of a lane kept the release engine
        off the lane output and the bitmap write port.
      - high
      - Where both need one resource in a cycle, the engine wins at least every
-       second such cycle, and the pipeline stalls for that cycle.
+       second such cycle. A park that loses the bitmap port waits one cycle in a
+       deferred write.
      - bench ``review``
-     - open
+     - passes
    * - DR-17
      - A timer armed just before ``now`` advanced expired almost one unit early.
      - high
      - An arm of duration D > 0 stores now + D + 1, so a timer is never early and at
        most one unit late.
-     - bench ``review``
-     - open
+     - bench ``reorder``
+     - passes

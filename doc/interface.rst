@@ -64,7 +64,7 @@ but registers, and the engine never lowers ``valid`` before a transfer.
      - scan shift enable, scan test mode (low in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 86, 86
+     - 102, 102
      - scan chain ends (tied low in the RTL, connected by the scan step)
 
 ``scan_mode`` must be low in functional use. While it is high the reset
@@ -543,7 +543,7 @@ register.
      - the memory clear after reset has ended
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - 20, 20
      - scan chain ends
 
 .. list-table:: Ports of ``pdcp_delivery``
@@ -594,8 +594,8 @@ register.
 In the RTL every partition ties its ``scan_out`` low and the top passes the
 partitions' slices through, so every scan output reads 0 until the scan step
 stitches the chains. The top's own scan chains take ``scan_in[7:0]`` and ``scan_out[7:0]``, one of
-them for the ``tb_clk`` domain. Lane ``k`` takes bits ``8 + 16k`` to ``23 +
-16k`` and delivery bits 72 to 85.
+them for the ``tb_clk`` domain. Lane ``k`` takes bits ``8 + 20k`` to ``27 +
+20k`` and delivery bits 88 to 101.
 
 Latency and rate
 ----------------

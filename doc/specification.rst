@@ -299,10 +299,10 @@ outcome of each reset alone is given in the interface specification.
 Modes are functional (``func``) and scan shift (``shift``, 100 MHz on both clock
 ports). ``scan_mode`` bypasses the reset synchronizers and opens the clock gates'
 test enables. Chains are stitched per clock domain, at most 600 flip-flops each,
-and no chain ends on a synchronizer's first stage. The top has 86 chains: 16 in
+and no chain ends on a synchronizer's first stage. The top has 102 chains: 20 in
 each lane, 14 in delivery and 8 of its own, one of them in the ``tb_clk`` domain.
-A lane has about 8,800 flip-flops and delivery about 7,100, so their chains hold
-at most 550 and 510.
+A lane has about 10,400 flip-flops and delivery about 7,100, so their chains hold
+at most 522 and 505.
 
 Timing budgets
 --------------

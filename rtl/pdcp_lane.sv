@@ -7,8 +7,8 @@ module pdcp_lane #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out,
 
   input  logic         in_valid,
   output logic         in_ready,

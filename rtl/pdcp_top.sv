@@ -22,8 +22,8 @@ module pdcp_top (
   output logic [127:0] exc_data,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [85:0]  scan_in,
-  output logic [85:0]  scan_out
+  input  logic [101:0] scan_in,
+  output logic [101:0] scan_out
 );
 
   logic         core_rst_n;
@@ -99,7 +99,7 @@ module pdcp_top (
   logic         tb_pulse;
   logic         tick;
 
-  logic [15:0]  lane_scan_out [4];
+  logic [19:0]  lane_scan_out [4];
   logic [13:0]  delivery_scan_out;
 
   // Synchronize the core reset
@@ -246,7 +246,7 @@ module pdcp_top (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[23:8]),
+    .scan_in        (scan_in[27:8]),
     .scan_out       (lane_scan_out[0]),
     .in_valid       (lane_in_valid[0]),
     .in_ready       (lane_in_ready[0]),
@@ -275,7 +275,7 @@ module pdcp_top (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[39:24]),
+    .scan_in        (scan_in[47:28]),
     .scan_out       (lane_scan_out[1]),
     .in_valid       (lane_in_valid[1]),
     .in_ready       (lane_in_ready[1]),
@@ -304,7 +304,7 @@ module pdcp_top (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[55:40]),
+    .scan_in        (scan_in[67:48]),
     .scan_out       (lane_scan_out[2]),
     .in_valid       (lane_in_valid[2]),
     .in_ready       (lane_in_ready[2]),
@@ -333,7 +333,7 @@ module pdcp_top (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[71:56]),
+    .scan_in        (scan_in[87:68]),
     .scan_out       (lane_scan_out[3]),
     .in_valid       (lane_in_valid[3]),
     .in_ready       (lane_in_ready[3]),
@@ -362,7 +362,7 @@ module pdcp_top (
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
-    .scan_in          (scan_in[85:72]),
+    .scan_in          (scan_in[101:88]),
     .scan_out         (delivery_scan_out),
     .rel0_valid       (rel_valid[0]),
     .rel0_ready       (rel_ready[0]),
@@ -501,10 +501,10 @@ module pdcp_top (
   assign scan_out[7:0]   = 8'd0;
 
   // Pass the partitions' chain ends
-  assign scan_out[23:8]  = lane_scan_out[0];
-  assign scan_out[39:24] = lane_scan_out[1];
-  assign scan_out[55:40] = lane_scan_out[2];
-  assign scan_out[71:56] = lane_scan_out[3];
-  assign scan_out[85:72] = delivery_scan_out;
+  assign scan_out[27:8]  = lane_scan_out[0];
+  assign scan_out[47:28] = lane_scan_out[1];
+  assign scan_out[67:48] = lane_scan_out[2];
+  assign scan_out[87:68] = lane_scan_out[3];
+  assign scan_out[101:88] = delivery_scan_out;
 
 endmodule
