@@ -107,3 +107,26 @@ Not yet checked
 Hold, the clock tree, routing and the IR drop of the top's grid are not part
 of these runs. The SRAM models are typical-only views, so the figures near
 them are estimates.
+
+After the lane's fault fixes
+----------------------------
+
+The fixes of the reorder and COUNT-wrap faults took the lane to 50,401 cells
+and 10,430 flip-flops. Its outline grew to a core of 172.8 x 146.9 um at 46.1%
+starting utilization, and 16 scan chains would have held 652 flip-flops, over
+the limit of 600, so the lane now has 20 chains of at most 522. The top grew to
+a die of 505.4 x 337.0 um with the same channels.
+
+.. code-block:: text
+
+   pdcp_lane                WNS ps       TNS ps  hold WNS ps
+   global placement            3.8          0.0          2.6
+   detailed placement        -15.4        -76.4         -8.8
+   repair_timing              69.2          0.0
+   pdcp_top                 WNS ps       TNS ps  hold WNS ps
+   global placement         -337.3      -2021.0         21.8
+   detailed placement       -201.6       -881.2         20.9
+   repair_timing              47.2          0.0
+   PASS: chains of clk at most 600 long (longest 522)
+   PASS: die 505.4 x 337.0 um is 3:2 (1.500)
+

@@ -81,4 +81,25 @@ of each decision is in the file named in the last column.
      - 2,036 um2
      - Placement of the three levels
 
+   * - ``pdcp_lane``
+     - fault fixes
+     - placement and repair
+     - +69.2 ps
+     - 0
+     - -8.8 ps
+     - not run
+     - not run
+     - 7,104 um2 at synthesis
+     - Placement of the three levels
+   * - ``pdcp_top``
+     - fault fixes
+     - placement and repair
+     - +47.2 ps
+     - 0
+     - 20.9 ps
+     - not run
+     - not run
+     - 1,261 um2 at synthesis
+     - Placement of the three levels
+
 No level has been through the clock tree, routing or DRC yet.
