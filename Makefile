@@ -19,9 +19,9 @@ model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	bash model/run.sh
 
-# Bench and design description of the top
+# Bench, design description and mutants of the top
 bench:
-	signoff run signoff/pdcp_top.toml --only lock,design,bench
+	signoff run signoff/pdcp_top.toml --only lock,design,bench,mutants -j 8
 
 # Everything that CI runs, in order
 ci:
