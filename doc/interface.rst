@@ -478,8 +478,9 @@ Resets
      - stops the time base; at most the tick in flight is lost; ``clk``-domain
        state, ``now`` and the running timers are kept
 
-No port accepts a transfer while the logic behind it is in reset. Outputs are
-low during a ``clk`` reset. The first transfer can take place in the cycle after
+No port accepts a transfer while the logic behind it is in reset. The valid and
+ready outputs fall as soon as ``rst_n`` asserts, and the data outputs are low from
+the second rising edge of ``clk`` in a reset. The first transfer can take place in the cycle after
 ``ing_a_ready`` rises.
 
 Partition ports
