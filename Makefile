@@ -33,6 +33,7 @@ ci:
 	@echo "ci: lane floorplan, placement and their checks"
 	$(MAKE) place-lane
 	$(MAKE) check-floorplan-lane
+	$(MAKE) scan-shift-lane reset-xcheck-lane
 	@echo "ci: early sign-off"
 	$(MAKE) early
 	@echo "ci: lane equivalence"
