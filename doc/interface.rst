@@ -373,9 +373,10 @@ HFN after a long loss.
 
 t-Reordering follows 3GPP: the timer starts with RX_REORD = RX_NEXT and a full
 duration when it is not running and RX_DELIV < RX_NEXT, and stops when RX_DELIV
->= RX_REORD. When the release engine moves RX_DELIV to or past RX_REORD, the
-timer stops at that point and starts again at once if RX_DELIV is still below
-RX_NEXT. An expiry is taken only while the timer runs. ``BEARER_WINDOW`` returns
+>= RX_REORD. RX_DELIV moves at the PDU that fills the slot at RX_DELIV,
+including a PDU that parks there while the engine drains, to the first missing
+COUNT above it. The timer rules apply at that PDU with the RX_NEXT it leaves,
+and the release engine delivers the run behind RX_DELIV from ``RP``. An expiry is taken only while the timer runs. ``BEARER_WINDOW`` returns
 the RX_REORD that the procedure set last. On
 expiry RX_DELIV moves to max(RX_DELIV, RX_REORD) at once, every parked handle below RX_REORD is
 delivered in COUNT order (holes are skipped), then the run of parked COUNTs from
@@ -450,6 +451,12 @@ these reasons:
      - until the flush ends
    * - context write-back, timer expiry taken in, release engine bitmap read
      - one cycle each
+   * - a gap fill or expiry whose run leaves its bitmap word, with no op of the same
+       context and the other word right behind it
+     - about four cycles
+   * - an op right behind an expiry of its context, or a stale, beyond-window or read op
+       right behind any gap fill, park or expiry of its context
+     - about four cycles
    * - the release engine and the pipeline need the lane output or a handle bank in one cycle
      - one cycle; the engine wins at least every second such cycle
    * - parks into two bitmap words other than the one the engine is clearing, within two cycles

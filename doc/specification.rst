@@ -114,10 +114,13 @@ A lane holds the state of 512 bearers and ``NUM_CONTEXTS`` reorder contexts.
 A context belongs to one bearer while that bearer has a gap, and holds its
 window in flip-flops, a 128-slot bitmap and 128 handle slots. While a bearer
 owns a context, the context table is the only copy of its window that the update
-stage uses. The release engine walks a context from its release pointer,
-delivers each parked handle, clears its bit and moves RX_DELIV over the run of
-parked slots that follows. It writes the context table directly and takes no
-pipeline slot. The update cycle starts from registers only: the owning
+stage uses. A timer stage in cycle 7 takes every park, gap fill,
+beyond-window PDU and expiry in order. It moves RX_DELIV to the first missing
+COUNT, found from the event's bitmap word and the other word of the context,
+and applies the t-Reordering rules there, so RX_DELIV and the timer follow 3GPP
+exactly. The release engine walks a context from its release pointer up to
+RX_DELIV, delivers each parked handle and clears its bit. It writes the context
+table directly and takes no pipeline slot. The update cycle starts from registers only: the owning
 context's window is read in cycle 5 into registers, with that cycle's writes
 by the op ahead and by the engine forwarded in.
 
@@ -163,8 +166,8 @@ The context table holds RX_DELIV and RX_REORD as full COUNTs, and RP and RX_NEXT
 as their low 18 bits. The full values are rebuilt from RX_DELIV, which is exact
 while each lies within 2^17 of it. RX_NEXT - RX_DELIV stays below 2^17 because
 COUNT comes from a signed SN distance of at most 2^17 from RX_DELIV and RX_DELIV
-never falls. RX_DELIV - RP stays below 2^17 because only an expiry opens a gap
-between them, and the next expiry needs a new arm, which comes only after RP has
+never falls. RX_DELIV - RP stays below 2^17 because a run opens a gap of at most 128
+between them and only an expiry opens a larger one, and the next expiry needs a new arm, which comes only after RP has
 caught up. During a flush RP runs at most 128 past RX_DELIV.
 
 Window rules from the model check
@@ -180,9 +183,12 @@ the lane keeps.
 - A delivery in the action stage goes out ahead of an engine release of the same
   bearer, whatever the arbitration state. Otherwise a gap filler that hands its
   successor to the engine can leave after it.
-- The engine applies the timer rules as it moves RX_DELIV. It stops the timer
-  once RX_DELIV reaches RX_REORD, and it starts one only when the run at RX_DELIV
-  has ended, so RX_REORD is the RX_NEXT of 3GPP after the whole run.
+- The models let the engine apply the timer rules as it moves RX_DELIV, at the
+  end of a run. The lane was later changed to apply them at the PDU that fills
+  the gap, as 3GPP does, in a timer stage that moves RX_DELIV over the whole run
+  at once, because a rule at the end of the walk used an RX_NEXT raised by PDUs
+  that parked during the walk. The models have not been run against that
+  change.
 - When no slot between RP and RX_DELIV is parked, RP moves to RX_DELIV in one
   step, so a walk after an expiry past a long loss ends in bounded time.
 - A flush stops the timer as it starts, so an expiry during the flush is stale.

@@ -100,10 +100,6 @@ module pdcp_lane #(
   logic [NUM_CONTEXTS-1:0][17:0] ctx_rp;
   logic [NUM_CONTEXTS-1:0][17:0] ctx_next;
   logic [NUM_CONTEXTS-1:0][31:0] ctx_reord;
-  logic [NUM_CONTEXTS-1:0][17:0] ctx_start;
-  logic [NUM_CONTEXTS-1:0]       ctx_leapt;
-  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap;
-  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap_from;
   logic [NUM_CONTEXTS-1:0]       ctx_armed;
   logic [NUM_CONTEXTS-1:0]       ctx_arm_pend;
   logic [NUM_CONTEXTS-1:0][3:0]  ctx_gen;
@@ -128,16 +124,8 @@ module pdcp_lane #(
   logic                          upd_rp_we;
   logic                          upd_next_we;
   logic [17:0]                   upd_next;
-  logic                          upd_arm;
-  logic [31:0]                   upd_reord;
-  logic                          upd_stop;
-  logic                          upd_expire;
   logic                          upd_work_set;
-  logic [17:0]                   upd_start;
-  logic                          upd_leap;
-  logic                          upd_work_clr;
   logic                          upd_flush_set;
-  logic                          upd_free_req;
   logic                          upd_free_req_clr;
   logic                          upd_park;
   logic [7:0]                    upd_parked_value;
@@ -146,22 +134,27 @@ module pdcp_lane #(
   logic                          eng_en;
   logic [4:0]                    eng_ctx;
   logic                          eng_rp_inc;
-  logic                          eng_deliv_inc;
   logic                          eng_rp_jump;
   logic [17:0]                   eng_rp_value;
-  logic [31:0]                   eng_reord_value;
-  logic [31:0]                   eng_deliv_value;
   logic [7:0]                    eng_parked_value;
   logic                          eng_release;
-  logic                          eng_stop;
-  logic                          eng_arm;
   logic                          eng_work_clr;
   logic                          eng_free_req;
   logic                          eng_flush_free;
-  logic                          eng_in_stop;
-  logic                          eng_leap_passed;
-  logic                          eng_mark_valid;
-  logic [31:0]                   eng_mark;
+
+  logic                          tmr_pend_valid;
+  logic [4:0]                    tmr_pend_ctx;
+  logic                          tmr_en;
+  logic [NUM_CONTEXTS-1:0]       tmr_sel;
+  logic [4:0]                    tmr_ctx;
+  logic                          tmr_deliv_we;
+  logic [31:0]                   tmr_deliv;
+  logic                          tmr_arm;
+  logic [31:0]                   tmr_reord;
+  logic                          tmr_stop;
+  logic                          tmr_expire;
+  logic                          tmr_work_set;
+  logic                          tmr_free_req;
   logic                          eng_word_valid;
   logic [4:0]                    eng_word_ctx;
   logic                          eng_word_half;
@@ -283,18 +276,11 @@ module pdcp_lane #(
     .eng_clr_addr      (eng_clr_addr),
     .eng_clr_mask      (eng_clr_mask),
     .eng_clr_grant     (eng_clr_grant),
-    .eng_in_stop       (eng_in_stop),
-    .eng_mark_valid     (eng_mark_valid),
-    .eng_mark   (eng_mark),
     .eng_ctx           (eng_ctx),
     .eng_en            (eng_en),
     .eng_rp_inc        (eng_rp_inc),
-    .eng_deliv_inc     (eng_deliv_inc),
     .eng_rp_jump       (eng_rp_jump),
     .eng_rp_value      (eng_rp_value),
-    .eng_deliv_value   (eng_deliv_value),
-    .eng_reord_value   (eng_reord_value),
-    .eng_arm           (eng_arm),
     .eng_flush_free    (eng_flush_free),
     .eng_word_valid    (eng_word_valid),
     .eng_word_ctx      (eng_word_ctx),
@@ -347,20 +333,25 @@ module pdcp_lane #(
     .upd_rp_we         (upd_rp_we),
     .upd_next_we       (upd_next_we),
     .upd_next          (upd_next),
-    .upd_arm           (upd_arm),
-    .upd_reord         (upd_reord),
-    .upd_stop          (upd_stop),
-    .upd_expire        (upd_expire),
     .upd_work_set      (upd_work_set),
-    .upd_start         (upd_start),
-    .upd_leap          (upd_leap),
-    .upd_work_clr      (upd_work_clr),
     .upd_flush_set     (upd_flush_set),
-    .upd_free_req      (upd_free_req),
     .upd_free_req_clr  (upd_free_req_clr),
     .upd_park          (upd_park),
     .upd_parked_value  (upd_parked_value),
     .upd_free          (upd_free),
+    .tmr_pend_valid    (tmr_pend_valid),
+    .tmr_pend_ctx      (tmr_pend_ctx),
+    .tmr_en            (tmr_en),
+    .tmr_sel           (tmr_sel),
+    .tmr_ctx           (tmr_ctx),
+    .tmr_deliv_we      (tmr_deliv_we),
+    .tmr_deliv         (tmr_deliv),
+    .tmr_arm           (tmr_arm),
+    .tmr_reord         (tmr_reord),
+    .tmr_stop          (tmr_stop),
+    .tmr_expire        (tmr_expire),
+    .tmr_work_set      (tmr_work_set),
+    .tmr_free_req      (tmr_free_req),
     .park_valid        (park_valid),
     .park_bank         (park_bank),
     .park_addr         (park_addr),
@@ -395,16 +386,8 @@ module pdcp_lane #(
     .upd_rp_we        (upd_rp_we),
     .upd_next_we      (upd_next_we),
     .upd_next         (upd_next),
-    .upd_arm          (upd_arm),
-    .upd_reord        (upd_reord),
-    .upd_stop         (upd_stop),
-    .upd_expire       (upd_expire),
     .upd_work_set     (upd_work_set),
-    .upd_start        (upd_start),
-    .upd_leap         (upd_leap),
-    .upd_work_clr     (upd_work_clr),
     .upd_flush_set    (upd_flush_set),
-    .upd_free_req     (upd_free_req),
     .upd_free_req_clr (upd_free_req_clr),
     .upd_park         (upd_park),
     .upd_parked_value (upd_parked_value),
@@ -412,29 +395,29 @@ module pdcp_lane #(
     .eng_en           (eng_en),
     .eng_ctx          (eng_ctx),
     .eng_rp_inc       (eng_rp_inc),
-    .eng_deliv_inc    (eng_deliv_inc),
     .eng_rp_jump      (eng_rp_jump),
     .eng_rp_value     (eng_rp_value),
-    .eng_reord_value  (eng_reord_value),
-    .eng_deliv_value  (eng_deliv_value),
     .eng_parked_value (eng_parked_value),
     .eng_release      (eng_release),
-    .eng_stop         (eng_stop),
-    .eng_arm          (eng_arm),
     .eng_work_clr     (eng_work_clr),
     .eng_free_req     (eng_free_req),
     .eng_flush_free   (eng_flush_free),
+    .tmr_en           (tmr_en),
+    .tmr_sel          (tmr_sel),
+    .tmr_deliv_we     (tmr_deliv_we),
+    .tmr_deliv        (tmr_deliv),
+    .tmr_arm          (tmr_arm),
+    .tmr_reord        (tmr_reord),
+    .tmr_stop         (tmr_stop),
+    .tmr_expire       (tmr_expire),
+    .tmr_work_set     (tmr_work_set),
+    .tmr_free_req     (tmr_free_req),
     .ctx_owned        (ctx_owned),
     .ctx_owner        (ctx_owner),
     .ctx_deliv        (ctx_deliv),
     .ctx_rp           (ctx_rp),
     .ctx_next         (ctx_next),
     .ctx_reord        (ctx_reord),
-    .ctx_start        (ctx_start),
-    .ctx_leapt        (ctx_leapt),
-    .ctx_leap         (ctx_leap),
-    .ctx_leap_from    (ctx_leap_from),
-    .eng_leap_passed  (eng_leap_passed),
     .ctx_armed        (ctx_armed),
     .ctx_arm_pend     (ctx_arm_pend),
     .ctx_gen          (ctx_gen),
@@ -464,13 +447,6 @@ module pdcp_lane #(
     .ctx_deliv      (ctx_deliv),
     .ctx_rp         (ctx_rp),
     .ctx_next       (ctx_next),
-    .ctx_reord      (ctx_reord),
-    .ctx_start      (ctx_start),
-    .ctx_leapt      (ctx_leapt),
-    .ctx_leap       (ctx_leap),
-    .ctx_leap_from  (ctx_leap_from),
-    .eng_leap_passed (eng_leap_passed),
-    .ctx_armed      (ctx_armed),
     .ctx_flush      (ctx_flush),
     .ctx_work       (ctx_work),
     .ctx_egress     (ctx_egress),
@@ -479,21 +455,13 @@ module pdcp_lane #(
     .eng_en         (eng_en),
     .eng_ctx        (eng_ctx),
     .eng_rp_inc     (eng_rp_inc),
-    .eng_deliv_inc  (eng_deliv_inc),
     .eng_rp_jump    (eng_rp_jump),
     .eng_rp_value   (eng_rp_value),
-    .eng_reord_value (eng_reord_value),
-    .eng_deliv_value (eng_deliv_value),
     .eng_parked_value (eng_parked_value),
     .eng_release    (eng_release),
-    .eng_stop       (eng_stop),
-    .eng_arm        (eng_arm),
     .eng_work_clr   (eng_work_clr),
     .eng_free_req   (eng_free_req),
     .eng_flush_free (eng_flush_free),
-    .eng_in_stop    (eng_in_stop),
-    .eng_mark_valid  (eng_mark_valid),
-    .eng_mark (eng_mark),
     .word_valid     (eng_word_valid),
     .word_ctx       (eng_word_ctx),
     .word_half      (eng_word_half),
@@ -508,8 +476,13 @@ module pdcp_lane #(
     .upd_en         (upd_en),
     .upd_deliv_we   (upd_deliv_we),
     .upd_rp_we      (upd_rp_we),
-    .upd_work_set   (upd_work_set),
     .upd_deliv      (upd_deliv),
+    .tmr_pend_valid (tmr_pend_valid),
+    .tmr_pend_ctx   (tmr_pend_ctx),
+    .tmr_en         (tmr_en),
+    .tmr_ctx        (tmr_ctx),
+    .tmr_deliv_we   (tmr_deliv_we),
+    .tmr_deliv      (tmr_deliv),
     .bm_rd_req      (eng_bm_rd_req),
     .bm_rd_addr     (eng_bm_rd_addr),
     .bm_rd_data     (bm_rd_data),

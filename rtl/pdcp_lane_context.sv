@@ -20,16 +20,8 @@ module pdcp_lane_context #(
   input  logic                          upd_rp_we,
   input  logic                          upd_next_we,
   input  logic [17:0]                   upd_next,
-  input  logic                          upd_arm,
-  input  logic [31:0]                   upd_reord,
-  input  logic                          upd_stop,
-  input  logic                          upd_expire,
   input  logic                          upd_work_set,
-  input  logic [17:0]                   upd_start,
-  input  logic                          upd_leap,
-  input  logic                          upd_work_clr,
   input  logic                          upd_flush_set,
-  input  logic                          upd_free_req,
   input  logic                          upd_free_req_clr,
   input  logic                          upd_park,
   input  logic [7:0]                    upd_parked_value,
@@ -39,19 +31,25 @@ module pdcp_lane_context #(
   input  logic                          eng_en,
   input  logic [4:0]                    eng_ctx,
   input  logic                          eng_rp_inc,
-  input  logic                          eng_deliv_inc,
   input  logic                          eng_rp_jump,
   input  logic [17:0]                   eng_rp_value,
-  input  logic [31:0]                   eng_reord_value,
-  input  logic [31:0]                   eng_deliv_value,
   input  logic [7:0]                    eng_parked_value,
   input  logic                          eng_release,
-  input  logic                          eng_stop,
-  input  logic                          eng_arm,
   input  logic                          eng_work_clr,
   input  logic                          eng_free_req,
   input  logic                          eng_flush_free,
-  input  logic                          eng_leap_passed,
+
+  // timer stage writes
+  input  logic                          tmr_en,
+  input  logic [NUM_CONTEXTS-1:0]       tmr_sel,
+  input  logic                          tmr_deliv_we,
+  input  logic [31:0]                   tmr_deliv,
+  input  logic                          tmr_arm,
+  input  logic [31:0]                   tmr_reord,
+  input  logic                          tmr_stop,
+  input  logic                          tmr_expire,
+  input  logic                          tmr_work_set,
+  input  logic                          tmr_free_req,
 
   // table contents
   output logic [NUM_CONTEXTS-1:0]       ctx_owned,
@@ -60,10 +58,6 @@ module pdcp_lane_context #(
   output logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
   output logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
   output logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
-  output logic [NUM_CONTEXTS-1:0][17:0] ctx_start,
-  output logic [NUM_CONTEXTS-1:0]       ctx_leapt,
-  output logic [NUM_CONTEXTS-1:0][17:0] ctx_leap,
-  output logic [NUM_CONTEXTS-1:0][17:0] ctx_leap_from,
   output logic [NUM_CONTEXTS-1:0]       ctx_armed,
   output logic [NUM_CONTEXTS-1:0]       ctx_arm_pend,
   output logic [NUM_CONTEXTS-1:0][3:0]  ctx_gen,
@@ -141,15 +135,17 @@ module pdcp_lane_context #(
   for (genvar i = 0; i < NUM_CONTEXTS; i++) begin : g_entry
     logic u;
     logic g;
+    logic k;
     logic arm_sent;
     logic stop_now;
     logic arm_now;
 
     assign u        = upd_en && upd_sel[i];
     assign g        = eng_en && (eng_ctx == 5'(i));
+    assign k        = tmr_en && tmr_sel[i];
     assign arm_sent = arm_pick_valid && tmr_arm_ready_q && (arm_pick == 5'(i));
-    assign arm_now  = (u && upd_arm) || (g && eng_arm);
-    assign stop_now = (u && upd_stop) || (g && eng_stop) || (g && eng_flush_free);
+    assign arm_now  = k && tmr_arm;
+    assign stop_now = (k && tmr_stop) || (g && eng_flush_free);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -159,10 +155,6 @@ module pdcp_lane_context #(
         ctx_rp[i]       <= '0;
         ctx_next[i]     <= '0;
         ctx_reord[i]    <= '0;
-        ctx_start[i]    <= '0;
-        ctx_leapt[i]    <= 1'b0;
-        ctx_leap[i]     <= '0;
-        ctx_leap_from[i] <= '0;
         ctx_armed[i]    <= 1'b0;
         ctx_arm_pend[i] <= 1'b0;
         stop_pend[i]    <= 1'b0;
@@ -186,13 +178,13 @@ module pdcp_lane_context #(
           ctx_owned[i] <= 1'b0;
         end
 
-        // RX_DELIV: an advancing update wins over the engine
+        // RX_DELIV, from the update stage first, whose op is the later one
         if (u && upd_alloc) begin
           ctx_deliv[i] <= upd_init_deliv;
         end else if (u && upd_deliv_we) begin
           ctx_deliv[i] <= upd_deliv;
-        end else if (g && eng_deliv_inc) begin
-          ctx_deliv[i] <= eng_deliv_value;
+        end else if (k && tmr_deliv_we) begin
+          ctx_deliv[i] <= tmr_deliv;
         end
 
         // release pointer
@@ -212,26 +204,10 @@ module pdcp_lane_context #(
         end
 
         // RX_REORD
-        if (u && upd_arm) begin
-          ctx_reord[i] <= upd_reord;
-        end else if (g && eng_arm) begin
-          ctx_reord[i] <= eng_reord_value;
+        if (arm_now) begin
+          ctx_reord[i] <= tmr_reord;
         end else if (u && upd_alloc) begin
           ctx_reord[i] <= upd_init_deliv;
-        end
-
-        // RX_NEXT when the engine is handed a run, and around the open leap
-        // A hand-over while a run is still owed keeps the marks of the first.
-        // A leap is a park above RX_NEXT, which leaves a hole from the old
-        // RX_NEXT. The leap kept is the lowest whose hole the walk has not
-        // passed yet.
-        if (u && upd_work_set && !ctx_work[i]) begin
-          ctx_start[i] <= upd_start;
-          ctx_leapt[i] <= 1'b0;
-        end else if (u && upd_leap && ctx_work[i] && (!ctx_leapt[i] || (eng_leap_passed && (eng_ctx == 5'(i))))) begin
-          ctx_leapt[i]     <= 1'b1;
-          ctx_leap[i]      <= upd_next;
-          ctx_leap_from[i] <= upd_start;
         end
 
         // timer state
@@ -239,7 +215,7 @@ module pdcp_lane_context #(
           ctx_armed[i]    <= 1'b1;
           ctx_gen[i]      <= ctx_gen[i] + 4'd1;
           ctx_arm_pend[i] <= 1'b1;
-        end else if (stop_now || (u && upd_expire) || (u && upd_alloc)) begin
+        end else if (stop_now || (k && tmr_expire) || (u && upd_alloc)) begin
           ctx_armed[i]    <= 1'b0;
           ctx_arm_pend[i] <= 1'b0;
         end else if (arm_sent) begin
@@ -263,14 +239,14 @@ module pdcp_lane_context #(
         // engine work flag
         if ((g && eng_flush_free) || (u && upd_free) || (u && upd_alloc)) begin
           ctx_work[i] <= 1'b0;
-        end else if (u && (upd_work_set || upd_flush_set)) begin
+        end else if ((u && (upd_work_set || upd_flush_set)) || (k && tmr_work_set)) begin
           ctx_work[i] <= 1'b1;
-        end else if ((u && upd_work_clr) || (g && eng_work_clr)) begin
+        end else if (g && eng_work_clr) begin
           ctx_work[i] <= 1'b0;
         end
 
         // free request
-        if ((u && upd_free_req) || (g && eng_free_req)) begin
+        if ((g && eng_free_req) || (k && tmr_free_req)) begin
           ctx_free_req[i] <= 1'b1;
         end else if ((u && upd_free_req_clr) || (g && eng_flush_free) || (u && upd_alloc)) begin
           ctx_free_req[i] <= 1'b0;

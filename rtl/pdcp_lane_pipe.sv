@@ -43,18 +43,11 @@ module pdcp_lane_pipe #(
   input  logic [5:0]                    eng_clr_addr,
   input  logic [63:0]                   eng_clr_mask,
   output logic                          eng_clr_grant,
-  input  logic                          eng_in_stop,
-  input  logic                          eng_mark_valid,
-  input  logic [31:0]                   eng_mark,
   input  logic [4:0]                    eng_ctx,
   input  logic                          eng_en,
   input  logic                          eng_rp_inc,
-  input  logic                          eng_deliv_inc,
   input  logic                          eng_rp_jump,
   input  logic [17:0]                   eng_rp_value,
-  input  logic [31:0]                   eng_deliv_value,
-  input  logic [31:0]                   eng_reord_value,
-  input  logic                          eng_arm,
   input  logic                          eng_flush_free,
   input  logic                          eng_word_valid,
   input  logic [4:0]                    eng_word_ctx,
@@ -111,20 +104,27 @@ module pdcp_lane_pipe #(
   output logic                          upd_rp_we,
   output logic                          upd_next_we,
   output logic [17:0]                   upd_next,
-  output logic                          upd_arm,
-  output logic [31:0]                   upd_reord,
-  output logic                          upd_stop,
-  output logic                          upd_expire,
   output logic                          upd_work_set,
-  output logic [17:0]                   upd_start,
-  output logic                          upd_leap,
-  output logic                          upd_work_clr,
   output logic                          upd_flush_set,
-  output logic                          upd_free_req,
   output logic                          upd_free_req_clr,
   output logic                          upd_park,
   output logic [7:0]                    upd_parked_value,
   output logic                          upd_free,
+
+  // timer stage writes
+  output logic                          tmr_pend_valid,
+  output logic [4:0]                    tmr_pend_ctx,
+  output logic                          tmr_en,
+  output logic [NUM_CONTEXTS-1:0]       tmr_sel,
+  output logic [4:0]                    tmr_ctx,
+  output logic                          tmr_deliv_we,
+  output logic [31:0]                   tmr_deliv,
+  output logic                          tmr_arm,
+  output logic [31:0]                   tmr_reord,
+  output logic                          tmr_stop,
+  output logic                          tmr_expire,
+  output logic                          tmr_work_set,
+  output logic                          tmr_free_req,
 
   // handle store
   output logic                          park_valid,
@@ -152,6 +152,12 @@ module pdcp_lane_pipe #(
   localparam int INJ_NONE   = 0;
   localparam int INJ_EXPIRY = 1;
   localparam int INJ_FREE   = 2;
+
+  // timer stage events
+  localparam int EVENT_PARK   = 0;
+  localparam int EVENT_FILL   = 1;
+  localparam int EVENT_NEXT   = 2;
+  localparam int EVENT_EXPIRY = 3;
 
   // bearer state fields
   localparam int ST_DELIV    = 0;
@@ -258,6 +264,13 @@ module pdcp_lane_pipe #(
   logic         squash;
   logic         commit;
 
+  // timer stage state used by the earlier stages
+  logic         t_valid;
+  logic [1:0]   t_kind;
+  logic         t_miss;
+  logic         t_rd_req;
+  logic         t_other_half;
+
   // Issue and read (cycle 3)
 
   logic                    free_pick_valid;
@@ -310,10 +323,11 @@ module pdcp_lane_pipe #(
   assign out_block   = ({1'b0, out_used} + {2'd0, pipe_events} + {4'd0, eng_ev_valid} + 5'd2) > 5'd8;
   assign eng_out_ok  = !out_block;
 
-  assign issue_block = !init_done || eng_bm_rd_req || out_block;
+  assign issue_block = !init_done || eng_bm_rd_req || t_rd_req || out_block;
 
   // choose the op: expiry, then context free, then the input queue
-  // An expiry touches only the context table, so it carries no bearer.
+  // An expiry touches only the context table, so it carries no bearer. It
+  // reads the bitmap word of its RX_REORD, where the timer stage searches.
   always_comb begin
     issue       = '0;
     iss_take    = 1'b0;
@@ -326,6 +340,7 @@ module pdcp_lane_pipe #(
         issue.owned = 1'b1;
         issue.op    = '0;
         issue.op[OP_WIDTH-1 -: 2] = 2'd3;
+        issue.op[70] = ctx_reord[exp_ctx][6];
       end else if (free_q_valid && !free_inflight && !free_done) begin
         issue.valid = 1'b1;
         issue.inj   = 2'(INJ_FREE);
@@ -369,6 +384,9 @@ module pdcp_lane_pipe #(
     if (eng_bm_rd_req) begin
       bm_rd_en   = 1'b1;
       bm_rd_addr = eng_bm_rd_addr;
+    end else if (t_rd_req) begin
+      bm_rd_en   = 1'b1;
+      bm_rd_addr = {s7_ctx, t_other_half};
     end else begin
       bm_rd_en   = issue.valid && issue.owned;
       bm_rd_addr = {issue.ctx, issue.op[70]};
@@ -484,7 +502,6 @@ module pdcp_lane_pipe #(
   logic [31:0]  c_reord;
   logic         c_armed;
   logic         c_arm_pend;
-  logic [3:0]   c_gen;
   logic         c_flush;
   logic         c_work;
   logic         c_ooo;
@@ -505,15 +522,12 @@ module pdcp_lane_pipe #(
   logic         none_owed;
   logic         successors;
   logic         next_moves;
-  logic         next_leaps;
   logic [31:0]  next_new;
-  logic         deliv_ge_reord;
-  logic         deliv_lt_next;
   logic         deliv_eq_next;
   logic         slot_set;
   logic [3:0]   slot_group;
-  logic         walking;
-  logic         absorb;
+  logic         behind_event;
+  logic         behind_hold;
   logic         live_ok;
   logic [1:0]   tgt_bank;
   logic [7:0]   tgt_addr;
@@ -544,7 +558,6 @@ module pdcp_lane_pipe #(
   always_comb begin
     c_armed    = 1'b0;
     c_arm_pend = 1'b0;
-    c_gen      = '0;
     c_flush    = 1'b0;
     c_work     = 1'b0;
     c_ooo      = 1'b0;
@@ -552,7 +565,6 @@ module pdcp_lane_pipe #(
     for (int i = 0; i < NUM_CONTEXTS; i++) begin
       c_armed    = c_armed    | (s6_sel[i] & ctx_armed[i]);
       c_arm_pend = c_arm_pend | (s6_sel[i] & ctx_arm_pend[i]);
-      c_gen      = c_gen      | ({4{s6_sel[i]}} & ctx_gen[i]);
       c_flush    = c_flush    | (s6_sel[i] & ctx_flush[i]);
       c_work     = c_work     | (s6_sel[i] & ctx_work[i]);
       c_ooo      = c_ooo      | (s6_sel[i] & ctx_ooo[i]);
@@ -618,15 +630,19 @@ module pdcp_lane_pipe #(
   assign none_owed      = owed == 18'd0;
   assign successors     = |ahead[17:1];
   assign next_moves     = distance[17:0] >= ahead;
-  assign next_leaps     = distance[17:0] != ahead;
   assign next_new       = next_moves ? count1 : w_next;
-  assign deliv_ge_reord = !above(w_reord, w_deliv);
-  assign deliv_lt_next  = ahead != 18'd0;
   assign deliv_eq_next  = ahead == 18'd0;
   assign slot_set       = word[sn[5:0]];
   assign slot_group     = word[{sn[5:2], 2'b00} +: 4];
-  assign walking        = c_work && !(eng_in_stop && (eng_ctx == cx));
-  assign absorb         = c_work && eng_in_stop && (eng_ctx == cx);
+
+  // hold some ops right behind an event of their context in the timer stage
+  // Until that event has moved RX_DELIV, the window here may lie below the
+  // 3GPP one. Stale, duplicate, park and gap fill come out the same from it.
+  // An SN far from the window may derive another COUNT, the beyond check and
+  // reads need the true value, and an expiry moves RX_DELIV past the slot
+  // that a gap fill would take.
+  assign behind_event   = t_valid && owned && (s7_ctx == cx) && (s6.inj == 2'(INJ_NONE));
+  assign behind_hold    = behind_event && ((kind == 2'(KIND_READ)) || (t_kind == 2'(EVENT_EXPIRY)) || stale || beyond);
 
   logic                    free_any;
   logic [4:0]              free_pick_any;
@@ -733,7 +749,6 @@ module pdcp_lane_pipe #(
   end
 
   assign upd_parked_value = c_parked + 8'd1;
-  assign upd_start        = c_next;
 
   // hold a park that would meet a full deferred write in the engine's turn
   // Only a third bitmap word in two cycles does this, which one bearer never makes.
@@ -770,6 +785,9 @@ module pdcp_lane_pipe #(
     return {dest, word_type, sub, 1'b0, ev_bearer, 2'b00, reg_number, ev_count, data_hi, data_lo};
   endfunction
 
+  logic       event_valid;
+  logic [1:0] event_kind;
+
   always_comb begin
     hold             = 1'b0;
     do_park          = 1'b0;
@@ -780,6 +798,8 @@ module pdcp_lane_pipe #(
     out_valid        = 1'b0;
     out_event        = '0;
     new_work         = 1'b0;
+    event_valid      = 1'b0;
+    event_kind       = 2'(EVENT_PARK);
     upd_en           = 1'b0;
     upd_alloc        = 1'b0;
     upd_owner        = bearer;
@@ -792,28 +812,16 @@ module pdcp_lane_pipe #(
     upd_rp_we        = 1'b0;
     upd_next_we      = 1'b0;
     upd_next         = next_new[17:0];
-    upd_arm          = 1'b0;
-    upd_reord        = next_new;
-    upd_stop         = 1'b0;
-    upd_expire       = 1'b0;
     upd_work_set     = 1'b0;
-    upd_leap         = 1'b0;
-    upd_work_clr     = 1'b0;
     upd_flush_set    = 1'b0;
-    upd_free_req     = 1'b0;
     upd_free_req_clr = 1'b0;
     upd_park         = 1'b0;
     upd_free         = 1'b0;
 
     if (s6.inj == 2'(INJ_EXPIRY)) begin
-      // take an expiry of the current generation
-      if (c_owned && c_armed && (c_gen == s6.gen) && !c_flush) begin
-        upd_en       = 1'b1;
-        upd_expire   = 1'b1;
-        upd_work_set = 1'b1;
-        upd_deliv_we = above(c_reord, c_deliv);
-        upd_deliv    = c_reord;
-      end
+      // pass an expiry to the timer stage, which checks its generation
+      event_valid = 1'b1;
+      event_kind  = 2'(EVENT_EXPIRY);
     end else if (s6.inj == 2'(INJ_FREE)) begin
       // free a context whose window has closed
       upd_en           = live_ok;
@@ -846,7 +854,7 @@ module pdcp_lane_pipe #(
           end else if (stale) begin
             out_valid = 1'b1;
             out_event = make_event({1'b0, st[ST_EGRESS]}, 4'd2, 4'd1, bearer, 12'd0, count, 32'd0, s6.op[31:0]);
-          end else if (beyond && owned && walking) begin
+          end else if (beyond && owned && c_work) begin
             hold = 1'b1;
           end else if (!beyond && owned && hold_rp) begin
             hold = 1'b1;
@@ -865,31 +873,20 @@ module pdcp_lane_pipe #(
             end else begin
               upd_en      = 1'b1;
               upd_next_we = 1'b1;
-              upd_leap    = next_moves && next_leaps;
+              event_valid = 1'b1;
               if (!owned) begin
                 upd_alloc = 1'b1;
                 rec_owned = 1'b1;
                 rec_ctx   = free_pick_any;
               end
               if (beyond) begin
-                out_valid = 1'b1;
-                out_event = make_event(2'd2, 4'd3, 4'd1, bearer, 12'd0, count,
-                                       {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
+                out_valid  = 1'b1;
+                out_event  = make_event(2'd2, 4'd3, 4'd1, bearer, 12'd0, count,
+                                        {14'd0, st[ST_SN18] ? sn : {6'd0, sn[11:0]}}, s6.op[31:0]);
+                event_kind = 2'(EVENT_NEXT);
               end else begin
                 do_park  = 1'b1;
                 upd_park = 1'b1;
-              end
-              // start t-Reordering unless the engine will decide at its stop
-              if (!owned) begin
-                upd_arm = 1'b1;
-              end else if (!walking) begin
-                upd_stop     = c_armed && deliv_ge_reord;
-                upd_arm      = !c_armed || deliv_ge_reord;
-                upd_work_clr = absorb;
-                // take RX_REORD from the stop that this op takes over
-                if (absorb && eng_mark_valid) begin
-                  upd_reord = eng_mark;
-                end
               end
             end
           end else begin
@@ -900,14 +897,13 @@ module pdcp_lane_pipe #(
               upd_en       = 1'b1;
               upd_deliv_we = 1'b1;
               upd_rp_we    = 1'b1;
+              event_valid  = 1'b1;
+              event_kind   = 2'(EVENT_FILL);
               if (successors) begin
                 new_work     = 1'b1;
                 upd_work_set = 1'b1;
               end else begin
                 upd_next_we  = 1'b1;
-                upd_stop     = c_armed;
-                upd_free_req = 1'b1;
-                upd_work_clr = absorb;
               end
             end else begin
               st_new[ST_DELIV +: 32] = count1;
@@ -952,30 +948,27 @@ module pdcp_lane_pipe #(
         default: begin
         end
       endcase
+    end
 
-      // take over the stop of an engine that yielded to this op
-      if (!hold && owned && absorb && !upd_en && !new_work) begin
-        upd_en       = 1'b1;
-        upd_stop     = c_armed && deliv_ge_reord;
-        upd_arm      = (!c_armed || deliv_ge_reord) && deliv_lt_next;
-        upd_reord    = eng_mark_valid ? eng_mark : w_next;
-        upd_free_req = deliv_eq_next && none_owed;
-        upd_work_clr = 1'b1;
-      end
+    // hold every op while the timer stage waits for a bitmap word
+    if (t_miss || behind_hold) begin
+      hold = 1'b1;
     end
 
     if (hold) begin
-      rec_valid = 1'b0;
-      out_valid = 1'b0;
-      do_park   = 1'b0;
-      upd_en    = upd_flush_set;
+      rec_valid   = 1'b0;
+      out_valid   = 1'b0;
+      do_park     = 1'b0;
+      event_valid = 1'b0;
+      upd_en      = upd_flush_set && !t_miss;
     end
     if (!s6.valid) begin
-      rec_valid = 1'b0;
-      out_valid = 1'b0;
-      do_park   = 1'b0;
-      upd_en    = 1'b0;
-      hold      = 1'b0;
+      rec_valid   = 1'b0;
+      out_valid   = 1'b0;
+      do_park     = 1'b0;
+      event_valid = 1'b0;
+      upd_en      = 1'b0;
+      hold        = 1'b0;
     end
   end
 
@@ -1021,6 +1014,7 @@ module pdcp_lane_pipe #(
   logic [31:0]  early_reord;
   logic         upd_hit;
   logic         eng_hit;
+  logic         tmr_hit;
   logic         next_owned;
   logic         next_live;
   logic [31:0]  next_deliv;
@@ -1057,6 +1051,7 @@ module pdcp_lane_pipe #(
     if (fwd_ctx) begin
       upd_hit    = upd_en;
       eng_hit    = eng_en && (eng_ctx == rec_ctx);
+      tmr_hit    = tmr_en && (tmr_ctx == rec_ctx);
       base_deliv = c_deliv;
       base_rp    = c_rp;
       base_next  = c_next;
@@ -1064,6 +1059,7 @@ module pdcp_lane_pipe #(
     end else begin
       upd_hit    = upd_en && (upd_alloc ? (free_pick_any == s5_ctx) : (cx == s5_ctx));
       eng_hit    = eng_en && (eng_ctx == s5_ctx);
+      tmr_hit    = tmr_en && (tmr_ctx == s5_ctx);
       base_deliv = early_deliv;
       base_rp    = early_rp;
       base_next  = early_next;
@@ -1074,8 +1070,8 @@ module pdcp_lane_pipe #(
       next_deliv = upd_init_deliv;
     end else if (upd_hit && upd_deliv_we) begin
       next_deliv = upd_deliv;
-    end else if (eng_hit && eng_deliv_inc) begin
-      next_deliv = eng_deliv_value;
+    end else if (tmr_hit && tmr_deliv_we) begin
+      next_deliv = tmr_deliv;
     end else begin
       next_deliv = base_deliv;
     end
@@ -1098,10 +1094,8 @@ module pdcp_lane_pipe #(
       next_next = base_next;
     end
 
-    if (upd_hit && upd_arm) begin
-      next_reord = upd_reord;
-    end else if (eng_hit && eng_arm) begin
-      next_reord = eng_reord_value;
+    if (tmr_hit && tmr_arm) begin
+      next_reord = tmr_reord;
     end else if (upd_hit && upd_alloc) begin
       next_reord = upd_init_deliv;
     end else begin
@@ -1177,8 +1171,6 @@ module pdcp_lane_pipe #(
       s7_bearer     <= '0;
       s7_state      <= '0;
       s7_owned      <= 1'b0;
-      s7_ctx        <= '0;
-      s7_sel        <= '0;
       s8_rec_valid  <= 1'b0;
       s8_bearer     <= '0;
       s8_state      <= '0;
@@ -1193,8 +1185,6 @@ module pdcp_lane_pipe #(
       fill_valid    <= 1'b0;
       fill_seen     <= 1'b0;
       fill_ctx      <= '0;
-      fill_half     <= 1'b0;
-      fill_word     <= '0;
       s7_bm_valid   <= 1'b0;
       s7_bm_addr    <= '0;
       s7_bm_bit     <= '0;
@@ -1203,8 +1193,6 @@ module pdcp_lane_pipe #(
       s7_bearer     <= bearer;
       s7_state      <= st_new;
       s7_owned      <= rec_owned;
-      s7_ctx        <= rec_ctx;
-      s7_sel        <= upd_alloc ? free_sel : s6_sel;
       s8_rec_valid  <= s7_rec_valid;
       s8_bearer     <= s7_bearer;
       s8_state      <= s7_state;
@@ -1219,13 +1207,270 @@ module pdcp_lane_pipe #(
       fill_valid    <= new_work && !hold && s6.valid && (sn[5:0] != 6'd63);
       fill_seen     <= s6.valid && !hold && owned && live_ok && (s6.inj == 2'(INJ_NONE));
       fill_ctx      <= cx;
-      fill_half     <= sn[6];
-      fill_word     <= word;
       s7_bm_valid   <= do_park;
       s7_bm_addr    <= {rec_ctx, sn[6]};
       s7_bm_bit     <= sn[5:0];
     end
   end
+
+  // Timer stage (cycle 7)
+
+  // The op of the last cycle is an event of its context here. The timer
+  // stage moves RX_DELIV to the first missing COUNT when the event fills the
+  // slot at RX_DELIV, and applies the t-Reordering rules of 3GPP with the
+  // window that the event left, one event per cycle in the order of the
+  // update stage. The release engine delivers behind it from RP.
+
+  // reduce a distance from the search start to what the run length decides
+  typedef struct packed {
+    logic       below;
+    logic       far;
+    logic [6:0] low;
+  } offset_t;
+
+  function automatic offset_t offset(input logic [17:0] distance_in);
+    offset_t o;
+    o.below = distance_in[17];
+    o.far   = !distance_in[17] && (|distance_in[16:7]);
+    o.low   = distance_in[6:0];
+    return o;
+  endfunction
+
+  // tell whether the new RX_DELIV, the start plus the run, has reached an offset
+  function automatic logic reaches(input offset_t o, input logic [6:0] run_length);
+    return o.below || (!o.far && (o.low <= run_length));
+  endfunction
+
+  logic [31:0]  t_start;
+  logic [31:0]  t_next_full;
+  logic [6:0]   t_count;
+  logic [3:0]   t_gen;
+  logic [6:0]   t_lim;
+  logic         t_need;
+  logic         t_rd_q;
+  logic         t_have;
+  logic [63:0]  t_other;
+  logic [63:0]  other_read;
+  offset_t      t_next_off;
+  offset_t      t_reord_off;
+  offset_t      t_rearm_off;
+  logic         t_rearmed;
+  logic [6:0]   start_low;
+  logic [17:0]  reord_owed;
+  logic [17:0]  count_off;
+  logic         is_expiry;
+
+  // find the search start, its limit and whether the run may leave the word
+  // A run ends below RP + 128, where the slots of the owed COUNTs begin again.
+  // RX_NEXT and RX_REORD go along as offsets from the start. RX_REORD is the
+  // one in the table, or the RX_NEXT of the event ahead if that event arms.
+  assign is_expiry  = s6.inj == 2'(INJ_EXPIRY);
+  assign start_low  = is_expiry ? c_reord[6:0] : (sn[6:0] + 7'd1);
+  assign reord_owed = c_reord[17:0] - c_rp;
+  assign count_off  = distance[17:0] + 18'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid     <= 1'b0;
+      t_kind      <= '0;
+      t_start     <= '0;
+      t_next_full <= '0;
+      t_count     <= '0;
+      t_gen       <= '0;
+      t_lim       <= '0;
+      t_need      <= 1'b0;
+      t_next_off  <= '0;
+      t_reord_off <= '0;
+      t_rearm_off <= '0;
+      t_rearmed   <= 1'b0;
+      t_rd_q      <= 1'b0;
+      t_have      <= 1'b0;
+      t_other     <= '0;
+      s7_ctx      <= '0;
+      s7_sel      <= '0;
+      fill_half   <= 1'b0;
+      fill_word   <= '0;
+    end else begin
+      t_rd_q <= t_rd_req;
+      t_have <= t_miss && (t_have || t_rd_q);
+      if (t_rd_q) begin
+        t_other <= other_read;
+      end
+      if (!t_miss) begin
+        t_valid   <= event_valid;
+        t_kind    <= event_kind;
+        t_count   <= sn[6:0];
+        t_gen     <= s6.gen;
+        t_need    <= (start_low[6] != sn[6]) || (&(word | ~({64{1'b1}} << start_low[5:0])));
+        t_rearmed <= tmr_en && tmr_arm && (s7_ctx == rec_ctx);
+        s7_ctx    <= rec_ctx;
+        s7_sel    <= upd_alloc ? free_sel : s6_sel;
+        fill_half <= sn[6];
+        fill_word <= word;
+        if (is_expiry) begin
+          t_start     <= c_reord;
+          t_next_full <= w_next;
+          t_lim       <= (|reord_owed[17:7]) ? 7'd0 : 7'd0 - reord_owed[6:0];
+          t_next_off  <= offset(c_next - c_reord[17:0]);
+          t_reord_off <= offset(18'd0);
+          t_rearm_off <= offset(t_next_full[17:0] - c_reord[17:0]);
+        end else begin
+          t_start     <= count1;
+          t_next_full <= next_new;
+          t_lim       <= 7'd127 - (owed[6:0] + distance[6:0]);
+          t_next_off  <= offset(next_moves ? 18'd0 : (ahead - count_off));
+          t_reord_off <= offset((owned ? c_reord[17:0] : w_deliv[17:0]) - w_deliv[17:0] - count_off);
+          t_rearm_off <= offset(t_next_full[17:0] - w_deliv[17:0] - count_off);
+        end
+      end
+    end
+  end
+
+  // read the flags of the event's context
+  logic       t_owned;
+  logic [6:0] t_deliv_low;
+  logic       t_armed;
+  logic [3:0] t_gen_now;
+  logic       t_flush;
+
+  always_comb begin
+    t_owned     = 1'b0;
+    t_deliv_low = '0;
+    t_armed     = 1'b0;
+    t_gen_now   = '0;
+    t_flush     = 1'b0;
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      t_owned     = t_owned     | (s7_sel[i] & ctx_owned[i]);
+      t_deliv_low = t_deliv_low | ({7{s7_sel[i]}} & ctx_deliv[i][6:0]);
+      t_armed     = t_armed     | (s7_sel[i] & ctx_armed[i]);
+      t_gen_now   = t_gen_now   | ({4{s7_sel[i]}} & ctx_gen[i]);
+      t_flush     = t_flush     | (s7_sel[i] & ctx_flush[i]);
+    end
+  end
+
+  // take the other bitmap word from an op of the context in the update stage
+  // When no such op is there, hold the update stage and read the word into a
+  // register. The read port is free because the hold squashes the issue.
+  logic        other_seen;
+  logic [5:0]  other_addr;
+  logic [63:0] other_word;
+  logic        at_deliv_slot;
+  logic        may_move;
+
+  assign t_other_half  = !fill_half;
+  assign other_addr    = {s7_ctx, t_other_half};
+  assign other_seen    = s6.valid && owned && live_ok && (s6.inj == 2'(INJ_NONE)) && (cx == s7_ctx)
+                         && (sn[6] == t_other_half);
+  assign at_deliv_slot = t_count == t_deliv_low;
+  assign may_move      = (t_kind != 2'(EVENT_NEXT)) && ((t_kind != 2'(EVENT_PARK)) || at_deliv_slot);
+  assign t_miss        = t_valid && may_move && t_need && !other_seen && !t_have;
+  assign t_rd_req      = t_miss && !t_rd_q && !eng_bm_rd_req;
+
+  always_comb begin
+    other_read = bm_rd_data;
+    other_read = merge_write(other_read, other_addr, bw_prev_valid, bw_prev_addr, bw_prev_set, bw_prev_clr);
+    other_read = merge_write(other_read, other_addr, def_valid, def_addr, def_set, '0);
+    other_read = merge_write(other_read, other_addr, s7_bm_valid, s7_bm_addr, 64'd1 << s7_bm_bit, '0);
+    other_read = merge_write(other_read, other_addr, bw_now_valid, bw_now_addr, bw_now_set, bw_now_clr);
+    if (eng_word_valid && ({eng_word_ctx, eng_word_half} == other_addr)) begin
+      other_read = other_read & ~eng_clear_pending;
+    end
+    other_word = other_seen ? word : t_other;
+  end
+
+  // find the first missing COUNT from the start, over at most 128 slots
+  // The lowest set bit is found through a tree of pairs, which keeps the
+  // encoder six levels deep. Bit 6 of the result tells that none is set.
+  function automatic logic [6:0] lowest(input logic [63:0] bits);
+    logic [63:0]      found;
+    logic [63:0][5:0] position;
+    found    = bits;
+    position = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        position[i] = found[2 * i] ? position[2 * i] : (position[2 * i + 1] | 6'(1 << level));
+        found[i]    = found[2 * i] | found[2 * i + 1];
+      end
+    end
+    return {!found[0], position[0]};
+  endfunction
+
+  logic [63:0] first_word;
+  logic [63:0] second_word;
+  logic [6:0]  first_up;
+  logic [6:0]  second_all;
+  logic [6:0]  first_all;
+  logic [6:0]  gap_slot;
+  logic [6:0]  run_raw;
+  logic        capped;
+  logic [6:0]  run;
+  logic [24:0] start_up;
+  logic [31:0] start_cap;
+  logic [31:0] v_new;
+
+  assign first_word  = (t_start[6] == fill_half) ? fill_word : other_word;
+  assign second_word = (t_start[6] == fill_half) ? other_word : fill_word;
+  assign first_up    = lowest(~first_word & ({64{1'b1}} << t_start[5:0]));
+  assign second_all  = lowest(~second_word);
+  assign first_all   = lowest(~first_word);
+  assign start_up    = t_start[31:7] + 25'd1;
+  assign start_cap   = t_start + {25'd0, t_lim};
+
+  // build the new RX_DELIV from the slot of the gap and the start's high bits
+  always_comb begin
+    if (!first_up[6]) begin
+      gap_slot = {t_start[6], first_up[5:0]};
+    end else if (!second_all[6]) begin
+      gap_slot = {!t_start[6], second_all[5:0]};
+    end else begin
+      gap_slot = {t_start[6], first_all[5:0]};
+    end
+    run_raw = gap_slot - t_start[6:0];
+    capped  = run_raw > t_lim;
+    run     = capped ? t_lim : run_raw;
+    if (capped) begin
+      v_new = start_cap;
+    end else if (gap_slot < t_start[6:0]) begin
+      v_new = {start_up, gap_slot};
+    end else begin
+      v_new = {t_start[31:7], gap_slot};
+    end
+  end
+
+  // apply the 3GPP timer rules with the window after the event
+  // Without a move of RX_DELIV the timer runs exactly while RX_REORD lies
+  // above RX_DELIV, and RX_NEXT lies above RX_DELIV after every such event.
+  logic expiry_ok;
+  logic moves;
+  logic below_next;
+  logic reached;
+
+  assign expiry_ok = (t_kind == 2'(EVENT_EXPIRY)) && t_owned && t_armed && (t_gen_now == t_gen) && !t_flush;
+  assign moves     = (t_kind == 2'(EVENT_FILL)) || ((t_kind == 2'(EVENT_PARK)) && at_deliv_slot) || expiry_ok;
+
+  always_comb begin
+    if (moves) begin
+      below_next = !reaches(t_next_off, run);
+      reached    = reaches(t_rearmed ? t_rearm_off : t_reord_off, run);
+    end else begin
+      below_next = 1'b1;
+      reached    = !t_armed;
+    end
+  end
+
+  assign tmr_pend_valid = t_valid;
+  assign tmr_pend_ctx   = s7_ctx;
+  assign tmr_en         = t_valid && !t_miss && t_owned && ((t_kind != 2'(EVENT_EXPIRY)) || expiry_ok);
+  assign tmr_sel        = s7_sel;
+  assign tmr_ctx        = s7_ctx;
+  assign tmr_deliv_we   = moves;
+  assign tmr_deliv      = v_new;
+  assign tmr_expire     = expiry_ok;
+  assign tmr_stop       = t_armed && reached && !expiry_ok;
+  assign tmr_arm        = (!t_armed || reached) && below_next;
+  assign tmr_reord      = t_next_full;
+  assign tmr_work_set   = moves && ((t_kind != 2'(EVENT_FILL)) || (run != 7'd0));
+  assign tmr_free_req   = (t_kind == 2'(EVENT_FILL)) && (run == 7'd0) && !below_next;
 
   // write bearer state
   assign st_wr_addr = s7_bearer[6:0];

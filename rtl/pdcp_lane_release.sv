@@ -12,12 +12,6 @@ module pdcp_lane_release #(
   input  logic [NUM_CONTEXTS-1:0][31:0] ctx_deliv,
   input  logic [NUM_CONTEXTS-1:0][17:0] ctx_rp,
   input  logic [NUM_CONTEXTS-1:0][17:0] ctx_next,
-  input  logic [NUM_CONTEXTS-1:0][31:0] ctx_reord,
-  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_start,
-  input  logic [NUM_CONTEXTS-1:0]       ctx_leapt,
-  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap,
-  input  logic [NUM_CONTEXTS-1:0][17:0] ctx_leap_from,
-  input  logic [NUM_CONTEXTS-1:0]       ctx_armed,
   input  logic [NUM_CONTEXTS-1:0]       ctx_flush,
   input  logic [NUM_CONTEXTS-1:0]       ctx_work,
   input  logic [NUM_CONTEXTS-1:0]       ctx_egress,
@@ -28,24 +22,15 @@ module pdcp_lane_release #(
   output logic                          eng_en,
   output logic [4:0]                    eng_ctx,
   output logic                          eng_rp_inc,
-  output logic                          eng_deliv_inc,
   output logic                          eng_rp_jump,
   output logic [17:0]                   eng_rp_value,
-  output logic [31:0]                   eng_reord_value,
-  output logic [31:0]                   eng_deliv_value,
   output logic [7:0]                    eng_parked_value,
   output logic                          eng_release,
-  output logic                          eng_stop,
-  output logic                          eng_arm,
   output logic                          eng_work_clr,
   output logic                          eng_free_req,
   output logic                          eng_flush_free,
-  output logic                          eng_leap_passed,
 
   // state seen by the update stage
-  output logic                          eng_in_stop,
-  output logic                          eng_mark_valid,
-  output logic [31:0]                   eng_mark,
   output logic                          word_valid,
   output logic [4:0]                    word_ctx,
   output logic                          word_half,
@@ -62,8 +47,15 @@ module pdcp_lane_release #(
   input  logic                          upd_en,
   input  logic                          upd_deliv_we,
   input  logic                          upd_rp_we,
-  input  logic                          upd_work_set,
   input  logic [31:0]                   upd_deliv,
+
+  // context in the timer stage this cycle
+  input  logic                          tmr_pend_valid,
+  input  logic [4:0]                    tmr_pend_ctx,
+  input  logic                          tmr_en,
+  input  logic [4:0]                    tmr_ctx,
+  input  logic                          tmr_deliv_we,
+  input  logic [31:0]                   tmr_deliv,
 
   // bitmap read and write
   output logic                          bm_rd_req,
@@ -105,33 +97,6 @@ module pdcp_lane_release #(
   output logic [129:0]                  ev_data
 );
 
-  // compare two COUNTs modulo 2^32 through a tree of 4-bit groups
-  // COUNTs wrap, so a lies above b when a - b is positive as a signed number.
-  // The tree compares the low 31 bits, and a difference in bit 31 turns the
-  // result around.
-  function automatic logic above(
-    input logic [31:0] a,
-    input logic [31:0] b
-  );
-    logic [31:0] a_low;
-    logic [31:0] b_low;
-    logic [7:0]  gt;
-    logic [7:0]  eq;
-    a_low = {1'b0, a[30:0]};
-    b_low = {1'b0, b[30:0]};
-    for (int g = 0; g < 8; g++) begin
-      gt[g] = a_low[4*g +: 4] > b_low[4*g +: 4];
-      eq[g] = a_low[4*g +: 4] == b_low[4*g +: 4];
-    end
-    for (int span = 1; span < 8; span = span * 2) begin
-      for (int g = 0; g < 8; g = g + 2 * span) begin
-        gt[g] = gt[g + span] | (eq[g + span] & gt[g]);
-        eq[g] = eq[g + span] & eq[g];
-      end
-    end
-    return !eq[0] && (gt[0] ^ a[31] ^ b[31]);
-  endfunction
-
   typedef enum logic [2:0] {
     IDLE,
     WALK,
@@ -160,12 +125,6 @@ module pdcp_lane_release #(
   logic            has_next;
   logic [31:0]     deliv;
   logic [17:0]     next;
-  logic [31:0]     reord;
-  logic [17:0]     start;
-  logic            leapt;
-  logic [17:0]     leap;
-  logic [17:0]     leap_from;
-  logic            armed;
   logic            flushing;
   logic            work;
   logic [7:0]      parked;
@@ -192,12 +151,6 @@ module pdcp_lane_release #(
     parked   = '0;
     flushing = 1'b0;
     next     = '0;
-    reord    = '0;
-    start    = '0;
-    leapt    = 1'b0;
-    leap     = '0;
-    leap_from = '0;
-    armed    = 1'b0;
     work     = 1'b0;
     egress   = 1'b0;
     owner    = '0;
@@ -205,12 +158,6 @@ module pdcp_lane_release #(
       parked   = parked   | ({8{walk_sel[i]}} & ctx_parked[i]);
       flushing = flushing | (walk_sel[i] & ctx_flush[i]);
       next     = next     | ({18{info_sel[i]}} & ctx_next[i]);
-      reord    = reord    | ({32{info_sel[i]}} & ctx_reord[i]);
-      start    = start    | ({18{info_sel[i]}} & ctx_start[i]);
-      leapt    = leapt    | (info_sel[i] & ctx_leapt[i]);
-      leap     = leap     | ({18{info_sel[i]}} & ctx_leap[i]);
-      leap_from = leap_from | ({18{info_sel[i]}} & ctx_leap_from[i]);
-      armed    = armed    | (info_sel[i] & ctx_armed[i]);
       work     = work     | (info_sel[i] & ctx_work[i]);
       egress   = egress   | (info_sel[i] & ctx_egress[i]);
       owner    = owner    | ({9{info_sel[i]}} & ctx_owner[i]);
@@ -219,7 +166,8 @@ module pdcp_lane_release #(
 
   // The table keeps RP and RX_NEXT as their low 18 bits. Both stay within
   // 2^17 of RX_DELIV (the SN distance bounds RX_NEXT, and RP trails RX_DELIV
-  // by at most one expiry jump), so the low bits give the full values.
+  // by at most one run or one expiry jump), so the low bits give the full
+  // values.
   // RP lies within 2^17 of RX_DELIV on either side, so the high bits of its
   // COUNT are those of RX_DELIV, one step off where the low bits wrap.
   logic [17:0] rp_offset;
@@ -263,8 +211,8 @@ module pdcp_lane_release #(
   assign rp_step  = rp[6:0] + 7'd1;
   assign hd_ok    = hd_pend && hd_rd_valid && (hd_pend_bank == rp[3:2]) && (hd_pend_addr == {ctx, rp[6:4]});
   assign prefetch = (state == WALK) && word_ok && hw_ok && (rp[1:0] == 2'd3);
-  assign yield         = s6_ctx_valid && (s6_ctx == ctx);
-  assign eng_in_stop   = state == STOP;
+  // wait while an op of the context is in the update or the timer stage
+  assign yield         = (s6_ctx_valid && (s6_ctx == ctx)) || (tmr_pend_valid && (tmr_pend_ctx == ctx));
 
   // decode the park in the action stage
   assign park_bm_addr        = {park_addr[7:3], park_addr[2]};
@@ -299,16 +247,15 @@ module pdcp_lane_release #(
   assign bm_clr_addr = {word_ctx, word_half};
   assign bm_clr_mask = clear_pending;
 
-  // walk one slot per cycle
+  // walk one slot per cycle from RP up to RX_DELIV
+  // The timer stage moves RX_DELIV over a run at once, so the walk only
+  // delivers what is owed and stops where RP reaches RX_DELIV.
   always_comb begin
     state_next     = state;
     eng_en         = 1'b0;
     eng_rp_inc     = 1'b0;
-    eng_deliv_inc  = 1'b0;
     eng_rp_jump    = 1'b0;
     eng_release    = 1'b0;
-    eng_stop       = 1'b0;
-    eng_arm        = 1'b0;
     eng_work_clr   = 1'b0;
     eng_free_req   = 1'b0;
     eng_flush_free = 1'b0;
@@ -322,28 +269,27 @@ module pdcp_lane_release #(
       end
       WALK: begin
         eng_en = 1'b1;
-        if (!word_ok) begin
+        if (!flushing && at_deliv) begin
+          state_next = STOP;
+        end else if (!flushing && (parked == 8'd0)) begin
+          eng_rp_jump = 1'b1;
+        end else if (!word_ok) begin
           if (!dirty && !take_seen) begin
             state_next = READ_BITMAP;
           end
         end else if (flushing && (parked == 8'd0)) begin
           state_next = FLUSH_END;
-        end else if (!flushing && !at_deliv && (parked == 8'd0)) begin
-          eng_rp_jump = 1'b1;
         end else if (bit_set) begin
           if (!hw_ok && !hd_ok) begin
             hd_rd_req  = 1'b1;
             state_next = WAIT_HANDLE;
           end else if (out_ok) begin
-            release_now   = 1'b1;
-            eng_release   = 1'b1;
-            eng_rp_inc    = 1'b1;
-            eng_deliv_inc = !flushing && at_deliv;
+            release_now = 1'b1;
+            eng_release = 1'b1;
+            eng_rp_inc  = 1'b1;
           end
-        end else if (flushing || !at_deliv) begin
+        end else begin
           eng_rp_inc = 1'b1;
-        end else if (!handover) begin
-          state_next = STOP;
         end
       end
       READ_BITMAP: begin
@@ -356,22 +302,15 @@ module pdcp_lane_release #(
         state_next = WALK;
       end
       STOP: begin
-        if (handover) begin
+        if (flushing || (work && !at_deliv)) begin
           state_next = WALK;
+        end else if (!work) begin
+          state_next = IDLE;
         end else if (!yield) begin
-          if (flushing || (work && (!at_deliv || !word_ok || bit_set))) begin
-            state_next = WALK;
-          end else if (!work) begin
-            state_next = IDLE;
-          end else if (stop_calm) begin
-            // apply the timer rules once the drain has ended
-            eng_en       = 1'b1;
-            eng_stop     = armed && stop_reached;
-            eng_arm      = (!armed || stop_reached) && stop_has_next;
-            eng_free_req = !stop_has_next;
-            eng_work_clr = 1'b1;
-            state_next   = IDLE;
-          end
+          eng_en       = 1'b1;
+          eng_work_clr = 1'b1;
+          eng_free_req = !has_next;
+          state_next   = IDLE;
         end
       end
       FLUSH_END: begin
@@ -400,88 +339,22 @@ module pdcp_lane_release #(
     end
   end
 
-  // register the timer figures of the stop a cycle ahead
-  // RX_NEXT lies less than 2^17 above RX_DELIV, so its high bits are those of
-  // RX_DELIV, plus one where the low bits have wrapped.
-  // They hold in STOP only if no op of the context passed the update stage in
-  // the cycle before, so the stop waits one cycle after such an op. The walk
-  // writes nothing in the cycle that enters STOP.
-  // pick RX_REORD for a timer that the stop starts
-  // 3GPP starts the timer at the gap fill or expiry that handed over the run,
-  // with RX_NEXT as it stood then, the start mark. PDUs parked during the walk
-  // came later. Once the run has passed the start mark, the window was full,
-  // and the first leap above RX_NEXT started the timer, so its RX_NEXT counts.
-  // The update stage takes the same value when it takes over a stop.
-  logic        stop_calm;
-  logic        stop_reached;
-  logic        stop_has_next;
-  logic [31:0] stop_next;
-  logic        stop_marked;
-  logic [31:0] stop_mark;
-  logic [17:0] start_ahead;
-  logic [17:0] leap_ahead;
-  logic        start_open;
-  logic        leap_open;
-
-  assign start_ahead = start - deliv[17:0];
-  assign leap_ahead  = leap - deliv[17:0];
-  assign start_open  = !start_ahead[17] && (start_ahead != 18'd0);
-  assign leap_open   = leapt && !leap_ahead[17] && (leap_ahead != 18'd0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_calm     <= 1'b0;
-      stop_reached  <= 1'b0;
-      stop_has_next <= 1'b0;
-      stop_next     <= '0;
-      stop_marked   <= 1'b0;
-      stop_mark     <= '0;
-    end else begin
-      stop_calm     <= ((state == WALK) || (state == STOP)) && !yield;
-      stop_reached  <= !above(reord, deliv);
-      stop_has_next <= has_next;
-      stop_next     <= {deliv[31:18] + {13'd0, next < deliv[17:0]}, next};
-      stop_marked   <= start_open || leap_open;
-      if (start_open) begin
-        stop_mark <= {deliv[31:18] + {13'd0, start < deliv[17:0]}, start};
-      end else begin
-        stop_mark <= {deliv[31:18] + {13'd0, leap < deliv[17:0]}, leap};
-      end
-    end
-  end
-
-  assign eng_mark_valid = stop_marked;
-  assign eng_mark       = stop_mark;
-
-  // tell the table when the walk has passed the hole of the kept leap
-  // The walk is past it once RX_DELIV lies above the hole's first slot, or
-  // stands on it with the slot parked.
-  logic [17:0] leap_behind;
-
-  assign leap_behind     = deliv[17:0] - leap_from;
-  assign eng_leap_passed = (state != IDLE)
-                           && ((!leap_behind[17] && (leap_behind != 18'd0))
-                               || ((state == WALK) && at_deliv && (leap_behind == 18'd0) && word_ok && bit_set));
-
   // keep RP and RX_DELIV of the engine's context in registers
-  // Besides the engine, only an op of the context in the update stage writes
-  // them, and the copies take that write as the table does.
+  // Besides the engine, the update stage and the timer stage write them, and
+  // the copies take those writes as the table does.
   logic        take_ctx;
   logic        load_upd;
   logic        keep_upd;
-  logic        handover;
+  logic        load_tmr;
+  logic        keep_tmr;
   logic [17:0] pick_rp;
   logic [31:0] pick_deliv;
 
   assign take_ctx = (state == IDLE) && pick_valid && !dirty;
   assign load_upd = s6_ctx_valid && (s6_ctx == pick) && upd_en;
-  assign keep_upd = yield && upd_en;
-
-  // walk on when an op of the context hands over a new run
-  // A gap fill or an expiry in the update stage moves RX_DELIV past the slot
-  // that the walk has just found empty. The engine must not stop on that old
-  // slot, or the op behind it would take over the stop and drop the run.
-  assign handover = keep_upd && upd_work_set;
+  assign keep_upd = s6_ctx_valid && (s6_ctx == ctx) && upd_en;
+  assign load_tmr = tmr_en && tmr_deliv_we && (tmr_ctx == pick);
+  assign keep_tmr = tmr_en && tmr_deliv_we && (tmr_ctx == ctx);
 
   always_comb begin
     pick_rp    = '0;
@@ -497,8 +370,14 @@ module pdcp_lane_release #(
       rp    <= '0;
       deliv <= '0;
     end else if (take_ctx) begin
-      rp    <= (load_upd && upd_rp_we) ? upd_deliv[17:0] : pick_rp;
-      deliv <= (load_upd && upd_deliv_we) ? upd_deliv : pick_deliv;
+      rp <= (load_upd && upd_rp_we) ? upd_deliv[17:0] : pick_rp;
+      if (load_upd && upd_deliv_we) begin
+        deliv <= upd_deliv;
+      end else if (load_tmr) begin
+        deliv <= tmr_deliv;
+      end else begin
+        deliv <= pick_deliv;
+      end
     end else begin
       if (keep_upd && upd_rp_we) begin
         rp <= upd_deliv[17:0];
@@ -507,8 +386,8 @@ module pdcp_lane_release #(
       end
       if (keep_upd && upd_deliv_we) begin
         deliv <= upd_deliv;
-      end else if (eng_en && eng_deliv_inc) begin
-        deliv <= eng_deliv_value;
+      end else if (keep_tmr) begin
+        deliv <= tmr_deliv;
       end
     end
   end
@@ -517,8 +396,6 @@ module pdcp_lane_release #(
   assign bm_rd_req        = state == READ_BITMAP;
   assign eng_ctx          = ctx;
   assign eng_rp_value     = eng_rp_jump ? deliv[17:0] : rp + 18'd1;
-  assign eng_deliv_value  = deliv + 32'd1;
-  assign eng_reord_value  = stop_marked ? stop_mark : stop_next;
   assign eng_parked_value = parked - 8'd1;
   assign bm_rd_addr = {ctx, rp[6]};
   assign hd_rd_bank = prefetch ? rp_step[3:2] : rp[3:2];
