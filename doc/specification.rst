@@ -166,9 +166,10 @@ The context table holds RX_DELIV and RX_REORD as full COUNTs, and RP and RX_NEXT
 as their low 18 bits. The full values are rebuilt from RX_DELIV, which is exact
 while each lies within 2^17 of it. RX_NEXT - RX_DELIV stays below 2^17 because
 COUNT comes from a signed SN distance of at most 2^17 from RX_DELIV and RX_DELIV
-never falls. RX_DELIV - RP stays below 2^17 because a run opens a gap of at most 128
-between them and only an expiry opens a larger one, and the next expiry needs a new arm, which comes only after RP has
-caught up. During a flush RP runs at most 128 past RX_DELIV.
+never falls. RX_DELIV - RP stays below 2^17 because a run opens a gap of at
+most 128 between them and only an expiry opens a larger one, and the next
+expiry needs a new arm, which comes only after RP has caught up. During a flush
+RP runs at most 128 past RX_DELIV.
 
 Window rules from the model check
 ---------------------------------
