@@ -130,3 +130,21 @@ a die of 505.4 x 337.0 um with the same channels.
    PASS: chains of clk at most 600 long (longest 522)
    PASS: die 505.4 x 337.0 um is 3:2 (1.500)
 
+After the timer stage
+---------------------
+
+Moving RX_DELIV and the timer rules into a timer stage took the lane back to
+44,167 cells and 9,223 flip-flops. Its core is again near the first outline,
+at 46.0% starting utilization, with 20 chains of at most 462, and the top's
+die is 492.5 x 328.3 um.
+
+.. code-block:: text
+
+   pdcp_lane                WNS ps       TNS ps  hold WNS ps
+   global placement           -5.6         -5.6         -0.2
+   detailed placement        -21.1       -306.0         -8.8
+   repair_timing              58.9          0.0
+   pdcp_top                 repair_timing 103.1 ps, TNS 0
+   PASS: chains of clk at most 600 long (longest 462)
+   PASS: die 492.5 x 328.3 um is 3:2 (1.500)
+

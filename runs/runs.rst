@@ -101,5 +101,48 @@ of each decision is in the file named in the last column.
      - not run
      - 1,261 um2 at synthesis
      - Placement of the three levels
+   * - ``pdcp_lane``
+     - fault fixes
+     - detailed route did not close
+     - +28.0 ps at global route
+     - 0
+     - 10.5 ps
+     - 0
+     - 1,072
+     - not read
+     - Clock tree and routing of the partitions
+   * - ``pdcp_lane``
+     - fault fixes
+     - clock tree, routing and fillers
+     - +30.6 ps
+     - 0
+     - 11.3 ps
+     - 0
+     - 0
+     - 8,755 um2
+     - Clock tree and routing of the partitions
+   * - ``pdcp_lane``
+     - timer stage
+     - clock tree, routing and fillers
+     - +38.5 ps
+     - 0
+     - 10.5 ps
+     - 0
+     - 0
+     - 7,882 um2
+     - Clock tree and routing of the partitions
+   * - ``pdcp_delivery``
+     - first
+     - clock tree, routing and fillers
+     - +49.4 ps
+     - 0
+     - 4.8 ps
+     - 0
+     - 0
+     - 5,380 um2
+     - Clock tree and routing of the partitions
 
-No level has been through the clock tree, routing or DRC yet.
+The lane and delivery have been routed with no violation left by the router.
+Their final slack is read on extracted wires with the built clock tree, hold
+at the fast corner. No level has been through the kit's DRC and LVS decks
+yet, and the top has not been routed.
