@@ -2,9 +2,9 @@
 
 const
   WINDOW: 4;
-  COUNTS: 6;
+  COUNTS: 7;
   LEGS: 2;
-  HANDLES: 12;
+  HANDLES: 14;
   GENERATIONS: 4;
   QUEUE_DEPTH: 2;
 
@@ -78,18 +78,20 @@ begin
   return forall s: slot_t do !context.bitmap[s] end;
 end;
 
--- A run at RX_DELIV is still to be walked by the engine
-function run_pending(): boolean;
+-- First missing COUNT from a start, bounded at RP + window
+function first_missing(start: count_t): count_t;
+var c: count_t;
 begin
-  return context.owned
-       & window.rx_deliv < context.rp + WINDOW
-       & window.rx_deliv < COUNTS
-       & context.bitmap[slot_of(window.rx_deliv)];
+  c := start;
+  while c < context.rp + WINDOW & c < COUNTS & context.bitmap[slot_of(c)] do
+    c := c + 1;
+  end;
+  return c;
 end;
 
 function draining(): boolean;
 begin
-  return context.owned & (context.rp < window.rx_deliv | run_pending());
+  return context.owned & context.rp < window.rx_deliv;
 end;
 
 -- Send a handle out of the lane
@@ -142,13 +144,13 @@ begin
   endif;
 end;
 
--- Apply the 3GPP timer rules once RX_DELIV has settled
+-- Apply the 3GPP timer rules at the PDU or expiry that moved the window
 procedure timer_update();
 begin
   if context.armed & window.rx_deliv >= window.rx_reord then
     stop_timer();
   endif;
-  if !context.armed & window.rx_deliv < window.rx_next & !run_pending() & !context.flushing then
+  if !context.armed & window.rx_deliv < window.rx_next & !context.flushing then
     arm_timer();
   endif;
 end;
@@ -224,8 +226,8 @@ begin
     try_free();
   elsif c = window.rx_deliv & context.rp = window.rx_deliv then
     deliver(h, c);
-    window.rx_deliv := c + 1;
     context.rp := c + 1;
+    window.rx_deliv := first_missing(c + 1);
     timer_update();
     try_free();
   else
@@ -237,6 +239,9 @@ begin
     handle_state[h] := Parked;
     if c + 1 > window.rx_next then
       window.rx_next := c + 1;
+    endif;
+    if c = window.rx_deliv then
+      window.rx_deliv := first_missing(c);
     endif;
     timer_update();
   endif;
@@ -347,7 +352,7 @@ ruleset v: 0..COUNTS-1 do
   end;
 endruleset;
 
--- Release engine
+-- Release engine, which walks RP up to RX_DELIV only
 rule "engine releases owed slot"
   context.owned & !context.flushing & context.rp < window.rx_deliv
 ==>
@@ -360,18 +365,6 @@ begin
     endif;
     context.rp := context.rp + 1;
   endif;
-  timer_update();
-  try_free();
-end;
-
-rule "engine releases run at RX_DELIV"
-  context.owned & !context.flushing & context.rp = window.rx_deliv & run_pending()
-==>
-begin
-  release_slot(window.rx_deliv);
-  context.rp := context.rp + 1;
-  window.rx_deliv := window.rx_deliv + 1;
-  timer_update();
   try_free();
 end;
 
@@ -452,7 +445,7 @@ begin
     assert expiry_fresh "stale expiry taken as current";
     assert window.rx_deliv < window.rx_reord "expiry with RX_DELIV at or above RX_REORD";
     context.armed := false;
-    window.rx_deliv := window.rx_reord;
+    window.rx_deliv := first_missing(window.rx_reord);
     timer_update();
     try_free();
   else

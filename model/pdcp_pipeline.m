@@ -1,7 +1,7 @@
 -- PDCP lane pipeline model
 
 const
-  WINDOW: 2;
+  WINDOW: 3;
   BEARERS: 2;
   CONTEXTS: 1;
   LEGS: 2;
@@ -44,6 +44,21 @@ type
     action: action_t;
     ram_write: boolean;
     row: ram_row_t;
+    event: boolean;
+    rx_next: count_t;
+    ghost_valid: boolean;
+    ghost_deliv: count_t;
+    ghost_reord: count_t;
+    ghost_running: boolean;
+  end;
+
+  ghost_t: record
+    valid: boolean;
+    rx_deliv: count_t;
+    rx_next: count_t;
+    rx_reord: count_t;
+    running: boolean;
+    received: array [0..COUNTS-1] of boolean;
   end;
 
   context_t: record
@@ -78,6 +93,9 @@ var
 
   config_state: enum { ConfigPending, ConfigSent, ConfigDone };
   last_delivered: array [bearer_t] of count_t;
+
+  ghost: array [bearer_t] of ghost_t;
+  ghost_gen: gen_t;
 
 -- Handle naming
 function handle_of(b: bearer_t; c: count_t; l: leg_t): handle_t;
@@ -121,17 +139,16 @@ begin
   return forall s: slot_t do !context[k].bitmap[s] end;
 end;
 
-function run_pending(k: context_index_t): boolean;
+-- First missing COUNT from a start, bounded at RP + window
+function first_missing(k: context_index_t; start: count_t): count_t;
+var c: count_t;
 begin
-  return context[k].owned
-       & context[k].rx_deliv < context[k].rp + WINDOW
-       & context[k].rx_deliv < COUNTS
-       & context[k].bitmap[slot_of(context[k].rx_deliv)];
-end;
-
-function draining(k: context_index_t): boolean;
-begin
-  return context[k].owned & (context[k].rp < context[k].rx_deliv | run_pending(k));
+  c := start;
+  while c < context[k].rp + WINDOW & c < COUNTS & context[k].bitmap[slot_of(c)] do
+    assert handle_count(context[k].store[slot_of(c)]) = c "run holds another COUNT";
+    c := c + 1;
+  end;
+  return c;
 end;
 
 function owner_context(b: bearer_t): 0..CONTEXTS;
@@ -182,12 +199,12 @@ begin
 end;
 
 -- Timer arm and stop
-procedure arm_timer(k: context_index_t);
+procedure arm_timer(k: context_index_t; next: count_t);
 begin
   context[k].gen := (context[k].gen + 1) % GENERATIONS;
   context[k].armed := true;
   context[k].arm_pending := true;
-  context[k].rx_reord := context[k].rx_next;
+  context[k].rx_reord := next;
 end;
 
 -- A stop cancels a pending arm and clears the entry at once
@@ -199,27 +216,17 @@ begin
   undefine entry_gen[k];
 end;
 
-procedure timer_update(k: context_index_t);
+-- Request a write-back once the window has closed
+function free_condition(k: context_index_t): boolean;
 begin
-  if context[k].armed & context[k].rx_deliv >= context[k].rx_reord then
-    stop_timer(k);
-  endif;
-  if !context[k].armed & context[k].rx_deliv < context[k].rx_next
-     & !run_pending(k) & !context[k].flushing then
-    arm_timer(k);
-  endif;
+  return context[k].owned & !context[k].flushing
+       & context[k].rx_deliv = context[k].rx_next & context[k].rp = context[k].rx_deliv
+       & !context[k].armed;
 end;
 
--- Request a write-back once the window has closed
 procedure check_free(k: context_index_t);
 begin
-  if context[k].owned & !context[k].flushing
-     & context[k].rx_deliv = context[k].rx_next & context[k].rp = context[k].rx_deliv
-     & !context[k].armed then
-    context[k].release_pending := true;
-  else
-    context[k].release_pending := false;
-  endif;
+  context[k].release_pending := free_condition(k);
 end;
 
 procedure release_context(k: context_index_t);
@@ -265,27 +272,147 @@ begin
   endif;
 end;
 
--- Update stage for a PDU, result goes to the action stage
-procedure update_pdu(var o: op_t; var hold: boolean);
+-- 3GPP state of a bearer, one PDU at a time in update order
+function ghost_first_missing(b: bearer_t; start: count_t): count_t;
+var c: count_t;
+begin
+  c := start;
+  while c < COUNTS & ghost[b].received[c] do
+    c := c + 1;
+  end;
+  return c;
+end;
+
+procedure ghost_timer(b: bearer_t);
+begin
+  if ghost[b].running & ghost[b].rx_deliv >= ghost[b].rx_reord then
+    ghost[b].running := false;
+  endif;
+  if !ghost[b].running & ghost[b].rx_deliv < ghost[b].rx_next then
+    ghost[b].running := true;
+    ghost[b].rx_reord := ghost[b].rx_next;
+    ghost_gen := (ghost_gen + 1) % GENERATIONS;
+  endif;
+end;
+
+procedure ghost_move(b: bearer_t; start: count_t);
+begin
+  ghost[b].rx_deliv := ghost_first_missing(b, start);
+  for c: 0..COUNTS-1 do
+    if c < ghost[b].rx_deliv then
+      ghost[b].received[c] := false;
+    endif;
+  endfor;
+end;
+
+procedure ghost_reset(b: bearer_t; deliv: count_t);
+begin
+  ghost[b].valid := true;
+  ghost[b].rx_deliv := deliv;
+  ghost[b].rx_next := deliv;
+  ghost[b].rx_reord := deliv;
+  ghost[b].running := false;
+  for c: 0..COUNTS-1 do
+    ghost[b].received[c] := false;
+  endfor;
+end;
+
+procedure ghost_record(var o: op_t; b: bearer_t);
+begin
+  o.ghost_valid := ghost[b].valid;
+  o.ghost_deliv := ghost[b].rx_deliv;
+  o.ghost_reord := ghost[b].rx_reord;
+  o.ghost_running := ghost[b].running;
+end;
+
+-- Apply a PDU that left the update stage and check the lane's class against 3GPP
+procedure ghost_pdu(var o: op_t);
+var b: bearer_t;
+var c: count_t;
+begin
+  b := o.bearer;
+  c := o.count;
+  if o.action = SlowAction & (o.snap.recovery | (o.ram_write & o.row.recovery)) then
+    ghost[b].valid := false;
+  endif;
+  if !ghost[b].valid then
+    o.ghost_valid := false;
+    return;
+  endif;
+  if c < ghost[b].rx_deliv | ghost[b].received[c] then
+    assert o.action = DiscardAction "lane takes a PDU that 3GPP discards";
+  elsif c >= ghost[b].rx_deliv + WINDOW then
+    assert o.action = SlowAction "lane keeps a PDU beyond the 3GPP window";
+    if ghost[b].rx_next < c + 1 then
+      ghost[b].rx_next := c + 1;
+    endif;
+    ghost_timer(b);
+  else
+    assert o.action = DeliverAction | o.action = ParkAction "lane drops a PDU that 3GPP keeps";
+    ghost[b].received[c] := true;
+    if ghost[b].rx_next < c + 1 then
+      ghost[b].rx_next := c + 1;
+    endif;
+    if c = ghost[b].rx_deliv then
+      ghost_move(b, c);
+    endif;
+    ghost_timer(b);
+  endif;
+  ghost_record(o, b);
+end;
+
+-- An expiry is current for 3GPP when it belongs to the running timer
+procedure ghost_expiry(var o: op_t);
+var b: bearer_t;
+begin
+  o.ghost_valid := false;
+  if !context[o.ctx].owned then
+    return;
+  endif;
+  b := context[o.ctx].owner;
+  if !ghost[b].valid then
+    return;
+  endif;
+  if ghost[b].running & ghost_gen = o.gen then
+    ghost[b].running := false;
+    ghost_move(b, ghost[b].rx_reord);
+    ghost_timer(b);
+  endif;
+  ghost_record(o, b);
+end;
+
+-- Update stage for a PDU, result goes to the timer and action stage
+-- The window lags by one event where the op ahead, an event of the same context,
+-- is in the timer stage, so the op sees the RX_DELIV that event started from.
+procedure update_pdu(var o: op_t; var hold: boolean; ahead: op_t; lag_deliv: count_t);
 var k: 0..CONTEXTS;
 var c: count_t;
 var s: slot_t;
 var deliv: count_t;
+var behind: boolean;
 begin
   c := o.count;
   s := slot_of(c);
   k := owner_context(o.bearer);
+  behind := false;
   if k < CONTEXTS then
-    deliv := context[k].rx_deliv;
+    deliv := lag_deliv;
+    behind := ahead.valid & ahead.event & ahead.ctx = k;
   else
     deliv := o.snap.rx_deliv;
   endif;
 
-  if o.snap.recovery & k = CONTEXTS then
+  if behind & ahead.kind = ExpiryOp then
+    hold := true;
+  elsif o.snap.recovery & k = CONTEXTS then
     o.action := SlowAction;
+  elsif c < deliv & behind then
+    hold := true;
   elsif c < deliv then
     o.action := DiscardAction;
-  elsif k < CONTEXTS & c >= deliv + WINDOW & draining(k) then
+  elsif k < CONTEXTS & c >= deliv + WINDOW & context[k].rp < deliv then
+    hold := true;
+  elsif c >= deliv + WINDOW & behind then
     hold := true;
   elsif c >= deliv + WINDOW then
     if k = CONTEXTS then
@@ -300,10 +427,12 @@ begin
       allocate(k, o.bearer, deliv);
     endif;
     o.action := SlowAction;
+    o.event := true;
+    o.ctx := k;
     if c + 1 > context[k].rx_next then
       context[k].rx_next := c + 1;
     endif;
-    timer_update(k);
+    o.rx_next := context[k].rx_next;
     check_free(k);
   elsif k < CONTEXTS & c >= context[k].rp + WINDOW then
     hold := true;
@@ -317,13 +446,14 @@ begin
     o.row.recovery := false;
   elsif k < CONTEXTS & c = deliv & context[k].rp = deliv then
     o.action := DeliverAction;
+    o.event := true;
+    o.ctx := k;
     context[k].rx_deliv := c + 1;
     context[k].rp := c + 1;
     if context[k].rx_next < c + 1 then
       context[k].rx_next := c + 1;
     endif;
-    timer_update(k);
-    check_free(k);
+    o.rx_next := context[k].rx_next;
   else
     if k = CONTEXTS then
       k := free_context();
@@ -337,20 +467,24 @@ begin
       allocate(k, o.bearer, deliv);
     endif;
     o.action := ParkAction;
+    o.event := true;
     o.ctx := k;
     if c + 1 > context[k].rx_next then
       context[k].rx_next := c + 1;
     endif;
-    timer_update(k);
+    o.rx_next := context[k].rx_next;
     check_free(k);
   endif;
 end;
 
-procedure update_config(var o: op_t; var hold: boolean);
+-- A flush set in the cycle of a timer-stage arm cancels that arm
+procedure update_config(var o: op_t; var hold: boolean; ahead: op_t);
 var k: 0..CONTEXTS;
 begin
   k := owner_context(o.bearer);
-  if k < CONTEXTS then
+  if k < CONTEXTS & ahead.valid & ahead.event & ahead.kind = ExpiryOp & ahead.ctx = k then
+    hold := true;
+  elsif k < CONTEXTS then
     if !context[k].flushing then
       context[k].flushing := true;
       context[k].release_pending := false;
@@ -368,16 +502,11 @@ begin
 end;
 
 procedure update_expiry(var o: op_t);
-var k: context_index_t;
 begin
-  k := o.ctx;
   o.action := NoAction;
-  if context[k].owned & context[k].armed & !context[k].flushing & context[k].gen = o.gen then
-    assert context[k].rx_deliv < context[k].rx_reord "expiry with RX_DELIV at or above RX_REORD";
-    context[k].armed := false;
-    context[k].rx_deliv := context[k].rx_reord;
-    timer_update(k);
-    check_free(k);
+  o.event := true;
+  if context[o.ctx].owned then
+    o.rx_next := context[o.ctx].rx_next;
   endif;
 end;
 
@@ -386,12 +515,53 @@ var k: context_index_t;
 begin
   k := o.ctx;
   o.action := NoAction;
-  if context[k].owned & context[k].owner = o.bearer & context[k].release_pending then
+  if context[k].owned & context[k].owner = o.bearer & context[k].release_pending & free_condition(k) then
     o.action := WriteAction;
     o.ram_write := true;
     o.row.rx_deliv := context[k].rx_deliv;
     o.row.recovery := false;
     release_context(k);
+  endif;
+end;
+
+-- Timer stage, one event a cycle in update order
+procedure timer_stage(o: op_t);
+var k: context_index_t;
+begin
+  k := o.ctx;
+  if !context[k].owned | context[k].flushing then
+    return;
+  endif;
+
+  -- move RX_DELIV over the run at a filled slot or after an expiry
+  if o.kind = ExpiryOp then
+    if !context[k].armed | context[k].gen != o.gen then
+      return;
+    endif;
+    assert context[k].rx_deliv < context[k].rx_reord "expiry with RX_DELIV at or above RX_REORD";
+    context[k].armed := false;
+    context[k].rx_deliv := first_missing(k, context[k].rx_reord);
+  elsif o.action = DeliverAction then
+    context[k].rx_deliv := first_missing(k, o.count + 1);
+  elsif o.action = ParkAction & o.count = context[k].rx_deliv then
+    context[k].rx_deliv := first_missing(k, o.count);
+  endif;
+
+  -- apply the 3GPP rules with the event's RX_NEXT
+  if context[k].armed & context[k].rx_deliv >= context[k].rx_reord then
+    stop_timer(k);
+  endif;
+  if !context[k].armed & context[k].rx_deliv < o.rx_next then
+    arm_timer(k, o.rx_next);
+  endif;
+
+  -- compare with 3GPP applied at the same PDU
+  if o.ghost_valid then
+    assert context[k].rx_deliv = o.ghost_deliv "RX_DELIV after the timer stage differs from 3GPP";
+    assert context[k].armed = o.ghost_running "timer running differs from 3GPP";
+    if context[k].armed then
+      assert context[k].rx_reord = o.ghost_reord "RX_REORD differs from 3GPP";
+    endif;
   endif;
 end;
 
@@ -434,11 +604,11 @@ begin
   endif;
 end;
 
--- Release engine, one slot a cycle
+-- Release engine, one slot a cycle from RP up to RX_DELIV
 function engine_wants(k: context_index_t): boolean;
 begin
   return context[k].owned
-       & (context[k].rp < context[k].rx_deliv | run_pending(k)
+       & (context[k].rp < context[k].rx_deliv
           | (context[k].flushing & !bitmap_empty(k)));
 end;
 
@@ -466,11 +636,8 @@ begin
       release_slot(k, context[k].rp);
     endif;
     context[k].rp := context[k].rp + 1;
-  elsif run_pending(k) then
-    release_slot(k, context[k].rp);
-    context[k].rp := context[k].rp + 1;
-    context[k].rx_deliv := context[k].rx_deliv + 1;
   else
+    -- flush walk past RX_DELIV
     if context[k].bitmap[slot_of(context[k].rp)] then
       release_slot(k, context[k].rp);
     endif;
@@ -480,7 +647,6 @@ begin
       context[k].rx_next := context[k].rp;
     endif;
   endif;
-  timer_update(k);
   check_free(k);
 end;
 
@@ -501,6 +667,8 @@ var engine_needs: boolean;
 var engine_runs: boolean;
 var pipe_moves: boolean;
 var o: op_t;
+var ahead: op_t;
+var lag_deliv: count_t;
 var k: context_index_t;
 var b: bearer_t;
 var l: leg_t;
@@ -529,12 +697,14 @@ begin
   endif;
 
   -- action stage writes first, so reads in this cycle see them
+  ahead := bubble();
   if pipe_moves then
+    ahead := pipe[3];
     action(pipe[3]);
     pipe[3] := bubble();
   endif;
 
-  -- engine moves the window before the update stage reads it
+  -- engine walks RP before the timer and update stages read it
   if engine_runs then
     engine_step(k);
   elsif context[k].owned & context[k].flushing & bitmap_empty(k) & !engine_needs then
@@ -545,29 +715,56 @@ begin
     return;
   endif;
 
+  -- timer stage, whose RX_DELIV the update stage sees a cycle later
+  if context[k].owned then
+    lag_deliv := context[k].rx_deliv;
+  else
+    lag_deliv := 0;
+  endif;
+  if ahead.valid & ahead.event then
+    timer_stage(ahead);
+  endif;
+
   -- update stage
   o := pipe[2];
   if o.valid then
     o.action := NoAction;
     o.ram_write := false;
+    o.event := false;
     switch o.kind
     case PduOp:
-      update_pdu(o, hold);
+      update_pdu(o, hold, ahead, lag_deliv);
+      if !hold then
+        ghost_pdu(o);
+      endif;
     case ConfigOp:
-      update_config(o, hold);
+      update_config(o, hold, ahead);
+      if !hold then
+        ghost_reset(o.bearer, CONFIG_VALUE);
+      endif;
     case ExpiryOp:
       update_expiry(o);
+      ghost_expiry(o);
     case WriteBackOp:
       update_write_back(o);
     endswitch;
+  endif;
+  if ahead.valid & ahead.event & context[ahead.ctx].owned then
+    check_free(ahead.ctx);
   endif;
   if hold then
     return;
   endif;
   pipe[3] := o;
-  if !o.valid | o.action = NoAction then
+  if !o.valid | (o.action = NoAction & !o.event) then
     undefine pipe[3];
     pipe[3].valid := false;
+  endif;
+  if pipe[3].valid & !pipe[3].event then
+    undefine pipe[3].ghost_valid;
+    undefine pipe[3].ghost_deliv;
+    undefine pipe[3].ghost_reord;
+    undefine pipe[3].ghost_running;
   endif;
 
   -- registered reads take the read stage's data
@@ -655,7 +852,9 @@ begin
     ram[b].rx_deliv := 0;
     ram[b].recovery := false;
     undefine last_delivered[b];
+    ghost_reset(b, 0);
   endfor;
+  ghost_gen := 0;
   for h: handle_t do
     handle_state[h] := Pending;
   endfor;
@@ -772,9 +971,19 @@ invariant "RP <= RX_DELIV <= RX_NEXT"
     context[k].owned -> (context[k].rp <= context[k].rx_deliv & context[k].rx_deliv <= context[k].rx_next)
   end;
 
+invariant "RX_DELIV is the first missing COUNT"
+  forall k: context_index_t do
+    (context[k].owned & !context[k].flushing
+     & !(pipe[3].valid & pipe[3].event & pipe[3].ctx = k)
+     & context[k].rx_deliv < context[k].rp + WINDOW & context[k].rx_deliv < COUNTS)
+    -> !context[k].bitmap[slot_of(context[k].rx_deliv)]
+  end;
+
+-- A delivery at once writes RX_DELIV in the update stage and its timer rules a cycle later
 invariant "a running timer has RX_DELIV below RX_REORD"
   forall k: context_index_t do
-    context[k].armed -> (context[k].rx_deliv < context[k].rx_reord & context[k].rx_reord <= context[k].rx_next)
+    (context[k].armed & !(pipe[3].valid & pipe[3].event & pipe[3].ctx = k & pipe[3].action = DeliverAction))
+    -> (context[k].rx_deliv < context[k].rx_reord & context[k].rx_reord <= context[k].rx_next)
   end;
 
 -- Collisions the model must reach
@@ -799,6 +1008,26 @@ cover "stale expiry in flight"
 
 cover "write-back in flight"
   exists i: stage_t do pipe[i].valid & pipe[i].kind = WriteBackOp end;
+
+cover "PDU right behind an event of its context"
+  pipe[3].valid & pipe[3].event & pipe[3].kind = PduOp & pipe[2].valid & pipe[2].kind = PduOp
+  & context[0].owned & context[0].owner = pipe[2].bearer;
+
+cover "expiry right behind a gap fill"
+  pipe[3].valid & pipe[3].event & pipe[3].kind = PduOp & pipe[3].action != SlowAction
+  & pipe[2].valid & pipe[2].kind = ExpiryOp;
+
+cover "PDU right behind an expiry of its context"
+  pipe[3].valid & pipe[3].event & pipe[3].kind = ExpiryOp & pipe[2].valid & pipe[2].kind = PduOp
+  & context[0].owned & context[0].owner = pipe[2].bearer;
+
+cover "park at RX_DELIV during a drain"
+  pipe[3].valid & pipe[3].action = ParkAction & context[0].owned
+  & pipe[3].count = context[0].rx_deliv & context[0].rp < context[0].rx_deliv;
+
+cover "flush right behind an event"
+  pipe[3].valid & pipe[3].event & pipe[3].kind = PduOp & pipe[2].valid & pipe[2].kind = ConfigOp
+  & context[0].owned & context[0].owner = 0;
 
 -- Deadlock
 liveness "every parked handle is released"
