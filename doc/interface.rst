@@ -360,7 +360,8 @@ run across COUNT 2^32.
    * - COUNT = RX_DELIV and RP = RX_DELIV and RX_NEXT <= COUNT + 1
      - deliver at once; RX_DELIV = RX_NEXT = COUNT + 1
    * - COUNT = RX_DELIV and RP = RX_DELIV
-     - deliver at once; RX_DELIV = COUNT + 1; the engine drains the successors
+     - deliver at once; RX_DELIV moves to the first missing COUNT above COUNT; the
+       engine delivers the run
    * - otherwise
      - park: set the slot, store the handle, RX_NEXT = max(RX_NEXT, COUNT + 1); timer as in 3GPP
 
@@ -391,7 +392,10 @@ Timer resolution
 expires when ``now`` reaches the value at the arm plus ``D`` + 1, so it never
 expires early and expires at most one timer unit late. With ``D`` = 0 it expires
 at the next scan. The scanner visits every timer once in 128 cycles of ``clk``.
-After a reset the first timer unit is a whole one. A write of ``TIMER_UNIT``
+The scanner sees a due timer within 128 cycles and a lane takes one expiry per
+cycle, so the release of an expired timer starts within 300 cycles of its due
+time, and within 600 cycles when all 96 timers of the engine are due in one
+unit. After a reset the first timer unit is a whole one. A write of ``TIMER_UNIT``
 applies to the unit in progress, which ends at the next tick if its count has
 already reached the new value.
 

@@ -184,17 +184,25 @@ the lane keeps.
 - A delivery in the action stage goes out ahead of an engine release of the same
   bearer, whatever the arbitration state. Otherwise a gap filler that hands its
   successor to the engine can leave after it.
-- The models let the engine apply the timer rules as it moves RX_DELIV, at the
-  end of a run. The lane was later changed to apply them at the PDU that fills
-  the gap, as 3GPP does, in a timer stage that moves RX_DELIV over the whole run
-  at once, because a rule at the end of the walk used an RX_NEXT raised by PDUs
-  that parked during the walk. The models have not been run against that
-  change.
+- A timer stage in cycle 7 takes every park, gap fill, ``beyond_window`` PDU
+  and expiry in update order. It moves RX_DELIV to the first missing COUNT below
+  RP + 128 and applies the t-Reordering rules with that event's RX_NEXT. The
+  release engine only walks RP up to RX_DELIV. The models check RX_DELIV,
+  RX_REORD and the running flag against 3GPP applied at each PDU. The first
+  lane applied the rules when the engine's walk ended, with an RX_NEXT raised
+  by PDUs that parked during the walk, and a timer stage that took RX_NEXT from
+  the op behind it set RX_REORD too high.
+- An op right behind an event of its context sees RX_DELIV one event old.
+  Stale and ``beyond_window`` PDUs and reads are held there, and so is every op
+  right behind an expiry. Without these holds a PDU that 3GPP keeps was sent
+  beyond the window, and a late PDU was delivered after an expiry had passed it.
+  A delivery at once writes RX_DELIV = COUNT + 1 in the update stage, so a
+  running timer may meet RX_DELIV = RX_REORD for that one cycle.
 - When no slot between RP and RX_DELIV is parked, RP moves to RX_DELIV in one
   step, so a walk after an expiry past a long loss ends in bounded time.
-- A flush stops the timer as it starts, so an expiry during the flush is stale.
-  The flush walk moves RX_DELIV with RP, and the configuration write then writes
-  bearer state.
+- A flush takes no expiry, so an expiry during the flush is dropped, and the
+  timer stops when the flush frees the context. The flush walk moves RX_DELIV
+  with RP, and the configuration write then writes bearer state.
 - The timer generation counts up on every arm and is kept when the context is
   freed. Arms and stops of a context reach delivery in the order they were issued.
   A stale expiry is told apart while fewer than 16 arms of the context happen
