@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it by reading and arithmetic. A second review of the plan followed, in the same
-way. Each finding below was fixed in the plan and the specification, and each
+way, and the lane's timer stage, which changed the plan after the first RTL,
+had a review of its own (DR-18). Each finding below was fixed in the plan and the specification, and each
 names the bench run or flow run that covers it. The state gives the result of
 that run on the design as it stands, as recorded in the run records.
 
@@ -149,3 +150,13 @@ that run on the design as it stands, as recorded in the run records.
        most one unit late.
      - bench ``reorder``
      - passes
+   * - DR-18
+     - Timer stage: with RP = 1 and COUNT 1 owed, 128 parked into slot 0 and 3 to 127
+       parked, COUNT 2 fills RX_DELIV. Read from the search logic alone, all 128 slots
+       looked parked, and the search would give RX_DELIV = 63.
+     - high
+     - None needed. Worked through at the ports, the filler's own slot (or, at an
+       expiry, the old RX_DELIV hole) is always clear in the searched word, and the
+       run is capped at RP + 128, so RX_DELIV becomes 129.
+     - bench ``window``; pipeline model
+     - passes; not a fault

@@ -1426,9 +1426,7 @@ module pdcp_lane_pipe #(
       gap_slot = {t_start[6], first_all[5:0]};
     end
     run_raw = gap_slot - t_start[6:0];
-    // Cap the run when no slot of either word is free, since gap_slot then
-    // holds no position at all.
-    capped  = (run_raw > t_lim) || (first_up[6] && second_all[6] && first_all[6]);
+    capped  = run_raw > t_lim;
     run     = capped ? t_lim : run_raw;
     if (capped) begin
       v_new = start_cap;
