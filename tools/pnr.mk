@@ -1,4 +1,4 @@
-# Floorplan and placement of the three levels with laypnr in the stock flow
+# Floorplan, placement, clock tree and routing of the levels with laypnr in the stock flow
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PNR_TOOL := /usr/local/bin/laypnr
@@ -6,12 +6,14 @@ export PNR_VTS ?= $(if $(SYNTH_VTS),$(SYNTH_VTS),RVT LVT)
 export PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*
 PNR_CORES := 4
 PNR_LEVELS := pdcp_lane pdcp_delivery pdcp_top
+PNR_ROUTE_LEVELS := pdcp_lane pdcp_delivery
 pnr_netlist = $(if $(PNR_NETLIST_$(1)),$(PNR_NETLIST_$(1)),build/$(1)/synth/$(1).v)
 
 .PHONY: place-lane place-delivery place-top floorplan-lane floorplan-delivery floorplan-top
 .PHONY: abstract-lane abstract-delivery pnr-pictures FORCE
 .PHONY: check-floorplan-lane check-floorplan-delivery check-floorplan-top
 .PHONY: congestion-lane congestion-delivery congestion-top ir-lane ir-delivery
+.PHONY: cts-lane cts-delivery grt-lane grt-delivery route-lane route-delivery
 
 # Run a level's targets under a lock of the level, so that a second make
 # waits for the first and then finds the stages up to date
@@ -47,6 +49,18 @@ ir-lane:
 	$(call pnr_locked,pdcp_lane,ir-pdcp_lane)
 ir-delivery:
 	$(call pnr_locked,pdcp_delivery,ir-pdcp_delivery)
+cts-lane: $(call pnr_netlist,pdcp_lane)
+	$(call pnr_locked,pdcp_lane,build/pdcp_lane/stamps/cts.done)
+cts-delivery: $(call pnr_netlist,pdcp_delivery)
+	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/stamps/cts.done)
+grt-lane: $(call pnr_netlist,pdcp_lane)
+	$(call pnr_locked,pdcp_lane,build/pdcp_lane/stamps/grt.done)
+grt-delivery: $(call pnr_netlist,pdcp_delivery)
+	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/stamps/grt.done)
+route-lane: $(call pnr_netlist,pdcp_lane)
+	$(call pnr_locked,pdcp_lane,route-pdcp_lane)
+route-delivery: $(call pnr_netlist,pdcp_delivery)
+	$(call pnr_locked,pdcp_delivery,route-pdcp_delivery)
 abstract-lane: $(call pnr_netlist,pdcp_lane)
 	$(call pnr_locked,pdcp_lane,build/pdcp_lane/abstract/pdcp_lane.lef)
 abstract-delivery: $(call pnr_netlist,pdcp_delivery)
@@ -56,13 +70,14 @@ abstract-delivery: $(call pnr_netlist,pdcp_delivery)
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   PDCP_ROOT=$(CURDIR) NUM_CORES=$(PNR_CORES) OPENROAD_EXE=$(PNR_TOOL) \
-  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)"
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" PDCP_REPORTS=$(CURDIR)/build/$(1)/route
 pnr_results = build/$(1)/orfs/results/asap7/$(1)/base
 pnr_logs = build/$(1)/orfs/logs/asap7/$(1)/base
 
 # Stages, their steps in the stock flow, the flow's part that reads their
 # settings, and the project files that they read
-PNR_STAGES := import floorplan macros tapcell pdn global_place resize detail_place repair
+PNR_STAGES := import floorplan macros tapcell pdn global_place resize detail_place repair \
+  cts grt route finish
 pnr_steps_import := 1_synth
 pnr_steps_floorplan := 2_1_floorplan
 pnr_steps_macros := 2_2_floorplan_macro
@@ -72,6 +87,10 @@ pnr_steps_global_place := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 pnr_steps_resize := 3_4_place_resized
 pnr_steps_detail_place := 3_5_place_dp 3_place 3_place.sdc
 pnr_steps_repair := place_repair
+pnr_steps_cts := 4_1_cts cts_shift
+pnr_steps_grt := 5_1_grt
+pnr_steps_route := 5_2_route
+pnr_steps_finish := 5_3_fillcell 5_route 5_route.sdc route_final route_shift
 pnr_part_import := synth
 pnr_part_floorplan := floorplan
 pnr_part_macros := floorplan
@@ -81,6 +100,10 @@ pnr_part_global_place := place
 pnr_part_resize := place
 pnr_part_detail_place := place
 pnr_part_repair := place
+pnr_part_cts := cts
+pnr_part_grt := grt
+pnr_part_route := route
+pnr_part_finish := final
 pnr_files_import = $(call pnr_netlist,$(1)) constraints/$(1)_func.sdc /opt/signoff/sdc.tcl \
   $(if $(filter pdcp_top,$(1)),$(pnr_abstract_views))
 pnr_files_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl
@@ -91,6 +114,11 @@ pnr_files_global_place = flow/scan.tcl
 pnr_files_resize =
 pnr_files_detail_place =
 pnr_files_repair = flow/place_repair.tcl
+pnr_files_cts = flow/cts_pre.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/stage_report.tcl \
+  constraints/$(1)_shift.sdc
+pnr_files_grt = flow/grt_pins.tcl flow/grt_report.tcl flow/stage_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+pnr_files_route =
+pnr_files_finish = flow/route_final.tcl flow/shift_mode.tcl flow/stage_report.tcl
 pnr_previous_import := -
 pnr_previous_floorplan := import
 pnr_previous_macros := floorplan
@@ -100,9 +128,19 @@ pnr_previous_global_place := pdn
 pnr_previous_resize := global_place
 pnr_previous_detail_place := resize
 pnr_previous_repair := detail_place
+pnr_previous_cts := repair
+pnr_previous_grt := cts
+pnr_previous_route := grt
+pnr_previous_finish := route
 
 pnr_abstract_views = $(foreach part,pdcp_lane pdcp_delivery,build/$(part)/abstract/$(part).lef \
   build/$(part)/abstract/$(part)_slow.lib build/$(part)/abstract/$(part)_fast.lib)
+
+# A global route qualifies for detailed routing without overflow and with
+# the slow corner's setup slack at PNR_ROUTE_FLOOR ps or better. The check
+# was seen to fail with a floor above the slack and on a global route log
+# without its overflow line.
+PNR_ROUTE_FLOOR ?= -12
 
 # Key each stage by content, so that the key file changes only with its inputs
 define pnr_stage
@@ -120,13 +158,19 @@ build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2).key \
 	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v && \
 	  cp constraints/$(1)_func.sdc $(call pnr_results,$(1))/1_2_yosys.sdc && ) \
 	for step in $(pnr_steps_$(2)); do \
-	  if [ $$$$step = place_repair ]; then \
-	    target="run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair"; \
-	  else target=do-$$$$step; fi; \
+	  case $$$$step in \
+	    place_repair) target="run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair";; \
+	    cts_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=4_2_cts_shift SHIFT_STAGE=cts";; \
+	    route_final) target="run RUN_SCRIPT=$(CURDIR)/flow/route_final.tcl RUN_LOG_NAME_STEM=6_route_final";; \
+	    route_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=6_route_shift SHIFT_STAGE=final";; \
+	    *) target=do-$$$$step;; \
+	  esac; \
 	  $(call pnr_flow,$(1)) $$$$target >> build/$(1)/stamps/$(2).log 2>&1 \
 	    || { tail -n 40 build/$(1)/stamps/$(2).log; exit 1; }; \
 	done; \
 	$(if $(filter repair,$(2)),cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $(call pnr_results,$(1))/3_place.odb; ) \
+	$(if $(filter grt,$(2)),python3 tools/pnr_route_summary.py --gate $(PNR_ROUTE_FLOOR) build/$(1)/stamps \
+	  || { echo "pnr: $(1) global route does not qualify for detailed routing"; exit 1; }; ) \
 	echo "pnr: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 	@touch $$@
 endef
@@ -251,5 +295,32 @@ runs/$(1)_place.png: build/$(1)/place/$(1).def scripts/picture.tcl
 	@echo "pnr: $$@ drawn"
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_picture,$(level))))
+
+# Routed partitions: database, DEF, netlist, stage summary and picture. The
+# final check was seen to fail on a copy of the lane's final log with eight
+# design rule violations and on one without the antenna count.
+define pnr_route
+.PHONY: route-$(1)
+build/$(1)/route/$(1).def: build/$(1)/stamps/finish.done
+	@mkdir -p $$(@D)
+	@cp $(call pnr_results,$(1))/6_final.odb build/$(1)/route/$(1).odb
+	@cp $(call pnr_results,$(1))/5_route.sdc build/$(1)/route/$(1).sdc
+	@$(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=export_route \
+	  EXPORT_ODB=$(CURDIR)/build/$(1)/route/$(1).odb EXPORT_DEF=$(CURDIR)/$$@ \
+	  EXPORT_NETLIST=$(CURDIR)/build/$(1)/route/$(1).v > build/$(1)/route/export.log 2>&1 \
+	  || { tail -n 20 build/$(1)/route/export.log; exit 1; }
+	@echo "pnr: $$@ and build/$(1)/route/$(1).v written"
+
+runs/$(1)_route.png: build/$(1)/route/$(1).def scripts/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=build/$(1)/route/$(1).def PICTURE_PNG=$$@ PICTURE_CLOCK_ONLY=1 \
+	  openroad -no_splash -exit scripts/picture.tcl > build/$(1)/route/picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/route/picture.log; exit 1; }
+	@echo "pnr: $$@ drawn"
+
+route-$(1): build/$(1)/route/$(1).def runs/$(1)_route.png
+	@python3 tools/pnr_route_summary.py build/$(1)/stamps build/$(1)/route | tee build/$(1)/route/summary.txt
+	@python3 tools/pnr_route_summary.py --final build/$(1)/stamps
+endef
+$(foreach level,$(PNR_ROUTE_LEVELS),$(eval $(call pnr_route,$(level))))
 
 FORCE:
