@@ -122,24 +122,34 @@ of each decision is in the file named in the last column.
      - 8,755 um2
      - Clock tree and routing of the partitions
    * - ``pdcp_lane``
-     - timer stage
+     - timer stage, run capped
      - clock tree, routing and fillers
-     - +38.5 ps
+     - +44.5 ps
      - 0
-     - 10.5 ps
+     - 11.3 ps (3.4 ps in shift mode)
      - 0
      - 0
-     - 7,882 um2
+     - 7,997 um2
+     - Clock tree and routing of the partitions
+   * - ``pdcp_lane``
+     - timer stage, cap taken out
+     - clock tree, routing and fillers
+     - +45.4 ps
+     - 0
+     - 11.0 ps (6.8 ps in shift mode)
+     - 0
+     - 0
+     - 7,877 um2
      - Clock tree and routing of the partitions
    * - ``pdcp_delivery``
      - first
      - clock tree, routing and fillers
-     - +49.4 ps
+     - +53.5 ps
      - 0
-     - 4.8 ps
+     - 8.0 ps
      - 0
      - 0
-     - 5,380 um2
+     - 5,407 um2
      - Clock tree and routing of the partitions
 
 The lane and delivery have been routed with no violation left by the router.

@@ -28,5 +28,10 @@ foreach control {{Nets/Power} {Nets/Ground} {Instances/StdCells/Combinational}
   lappend options -display_option [list $control false]
 }
 lappend options -display_option [list {Heat Maps/Placement Density} true]
+
+# Show only the clock wires of a routed level, over the cell density
+if {[info exists ::env(PICTURE_CLOCK_ONLY)] && $::env(PICTURE_CLOCK_ONLY)} {
+  lappend options -display_option [list {Nets/Signal} false]
+}
 save_image -resolution 0.3 {*}$options $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

@@ -38,3 +38,19 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PDCP_ROOT)/flow/scan.tcl
+
+# Clock tree
+# Bound the skew, since the tree builder otherwise spends skew on timing, and
+# the port budgets count from the registers' mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export PRE_CTS_TCL = $(PDCP_ROOT)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PDCP_ROOT)/flow/cts_repair.tcl
+export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_delivery_func.sdc
+export SHIFT_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_delivery_shift.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global route, with the antennas repaired in the hook
+export PRE_GLOBAL_ROUTE_TCL = $(PDCP_ROOT)/flow/grt_pins.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PDCP_ROOT)/flow/grt_report.tcl

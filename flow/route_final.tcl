@@ -1,0 +1,42 @@
+# Final database, extraction and timing of a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PDCP_ROOT)/flow/stage_report.tcl
+set_propagated_clock [all_clocks]
+
+# Join the supply pins of the tree, repair and filler cells
+global_connect
+
+# Take away the M5 blockages over the SRAM pin columns, which only steered
+# the router and would read as shorts with the supply straps they cross
+set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "final: $removed M5 blockages over SRAM pin columns removed"
+write_db $::env(RESULTS_DIR)/6_final.odb
+
+# Extract once and give the result to each corner on its own, since a
+# single read_spef left the fast corner's hold a few picoseconds off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_stage final $::env(PDCP_REPORTS)
+
+# Check the design rules and antennas of the final layout
+drt::check_drc -output_file $::env(PDCP_REPORTS)/final_drc.rpt
+set handle [open $::env(PDCP_REPORTS)/final_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "final: $violations design rule violations"
+set antennas [check_antennas -report_file $::env(PDCP_REPORTS)/final_antennas.rpt]
+puts "final: $antennas nets over the antenna ratio"
+puts "final: done"

@@ -1,0 +1,35 @@
+# Scan shift mode after the clock tree and on the final layout
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PDCP_ROOT)/flow/stage_report.tcl
+set stage $::env(SHIFT_STAGE)
+read_db $::env(RESULTS_DIR)/[dict get {cts 4_1_cts.odb final 6_final.odb} $stage]
+
+# Read the shift constraints with the tree built
+set ::clock_tree_built 1
+source $::env(SHIFT_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Repair hold in shift mode as well. The functional constraints drop the hold
+# check of rst_n, which shift mode times as a synchronous input, and the
+# reset synchronizers' removal then missed by 60 ps at the slow corner.
+if {$stage eq "cts"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_stage cts_shift $::env(PDCP_REPORTS)
+  write_db $::env(RESULTS_DIR)/4_cts.odb
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  report_stage final_shift $::env(PDCP_REPORTS)
+}
+puts "shift: $stage done"

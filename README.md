@@ -63,6 +63,7 @@ about 21 minutes on 15 cores.
 |---|---|
 | `make synth` | synthesizes the three levels |
 | `make place-lane`, `place-delivery`, `place-top` | floorplan, power grid, scan and placement of a level |
+| `make route-lane`, `route-delivery` | clock tree, global and detailed route and fillers of a partition (`cts-` and `grt-` stop earlier) |
 | `make check-floorplan-lane` (and `-delivery`, `-top`) | holds a placed level to the floorplan and scan targets |
 | `make scan-shift`, `make reset-xcheck` | flushes every scan chain and checks the outputs through reset |
 | `make bench` | the testbench and mutants on the RTL, through the sign-off command |
