@@ -12,28 +12,29 @@ lanes (`pdcp_lane`), one delivery partition (`pdcp_delivery`) and a top
 <img src="runs/pdcp_top_place.png" alt="Placed top level" width="480">
 
 The design is **not signed off**. Every level is synthesized and placed at
-full size with its scan chains. The clock trees, routing, GDS and a whole
-sign-off run at each level are the next work, and the open items are listed in
-`signoff/pending` and below.
+full size with its scan chains, and both partitions are routed with their clock
+trees. The top's routing, GDS, the kit's DRC and LVS decks and a whole sign-off
+run at each level are the next work. The open items are listed below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | placed and repaired, ideal clocks: lane +69.2 ps, delivery +67.7 ps, top +47.2 ps | Placement of the three levels |
-| Hold at SS and FF, 8 ps | 0 ps | not run (after the clock tree) | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | routed and extracted: lane +45.4 ps, delivery +53.5 ps; top placed with ideal clocks +103.1 ps | Clock tree and routing of the partitions; Placement of the three levels |
+| Hold at SS and FF, 8 ps | 0 ps | routed, FF: lane +11.0 ps, delivery +8.0 ps; shift mode +6.8 and +9.9 ps; top not run | Clock tree and routing of the partitions |
+| DRC and antennas after detailed route | 0 | 0 at both partitions (router's check; the kit's deck not run) | Clock tree and routing of the partitions |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | bench `test=latency` |
 | SLVT share | 28% | 0% at every level | Synthesis and the lane's context count |
-| Starting utilization of a partition | 46% | lane 46.1%, delivery 46.0% | Placement of the three levels |
-| Top outline | 3:2 | 505.4 x 337.0 um | Placement of the three levels |
+| Starting utilization of a partition | 46% | lane 46.0%, delivery 46.0% | Placement of the three levels |
+| Top outline | 3:2 | 492.5 x 328.3 um | Placement of the three levels |
 | Channels between partitions | 12 um | 9.94 and 10.03 um | Placement of the three levels |
 | Static IR drop of a partition | 1.5% | lane 0.28%, delivery 0.73% (estimate on the first placements) | Placement of the three levels |
 | Static IR drop of the top grid | 1.5% | not run | |
-| Scan chains | 600 flip-flops | lane 522, delivery 505, top 376, all flushed | scan check |
+| Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 | floorplan check |
 | SRAM macros | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 50,401 / 30,576 / 8,136 synthesized | Synthesis and the lane's context count |
-| Mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 11 of 20 | bench with mutants |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 44,167 / 30,576 / 8,136 synthesized | Synthesis and the lane's context count |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | Bench and mutants |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
 estimates. The slack figures are from placement with ideal clocks, before the
@@ -41,15 +42,14 @@ clock tree and routing.
 
 ## Open items
 
-- The release engine applies the t-Reordering rules when its walk ends, while
-  3GPP applies them at the PDU that fills a gap. The bench's random run passes
-  with its listed seed and fails with several others, where a handle is
-  released by an expiry earlier than 3GPP allows.
-- The mutant bars are not met. The directed bench cases reach too few lanes
-  and state banks.
-- The lane is about twice its planned size, and delivery 1.7 times.
-- Hold, clock trees, routing, IR drop of the top, DRC, LVS and the whole
-  sign-off run have not been run.
+- The lane is about 1.8 times its planned size, and delivery 1.7 times. The
+  planned sizes are corrected to the measured counts in the run records.
+- Delivery's `exc_ready` and egress readies drive their output registers'
+  enables directly instead of a register first. Their paths meet the
+  partition budget.
+- The top's clock tree and routing, the top's IR drop, GDS, the kit's DRC and
+  LVS decks, coverage, gate-level simulation and a whole sign-off run at each
+  level have not been run. Revision B is not started.
 
 ## Using the repository
 
