@@ -151,6 +151,16 @@ of each decision is in the file named in the last column.
      - 0
      - 5,407 um2
      - Clock tree and routing of the partitions
+   * - ``pdcp_top``
+     - timer stage
+     - placement and repair
+     - +103.1 ps
+     - 0
+     - 21.0 ps
+     - not run
+     - not run
+     - 1,261 um2 at synthesis
+     - Placement of the three levels
 
 The lane and delivery have been routed with no violation left by the router.
 Their final slack is read on extracted wires with the built clock tree, hold
