@@ -340,7 +340,7 @@ module pdcp_lane_pipe #(
         issue.owned = 1'b1;
         issue.op    = '0;
         issue.op[OP_WIDTH-1 -: 2] = 2'd3;
-        issue.op[70] = ctx_reord[exp_ctx][6];
+        issue.op[70] = (exp_ctx < NUM_CONTEXTS) ? ctx_reord[exp_ctx][6] : 1'b0;
       end else if (free_q_valid && !free_inflight && !free_done) begin
         issue.valid = 1'b1;
         issue.inj   = 2'(INJ_FREE);

@@ -111,6 +111,7 @@ module pdcp_lane_release #(
   state_t          state_next;
   logic [4:0]      ctx;
   logic [63:0]     word_bits;
+  logic            take_seen;
   logic            hw_valid;
   logic [1:0]      hw_bank;
   logic [7:0]      hw_addr;
@@ -431,8 +432,6 @@ module pdcp_lane_release #(
   assign take_fill = (state == IDLE) && pick_valid && !dirty && fill_valid && (fill_ctx == pick);
 
   // take the next word of a walk from an op of the context in the update stage
-  logic take_seen;
-
   assign take_seen = (state == WALK) && !word_ok && !dirty && fill_seen && (fill_ctx == ctx) && (fill_half == rp[6]);
 
   always_comb begin
