@@ -148,3 +148,7 @@ die is 492.5 x 328.3 um.
    PASS: chains of clk at most 600 long (longest 462)
    PASS: die 492.5 x 328.3 um is 3:2 (1.500)
 
+The expiry index guard that followed took the lane to 43,786 cells. It placed
+at +57.0 ps after repair with 46.0% starting utilization and chains of at most
+462, and the top placed at +104.0 ps.
+

@@ -342,3 +342,23 @@ none of them as violations, and no deck has read them yet.
 
 The SRAM views are typical only, so every figure through the SRAMs is an
 estimate.
+
+After the expiry index guard
+----------------------------
+
+The lane's expiry issue was then kept from reading past the 24-entry context
+table, which took the lane to 43,786 cells and let its equivalence proof end.
+The lane was placed and routed again from that netlist.
+
+.. code-block:: text
+
+   stage        corner  setup WNS  setup TNS   hold WNS   hold TNS
+   grt          slow         22.4        0.0       40.5        0.0
+   final        slow         48.1        0.0       41.5        0.0
+   final        fast        274.2        0.0       11.9        0.0
+   final_shift  fast       3377.2        0.0       11.9        0.0
+   grt: overflow 0, 9 gcell edges over the derated capacity
+   finish: 0 design rule violations
+   finish: 0 nets over the antenna ratio
+   clock tree as built: Latency 274.1 - 283.8 ps, skew 9.7 ps
+

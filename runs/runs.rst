@@ -161,6 +161,16 @@ of each decision is in the file named in the last column.
      - not run
      - 1,261 um2 at synthesis
      - Placement of the three levels
+   * - ``pdcp_lane``
+     - expiry index guard
+     - clock tree, routing and fillers
+     - +48.1 ps
+     - 0
+     - 11.9 ps
+     - 0
+     - 0
+     - 6,349 um2 at synthesis
+     - Clock tree and routing of the partitions
 
 The lane and delivery have been routed with no violation left by the router.
 Their final slack is read on extracted wires with the built clock tree, hold

@@ -81,10 +81,10 @@ freezing, and the handle write buffers.
      - Cell area
      - LVT share
    * - ``pdcp_lane``
-     - 44,527
-     - 9,079
-     - 6,325.8 um2
-     - 8.7%
+     - 43,786
+     - 9,223
+     - 6,349 um2
+     - not read
    * - ``pdcp_delivery``
      - 30,576
      - 7,062
@@ -96,7 +96,7 @@ freezing, and the handle write buffers.
      - 1,261.3 um2
      - 0.7%
 
-The engine then holds 216,820 synthesized standard cells, four lanes
+The engine then holds 213,856 synthesized standard cells, four lanes
 included, against the 126,000 of the requirements' estimate. Every level is
 within its locked planned size. Delivery is 1.7 times its estimate of 18,000,
 half of it in the lane queues and their skid buffers.

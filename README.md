@@ -20,8 +20,8 @@ run at each level are the next work. The open items are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | routed and extracted: lane +45.4 ps, delivery +53.5 ps; top placed with ideal clocks +103.1 ps | Clock tree and routing of the partitions; Placement of the three levels |
-| Hold at SS and FF, 8 ps | 0 ps | routed, FF: lane +11.0 ps, delivery +8.0 ps; shift mode +6.8 and +9.9 ps; top not run | Clock tree and routing of the partitions |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | routed and extracted: lane +48.1 ps, delivery +53.5 ps; top placed with ideal clocks +104.0 ps | Clock tree and routing of the partitions; Placement of the three levels |
+| Hold at SS and FF, 8 ps | 0 ps | routed, FF: lane +11.9 ps, delivery +8.0 ps; shift mode +11.9 and +9.9 ps; top not run | Clock tree and routing of the partitions |
 | DRC and antennas after detailed route | 0 | 0 at both partitions (router's check; the kit's deck not run) | Clock tree and routing of the partitions |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | bench `test=latency` |
@@ -33,7 +33,7 @@ run at each level are the next work. The open items are listed below.
 | Static IR drop of the top grid | 1.5% | not run | |
 | Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 | floorplan check |
 | SRAM macros | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 44,167 / 30,576 / 8,136 synthesized | Synthesis and the lane's context count |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 43,786 / 30,576 / 8,136 synthesized | Synthesis and the lane's context count |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | Bench and mutants |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
@@ -42,6 +42,8 @@ clock tree and routing.
 
 ## Open items
 
+- The lane and the top have no clock gate. Only delivery's timer scanner is
+  gated, although the specification gates the pipeline too.
 - The lane is about 1.8 times its planned size, and delivery 1.7 times. The
   planned sizes are corrected to the measured counts in the run records.
 - Delivery's `exc_ready` and egress readies drive their output registers'
