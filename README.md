@@ -59,7 +59,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench and mutant checks, synthesizes every level, takes the lane through
 placement with its floorplan, scan and reset checks, runs the early sign-off of
 every level and proves the lane's placed netlist equal to its RTL. It takes
-about 21 minutes on 15 cores.
+about 17 to 21 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
