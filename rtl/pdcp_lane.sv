@@ -222,6 +222,7 @@ module pdcp_lane #(
   ) u_input (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_mode     (scan_mode),
     .init_done     (clear_done),
     .in_valid      (in_valid),
     .in_data       (in_data),
@@ -247,6 +248,7 @@ module pdcp_lane #(
   ) u_pipe (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_mode         (scan_mode),
     .init_done         (clear_done),
     .iss_valid         (iss_valid),
     .iss_op            (iss_op),
@@ -519,6 +521,7 @@ module pdcp_lane #(
   pdcp_lane_handles u_handles (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_mode     (scan_mode),
     .park_valid    (park_valid),
     .park_bank     (park_bank),
     .park_addr     (park_addr),
@@ -540,6 +543,7 @@ module pdcp_lane #(
   pdcp_lane_output u_output (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_mode  (scan_mode),
     .pipe_valid (pipe_ev_valid),
     .pipe_event (pipe_ev_data),
     .eng_valid  (eng_ev_valid),

@@ -3,6 +3,7 @@
 module pdcp_lane_handles (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_mode,
 
   // park from the action stage
   input  logic                     park_valid,
@@ -46,6 +47,10 @@ module pdcp_lane_handles (
   logic                            eng_pending;
   logic [1:0]                      eng_pending_bank;
   logic [7:0]                      eng_pending_addr;
+  logic                            park_hit;
+  logic                            park_hit_entry;
+  logic                            park_free_found;
+  logic                            park_free_entry;
 
   // handle banks
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -102,6 +107,24 @@ module pdcp_lane_handles (
     end
   end
 
+  // find the entry of the parked word, or a free one
+  always_comb begin
+    park_hit        = 1'b0;
+    park_hit_entry  = 1'b0;
+    park_free_found = 1'b0;
+    park_free_entry = 1'b0;
+    for (int e = 1; e >= 0; e--) begin
+      if (buf_valid[park_bank][e] && (buf_addr[park_bank][e] == park_addr)) begin
+        park_hit       = 1'b1;
+        park_hit_entry = 1'(e);
+      end
+      if (!buf_valid[park_bank][e]) begin
+        park_free_found = 1'b1;
+        park_free_entry = 1'(e);
+      end
+    end
+  end
+
   // update the write buffers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,13 +139,8 @@ module pdcp_lane_handles (
         rb_pending[b]       <= rb_issue[b];
         rb_pending_entry[b] <= rb_entry[b];
 
-        // merge a returned read-back into the slots the buffer lacks
+        // mark a returned read-back as merged
         if (rb_pending[b]) begin
-          for (int s = 0; s < 4; s++) begin
-            if (!buf_known[b][rb_pending_entry[b]][s]) begin
-              buf_data[b][rb_pending_entry[b]][s] <= ram_rd[b][32*s +: 32];
-            end
-          end
           buf_known[b][rb_pending_entry[b]]    <= 4'b1111;
           buf_readback[b][rb_pending_entry[b]] <= 1'b0;
         end
@@ -135,36 +153,52 @@ module pdcp_lane_handles (
 
       // merge a park into its word, or take a free entry
       if (park_valid) begin
-        logic       hit;
-        logic       hit_entry;
-        logic       free_found;
-        logic       free_entry;
-        hit        = 1'b0;
-        hit_entry  = 1'b0;
-        free_found = 1'b0;
-        free_entry = 1'b0;
-        for (int e = 1; e >= 0; e--) begin
-          if (buf_valid[park_bank][e] && (buf_addr[park_bank][e] == park_addr)) begin
-            hit       = 1'b1;
-            hit_entry = 1'(e);
-          end
-          if (!buf_valid[park_bank][e]) begin
-            free_found = 1'b1;
-            free_entry = 1'(e);
-          end
-        end
-        if (hit) begin
-          buf_data[park_bank][hit_entry][park_slot]  <= park_handle;
-          buf_known[park_bank][hit_entry][park_slot] <= 1'b1;
-        end else if (free_found) begin
-          buf_valid[park_bank][free_entry]            <= 1'b1;
-          buf_addr[park_bank][free_entry]             <= park_addr;
-          buf_data[park_bank][free_entry][park_slot]  <= park_handle;
-          buf_known[park_bank][free_entry]            <= 4'b0001 << park_slot;
-          buf_readback[park_bank][free_entry]         <= |(park_occupied & ~(4'b0001 << park_slot));
+        if (park_hit) begin
+          buf_known[park_bank][park_hit_entry][park_slot] <= 1'b1;
+        end else if (park_free_found) begin
+          buf_valid[park_bank][park_free_entry]    <= 1'b1;
+          buf_addr[park_bank][park_free_entry]     <= park_addr;
+          buf_known[park_bank][park_free_entry]    <= 4'b0001 << park_slot;
+          buf_readback[park_bank][park_free_entry] <= |(park_occupied & ~(4'b0001 << park_slot));
         end
       end
     end
+  end
+
+  // clock each bank's handles only when a read-back or a park reaches it
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    logic                  park_here;
+    logic                  buffer_clock_enable;
+    logic                  buffer_clk;
+    logic [1:0][3:0][31:0] bank_data;
+
+    assign park_here           = park_valid && (park_bank == 2'(b));
+    assign buffer_clock_enable = rst_n && (rb_pending[b] || park_here);
+
+    pdcp_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_clock_enable),
+      .test_enable (scan_mode),
+      .gated_clk   (buffer_clk)
+    );
+
+    // merge a returned read-back into the slots the buffer lacks, then the park
+    always_ff @(posedge buffer_clk) begin
+      if (rb_pending[b]) begin
+        for (int s = 0; s < 4; s++) begin
+          if (!buf_known[b][rb_pending_entry[b]][s]) begin
+            bank_data[rb_pending_entry[b]][s] <= ram_rd[b][32*s +: 32];
+          end
+        end
+      end
+      if (park_here && park_hit) begin
+        bank_data[park_hit_entry][park_slot] <= park_handle;
+      end else if (park_here && park_free_found) begin
+        bank_data[park_free_entry][park_slot] <= park_handle;
+      end
+    end
+
+    assign buf_data[b] = bank_data;
   end
 
   // track the engine read in flight

@@ -5,6 +5,7 @@ module pdcp_lane_input #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_mode,
   input  logic                init_done,
 
   // descriptors from the top
@@ -72,10 +73,26 @@ module pdcp_lane_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_q_valid) begin
-      entry[wr_ptr[2:0]] <= in_q_op;
+  // clock each entry only when the descriptor goes into it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                entry_clock_enable;
+    logic                entry_clk;
+    logic [OP_WIDTH-1:0] entry_op;
+
+    assign entry_clock_enable = in_q_valid && (wr_ptr[2:0] == 3'(i));
+
+    pdcp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_clock_enable),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_op <= in_q_op;
     end
+
+    assign entry[i] = entry_op;
   end
 
   // present the oldest unissued op, bypassing the queue when it is empty

@@ -3,6 +3,7 @@
 module pdcp_lane_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
 
   // events of the pipeline and the release engine
   input  logic         pipe_valid,
@@ -31,6 +32,9 @@ module pdcp_lane_output (
   logic                      push_pipe;
   logic                      push_eng;
   logic [129:0]              send_event;
+  logic [2:0]                eng_slot;
+  logic [DEPTH-1:0]          write_pipe;
+  logic [DEPTH-1:0]          write_eng;
 
   // register the ready input
   always_ff @(posedge clk) begin
@@ -68,14 +72,35 @@ module pdcp_lane_output (
   assign push_pipe = pipe_valid && !take_pipe;
   assign push_eng  = eng_valid && !take_eng;
 
-  // queue what is not sent
-  always_ff @(posedge clk) begin
-    if (push_pipe) begin
-      slot[wr_ptr[2:0]] <= pipe_event;
+  // queue what is not sent, the engine's event behind the pipeline's
+  assign eng_slot = push_pipe ? 3'(wr_ptr[2:0] + 3'd1) : wr_ptr[2:0];
+
+  // clock each slot only when an event goes into it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic         slot_clock_enable;
+    logic         slot_clk;
+    logic [129:0] slot_event;
+
+    assign write_pipe[i]     = push_pipe && (wr_ptr[2:0] == 3'(i));
+    assign write_eng[i]      = push_eng && (eng_slot == 3'(i));
+    assign slot_clock_enable = write_pipe[i] || write_eng[i];
+
+    pdcp_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_clock_enable),
+      .test_enable (scan_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (write_eng[i]) begin
+        slot_event <= eng_event;
+      end else begin
+        slot_event <= pipe_event;
+      end
     end
-    if (push_eng) begin
-      slot[push_pipe ? 3'(wr_ptr[2:0] + 3'd1) : wr_ptr[2:0]] <= eng_event;
-    end
+
+    assign slot[i] = slot_event;
   end
 
   always_ff @(posedge clk) begin

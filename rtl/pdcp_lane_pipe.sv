@@ -6,6 +6,7 @@ module pdcp_lane_pipe #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_mode,
   input  logic                          init_done,
 
   // input queue
@@ -1168,19 +1169,13 @@ module pdcp_lane_pipe #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s7_rec_valid  <= 1'b0;
-      s7_bearer     <= '0;
-      s7_state      <= '0;
       s7_owned      <= 1'b0;
       s8_rec_valid  <= 1'b0;
-      s8_bearer     <= '0;
-      s8_state      <= '0;
       ev_valid      <= 1'b0;
-      ev_data       <= '0;
       park_valid    <= 1'b0;
       park_bank     <= '0;
       park_addr     <= '0;
       park_slot     <= '0;
-      park_handle   <= '0;
       park_occupied <= '0;
       fill_valid    <= 1'b0;
       fill_seen     <= 1'b0;
@@ -1190,19 +1185,13 @@ module pdcp_lane_pipe #(
       s7_bm_bit     <= '0;
     end else begin
       s7_rec_valid  <= rec_valid;
-      s7_bearer     <= bearer;
-      s7_state      <= st_new;
       s7_owned      <= rec_owned;
       s8_rec_valid  <= s7_rec_valid;
-      s8_bearer     <= s7_bearer;
-      s8_state      <= s7_state;
       ev_valid      <= out_valid;
-      ev_data       <= out_event;
       park_valid    <= do_park;
       park_bank     <= sn[3:2];
       park_addr     <= {rec_ctx, sn[6:4]};
       park_slot     <= sn[1:0];
-      park_handle   <= s6.op[31:0];
       park_occupied <= owned ? slot_group : 4'd0;
       fill_valid    <= new_work && !hold && s6.valid && (sn[5:0] != 6'd63);
       fill_seen     <= s6.valid && !hold && owned && live_ok && (s6.inj == 2'(INJ_NONE));
@@ -1210,6 +1199,58 @@ module pdcp_lane_pipe #(
       s7_bm_valid   <= do_park;
       s7_bm_addr    <= {rec_ctx, sn[6]};
       s7_bm_bit     <= sn[5:0];
+    end
+  end
+
+  // clock the wide action data only behind a valid op
+  // Each of these is read only under a valid bit that this op sets, so
+  // the registers may keep old data while the update stage is empty.
+  logic action_clock_enable;
+  logic action_clk;
+
+  assign action_clock_enable = s6.valid || !rst_n;
+
+  pdcp_clock_gate u_action_gate (
+    .clk         (clk),
+    .enable      (action_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (action_clk)
+  );
+
+  always_ff @(posedge action_clk) begin
+    if (!rst_n) begin
+      s7_bearer   <= '0;
+      s7_state    <= '0;
+      ev_data     <= '0;
+      park_handle <= '0;
+    end else begin
+      s7_bearer   <= bearer;
+      s7_state    <= st_new;
+      ev_data     <= out_event;
+      park_handle <= s6.op[31:0];
+    end
+  end
+
+  // clock the write of two ops ago only behind a state write
+  logic retire_clock_enable;
+  logic retire_clk;
+
+  assign retire_clock_enable = s7_rec_valid || !rst_n;
+
+  pdcp_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (retire_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    if (!rst_n) begin
+      s8_bearer <= '0;
+      s8_state  <= '0;
+    end else begin
+      s8_bearer <= s7_bearer;
+      s8_state  <= s7_state;
     end
   end
 
@@ -1285,7 +1326,6 @@ module pdcp_lane_pipe #(
       t_rearmed   <= 1'b0;
       t_rd_q      <= 1'b0;
       t_have      <= 1'b0;
-      t_other     <= '0;
       s7_ctx      <= '0;
       s7_sel      <= '0;
       fill_half   <= 1'b0;
@@ -1293,9 +1333,6 @@ module pdcp_lane_pipe #(
     end else begin
       t_rd_q <= t_rd_req;
       t_have <= t_miss && (t_have || t_rd_q);
-      if (t_rd_q) begin
-        t_other <= other_read;
-      end
       if (!t_miss) begin
         t_valid   <= event_valid;
         t_kind    <= event_kind;
@@ -1365,6 +1402,27 @@ module pdcp_lane_pipe #(
   assign may_move      = (t_kind != 2'(EVENT_NEXT)) && ((t_kind != 2'(EVENT_PARK)) || at_deliv_slot);
   assign t_miss        = t_valid && may_move && t_need && !other_seen && !t_have;
   assign t_rd_req      = t_miss && !t_rd_q && !eng_bm_rd_req;
+
+  // clock the other word's register only when its read returns
+  logic other_clock_enable;
+  logic other_clk;
+
+  assign other_clock_enable = t_rd_q || !rst_n;
+
+  pdcp_clock_gate u_other_gate (
+    .clk         (clk),
+    .enable      (other_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (other_clk)
+  );
+
+  always_ff @(posedge other_clk) begin
+    if (!rst_n) begin
+      t_other <= '0;
+    end else begin
+      t_other <= other_read;
+    end
+  end
 
   always_comb begin
     other_read = bm_rd_data;

@@ -139,6 +139,7 @@ module pdcp_top (
   pdcp_top_skid u_ing_a (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .allow     (init_done_all),
     .in_valid  (ing_a_valid),
     .in_ready  (ing_a_ready_q),
@@ -151,6 +152,7 @@ module pdcp_top (
   pdcp_top_skid u_ing_b (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .allow     (init_done_all),
     .in_valid  (ing_b_valid),
     .in_ready  (ing_b_ready_q),
@@ -207,6 +209,7 @@ module pdcp_top (
     pdcp_top_arbiter u_arbiter (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .scan_mode   (scan_mode),
       .leg_a_first (leg_policy),
       .request_a   (to_lane_a[k]),
       .data_a      (head_a_data),
@@ -224,6 +227,7 @@ module pdcp_top (
   pdcp_top_arbiter u_config_arbiter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .leg_a_first (leg_policy),
     .request_a   (to_config_a),
     .data_a      (config_word_a),
@@ -441,9 +445,14 @@ module pdcp_top (
   );
 
   // Register the egress and exception ports
-  pdcp_top_skid u_egr_0 (
+  // Their output entries keep the free clock, since the ports show the data
+  // that passes while they are idle.
+  pdcp_top_skid #(
+    .GATE_OUTPUT (1'b0)
+  ) u_egr_0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .allow     (1'b1),
     .in_valid  (egr0_valid),
     .in_ready  (egr0_ready),
@@ -453,9 +462,12 @@ module pdcp_top (
     .out_data  (egr_0_data)
   );
 
-  pdcp_top_skid u_egr_1 (
+  pdcp_top_skid #(
+    .GATE_OUTPUT (1'b0)
+  ) u_egr_1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .allow     (1'b1),
     .in_valid  (egr1_valid),
     .in_ready  (egr1_ready),
@@ -465,9 +477,12 @@ module pdcp_top (
     .out_data  (egr_1_data)
   );
 
-  pdcp_top_skid u_exc (
+  pdcp_top_skid #(
+    .GATE_OUTPUT (1'b0)
+  ) u_exc (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .allow     (1'b1),
     .in_valid  (exception_valid),
     .in_ready  (exception_ready),

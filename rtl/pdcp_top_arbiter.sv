@@ -3,6 +3,7 @@
 module pdcp_top_arbiter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         leg_a_first,
   input  logic         request_a,
   input  logic [127:0] data_a,
@@ -45,6 +46,7 @@ module pdcp_top_arbiter (
   pdcp_top_skid u_edge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .allow     (1'b1),
     .in_valid  (grant_a | grant_b),
     .in_ready  (free),
