@@ -6,14 +6,15 @@ export PNR_VTS ?= $(if $(SYNTH_VTS),$(SYNTH_VTS),RVT LVT)
 export PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*
 PNR_CORES := 4
 PNR_LEVELS := pdcp_lane pdcp_delivery pdcp_top
-PNR_ROUTE_LEVELS := pdcp_lane pdcp_delivery
+PNR_ROUTE_LEVELS := pdcp_lane pdcp_delivery pdcp_top
+PNR_VIEW_CORNERS := slow typical fast
 pnr_netlist = $(if $(PNR_NETLIST_$(1)),$(PNR_NETLIST_$(1)),build/$(1)/synth/$(1).v)
 
 .PHONY: place-lane place-delivery place-top floorplan-lane floorplan-delivery floorplan-top
 .PHONY: abstract-lane abstract-delivery pnr-pictures FORCE
 .PHONY: check-floorplan-lane check-floorplan-delivery check-floorplan-top
 .PHONY: congestion-lane congestion-delivery congestion-top ir-lane ir-delivery
-.PHONY: cts-lane cts-delivery grt-lane grt-delivery route-lane route-delivery
+.PHONY: cts-lane cts-delivery cts-top grt-lane grt-delivery grt-top route-lane route-delivery route-top
 
 # Run a level's targets under a lock of the level, so that a second make
 # waits for the first and then finds the stages up to date
@@ -61,10 +62,16 @@ route-lane: $(call pnr_netlist,pdcp_lane)
 	$(call pnr_locked,pdcp_lane,route-pdcp_lane)
 route-delivery: $(call pnr_netlist,pdcp_delivery)
 	$(call pnr_locked,pdcp_delivery,route-pdcp_delivery)
+cts-top: $(call pnr_netlist,pdcp_top) abstract-lane abstract-delivery
+	$(call pnr_locked,pdcp_top,build/pdcp_top/stamps/cts.done)
+grt-top: $(call pnr_netlist,pdcp_top) abstract-lane abstract-delivery
+	$(call pnr_locked,pdcp_top,build/pdcp_top/stamps/grt.done)
+route-top: $(call pnr_netlist,pdcp_top) abstract-lane abstract-delivery
+	$(call pnr_locked,pdcp_top,route-pdcp_top)
 abstract-lane: $(call pnr_netlist,pdcp_lane)
-	$(call pnr_locked,pdcp_lane,build/pdcp_lane/abstract/pdcp_lane.lef)
+	$(call pnr_locked,pdcp_lane,build/pdcp_lane/views/pdcp_lane.lef)
 abstract-delivery: $(call pnr_netlist,pdcp_delivery)
-	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/abstract/pdcp_delivery.lef)
+	$(call pnr_locked,pdcp_delivery,build/pdcp_delivery/views/pdcp_delivery.lef)
 
 # Stock flow of one level, four threads
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -90,7 +97,7 @@ pnr_steps_repair := place_repair
 pnr_steps_cts := 4_1_cts cts_shift
 pnr_steps_grt := 5_1_grt
 pnr_steps_route := 5_2_route
-pnr_steps_finish := 5_3_fillcell 5_route 5_route.sdc route_final route_shift
+pnr_steps_finish := 5_3_fillcell 5_route 5_route.sdc route_final route_shift gds
 pnr_part_import := synth
 pnr_part_floorplan := floorplan
 pnr_part_macros := floorplan
@@ -133,8 +140,9 @@ pnr_previous_grt := cts
 pnr_previous_route := grt
 pnr_previous_finish := route
 
-pnr_abstract_views = $(foreach part,pdcp_lane pdcp_delivery,build/$(part)/abstract/$(part).lef \
-  build/$(part)/abstract/$(part)_slow.lib build/$(part)/abstract/$(part)_fast.lib)
+pnr_abstract_views = $(foreach part,pdcp_lane pdcp_delivery,build/$(part)/views/$(part).lef \
+  $(foreach corner,$(PNR_VIEW_CORNERS),build/$(part)/views/$(part)_$(corner).lib) \
+  build/$(part)/views/$(part).gds)
 
 # A global route qualifies for detailed routing without overflow and with
 # the slow corner's setup slack at PNR_ROUTE_FLOOR ps or better. The check
@@ -263,21 +271,28 @@ ir-$(1): build/$(1)/place/checks.ok flow/ir.tcl
 endef
 $(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_ir,$(level))))
 
-# Abstracts of a placed partition, one corner a session, from an SDC
-# without driving cells, so that no arc counts the port's driver
+# Hand-off views of a routed partition: LEF, GDS, netlist, SPEF, SDC and a
+# timing view for each corner, each in a session of its own and from an SDC
+# without driving cells, so that no arc counts the port's driver. With
+# several corners loaded, the fast view took the slow clock-to-output.
 define pnr_abstract
-build/$(1)/abstract/$(1).lef: build/$(1)/place/checks.ok flow/abstract.tcl
+build/$(1)/views/$(1).lef: build/$(1)/route/$(1).def flow/abstract.tcl
 	@mkdir -p $$(@D)
-	@grep -v '^set_driving_cell' constraints/$(1)_func.sdc > build/$(1)/abstract/$(1)_views.sdc
-	@for corner in slow fast; do \
+	@grep -v '^set_driving_cell' constraints/$(1)_func.sdc > build/$(1)/views/$(1)_views.sdc
+	@cp $(call pnr_results,$(1))/6_final.spef build/$(1)/views/$(1).spef
+	@cp $(call pnr_results,$(1))/6_final.gds build/$(1)/views/$(1).gds
+	@cp $(call pnr_results,$(1))/5_route.sdc build/$(1)/views/$(1).sdc
+	@for corner in $(PNR_VIEW_CORNERS); do \
 	  echo "pnr: $(1) timing view at $$$$corner"; \
 	  $(call pnr_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_ODB=$(CURDIR)/build/$(1)/place/$(1).odb \
-	    ABSTRACT_SDC=$(CURDIR)/build/$(1)/abstract/$(1)_views.sdc ABSTRACT_DIR=$(CURDIR)/build/$(1)/abstract \
-	    > build/$(1)/abstract/abstract_$$$$corner.log 2>&1 || { tail -n 20 build/$(1)/abstract/abstract_$$$$corner.log; exit 1; }; \
+	    CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(MACRO_LIBS)' \
+	    ABSTRACT_ODB=$(CURDIR)/build/$(1)/route/$(1).odb \
+	    ABSTRACT_SPEF=$(CURDIR)/build/$(1)/views/$(1).spef \
+	    ABSTRACT_SDC=$(CURDIR)/build/$(1)/views/$(1)_views.sdc ABSTRACT_DIR=$(CURDIR)/build/$(1)/views \
+	    > build/$(1)/views/abstract_$$$$corner.log 2>&1 || { tail -n 20 build/$(1)/views/abstract_$$$$corner.log; exit 1; }; \
 	done
 
-build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_fast.lib: build/$(1)/abstract/$(1).lef
+$(foreach corner,$(PNR_VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).gds: build/$(1)/views/$(1).lef
 endef
 $(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_abstract,$(level))))
 
