@@ -5,6 +5,7 @@ SHELL := bash
 include tools/synth.mk
 -include tools/pnr.mk
 -include tools/checks.mk
+-include tools/owncheck.mk
 
 # Judge the lane on its placement once the layout flow is present
 ifneq ($(wildcard tools/pnr.mk),)

@@ -48,9 +48,11 @@ set_input_delay {*}$outside -max 420 [get_ports exc_ready]
 set_input_delay {*}$outside -min 0 [get_ports exc_ready]
 
 # Scan chain ends
-# Scan ports carry the ingress budgets in functional mode too, so that no
-# endpoint is left without a constraint once the chains are stitched. Chain 7
-# is the time-base chain and is timed against tb_clk.
+# Scan inputs carry the ingress budget in functional mode too, so that no
+# endpoint is left without a constraint once the chains are stitched. Scan
+# outputs are read only in shift mode, and most come from a lane's last flop
+# across the die, so they keep a bound of 100 ps outside. Chain 7 is the
+# time-base chain and is timed against tb_clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 102} {incr bit} {
@@ -61,12 +63,12 @@ for {set bit 0} {$bit < 102} {incr bit} {
 }
 set_input_delay {*}$outside -max 420 $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 450 $core_scan_out
+set_output_delay {*}$outside -max 100 $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 set tb_outside [at_mean_arrival tb_clk]
 set_input_delay {*}$tb_outside -max 420 [get_ports {scan_in[7]}]
 set_input_delay {*}$tb_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$tb_outside -max 450 [get_ports {scan_out[7]}]
+set_output_delay {*}$tb_outside -max 100 [get_ports {scan_out[7]}]
 set_output_delay {*}$tb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Time-base tick

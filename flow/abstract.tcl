@@ -1,16 +1,18 @@
-# Abstract views of a placed partition, one corner a session
+# Hand-off views of a routed partition, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time the built tree with the final extraction
+set_propagated_clock [all_clocks]
+set corner $::env(CORNERS)
+read_spef -corner $corner $::env(ABSTRACT_SPEF)
 
 # Keep the clock's source latency out of the model's arcs
 set_clock_latency -source 0 [all_clocks]
 
-set corner $::env(CORNERS)
 set name $::env(DESIGN_NAME)
 set view $::env(ABSTRACT_DIR)/${name}_$corner.lib
 write_timing_model -corner $corner -library_name ${name}_$corner $view
@@ -37,5 +39,6 @@ puts -nonewline $handle $text
 close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
+  write_verilog $::env(ABSTRACT_DIR)/$name.v
 }
 puts "abstract: $name at $corner written"

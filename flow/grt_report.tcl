@@ -21,7 +21,11 @@ foreach report [list $::global_route_congestion_report \
   close $handle
   set last_report $report
 }
-puts "grt: overflow 0, $edges gcell edges over the derated capacity ([file tail $last_report])"
+if {[info exists last_report]} {
+  puts "grt: overflow 0, $edges gcell edges over the derated capacity ([file tail $last_report])"
+} else {
+  puts "grt: overflow 0, no congestion report, since no gcell edge is over the derated capacity"
+}
 
 estimate_parasitics -global_routing
 report_stage grt $::env(PDCP_REPORTS)

@@ -19,7 +19,26 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "final: $removed M5 blockages over SRAM pin columns removed"
+
+# Rename the nets that carry a port's name but not the port. Scan stitching
+# moves each scan-out port from its tie net to the chain's last flop, and the
+# tie net keeps the port's name, which a reader of the DEF or the netlist then
+# joins to the port.
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[string map {[ _ ] _} [$net getName]]tie"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed off a port's name"
+
 write_db $::env(RESULTS_DIR)/6_final.odb
+
+# Write the DEF and netlist that the GDS merge and the hand-off views read
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
 
 # Extract once and give the result to each corner on its own, since a
 # single read_spef left the fast corner's hold a few picoseconds off

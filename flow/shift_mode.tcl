@@ -6,11 +6,17 @@ source $::env(PDCP_ROOT)/flow/stage_report.tcl
 set stage $::env(SHIFT_STAGE)
 read_db $::env(RESULTS_DIR)/[dict get {cts 4_1_cts.odb final 6_final.odb} $stage]
 
-# Read the shift constraints with the tree built
-set ::clock_tree_built 1
-source $::env(SHIFT_SDC_FILE)
+# Read the shift constraints with the tree built. Read them again once the
+# wires are known, since the port budgets take as their reference the
+# register nearest the mean clock arrival, and without wires the first
+# reading took one clocked 200 ps early at the top.
+proc read_shift_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+read_shift_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # Repair hold in shift mode as well. The functional constraints drop the hold
 # check of rst_n, which shift mode times as a synchronous input, and the
@@ -18,7 +24,12 @@ set_propagated_clock [all_clocks]
 if {$stage eq "cts"} {
   set_dont_use $::env(DONT_USE_CELLS)
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  read_shift_constraints
+  set margin $::env(HOLD_SLACK_MARGIN)
+  if {[info exists ::env(SHIFT_HOLD_MARGIN)]} {
+    set margin $::env(SHIFT_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $margin -verbose
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
@@ -30,6 +41,7 @@ if {$stage eq "cts"} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
+  read_shift_constraints
   report_stage final_shift $::env(PDCP_REPORTS)
 }
 puts "shift: $stage done"

@@ -14,7 +14,7 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 }
 if {$level eq "pdcp_top"} {
   foreach part {pdcp_lane pdcp_delivery} {
-    read_lef build/$part/abstract/$part.lef
+    read_lef build/$part/views/$part.lef
   }
 }
 read_def $::env(PICTURE_DEF)

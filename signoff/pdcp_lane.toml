@@ -56,3 +56,5 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [files]
 synth = "build/pdcp_lane/synth/pdcp_lane.v"
+def = "build/pdcp_lane/route/pdcp_lane.def"
+gds = "build/pdcp_lane/views/pdcp_lane.gds"

@@ -10,7 +10,18 @@ sdc = ["constraints/pdcp_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pdcp_top_shift.sdc"]
 
-# Clock, reset and scan ports in functional mode, like the legs
+# Scan outputs in functional mode. Nothing reads them then, and a path from
+# a lane's last flop crosses the die to the east edge; they keep a bound of
+# 10% of the period outside so that they stay timed.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clock, reset and scan inputs in functional mode, like the legs
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -54,14 +65,18 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
-# Hardened partitions
-# Their lef, gds and Liberty views are added once the partitions' layouts
-# write them.
+# Hardened partitions, with the views that their routed layouts write
 [[macro]]
 name = "pdcp_lane"
+lef = "build/pdcp_lane/views/pdcp_lane.lef"
+gds = "build/pdcp_lane/views/pdcp_lane.gds"
+lib = { slow = "build/pdcp_lane/views/pdcp_lane_slow.lib", typical = "build/pdcp_lane/views/pdcp_lane_typical.lib", fast = "build/pdcp_lane/views/pdcp_lane_fast.lib" }
 
 [[macro]]
 name = "pdcp_delivery"
+lef = "build/pdcp_delivery/views/pdcp_delivery.lef"
+gds = "build/pdcp_delivery/views/pdcp_delivery.gds"
+lib = { slow = "build/pdcp_delivery/views/pdcp_delivery_slow.lib", typical = "build/pdcp_delivery/views/pdcp_delivery_typical.lib", fast = "build/pdcp_delivery/views/pdcp_delivery_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -72,3 +87,5 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [files]
 synth = "build/pdcp_top/synth/pdcp_top.v"
+def = "build/pdcp_top/route/pdcp_top.def"
+gds = "build/pdcp_top/orfs/results/asap7/pdcp_top/base/6_final.gds"

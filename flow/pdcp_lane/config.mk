@@ -44,7 +44,7 @@ export POST_GLOBAL_PLACE_TCL = $(PDCP_ROOT)/flow/scan.tcl
 # Clock tree
 # Bound the skew, since the tree builder otherwise spends skew on timing, and
 # the port budgets count from the registers' mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -balance_levels
 export PRE_CTS_TCL = $(PDCP_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDCP_ROOT)/flow/cts_repair.tcl

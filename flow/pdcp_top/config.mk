@@ -11,14 +11,14 @@ export SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_func.sdc
 # Corners, with the partitions' views of each
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LIBS = $(PDCP_ROOT)/build/pdcp_lane/abstract/pdcp_lane_slow.lib \
-  $(PDCP_ROOT)/build/pdcp_delivery/abstract/pdcp_delivery_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PDCP_ROOT)/build/pdcp_lane/abstract/pdcp_lane_slow.lib \
-  $(PDCP_ROOT)/build/pdcp_delivery/abstract/pdcp_delivery_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PDCP_ROOT)/build/pdcp_lane/abstract/pdcp_lane_fast.lib \
-  $(PDCP_ROOT)/build/pdcp_delivery/abstract/pdcp_delivery_fast.lib
-export ADDITIONAL_LEFS = $(PDCP_ROOT)/build/pdcp_lane/abstract/pdcp_lane.lef \
-  $(PDCP_ROOT)/build/pdcp_delivery/abstract/pdcp_delivery.lef
+export ADDITIONAL_LIBS = $(PDCP_ROOT)/build/pdcp_lane/views/pdcp_lane_slow.lib \
+  $(PDCP_ROOT)/build/pdcp_delivery/views/pdcp_delivery_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PDCP_ROOT)/build/pdcp_lane/views/pdcp_lane_slow.lib \
+  $(PDCP_ROOT)/build/pdcp_delivery/views/pdcp_delivery_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PDCP_ROOT)/build/pdcp_lane/views/pdcp_lane_fast.lib \
+  $(PDCP_ROOT)/build/pdcp_delivery/views/pdcp_delivery_fast.lib
+export ADDITIONAL_LEFS = $(PDCP_ROOT)/build/pdcp_lane/views/pdcp_lane.lef \
+  $(PDCP_ROOT)/build/pdcp_delivery/views/pdcp_delivery.lef
 
 # Keep every setting in every stage, so that the pin placement step still
 # sees FOOTPRINT_TCL and leaves the pins where pins.tcl put them
@@ -38,3 +38,28 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PDCP_ROOT)/flow/scan.tcl
+
+# Clock tree
+# The partitions' clock pins come off the net before the tree is built and
+# hang on the register tree after it, so that each pin is clocked with the
+# top's own registers, where the partitions' port budgets count from.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -balance_levels
+export PRE_CTS_TCL = $(PDCP_ROOT)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PDCP_ROOT)/flow/cts_repair.tcl
+export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_func.sdc
+export SHIFT_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_shift.sdc
+export HOLD_SLACK_MARGIN = 10
+# Shift mode times rst_n against the register nearest the mean clock
+# arrival, which the routed tree put 80 ps ahead of the reset synchronizers,
+# so their removal check needs more margin than the estimate shows
+export SHIFT_HOLD_MARGIN = 40
+
+# Global route, with the antennas repaired in the hook
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PDCP_ROOT)/flow/grt_report.tcl
+
+# GDS, with the partitions' layouts merged in
+export ADDITIONAL_GDS = $(PDCP_ROOT)/build/pdcp_lane/views/pdcp_lane.gds \
+  $(PDCP_ROOT)/build/pdcp_delivery/views/pdcp_delivery.gds
+export GDS_ALLOW_EMPTY = fake.*

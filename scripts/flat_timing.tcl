@@ -1,0 +1,225 @@
+# Flat timing across the hierarchy
+
+# The level comes from FLAT_DESIGN, its constraints from FLAT_SDC and the
+# corner from FLAT_CORNER (SS or FF). FLAT_LEVELS lists the sign-off output
+# folders of the level and of each partition, each with layout/final.v and
+# parasitics/CORNER.spef. A partition's parasitics are read for every instance
+# of it. Without partitions, the level's ports stand for the boundary.
+
+# This check was seen to fail on a copy of the lane's constraints with the
+# clock period cut from 1176 to 1100 ps (setup at SS, -21.7 ps), and on a
+# level folder without its FF parasitics.
+
+set failures 0
+set started [clock seconds]
+
+proc verdict {ok text} {
+  if {$ok} {
+    puts "PASS: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+
+proc abandon {text} {
+  puts "FAIL: $text"
+  puts "flat_timing: abandoned, [expr {$::failures + 1}] failures"
+  exit 1
+}
+
+proc required {path} {
+  if {![file readable $path]} {
+    abandon "missing input $path"
+  }
+  return $path
+}
+
+foreach name {FLAT_DESIGN FLAT_CORNER FLAT_LEVELS FLAT_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    abandon "$name is not set"
+  }
+}
+set design $::env(FLAT_DESIGN)
+set corner $::env(FLAT_CORNER)
+if {$corner ni {SS TT FF}} {
+  abandon "corner $corner is none of SS, TT and FF"
+}
+set sdc [required $::env(FLAT_SDC)]
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set vts [expr {[info exists ::env(FLAT_VTS)] ? $::env(FLAT_VTS) : "RVT LVT"}]
+puts "flat_timing: $design at $corner, constraints $sdc"
+
+# Read the kit's Liberty of this corner and the SRAMs' typical views
+if {[info commands suppress_msg] ne ""} {
+  suppress_msg 1212
+}
+set lib_dir $platform/lib/NLDM
+foreach flavour $vts {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set stem $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release
+    set found [glob -nocomplain $stem.lib $stem.lib.gz]
+    if {[llength $found] != 1} {
+      abandon "no Liberty file $stem.lib(.gz)"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty [required $lib_dir/$macro.lib]
+}
+
+# Read each level's final netlist
+set level_of {}
+foreach folder $::env(FLAT_LEVELS) {
+  set netlist [required $folder/layout/final.v]
+  required $folder/parasitics/$corner.spef
+  set handle [open $netlist]
+  set head [read $handle 4096]
+  close $handle
+  if {![regexp -line {^\s*module\s+(\w+)} $head -> module]} {
+    abandon "no module in the head of $netlist"
+  }
+  if {[dict exists $level_of $module]} {
+    abandon "$module is given twice, in [dict get $level_of $module] and $folder"
+  }
+  dict set level_of $module $folder
+  puts "flat_timing: $module from $netlist"
+  read_verilog $netlist
+}
+if {![dict exists $level_of $design]} {
+  abandon "no folder of FLAT_LEVELS holds $design"
+}
+link_design $design
+
+# Find the partitions' instances, which must link to netlists
+set partitions {}
+dict for {module folder} $level_of {
+  if {$module eq $design} continue
+  set instances [get_cells -quiet -filter "ref_name == $module" *]
+  verdict [expr {[llength $instances] > 0}] "$module has [llength $instances] instances in $design"
+  foreach instance $instances {
+    set name [get_full_name $instance]
+    if {![get_property $instance is_hierarchical]} {
+      abandon "$name is linked as a leaf cell, not as the netlist of $module"
+    }
+    dict set partitions $name $folder
+  }
+}
+set leaves 0
+set missing {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  incr leaves
+  if {[get_property $cell liberty_cell] in {"" NULL} && [llength [get_pins -quiet -of_objects $cell]]} {
+    lappend missing "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+verdict [expr {[llength $missing] == 0 && $leaves > 0}] \
+  "$leaves leaf cells, [llength $missing] with pins and without Liberty [lrange $missing 0 4]"
+
+# Read the parasitics of the level and of each partition's instance
+set top_spef [dict get $level_of $design]/parasitics/$corner.spef
+read_spef $top_spef
+dict for {instance folder} $partitions {
+  read_spef -path $instance $folder/parasitics/$corner.spef
+}
+close [file tempfile listing]
+report_parasitic_annotation -report_unannotated > $listing
+set handle [open $listing]
+set annotation [read $handle]
+close $handle
+file delete $listing
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
+      $annotation -> unannotated bare partial parts]} {
+  abandon "cannot read report_parasitic_annotation"
+}
+
+# A driver without parasitics counts only where it has a load on another
+# cell: unloaded inputs, tie cells and a full adder's carry into its own sum
+# have no wire.
+set bare_loaded {}
+foreach line [split $bare \n] {
+  if {![regexp {^ (\S.*)$} $line -> name]} continue
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    abandon "unannotated driver $name not found"
+  }
+  set owner [expr {[llength [get_pins -quiet $name]] ? [get_full_name [get_cells -of_objects $driver]] : ""}]
+  foreach load [get_fanout -from $driver -pin_levels 1 -flat] {
+    set cell [get_cells -quiet -of_objects $load]
+    if {[llength $cell] && [get_full_name $cell] ne $owner} {
+      lappend bare_loaded $name
+      break
+    }
+  }
+}
+set part_drivers [lmap line [split $parts \n] {
+  if {![regexp {^ (\S.*)$} $line -> name]} continue
+  set name
+}]
+verdict [expr {[llength $bare_loaded] == 0}] \
+  "every loaded driver has parasitics ($unannotated without, [llength $bare_loaded] of them loaded) [lrange $bare_loaded 0 4]"
+verdict [expr {$partial == 0}] \
+  "no net is partly annotated, as where two nets of one name meet in the netlist ($partial found) [lrange $part_drivers 0 4]"
+
+# Constrain the level with its clock tree built
+set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_sdc $sdc
+
+# Derate the SRAMs inside the partitions by 10%, as the partitions' own
+# constraints do, because the top's constraints name no SRAM
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# Read the level's parasitics again. Nets that the constraints' arrival
+# queries reduced keep that model, which a later port load would not reach.
+read_spef $top_spef
+
+# Boundary: the partitions' pins, or the level's own ports without partitions
+if {[dict size $partitions]} {
+  set boundary [get_pins -of_objects [get_cells [dict keys $partitions]]]
+  set crossing "paths across a partition boundary"
+} else {
+  set boundary [concat [all_inputs] [all_outputs]]
+  set crossing "paths through the ports"
+}
+puts "flat_timing: [dict size $partitions] partition instances, [llength $boundary] boundary pins"
+
+# Worst setup and hold, overall and across the boundary
+proc worst {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  list [get_property $end slack] [get_property $end startpoint] [get_property $end endpoint]
+}
+
+foreach {side check} {max setup min hold} {
+  foreach {label through} [list "all paths" {} $crossing [list -through $boundary]] {
+    set found [worst $side {*}$through]
+    if {$found eq ""} {
+      verdict 0 "$check at $corner, $label: no path found"
+      continue
+    }
+    lassign $found slack start end
+    verdict [expr {$slack >= 0}] [format "%s at %s, %s: worst slack %+.1f ps, %s to %s" \
+      $check $corner $label $slack [get_full_name $start] [get_full_name $end]]
+    puts "flat_timing: worst $check path at $corner, $label"
+    report_checks -path_delay $side -from $start {*}$through -to $end \
+      -format full_clock_expanded -digits 1
+  }
+}
+
+puts "flat_timing: $design at $corner, [expr {[clock seconds] - $started}] s, $failures failures"
+if {$failures} {
+  exit 1
+}
