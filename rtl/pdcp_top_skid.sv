@@ -84,8 +84,11 @@ module pdcp_top_skid #(
         end
       end
     end else begin : g_free_output
+      // Clear a port's data in reset, since the port shows it
       always_ff @(posedge clk) begin
-        if (main_free) begin
+        if (!rst_n) begin
+          out_data <= '0;
+        end else if (main_free) begin
           out_data <= skid_valid ? skid_data : in_data;
         end
       end
