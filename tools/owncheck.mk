@@ -63,7 +63,7 @@ CLOCK_ODB_pdcp_top ?= build/pdcp_top/route/pdcp_top.odb
 CLOCK_SPEF ?= extract
 clock_views_SS = slow
 clock_views_FF = fast
-clock_libs_pdcp_top = $(foreach part,pdcp_lane pdcp_delivery,build/$(part)/abstract/$(part)_$(clock_views_$(1)).lib)
+clock_libs_pdcp_top = $(foreach part,pdcp_lane pdcp_delivery,build/$(part)/views/$(part)_$(clock_views_$(1)).lib)
 
 define owncheck_clock
 clock-tree-$(1): scripts/clock_tree.tcl

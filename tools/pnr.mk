@@ -96,7 +96,7 @@ pnr_steps_detail_place := 3_5_place_dp 3_place 3_place.sdc
 pnr_steps_repair := place_repair
 pnr_steps_cts := 4_1_cts cts_shift
 pnr_steps_grt := 5_1_grt
-pnr_steps_route := 5_2_route
+pnr_steps_route := 5_2_route eco_shift
 pnr_steps_finish := 5_3_fillcell 5_route 5_route.sdc route_final route_shift gds
 pnr_part_import := synth
 pnr_part_floorplan := floorplan
@@ -124,7 +124,7 @@ pnr_files_repair = flow/place_repair.tcl
 pnr_files_cts = flow/cts_pre.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/stage_report.tcl \
   constraints/$(1)_shift.sdc
 pnr_files_grt = flow/grt_pins.tcl flow/grt_report.tcl flow/stage_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
-pnr_files_route =
+pnr_files_route = flow/eco_hold.tcl flow/stage_report.tcl constraints/$(1)_shift.sdc
 pnr_files_finish = flow/route_final.tcl flow/shift_mode.tcl flow/stage_report.tcl
 pnr_previous_import := -
 pnr_previous_floorplan := import
@@ -169,6 +169,8 @@ build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2).key \
 	  case $$$$step in \
 	    place_repair) target="run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair";; \
 	    cts_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=4_2_cts_shift SHIFT_STAGE=cts";; \
+	    eco_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_route_eco_shift \
+	      ECO_SDC_FILE=$(CURDIR)/constraints/$(1)_shift.sdc ECO_HOLD_MARGIN=5";; \
 	    route_final) target="run RUN_SCRIPT=$(CURDIR)/flow/route_final.tcl RUN_LOG_NAME_STEM=6_route_final";; \
 	    route_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=6_route_shift SHIFT_STAGE=final";; \
 	    *) target=do-$$$$step;; \

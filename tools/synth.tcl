@@ -57,6 +57,15 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Keep each reset synchronizer and its scan bypass as written. Built into
+# the logic that reads it, the bypass let the raw reset reach thousands of
+# registers past the case analysis of scan_mode, which the reset crossing
+# check fails.
+set reset_synchronizers [get_cells *reset_sync]
+if {[llength $reset_synchronizers]} {
+  set_dont_touch $reset_synchronizers
+}
+
 # Build the netlist
 synthesize -stages $out_dir/stages
 
