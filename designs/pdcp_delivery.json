@@ -5,7 +5,6 @@
     "rtl/pdcp_ram256x128.sv",
     "rtl/pdcp_reset_sync.sv",
     "rtl/pdcp_rf128x64.sv",
-    "rtl/pdcp_rf64x64.sv",
     "rtl/pdcp_sync2.sv",
     "rtl/pdcp_delivery_config.sv",
     "rtl/pdcp_delivery_counters.sv",
@@ -32,6 +31,7 @@
   "bench": {
     "top": "pdcp_tb",
     "files": [
+      "rtl/pdcp_rf64x64.sv",
       "rtl/pdcp_lane_context.sv",
       "rtl/pdcp_lane_handles.sv",
       "rtl/pdcp_lane_input.sv",

@@ -160,7 +160,7 @@ proc build_spine {name corners count pin_buffer root_net} {
   set built {}
   set step 0
   foreach point [path_points $corners $count] {
-    set buffer [odb::dbInst_create $block $master ${name}_clock_spine_$step]
+    set buffer [odb::dbInst_create $block $master ${name}_clock_spine_buffer_$step]
     set net [odb::dbNet_create $block ${name}_clock_spine_$step]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $previous
@@ -252,7 +252,7 @@ proc delay_register_tree {step} {
   dict for {name built} $spines {
     lappend spine_inputs [lindex $built 0]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clock_root_delay_$step]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clock_root_delay_buffer_$step]
   set net [odb::dbNet_create $block clock_root_delay_$step]
   $net setSigType CLOCK
   foreach load [$clock_net getITerms] {

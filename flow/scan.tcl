@@ -128,6 +128,77 @@ proc new_buffer {name x y} {
   return $inst
 }
 
+# Buffer a scan control as a tree: a BUFx4 for each cluster of at most 24
+# loads, then for each cluster of at most 12 buffers, up to the port. Buffers
+# that repair put on the net during placement are taken out first. Case
+# analysis holds these nets constant, so repair leaves their slew alone.
+proc buffer_scan_control {port through_inverters} {
+  set block [ord::get_db_block]
+  set root [port_net $port]
+  set nets [list [list $root 0]]
+  set sinks {}
+  set old_buffers {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || ($through_inverters && [string match INV* $master])} {
+        lappend old_buffers $inst
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      } elseif {$inverted} {
+        error "scan: [$inst getName] takes $port inverted"
+      } else {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+  }
+  foreach item $sinks {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "scan: [llength $sinks] $port loads, [llength $old_buffers] buffers from placement removed"
+
+  set level 0
+  set limit 24
+  while {[llength $sinks] > $limit} {
+    set parents {}
+    set index 0
+    foreach cluster [bisect $sinks $limit] {
+      set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] [llength $cluster]]
+      set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] [llength $cluster]]
+      set buffer [new_buffer ${port}_buffer_${level}_$index $x $y]
+      set net [odb::dbNet_create $block ${port}_tree_${level}_$index]
+      [$buffer findITerm Y] connect $net
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend parents [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    foreach parent $parents {
+      [lindex $parent 0] connect $root
+    }
+    puts "scan: $port tree level $level has [llength $parents] buffers"
+    set sinks $parents
+    set limit 12
+    incr level
+  }
+}
+
 # Stitch once the cells are placed and before any chain exists
 set scan_flops {}
 set stitched 0
@@ -231,71 +302,9 @@ if {$placed && !$stitched} {
   }
   close $report
 
-  # Buffer scan_en as a tree: a BUFx4 for each cluster of at most 24 enables,
-  # then for each cluster of at most 12 buffers, up to the port. Buffers that
-  # repair put on the net during placement are taken out first.
-  set scan_enable [port_net scan_en]
-  set nets [list [list $scan_enable 0]]
-  set sinks {}
-  set old_buffers {}
-  while {[llength $nets]} {
-    lassign [lindex $nets 0] net inverted
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend old_buffers $inst
-        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
-      } elseif {$inverted} {
-        error "scan: [$inst getName] takes scan_en inverted"
-      } else {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-  }
-  foreach item $sinks {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $scan_enable
-  }
-  foreach inst $old_buffers {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-  puts "scan: [llength $sinks] scan_en loads, [llength $old_buffers] buffers from placement removed"
-
-  set level 0
-  set limit 24
-  while {[llength $sinks] > $limit} {
-    set parents {}
-    set index 0
-    foreach cluster [bisect $sinks $limit] {
-      set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] [llength $cluster]]
-      set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] [llength $cluster]]
-      set buffer [new_buffer scan_en_buffer_${level}_$index $x $y]
-      set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
-      [$buffer findITerm Y] connect $net
-      foreach item $cluster {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lappend parents [list [$buffer findITerm A] $x $y]
-      incr index
-    }
-    foreach parent $parents {
-      [lindex $parent 0] connect $scan_enable
-    }
-    puts "scan: scan_en tree level $level has [llength $parents] buffers"
-    set sinks $parents
-    set limit 12
-    incr level
-  }
+  # Buffer scan_en, and scan_mode, which drives the clock gates' test enables
+  # and the reset synchronizers' bypass
+  buffer_scan_control scan_en 1
+  buffer_scan_control scan_mode 0
   global_connect
 }

@@ -34,6 +34,16 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the lane's reset synchronizer"
 
+# Fields that the interface fixes
+[[allow]]
+what = "unread_input"
+names = [
+  "in_data[119]", "in_data[109]", "in_data[108]", "in_data[95]", "in_data[94]", "in_data[93]",
+  "in_data[92]", "in_data[91]", "in_data[90]", "in_data[89]", "in_data[88]", "in_data[87]",
+  "in_data[86]", "in_data[85]", "in_data[84]", "in_data[83]", "in_data[82]"
+]
+reason = "a descriptor's SN fills count[17:0] at most, bit 119 is reserved, and bearer[1:0] is the lane's own number, so the lane reads none of these bits"
+
 # SRAM macros of the kit, with our simulation models
 [[macro]]
 name = "fakeregfile_128x64"

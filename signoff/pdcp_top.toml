@@ -40,11 +40,51 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Resets
+# Each partition releases the core reset through a synchronizer of its own,
+# inside its layout
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_delivery.rst_n"]
+modes = ["func"]
+reason = "each partition releases the core reset through its own reset synchronizer, whose chain lies inside the partition"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "tb_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a reset synchronizer in every level"
+
+# Egress bits that delivery ties to zero
+[[crossing]]
+scheme = "static"
+from = [
+  "u_delivery.egr0_data[119]", "u_delivery.egr0_data[107]", "u_delivery.egr0_data[106]", "u_delivery.egr0_data[105]",
+  "u_delivery.egr0_data[104]", "u_delivery.egr0_data[103]", "u_delivery.egr0_data[102]", "u_delivery.egr0_data[101]",
+  "u_delivery.egr0_data[100]", "u_delivery.egr0_data[99]", "u_delivery.egr0_data[98]", "u_delivery.egr0_data[97]",
+  "u_delivery.egr0_data[96]", "u_delivery.egr0_data[63]", "u_delivery.egr0_data[62]", "u_delivery.egr0_data[61]",
+  "u_delivery.egr0_data[60]", "u_delivery.egr0_data[59]", "u_delivery.egr0_data[58]", "u_delivery.egr0_data[57]",
+  "u_delivery.egr0_data[56]", "u_delivery.egr0_data[55]", "u_delivery.egr0_data[54]", "u_delivery.egr0_data[53]",
+  "u_delivery.egr0_data[52]", "u_delivery.egr0_data[51]", "u_delivery.egr0_data[50]", "u_delivery.egr0_data[49]",
+  "u_delivery.egr0_data[48]", "u_delivery.egr0_data[47]", "u_delivery.egr0_data[46]", "u_delivery.egr0_data[45]",
+  "u_delivery.egr0_data[44]", "u_delivery.egr0_data[43]", "u_delivery.egr0_data[42]", "u_delivery.egr0_data[41]",
+  "u_delivery.egr0_data[40]", "u_delivery.egr0_data[39]", "u_delivery.egr0_data[38]", "u_delivery.egr0_data[37]",
+  "u_delivery.egr0_data[36]", "u_delivery.egr0_data[35]", "u_delivery.egr0_data[34]", "u_delivery.egr0_data[33]",
+  "u_delivery.egr0_data[32]",
+  "u_delivery.egr1_data[119]", "u_delivery.egr1_data[107]", "u_delivery.egr1_data[106]", "u_delivery.egr1_data[105]",
+  "u_delivery.egr1_data[104]", "u_delivery.egr1_data[103]", "u_delivery.egr1_data[102]", "u_delivery.egr1_data[101]",
+  "u_delivery.egr1_data[100]", "u_delivery.egr1_data[99]", "u_delivery.egr1_data[98]", "u_delivery.egr1_data[97]",
+  "u_delivery.egr1_data[96]", "u_delivery.egr1_data[63]", "u_delivery.egr1_data[62]", "u_delivery.egr1_data[61]",
+  "u_delivery.egr1_data[60]", "u_delivery.egr1_data[59]", "u_delivery.egr1_data[58]", "u_delivery.egr1_data[57]",
+  "u_delivery.egr1_data[56]", "u_delivery.egr1_data[55]", "u_delivery.egr1_data[54]", "u_delivery.egr1_data[53]",
+  "u_delivery.egr1_data[52]", "u_delivery.egr1_data[51]", "u_delivery.egr1_data[50]", "u_delivery.egr1_data[49]",
+  "u_delivery.egr1_data[48]", "u_delivery.egr1_data[47]", "u_delivery.egr1_data[46]", "u_delivery.egr1_data[45]",
+  "u_delivery.egr1_data[44]", "u_delivery.egr1_data[43]", "u_delivery.egr1_data[42]", "u_delivery.egr1_data[41]",
+  "u_delivery.egr1_data[40]", "u_delivery.egr1_data[39]", "u_delivery.egr1_data[38]", "u_delivery.egr1_data[37]",
+  "u_delivery.egr1_data[36]", "u_delivery.egr1_data[35]", "u_delivery.egr1_data[34]", "u_delivery.egr1_data[33]",
+  "u_delivery.egr1_data[32]"
+]
+reason = "an egress word has no data_hi or reg field and bit 119 is reserved, so delivery ties these bits to zero and its timing view has no arc to them"
 
 # Time-base tick
 [[crossing]]
