@@ -71,6 +71,24 @@ set_input_delay {*}$tb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$tb_outside -max 100 [get_ports {scan_out[7]}]
 set_output_delay {*}$tb_outside -min 0 [get_ports {scan_out[7]}]
 
+# Egress bits that delivery ties to zero
+# An egress word has no data_hi or reg field and bit 119 is reserved, so
+# delivery drives these bits from tie cells and its timing view has no arc to
+# them. Hold them at zero here, as they are, so that the port registers
+# behind them are not left without a constraint.
+foreach stream {egr0_data egr1_data} {
+  set bits [list 119]
+  for {set bit 96} {$bit <= 107} {incr bit} {
+    lappend bits $bit
+  }
+  for {set bit 32} {$bit <= 63} {incr bit} {
+    lappend bits $bit
+  }
+  foreach bit $bits {
+    set_case_analysis 0 [get_pins "u_delivery/$stream\[$bit\]"]
+  }
+}
+
 # Time-base tick
 # The tick is the only signal from tb_clk to clk. It is a level one tb_clk
 # cycle (8 ns) wide into a two-flop synchronizer, so only its delay matters.

@@ -64,6 +64,34 @@ if {$swapped > 0} {
   global_connect
 }
 
+# Give each constant output port a tie cell of its own. Ports on one net are
+# joined inside the level's layout, and the top's separate nets to them then
+# read as shorted, as four of delivery's zero egress bits did.
+set split 0
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] < 2} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  set pin [[$driver getMTerm] getName]
+  foreach bterm [lrange $bterms 1 end] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set tie [odb::dbInst_create $block $master ${name}tie_cell]
+    set tie_net [odb::dbNet_create $block ${name}tie]
+    [$tie findITerm $pin] connect $tie_net
+    $bterm disconnect
+    $bterm connect $tie_net
+    incr split
+  }
+}
+if {$split > 0} {
+  puts "scan: $split constant output ports given a tie cell of their own"
+  global_connect
+}
+
 # Clock domain of a register: follow its clock back through buffers,
 # inverters and clock gates to a port
 proc clock_domain {iterm} {

@@ -25,11 +25,7 @@ if {$stage eq "cts"} {
   set_dont_use $::env(DONT_USE_CELLS)
   estimate_parasitics -placement
   read_shift_constraints
-  set margin $::env(HOLD_SLACK_MARGIN)
-  if {[info exists ::env(SHIFT_HOLD_MARGIN)]} {
-    set margin $::env(SHIFT_HOLD_MARGIN)
-  }
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement

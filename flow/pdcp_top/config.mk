@@ -50,10 +50,6 @@ export POST_CTS_TCL = $(PDCP_ROOT)/flow/cts_repair.tcl
 export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_func.sdc
 export SHIFT_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_shift.sdc
 export HOLD_SLACK_MARGIN = 10
-# Shift mode times rst_n against the register nearest the mean clock
-# arrival, which the routed tree put 80 ps ahead of the reset synchronizers,
-# so their removal check needs more margin than the estimate shows
-export SHIFT_HOLD_MARGIN = 40
 
 # Global route, with the antennas repaired in the hook
 export SKIP_ANTENNA_REPAIR = 1
