@@ -101,8 +101,8 @@ that run on the design as it stands, as recorded in the run records.
      - Delivery's 1,100 ports did not fit on a 42 um south edge.
      - high
      - Centre-column floorplan with lanes on delivery's west, east and north edges.
-     - floorplan check; global route of the top
-     - pin sides pass; top route not run
+     - floorplan check; routing of the top
+     - passes; the top routes with no overflow and no router violation
    * - DR-12
      - COUNT 129 arrives while COUNT 1, in the same bitmap slot, is parked. Read from
        the top, the action table discarded a PDU that was never received.

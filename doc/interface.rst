@@ -472,6 +472,11 @@ swapped pairs on one bearer and for a split bearer whose legs interleave parks
 and gap fills. A bitmap write that loses to the release engine waits one cycle
 in a deferred write and costs no input cycle.
 
+Delivery's exception queue gives one word per cycle while ``exc_ready`` is
+high, until it is empty. Neither delivery's merge of the lanes onto an egress
+stream nor its merge onto the exception stream promises an order between
+lanes or a share to each. Only the rates above are stated.
+
 Resets
 ------
 
@@ -488,6 +493,10 @@ Resets
    * - ``tb_rst_n``
      - stops the time base; at most the tick in flight is lost; ``clk``-domain
        state, ``now`` and the running timers are kept
+
+A ``rst_n`` low across one rising edge of ``clk`` clears every register of
+the ``clk`` domain while ``scan_mode`` is high. In functional use the reset
+synchronizers need it low across two edges.
 
 No port accepts a transfer while the logic behind it is in reset. The valid and
 ready outputs fall as soon as ``rst_n`` asserts, and the data outputs are low from

@@ -51,9 +51,9 @@ The top registers every port, steers each descriptor to the lane of
 one cycle. A lane emits at most one event per cycle: a delivery, a discard, a
 slow-path entry or a read response. Deliveries and discards leave on the
 bearer's egress stream, so the packet processor frees every handle. Delivery
-keeps a queue per lane and per stream, so one blocked stream leaves the other
-streams of every lane running until that lane's queue for the blocked stream is
-full.
+keeps a queue of two words per lane and per stream, so one blocked stream
+leaves the other streams of every lane running until that lane's queue for the
+blocked stream is full.
 
 .. list-table:: Pipeline of an in-order PDU
    :header-rows: 1
