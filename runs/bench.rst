@@ -81,4 +81,120 @@ equivalent and replaced) and 15 of 20 in control logic.
      - lane 1 generation counter's low bit stuck on an arm
      - not analysed
 
-Mutants 90 and 109 were drawn on the final RTL and have not been studied.
+Mutant 90 is now caught by a flush with parked handles in the contexts run.
+Mutant 109 survives, as the next section describes for the lane's draw.
+
+Bench runs added for the whole sign-off runs
+--------------------------------------------
+
+Each level's whole sign-off run draws its own mutants from its own RTL, and
+the lane's and delivery's first draws fell under the bars: the lane at 25 of
+30 and 12 of 20 in control logic, delivery at 23 of 30. These checks were
+added to the existing runs, each from the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+   * - ``latency``
+     - each leg takes one word a cycle on every lane, and on shared egress
+       streams that two lanes feed
+   * - ``reorder``
+     - both legs open a gap in the same cycle on every pair of lanes, and
+       every timer expires in its window
+   * - ``backpressure``
+     - 64 slow-path words wait behind a blocked ``exc_ready`` and then leave
+       one a cycle, twice; with ``egr_0`` blocked every lane passes the same
+       number of ``egr_1`` words
+   * - ``resets``
+     - the cycles from reset release to ingress ready, with and without
+       ``scan_mode``; a reset across one edge with ``scan_mode`` high drops
+       every word in flight
+   * - ``snwrap``
+     - a late copy of the largest SN after RX_DELIV has crossed into the next
+       HFN is stale
+   * - ``contexts``
+     - every context flushed with two handles parked above a hole; timer arms
+       of all 24 lane-0 contexts against arms of the other lanes, so that
+       lane 0's arm ready falls
+
+The whole bench takes 8.5 s of simulation in the lane's run. It also passes
+from random and all-ones start states, which the gate-level runs use.
+
+.. list-table:: Mutants of the whole runs at commit a9b4a94 (bars 26 of 30, 14 of 20)
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``pdcp_lane``
+     - 27 of 30, 2 proved equivalent
+     - 14 of 20, 1 proved equivalent
+     - 1, 20, 24; 98, 100, 101, 106, 107, 110
+   * - ``pdcp_delivery``
+     - 28 of 30, 2 proved equivalent
+     - 17 of 20
+     - 5, 29; 95, 101, 109
+   * - ``pdcp_top``
+     - 27 of 30
+     - 17 of 20
+     - 1, 7, 20; 91, 94, 101, the same changes as mutants 1, 6, 19, 91, 94
+       and 101 of the earlier draw in the table above
+
+.. list-table:: Surviving mutants of the lane's and delivery's draws
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Finding
+   * - lane 1
+     - ``u_pipe.ahead[13]`` stuck at 0 in the successor count
+     - wrong only when RX_NEXT - RX_DELIV is 8,192 or 8,193, where it sets the
+       engine's work flag or rewrites RX_NEXT with its own value; the work
+       flag changes only engine occupancy
+   * - lane 20
+     - the op right behind an expiry is no longer held
+     - the outcomes found are ones that the interface also allows for a PDU
+       ahead of the expiry; the model can't judge words inside an expiry's
+       window
+   * - lane 24
+     - bit 42 of the pending-clear mask stuck
+     - a drain of 127 handles with COUNTs 128 to 255 right behind its gap
+       fill did not catch it; not understood
+   * - lane 98
+     - bit 2 of a context's generation stuck at 1 on an arm
+     - not caught by the arm tests; not analysed further
+   * - lane 100, 107
+     - the park's free-entry search taken as found; a bank write-enable term
+       stuck at 0
+     - no test written
+   * - lane 101
+     - a disabled bearer's context number used
+     - a disabled bearer owns no context, so the number is never used; a
+       test of back-to-back PDUs of a disabled bearer did not catch it
+   * - lane 106
+     - RX_REORD of context 14 not set at allocation
+     - every allocation is followed by an arm that writes RX_REORD, and the
+       op in between gets it by forwarding
+   * - lane 110
+     - the engine walks once more after a flush
+     - a test of a flush followed by another bearer taking the context did
+       not catch it
+   * - delivery 5
+     - lane 3's fourth timer-queue slot
+     - unreachable with the lane's timing: the lane sends one cycle after its
+       ready falls, so at most three entries are ever queued
+   * - delivery 29
+     - a term of the exception round robin stuck at 1
+     - equivalent by hand: the grant is the same for every last source; the
+       prover stopped at its conflict limit
+   * - delivery 95
+     - the scanner's clock enable in reset inverted
+     - only the scan pointer's reset is lost after a reset with no timer
+       armed, which moves the first expiry by less than the stated 128 cycles
+   * - delivery 101, 109
+     - timer-table write order
+     - only the RAM's write data while idle, or the order of arm writes
+       within a few cycles, far inside the timer unit

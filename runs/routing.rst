@@ -1,46 +1,62 @@
-Clock tree and routing of the partitions
-========================================
+Clock trees and routing of the three levels
+===========================================
 
-The lane and delivery were taken from their placements through the clock
-tree, timing repair on the built tree, a global route, a detailed route and
-filler cells, each run on four threads. The lane is the netlist with
-RX_DELIV and t-Reordering in their own timer stage, with 44,167 cells and
-9,223 registers at synthesis, and delivery is its first netlist.
-
-``make route-lane`` and ``make route-delivery`` run all of it, and ``make
-cts-lane`` and ``make grt-lane`` (and the same for delivery) stop after the
-tree or the global route. A stage runs again only when its inputs or an
-earlier stage change. A whole level takes about a minute and a half from its
-placement. The route target fails unless the final layout meets setup and
-hold in both modes at both corners, with no design rule or antenna
-violation.
+Every level goes from its placement through the clock tree, timing repair on
+the built tree, a global route, a detailed route, a hold ECO in shift mode,
+fillers and the GDS merge, each on four threads. The partitions then write
+their hand-off views, and the top is placed, routed and merged with them.
+``make route-top`` builds all three, since the top's import depends on the
+partitions' views, and ``make route-lane`` and ``make route-delivery`` stop
+at a partition. A stage runs again only when the content of its inputs
+changes, and the flow repeats exactly at four threads. From synthesis to the
+top's GDS the three levels take about six minutes.
 
 Timing is read at the slow corner (SS) and the fast corner (FF) with 5% OCV,
 35 ps of setup and 8 ps of hold uncertainty. Up to the global route the wires
 are estimated. The final figures come from an extraction of the routed
-layout that is read into each corner on its own.
+layout that is read into each corner on its own. The route target fails
+unless the final layout meets setup and hold in both modes at both corners,
+with no design rule or antenna violation.
 
 Flow after placement
---------------------
+----------------------------------
 
-Before the tree is built, the SRAMs' clock pins are taken off the clock net,
+Before the tree is built, the macros' clock pins are taken off the clock net,
 and clock wires are priced on M5. The tree is limited to 30 ps of skew. After
-the tree, each SRAM clock pin gets a buffer of its own outside the macro's
-pin edge, driven from the net above the nearest leaf buffer, so that the
-SRAMs hang on the register tree. Delivery's clock gate is part of the tree, and its branch is
-balanced with the rest.
+the tree, each macro clock pin gets a buffer of its own outside the pin's
+edge. An SRAM's buffer is driven from the net above the nearest leaf buffer,
+and moves up the tree while the pin is clocked more than 15 ps after the
+registers' mean.
 
-The functional constraints are then read again with the tree built, so that
-the port delays count from the registers' mean clock arrival. Setup and hold
-are repaired at both corners with a hold margin of 10 ps. A second session
-reads the shift constraints and repairs hold in shift mode as well.
+A partition's clock pin at the top is fed by a spine of buffers of its own
+from the clock port. The spine runs down from the port, across above any
+partition in its way and along the channel beside the pin. Its length in
+buffers is the one, from one to eight, that brings the pin nearest its
+target, which is the top registers' mean arrival less the partition's
+insertion delay. The insertion delay is read from the partition's slow
+timing view, midway between its early and late clock tree paths. Where even
+the shortest spine is late, the top's own tree is delayed at its root by one
+more buffer, up to eight, and the spines are fitted again. The partitions'
+registers are then clocked with the top's, which is where their port budgets
+count from.
+
+The functional constraints are read again once the tree is built and once
+more after the macro clocks, so that the port delays take their reference
+register from the tree as it stands. Setup and hold are repaired at both
+corners with a hold margin of 10 ps. A second session reads the shift
+constraints after the wires are estimated and repairs hold in shift mode.
 
 The global route starts with M5 blockages over the SRAM pin columns. Setup
 and hold are repaired once more on the global routes, and antennas after
 that. The global route qualifies for detailed routing only without overflow
-and with a setup WNS at SS of -12 ps or better (``PNR_ROUTE_FLOOR``). After the detailed
-route, filler and decap cells are placed, the blockages are removed, and the
-final database, DEF, netlist, reports and picture are written.
+and with a setup WNS at SS of -12 ps or better (``PNR_ROUTE_FLOOR``).
+
+After the detailed route, the hold ECO extracts the routed wires, reads the
+shift constraints and repairs any hold miss that is left, with a margin of
+5 ps, and reroutes only the nets of its new buffers. Fillers and decaps are
+then placed, the blockages are removed, a tie net that kept a scan-out
+port's name is renamed, and the final database, DEF, netlist, SPEF, reports,
+GDS and picture are written.
 
 .. list-table:: Outputs of a routed level
    :header-rows: 1
@@ -51,225 +67,193 @@ final database, DEF, netlist, reports and picture are written.
      - final layout with fillers
    * - ``build/LEVEL/route/LEVEL.v``
      - final netlist without tap, filler and decap cells
-   * - ``build/LEVEL/route/LEVEL.sdc``
-     - functional constraints as the flow holds them after the tree
+   * - ``build/LEVEL/orfs/results/asap7/LEVEL/base/6_final.gds``
+     - GDS, the top's with its partitions merged in
+   * - ``build/PARTITION/views/``
+     - LEF, GDS, netlist, SPEF, SDC and the timing views
+       ``PARTITION_slow.lib``, ``_typical.lib`` and ``_fast.lib``
    * - ``build/LEVEL/route/summary.txt``
      - slack, clock and routing figures of each stage
-   * - ``build/LEVEL/route/STAGE_*.rpt``
-     - worst paths, clock skew and latency of each stage
    * - ``runs/LEVEL_route.png``
      - clock wires over the cell density
+
+Each timing view is written in a session with only its corner loaded, from
+the functional constraints without ``set_driving_cell``, so that no arc
+counts the port's driver and the fast view keeps the fast clock-to-output.
 
 Slack by stage
 --------------
 
-No setup or hold endpoint fails at any stage after the repair on the tree.
-Hold before that repair is the tree as built.
+These are the flow's own figures at commit 5beb2e9, in ps, from
+``build/LEVEL/route/summary.txt``. TNS is 0 wherever it is not given in the
+block. No endpoint fails at any stage after the repair on the tree, and no
+hold miss was left for the ECO at this commit; the ECO took the top's
+shift-mode removal of ``rst_n`` from -35.4 ps to +20.7 ps on an earlier
+layout.
 
-.. list-table:: Setup and hold WNS and TNS in ps
+.. code-block:: text
+
+   == pdcp_lane
+   stage        corner  setup WNS  setup TNS   hold WNS   hold TNS
+   cts_tree     slow          5.4        0.0      -69.2    -5534.9
+   cts_tree     fast        226.7        0.0      -44.1    -5080.6
+   cts_repair   slow         37.8        0.0       22.0        0.0
+   cts_repair   fast        235.4        0.0       10.0        0.0
+   cts_shift    slow       2893.1        0.0       22.0        0.0
+   cts_shift    fast       3419.7        0.0       10.0        0.0
+   grt          slow         23.2        0.0       26.7        0.0
+   grt          fast        243.6        0.0       12.3        0.0
+   final        slow         35.2        0.0       31.3        0.0
+   final        fast        267.1        0.0        8.6        0.0
+   final_shift  slow       2922.9        0.0       25.0        0.0
+   final_shift  fast       3396.7        0.0        4.9        0.0
+   == pdcp_delivery
+   stage        corner  setup WNS  setup TNS   hold WNS   hold TNS
+   cts_tree     slow         15.8        0.0      -28.4    -1884.3
+   cts_tree     fast        232.3        0.0      -23.0    -6754.8
+   cts_repair   slow         19.4        0.0       22.4        0.0
+   cts_repair   fast        230.9        0.0       10.0        0.0
+   cts_shift    slow       3018.5        0.0       26.1        0.0
+   cts_shift    fast       3468.4        0.0       10.0        0.0
+   grt          slow         37.7        0.0       36.2        0.0
+   grt          fast        218.3        0.0       10.1        0.0
+   final        slow         47.6        0.0       35.3        0.0
+   final        fast        240.6        0.0        9.0        0.0
+   final_shift  slow       3043.7        0.0       28.7        0.0
+   final_shift  fast       3500.6        0.0        4.3        0.0
+   == pdcp_top
+   stage        corner  setup WNS  setup TNS   hold WNS   hold TNS
+   cts_tree     slow        -48.8     -903.3      -25.2     -976.2
+   cts_tree     fast        281.2        0.0      -30.7    -4707.5
+   cts_repair   slow         12.2        0.0       25.3        0.0
+   cts_repair   fast        277.9        0.0       10.0        0.0
+   cts_shift    slow       1028.2        0.0       25.3        0.0
+   cts_shift    fast       1108.4        0.0       10.0        0.0
+   grt          slow         42.1        0.0       35.2        0.0
+   grt          fast        299.7        0.0       11.9        0.0
+   final        slow          0.6        0.0       33.3        0.0
+   final        fast        322.5        0.0        9.0        0.0
+   final_shift  slow       1040.9        0.0       33.3        0.0
+   final_shift  fast       1113.5        0.0        9.0        0.0
+
+The top's final setup slack at SS is +0.6 ps, on a path from lane 2's
+``in_ready`` through five hold buffers into an arbiter's output register. The
+hold buffers guard the same net's hold check at FF, where the lane's output
+changes as the top's registers capture. The global route read +42.1 ps on
+that path.
+
+.. list-table:: Hold buffers
    :header-rows: 1
 
    * - Level
-     - Stage
-     - Setup SS
-     - Setup FF
-     - Hold SS
-     - Hold FF
+     - Functional repair on the tree
+     - Shift-mode repair
    * - ``pdcp_lane``
-     - tree as built
-     - 24.9 (TNS 0)
-     - 263.0 (TNS 0)
-     - -56.9 (TNS -1,022)
-     - -34.4 (TNS -1,164)
-   * - ``pdcp_lane``
-     - repair on the tree
-     - 11.6
-     - 263.0
-     - 31.9
-     - 10.0
-   * - ``pdcp_lane``
-     - global route
-     - 27.4
-     - 274.2
-     - 38.2
-     - 12.4
-   * - ``pdcp_lane``
-     - final, extracted
-     - 45.4
-     - 282.3
-     - 36.7
-     - 11.0
+     - 2,376
+     - 66
    * - ``pdcp_delivery``
-     - tree as built
-     - 37.8 (TNS 0)
-     - 201.7 (TNS 0)
-     - -27.4 (TNS -1,791)
-     - -18.1 (TNS -5,848)
-   * - ``pdcp_delivery``
-     - repair on the tree
-     - 13.4
-     - 226.5
-     - 26.7
-     - 10.0
-   * - ``pdcp_delivery``
-     - global route
-     - 41.2
-     - 222.1
-     - 32.3
-     - 10.1
-   * - ``pdcp_delivery``
-     - final, extracted
-     - 53.5
-     - 233.8
-     - 28.4
-     - 8.0
-
-TNS is 0 wherever it is not given. In shift mode the final hold WNS is
-36.7 ps (SS) and 6.8 ps (FF) in the lane, and 32.3 ps and 9.9 ps in
-delivery. Shift mode is repaired once, after the tree, and the lane's
-narrowest shift paths run from the inputs ``scan_in[1]`` and ``scan_in[3]``
-into ``u_output.rel_data`` at FF.
-
-The worst setup paths of the final lane run within the pipeline, from
-``u_pipe.c_reord[1]`` to the timer stage's ``u_pipe.t_lim[6]`` at 45.4 ps,
-and from ``u_pipe.s6[2]`` into the context table at 54.1 ps. Delivery's worst run
-from the timers' ``stop_ctx_q`` registers to ``ready_q`` at 53.5 ps. Next
-come the paths from the port ``exc_ready``, which enables the exception
-queue's ``hold_data`` registers directly, at 59.6 ps with the port's
-705.6 ps outside. The worst functional hold paths at FF, 8.0 to 11.6 ps, are
-inputs into their port registers and short register-to-register paths.
+     - 1,512
+     - 13
+   * - ``pdcp_top``
+     - 1,192
+     - 56
 
 Clock trees
 -----------
 
-.. list-table:: Clock trees
+The figures come from ``make clock-tree-lane clock-tree-delivery
+clock-tree-top``, which reads each routed database with extracted wires and
+takes each sink's arrival midway between early and late.
+
+.. list-table:: Clock arrival at SS and FF in ps, minimum, mean and maximum
    :header-rows: 1
 
-   * - Figure
-     - ``pdcp_lane``
-     - ``pdcp_delivery``
-   * - Sinks at the tree builder
-     - 9,223
-     - 7,062
-   * - SRAM clock pins, each on its own buffer
-     - 22
-     - 19
-   * - Tree buffers, leaves, depth
-     - 260, 228, 5
-     - 399, 373, 5 to 6
-   * - Insertion delay and skew as built
-     - 274.2 to 280.1 ps, 5.9 ps
-     - 263.5 to 273.0 ps, 9.6 ps
-   * - Largest slew at a register
-     - 37.9 ps
-     - 37.4 ps
-   * - Final latency at SS, early to late, SRAMs included
-     - 230.7 to 308.0 ps
-     - 218.3 to 287.3 ps
-   * - Final latency at FF, early to late, SRAMs included
-     - 129.4 to 183.7 ps
-     - 122.0 to 164.1 ps
-   * - Final setup and hold skew at SS
-     - 85.5 ps, -71.2 ps
-     - 112.5 ps, -62.2 ps
-   * - Hold buffers
-     - 1,408
-     - 2,012
+   * - Level
+     - Sinks
+     - SS
+     - FF
+   * - ``pdcp_lane``
+     - 9,223 registers
+     - 313.4, 330.3, 385.4
+     - 166.8, 178.9, 211.7
+   * - ``pdcp_lane``
+     - 13 SRAM clock pins
+     - 289.0, 313.3, 344.1
+     - 156.0, 171.8, 189.2
+   * - ``pdcp_delivery``
+     - 7,062 registers
+     - 235.0, 244.4, 257.8
+     - 132.4, 140.9, 148.6
+   * - ``pdcp_delivery``
+     - 10 SRAM clock pins
+     - 199.4, 243.9, 257.4
+     - 116.0, 140.0, 146.9
+   * - ``pdcp_top``
+     - 2,637 registers
+     - 557.6, 565.5, 572.6
+     - 321.8, 329.3, 333.6
+   * - ``pdcp_top``
+     - 5 partition clock pins
+     - 209.2, 230.5, 290.9
+     - 115.9, 126.2, 156.3
 
-The insertion delay and skew as built are the tree builder's own figures on
-the registers. The final figures are the timer's, with the early and late
-derates, and they include the SRAM clock pins, where the largest skews are.
-Taken midway between early and late, the lane's SRAM clocks arrive 1 to
-23 ps after the registers' mean of 261.9 ps at SS, and delivery's 14 to
-21 ps after a mean of 244.7 ps. An SRAM buffer loads 25 fF at one pin and
-takes 80 to 90 ps at SS, where a leaf buffer takes 50 to 60 ps. Delivery's
-setup skew of 112 ps is the clock gate's own check, since the gate stands a
-level above the leaves. The registers behind the gate are clocked with the
-rest.
+The lane's clock gates added a level to 3,340 of its registers, and the tree
+builder balanced the rest against them. Its insertion delay rose from about
+262 ps to 330 ps at SS, and its register spread to 72 ps, of which the tree
+builder's own estimate was 7.9 ps. The top's tree is delayed by three
+buffers at its root. Its registers lie within 15 ps of each other, and each
+partition pin is clocked within 14 ps of its target at the spine step,
+except delivery's, which sits 27 ps early with the longest spine of eight
+buffers.
 
-Routing
--------
+Problems found on the way
+-------------------------
 
-.. list-table:: Global and detailed route
+.. list-table::
    :header-rows: 1
 
-   * - Figure
-     - ``pdcp_lane``
-     - ``pdcp_delivery``
-   * - Global-route overflow
-     - 0
-     - 0
-   * - Gcell edges over the derated capacity, with free tracks
-     - 26
-     - 4
-   * - Antenna violations after global route and at the end
-     - 0, 0
-     - 0, 0
-   * - Violations left by the detailed route
-     - 0
-     - 0
-   * - Violations in the final design rule check
-     - 0
-     - 0
-   * - Rounds of the detailed route to no violation
-     - 6, from 5,644
-     - 6, from 3,119
-   * - Standard-cell area after placement and after routing
-     - 7,630 to 7,877 um2
-     - 5,156 to 5,407 um2
-   * - Utilization with the macros
-     - 67%
-     - 66%
-   * - Run time of tree, global route, detailed route, final
-     - 36, 18, 19, 12 s
-     - 25, 16, 15, 10 s
-
-The area counts every standard cell but fillers and decaps, with the taps,
-the tree and the hold buffers.
-
-Sign-off readings
------------------
-
-The sign-off command's slack, electrical and clock checks were run on each
-final DEF, with its own extraction, at SS, TT and FF in both modes. It reads
-the lane's shift-mode hold at FF as 8.7 ps, where the flow's own extraction
-read 6.8 ps.
-
-For a while the lane's timer stage also capped its run at RP + 128. That
-netlist, 44,023 cells, routed the same way to no violation at a final setup
-WNS of 44.5 ps and a hold WNS of 11.3 ps at FF, and 3.4 ps in shift mode,
-which the sign-off command read as 7.8 ps. The cap was taken out again, and
-the netlist above is the lane without it. Delivery's
-clock checks read its layout before the last change of the hold margin and of
-the SRAM buffers' side, which left the tree as it was built.
-
-.. list-table:: Sign-off slack, electrical and clock checks
-   :header-rows: 1
-
-   * - Figure
-     - ``pdcp_lane``
-     - ``pdcp_delivery``
-   * - Slack items, electrical items, clock items passed
-     - 45 of 45, 13 of 13, 10 of 10
-     - 45 of 45, 13 of 13, 10 of 10
-   * - Setup slack at SS, TT, FF
-     - 54.4, 234.2, 289.8 ps
-     - 67.2, 180.7, 236.4 ps
-   * - Hold slack at SS, TT, FF, both modes
-     - 36.7, 22.0, 8.7 ps
-     - 25.9, 13.3, 7.0 ps
-   * - Mean clock arrival at SS
-     - 261.5 ps
-     - 245.6 ps
-   * - Clock skew, port skew
-     - 29.0 ps, 18.0 ps
-     - 13.7 ps, 7.5 ps
-   * - Clock slew
-     - 28.4 ps
-     - 26.0 ps
-
-The first reading of delivery failed the removal of ``rst_n`` at its reset
-synchronizer in shift mode, which is why the flow now repairs shift mode too.
+   * - Problem
+     - Cause
+     - Change
+   * - Top, global route: setup -92.6 ps on lane scan outputs to the top's
+       ``scan_out`` ports in functional mode
+     - a lane's last scan flop to the top's east edge crosses the die, and
+       the lane's 40% and the port's 40% left 235 ps for it
+     - scan outputs keep a 100 ps bound in functional mode, where nothing
+       reads them; shift mode still times them at 10 ns
+   * - Top: partition pins clocked 45 to 220 ps after their target when
+       hung on the top's leaves or climbing the top's tree
+     - the pins lie far from the top's registers and the tap's wire
+       dominated
+     - a spine of buffers from the port for each partition, and a root delay
+       for the top's own tree
+   * - Top, shift mode: ``rst_n`` removal -20.6 ps, then -35.8 ps, at the
+       final layout
+     - the port budgets' reference register was chosen on wires not yet
+       estimated, and the early and late arrivals of the routed tree differ
+       by 85 ps there
+     - constraints read again after the wires are known, and the hold ECO
+       on the routed layout
+   * - Lane, sign-off: 17 pins over the 320 ps slew limit, all on
+       ``scan_mode``
+     - case analysis holds ``scan_mode`` constant, so repair leaves its slew
+       alone, and it now reaches 23 clock gates
+     - ``scan_mode`` is buffered as a tree, like ``scan_en``
+   * - Lane, sign-off: the raw ``rst_n`` reached 5,977 registers
+     - synthesis built the reset synchronizer's scan bypass into the clock
+       gates' enables and the registers' reset logic
+     - synthesis keeps each reset synchronizer as written
+   * - Delivery, sign-off: 90 outputs differed from the netlist, and a net
+       had drivers that could fight
+     - the tie net of ``scan_out[0]`` kept the port's name after stitching,
+       and readers of the DEF joined it to the port
+     - the final step renames such nets
+   * - Top, sign-off LVS: four of delivery's zero egress bits shorted
+     - the 90 zero bits shared one tie net inside delivery
+     - each constant output port gets its own tie cell
+   * - Top, sign-off: 90 port register inputs without a constraint
+     - delivery's timing view has no arc to its tied outputs
+     - the top's constraints hold those pins at zero by case analysis
 
 The lane's detailed route
 -------------------------
@@ -293,8 +277,8 @@ the lanes with the timer stage in 17 to 19 s. The blockages cross
 the supply straps, which the design rule check reads as shorts, so the final
 step removes them before the check and the DEF.
 
-Other problems found
---------------------
+Earlier problems of the partitions
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -323,42 +307,3 @@ Other problems found
      - the repair's margin is read on estimated wires, and the extraction
        took up to 7 ps off it
      - a hold margin of 10 ps: 8.0 ps at FF, for about 160 more hold buffers
-
-Not yet checked
----------------
-
-Only the sign-off command's slack, electrical and clock checks were run on
-the routed layouts. Its placement, routing, antenna, grid and drop checks
-are not run, and neither are DRC and LVS with the kit's decks, since the GDS
-is not written. The equivalence of the routed netlists with their RTL and
-the scan flush and reset checks of the routed netlists are not run either. The partitions' abstracts
-still come from their placements, and the top is neither routed nor timed
-with the routed partitions.
-
-The router's check notes that six pairs of delivery's counter regfiles abut
-in their columns, with pins or obstructions nearer than its rules allow,
-and says a sign-off deck fails this unless it opens the macros. It marks
-none of them as violations, and no deck has read them yet.
-
-The SRAM views are typical only, so every figure through the SRAMs is an
-estimate.
-
-After the expiry index guard
-----------------------------
-
-The lane's expiry issue was then kept from reading past the 24-entry context
-table, which took the lane to 43,786 cells and let its equivalence proof end.
-The lane was placed and routed again from that netlist.
-
-.. code-block:: text
-
-   stage        corner  setup WNS  setup TNS   hold WNS   hold TNS
-   grt          slow         22.4        0.0       40.5        0.0
-   final        slow         48.1        0.0       41.5        0.0
-   final        fast        274.2        0.0       11.9        0.0
-   final_shift  fast       3377.2        0.0       11.9        0.0
-   grt: overflow 0, 9 gcell edges over the derated capacity
-   finish: 0 design rule violations
-   finish: 0 nets over the antenna ratio
-   clock tree as built: Latency 274.1 - 283.8 ps, skew 9.7 ps
-

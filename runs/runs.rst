@@ -171,8 +171,40 @@ of each decision is in the file named in the last column.
      - 0
      - 6,349 um2 at synthesis
      - Clock tree and routing of the partitions
+   * - ``pdcp_lane``
+     - clock gates
+     - to GDS, with the hold ECO
+     - +35.2 ps
+     - 0
+     - 8.6 ps
+     - 0
+     - 0
+     - 16,066 um2 design area
+     - Clock trees and routing of the three levels
+   * - ``pdcp_delivery``
+     - constant ports split
+     - to GDS, with the hold ECO
+     - +43.4 ps
+     - 0
+     - 9.8 ps
+     - 0
+     - 0
+     - 9,330 um2 design area
+     - Clock trees and routing of the three levels
+   * - ``pdcp_top``
+     - clock gates, port reset
+     - to GDS with the partitions merged
+     - +0.6 ps
+     - 0
+     - 9.0 ps
+     - 0
+     - 0
+     - 116,924 um2 design area
+     - Clock trees and routing of the three levels
 
-The lane and delivery have been routed with no violation left by the router.
-Their final slack is read on extracted wires with the built clock tree, hold
-at the fast corner. No level has been through the kit's DRC and LVS decks
-yet, and the top has not been routed.
+The last three rows are the flow's figures at commit 5beb2e9, read on
+extracted wires with the built clock trees, hold at the fast corner. Their
+area is the router's design area, which counts the macros and, at the top,
+the partitions. The sign-off command's own readings of the same layouts are
+in the sign-off record, with the kit's design rule deck and a trace of the
+GDS against the netlist.
