@@ -9,67 +9,111 @@ slow-path exception stream. It is built in ASAP7 at 850 MHz as four reorder
 lanes (`pdcp_lane`), one delivery partition (`pdcp_delivery`) and a top
 (`pdcp_top`), with 62 SRAM macros.
 
-<img src="runs/pdcp_top_place.png" alt="Placed top level" width="480">
+<img src="runs/pdcp_top_route.png" alt="Routed top level with its clock wires" width="480">
 
-The design is **not signed off**. Every level is synthesized and placed at
-full size with its scan chains, and both partitions are routed with their clock
-trees. The top's routing, GDS, the kit's DRC and LVS decks and a whole sign-off
-run at each level are the next work. The open items are listed below.
+The design is **not signed off**. Every level goes from its RTL to GDS with
+scan, clock gates and clock trees, the partitions are hardened and used at the
+top through their own views, and the sign-off command has run whole on each
+level in both modes. The lane and delivery end in SIGNOFF PASS. The top ends
+in SIGNOFF FAIL on its static IR drop and on 48 markers of one M4 spacing
+rule, and passes the rest, including its level check. Every miss is listed in
+`signoff/pending` with its figure, and the records are in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit 3bce5cf, the last change to `rtl/`. A later
+change to `rtl/` needs a reason from a report, a review or a failing test. At
+the 46% starting utilization the levels have these outlines:
+
+| Level | Die width | Die height | Die area |
+|---|---|---|---|
+| `pdcp_lane` | 168.5 um | 146.9 um | 24,746 um2 |
+| `pdcp_delivery` | 117.5 um | 129.6 um | 15,229 um2 |
+| `pdcp_top` | 492.5 um | 328.3 um | 161,690 um2 |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | routed and extracted: lane +48.1 ps, delivery +53.5 ps; top placed with ideal clocks +104.0 ps | Clock tree and routing of the partitions; Placement of the three levels |
-| Hold at SS and FF, 8 ps | 0 ps | routed, FF: lane +11.9 ps, delivery +8.0 ps; shift mode +11.9 and +9.9 ps; top not run | Clock tree and routing of the partitions |
-| DRC and antennas after detailed route | 0 | 0 at both partitions (router's check; the kit's deck not run) | Clock tree and routing of the partitions |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | sign-off, setup at SS: lane +43.7 ps, delivery +55.0 ps, top +27.0 ps with its partitions' views; flat across the hierarchy +20.7 ps | Sign-off runs |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | sign-off, hold at FF: lane +4.8 ps, delivery +7.9 ps (shift +2.3 ps), top +8.9 ps; flat across the hierarchy -23.4 ps at FF on one top input port path | Sign-off runs |
+| DRC with the kit's deck, LVS trace | 0 | lane 0 and clean, delivery 0 and clean, top 48 markers of M4 spacing, **missed**, trace clean | Sign-off runs |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | bench `test=latency` |
-| SLVT share | 28% | 0% at every level | Synthesis and the lane's context count |
-| Starting utilization of a partition | 46% | lane 46.0%, delivery 46.0% | Placement of the three levels |
-| Top outline | 3:2 | 492.5 x 328.3 um | Placement of the three levels |
-| Channels between partitions | 12 um | 9.94 and 10.03 um | Placement of the three levels |
-| Static IR drop of a partition | 1.5% | lane 0.28%, delivery 0.73% (estimate on the first placements) | Placement of the three levels |
-| Static IR drop of the top grid | 1.5% | not run | |
-| Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 | floorplan check |
+| Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
+| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 27 and 14, delivery 28 and 17, top 27 and 17 | Bench and mutants |
+| SLVT share | 28% | 0% at every level | `make vt-share` |
+| Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | floorplan check |
+| Top outline | 3:2 | 492.5 x 328.3 um | floorplan check |
+| Channels between partitions | 12 um | 9.94 to 10.37 um | floorplan check |
+| Static IR drop of a partition | 1.5% | sign-off: lane 0.50%, delivery 0.31% | Sign-off runs |
+| Static IR drop of the top | 1.5% | sign-off: 2.58% (VDD) and 2.54% (VSS) at `u_lane2`, **missed**; own estimate 0.39% | Sign-off runs |
+| Clock skew at the registers, SS | 10% of the period | lane 72.0 ps, delivery 22.7 ps, top 15.0 ps | Clock trees and routing |
+| Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | floorplan check, `make scan-shift` |
 | SRAM macros | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 43,786 / 30,576 / 8,136 synthesized | Synthesis and the lane's context count |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | Bench and mutants |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,654 / 30,313 / 8,424 synthesized | Sign-off runs |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
-estimates. The slack figures are from placement with ideal clocks, before the
-clock tree and routing.
+estimates.
 
 ## Open items
 
-- The lane and the top have no clock gate. Only delivery's timer scanner is
-  gated, although the specification gates the pipeline too.
-- The lane is about 1.8 times its planned size, and delivery 1.7 times. The
-  planned sizes are corrected to the measured counts in the run records.
+- The top's sign-off run finds 48 markers of the M4 spacing rule M4.S.2
+  inside lane 2's outline, on 330 of its 1,650 windows. The lane's own run
+  checked 36 of its 156 windows and passed. Not analysed yet.
+- The top's static IR drop in the sign-off run is 2.58% against 1.5%, at
+  lane 2. The project's own estimate of the same grid read 0.39%, without the
+  via resistances that sign-off sets, and the cause is not analysed yet.
+- Flat timing across the hierarchy misses hold at FF by 23.4 ps on one top
+  input port path, `scan_in[0]` to a scan input of an egress register, where
+  the top's own run reads its port paths as met. The difference is not
+  analysed yet.
+- The lane's clock gates raised its insertion delay from about 262 ps to
+  330 ps at SS, and its register spread to 72 ps. The partition passes
+  sign-off, but the top's tree carries the extra latency.
 - Delivery's `exc_ready` and egress readies drive their output registers'
   enables directly instead of a register first. Their paths meet the
   partition budget.
-- The top's clock tree and routing, the top's IR drop, GDS, the kit's DRC and
-  LVS decks, coverage, gate-level simulation and a whole sign-off run at each
-  level have not been run. Revision B is not started.
+- A release engine serves one context at a time. With 24 expiries queued on
+  one lane behind walks of 127 holes each, the last release came over 1,000
+  cycles after its due time in a trial bench run, where the interface states
+  600 cycles for 96 timers due in one unit. The committed bench uses shorter
+  walks.
+- Nine lane mutants, two delivery mutants and six of the top's survive, each
+  listed with what is known in `runs/bench.rst`.
+- The lane is about 1.8 times its planned size, and delivery 1.7 times.
+- Revision B (the two functional ECOs) is not started.
 
 ## Using the repository
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench and mutant checks, synthesizes every level, takes the lane through
-placement with its floorplan, scan and reset checks, runs the early sign-off of
-every level and proves the lane's placed netlist equal to its RTL. It takes
-about 17 to 21 minutes on 15 cores.
+placement with its floorplan, scan and reset checks, routes all three levels
+to GDS with the partitions' views, measures their clock trees, runs the early
+sign-off of every level and proves the lane's placed netlist equal to its RTL.
+It takes about 22 minutes on 15 cores.
+
+`make signoff` rebuilds every level from synthesis to GDS, runs the sign-off
+command whole on the lane, delivery and the top in that order, and then the
+project's own checks. It runs every step and fails at the end if any level or
+check failed. It has not yet been run in one piece from a clean checkout. Its
+steps were run one by one at commit a9b4a94, where the three whole runs took
+about 35, 22 and 72 minutes with two or three of them side by side.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesizes the three levels |
 | `make place-lane`, `place-delivery`, `place-top` | floorplan, power grid, scan and placement of a level |
-| `make route-lane`, `route-delivery` | clock tree, global and detailed route and fillers of a partition (`cts-` and `grt-` stop earlier) |
+| `make route-lane`, `route-delivery`, `route-top` | clock tree, routing, hold ECO, fillers and GDS; the top builds the partitions and their views first |
+| `make abstract-lane`, `abstract-delivery` | a partition's LEF, GDS, netlist, SPEF, SDC and timing views at the slow, typical and fast corners |
 | `make check-floorplan-lane` (and `-delivery`, `-top`) | holds a placed level to the floorplan and scan targets |
 | `make scan-shift`, `make reset-xcheck` | flushes every scan chain and checks the outputs through reset |
+| `make clock-tree-lane` (and `-delivery`, `-top`) | clock arrival, skew and insertion delay of a routed level |
+| `make flat-timing-top` (and `-lane`, `-delivery`) | flat timing across the hierarchy from the sign-off netlists and parasitics |
+| `make vt-share`, `make ir-top` | SLVT share of each final netlist, static IR drop of the top's grid |
 | `make bench` | the testbench and mutants on the RTL, through the sign-off command |
 | `make early` | early sign-off of every level |
+| `make signoff` | everything above from a clean checkout, with whole sign-off runs |
 | `make model` | the lane protocol models (outside CI) |
 
 The project needs the machine's `signoff` command, which is the project's
@@ -80,4 +124,5 @@ each step, and their versions, are given in `tools/README.rst`.
 
 The block specification, the interface specification and the design review
 table are in `doc/`. The table of runs and the records of the runs that decided
-something are in `runs/`.
+something are in `runs/`, with the sign-off verdicts and figures in
+`runs/signoff.rst`.
