@@ -47,20 +47,25 @@ ci:
 	@echo "ci: PASS"
 
 # Every level from synthesis to GDS, the sign-off command on each, the
-# partitions first since the top's level check reads their verdicts, then
-# the project's own checks. Each step runs even when an earlier one fails,
-# and the target fails at the end if any did.
-SIGNOFF_LEVELS := pdcp_lane pdcp_delivery pdcp_top
-SIGNOFF_JOBS ?= 8
+# partitions side by side and then the top, whose level check reads their
+# verdicts, then the project's own checks. Each step runs even when an
+# earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) -j 2 route-lane route-delivery
 	$(MAKE) route-top
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
-	done; \
+	echo "signoff: pdcp_lane and pdcp_delivery"; \
+	signoff run signoff/pdcp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_pdcp_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/pdcp_delivery.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_pdcp_delivery.log 2>&1 & delivery=$$!; \
+	wait $$lane || failed="$$failed pdcp_lane"; \
+	wait $$delivery || failed="$$failed pdcp_delivery"; \
+	tail -n 3 build/signoff_pdcp_lane.log build/signoff_pdcp_delivery.log; \
+	echo "signoff: pdcp_top"; \
+	signoff run signoff/pdcp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed pdcp_top"; \
 	for check in check-floorplan-lane check-floorplan-delivery check-floorplan-top scan-shift reset-xcheck \
 	    clock-tree-lane clock-tree-delivery clock-tree-top vt-share flat-timing-lane flat-timing-delivery \
 	    flat-timing-top ir-lane ir-delivery ir-top; do \

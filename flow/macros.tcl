@@ -5,6 +5,13 @@ set ::macro_halo 2.0
 set ::pin_channel 18.0
 set ::partition_channel 10.0
 
+# Pitch of the top's M7 supply straps, and the narrowest channel beside the
+# delivery column. The top puts a pair of straps over the centre line of
+# every partition (see the power grid script), so the partitions' centres
+# must lie a whole number of pitches apart.
+set ::top_strap_pitch 10.8
+set ::least_column_channel 8.0
+
 # Snap a plan offset down to the grid: x to a common multiple of the site and
 # the M5 pitch, y to the M4 pitch, so that the SRAM pins land on tracks. The
 # core's corner sits on both grids.
@@ -139,7 +146,17 @@ proc top_plan {core_width core_height} {
   }
   lassign [macro_size [lindex $lanes 0]] lane_width lane_height
   lassign [macro_size $delivery] delivery_width delivery_height
-  set column [expr {$delivery_width + 2 * $::partition_channel}]
+
+  # Channels beside the delivery column: the narrowest, from 8 um up, that
+  # puts delivery's centre a whole number of strap pitches from each lane's
+  # centre. Any extra width goes to the west and east margins.
+  set half_sum [expr {($lane_width + $delivery_width) / 2.0}]
+  set pitches [expr {ceil(($half_sum + $::least_column_channel) / $::top_strap_pitch - 1e-6)}]
+  set channel [expr {$pitches * $::top_strap_pitch - $half_sum}]
+  if {$channel > 12.0} {
+    error "top plan: aligning the partitions to the strap pitch needs a $channel um channel"
+  }
+  set column [expr {$delivery_width + 2 * $channel}]
   set edge [expr {($core_width - 2 * $lane_width - $column) / 2.0}]
   set strip [expr {$core_height - 2 * $lane_height - $::partition_channel}]
   set north_y [expr {$strip + $lane_height + $::partition_channel}]
@@ -150,7 +167,7 @@ proc top_plan {core_width core_height} {
     [list [dict get $by_name u_lane1] $edge $strip R0] \
     [list [dict get $by_name u_lane2] $east_x $north_y MY] \
     [list [dict get $by_name u_lane3] $east_x $strip MY] \
-    [list $delivery [expr {$edge + $lane_width + $::partition_channel}] $strip R0]]
+    [list $delivery [expr {$edge + $lane_width + $channel}] $strip R0]]
 
   dict create plan $plan edge $edge strip $strip column $column \
     lane_width $lane_width lane_height $lane_height \

@@ -27,14 +27,56 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The top adds M7 over the whole die. pdngen's stock via arrays between M6
 # and M7 break the kit's V6 spacing, so the cuts get a wider pitch.
+# Sign-off's IR analysis draws each partition's whole current at the middle
+# of each of its M6 supply pins, which span the partition, so the drop it
+# reads at the top is mostly the M6 run from the nearest M7 strap to the
+# partition's centre line: 4.3 mA a pin in a lane, about 0.8% of the supply
+# for each um of run. With straps 10.8 um apart at an arbitrary offset the top
+# read 2.58% at a lane whose centre fell midway between straps. The top's
+# plan therefore puts the partitions' centres a whole number of pitches apart,
+# and the VDD and VSS straps of one pair lie 0.512 um either side of them.
 if {$::env(DESIGN_NAME) eq "pdcp_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+  set strap_width 0.544
+  set strap_spacing 0.48
+  set strap_pitch 10.8
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {[llength $centres] == 0} {
+    error "power grid: no partition on the top"
+  }
+  set first [lindex $centres 0]
+  foreach centre $centres {
+    set pitches [expr {($centre - $first) / $strap_pitch}]
+    if {abs($pitches - round($pitches)) > 1e-4} {
+      error "power grid: partition centres $first and $centre are not a whole number of strap pitches apart"
+    }
+  }
+  set pair_offset [expr {$first - ($strap_width + $strap_spacing) / 2.0 - $core_x}]
+  set pair_offset [expr {$pair_offset - floor($pair_offset / $strap_pitch) * $strap_pitch}]
+  puts [format "power grid: M7 pairs every %.1f um from %.3f um, centred on the partitions at %s" \
+    $strap_pitch $pair_offset [lsort -real $centres]]
+  add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset [format %.3f $pair_offset]
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
 # SRAM grids
-# The SRAMs' supply rails run on M4 across the whole macro, and the M5 straps
-# that pass over them take the vias.
+# The SRAMs' supply rails run on M4 across the whole macro, from 48 nm inside
+# its pin edge, and every eighth pin lies on a rail's row. A core M5 strap
+# that crossed a macro just inside that edge put its M4 via enclosure 37 nm
+# from the router's wire to such a pin, against the deck's 40 nm (M4.S.2,
+# 48 markers in the top's sign-off, in all four lanes). Each SRAM therefore
+# gets M5 straps of its own, the first 1.0 um from its west edge, which keeps
+# every via at least 0.94 um from either edge; the core's M5 straps stop at
+# the halo, and the SRAM straps join the core's M6.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
@@ -44,7 +86,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $srams]} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 # Partition grids
