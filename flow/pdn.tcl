@@ -76,7 +76,11 @@ if {$::env(DESIGN_NAME) eq "pdcp_top"} {
 # 48 markers in the top's sign-off, in all four lanes). Each SRAM therefore
 # gets M5 straps of its own, the first 1.0 um from its west edge, which keeps
 # every via at least 0.94 um from either edge; the core's M5 straps stop at
-# the halo, and the SRAM straps join the core's M6.
+# the halo, and the SRAM straps join the core's M6. The halo is 2 um at the
+# west and east edges only. A halo at the north and south edges cut each
+# SRAM's straps short of a macro stacked against it, which left its three
+# rails nearest the shared edge without a via, and kept the core's straps
+# off the standard-cell rails that run along a macro's edge.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
@@ -85,7 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $srams]} {
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {2.0 2.0 2.0 2.0}
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {2.0 0.0 2.0 0.0}
   add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}
