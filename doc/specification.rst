@@ -352,7 +352,9 @@ delivery. ``u_lane0`` (north) and ``u_lane1`` (south) stand west of the column,
 ``u_lane2`` and ``u_lane3`` east of it, mirrored (MY), so that every partition
 faces its ports to the column. Lanes 1 and 3 meet delivery's west and east edges
 across a channel, and lanes 0 and 2 reach its north edge through the column.
-Channels between two partitions are at most 12 um wide.
+Channels between two partitions are at most 12 um wide. The channels beside
+delivery are 8.2 um, which puts the centres of all five partitions a whole
+number of M7 strap pitches apart (see Power).
 
 Partitions route on M1 to M6. The top adds M7, which runs north-south over the
 partitions and takes no buffers there, so every top wire that needs a buffer
@@ -373,6 +375,18 @@ and 1.5% in the top grid down to the partitions' pins, because the two drops
 add. For the IR analysis each 256x128 macro counts 2.0 mW, each 128x64 1.0 mW
 and each 64x64 0.8 mW, which gives 16.8 mW of macro power in a lane and 11.0 mW
 in delivery.
+
+A partition's supply pins are its M6 straps, 0.288 um wide every 5.4 um, and
+the top crosses them with M7 straps 0.544 um wide every 10.8 um. The sign-off
+IR analysis draws a partition's whole current at the middle of each of its M6
+pins, so the drop it reads at the top grows by about 0.8% of the supply for
+each micrometre between that line and the nearest M7 strap. The top therefore
+centres one VDD and VSS pair on every partition's vertical centre line.
+
+Each SRAM gets M5 straps of its own, at least 0.94 um from either edge, rather
+than the core's straps. A core strap crossing a macro just inside its pin edge
+put the enclosure of its M4 via 37 nm from the router's wire to a pin on the
+same row, against the kit's 40 nm.
 
 Revision B
 ----------

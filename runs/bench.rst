@@ -118,11 +118,16 @@ added to the existing runs, each from the interface specification.
      - every context flushed with two handles parked above a hole; timer arms
        of all 24 lane-0 contexts against arms of the other lanes, so that
        lane 0's arm ready falls
+   * - ``duplicates``
+     - three lane-0 contexts park into the bitmap word that the release
+       engine is clearing behind a drain of 127 handles, and a later COUNT in
+       each cleared slot is delivered (added at commit 17f1556)
 
-The whole bench takes 8.5 s of simulation in the lane's run. It also passes
-from random and all-ones start states, which the gate-level runs use.
+The lane's twelve runs took 11.8 s of wall time together at commit 17f1556,
+on a loaded machine. The bench also passes from random and all-ones start
+states, which the gate-level runs use.
 
-.. list-table:: Mutants of the whole runs at commit a9b4a94 (bars 26 of 30, 14 of 20)
+.. list-table:: Mutants of the whole runs at commit e02adc6 (bars 26 of 30, 14 of 20)
    :header-rows: 1
 
    * - Level
@@ -130,9 +135,9 @@ from random and all-ones start states, which the gate-level runs use.
      - Control logic
      - Survivors
    * - ``pdcp_lane``
-     - 27 of 30, 2 proved equivalent
+     - 27 of 30, 1 proved equivalent
      - 14 of 20, 1 proved equivalent
-     - 1, 20, 24; 98, 100, 101, 106, 107, 110
+     - 1, 19, 20; 98, 100, 101, 106, 107, 110
    * - ``pdcp_delivery``
      - 28 of 30, 2 proved equivalent
      - 17 of 20
@@ -142,6 +147,11 @@ from random and all-ones start states, which the gate-level runs use.
      - 17 of 20
      - 1, 7, 20; 91, 94, 101, the same changes as mutants 1, 6, 19, 91, 94
        and 101 of the earlier draw in the table above
+
+The lane's mutant 19, a reset value of the t-Reordering register, was proved
+equivalent in the run at a9b4a94. In the runs at 44a3698 and e02adc6, with
+two levels' runs side by side, the proof did not finish within the prover's
+limit and the mutant counted as a survivor. No test is written for it.
 
 .. list-table:: Surviving mutants of the lane's and delivery's draws
    :header-rows: 1
@@ -154,6 +164,12 @@ from random and all-ones start states, which the gate-level runs use.
      - wrong only when RX_NEXT - RX_DELIV is 8,192 or 8,193, where it sets the
        engine's work flag or rewrites RX_NEXT with its own value; the work
        flag changes only engine occupancy
+   * - lane 19
+     - bit 8 of a context's t-Reordering duration inverted in reset
+     - by reading the RTL, an allocation writes the duration before the
+       pipeline can arm the context, so the reset value shows only on
+       ``tmr_arm_dur`` while ``tmr_arm_valid`` is low; proved equivalent in
+       the run at a9b4a94
    * - lane 20
      - the op right behind an expiry is no longer held
      - the outcomes found are ones that the interface also allows for a PDU
@@ -161,15 +177,29 @@ from random and all-ones start states, which the gate-level runs use.
        window
    * - lane 24
      - bit 42 of the pending-clear mask stuck
-     - a drain of 127 handles with COUNTs 128 to 255 right behind its gap
-       fill did not catch it; not understood
+     - caught since commit 17f1556 by the ``duplicates`` run, whose last case
+       parks three lane-0 contexts into the bitmap word that the engine is
+       clearing behind a drain of 127 handles; with the mutant, a later COUNT
+       in slot 42 is never delivered and the watchdog ends the run. The case
+       is tuned to the pipeline's present timing
    * - lane 98
      - bit 2 of a context's generation stuck at 1 on an arm
-     - not caught by the arm tests; not analysed further
-   * - lane 100, 107
-     - the park's free-entry search taken as found; a bank write-enable term
-       stuck at 0
-     - no test written
+     - generations then repeat every 8 arms instead of 16, and a generation
+       is compared only when an expiry arrives. Reading the RTL, an expiry
+       trails its context by about three arms at most: delivery keeps one
+       timer entry a context and every arm overwrites it, and a re-arm takes
+       at least two PDUs. No port-visible test found
+   * - lane 100
+     - the park's free-entry search taken as found
+     - the update stage passes a park only when its handle word is buffered
+       or a free entry is left after the park ahead of it, so the mutated
+       branch is not reached in any case found by reading the RTL
+   * - lane 107
+     - a bank write-enable term stuck at 0
+     - the word that the next park merges into can be written back a cycle
+       early; the park then takes a fresh entry and reads the handles back
+       from the RAM, which holds them. Only RAM traffic and buffer occupancy
+       change, and the interface states no rate that shows it
    * - lane 101
      - a disabled bearer's context number used
      - a disabled bearer owns no context, so the number is never used; a
@@ -180,8 +210,11 @@ from random and all-ones start states, which the gate-level runs use.
        op in between gets it by forwarding
    * - lane 110
      - the engine walks once more after a flush
-     - a test of a flush followed by another bearer taking the context did
-       not catch it
+     - the engine makes one extra release-pointer step on the freed context
+       and reaches idle three cycles late; the earliest new owner of the
+       context shows its flag a cycle after that, and an allocation rewrites
+       the pointer. The next drain starts three cycles later, which no
+       stated limit is tight enough to show
    * - delivery 5
      - lane 3's fourth timer-queue slot
      - unreachable with the lane's timing: the lane sends one cycle after its

@@ -162,8 +162,8 @@ Clock trees
 -----------
 
 The figures come from ``make clock-tree-lane clock-tree-delivery
-clock-tree-top``, which reads each routed database with extracted wires and
-takes each sink's arrival midway between early and late.
+clock-tree-top`` at commit e02adc6, which reads each routed database with
+extracted wires and takes each sink's arrival midway between early and late.
 
 .. list-table:: Clock arrival at SS and FF in ps, minimum, mean and maximum
    :header-rows: 1
@@ -174,37 +174,36 @@ takes each sink's arrival midway between early and late.
      - FF
    * - ``pdcp_lane``
      - 9,223 registers
-     - 313.4, 330.3, 385.4
-     - 166.8, 178.9, 211.7
+     - 327.9, 340.5, 381.1
+     - 175.5, 184.0, 207.5
    * - ``pdcp_lane``
      - 13 SRAM clock pins
-     - 289.0, 313.3, 344.1
-     - 156.0, 171.8, 189.2
+     - 284.1, 301.5, 338.1
+     - 154.4, 167.6, 181.1
    * - ``pdcp_delivery``
      - 7,062 registers
-     - 235.0, 244.4, 257.8
-     - 132.4, 140.9, 148.6
+     - 237.3, 245.7, 257.2
+     - 128.9, 138.7, 146.2
    * - ``pdcp_delivery``
      - 10 SRAM clock pins
-     - 199.4, 243.9, 257.4
-     - 116.0, 140.0, 146.9
+     - 205.8, 213.6, 219.1
+     - 112.1, 120.4, 126.1
    * - ``pdcp_top``
      - 2,637 registers
-     - 557.6, 565.5, 572.6
-     - 321.8, 329.3, 333.6
+     - 547.6, 563.0, 569.7
+     - 296.7, 302.9, 307.2
    * - ``pdcp_top``
      - 5 partition clock pins
-     - 209.2, 230.5, 290.9
-     - 115.9, 126.2, 156.3
+     - 223.7, 244.6, 296.8
+     - 119.4, 133.2, 158.8
 
 The lane's clock gates added a level to 3,340 of its registers, and the tree
 builder balanced the rest against them. Its insertion delay rose from about
-262 ps to 330 ps at SS, and its register spread to 72 ps, of which the tree
-builder's own estimate was 7.9 ps. The top's tree is delayed by three
-buffers at its root. Its registers lie within 15 ps of each other, and each
-partition pin is clocked within 14 ps of its target at the spine step,
-except delivery's, which sits 27 ps early with the longest spine of eight
-buffers.
+262 ps to 340 ps at SS, and its register spread to 53 ps. The top's tree is
+delayed by buffers at its root. Its registers lie within 22 ps of each
+other, and each partition pin is clocked near the top registers' mean less
+the partition's insertion delay from its slow view. Delivery's pin, at the
+end of the longest spine, is the latest of the five.
 
 Problems found on the way
 -------------------------
@@ -254,6 +253,25 @@ Problems found on the way
    * - Top, sign-off: 90 port register inputs without a constraint
      - delivery's timing view has no arc to its tied outputs
      - the top's constraints hold those pins at zero by case analysis
+   * - Top, sign-off DRC: 48 markers of M4.S.2 (M4 spacing, 40 nm) in all
+       four lanes
+     - a core M5 strap crossing an SRAM just inside its pin edge put the M4
+       enclosure of its via 37 nm from the router's wire to a pin on the
+       same row as a supply rail; the lane's own run had not sampled those
+       windows
+     - each SRAM gets M5 straps of its own, every via 0.94 um or more from
+       either edge
+   * - Partitions, own IR estimate: delivery 4.05% after that change
+     - a halo on all four sides cut each SRAM's straps short of a macro
+       stacked against it, leaving 66 SRAM rails without a via, and kept the
+       core's straps off the rails along a macro's north and south edges
+     - the SRAM grids keep their halo at the west and east edges only
+   * - Top, sign-off IR: 2.58% at lane 2 against 1.5%
+     - sign-off draws a partition's current at the middle of each of its M6
+       pins, and lane 2's centre line fell 5.2 um from the nearest M7 strap
+     - the partitions' centres are spaced by whole strap pitches, with 8.2 um
+       channels beside delivery, and a VDD and VSS pair is centred on each;
+       the top reads 1.05%
 
 The lane's detailed route
 -------------------------

@@ -201,10 +201,41 @@ of each decision is in the file named in the last column.
      - 0
      - 116,924 um2 design area
      - Clock trees and routing of the three levels
+   * - ``pdcp_lane``
+     - frozen RTL, SRAM straps
+     - to GDS, with the hold ECO
+     - +20.0 ps
+     - 0
+     - 5.7 ps
+     - 0
+     - 0
+     - 16,014 um2 design area
+     - Sign-off runs
+   * - ``pdcp_delivery``
+     - frozen RTL, SRAM straps
+     - to GDS, with the hold ECO
+     - +36.4 ps
+     - 0
+     - 6.7 ps
+     - 0
+     - 0
+     - 9,314 um2 design area
+     - Sign-off runs
+   * - ``pdcp_top``
+     - frozen RTL, aligned partitions
+     - to GDS with the partitions merged
+     - +51.7 ps
+     - 0
+     - 10.7 ps
+     - 0
+     - 0
+     - 116,715 um2 design area
+     - Sign-off runs
 
-The last three rows are the flow's figures at commit 5beb2e9, read on
-extracted wires with the built clock trees, hold at the fast corner. Their
-area is the router's design area, which counts the macros and, at the top,
-the partitions. The sign-off command's own readings of the same layouts are
-in the sign-off record, with the kit's design rule deck and a trace of the
-GDS against the netlist.
+The three rows before the last three are the flow's figures at commit
+5beb2e9, and the last three at commit e02adc6, read on extracted wires with
+the built clock trees, hold at the fast corner. Their area is the router's
+design area, which counts the macros and, at the top, the partitions. The
+sign-off command's own readings of the same layouts are in the sign-off
+record, with the kit's design rule deck and a trace of the GDS against the
+netlist.

@@ -4,52 +4,52 @@ pdcp_delivery,bench_gdesc_per_s,1.7007
 pdcp_delivery,bench_interleaved_park_rate,0.901
 pdcp_delivery,bench_latency_cycles,11
 pdcp_delivery,bench_swapped_pair_rate,0.75
-pdcp_delivery,cell_area_um2,5319.29
+pdcp_delivery,cell_area_um2,5303.45
 pdcp_delivery,core_area_um2,14179.7
 pdcp_delivery,die_area_um2,15228.5
 pdcp_delivery,excepted_endpoints,6
 pdcp_delivery,exceptions,6
-pdcp_delivery,hold_slack_ns,0.002321
+pdcp_delivery,hold_slack_ns,0.006666
 pdcp_delivery,max_delays_ns,1.176
 pdcp_delivery,period_ns,1.176
-pdcp_delivery,power_mw,69.192
-pdcp_delivery,setup_slack_ns,0.055022
+pdcp_delivery,power_mw,69.1782
+pdcp_delivery,setup_slack_ns,0.038091
 pdcp_delivery,synth_cells,30313
 pdcp_delivery,timed_endpoints,31711
-pdcp_delivery,wire_length_um,274371
+pdcp_delivery,wire_length_um,273540
 pdcp_lane,bench_cycles,20876
 pdcp_lane,bench_gdesc_per_s,1.7007
 pdcp_lane,bench_interleaved_park_rate,0.901
 pdcp_lane,bench_latency_cycles,11
 pdcp_lane,bench_swapped_pair_rate,0.75
-pdcp_lane,cell_area_um2,7851.65
+pdcp_lane,cell_area_um2,7799.32
 pdcp_lane,core_area_um2,23402.6
 pdcp_lane,die_area_um2,24746.3
 pdcp_lane,excepted_endpoints,6
 pdcp_lane,exceptions,6
-pdcp_lane,hold_slack_ns,0.00476
+pdcp_lane,hold_slack_ns,0.006532
 pdcp_lane,max_delays_ns,1.176
 pdcp_lane,period_ns,1.176
-pdcp_lane,power_mw,81.412
-pdcp_lane,setup_slack_ns,0.043731
+pdcp_lane,power_mw,81.5434
+pdcp_lane,setup_slack_ns,0.027358
 pdcp_lane,synth_cells,42654
 pdcp_lane,timed_endpoints,39859
-pdcp_lane,wire_length_um,524376
+pdcp_lane,wire_length_um,521352
 pdcp_top,bench_cycles,20876
 pdcp_top,bench_gdesc_per_s,1.7007
 pdcp_top,bench_interleaved_park_rate,0.901
 pdcp_top,bench_latency_cycles,11
 pdcp_top,bench_swapped_pair_rate,0.75
-pdcp_top,cell_area_um2,2410.8
+pdcp_top,cell_area_um2,2201.99
 pdcp_top,core_area_um2,158164
 pdcp_top,die_area_um2,161691
 pdcp_top,excepted_endpoints,42
 pdcp_top,exceptions,12
-pdcp_top,hold_slack_ns,0.008918
+pdcp_top,hold_slack_ns,0.010212
 pdcp_top,max_delays_ns,1.176
 pdcp_top,period_ns,1.176
-pdcp_top,power_mw,400.693
-pdcp_top,setup_slack_ns,0.026966
+pdcp_top,power_mw,400.934
+pdcp_top,setup_slack_ns,0.061506
 pdcp_top,synth_cells,8424
 pdcp_top,timed_endpoints,14167
-pdcp_top,wire_length_um,327274
+pdcp_top,wire_length_um,321921

@@ -11,13 +11,13 @@ lanes (`pdcp_lane`), one delivery partition (`pdcp_delivery`) and a top
 
 <img src="runs/pdcp_top_route.png" alt="Routed top level with its clock wires" width="480">
 
-The design is **not signed off**. Every level goes from its RTL to GDS with
-scan, clock gates and clock trees, the partitions are hardened and used at the
-top through their own views, and the sign-off command has run whole on each
-level in both modes. The lane and delivery end in SIGNOFF PASS. The top ends
-in SIGNOFF FAIL on its static IR drop and on 48 markers of one M4 spacing
-rule, and passes the rest, including its level check. Every miss is listed in
-`signoff/pending` with its figure, and the records are in `runs/`.
+Every level goes from its RTL to GDS with scan, clock gates and clock trees,
+the partitions are hardened and used at the top through their own views, and
+`make signoff` rebuilds all of it from a clean checkout and runs the sign-off
+command whole on each level in both modes. At commit e02adc6 the lane,
+delivery and the top each end in SIGNOFF PASS, and the project's own checks
+pass. The records are in `runs/`, and the weaknesses that remain are listed
+below.
 
 ## RTL freeze
 
@@ -35,9 +35,9 @@ the 46% starting utilization the levels have these outlines:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | sign-off, setup at SS: lane +43.7 ps, delivery +55.0 ps, top +27.0 ps with its partitions' views; flat across the hierarchy +20.7 ps | Sign-off runs |
-| Hold at SS and FF, 8 ps, both modes | 0 ps | sign-off, hold at FF: lane +4.8 ps, delivery +7.9 ps (shift +2.3 ps), top +8.9 ps; flat across the hierarchy -23.4 ps at FF on one top input port path | Sign-off runs |
-| DRC with the kit's deck, LVS trace | 0 | lane 0 and clean, delivery 0 and clean, top 48 markers of M4 spacing, **missed**, trace clean | Sign-off runs |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | sign-off, setup at SS: lane +27.4 ps, delivery +38.1 ps, top +61.5 ps with its partitions' views; flat across the hierarchy +27.3 ps | Sign-off runs |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | sign-off, hold at FF: lane +6.5 ps, delivery +6.7 ps, top +10.2 ps; flat across the hierarchy +6.3 ps at FF | Sign-off runs |
+| DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | Sign-off runs |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | bench `test=latency` |
 | Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
@@ -45,10 +45,10 @@ the 46% starting utilization the levels have these outlines:
 | SLVT share | 28% | 0% at every level | `make vt-share` |
 | Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | floorplan check |
 | Top outline | 3:2 | 492.5 x 328.3 um | floorplan check |
-| Channels between partitions | 12 um | 9.94 to 10.37 um | floorplan check |
-| Static IR drop of a partition | 1.5% | sign-off: lane 0.50%, delivery 0.31% | Sign-off runs |
-| Static IR drop of the top | 1.5% | sign-off: 2.58% (VDD) and 2.54% (VSS) at `u_lane2`, **missed**; own estimate 0.39% | Sign-off runs |
-| Clock skew at the registers, SS | 10% of the period | lane 72.0 ps, delivery 22.7 ps, top 15.0 ps | Clock trees and routing |
+| Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | floorplan check |
+| Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
+| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.25% in the top grid, 1.04% down to a partition's cells | Sign-off runs |
+| Clock skew at the registers, SS | 10% of the period | lane 53.2 ps, delivery 19.9 ps, top 22.2 ps | Clock trees and routing |
 | Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | floorplan check, `make scan-shift` |
 | SRAM macros | 62 | 62 | synthesis |
 | Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,654 / 30,313 / 8,424 synthesized | Sign-off runs |
@@ -58,18 +58,20 @@ estimates.
 
 ## Open items
 
-- The top's sign-off run finds 48 markers of the M4 spacing rule M4.S.2
-  inside lane 2's outline, on 330 of its 1,650 windows. The lane's own run
-  checked 36 of its 156 windows and passed. Not analysed yet.
-- The top's static IR drop in the sign-off run is 2.58% against 1.5%, at
-  lane 2. The project's own estimate of the same grid read 0.39%, without the
-  via resistances that sign-off sets, and the cause is not analysed yet.
-- Flat timing across the hierarchy misses hold at FF by 23.4 ps on one top
-  input port path, `scan_in[0]` to a scan input of an egress register, where
-  the top's own run reads its port paths as met. The difference is not
-  analysed yet.
+- In flat timing with sign-off's parasitics, measured on the layout of
+  commit a9b4a94, the lane's and delivery's registers were clocked about
+  45 ps ahead of the top's at both corners, where the top's flow balances
+  them on its own extraction. Flat hold at FF has 6.3 ps to spare at commit
+  e02adc6, on a top port path, since a flat analysis takes the port budgets
+  from the mean of every register in the chip. The skew is left, because it
+  gives the worst partition-to-top setup path its margin.
+- The sign-off IR analysis draws each partition's current at the middle of
+  its M6 pins. The top meets 1.5% because a pair of M7 straps runs over each
+  partition's centre line, which the floorplan provides by spacing the
+  partitions' centres by whole strap pitches. A partition of another width
+  would need its channels chosen again.
 - The lane's clock gates raised its insertion delay from about 262 ps to
-  330 ps at SS, and its register spread to 72 ps. The partition passes
+  340 ps at SS, and its register spread to 53 ps. The partition passes
   sign-off, but the top's tree carries the extra latency.
 - Delivery's `exc_ready` and egress readies drive their output registers'
   enables directly instead of a register first. Their paths meet the
@@ -79,8 +81,9 @@ estimates.
   cycles after its due time in a trial bench run, where the interface states
   600 cycles for 96 timers due in one unit. The committed bench uses shorter
   walks.
-- Nine lane mutants, two delivery mutants and six of the top's survive, each
-  listed with what is known in `runs/bench.rst`.
+- Nine lane mutants, five of delivery's and six of the top's survive,
+  each listed with what is known in `runs/bench.rst`. Four of the lane's
+  could not be reached by any test at the ports, by reading the RTL.
 - The lane is about 1.8 times its planned size, and delivery 1.7 times.
 - Revision B (the two functional ECOs) is not started.
 
@@ -91,14 +94,15 @@ bench and mutant checks, synthesizes every level, takes the lane through
 placement with its floorplan, scan and reset checks, routes all three levels
 to GDS with the partitions' views, measures their clock trees, runs the early
 sign-off of every level and proves the lane's placed netlist equal to its RTL.
-It takes about 22 minutes on 15 cores.
+At commit e02adc6 it took 29 minutes on 15 cores, beside a sign-off run.
 
 `make signoff` rebuilds every level from synthesis to GDS, runs the sign-off
-command whole on the lane, delivery and the top in that order, and then the
-project's own checks. It runs every step and fails at the end if any level or
-check failed. It has not yet been run in one piece from a clean checkout. Its
-steps were run one by one at commit a9b4a94, where the three whole runs took
-about 35, 22 and 72 minutes with two or three of them side by side.
+command whole on the lane and delivery side by side and then on the top, and
+then the project's own checks. It runs every step and fails at the end if any
+level or check failed. From a clean checkout on 15 cores it took 166 minutes
+at commit e02adc6, of which the top's run took 99 minutes.
+`make signoff SIGNOFF_ARGS=--record` also writes the runs' figures to
+`runs/signoff.csv`.
 
 | Command | What it does |
 |---|---|
