@@ -78,9 +78,12 @@ estimates.
   partition budget.
 - A release engine serves one context at a time. With 24 expiries queued on
   one lane behind walks of 127 holes each, the last release came over 1,000
-  cycles after its due time in a trial bench run, where the interface states
-  600 cycles for 96 timers due in one unit. The committed bench uses shorter
-  walks.
+  cycles after its due time in a trial bench run, where the PDCP receive
+  engine interface, under Timer resolution, states 600 cycles for 96 timers
+  due in one unit. This is a miss against that statement. The trial case is not in
+  the committed bench, and no committed case checks the bound: the bench's
+  timer cases use shorter walks, and its model allows 700 cycles of lateness
+  plus the drain.
 - Nine lane mutants, five of delivery's and six of the top's survive,
   each listed with what is known in `runs/bench.rst`. Four of the lane's
   could not be reached by any test at the ports, by reading the RTL.
