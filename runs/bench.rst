@@ -167,9 +167,11 @@ limit and the mutant counted as a survivor. No test is written for it.
    * - lane 19
      - bit 8 of a context's t-Reordering duration inverted in reset
      - by reading the RTL, an allocation writes the duration before the
-       pipeline can arm the context, so the reset value shows only on
-       ``tmr_arm_dur`` while ``tmr_arm_valid`` is low; proved equivalent in
-       the run at a9b4a94
+       pipeline can arm the context, so the reset value shows only on the
+       lane's ``tmr_arm_dur`` while ``tmr_arm_valid`` is low, which delivery
+       does not read and the bench at the top's ports can't see. Counted as
+       proved equivalent in the run at a9b4a94; no check of the lane's
+       outputs while their valid is low is written
    * - lane 20
      - the op right behind an expiry is no longer held
      - the outcomes found are ones that the interface also allows for a PDU
