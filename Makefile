@@ -15,7 +15,7 @@ early-lane equiv-lane: place-lane
 early-top: abstract-lane abstract-delivery
 endif
 
-.PHONY: model bench ci signoff
+.PHONY: model bench ci signoff records
 
 # Protocol models, outside CI
 model:
@@ -73,3 +73,10 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# Records of a whole make signoff for runs/, read from its build folder:
+# the worst paths and the checksums of the layouts at netlist freeze
+RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+records:
+	python3 scripts/path_excerpts.py --commit $(RECORD_COMMIT) --out runs/paths.rst
+	python3 scripts/freeze_sums.py --commit $(RECORD_COMMIT) --out runs/freeze.rst

@@ -8,7 +8,8 @@
 
 # This check was seen to fail on a copy of the lane's constraints with the
 # clock period cut from 1176 to 1100 ps (setup at SS, -21.7 ps), and on a
-# level folder without its FF parasitics.
+# level folder without its FF parasitics. The clock arrival by partition was
+# seen to fail where a partition's registers were looked up by a wrong pattern.
 
 set failures 0
 set started [clock seconds]
@@ -216,6 +217,55 @@ foreach {side check} {max setup min hold} {
     puts "flat_timing: worst $check path at $corner, $label"
     report_checks -path_delay $side -from $start {*}$through -to $end \
       -format full_clock_expanded -digits 1
+  }
+}
+
+# Measure the arrival of clk at the registers of each partition and of the
+# level itself, midway between early and late, to show the offset that
+# paths across a boundary see. Clock gates pass the clock on and are left out.
+proc arrival_summary {label pins} {
+  set times {}
+  foreach pin $pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} continue
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  if {![llength $times]} {
+    verdict 0 "clock arrival of $label: no clocked register pin"
+    return ""
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "flat_timing: clock arrival at %s, %d register clock pins: min %.1f mean %.1f max %.1f ps" \
+    $label [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  return $mean
+}
+
+proc register_clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    if {[get_property $cell is_hierarchical]} continue
+    set master [get_property $cell liberty_cell]
+    if {$master in {"" NULL} || ![get_property $master is_sequential]} continue
+    if {[regexp {^ICG} [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+if {[dict size $partitions]} {
+  set own_cells [get_cells *]
+  set own_mean [arrival_summary "$design's own registers" [register_clock_pins $own_cells]]
+  foreach instance [lsort [dict keys $partitions]] {
+    set mean [arrival_summary $instance [register_clock_pins [get_cells $instance/*]]]
+    if {$own_mean ne "" && $mean ne ""} {
+      puts [format "flat_timing: %s clocked %.1f ps ahead of %s's own registers on the mean" \
+        $instance [expr {$own_mean - $mean}] $design]
+    }
   }
 }
 
