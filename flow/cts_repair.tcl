@@ -216,8 +216,9 @@ proc spine_corners {inst buffer} {
   return [list [list $port_x [expr {$port_y - 2 * $dbu}]] [list $port_x $across] [list $end_x $across] [list $end_x $end_y]]
 }
 
-# Give a partition the spine, one to eight buffers long, that brings its pin
-# nearest the target, and return how late the pin is then
+# Give a partition the spine, one to sixteen buffers long, that brings its pin
+# nearest the target, and return how late the pin is then. Eight buffers
+# left delivery, whose own tree is short, 35 ps early.
 proc place_spine {entry target} {
   global clock_net spines
   lassign $entry buffer iterm
@@ -228,7 +229,7 @@ proc place_spine {entry target} {
   set corners [spine_corners $inst $buffer]
   set best_count -1
   set best 0.0
-  for {set count 1} {$count <= 8} {incr count} {
+  for {set count 1} {$count <= 16} {incr count} {
     set built [build_spine [$inst getName] $corners $count $buffer $clock_net]
     estimate_parasitics -placement
     set late [expr {[macro_clock_arrival $iterm] - $target}]
