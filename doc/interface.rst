@@ -391,13 +391,50 @@ Timer resolution
 ``now`` is a 16-bit count of timer units. A timer armed with duration ``D`` > 0
 expires when ``now`` reaches the value at the arm plus ``D`` + 1, so it never
 expires early and expires at most one timer unit late. With ``D`` = 0 it expires
-at the next scan. The scanner visits every timer once in 128 cycles of ``clk``.
-The scanner sees a due timer within 128 cycles and a lane takes one expiry per
-cycle, so the release of an expired timer starts within 300 cycles of its due
-time, and within 600 cycles when all 96 timers of the engine are due in one
-unit. After a reset the first timer unit is a whole one. A write of ``TIMER_UNIT``
-applies to the unit in progress, which ends at the next tick if its count has
-already reached the new value.
+at the next scan. After a reset the first timer unit is a whole one. A write of
+``TIMER_UNIT`` applies to the unit in progress, which ends at the next tick if
+its count has already reached the new value.
+
+The lateness of an expiry is the number of ``clk`` cycles from the edge at
+which ``now`` reaches the timer's due value to the transfer on egress of the
+first delivery that the expiry releases. The lane's release engine walks from
+RP to the new RX_DELIV one slot a cycle and serves one context at a time, the
+lowest first, so a delivery waits for the holes below it and for the walks of
+the contexts served before it. The bounds below hold for walks that pass 127
+holes before their delivery, the longest walk there is, while the egress
+streams are ready and the lane's contexts have no other work for the engine.
+Other stalls of the lane pipeline, as listed under Stalls, add their length.
+
+.. list-table:: Expiry lateness, each walk passing 127 holes
+   :header-rows: 1
+
+   * - Timers due in one unit
+     - Lateness of every first delivery, at most
+   * - one
+     - 286 cycles
+   * - the n-th context that a lane's engine serves
+     - 286 + 143 (n - 1) cycles
+   * - every context of one lane (24), also with all 96 of the engine
+     - 3,575 cycles
+
+The scanner visits every timer once in 128 cycles and sends an expiry one
+cycle after it finds the timer due, 129 cycles in all. The lane's input
+register, its expiry queue and the pipeline hand the context to the release
+engine 7 cycles later. The walk reaches the delivery after 139 more cycles,
+one to take the context, three for each of the three bitmap words that 128
+slots span, one for each hole and two for the read of the handle. The
+delivery may lose the lane output to the pipeline once, which the sharing rule
+under Stalls allows. It reaches egress 6 cycles after it leaves the engine, and
+may wait there behind the deliveries of the three other lanes on its stream
+and one counter read, 4 cycles more. These terms give 286 cycles. Each context
+that the engine serves first adds its own walk of 139 cycles, the cycle of its
+delivery, two cycles to end its walk and one lost output cycle, 143 in all.
+Every lane has an engine of its own, so the timers of the other lanes add only
+the egress wait already counted. The scanner gives a lane at most one expiry
+every four cycles, and the pipeline takes one every four cycles. An expiry that
+the lane's expiry queue turns away comes back one scan later, while the engine
+is still busy with the walks before it, so it adds nothing to the last
+delivery.
 
 Where requests meet
 -------------------

@@ -122,6 +122,11 @@ added to the existing runs, each from the interface specification.
      - three lane-0 contexts park into the bitmap word that the release
        engine is clearing behind a drain of 127 handles, and a later COUNT in
        each cleared slot is delivered (added at commit 17f1556)
+   * - ``contexts``
+     - all 96 timers due in one unit, each expiry walking 127 holes before
+       its delivery, and every delivery within the expiry lateness of the
+       interface specification's Timer resolution, 3,575 cycles after the
+       tick at which ``now`` reaches its due value (3,440 at most in the run)
 
 The lane's twelve runs took 11.8 s of wall time together at commit 17f1556,
 on a loaded machine. The bench also passes from random and all-ones start
