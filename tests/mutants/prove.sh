@@ -10,10 +10,13 @@ name=$1
 limit=${2:-900}
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
 here=$root/tests/mutants
-case $name in
-  lane_*)     level=pdcp_lane ;;
-  delivery_*) level=pdcp_delivery ;;
-  top_*)      level=pdcp_top ;;
+# A job may name its level in a line '# level: NAME', else the prefix does
+level=$(sed -n 's/^# level: *//p' "$here/$name.sby" 2>/dev/null | head -n 1)
+case $level:$name in
+  pdcp_*:*)   ;;
+  *:lane_*)     level=pdcp_lane ;;
+  *:delivery_*) level=pdcp_delivery ;;
+  *:top_*)      level=pdcp_top ;;
   *) echo "prove: $name names no level"; exit 1 ;;
 esac
 [ -f "$here/$name.patch" ] && [ -f "$here/$name.sby" ] || { echo "prove: $name.patch or $name.sby missing"; exit 1; }
@@ -30,7 +33,7 @@ patch -d "$work" -p1 --quiet < "$here/$name.patch"
 python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
   "$root/designs/$level.json" "$work" > "$work/rtl.f"
 cp "$here/$name.sby" "$here"/boxes.v "$work/"
-cp "$here/$name"_*.sv "$work/" 2>/dev/null || true
+cp "$here"/*.sv "$work/"
 
 # run the proof
 cd "$work"
