@@ -56,7 +56,7 @@ shift constraints and repairs any hold miss that is left, with a margin of
 5 ps, and reroutes only the nets of its new buffers. Fillers and decaps are
 then placed, the blockages are removed, a tie net that kept a scan-out
 port's name is renamed, and the final database, DEF, netlist, SPEF, reports,
-GDS and picture are written.
+GDS and pictures are written.
 
 .. list-table:: Outputs of a routed level
    :header-rows: 1
@@ -74,8 +74,9 @@ GDS and picture are written.
        ``PARTITION_slow.lib``, ``_typical.lib`` and ``_fast.lib``
    * - ``build/LEVEL/route/summary.txt``
      - slack, clock and routing figures of each stage
-   * - ``runs/LEVEL_route.png``
-     - clock wires over the cell density
+   * - ``runs/LEVEL_place.png``, ``LEVEL_route.png``, ``LEVEL_congestion.png``
+     - placement, clock tree and routing usage, as described under
+       Layout pictures below
 
 Each timing view is written in a session with only its corner loaded, from
 the functional constraints without ``set_driving_cell``, so that no arc
@@ -204,6 +205,109 @@ delayed by buffers at its root. Its registers lie within 22 ps of each
 other, and each partition pin is clocked near the top registers' mean less
 the partition's insertion delay from its slow view. Delivery's pin, at the
 end of the longest spine, is the latest of the five.
+
+Layout pictures
+---------------
+
+The pictures in ``runs/`` show each level's routed layout. Those committed
+now were drawn from the signed-off layout of commit e02adc6, that is from
+the routed DEF of each level and the partitions' LEF views in the build
+folder of that sign-off run.
+
+.. list-table:: Pictures of each level
+   :header-rows: 1
+
+   * - Picture
+     - What it shows
+   * - ``runs/LEVEL_place.png``
+     - The placement. Registers are yellow and the other logic cells are
+       grey outlines. Fillers, tap cells and decaps are hidden. Each macro is
+       outlined and carries a short label. The level's pins are drawn as
+       markers and labelled by bus outside the die. The top draws its cells
+       in cyan, since the viewer leaves out cells of under three pixels, and
+       labels each partition's signal pins inside the partition's outline.
+   * - ``runs/LEVEL_route.png``
+     - The clock tree. The routed wires of the clock nets are green, the
+       buffers and inverters that drive a clock net are yellow and each clock
+       gate carries a red dot. The cells themselves are replaced by a faint
+       map of their density.
+   * - ``runs/LEVEL_congestion.png``
+     - The routing usage, one panel for all layers together and one for
+       each layer from M2 up to M6, or to M7 at the top. Each gcell is
+       coloured by the share of its tracks that the routed wires, the supply
+       grid and the macros take. Each panel's title gives the mean usage of
+       the gcells outside the macros and the share of them at 90% or more.
+
+The macro labels shorten the instance names. A lane's ``state i.j`` is the
+state regfile ``g_state[i].g_half[j]``, ``handles n`` is the handle bank
+``n`` and ``bitmap`` the bitmap regfile. In delivery, ``counters n`` is a
+counter regfile, ``exception`` the exception queue's RAM and ``timers`` the
+timer table. At the top, the partitions are ``lane0`` to ``lane3`` and
+``delivery``. Where a partition's pin labels would not fit along an edge,
+the groups are joined by the first word of their names, so that delivery's
+timer pins of lane 0 read ``tmr0_*``.
+
+The usage comes from a global route of the routed DEF. The router skips
+every net that already has detailed wires and counts those wires as used
+tracks, so the map is that of the routed layout and not a new estimate. No
+layer adjustment is applied, and the SRAM pin column blockages of the flow
+are not added, since both would count as use. The gcells under a macro
+count as full in the maps and are left out of the figures below.
+
+.. list-table:: Usage of the gcells outside the macros, mean and share at 90% or more
+   :header-rows: 1
+
+   * - Layer
+     - ``pdcp_lane``
+     - ``pdcp_delivery``
+     - ``pdcp_top``
+   * - all
+     - 55.4%, 4.9%
+     - 48.7%, 2.2%
+     - 23.1%, 0.9%
+   * - M2
+     - 54.7%, 11.0%
+     - 53.3%, 9.1%
+     - 18.5%, 1.7%
+   * - M3
+     - 50.0%, 7.1%
+     - 45.9%, 4.8%
+     - 14.4%, 0.6%
+   * - M4
+     - 43.3%, 5.6%
+     - 32.3%, 2.0%
+     - 12.1%, 1.1%
+   * - M5
+     - 44.2%, 5.9%
+     - 37.6%, 3.8%
+     - 18.5%, 1.1%
+   * - M6
+     - 41.4%, 3.9%
+     - 25.8%, 1.9%
+     - 18.6%, 2.2%
+   * - M7
+     - not used
+     - not used
+     - 18.0%, 1.6%
+
+``make pictures`` draws all nine pictures from the routed DEFs in
+``build/``, and ``make route-lane``, ``route-delivery`` and ``route-top``
+each draw their level's three. To draw them from another build folder, such
+as that of a sign-off run, give its path as ``PICTURE_BUILD``. Each level
+takes one OpenROAD session with its GUI offscreen, on two threads. The
+three levels took about two minutes, of which the top took about a minute,
+mostly for its usage figures. ImageMagick cuts each picture to 64 colours,
+which keeps it at about 0.5 MB, and joins the usage panels. Without it the
+pictures keep their full colours, of about 2 MB, and only the panel of all
+layers is written. The session's log is ``build/LEVEL/pictures/picture.log``.
+The rule fails unless the log holds the script's closing line, ``all three
+pictures written``, whatever the session's exit code. That check was seen
+to fail on a DEF that could not be read.
+
+Individual pin names are too close together to read, so pins are labelled
+by bus. The partitions' pin shapes at the top are a pixel or less, and only
+their labels show where they lie. The usage maps have not been compared
+with the router's own congestion report of the same layout.
 
 Problems found on the way
 -------------------------
