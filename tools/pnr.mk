@@ -11,7 +11,7 @@ PNR_VIEW_CORNERS := slow typical fast
 pnr_netlist = $(if $(PNR_NETLIST_$(1)),$(PNR_NETLIST_$(1)),build/$(1)/synth/$(1).v)
 
 .PHONY: place-lane place-delivery place-top floorplan-lane floorplan-delivery floorplan-top
-.PHONY: abstract-lane abstract-delivery pnr-pictures FORCE
+.PHONY: abstract-lane abstract-delivery pictures pnr-pictures FORCE
 .PHONY: check-floorplan-lane check-floorplan-delivery check-floorplan-top
 .PHONY: congestion-lane congestion-delivery congestion-top ir-lane ir-delivery
 .PHONY: cts-lane cts-delivery cts-top grt-lane grt-delivery grt-top route-lane route-delivery route-top
@@ -300,20 +300,34 @@ $(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_abstract,$(level))))
 
 build/pdcp_top/stamps/import.key: $(pnr_abstract_views)
 
-# Pictures of the placed levels
-pnr-pictures: $(foreach level,$(PNR_LEVELS),runs/$(level)_place.png)
+# Pictures of the routed levels, which show the placement, the clock tree
+# and the routing usage. They are drawn from this build folder, or from the
+# routed DEF and partition views of another one given as PICTURE_BUILD. The
+# rule fails unless the log holds the script's closing line, so that a
+# session that stops early fails whatever its exit code. The check was seen
+# to fail on a DEF that could not be read.
+PICTURE_BUILD ?= build
+picture_views_pdcp_top = $(foreach part,pdcp_lane pdcp_delivery,$(PICTURE_BUILD)/$(part)/views/$(part).lef)
+picture_max_layer = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk)
+picture_files = $(foreach view,place route congestion,runs/$(1)_$(view).png)
+
+pictures: $(foreach level,$(PNR_LEVELS),$(call picture_files,$(level)))
+pnr-pictures: pictures
 
 define pnr_picture
-runs/$(1)_place.png: build/$(1)/place/$(1).def scripts/picture.tcl
-	@mkdir -p runs
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=build/$(1)/place/$(1).def PICTURE_PNG=$$@ \
-	  openroad -no_splash -exit scripts/picture.tcl > build/$(1)/place/picture.log 2>&1 \
-	  || { tail -n 20 build/$(1)/place/picture.log; exit 1; }
-	@echo "pnr: $$@ drawn"
+$(call picture_files,$(1)) &: $(PICTURE_BUILD)/$(1)/route/$(1).def $(picture_views_$(1)) \
+    scripts/picture.tcl
+	@mkdir -p runs build/$(1)/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=$(PICTURE_BUILD)/$(1)/route/$(1).def \
+	  PICTURE_VIEWS=$(PICTURE_BUILD) PICTURE_DIR=runs PICTURE_MAX_LAYER=$(call picture_max_layer,$(1)) \
+	  openroad -gui -no_splash -exit scripts/picture.tcl > build/$(1)/pictures/picture.log 2>&1; \
+	  grep -q 'all three pictures written' build/$(1)/pictures/picture.log \
+	  || { tail -n 20 build/$(1)/pictures/picture.log; echo "pnr: pictures of $(1) failed"; exit 1; }
+	@grep '^picture: .* wrote' build/$(1)/pictures/picture.log
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_picture,$(level))))
 
-# Routed partitions: database, DEF, netlist, stage summary and picture. The
+# Routed partitions: database, DEF, netlist, stage summary and pictures. The
 # final check was seen to fail on a copy of the lane's final log with eight
 # design rule violations and on one without the antenna count.
 define pnr_route
@@ -328,13 +342,7 @@ build/$(1)/route/$(1).def: build/$(1)/stamps/finish.done
 	  || { tail -n 20 build/$(1)/route/export.log; exit 1; }
 	@echo "pnr: $$@ and build/$(1)/route/$(1).v written"
 
-runs/$(1)_route.png: build/$(1)/route/$(1).def scripts/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=build/$(1)/route/$(1).def PICTURE_PNG=$$@ PICTURE_CLOCK_ONLY=1 \
-	  openroad -no_splash -exit scripts/picture.tcl > build/$(1)/route/picture.log 2>&1 \
-	  || { tail -n 20 build/$(1)/route/picture.log; exit 1; }
-	@echo "pnr: $$@ drawn"
-
-route-$(1): build/$(1)/route/$(1).def runs/$(1)_route.png
+route-$(1): build/$(1)/route/$(1).def $(call picture_files,$(1))
 	@python3 tools/pnr_route_summary.py build/$(1)/stamps build/$(1)/route | tee build/$(1)/route/summary.txt
 	@python3 tools/pnr_route_summary.py --final build/$(1)/stamps
 endef
