@@ -187,6 +187,8 @@ Steering and order
 The lane of a bearer is ``bearer[1:0]``. The bearer's egress stream is the
 ``egress`` bit of its configuration. Output order is defined only inside one
 bearer and one stream: for one bearer, deliveries leave in increasing COUNT.
+In revision B a bearer with ``ooo`` set is the exception, and its deliveries
+leave in the order in which its lane takes its PDUs.
 Order between legs is not defined. When both legs present a word for the same
 lane in one cycle, the lane takes one in that cycle and the other in a later
 cycle. By default the leg that was not served last goes first, and leg A after
@@ -221,7 +223,8 @@ read response (type 4) on the exception stream.
      - ``BEYOND_WINDOW`` (reg 0), reserved
 
 A write to a register not listed, to a space not listed (4 to 15) or to a
-read-only register has no effect. A read of a register or space not listed
+read-only register has no effect. In revision B ``BEYOND_WINDOW`` takes a write
+(see Beyond-window count, revision B). A read of a register or space not listed
 returns one read response with data 0. Read responses of space 2 and rejected
 words reach the exception stream in leg order through delivery's configuration
 path.
@@ -248,7 +251,8 @@ path.
    * - [3]
      - ``ooo``
      - 0
-     - out-of-order delivery flag; stored and read back, no effect in revision A
+     - out-of-order delivery flag; stored and read back, no effect in revision A;
+       in revision B see Out-of-order delivery
    * - [4]
      - ``recovery``
      - 0
@@ -268,7 +272,10 @@ delivered in COUNT order (type 1), the bitmap is cleared, the timer is stopped
 and the context is freed, and only then is the write applied. Data words of the
 bearer that follow the write on leg A see the new window. If the write changes
 the bearer's stream, the flushed handles leave on the old stream, and order
-between the two streams is free.
+between the two streams is free. In revision B the flush runs under the bearer's
+old ``ooo`` flag, and the write's new flag applies from the write on. A flush of a
+bearer whose old flag is set delivers nothing, because its handles left at
+arrival.
 
 .. list-table:: ``BEARER_WINDOW`` (space 0, reg 1), read-only
    :header-rows: 1
@@ -312,7 +319,47 @@ PDUs from leg A, so it returns the window after every earlier word of leg A.
    * - ``BEYOND_WINDOW`` (space 3, reg 0)
      - [63:0]
      - 0
-     - reserved, read-only, reads 0 in revision A
+     - reserved, read-only, reads 0 in revision A; in revision B see
+       Beyond-window count, revision B
+
+Beyond-window count, revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B ``BEYOND_WINDOW`` counts the PDUs that the engine sends to the
+slow path with reason ``beyond_window``, over all bearers and lanes. Delivery
+keeps it at the entry of its exception queue, so a PDU counts when its slow-path
+word enters that queue.
+
+.. list-table:: ``BEYOND_WINDOW`` (space 3, reg 0), revision B
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - [7:0]
+     - ``count``
+     - 0
+     - ``beyond_window`` words since the last read of this register, held at 255;
+       cleared by a read
+   * - [8]
+     - ``seen``
+     - 0
+     - sticky, set by every ``beyond_window`` word; cleared by a write of this
+       register with bit 8 set, and not by a read
+   * - [63:9]
+     - reserved
+     - 0
+     - read as 0
+
+A read returns the register in its read response and restarts ``count`` from 0
+as the response enters the exception queue. The response therefore counts
+exactly the ``beyond_window`` words that lie ahead of it on the exception stream
+since the previous ``BEYOND_WINDOW`` response or the last ``clk`` reset, held at
+255. A write with bit 8 clear, and every bit of a write other than bit 8, has no
+effect. ``seen`` is cleared when delivery takes the write from its configuration
+queue, and every ``beyond_window`` word that enters the exception queue in that
+cycle or later sets it again.
 
 Receive procedure
 -----------------
@@ -384,6 +431,41 @@ delivered in COUNT order (holes are skipped), then the run of parked COUNTs from
 RX_REORD, and the timer restarts if RX_DELIV is still below RX_NEXT. A PDU that
 arrives for a skipped hole after the expiry is stale. A context is freed when
 RX_DELIV = RX_NEXT, nothing is owed and the timer is stopped.
+
+Out-of-order delivery, revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the ``ooo`` flag of ``BEARER_CFG`` takes effect. A PDU of a bearer
+with the flag set is classified by the PDU actions above, and the park row
+(``otherwise``) changes as follows.
+
+.. list-table:: PDU actions of an ``ooo`` bearer that differ, revision B
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - otherwise (the park row)
+     - deliver at once (type 1); set the slot; RX_NEXT = max(RX_NEXT, COUNT + 1);
+       timer as in 3GPP
+
+The slot, RX_NEXT, RX_DELIV, RX_REORD and the timer follow exactly the rules of
+a park, and the PDU takes a reorder context as a park does, including
+``no_context`` and recovery. The slot set by such a PDU holds no handle that is
+still owed. When RX_DELIV moves over it, at a gap fill or an expiry, the release
+engine clears the slot and delivers nothing for it, and where the PDU actions
+wait for the engine to release a slot, they wait for this clear. A copy of the
+COUNT that arrives before RX_DELIV has passed it is discarded as a duplicate,
+and one that arrives later as stale. Every handle therefore still leaves the
+engine exactly once.
+
+A bearer's flag changes only through a write of ``BEARER_CFG``. The lane copies
+the flag into the bearer's reorder context when the bearer takes one, and a
+write to a bearer that owns a context is the flush described under
+Configuration, so one context never holds slots of both kinds. A write that
+finds parked handles (old flag clear) delivers them in COUNT order before the
+new flag applies, a write that finds a running timer stops it, and the write
+then sets the window and the new flag. After a ``clk`` reset every bearer's flag
+is clear.
 
 Timer resolution
 ----------------
@@ -462,6 +544,20 @@ Where requests meet
        read was taken; the read may keep the bearer's lane out of the merge for one cycle
    * - exception queue read and write
      - first in, first out; an entry written into an empty queue can leave in the next cycle
+   * - ``BEARER_CFG`` write that changes ``ooo`` and PDU of that bearer (revision B)
+     - a PDU ahead of the write on leg A is classified with the old flag, a PDU behind it with the
+       new flag and window, also when it is the next word; a PDU on leg B takes the flag in force
+       when it reaches the lane
+   * - PDU delivered out of order and the engine's clear of its slot (revision B)
+     - a copy of the COUNT that the update stage takes before RX_DELIV has passed it is a
+       duplicate, and a later one is stale, whether or not the engine has cleared the slot yet;
+       neither is delivered
+   * - ``BEYOND_WINDOW`` read and ``beyond_window`` PDU (revision B)
+     - never counted and read in one cycle, because the exception queue takes one word a cycle;
+       when both reach delivery in one cycle the order is free, and the PDU is counted in this
+       response or in the next, never in both
+   * - write clearing ``seen`` and ``beyond_window`` PDU in one cycle (revision B)
+     - ``seen`` stays set
 
 Stalls
 ------
@@ -526,10 +622,12 @@ Resets
      - clears all ``clk``-domain state, drops every parked handle, clears the
        bearer-state, bitmap, timer and counter memories in 128 cycles; both
        ingress readies stay low until the clear ends; ``TIMER_UNIT`` and
-       ``LEG_POLICY`` return to reset values
+       ``LEG_POLICY`` return to reset values; in revision B every bearer's
+       ``ooo`` flag and the ``BEYOND_WINDOW`` count and ``seen`` flag are 0
    * - ``tb_rst_n``
      - stops the time base; at most the tick in flight is lost; ``clk``-domain
-       state, ``now`` and the running timers are kept
+       state, ``now`` and the running timers are kept, and so are the revision B
+       flags and count
 
 A ``rst_n`` low across one rising edge of ``clk`` clears every register of
 the ``clk`` domain while ``scan_mode`` is high. In functional use the reset
@@ -660,5 +758,7 @@ Latency and rate
 
 An in-order PDU of a bearer without a context takes at most 12 cycles from
 its transfer on an ingress leg to its transfer on egress when no stream is
-blocked. Each lane accepts one descriptor per cycle, so two legs that address
+blocked. In revision B a PDU that a bearer with ``ooo`` set delivers at once
+takes the same path and meets the same limit when none of the lane input
+stalls applies to it. Each lane accepts one descriptor per cycle, so two legs that address
 different lanes carry 1.7 G descriptors per second at 850 MHz.

@@ -392,11 +392,153 @@ Revision B
 ----------
 
 Revision B takes two functional ECOs as scripts on the routed databases of
-revision A: out-of-order delivery when a bearer's ``ooo`` flag is set, and a
-sticky flag with an 8-bit saturating count of PDUs sent to the slow path as
-``beyond_window``, read through ``BEYOND_WINDOW``. Revision A prepares them. The
-``ooo`` flag is stored in bearer state, copied into the context table and carried
-to the release engine's select, so that the engine can clear the bit of a COUNT
-delivered out of order without releasing a stale handle. The slow-path reason
-code already separates ``beyond_window``, and delivery decodes the read-only
-address of the counter.
+revision A: out-of-order delivery when a bearer's ``ooo`` flag is set (ECO a),
+and a sticky flag with an 8-bit saturating count of PDUs sent to the slow path
+as ``beyond_window``, read through ``BEYOND_WINDOW`` (ECO b). What changes at the
+ports and registers is given in the interface specification, in its sections
+marked revision B. The patches, the cell budgets, the placement of the new
+cells and the way you build revision B are given in the Revision B ECO plan.
+
+Neither ECO adds a port, a macro or a clock buffer, and the top's own layout is
+the same in both revisions.
+
+.. list-table:: Revision B by level
+   :header-rows: 1
+
+   * - Level
+     - ECO
+     - Logic that changes
+   * - ``pdcp_lane``
+     - a
+     - the event select of the update stage (cycle 6) for a park of an ``ooo``
+       bearer, and the release engine's event
+   * - ``pdcp_delivery``
+     - b
+     - the exception merge, which counts and answers, and the configuration
+       decoder, which clears the flag
+   * - ``pdcp_top``
+     - none
+     - none
+
+Revision A prepares both. The ``ooo`` flag is stored in bearer state and copied
+into the context table when a bearer takes a context. The slow-path reason code
+already separates ``beyond_window``, and delivery answers a read of the
+counter's address with data 0. The release engine's RTL also loads the flag
+into a register at its pick, but nothing reads that register in revision A, so
+synthesis removed it and the routed lane doesn't hold it. Revision B reads the
+flag of the walked context through the engine's one-hot walk select instead.
+
+In the lane, ECO a changes only which event the update stage emits for a park
+of an ``ooo`` bearer. The park itself, the bitmap, RX_NEXT and the timer event
+are those of revision A, so the one-cycle window loop and the timer stage are
+unchanged. Every mark in an ``ooo`` context belongs to a PDU that was delivered
+at arrival, because a context's flag is fixed from its allocation to its free
+(the flag changes only by a ``BEARER_CFG`` write, which flushes an owned context
+first). The release engine walks such marks as in revision A, waiting for the
+handle word and for output room, and clears each without an event. The handles
+that these PDUs leave in the handle store are never released.
+
+In delivery, ECO b counts at the exception merge, which takes one word a cycle
+from the four lanes and the configuration port. A ``beyond_window`` word
+increments the count as it is merged, and the read response of
+``BEYOND_WINDOW`` takes the count and the flag into its data as it is merged, so
+a read and an increment never act in one cycle.
+
+Revision B bench cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B runs the same twelve bench runs as revision A, with these cases
+added to the runs named. Every revision A case still runs on revision B and
+takes its expected outputs from the revision B model. The case of the
+``config`` run that sets ``ooo`` on bearer 20 therefore expects its two early
+PDUs at once, and its write of all ones to ``BEYOND_WINDOW`` clears ``seen``.
+The reference model takes the ``ooo`` flag and the counter, and the
+scoreboard checks each COUNT of an ``ooo`` bearer once, in any order.
+
+.. list-table:: Revision B bench cases
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Run
+     - Check
+   * - release at once
+     - ``reorder``
+     - an ``ooo`` bearer receives COUNTs 0, 2, 3, 1; COUNTs 2 and 3 are delivered
+       before COUNT 1 arrives, within the latency of a delivery at once, and
+       nothing is delivered after COUNT 1
+   * - slot set
+     - ``reorder``
+     - a copy of COUNT 2 on leg B while COUNT 1 is still missing is a duplicate
+       discard
+   * - window advance
+     - ``reorder``
+     - ``BEARER_CFG`` and ``BEARER_WINDOW`` read RX_DELIV = 1, RX_NEXT = 4 and
+       RX_REORD = 3 with COUNT 1 missing, and RX_DELIV = RX_NEXT = 4 after it
+   * - duplicate after an out-of-order release
+     - ``reorder``
+     - a copy of COUNT 3 after RX_DELIV has passed it is a stale discard
+   * - clear without a release
+     - ``window``
+     - COUNTs 1 to 100 are delivered out of order while COUNT 0 is missing, and
+       COUNT 0 then fills the gap; COUNTs 102 to 200 follow with COUNT 101 lost,
+       and an expiry passes the gap; no delivery follows the gap fill or the
+       expiry, and the next 128 COUNTs, sent in swapped pairs so that the bearer
+       takes a context again and every slot is reused, are each delivered once
+       with no duplicate discard
+   * - flag changed mid-traffic
+     - ``config``
+     - a ``BEARER_CFG`` write sets ``ooo`` on a bearer with parked handles and a
+       running timer: the parked handles are delivered in COUNT order before the
+       PDU right behind the write on leg A, which lies two COUNTs above the new
+       RX_DELIV and is delivered at once, and every later expiry is the one the
+       model predicts for the new window;
+       a second write clears ``ooo`` on a bearer with marks: nothing is delivered
+       by its flush, and later parks wait for their gap; a PDU of the bearer on
+       leg B in the write's cycle may take either flag
+   * - reset in mid-traffic, access after it
+     - ``resets``
+     - ``rst_n`` while ``ooo`` bearers hold marks and events are in flight;
+       ``BEARER_CFG`` then reads ``ooo`` = 0, and in the first cycle after
+       ``ing_a_ready`` rises a write enables a bearer with ``ooo`` set, followed
+       on the next cycle by a PDU two COUNTs above its RX_DELIV, which is
+       delivered at once
+   * - random traffic with the flag
+     - ``corner``
+     - the random run sets ``ooo`` on a random half of its bearers
+   * - count to saturation
+     - ``window``
+     - 300 ``beyond_window`` PDUs on bearers of two lanes, then a read returns
+       ``count`` = 255 and ``seen`` = 1
+   * - sticky flag and clear on read
+     - ``window``
+     - a second read returns ``count`` = 0 and ``seen`` = 1; a write with bit 8
+       clear changes nothing; a write with bit 8 set clears ``seen``; one more
+       ``beyond_window`` PDU reads back as ``count`` = 1, ``seen`` = 1
+   * - read path
+     - ``config``
+     - the response is type 4, space 3, reg 0 with the read's bearer, bits 63 to 9
+       are 0, and a read of space 3, reg 1 returns 0
+   * - read and increment at the merge
+     - ``backpressure``
+     - with ``exc_ready`` low, ``beyond_window`` words wait in all four lanes while
+       reads of ``BEYOND_WINDOW`` are issued at eight cycle offsets; after
+       ``exc_ready`` rises, each response's ``count`` equals the
+       ``beyond_window`` words between it and the previous response on the
+       exception stream
+   * - flag clear and increment
+     - ``backpressure``
+     - a clearing write is swept across a ``beyond_window`` PDU over eight cycle
+       offsets and followed by a read; where the PDU's word follows that read's
+       response on the exception stream the response shows ``seen`` = 0 and the
+       next read ``seen`` = 1, and where it precedes the response either value
+       passes
+   * - reset of the counter
+     - ``resets``
+     - ``rst_n`` at ``count`` = 17; a read in the first cycle after ``ing_a_ready``
+       rises returns 0 with ``seen`` = 0, and a ``beyond_window`` PDU right after
+       reads back as 1; a ``tb_rst_n`` pulse alone leaves ``count`` and ``seen``
+
+The same runs go through the gate-level checks on each revision B netlist, and
+the mutants of revision B are drawn from its patched sources, so every patched
+expression has cases above that reach it.
