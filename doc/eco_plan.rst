@@ -1,0 +1,513 @@
+Revision B ECO plan
+===================
+
+Revision B adds two functional changes to the signed-off revision A engine,
+applied as scripts on revision A's routed databases. ECO a gives the reorder
+lane out-of-order delivery for bearers whose ``ooo`` flag is set. ECO b gives
+delivery a sticky flag and an 8-bit saturating count of PDUs sent to the slow
+path as ``beyond_window``, read and cleared through ``BEYOND_WINDOW``. What you
+see at the ports is specified in PDCP receive engine interface (the interface
+specification), in its sections marked revision B, and the structure and the
+bench cases in PDCP receive engine specification (the engine specification),
+section Revision B.
+
+Each ECO adds at most 150 cells and moves at most 500 in each partition. The
+top's own layout does not change, and no partition gains a port or a pin, so
+every partition keeps its LEF. Macros, the power grid and the clock buffers
+stay. New flip-flops join existing clock leaves and scan chains.
+
+The placements, nets, clock leaves and chains named below were read from the
+routed lane and delivery of commit e02adc6, the last whole sign-off run, and
+their timing from that run's slow-corner report. The ECO scripts find every
+object again by query, so they do not depend on these names.
+
+Revision A facts that shape the plan
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fact
+     - Consequence
+   * - The lane copies ``ooo`` from bearer state into the context table when a
+       bearer takes a context, and nothing else writes it while the context is
+       owned. A ``BEARER_CFG`` write to a bearer that owns a context is a flush
+       that frees the context before the write is applied.
+     - The flag of a context is fixed from allocation to free, so every mark in
+       an ``ooo`` context belongs to a PDU that was delivered at arrival, and
+       every mark in another context to a parked handle.
+   * - The register ``ooo`` that the release engine loads at its pick has no
+       load in revision A, so synthesis removed it. The routed lane holds the 24
+       ``u_context.ctx_ooo`` registers and the engine's one-hot walk select
+       ``u_release.walk_sel``, but no ``u_release.ooo``.
+     - ECO a reads the flag of the walked context through ``walk_sel``, with no
+       new flip-flop. The engine specification, section Revision B, is corrected
+       to say so.
+   * - Every slow-path word of all four lanes enters delivery's exception queue
+       through one merge that takes one word a cycle (``u_exception``), and
+       delivery already receives every configuration word of space 3.
+     - One counter at that merge counts the whole engine exactly with a
+       one-step increment, and needs no port, no lane change and no top change.
+   * - Setup slack at the slow corner is 206 ps at ``u_pipe.ev_valid``, 224 to
+       393 ps at the ``u_pipe.ev_data`` registers, 342 ps at
+       ``u_pipe.park_valid`` and 431 ps at ``u_release.ev_valid``. The lane's
+       worst path, 27.4 ps, ends in the timer stage (``u_pipe.t_reord_off``),
+       which ECO a does not touch.
+     - ECO a adds two gate levels at most ahead of registers with 150 ps or more
+       to spare.
+   * - In delivery the exception RAM's write data for bits 0 to 8 has 165 to
+       255 ps of slack, and its header bits 120 to 127 have 180 to 340 ps.
+     - The count is inserted on the configuration side of the merge, whose
+       source is a register, and the increment is decoded from the merged
+       header next to the counter.
+
+ECO a, out-of-order delivery
+----------------------------
+
+Specification changes
+~~~~~~~~~~~~~~~~~~~~~
+
+A bearer's ``ooo`` flag (``BEARER_CFG`` bit 3) takes effect in revision B. A PDU
+of such a bearer that would park is delivered at once instead (type 1), and it
+still marks its bitmap slot, raises RX_NEXT and applies the t-Reordering rules
+exactly as a park does. Every other row of the PDU actions is unchanged. When
+RX_DELIV moves over marked COUNTs, at a gap fill or an expiry, the release
+engine walks them and clears each mark without a delivery. A flush of an
+``ooo`` context delivers nothing and clears the marks. A copy of a COUNT that
+was delivered out of order is discarded as a duplicate before RX_DELIV has
+passed it and as stale afterwards, so every handle still leaves the engine
+exactly once.
+
+The flag changes only through a ``BEARER_CFG`` write. A write to a bearer that
+owns a context is a flush under the old flag. With the old flag clear, the
+parked handles are delivered in COUNT order. With it set, nothing is delivered.
+In both cases the marks are cleared, a running timer is stopped and the
+context is freed, and only then is the write applied with its new window and
+new flag. A PDU of the bearer that follows the write on leg A is classified with
+the new flag and window, and a PDU on leg B is ordered against the write only by
+its arrival at the lane. A ``clk`` reset clears every flag with bearer state.
+
+The interface specification carries these rules in the ``BEARER_CFG`` table, the
+PDU actions (revision B), Steering and order, Where requests meet and Resets.
+
+RTL patch
+~~~~~~~~~
+
+The patch ``eco/revb_lane.patch`` changes two files of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``pdcp_lane_pipe``
+     - In the park branch of the update stage, when ``st[ST_OOO]`` is set,
+       ``out_valid`` is raised and ``out_event`` is the delivery event of the
+       deliver-at-once branch (destination ``{0, egress}``, type 1, sub 0,
+       bearer, COUNT, handle). ``do_park``, ``upd_park``, ``upd_next_we`` and the
+       timer event stay as they are. The window loop is not changed.
+   * - ``pdcp_lane_release``
+     - The unused register ``ooo`` is replaced by
+       ``ooo = |(walk_sel & ctx_ooo)``, the flag of the walked context, and
+       ``ev_valid`` loads ``release_now && !ooo``. The walk, the bit clears, RP
+       and the parked count behave as in revision A, so the engine still waits
+       for the handle word and for output room, and then clears the slot
+       without an event.
+
+Reading the flag through ``walk_sel`` gives the same value as the removed
+register whenever ``release_now`` can be high, because the walked context is
+owned and its flag can't change. It saves the flip-flop, its clock sink and a
+chain insertion.
+
+Netlist change, cells and flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is one design placed four times, so the ECO is made once on its
+database and all four instances take it.
+
+Synthesis shares the selects of the event fields across bits. The handle bits
+of ``u_pipe.ev_data`` are OAI21 cells with one common select net, and the COUNT
+bits AO32 cells with three. The ECO gates these few select nets with the new
+term rather than each bit.
+
+.. list-table:: ECO a in ``pdcp_lane``
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+   * - ``ooo_park``, the D net of ``u_pipe.park_valid`` AND ``u_pipe.s6_state[115]``
+     - 1
+   * - OR into the D pin of ``u_pipe.ev_valid``
+     - 1
+   * - selects of the destination bit, type bit 124, bearer, COUNT and handle
+       fields of ``u_pipe.ev_data``
+     - 5 to 15
+   * - flag of the walked context, 24 AND-OR terms of ``walk_sel`` and
+       ``ctx_ooo``
+     - 11
+   * - gate in front of the D pin of ``u_release.ev_valid``
+     - 1
+   * - repeaters on the 40 um net from the select to the engine's event
+       register, and on the field selects
+     - 2 to 6
+   * - hold and setup repair after the ECO route
+     - 0 to 10
+   * - **total, expected**
+     - **21 to 45, no flip-flop**
+
+If a field turns out to have no shared select, its bits are gated one by one at
+their D pins. The fields that a park leaves at zero hold 75 bits, so the worst
+case is about 105 cells, still inside 150. Legalization is expected to move
+fewer than 150 cells, because the new cells go into sites freed from filler
+beside their anchors.
+
+Placement in the routed lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is 168.5 by 146.9 um with its ports on the east edge. The eight state
+register files line the north edge from y = 111 um, and the four handle banks
+the south-west from y = 2 to 86 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New logic
+     - Beside
+     - Region (um)
+   * - ``ooo_park``, the ``ev_valid`` OR and the field selects
+     - ``u_pipe.park_valid`` (115.7, 99.9), the driver of ``u_pipe.ev_valid``'s
+       D pin ``_076097_`` (115.0, 95.6), the handle select ``_050185_``
+       (110.7, 94.8) and ``u_pipe.ev_data[124]`` (114.1, 102.9)
+     - x 110 to 120, y 88 to 103, north-east of handle bank 3 and south of the
+       state register files of bank 3
+   * - flag of the walked context
+     - ``u_release.walk_sel[0..23]`` (148 to 151, 48 to 50) and
+       ``u_context.ctx_ooo[0..23]`` (147 to 153, 59 to 65)
+     - x 146 to 153, y 50 to 59, east of the handle banks
+   * - gate of the engine's event
+     - ``u_release.ev_valid`` (145.7, 98.3) and its D driver ``_076098_``
+       (144.1, 98.3)
+     - x 143 to 147, y 97 to 100
+
+ECO a adds no flip-flop, so it changes no clock leaf and no scan chain. The
+lane's clock tree keeps its cells, places and sinks.
+
+Bench cases
+~~~~~~~~~~~
+
+The cases are listed in the engine specification, section Revision B bench
+cases. They cover the release at once, the mark, the window advance, a
+duplicate after an out-of-order release before and after the engine's clear,
+the clear without a release at a gap fill, an expiry and a flush, the flag
+changed mid-traffic with parked handles and a running timer, and a ``clk`` reset
+in mid-traffic followed by an access in the first cycle after it. The bench's
+reference model gains the flag, and its scoreboard checks each COUNT of an
+``ooo`` bearer once, without the COUNT order.
+
+The lane protocol's pipeline model gains the flag, chosen at each
+``BEARER_CFG`` write, and keeps its properties. It checks that no marked slot of
+an ``ooo`` context is released, that no slot is reused before its mark is
+cleared and that the flush under either flag leaves every handle delivered once.
+
+ECO b, beyond-window count and flag
+-----------------------------------
+
+Scope
+~~~~~
+
+The count covers the whole engine and lives in delivery, beside the exception
+merge. Every ``beyond_window`` word of every lane passes that merge once, and
+the merge takes one word a cycle, so one 8-bit counter with a one-step
+increment is exact. Delivery already decodes space 3 (``BEYOND_WINDOW`` is
+reserved there in revision A) and receives its reads and writes through the
+top's existing steering, so nothing outside delivery changes.
+
+A count in each lane was rejected. The lane is one hardened design placed four
+times, so it would give four counts. Reading them would need a register in
+space 0, addressed by a bearer of each lane, and firmware would add four
+saturated counts, which is not exact. Keeping ``BEYOND_WINDOW`` in space 3 would
+need the top to steer space 3 to the lanes, and the top's layout is frozen. The
+lane is also the fuller partition, at 68% routed utilization against
+delivery's 66%, with 27.4 ps of setup slack at sign-off against 38.1 ps.
+
+Specification changes
+~~~~~~~~~~~~~~~~~~~~~
+
+``BEYOND_WINDOW`` (space 3, reg 0) holds the count in bits 7 to 0 and the flag,
+``seen``, in bit 8. Bits 63 to 9 read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+     - Flag
+   * - a ``beyond_window`` word enters the exception queue
+     - +1, held at 255
+     - set
+   * - a read of ``BEYOND_WINDOW`` enters the exception queue as its response
+     - returned, then restarts from 0
+     - returned, unchanged
+   * - a write of ``BEYOND_WINDOW`` with data bit 8 set is taken from delivery's
+       configuration queue
+     - unchanged
+     - cleared
+   * - ``rst_n``
+     - 0
+     - clear
+   * - ``tb_rst_n``
+     - unchanged
+     - unchanged
+
+The count clears on read so that firmware reads exact intervals without a race
+between a read and a separate clear. The flag has its own clear, so it tells
+you that some PDU went beyond the window since firmware last cleared it, however
+often the count was read in between.
+
+A read and an increment never act in one cycle, because the merge takes either
+the read's response or a ``beyond_window`` word. A response therefore returns
+exactly the ``beyond_window`` words that precede it on the exception stream
+since the previous ``BEYOND_WINDOW`` response or reset, held at 255. When the
+read and a ``beyond_window`` PDU reach delivery in one cycle, the merge's order
+between them is free, and the PDU is counted in this response or in the next,
+never in both. A flag clear and an increment in one cycle leave the flag set.
+
+RTL patch
+~~~~~~~~~
+
+The patch ``eco/revb_delivery.patch`` changes three files of delivery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``pdcp_delivery_exception``
+     - New registers ``beyond_count[7:0]`` and ``beyond_seen``. ``beyond_word`` is
+       ``push`` with ``push_data[127:120] == 8'h31`` (type 3, reason 1).
+       ``beyond_read`` is ``config_take`` with ``config_data`` a read response of
+       space 3, reg 0 (bits 127 to 120 equal to ``8'h43`` and bits 107 to 96
+       zero). The configuration word enters the merge with ``{beyond_seen,
+       beyond_count}`` ORed into bits 8 to 0 when it is that response, whose data
+       is 0 from ``pdcp_delivery_config``. The count loads 0 on ``beyond_read``
+       and ``beyond_count + 1`` on ``beyond_word`` below 255. ``beyond_seen``
+       sets on ``beyond_word`` and clears on the new input ``beyond_clear``
+       otherwise.
+   * - ``pdcp_delivery_config``
+     - New output ``beyond_clear``, high in the cycle where the FIFO head is a
+       write of space 3, reg 0 with data bit 8 set and is popped.
+   * - ``pdcp_delivery``
+     - One wire from ``u_config.beyond_clear`` to ``u_exception.beyond_clear``.
+
+The partition's ports are unchanged.
+
+Netlist change, cells and flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ECO b in ``pdcp_delivery``
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+   * - ``beyond_count[7:0]`` and ``beyond_seen``, SDFHx1
+     - 9 flip-flops
+   * - increment held at 255, with the clear on read and the synchronous reset
+     - 22 to 28
+   * - ``beyond_word`` from ``push`` and the merged header
+     - 3 to 4
+   * - ``beyond_read`` from ``config_take`` and 20 header bits of ``config_data``
+     - 6 to 7
+   * - ``beyond_clear`` from the head of the configuration FIFO
+     - 4 to 5
+   * - insertion into ``config_data[8:0]``
+     - 9 to 10
+   * - flag set and clear
+     - 2
+   * - repeaters on the ten 65 um nets from the counter to the insertion
+     - 0 to 10
+   * - hold buffers on the new scan links in shift mode, and repair in
+       functional mode
+     - 2 to 12
+   * - **total**
+     - **57 to 87, 9 of them flip-flops**
+
+Legalization is expected to move fewer than 300 cells. The top gains no cell.
+
+Placement in the routed delivery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Delivery is 117.5 by 129.6 um. The exception stream leaves the south edge at
+x = 40.7 to 76.8 um and the configuration port enters the north edge near
+x = 42 um. The exception RAM ``u_exception.u_ram.u_macro`` stands at x = 26.4 to
+43.1 um and y = 22.8 to 106.8 um, and the counter register files form columns
+at x = 43.2 and from x = 75.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New logic
+     - Beside
+     - Region (um)
+   * - counter, flag, increment and ``beyond_word``
+     - the merge's round-robin pointer ``u_exception.last[0..2]`` (57.1 to 59.2,
+       89.4 to 90.2), ``u_exception.read_turn`` (54.5, 89.6) and the header driver
+       of RAM bit 124 ``_34309_`` (60.3, 90.7)
+     - x 53 to 62, y 86 to 94, between ``u_counters.g_macro[2]`` to the west and
+       ``u_counters.g_macro[5]`` to the east
+   * - ``beyond_read``
+     - ``u_config.out_data[120..127]`` (53.9 to 61.1, 92.9 to 112.3) for type and
+       space, ``u_config.out_data[96..107]`` (35.9 to 39.6, 110.2 to 112.9) for
+       the register number
+     - a reduction at x 35 to 41, y 107 to 110, north of the exception RAM, and
+       the final AND at x 55 to 60, y 92 to 96
+   * - ``beyond_clear``
+     - the configuration FIFO ``u_config.u_fifo`` (x 17 to 60, y 113 to 126)
+     - x 40 to 50, y 114 to 122
+   * - insertion into ``config_data[8:0]``
+     - ``u_config.out_data[0..8]`` and the merge's drivers of RAM bits 0 to 8:
+       ``_31523_`` (58.2, 25.4) and ``_31686_`` (31.5, 20.0)
+     - bits 0, 1, 3 to 7 at x 53 to 59, y 23 to 29, east of
+       ``u_counters.g_macro[0]``; bits 2 and 8 at x 31 to 37, y 19 to 21, south of
+       the exception RAM
+
+.. list-table:: Clock leaf and scan chain of each new flip-flop
+   :header-rows: 1
+
+   * - Flip-flops
+     - Clock leaf buffer, sinks before and after
+     - Scan chain
+   * - ``beyond_count[0..4]``
+     - ``clkbuf_leaf_127_clk`` (BUFx8 at 56.3, 92.6), 15 to 20
+     - chain 9
+   * - ``beyond_count[5..7]``, ``beyond_seen``
+     - ``clkbuf_leaf_125_clk`` (BUFx8 at 61.0, 91.5), 19 to 23
+     - chain 9
+
+Delivery's leaves hold 19 sinks at the median and 29 at most, so both leaves
+stay inside the range the tree was built for. The nine flip-flops are stitched
+into chain 9 (``scan_in[9]`` to ``scan_out[9]``) between ``u_exception.last[0]``
+and ``u_exception.last[2]``, which are neighbours on that chain, in the order
+count 0 to 7 and then the flag. The chain grows from 505 to 514 flip-flops,
+under the limit of 600. Their SE pins join ``scan_en_tree_0_458``, the
+scan-enable net of ``u_exception.last[2]``, which goes from 33 to 42 loads
+against 45 on delivery's largest such net.
+
+Bench cases
+~~~~~~~~~~~
+
+The cases are listed in the engine specification, section Revision B bench
+cases. They count past 255 to saturation, check the sticky flag across reads
+and its clear, check the read path and the clear on read, make a read meet
+``beyond_window`` words at the merge under backpressure, and reset in mid-count
+with a read in the first cycle after the reset. The reference model gains the
+count and the flag, kept in the order of the exception stream.
+
+Building revision B
+-------------------
+
+Revision A's sources stay exactly as frozen. Each ECO's RTL change is a patch
+in ``eco/``, and the bench's change is a third one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/revb_lane.patch``
+     - ECO a on ``rtl/pdcp_lane_pipe.sv`` and ``rtl/pdcp_lane_release.sv``
+   * - ``eco/revb_delivery.patch``
+     - ECO b on ``rtl/pdcp_delivery.sv``, ``rtl/pdcp_delivery_config.sv`` and
+       ``rtl/pdcp_delivery_exception.sv``
+   * - ``eco/revb_bench.patch``
+     - the revision B cases, the model's flag and counter, and the scoreboard's
+       order rule for ``ooo`` bearers in ``tb/``
+   * - ``flow/eco_lane_ooo.tcl``, ``flow/eco_delivery_beyond.tcl``
+     - the ECO scripts on the routed databases
+   * - ``designs/pdcp_lane_revb.json``, ``designs/pdcp_delivery_revb.json``,
+       ``designs/pdcp_top_revb.json``
+     - the design descriptions of revision B, naming the patched copy
+   * - ``signoff/pdcp_lane_revb.toml``, ``signoff/pdcp_delivery_revb.toml``,
+       ``signoff/pdcp_top_revb.toml``
+     - the sign-off configurations of revision B
+
+``make revb-source`` copies ``rtl/`` and ``tb/`` to ``build/revb/`` and applies
+the three patches there in order, and it fails if a patch does not apply
+cleanly. The revision B design descriptions name the files of that copy, so you
+select revision B by the configuration you run, and revision A's build never
+reads the copy. ``make signoff`` runs revision A as before and then
+``make signoff-revb``, which builds the copy, runs each ECO script on revision
+A's routed database of its partition, writes the partition's views, proves the
+result equivalent to the patched RTL, assembles the top from its unchanged
+revision A database with the revision B partitions and runs the three revision
+B configurations.
+
+A patch applied to a copy was chosen over a parameter, a define or a generate
+switch in ``rtl/``, because any of those edits revision A's source text. That
+text is what synthesis reads, so a switch could change names or structure of
+the revision A netlist, and it is also what the mutant draw comes from, so it
+would move revision A's mutants and add branches to its coverage. With the copy,
+revision A's design descriptions, sources, netlists and mutant draw are those
+that passed sign-off. Revision B's draw comes from the copy. Because the draw
+follows each expression's own text, it is expected to differ from revision A's
+only in the patched expressions, whose mutants the revision B cases must catch.
+
+Each revision B configuration includes its locked limits file and adds a
+``[frozen]`` table that starts from revision A's routed DEF of that level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept unchanged
+     - Goals of its own
+   * - ``pdcp_lane``
+     - ports, pins, pin order, outline, clock tree
+     - ``cells_added`` at most 150, ``cells_moved`` at most 500
+   * - ``pdcp_delivery``
+     - ports, pins, pin order, outline, clock tree except the nine new sinks,
+       listed with their reason
+     - ``cells_added`` at most 150, ``cells_moved`` at most 500
+   * - ``pdcp_top``
+     - ports, netlist, placement, clock tree, pins, pin order, outline
+     - none beyond the limits
+
+The check's figures ``cells_added`` and ``cells_moved`` of each partition go into
+the run records.
+
+ECO scripts
+-----------
+
+Each script reads the revision A routed database of its partition and works in
+the same way as the routed-layout hold repair of revision A.
+
+1. Find the anchor registers and nets by name and pin, and stop with an error
+   if one is missing or has another cell type.
+2. Create the cells, connect them, and place each beside its anchor after
+   removing only the filler cells under it. Logic cells take names that start
+   with ``eco_revb``, and flip-flops take the names of their RTL registers
+   (``u_exception.beyond_count[0]`` and so on), so that the equivalence proof
+   matches them.
+3. Stitch new flip-flops into their chain and connect their clock to the named
+   leaf net.
+4. Legalize with detailed placement, take the wires off every touched net,
+   route those nets incrementally and fill the gaps again.
+5. Extract, repair hold in the shift mode and then in the functional mode as
+   in revision A, and write the database, DEF and netlist.
+
+Open questions
+--------------
+
+- Whether the sign-off check of ``[frozen]`` counts filler cells in
+  ``cells_added`` and ``cells_moved``. If it does, the budgets are read on the
+  logic cells, and the records say so.
+- The router's own functional ECO commands are untried here. The scripts
+  therefore use plain database edits and the incremental route that the
+  revision A hold repair already uses.
+- A flag change needs a ``BEARER_CFG`` write, which also replaces the window. A
+  flag-only register in space 0 would cost about 15 lane cells and no port, and
+  is left out unless firmware asks for it.
+- Out-of-order deliveries carry type 1, sub 0 like every other delivery. A sub
+  code of their own would cost a few cells if the packet processor needs to tell
+  them apart.
+- The clear rules of ``BEYOND_WINDOW`` (count on read, flag by a write of bit 8)
+  are the plan's choice and need firmware's agreement before the ECO is built.
