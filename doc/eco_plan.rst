@@ -87,8 +87,9 @@ new flag. A PDU of the bearer that follows the write on leg A is classified with
 the new flag and window, and a PDU on leg B is ordered against the write only by
 its arrival at the lane. A ``clk`` reset clears every flag with bearer state.
 
-The interface specification carries these rules in the ``BEARER_CFG`` table, the
-PDU actions (revision B), Steering and order, Where requests meet and Resets.
+The interface specification carries these rules in its sections Configuration
+(the ``BEARER_CFG`` table and the flush), Out-of-order delivery, revision B,
+Steering and order, Where requests meet, Resets, and Latency and rate.
 
 RTL patch
 ~~~~~~~~~
@@ -271,6 +272,8 @@ since the previous ``BEYOND_WINDOW`` response or reset, held at 255. When the
 read and a ``beyond_window`` PDU reach delivery in one cycle, the merge's order
 between them is free, and the PDU is counted in this response or in the next,
 never in both. A flag clear and an increment in one cycle leave the flag set.
+The interface specification carries these rules in its sections Beyond-window
+count, revision B, Where requests meet and Resets.
 
 RTL patch
 ~~~~~~~~~

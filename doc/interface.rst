@@ -352,11 +352,14 @@ word enters that queue.
      - 0
      - read as 0
 
-A read returns the register in its read response and restarts ``count`` from 0
-as the response enters the exception queue. The response therefore counts
-exactly the ``beyond_window`` words that lie ahead of it on the exception stream
-since the previous ``BEYOND_WINDOW`` response or the last ``clk`` reset, held at
-255. A write with bit 8 clear, and every bit of a write other than bit 8, has no
+A read of ``BEYOND_WINDOW`` on leg A gives one read response (type 4, ``sub`` 3,
+``reg`` 0 and the read's ``bearer``) on the exception stream. It travels through
+delivery's configuration path, in order with the other words of that path. The
+response carries the register, and ``count`` restarts from 0 as the response
+enters the exception queue. The response therefore counts exactly the
+``beyond_window`` words that lie ahead of it on the exception stream since the
+previous ``BEYOND_WINDOW`` response or the last ``clk`` reset, held at 255. A
+write with bit 8 clear, and every bit of a write other than bit 8, has no
 effect. ``seen`` is cleared when delivery takes the write from its configuration
 queue, and every ``beyond_window`` word that enters the exception queue in that
 cycle or later sets it again.
