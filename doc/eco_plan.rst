@@ -126,9 +126,10 @@ Netlist change, cells and flops
 The lane is one design placed four times, so the ECO is made once on its
 database and all four instances take it.
 
-Synthesis shares the selects of the event fields across bits. The handle bits
-of ``u_pipe.ev_data`` are OAI21 cells with one common select net, and the COUNT
-bits AO32 cells with three. The ECO gates these few select nets with the new
+Synthesis shares the selects of the event fields across bits. In
+``u_pipe.ev_data`` 18 of the 32 handle bits are OAI21 cells on one select net,
+the nine bearer bits NOR2 cells on one net, and the 32 COUNT bits AO32 and AO33
+cells on about eight shared nets. The ECO gates these select nets with the new
 term rather than each bit.
 
 .. list-table:: ECO a in ``pdcp_lane``
@@ -142,7 +143,7 @@ term rather than each bit.
      - 1
    * - selects of the destination bit, type bit 124, bearer, COUNT and handle
        fields of ``u_pipe.ev_data``
-     - 5 to 15
+     - 10 to 20
    * - flag of the walked context, 24 AND-OR terms of ``walk_sel`` and
        ``ctx_ooo``
      - 11
@@ -154,7 +155,7 @@ term rather than each bit.
    * - hold and setup repair after the ECO route
      - 0 to 10
    * - **total, expected**
-     - **21 to 45, no flip-flop**
+     - **26 to 50, no flip-flop**
 
 If a field turns out to have no shared select, its bits are gated one by one at
 their D pins. The fields that a park leaves at zero hold 75 bits, so the worst
