@@ -327,13 +327,14 @@ Netlist change, cells and flops
      - 9 to 10
    * - flag set and clear
      - 2
-   * - repeaters on the ten 65 um nets from the counter to the insertion
-     - 0 to 10
+   * - repeaters on the ten nets of 65 to 100 um from the counter to the
+       insertion, which pass the exception RAM
+     - 2 to 12
    * - hold buffers on the new scan links in shift mode, and repair in
        functional mode
      - 2 to 12
    * - **total**
-     - **57 to 87, 9 of them flip-flops**
+     - **59 to 89, 9 of them flip-flops**
 
 Legalization is expected to move fewer than 300 cells. The top gains no cell.
 
@@ -368,11 +369,11 @@ at x = 43.2 and from x = 75.6 um.
      - the configuration FIFO ``u_config.u_fifo`` (x 17 to 60, y 113 to 126)
      - x 40 to 50, y 114 to 122
    * - insertion into ``config_data[8:0]``
-     - ``u_config.out_data[0..8]`` and the merge's drivers of RAM bits 0 to 8:
-       ``_31523_`` (58.2, 25.4) and ``_31686_`` (31.5, 20.0)
-     - bits 0, 1, 3 to 7 at x 53 to 59, y 23 to 29, east of
-       ``u_counters.g_macro[0]``; bits 2 and 8 at x 31 to 37, y 19 to 21, south of
-       the exception RAM
+     - the merge's drivers of RAM write data bits 0 to 8, for example ``_31524_``
+       (56.2, 25.4) for bit 0 and ``_31686_`` (31.5, 20.0) for bit 8
+     - bits 0, 1 and 5 at x 53 to 57, y 18 to 26, east of
+       ``u_counters.g_macro[0]``; bits 2 to 4 and 6 to 8 at x 30 to 36, y 16 to
+       21, south of the exception RAM
 
 .. list-table:: Clock leaf and scan chain of each new flip-flop
    :header-rows: 1
