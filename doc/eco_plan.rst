@@ -444,7 +444,8 @@ reads the copy. ``make signoff`` runs revision A as before and then
 A's routed database of its partition, writes the partition's views, proves the
 result equivalent to the patched RTL, assembles the top from its unchanged
 revision A database with the revision B partitions and runs the three revision
-B configurations.
+B configurations. CI builds the copy as well and runs the lock, design and bench
+checks of the revision B top configuration after those of revision A.
 
 A patch applied to a copy was chosen over a parameter, a define or a generate
 switch in ``rtl/``, because any of those edits revision A's source text. That
