@@ -5,9 +5,14 @@ The plan was reviewed before any design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it by reading and arithmetic. A second review of the plan followed, in the same
 way, and the lane's timer stage, which changed the plan after the first RTL,
-had a review of its own (DR-18). Each finding below was fixed in the plan and the specification, and each
-names the bench run or flow run that covers it. The state gives the result of
-that run on the design as it stands, as recorded in the run records.
+had a review of its own (DR-18). The revision B ECO plan was reviewed in the
+same way by a reviewer who had only the requirements, the specification and
+that plan (DR-19 to DR-28). Each of its findings was checked against the
+revision A RTL and the routed partitions. Where a finding is not a fault, the
+table gives the reason from the RTL or the routed lane. Every fault was fixed in
+the plan and the specification, and each finding names the bench run or flow
+run that covers it. The state gives the result of that run on the design as it
+stands, as recorded in the run records. The revision B bench is not built yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -122,9 +127,12 @@ that run on the design as it stands, as recorded in the run records.
      - In revision B a PDU delivered out of order sets its bit, and a later drain
        released the stale handle left in its slot.
      - high
-     - Revision A copies the ``ooo`` flag into the context table and brings it to the
-       engine's release select.
-     - revision B bench, after the ECO
+     - Revision A copies the ``ooo`` flag into the context table. The review of the
+       revision B plan found that the register loading it at the engine's release
+       select has no load in revision A, so synthesis removed it and the routed lane
+       has none. ECO a reads the walked context's flag from ``ctx_ooo`` through the
+       engine's one-hot ``walk_sel`` instead, with no new flip-flop.
+     - revision B bench ``window``, clear without a release
      - not built; revision B
    * - DR-15
      - A bearer found no free context for longer than half its SN space, and its HFN
@@ -160,3 +168,111 @@ that run on the design as it stands, as recorded in the run records.
        run is capped at RP + 128, so RX_DELIV becomes 129.
      - bench ``window``; pipeline model
      - passes; not a fault
+   * - DR-19
+     - A ``BEARER_CFG`` write changes ``ooo`` on a bearer without a context, and a PDU
+       of that bearer follows it at once. Read from the plan, the park's event took
+       the flag from a bearer-state read made before the write, and the engine took
+       it from the context table, so the PDU could park with no event or leave twice.
+     - high
+     - None needed in the logic. The update stage's state is the register
+       ``u_pipe.s6_state``, loaded with the writes of the three ops ahead forwarded
+       in, so the PDU sees the new flag at every distance. Allocation copies that
+       same bit (``upd_ooo``) into ``ctx_ooo``, and nothing changes it while the
+       context is owned. The plan now names this one source for both users.
+     - revision B bench ``config``, flag write then PDU; revision B pipeline model
+     - not a fault; not built
+   * - DR-20
+     - An ``ooo`` park that is held and taken again, an ``ooo`` park behind an op held
+       by a full output queue, and an engine event that waits for output room. A
+       term added at the D pin of a register that holds through a feedback mux would
+       bypass the hold.
+     - medium
+     - None needed. In the routed lane ``u_pipe.park_valid``, ``u_pipe.ev_valid`` and
+       ``u_release.ev_valid`` have no enable, and ``u_pipe.ev_data`` takes the action
+       clock gate. The park's D net is already low for a held or squashed op, cycle 7
+       never holds, and ``u_release.ev_valid`` loads ``release_now`` every cycle, so
+       its D pin is the engine's load condition.
+     - revision B bench ``review``, replayed ``ooo`` park and ``ooo`` park behind a
+       full output queue
+     - not a fault; not built
+   * - DR-21
+     - Swapped pairs of an ``ooo`` bearer at one PDU a cycle. The engine's silent walk
+       still read every handle word and waited for it. The reviewer also read the
+       walk as taking an output slot for each mark.
+     - medium
+     - The output slot is not a fault, because the gated ``ev_valid`` is the engine's
+       only way into the output queue. The handle reads were. ECO a ORs the walked
+       context's flag into the engine's handle-ready term, so an ``ooo`` walk reads
+       no handle word and clears one mark a cycle.
+     - revision B bench ``review``, rate of ``ooo`` swapped pairs
+     - not built; revision B
+   * - DR-22
+     - Bearer 9 duplicated on both legs. Firmware reads RX_DELIV = 500, PDUs 500 to
+       509 are delivered, and a write that sets ``ooo`` with RX_DELIV = 500 puts the
+       window back, so the leg-B copies of 505 to 509 are delivered again.
+     - medium
+     - The interface states a procedure for a flag change, which writes RX_DELIV =
+       RX_NEXT once every handle of the stopped bearer is back. A flag-only write was
+       not taken, because for a bearer that owns a context it needs the flush to
+       write the window back to bearer state, which revision A's flush does not do.
+     - revision B bench ``config``, flag change by the procedure
+     - not built; revision B
+   * - DR-23
+     - A read of ``BEYOND_WINDOW`` and then a write that clears ``seen``, while the
+       merge serves the lanes or ``exc_ready`` is low. The write left delivery's
+       configuration queue before the read's response entered the exception queue,
+       so the response showed ``seen`` = 0.
+     - low
+     - Delivery takes a clearing write from its configuration queue only when no
+       earlier response waits there.
+     - revision B bench ``backpressure``, read then clear
+     - not built; revision B
+   * - DR-24
+     - With ``exc_ready`` low, ``beyond_window`` words wait in the lanes only after
+       the 256-entry exception queue is full. Filled with such words, at least 256
+       precede the first response, which reads 255 against the count expected.
+     - low
+     - The case fills the queue with PDUs of a disabled bearer first and expects each
+       count held at 255.
+     - revision B bench ``backpressure``, read and increment at the merge
+     - not built; revision B
+   * - DR-25
+     - Two PDUs of an ``ooo`` bearer on one leg, delivered in the wrong order, passed
+       a scoreboard that checked each COUNT once in any order.
+     - low
+     - The scoreboard checks the deliveries of an ``ooo`` bearer in the order of each
+       leg.
+     - revision B bench, every run
+     - not built; revision B
+   * - DR-26
+     - A PDU on leg B meets a write that changes ``ooo``. The documents gave three
+       different rules for the flag it takes.
+     - low
+     - One rule in lane order: a PDU takes the flag and window of the last
+       ``BEARER_CFG`` write of its bearer that its lane took before it.
+     - revision B bench ``config``, flag changed mid-traffic
+     - not built; revision B
+   * - DR-27
+     - Items of the ECO plan left open or wrong: filler in the ``[frozen]`` figures,
+       where the ECO writes its databases, the Vt of new cells, the pipeline model
+       change outside ``eco/``, delivery's chain named by its own index, no read
+       between the clear of ``seen`` and the next PDU, and no timing estimate of the
+       new paths.
+     - low
+     - The check counts only cells with signal pins, so filler is in neither figure.
+       The ECOs write only under ``build/revb/``, new cells are RVT (LVT where timing
+       needs it), the model change is ``eco/revb_model.patch``, the chain is the
+       top's ``scan_in[97]``, the case reads after the clear, and the plan gives the
+       timing of each new path.
+     - revision B sign-off, not yet run; revision B bench ``window``, sticky flag
+     - not built; revision B
+   * - DR-28
+     - Firmware could not tell revision B from revision A, and the count's scope, the
+       marking of out-of-order deliveries and the way to change the flag were not
+       stated.
+     - low
+     - ``BEYOND_WINDOW`` bit 9 reads 1 in revision B. The count is global and counts
+       only words of reason ``beyond_window``. Out-of-order deliveries are type 1,
+       sub 0, with no mark. The flag changes by the procedure of DR-22.
+     - revision B bench ``config``, read path
+     - not built; revision B
