@@ -131,7 +131,8 @@ reserved: the engine ignores them on input and drives them low on output.
      - Meaning
    * - 1
      - 0
-     - delivery in COUNT order: ``bearer``, ``count`` (COUNT), ``handle``
+     - delivery: ``bearer``, ``count`` (COUNT), ``handle``; in COUNT order, except for
+       a bearer with ``ooo`` set in revision B
    * - 2
      - 1
      - discard, stale (COUNT below RX_DELIV)
@@ -328,7 +329,11 @@ Beyond-window count, revision B
 In revision B ``BEYOND_WINDOW`` counts the PDUs that the engine sends to the
 slow path with reason ``beyond_window``, over all bearers and lanes. Delivery
 keeps it at the entry of its exception queue, so a PDU counts when its slow-path
-word enters that queue.
+word enters that queue. Only words of that reason count. A PDU beyond the window
+that leaves with reason ``no_context``, ``recovery`` or ``disabled`` is not
+counted, and neither is a PDU held during a drain that is then classified inside
+the window. Bit 9 reads 1 in revision B and 0 in revision A, so a read of this
+register tells you which revision you have.
 
 .. list-table:: ``BEYOND_WINDOW`` (space 3, reg 0), revision B
    :header-rows: 1
@@ -347,7 +352,11 @@ word enters that queue.
      - 0
      - sticky, set by every ``beyond_window`` word; cleared by a write of this
        register with bit 8 set, and not by a read
-   * - [63:9]
+   * - [9]
+     - ``revision``
+     - 1
+     - read-only, always 1 in revision B
+   * - [63:10]
      - reserved
      - 0
      - read as 0
@@ -362,7 +371,10 @@ previous ``BEYOND_WINDOW`` response or the last ``clk`` reset, held at 255. A
 write with bit 8 clear, and every bit of a write other than bit 8, has no
 effect. ``seen`` is cleared when delivery takes the write from its configuration
 queue, and every ``beyond_window`` word that enters the exception queue in that
-cycle or later sets it again.
+cycle or later sets it again. Delivery takes such a write only when no earlier
+read response of its configuration path still waits to enter the exception
+queue, so a read ahead of the write always returns ``seen`` from before the
+clear.
 
 Receive procedure
 -----------------
@@ -455,11 +467,15 @@ The slot, RX_NEXT, RX_DELIV, RX_REORD and the timer follow exactly the rules of
 a park, and the PDU takes a reorder context as a park does, including
 ``no_context`` and recovery. The slot set by such a PDU holds no handle that is
 still owed. When RX_DELIV moves over it, at a gap fill or an expiry, the release
-engine clears the slot and delivers nothing for it, and where the PDU actions
-wait for the engine to release a slot, they wait for this clear. A copy of the
-COUNT that arrives before RX_DELIV has passed it is discarded as a duplicate,
-and one that arrives later as stale. Every handle therefore still leaves the
-engine exactly once.
+engine clears the slot and delivers nothing for it, one slot a cycle and without
+reading the handle store, and where the PDU actions wait for the engine to
+release a slot, they wait for this clear. A copy of the COUNT that arrives before
+RX_DELIV has passed it is discarded as a duplicate, and one that arrives later as
+stale. Every handle therefore still leaves the engine exactly once.
+
+A delivery at once is type 1, sub 0, like every other delivery, and carries no
+mark of its own. The packet processor tells these deliveries apart by the
+bearer's flag, if it needs to.
 
 A bearer's flag changes only through a write of ``BEARER_CFG``. The lane copies
 the flag into the bearer's reorder context when the bearer takes one, and a
@@ -467,8 +483,24 @@ write to a bearer that owns a context is the flush described under
 Configuration, so one context never holds slots of both kinds. A write that
 finds parked handles (old flag clear) delivers them in COUNT order before the
 new flag applies, a write that finds a running timer stops it, and the write
-then sets the window and the new flag. After a ``clk`` reset every bearer's flag
-is clear.
+then sets the window and the new flag. A PDU takes the flag and the window of
+the last ``BEARER_CFG`` write of its bearer that its lane took before it. After
+a ``clk`` reset every bearer's flag is clear.
+
+Because the write also sets the window, a write that carries an RX_DELIV read
+earlier can move the window back under traffic, and a late copy of a COUNT
+delivered in between is then delivered again. Change the flag of a bearer that
+carries traffic as follows.
+
+1. Stop sending PDUs of the bearer on both legs.
+2. Wait until the engine has returned the handle of every PDU of the bearer
+   that you sent. Parked handles return at the latest when t-Reordering
+   expires.
+3. Read ``BEARER_WINDOW`` and write ``BEARER_CFG`` with the new flag, the
+   bearer's other fields and ``rx_deliv`` equal to the RX_NEXT just read.
+4. Send PDUs of the bearer again.
+
+Every later copy of a COUNT below that RX_NEXT is then discarded as stale.
 
 Timer resolution
 ----------------
@@ -548,9 +580,9 @@ Where requests meet
    * - exception queue read and write
      - first in, first out; an entry written into an empty queue can leave in the next cycle
    * - ``BEARER_CFG`` write that changes ``ooo`` and PDU of that bearer (revision B)
-     - a PDU ahead of the write on leg A is classified with the old flag, a PDU behind it with the
-       new flag and window, also when it is the next word; a PDU on leg B takes the flag in force
-       when it reaches the lane
+     - the PDU takes the flag and window of the last write of its bearer that the lane took
+       before it; on leg A that is every write ahead of it, also when the PDU is the next word,
+       and between a leg-B PDU and the write the lane's order is free
    * - PDU delivered out of order and the engine's clear of its slot (revision B)
      - a copy of the COUNT that the update stage takes before RX_DELIV has passed it is a
        duplicate, and a later one is stale, whether or not the engine has cleared the slot yet;
@@ -561,6 +593,9 @@ Where requests meet
        response or in the next, never in both
    * - write clearing ``seen`` and ``beyond_window`` PDU in one cycle (revision B)
      - ``seen`` stays set
+   * - ``BEYOND_WINDOW`` read and a later write clearing ``seen`` (revision B)
+     - the read's response returns ``seen`` from before the clear, also while it waits for the
+       exception queue
 
 Stalls
 ------
@@ -604,8 +639,8 @@ these reasons:
 
 In-order traffic on bearers that own no context meets none of these, so a lane
 takes one descriptor per cycle. A lane also takes one descriptor per cycle for
-swapped pairs on one bearer and for a split bearer whose legs interleave parks
-and gap fills. A bitmap write that loses to the release engine waits one cycle
+swapped pairs on one bearer, with or without ``ooo`` in revision B, and for a
+split bearer whose legs interleave parks and gap fills. A bitmap write that loses to the release engine waits one cycle
 in a deferred write and costs no input cycle.
 
 Delivery's exception queue gives one word per cycle while ``exc_ready`` is

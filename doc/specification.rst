@@ -411,7 +411,7 @@ the same in both revisions.
    * - ``pdcp_lane``
      - a
      - the event select of the update stage (cycle 6) for a park of an ``ooo``
-       bearer, and the release engine's event
+       bearer, and the release engine's event and handle wait
    * - ``pdcp_delivery``
      - b
      - the exception merge, which counts and answers, and the configuration
@@ -431,18 +431,26 @@ flag of the walked context through the engine's one-hot walk select instead.
 In the lane, ECO a changes only which event the update stage emits for a park
 of an ``ooo`` bearer. The park itself, the bitmap, RX_NEXT and the timer event
 are those of revision A, so the one-cycle window loop and the timer stage are
-unchanged. Every mark in an ``ooo`` context belongs to a PDU that was delivered
-at arrival, because a context's flag is fixed from its allocation to its free
-(the flag changes only by a ``BEARER_CFG`` write, which flushes an owned context
-first). The release engine walks such marks as in revision A, waiting for the
-handle word and for output room, and clears each without an event. The handles
-that these PDUs leave in the handle store are never released.
+unchanged. The update stage takes the flag from its registered bearer state
+(``u_pipe.s6_state``), which holds the writes of the three ops ahead forwarded
+in, so a PDU right behind a ``BEARER_CFG`` write sees the new flag. Allocation
+copies that same bit into the context table, and the engine reads the copy, so
+both users have one source. Every mark in an ``ooo`` context belongs to a PDU
+that was delivered at arrival, because a context's flag is fixed from its
+allocation to its free (the flag changes only by a ``BEARER_CFG`` write, which
+flushes an owned context first). The release engine walks such marks one a
+cycle, reads no handle word for them and clears each without an event. It
+still waits for room in the output queue, but that wait stops the lane's input
+for the same reason anyway. The handles that these PDUs leave in the handle
+store are never released.
 
 In delivery, ECO b counts at the exception merge, which takes one word a cycle
 from the four lanes and the configuration port. A ``beyond_window`` word
 increments the count as it is merged, and the read response of
-``BEYOND_WINDOW`` takes the count and the flag into its data as it is merged, so
-a read and an increment never act in one cycle.
+``BEYOND_WINDOW`` takes the count, the flag and the revision bit into its data
+as it is merged, so a read and an increment never act in one cycle. The
+configuration decoder takes a write that clears the flag only when no earlier
+response waits in its output register, so the clear can't overtake a read.
 
 Revision B bench cases
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,8 +460,9 @@ added to the runs named. Every revision A case still runs on revision B and
 takes its expected outputs from the revision B model. The case of the
 ``config`` run that sets ``ooo`` on bearer 20 therefore expects its two early
 PDUs at once, and its write of all ones to ``BEYOND_WINDOW`` clears ``seen``.
-The reference model takes the ``ooo`` flag and the counter, and the
-scoreboard checks each COUNT of an ``ooo`` bearer once, in any order.
+The reference model takes the ``ooo`` flag and the counter. The scoreboard
+checks each COUNT of an ``ooo`` bearer once, and the deliveries of the PDUs that
+one leg carried in that leg's order, which is the lane's order for them.
 
 .. list-table:: Revision B bench cases
    :header-rows: 1
@@ -495,7 +504,35 @@ scoreboard checks each COUNT of an ``ooo`` bearer once, in any order.
        model predicts for the new window;
        a second write clears ``ooo`` on a bearer with marks: nothing is delivered
        by its flush, and later parks wait for their gap; a PDU of the bearer on
-       leg B in the write's cycle may take either flag
+       leg B in the write's cycle must match the model with the lane taking it
+       either before or after the write
+   * - flag write then PDU
+     - ``config``
+     - on a bearer without a context, a write that sets ``ooo`` and later one
+       that clears it, each followed on leg A, 0, 1, 2 and 3 cycles later, by a
+       PDU two COUNTs above the written RX_DELIV: under the set flag the PDU is
+       delivered at once, under the clear flag it parks, and the gap fill
+       delivers nothing twice
+   * - flag change by the procedure
+     - ``config``
+     - a bearer duplicated on both legs changes ``ooo`` by the procedure of the
+       interface specification; the late leg-B copies below the written
+       RX_DELIV are stale discards, and every handle leaves once
+   * - replayed park
+     - ``review``
+     - two ``ooo`` bearers park into two bitmap words other than the one the
+       engine is clearing, within two cycles; the second park is taken again,
+       and each PDU is delivered exactly once
+   * - park behind a full output queue
+     - ``backpressure``
+     - with ``egr_0_ready`` low until the lane's output queue is full, a park of
+       an ``ooo`` bearer follows a park of a bearer without the flag; after
+       ``egr_0_ready`` rises the ``ooo`` PDU is delivered once, and the other is
+       delivered only at its gap fill
+   * - rate of swapped pairs
+     - ``review``
+     - swapped pairs of an ``ooo`` bearer at one PDU a cycle; the lane's rate is
+       at least that of the same pairs without the flag
    * - reset in mid-traffic, access after it
      - ``resets``
      - ``rst_n`` while ``ooo`` bearers hold marks and events are in flight;
@@ -513,19 +550,27 @@ scoreboard checks each COUNT of an ``ooo`` bearer once, in any order.
    * - sticky flag and clear on read
      - ``window``
      - a second read returns ``count`` = 0 and ``seen`` = 1; a write with bit 8
-       clear changes nothing; a write with bit 8 set clears ``seen``; one more
-       ``beyond_window`` PDU reads back as ``count`` = 1, ``seen`` = 1
+       clear changes nothing; a write with bit 8 set, then a read, returns
+       ``count`` = 0 and ``seen`` = 0; one more ``beyond_window`` PDU reads back
+       as ``count`` = 1, ``seen`` = 1
    * - read path
      - ``config``
-     - the response is type 4, space 3, reg 0 with the read's bearer, bits 63 to 9
-       are 0, and a read of space 3, reg 1 returns 0
+     - the response is type 4, space 3, reg 0 with the read's bearer, bit 9 is 1,
+       bits 63 to 10 are 0, and a read of space 3, reg 1 returns 0
    * - read and increment at the merge
      - ``backpressure``
-     - with ``exc_ready`` low, ``beyond_window`` words wait in all four lanes while
+     - with ``exc_ready`` low, PDUs of a disabled bearer first fill the exception
+       queue, and then ``beyond_window`` words wait in all four lanes while
        reads of ``BEYOND_WINDOW`` are issued at eight cycle offsets; after
-       ``exc_ready`` rises, each response's ``count`` equals the
+       ``exc_ready`` rises, each response's ``count`` equals the number of
        ``beyond_window`` words between it and the previous response on the
-       exception stream
+       exception stream, held at 255
+   * - read then clear
+     - ``backpressure``
+     - with ``exc_ready`` low and ``seen`` set, a read of ``BEYOND_WINDOW`` is
+       followed at once by a write with bit 8 set; the read's response shows
+       ``seen`` = 1, and a read after the write, with no ``beyond_window`` PDU
+       in between, shows ``seen`` = 0
    * - flag clear and increment
      - ``backpressure``
      - a clearing write is swept across a ``beyond_window`` PDU over eight cycle
