@@ -202,8 +202,8 @@ stands, as recorded in the run records. The revision B bench is not built yet.
      - medium
      - The output slot is not a fault, because the gated ``ev_valid`` is the engine's
        only way into the output queue. The handle reads were. ECO a ORs the walked
-       context's flag into the engine's handle-ready term, so an ``ooo`` walk reads
-       no handle word and clears one mark a cycle.
+       context's flag into the engine's term for a handle word and output room, so
+       an ``ooo`` walk reads no handle word and clears one mark a cycle.
      - revision B bench ``review``, rate of ``ooo`` swapped pairs
      - not built; revision B
    * - DR-22

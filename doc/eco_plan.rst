@@ -64,7 +64,7 @@ Revision A facts that shape the plan
        ``u_release.ev_valid`` gates exactly the load of ``release_now``.
    * - Setup slack at the slow corner is 206 ps at ``u_pipe.ev_valid``, 342 ps at
        ``u_pipe.park_valid``, 431 ps at ``u_release.ev_valid`` and 173 ps on the
-       paths through the engine's handle-ready term. The worst slack at
+       paths through the engine's term for a handle word and output room. The worst slack at
        ``u_pipe.ev_data`` is 148 ps on the handle bits, 152 ps on COUNT, 187 ps on
        the bearer and 239 to 358 ps on destination, type and sub. The lane's worst
        path, 27.4 ps, ends in the timer stage (``u_pipe.t_reord_off``), which
@@ -141,16 +141,15 @@ The patch ``eco/revb_lane.patch`` changes two files of the lane.
        ``ooo = |(walk_sel & ctx_ooo)``, the flag of the walked context.
        ``ev_valid`` loads ``release_now && !ooo``. In the walk, a set bit asks for
        a handle word only when ``ooo`` is clear, and ``release_now`` needs
-       ``hw_ok || hd_ok || ooo``, so an ``ooo`` walk clears one mark a cycle with
-       no handle read. The bit clears, RP, the parked count and the wait for
-       ``out_ok`` behave as in revision A.
+       ``ooo`` or, as in revision A, a handle word and ``out_ok``. An ``ooo`` walk
+       therefore clears one mark a cycle with no handle read and no output room.
+       The bit clears, RP and the parked count behave as in revision A.
 
 Reading the flag through ``walk_sel`` gives the same value as the removed
 register whenever ``release_now`` can be high, because the walked context is
 owned and its flag can't change, and ``walk_sel`` changes only when the engine
-is idle. It saves the flip-flop, its clock sink and a chain insertion. The wait
-for ``out_ok`` stays, because it is low only while the same term stops the
-lane's input.
+is idle. It saves the flip-flop, its clock sink and a chain insertion. An
+``ooo`` walk needs no output room, because it emits no event.
 
 Netlist change, cells and flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,12 +184,12 @@ term rather than each bit.
    * - gate of the D net of ``u_release.ev_valid`` (``_076098_``, reset AND
        ``release_now``) with the inverted flag
      - 1 to 2
-   * - OR of the flag into the engine's handle-ready net ``_016441_`` (from
-       ``_049884_``), which feeds ``release_now`` (``_049885_``) and, through
-       ``_056918_``, the handle request
+   * - OR of the flag into ``_016441_`` (from ``_049884_``), the engine's term
+       for a handle word and output room, which feeds ``release_now``
+       (``_049885_``) and, through ``_056918_``, the handle request
      - 1
    * - repeaters on the flag's nets to the engine's event gate (45 um) and to
-       the handle-ready OR (75 um), and on the field selects
+       the OR into ``_016441_`` (75 um), and on the field selects
      - 3 to 8
    * - hold and setup repair after the ECO route
      - 0 to 10
@@ -271,7 +270,7 @@ at 1,132 ps, and the handle bits of ``ev_data`` need their data by about
    * - existing paths to ``u_pipe.ev_valid``
      - 206 ps
      - 170 ps
-   * - paths through the handle-ready term to ``release_now`` and
+   * - paths through ``_016441_`` to ``release_now`` and
        ``u_release.word_bits``
      - 173 ps
      - 140 ps
@@ -283,7 +282,7 @@ at 1,132 ps, and the handle bits of ``ev_data`` need their data by about
      - 140 ps
 
 The walk flag comes from registers through four levels and two repeaters, and
-settles at about 660 ps on the same scale, well ahead of the handle-ready term.
+settles at about 660 ps on the same scale, well ahead of ``_016441_``.
 The lane's worst path, in the timer stage, is not touched. The ECO script times
 the routed result, and sign-off of revision B decides.
 
@@ -316,7 +315,7 @@ the south-west from y = 2 to 86 um.
      - ``u_release.ev_valid`` (145.7, 98.3) and its D driver ``_076098_``
        (144.1, 98.3)
      - x 143 to 147, y 97 to 100
-   * - OR into the handle-ready net
+   * - OR into ``_016441_``
      - ``_049884_`` (119.4, 96.4), ``_049885_`` (119.1, 95.3) and ``_056918_``
        (119.6, 95.3)
      - x 117 to 122, y 93 to 98

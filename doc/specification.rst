@@ -439,9 +439,8 @@ both users have one source. Every mark in an ``ooo`` context belongs to a PDU
 that was delivered at arrival, because a context's flag is fixed from its
 allocation to its free (the flag changes only by a ``BEARER_CFG`` write, which
 flushes an owned context first). The release engine walks such marks one a
-cycle, reads no handle word for them and clears each without an event. It
-still waits for room in the output queue, but that wait stops the lane's input
-for the same reason anyway. The handles that these PDUs leave in the handle
+cycle, reads no handle word for them, needs no output room and clears each
+without an event. The handles that these PDUs leave in the handle
 store are never released.
 
 In delivery, ECO b counts at the exception merge, which takes one word a cycle
