@@ -494,10 +494,11 @@ carries traffic as follows.
 
 1. Stop sending PDUs of the bearer on both legs.
 2. Wait until the engine has returned the handle of every PDU of the bearer
-   that you sent. Parked handles return at the latest when t-Reordering
-   expires.
-3. Read ``BEARER_WINDOW`` and write ``BEARER_CFG`` with the new flag, the
-   bearer's other fields and ``rx_deliv`` equal to the RX_NEXT just read.
+   that you sent. Parked handles return through t-Reordering, at most two of
+   its durations and two timer units after the stop.
+3. Read ``BEARER_CFG`` and ``BEARER_WINDOW``, and write ``BEARER_CFG`` with the
+   fields you read, the new flag and ``rx_deliv`` equal to the RX_NEXT just
+   read.
 4. Send PDUs of the bearer again.
 
 Every later copy of a COUNT below that RX_NEXT is then discarded as stale.
@@ -640,8 +641,9 @@ these reasons:
 In-order traffic on bearers that own no context meets none of these, so a lane
 takes one descriptor per cycle. A lane also takes one descriptor per cycle for
 swapped pairs on one bearer, with or without ``ooo`` in revision B, and for a
-split bearer whose legs interleave parks and gap fills. A bitmap write that loses to the release engine waits one cycle
-in a deferred write and costs no input cycle.
+split bearer whose legs interleave parks and gap fills. A bitmap write that
+loses to the release engine waits one cycle in a deferred write and costs no
+input cycle.
 
 Delivery's exception queue gives one word per cycle while ``exc_ready`` is
 high, until it is empty. Neither delivery's merge of the lanes onto an egress
