@@ -566,8 +566,8 @@ one leg carried in that leg's order, which is the lane's order for them.
        exception stream, held at 255
    * - read then clear
      - ``backpressure``
-     - with ``exc_ready`` low and ``seen`` set, a read of ``BEYOND_WINDOW`` is
-       followed at once by a write with bit 8 set; the read's response shows
+     - with ``exc_ready`` low, the exception queue full and ``seen`` set, a read
+       of ``BEYOND_WINDOW`` is followed at once by a write with bit 8 set; the read's response shows
        ``seen`` = 1, and a read after the write, with no ``beyond_window`` PDU
        in between, shows ``seen`` = 0
    * - flag clear and increment
