@@ -197,8 +197,8 @@ stands, as recorded in the run records. The revision B bench is not built yet.
      - not a fault; not built
    * - DR-21
      - Swapped pairs of an ``ooo`` bearer at one PDU a cycle. The engine's silent walk
-       still read every handle word and waited for it. The reviewer also read the
-       walk as taking an output slot for each mark.
+       still read every handle word and waited for it. Read from the plan, the walk
+       also took an output slot for each mark.
      - medium
      - The output slot is not a fault, because the gated ``ev_valid`` is the engine's
        only way into the output queue. The handle reads were. ECO a ORs the walked
