@@ -6,6 +6,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include tools/checks.mk
 -include tools/owncheck.mk
+-include tools/mutant_proof.mk
 
 # Judge the lane on its placement once the layout flow is present
 ifneq ($(wildcard tools/pnr.mk),)
