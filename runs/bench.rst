@@ -69,7 +69,7 @@ equivalent and replaced) and 15 of 20 in control logic.
        the tick period is unchanged (worked out by hand)
    * - 90
      - lane 0 entry 6 ignores a flush flag set with its update
-     - not analysed
+     - caught later by a flush with parked handles in the contexts run
    * - 91
      - reset value of delivery's arm arbiter pointer
      - changes only which lane's arm is written first
@@ -79,10 +79,10 @@ equivalent and replaced) and 15 of 20 in control logic.
        context read outside the forwarded cases; no port sequence was found
    * - 109
      - lane 1 generation counter's low bit stuck on an arm
-     - not analysed
+     - analysed later, under Answers to the survivors
 
 Mutant 90 is now caught by a flush with parked handles in the contexts run.
-Mutant 109 survives, as the next section describes for the lane's draw.
+Mutant 109 survives; the last section gives what is known of it.
 
 Bench runs added for the whole sign-off runs
 --------------------------------------------
@@ -122,15 +122,43 @@ added to the existing runs, each from the interface specification.
      - three lane-0 contexts park into the bitmap word that the release
        engine is clearing behind a drain of 127 handles, and a later COUNT in
        each cleared slot is delivered (added at commit 17f1556)
+
+Checks added against the survivors of the runs at commit e02adc6 and the
+expiry lateness:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
    * - ``contexts``
      - all 96 timers due in one unit, each expiry walking 127 holes before
        its delivery, and every delivery within the expiry lateness of the
        interface specification's Timer resolution, 3,575 cycles after the
-       tick at which ``now`` reaches its due value (3,440 at most in the run)
+       tick at which ``now`` reaches its due value (3,423 at most in the run)
+   * - ``contexts``
+     - a flush of lane 0 taken between two drains hands over to the second
+       drain within 10 cycles, the pipeline's present timing
+   * - ``contexts``
+     - an in-order PDU right behind parks into three words of one handle
+       bank leaves within the stated 12 cycles
+   * - ``backpressure``
+     - an expiry that overtakes 40 gap fills queued behind a blocked
+       ``egr_0`` still releases its parked COUNT soon after ``egr_0`` flows;
+       the case fails when no fill waits behind the expiry
+   * - ``latency``
+     - in-order PDUs behind swapped pairs whose stops meet their arms in
+       delivery keep one word a cycle and the 12-cycle latency
+   * - ``resets``
+     - a zero-length timer takes as long to its release after each of two
+       core resets
+   * - ``reorder``
+     - 24 lane-1 timers due at one tick, each walk passing one hole, start
+       their releases within 300 cycles of one another (231 in the run), a
+       bound of the design's own
 
-The lane's twelve runs took 11.8 s of wall time together at commit 17f1556,
-on a loaded machine. The bench also passes from random and all-ones start
-states, which the gate-level runs use.
+Several of these checks hold the pipeline's present timing, which the
+interface does not state, and will need new figures if the pipeline changes.
 
 .. list-table:: Mutants of the whole runs at commit e02adc6 (bars 26 of 30, 14 of 20)
    :header-rows: 1
@@ -153,88 +181,119 @@ states, which the gate-level runs use.
      - 1, 7, 20; 91, 94, 101, the same changes as mutants 1, 6, 19, 91, 94
        and 101 of the earlier draw in the table above
 
-The lane's mutant 19, a reset value of the t-Reordering register, was proved
-equivalent in the run at a9b4a94. In the runs at 44a3698 and e02adc6, with
-two levels' runs side by side, the proof did not finish within the prover's
-limit and the mutant counted as a survivor. No test is written for it.
+Answers to the survivors
+------------------------
 
-.. list-table:: Surviving mutants of the lane's and delivery's draws
+Each survivor of the runs at commit e02adc6 was answered by a test, a proof
+or a written reason. A kill was shown by running the sign-off command's own
+mutated netlist of that run in the bench with ``+signoff_mutant=N``, where the
+same build with no mutant passed. The proofs are rerun by
+``make prove-mutants`` and fail on anything but a finished proof. They apply
+each mutation from ``tests/mutants/`` to a copy of the RTL.
+
+Equivalence checking was tried first and serves two proofs. For the others it
+was seen to fail: it refuses a mutated RTL as the candidate, it found no
+register relation within 900 s on the lane's mutant 19, and it reports a
+difference on the lane even for a patch that changes only a comment. It also
+compares an SRAM's pins in every cycle, write enable low or not. SymbiYosys
+with Yices and ABC's PDR stands in for those proofs. The tools document,
+section Mutants, holds the messages.
+
+.. list-table:: Survivors of the runs at commit e02adc6
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Finding
-   * - lane 1
-     - ``u_pipe.ahead[13]`` stuck at 0 in the successor count
-     - wrong only when RX_NEXT - RX_DELIV is 8,192 or 8,193, where it sets the
-       engine's work flag or rewrites RX_NEXT with its own value; the work
-       flag changes only engine occupancy
-   * - lane 19
-     - bit 8 of a context's t-Reordering duration inverted in reset
-     - by reading the RTL, an allocation writes the duration before the
-       pipeline can arm the context, so the reset value shows only on the
-       lane's ``tmr_arm_dur`` while ``tmr_arm_valid`` is low, which delivery
-       does not read and the bench at the top's ports can't see. Counted as
-       proved equivalent in the run at a9b4a94; no check of the lane's
-       outputs while their valid is low is written
+     - Answer
    * - lane 20
-     - the op right behind an expiry is no longer held
-     - the outcomes found are ones that the interface also allows for a PDU
-       ahead of the expiry; the model can't judge words inside an expiry's
-       window
-   * - lane 24
-     - bit 42 of the pending-clear mask stuck
-     - caught since commit 17f1556 by the ``duplicates`` run, whose last case
-       parks three lane-0 contexts into the bitmap word that the engine is
-       clearing behind a drain of 127 handles; with the mutant, a later COUNT
-       in slot 42 is never delivered and the watchdog ends the run. The case
-       is tuned to the pipeline's present timing
-   * - lane 98
-     - bit 2 of a context's generation stuck at 1 on an arm
-     - generations then repeat every 8 arms instead of 16, and a generation
-       is compared only when an expiry arrives. Reading the RTL, an expiry
-       trails its context by about three arms at most: delivery keeps one
-       timer entry a context and every arm overwrites it, and a re-arm takes
-       at least two PDUs. No port-visible test found
-   * - lane 100
-     - the park's free-entry search taken as found
-     - the update stage passes a park only when its handle word is buffered
-       or a free entry is left after the park ahead of it, so the mutated
-       branch is not reached in any case found by reading the RTL
+     - the op right behind an expiry of its context no longer held
+     - caught by ``backpressure``: the fill right behind the expiry undoes
+       its move of RX_DELIV and the parked COUNT leaves 2,144 cycles late
    * - lane 107
      - a bank write-enable term stuck at 0
-     - the word that the next park merges into can be written back a cycle
-       early; the park then takes a fresh entry and reads the handles back
-       from the RAM, which holds them. Only RAM traffic and buffer occupancy
-       change, and the interface states no rate that shows it
-   * - lane 101
-     - a disabled bearer's context number used
-     - a disabled bearer owns no context, so the number is never used; a
-       test of back-to-back PDUs of a disabled bearer did not catch it
-   * - lane 106
-     - RX_REORD of context 14 not set at allocation
-     - every allocation is followed by an arm that writes RX_REORD, and the
-       op in between gets it by forwarding
+     - caught by ``contexts``: a word is written back early and read back,
+       a later park is held, and the in-order PDU behind it takes 15 cycles
    * - lane 110
      - the engine walks once more after a flush
-     - the engine makes one extra release-pointer step on the freed context
-       and reaches idle three cycles late; the earliest new owner of the
-       context shows its flag a cycle after that, and an allocation rewrites
-       the pointer. The next drain starts three cycles later, which no
-       stated limit is tight enough to show
-   * - delivery 5
-     - lane 3's fourth timer-queue slot
-     - unreachable with the lane's timing: the lane sends one cycle after its
-       ready falls, so at most three entries are ever queued
-   * - delivery 29
-     - a term of the exception round robin stuck at 1
-     - equivalent by hand: the grant is the same for every last source; the
-       prover stopped at its conflict limit
+     - caught by ``contexts``: the handover from the flush to the next drain
+       takes 19 cycles instead of 10
+   * - lane 19
+     - bit 8 of context 22's t-Reordering duration inverted in reset
+     - proved equivalent at the lane's ports by SymbiYosys (PDR), in two
+       tasks: the context tables compared with every input free and every
+       output held equal in every cycle, valid or not (115 s), under an
+       assumption that the timer stage writes only owned entries, which the
+       second task proves on the pipeline (18 s). Only context 22 is
+       mutated, so the earlier reading of this row was wrong
+   * - lane 100
+     - the park's free-entry search taken as found
+     - unreachable: k-induction of depth 2 on the mutated lane proves that
+       every park finds its handle word buffered or a free entry (16 s)
+   * - lane 98
+     - bit 2 of context 10's generation stuck at 1 on an arm
+     - open. Not equivalent at the lane's ports (the same table check fails
+       in 3 steps, which shows the check can fail). At the top only an
+       expiry that trails its context by 8 arms is judged otherwise, and by
+       reading the RTL an expiry trails by a few arms at most. Not proved
+   * - lane 1
+     - ``u_pipe.ahead[13]`` stuck at 0 in the successor test
+     - open. By reading the RTL it changes only whether one empty engine
+       walk happens at RX_NEXT - RX_DELIV of 8,192 or 8,193, which can cost
+       the lane's input a cycle that the interface allows under Stalls
+   * - lane 106
+     - RX_REORD of context 14 not written at its allocation
+     - open. By reading the RTL every allocation is followed by an arm that
+       writes RX_REORD, and the op behind takes it by forwarding; only an
+       expiry in that cycle could read it, for a stall of a few cycles
+   * - lane 101
+     - a disabled bearer's context number used
+     - open. By reading the RTL every reader of that number is gated by
+       ownership or by a timer event, which an op without a context never
+       has. A proof must compare two copies of the pipeline, not written
+   * - top 94, 101
+     - lane 1 early owner check stuck at true
+     - open. An op's ownership differs from the table only around a held
+       ``BEARER_CFG`` write or a free already in flight; no port sequence was
+       found. A single-design check fails on the held write, and a proof
+       must compare two copies of the context flags
    * - delivery 95
      - the scanner's clock enable in reset inverted
-     - only the scan pointer's reset is lost after a reset with no timer
-       armed, which moves the first expiry by less than the stated 128 cycles
-   * - delivery 101, 109
-     - timer-table write order
-     - only the RAM's write data while idle, or the order of arm writes
-       within a few cycles, far inside the timer unit
+     - caught by ``resets``: a zero-length timer takes 38 cycles after the
+       first core reset and 159 after the second
+   * - top 7
+     - delivery ignores a stop that meets the table write of an arm
+     - caught by ``latency``: cancelled timers expire and cost input
+       cycles, 3,000 PDUs take 3,008 cycles and the worst latency is 14
+   * - delivery 29
+     - a term of the exception round robin stuck at 1
+     - proved equivalent by equivalence checking of the mutated module's
+       netlist against the RTL from a reset (37 s)
+   * - top 20
+     - bit 6 of the time-base count inverted at the adder input
+     - proved equivalent the same way: the count takes another sequence but
+       ends after the same 124 steps; bit 0 inverted fails the proof
+   * - delivery 101
+     - the timer-table write registers loaded in cycles without a grant
+     - proved equivalent by k-induction with the table macro cut out: every
+       output, register and macro pin agrees whenever the write is enabled
+   * - delivery 5
+     - lane 3's fourth timer-queue slot
+     - unreachable with the lane's timing, proved in two parts: the lane
+       sends an arm only two cycles after a cycle with its ready high, and
+       given that no arm enters a fourth slot. Under the interface's looser
+       rule, an arm up to two cycles after ready falls, the slot is reached
+   * - delivery 109, top 91
+     - the arm arbiter's pointer, not moved or stuck
+     - open. Only which lane's arm is written first changes, for a few dozen
+       cycles, and an expiry can move one timer unit later within the
+       stated D + 1 units, so no port check can hold to it
+   * - top 1
+     - lane 1's expiry queue count never falls on a pop
+     - open. A due timer can wait one more scan of 128 cycles. A ``reorder``
+       case of 24 lane-1 timers due at one tick passes with and without it
+   * - top 90 and 109 of the earlier draw
+     - lane 0's flush flag of entry 6; lane 1's generation low bit
+     - 90 is the current top draw's mutant 90, caught by ``contexts``. 109 is
+       not in the current draw; applied as bit 0 stuck at 1 on every lane-1
+       arm, it passes all runs, with the finding of lane 98
+
