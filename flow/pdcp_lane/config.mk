@@ -46,6 +46,9 @@ export POST_GLOBAL_PLACE_TCL = $(PDCP_ROOT)/flow/scan.tcl
 # the port budgets count from the registers' mean arrival.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -balance_levels
 export PRE_CTS_TCL = $(PDCP_ROOT)/flow/cts_pre.tcl
+# Keep the SRAM clock pins on the tree, and give the clock gates more drive
+export CTS_SRAM_SINKS = 1
+export CTS_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDCP_ROOT)/flow/cts_repair.tcl
 export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_lane_func.sdc
