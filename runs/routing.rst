@@ -26,7 +26,9 @@ and clock wires are priced on M5. The tree is limited to 30 ps of skew. After
 the tree, each macro clock pin gets a buffer of its own outside the pin's
 edge. An SRAM's buffer is driven from the net above the nearest leaf buffer,
 and moves up the tree while the pin is clocked more than 15 ps after the
-registers' mean.
+registers' mean. The lane has since kept its SRAM clock pins on the clock net
+and sized its clock gates up, as the record Clock tree of the lane
+describes, and the figures below are those of the layouts before that change.
 
 A partition's clock pin at the top is fed by a spine of buffers of its own
 from the clock port. The spine runs down from the port, across above any

@@ -231,9 +231,20 @@ of each decision is in the file named in the last column.
      - 0
      - 116,715 um2 design area
      - Sign-off runs
+   * - ``pdcp_lane``
+     - frozen RTL, SRAMs on the clock tree, ``ICGx3`` gates
+     - to GDS, with the hold ECO
+     - +29.9 ps
+     - 0
+     - 10.3 ps
+     - 0
+     - 0
+     - 15,992 um2 design area
+     - Clock tree of the lane
 
-The three rows before the last three are the flow's figures at commit
-5beb2e9, and the last three at commit e02adc6, read on extracted wires with
+The three rows before the last four are the flow's figures at commit
+5beb2e9, the next three at commit e02adc6 and the last at commit 97817b6,
+read on extracted wires with
 the built clock trees, hold at the fast corner. Their area is the router's
 design area, which counts the macros and, at the top, the partitions. The
 sign-off command's own readings of the same layouts are in the sign-off
