@@ -135,6 +135,32 @@ def main():
     if not misses:
         out.append("None.")
     out.append("")
+
+    # quote the command's reason for each check that reads N/A
+    out.append("Not applicable")
+    out.append("--------------")
+    out.append("")
+    rows = []
+    for name in checks:
+        reasons = {}
+        for report in reports:
+            check = report["checks"].get(name)
+            if check is None or check["status"] not in ("n/a", "na"):
+                continue
+            notes = check.get("notes") or []
+            if not notes:
+                print(f"signoff_summary: {report['name']} gives no reason for {name} reading N/A", file=sys.stderr)
+                return 1
+            text = " ".join(" ".join(notes).split())
+            if "shared" in text:
+                text = "no locked copy lies beside the checkout, so nothing was compared (paraphrased)"
+            else:
+                text = f'"{text}"'
+            reasons.setdefault(text, []).append(report["name"])
+        for text, levels in reasons.items():
+            rows.append([name, ", ".join(levels), text])
+    out.append(table(["Check", "Levels", "Reason that the command gives"], rows) if rows else "None.")
+    out.append("")
     print("\n".join(out))
     return 0
 
