@@ -216,9 +216,12 @@ Not checked
 
 Sign-off's timing checks ran on the committed layout, and its equivalence
 and structure checks on its final netlist, which holds the ``ICGx3`` gates.
-Their audit of the clocks, the constraints and the exceptions ran for over
-half an hour and was stopped, so sign-off's clock and port skew checks were
-not read. The rest of the lane's sign-off was not run on the new layout,
+Their audit of the clocks, the constraints and the exceptions finished in
+the functional mode only, after 27 minutes, and the run was stopped in the
+shift mode, so sign-off's verdicts on clocks, constraints and exceptions were
+not read. Every register lies within 13.4 ps of the mean at SS and 12.0 ps
+at FF, inside the 30 ps that sign-off allows registers on port paths, but
+that check itself did not run to its end. The rest of the lane's sign-off was not run on the new layout,
 among it the bench on the netlist, the kit's rule deck, LVS, power and IR
 drop. The timing run of the layout with the SRAM change alone was stopped
 after its slack checks.
