@@ -42,6 +42,18 @@ more buffer, up to eight, and the spines are fitted again. The partitions'
 registers are then clocked with the top's, which is where their port budgets
 count from.
 
+At eight buffers, the longest spine allowed until commit d965837, delivery's
+pin stayed 34.9 ps ahead of its target in the flow's own estimate, because the
+top's tree had been delayed by eight buffers for the lanes and delivery's own
+tree is short. Flat timing of the signed-off layout of commit e02adc6 measured
+the same offset, delivery's registers clocked 33.7 ps ahead of the top's at SS
+and 11.0 ps at FF, while the lanes lay within 11 ps. The offset came from the
+spine's length limit, not from a difference between the flow's extraction and
+sign-off's. Spines now run to sixteen buffers. A top rebuilt with that change
+on the partitions of commit e02adc6 gave delivery a spine of ten buffers,
+7.3 ps late in the flow's estimate, and flat timing measured delivery 5.9 ps
+behind the top's registers at SS and 10.5 ps at FF.
+
 The functional constraints are read again once the tree is built and once
 more after the macro clocks, so that the port delays take their reference
 register from the tree as it stands. Setup and hold are repaired at both
