@@ -51,8 +51,8 @@ and 11.0 ps at FF, while the lanes lay within 11 ps. The offset came from the
 spine's length limit, not from a difference between the flow's extraction and
 sign-off's. Spines now run to sixteen buffers. A top rebuilt with that change
 on the partitions of commit e02adc6 gave delivery a spine of ten buffers,
-7.3 ps late in the flow's estimate, and flat timing measured delivery 5.9 ps
-behind the top's registers at SS and 10.5 ps at FF.
+7.3 ps late in the flow's estimate, and flat timing measured delivery 5.5 ps
+behind the top's registers at SS and 10.3 ps at FF.
 
 The functional constraints are read again once the tree is built and once
 more after the macro clocks, so that the port delays take their reference
