@@ -19,17 +19,17 @@ endif
 .PHONY: model bench ci signoff records prove-mutants
 
 # Formal checks of surviving mutants against the RTL, outside CI
-# Each check applies tests/mutants/NAME.patch to a copy of rtl/ in
+# Each check applies tests/cases/mutants/NAME.patch to a copy of rtl/ in
 # build/mutants/NAME and passes only on a proof. A single-design check runs
 # through prove.sh, a comparison of the original and mutated copies through
 # prove_pair.sh.
 MUTANT_PROOFS := lane_100
 MUTANT_PAIR_PROOFS := lane_19
 prove-mutants: mutant-proofs-delivery-top
-	@for name in $(MUTANT_PROOFS); do bash tests/mutants/prove.sh $$name || exit 1; done
-	@for name in $(MUTANT_PAIR_PROOFS); do bash tests/mutants/prove_pair.sh $$name || exit 1; done
+	@for name in $(MUTANT_PROOFS); do bash tests/cases/mutants/prove.sh $$name || exit 1; done
+	@for name in $(MUTANT_PAIR_PROOFS); do bash tests/cases/mutants/prove_pair.sh $$name || exit 1; done
 prove-mutant-%:
-	bash tests/mutants/$(if $(filter $*,$(MUTANT_PAIR_PROOFS)),prove_pair.sh,prove.sh) $*
+	bash tests/cases/mutants/$(if $(filter $*,$(MUTANT_PAIR_PROOFS)),prove_pair.sh,prove.sh) $*
 
 # Protocol models, outside CI
 model:

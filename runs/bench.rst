@@ -189,7 +189,7 @@ or a written reason. A kill was shown by running the sign-off command's own
 mutated netlist of that run in the bench with ``+signoff_mutant=N``, where the
 same build with no mutant passed. The proofs are rerun by
 ``make prove-mutants`` and fail on anything but a finished proof. They apply
-each mutation from ``tests/mutants/`` to a copy of the RTL.
+each mutation from ``tests/cases/mutants/`` to a copy of the RTL.
 
 Equivalence checking was tried first and serves two proofs. For the others it
 was seen to fail: it refuses a mutated RTL as the candidate, it found no

@@ -6,7 +6,7 @@
 # assumptions on the module's inputs, into MODULE. With PATCH the check runs on
 # a copy of rtl/ with the patch applied. Memory macros are cut out, so that
 # their read data is free, and the kit's clock gate takes its model from
-# tests/mutants/clock_gate_model.sv. The check starts from all zeros with every
+# tests/cases/mutants/clock_gate_model.sv. The check starts from all zeros with every
 # input free, a reset included, and passes only on a proof.
 set -euo pipefail
 
@@ -33,7 +33,7 @@ if [ -n "$patch_file" ]; then
     exit 1
   fi
 fi
-cp "$root/tests/mutants/clock_gate_model.sv" "$checker" "$work/"
+cp "$root/tests/cases/mutants/clock_gate_model.sv" "$checker" "$work/"
 
 # Take the RTL files of the top's design description
 mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/pdcp_top.json")

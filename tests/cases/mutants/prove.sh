@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Proof of one mutant against its level's RTL
-# Usage: tests/mutants/prove.sh NAME [SECONDS]
+# Usage: tests/cases/mutants/prove.sh NAME [SECONDS]
 # NAME.patch holds the mutation and NAME.sby the proof job. The job reads the
 # patched RTL through rtl.f and may add checks of its own from this folder.
 # Only a finished proof passes; a time-out, an undecided or a failed proof fails.
@@ -8,8 +8,8 @@ set -euo pipefail
 
 name=$1
 limit=${2:-900}
-root=$(cd "$(dirname "$0")/../.." && pwd -P)
-here=$root/tests/mutants
+root=$(cd "$(dirname "$0")/../../.." && pwd -P)
+here=$root/tests/cases/mutants
 # A job may name its level in a line '# level: NAME', else the prefix does
 level=$(sed -n 's/^# level: *//p' "$here/$name.sby" 2>/dev/null | head -n 1)
 case $level:$name in

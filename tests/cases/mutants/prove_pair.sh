@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
 # Formal check of one mutant against the original RTL
-# Usage: tests/mutants/prove_pair.sh NAME [SECONDS]
-# Applies tests/mutants/NAME.patch to a copy of rtl/ in build/mutants/NAME and
-# runs tests/mutants/NAME.sby there. Only a proof passes: a difference, a
+# Usage: tests/cases/mutants/prove_pair.sh NAME [SECONDS]
+# Applies tests/cases/mutants/NAME.patch to a copy of rtl/ in build/mutants/NAME and
+# runs tests/cases/mutants/NAME.sby there. Only a proof passes: a difference, a
 # time-out or an undecided run fails.
 set -euo pipefail
 
 name=$1
 limit=${2:-1200}
 root=$(pwd -P)
-here=$root/tests/mutants
+here=$root/tests/cases/mutants
 work=$root/build/mutants/$name
 [ -f "$here/$name.patch" ] || { echo "prove: no $here/$name.patch"; exit 1; }
 [ -f "$here/$name.sby" ] || { echo "prove: no $here/$name.sby"; exit 1; }
