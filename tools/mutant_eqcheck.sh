@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Sequential equivalence of a mutated level with its RTL, through eqcheck
 # Usage: tools/mutant_eqcheck.sh NAME [rtl|netlist] [LEVEL] [SECONDS]
-# Applies tests/mutants/NAME.patch to a copy of rtl/ and asks eqcheck whether
+# Applies tests/cases/mutants/NAME.patch to a copy of rtl/ and asks eqcheck whether
 # the mutated copy acts as the original after the reset, with registers free
 # to differ. In mode rtl the candidate is gatesyn's reference of the mutated
 # copy; in mode netlist it is the mutated copy synthesized by tools/synth.tcl.
@@ -23,7 +23,7 @@ echo "mutant_eqcheck: $name on $level, candidate from $form, at most $wall s, in
 # Copy the RTL twice and mutate one copy
 cp -r "$root/rtl" original/
 cp -r "$root/rtl" mutant/
-(cd mutant && patch -s -p1 < "$root/tests/mutants/$name.patch")
+(cd mutant && patch -s -p1 < "$root/tests/cases/mutants/$name.patch")
 
 # Collect the slow-corner Liberty, which makes the macros boxes
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a mutated level with its RTL
 # Usage: tools/mutant_eqcheck_lane.sh NAME [SECONDS]
-# Applies tests/mutants/NAME.patch to a copy of the RTL, synthesizes the copy,
+# Applies tests/cases/mutants/NAME.patch to a copy of the RTL, synthesizes the copy,
 # writes a reference of the unchanged RTL and asks eqcheck whether the two
 # agree at every output after a reset. Only exit 0 of eqcheck passes.
 set -euo pipefail
@@ -21,7 +21,7 @@ work=$(realpath -m "$root/build/mutants/$name/eqcheck")
 rm -rf "$work"
 mkdir -p "$work/in" "$work/mutant"
 cp -r "$root/rtl" "$work/mutant/rtl"
-patch -d "$work/mutant" -p1 --quiet < "$root/tests/mutants/$name.patch"
+patch -d "$work/mutant" -p1 --quiet < "$root/tests/cases/mutants/$name.patch"
 cd "$work"
 echo "eqcheck: $name, $level against its RTL in $work"
 
