@@ -19,9 +19,10 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+set margin $::env(ECO_HOLD_MARGIN)
 set before [sta::worst_slack -min]
-puts [format "eco: hold WNS %.1f ps before repair" $before]
-if {$before >= 0} {
+puts [format "eco: hold WNS %.1f ps before repair, margin %.1f ps" $before $margin]
+if {$before >= $margin} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $margin -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

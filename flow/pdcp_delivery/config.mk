@@ -50,6 +50,9 @@ export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_delivery_func.sdc
 export SHIFT_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_delivery_shift.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Repair shift-mode hold on the routed layout to this margin
+export ECO_HOLD_MARGIN = 5
+
 # Global route, with the antennas repaired in the hook
 export PRE_GLOBAL_ROUTE_TCL = $(PDCP_ROOT)/flow/grt_pins.tcl
 export SKIP_ANTENNA_REPAIR = 1

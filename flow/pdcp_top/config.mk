@@ -51,6 +51,11 @@ export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_func.sdc
 export SHIFT_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_shift.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Repair shift-mode hold on the routed top to 15 ps. rst_n is a synchronous
+# input in shift mode, and its removal check at the reset synchronizers, which
+# the flow reads 5 ps above sign-off at the typical corner, had kept 0.4 ps.
+export ECO_HOLD_MARGIN = 15
+
 # Global route, with the antennas repaired in the hook
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PDCP_ROOT)/flow/grt_report.tcl
