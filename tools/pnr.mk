@@ -170,7 +170,7 @@ build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2).key \
 	    place_repair) target="run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair";; \
 	    cts_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=4_2_cts_shift SHIFT_STAGE=cts";; \
 	    eco_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_route_eco_shift \
-	      ECO_SDC_FILE=$(CURDIR)/constraints/$(1)_shift.sdc ECO_HOLD_MARGIN=5";; \
+	      ECO_SDC_FILE=$(CURDIR)/constraints/$(1)_shift.sdc";; \
 	    route_final) target="run RUN_SCRIPT=$(CURDIR)/flow/route_final.tcl RUN_LOG_NAME_STEM=6_route_final";; \
 	    route_shift) target="run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=6_route_shift SHIFT_STAGE=final";; \
 	    *) target=do-$$$$step;; \
