@@ -1,0 +1,85 @@
+--- a/rtl/pdcp_lane_pipe.sv
++++ b/rtl/pdcp_lane_pipe.sv
+@@ -888,6 +888,11 @@
+               end else begin
+                 do_park  = 1'b1;
+                 upd_park = 1'b1;
++                // deliver the PDU of an ooo bearer now; its mark stays for the engine to clear
++                if (st[ST_OOO]) begin
++                  out_valid = 1'b1;
++                  out_event = make_event({1'b0, st[ST_EGRESS]}, 4'd1, 4'd0, bearer, 12'd0, count, 32'd0, s6.op[31:0]);
++                end
+               end
+             end
+           end else begin
+--- a/rtl/pdcp_lane_release.sv
++++ b/rtl/pdcp_lane_release.sv
+@@ -147,10 +147,12 @@
+   logic [NUM_CONTEXTS-1:0] pick_sel;
+   logic                    egress;
+   logic [8:0]              owner;
++  logic                    ooo;
+ 
+   always_comb begin
+     parked   = '0;
+     flushing = 1'b0;
++    ooo      = 1'b0;
+     next     = '0;
+     work     = 1'b0;
+     egress   = 1'b0;
+@@ -158,6 +160,7 @@
+     for (int i = 0; i < NUM_CONTEXTS; i++) begin
+       parked   = parked   | ({8{walk_sel[i]}} & ctx_parked[i]);
+       flushing = flushing | (walk_sel[i] & ctx_flush[i]);
++      ooo      = ooo      | (walk_sel[i] & ctx_ooo[i]);
+       next     = next     | ({18{info_sel[i]}} & ctx_next[i]);
+       work     = work     | (info_sel[i] & ctx_work[i]);
+       egress   = egress   | (info_sel[i] & ctx_egress[i]);
+@@ -281,10 +284,11 @@
+         end else if (flushing && (parked == 8'd0)) begin
+           state_next = FLUSH_END;
+         end else if (bit_set) begin
+-          if (!hw_ok && !hd_ok) begin
++          // clear a mark of an ooo context without its handle, as its PDU has left
++          if (!ooo && !hw_ok && !hd_ok) begin
+             hd_rd_req  = 1'b1;
+             state_next = WAIT_HANDLE;
+-          end else if (out_ok) begin
++          end else if (ooo || out_ok) begin
+             release_now = 1'b1;
+             eng_release = 1'b1;
+             eng_rp_inc  = 1'b1;
+@@ -403,24 +407,18 @@
+   assign hd_rd_addr = prefetch ? {ctx, rp_step[6:4]} : {ctx, rp[6:4]};
+ 
+   // engine state
+-  // The out-of-order delivery flag of the drained context is held next to
+-  // the release select, where revision B needs it; revision A never reads it.
+-  logic ooo;
+-
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       state    <= IDLE;
+       ctx      <= '0;
+       walk_sel <= '0;
+       info_sel <= '0;
+-      ooo      <= 1'b0;
+     end else begin
+       state <= state_next;
+       if ((state == IDLE) && pick_valid && !dirty) begin
+         ctx      <= pick;
+         walk_sel <= pick_sel;
+         info_sel <= pick_sel;
+-        ooo      <= ctx_ooo[pick];
+       end
+     end
+   end
+@@ -532,7 +530,7 @@
+       ev_valid <= 1'b0;
+       ev_data  <= '0;
+     end else begin
+-      ev_valid <= release_now;
++      ev_valid <= release_now && !ooo;
+       ev_data  <= {1'b0, egress, 4'd1, 4'd0, 1'b0, owner, 2'b00, 12'd0, rp_count, 32'd0,
+                    park_same_slot ? park_handle : (hw_ok ? hw_data[rp[1:0]] : hd_rd_data[rp[1:0]])};
+     end
