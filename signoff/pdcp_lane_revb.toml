@@ -1,0 +1,68 @@
+# Revision B: revision A with ECO a in the lane and ECO b in delivery, built from
+# the patched copy under build/revb
+include = "signoff/pdcp_lane_revb.limits.toml"
+design = "designs/pdcp_lane_revb.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pdcp_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcp_lane_shift.sdc"]
+
+# Partition port budgets, 60% of the period outside the lane
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7056]
+output_ns = [0.0, 0.7056]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the lane's reset synchronizer"
+
+# Fields that the interface fixes
+[[allow]]
+what = "unread_input"
+names = [
+  "in_data[119]", "in_data[109]", "in_data[108]", "in_data[95]", "in_data[94]", "in_data[93]",
+  "in_data[92]", "in_data[91]", "in_data[90]", "in_data[89]", "in_data[88]", "in_data[87]",
+  "in_data[86]", "in_data[85]", "in_data[84]", "in_data[83]", "in_data[82]"
+]
+reason = "a descriptor's SN fills count[17:0] at most, bit 119 is reserved, and bearer[1:0] is the lane's own number, so the lane reads none of these bits"
+
+# SRAM macros of the kit, with our simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
