@@ -45,6 +45,8 @@ bench:
 ci:
 	@echo "ci: bench"
 	$(MAKE) bench
+	@echo "ci: revision B bench"
+	$(MAKE) bench-revb REVB_CHECKS=lock,design,bench REVB_JOBS=8
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: lane floorplan, placement and their checks"
