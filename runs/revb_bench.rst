@@ -5,12 +5,15 @@ Revision B is built from revision A's sources by three patches, which
 ``make revb-sources`` applies to a copy under ``build/revb/``:
 ``eco/revb_lane.patch`` (ECO a), ``eco/revb_delivery.patch`` (ECO b) and
 ``eco/revb_bench.patch`` (the bench, its reference model and its scoreboard).
-Revision A's ``rtl/``, ``tb/`` and ``model/`` are unchanged. This record is of
-commit ff74f0d. Each level's design, bench, coverage and mutant checks were
-run with the sign-off command on the revision B configurations, one level at a
-time with three jobs, as you run them with
+Revision A's ``rtl/``, ``tb/`` and ``model/`` are unchanged. Each level's
+design, bench, coverage and mutant checks were run with the sign-off command on
+the revision B configurations, one level at a time with three jobs, as you run
+them with
 ``signoff run signoff/pdcp_<level>_revb.toml --only design,bench,coverage,mutants``.
-``make bench-revb`` runs the same checks of the top.
+``make bench-revb`` runs the same checks of the top. The runs of all three
+levels are of commit ff74f0d. The lane's run and the design, bench and coverage
+checks of the top and delivery were repeated at commit 1984151, whose bench
+adds the ``window`` case that catches the lane's mutant 15.
 
 What the bench checks
 ---------------------
@@ -38,7 +41,8 @@ order of each leg and each COUNT of it once.
      - 100 marks cleared by a gap fill and 99 by an expiry, then 128 COUNTs in
        swapped pairs into the reused slots; 300 ``beyond_window`` PDUs on two
        lanes read back as 255, the count's clear on read, the flag's clear and
-       a write with bit 8 clear
+       a write with bit 8 clear; COUNT 168 held behind RP while the engine
+       clears slot 40, at eight phases
    * - ``config``
      - the flag written 0 to 3 cycles ahead of a PDU, set and cleared; set on a
        bearer with parked handles and a running timer; cleared on a bearer
@@ -66,7 +70,8 @@ Every revision A case runs unchanged on revision B with its expectations from
 the revision B model. The ``config`` run's bearer 20, whose ``ooo`` is set,
 therefore expects its two early PDUs at once.
 
-The revision B bench was also run on revision A's RTL, where it must fail. It
+The revision B bench of commit a6f84f2 was also run on revision A's RTL, where
+it must fail. It
 fails 7 of its 12 runs (``reorder``, ``window``, ``backpressure``, ``config``,
 ``resets``, ``review`` and ``corner``). Two of its first errors are these.
 
@@ -84,7 +89,12 @@ Results
    pdcp_lane_revb      PASS design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
    pdcp_delivery_revb  PASS design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
 
-.. list-table:: Revision B at commit ff74f0d (bars 90% of lines and branches; 26 of 30 and 14 of 20 mutants)
+   at commit 1984151
+   pdcp_top_revb       PASS design 14 of 14, bench 16 of 16, coverage 3 of 3
+   pdcp_lane_revb      PASS design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   pdcp_delivery_revb  PASS design 14 of 14, bench 15 of 15, coverage 3 of 3
+
+.. list-table:: Revision B at commit ff74f0d, and the lane again at 1984151 (bars 90% of lines and branches, 26 of 30 and 14 of 20 mutants)
    :header-rows: 1
 
    * - Level
@@ -115,11 +125,19 @@ Results
      - 17 of 20
      - 5, 30; 95, 101, 109
      - 11 min
+   * - ``pdcp_lane`` at 1984151
+     - 99.3%
+     - 98.1%
+     - 28 of 30, 2 proved equivalent
+     - 16 of 20, 1 proved equivalent
+     - 1, 20; 98, 100, 101, 106
+     - 23 min
 
 The bench figures equal revision A's, with 1.7007 G descriptors per second, 11
 cycles of in-order latency, 20,876 cycles in the workload run, and swapped
 pairs at 0.75 and interleaved parks at 0.901 descriptors a cycle. The twelve
-runs took 17.4 s together, one after another, on a loaded machine.
+runs of commit 1984151 took 20.8 s together, one after another, on a loaded
+machine. Coverage at 1984151 is the same as at ff74f0d on every level.
 
 The draws follow each expression's text, so most mutants are those of revision
 A at shifted lines. The top's draw holds two mutants of patched logic, the
@@ -133,12 +151,18 @@ equivalent. Delivery's draw holds one mutant of ECO b, ``beyond_seen``
 inverted (18), which the ``resets`` run catches. Its survivors are revision A's
 5, 29, 95, 101 and 109, with 29 now numbered 30.
 
-Lane mutant 15 is new. It sticks bit 40 of the previous cycle's bitmap clear
-mask, which the update stage forwards into a word it read a cycle early.
-Revision A's ``corner`` run caught it with seed 1, and no directed case reaches
-it. In revision B that run sets ``ooo`` on half of its bearers, so its traffic
-and timing differ, and no run reaches the one-cycle window at slot 40. No directed test was written
-for it in this change.
+Lane mutant 15 survived at ff74f0d. It sticks bit 40 of the previous cycle's
+bitmap clear mask, which the update stage forwards into a word it read a cycle
+early. Revision A's ``corner`` run caught it with seed 1, and no directed case
+reached it. In revision B that run sets ``ooo`` on half of its bearers, so its
+traffic and timing differ. The ``window`` run now holds COUNT 168 behind RP
+while the engine clears slot 40 after a drain of 127 handles, at eight phases
+of its arrival. With the mutant, COUNT 168 of the fourth phase is discarded as
+a duplicate instead of parking.
+
+.. code-block:: text
+
+   ERROR handle 0x2cc12a60: seen type 2 sub 2 bearer 188 reg 0 count 0x000000a8 ... expected delivery of COUNT 0x000000a8
 
 Patched logic checked by hand
 -----------------------------
@@ -209,5 +233,5 @@ goals on ``cells_added`` and ``cells_moved`` yet. The top's configuration names
 no partition views for the same reason. The lock check reads N/A in this
 working copy, which has no locked copy beside it. The pipeline model's patch
 (``eco/revb_model.patch`` in the revision B ECO plan) is not written, so
-``make model-revb`` does not exist. A random ``corner`` seed other than 1 was
-not tried on revision B.
+``make model-revb`` does not exist. The ``corner`` run also passes with seeds
+2 to 12, run by hand at commit ff74f0d.
