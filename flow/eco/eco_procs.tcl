@@ -1,0 +1,408 @@
+# Procedures of the revision B ECO scripts
+
+# Stop the run with a reason
+proc eco_fail {message} {
+  puts "eco: FAIL, $message"
+  exit 1
+}
+
+# Read revision A's routed partition and note what the edit may not change
+proc eco_open {odb} {
+  read_db $odb
+  set block [ord::get_db_block]
+  set ::eco_block $block
+  set ::eco_dbu [$block getDbUnitsPerMicron]
+  set ::eco_touched [dict create]
+  set ::eco_new [dict create]
+  set ::eco_before [dict create]
+  set ::eco_registers [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[eco_has_signal_pins $inst]} {
+      dict set ::eco_before $name [list {*}[$inst getLocation] [$inst getOrient] \
+        [[$inst getMaster] getName]]
+    }
+    # Index each flip-flop by its RTL register, ahead of the suffix that
+    # synthesis appends to its name
+    set plain [eco_plain_name $name]
+    set dollar [string first {$} $plain]
+    if {$dollar > 0 && [eco_is_flop $inst]} {
+      dict lappend ::eco_registers [string range $plain 0 [expr {$dollar - 1}]] $inst
+    }
+  }
+  puts "eco: read [file tail $odb], [dict size $::eco_before] cells with signal pins"
+
+  # Free the filler sites for the new cells; the end of the run fills again
+  remove_fillers
+}
+
+# Drop the escapes that the database keeps in bit indices
+proc eco_plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc eco_is_flop {inst} {
+  return [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]
+}
+
+proc eco_has_signal_pins {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find objects by name and check what they are
+proc eco_register {name {master_pattern SDFH*}} {
+  if {![dict exists $::eco_registers $name]} {
+    eco_fail "no flip-flop of register $name"
+  }
+  set insts [dict get $::eco_registers $name]
+  if {[llength $insts] != 1} {
+    eco_fail "register $name has [llength $insts] flip-flops"
+  }
+  set inst [lindex $insts 0]
+  set master [[$inst getMaster] getName]
+  if {![string match $master_pattern $master]} {
+    eco_fail "register $name is a $master, not $master_pattern"
+  }
+  return $inst
+}
+
+proc eco_registers_matching {pattern} {
+  set found {}
+  dict for {name insts} $::eco_registers {
+    if {[string match $pattern $name]} {
+      lappend found $name
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc eco_inst {name {master_pattern *}} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    eco_fail "no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match $master_pattern $master]} {
+    eco_fail "instance $name is a $master, not $master_pattern"
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    eco_fail "no net $name"
+  }
+  return $net
+}
+
+proc eco_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_fail "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[eco_pin $inst $pin] getNet]
+  if {$net eq "NULL"} {
+    eco_fail "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# Return the driving pin of a net, or fail
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  eco_fail "net [$net getName] has no driving cell"
+}
+
+proc eco_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Check that every flip-flop that a net reaches through logic is one of a
+# register's bits, so that forcing the net changes nothing else
+proc eco_check_fanout {net register_pattern {depth 6}} {
+  set frontier [list $net]
+  set seen [dict create]
+  set ends 0
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach current $frontier {
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      foreach iterm [eco_loads $current] {
+        set inst [$iterm getInst]
+        if {[eco_is_flop $inst]} {
+          if {![string match $register_pattern [eco_plain_name [$inst getName]]] || [[$iterm getMTerm] getName] ne "D"} {
+            eco_fail "net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName]"
+          }
+          incr ends
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $frontier]} {
+    eco_fail "net [$net getName] reaches further than $depth levels"
+  }
+  return $ends
+}
+
+# Add a net or a cell. A cell is placed at the mean position of the cells
+# it serves and legalized later.
+proc eco_new_net {name} {
+  if {[$::eco_block findNet $name] ne "NULL"} {
+    eco_fail "net $name exists already"
+  }
+  return [odb::dbNet_create $::eco_block $name]
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+
+proc eco_cell {name master_name near connections} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    eco_fail "no cell $master_name"
+  }
+  if {[$::eco_block findInst $name] ne "NULL"} {
+    eco_fail "instance $name exists already"
+  }
+  set inst [odb::dbInst_create $::eco_block $master $name]
+  set x 0
+  set y 0
+  foreach anchor $near {
+    lassign [$anchor getLocation] ax ay
+    incr x $ax
+    incr y $ay
+  }
+  set x [expr {$x / [llength $near]}]
+  set y [expr {$y / [llength $near]}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict for {pin net} $connections {
+    [eco_pin $inst $pin] connect $net
+    eco_touch $net
+  }
+  dict set ::eco_new $name $inst
+  return $inst
+}
+
+# Connect a pin to another net
+proc eco_reconnect {iterm net} {
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch $net
+}
+
+# Legalize with every old cell locked, so that only new and resized cells
+# move into the free sites beside them
+proc eco_legalize {} {
+  set locked {}
+  foreach inst [$::eco_block getInsts] {
+    if {[dict exists $::eco_new [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Count the cells added and moved, as the frozen placement check counts
+# them, and stop above the budget
+proc eco_count {budget_added budget_moved} {
+  set added 0
+  set moved 0
+  foreach inst [$::eco_block getInsts] {
+    if {![eco_has_signal_pins $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $::eco_before $name] x y orient
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} {
+      incr moved
+    }
+  }
+  set removed 0
+  dict for {name record} $::eco_before {
+    if {[$::eco_block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "eco: cells added $added, moved $moved, removed $removed"
+  if {$added > $budget_added || $moved > $budget_moved || $removed > 0} {
+    eco_fail "over the budget of $budget_added added and $budget_moved moved cells, or a cell removed"
+  }
+}
+
+# Read a mode's constraints on the extracted wires of every corner
+proc eco_time {sdc spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Route the nets whose pins changed, with the M5 keep-outs over the SRAM pin
+# columns that revision A routed with
+proc eco_route {drc_report} {
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name]} continue
+    lassign [dict get $::eco_before $name] x y orient master
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y || [[$inst getMaster] getName] ne $master} {
+      foreach iterm [$inst getITerms] {
+        eco_touch [$iterm getNet]
+      }
+    }
+  }
+  foreach inst [dict values $::eco_new] {
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+  }
+  dict for {name net} $::eco_touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $::eco_touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $drc_report -verbose 1
+  set ::eco_touched [dict create]
+}
+
+proc eco_start_route {} {
+  if {![info exists ::eco_keepouts]} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    source $::env(PDCP_ROOT)/flow/grt_pins.tcl
+    set ::eco_keepouts 1
+  }
+  global_route -start_incremental
+}
+
+# Note every cell that repair adds, so that its nets are routed
+proc eco_adopt_new {} {
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name] && ![dict exists $::eco_new $name]
+        && [eco_has_signal_pins $inst]} {
+      dict set ::eco_new $name $inst
+    }
+  }
+}
+
+# Repair hold and setup on the extracted wires of one mode, then legalize
+# and route what changed
+proc eco_repair {sdc spef drc_report hold_margin} {
+  eco_time $sdc $spef
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: %s setup WNS %.1f ps, hold WNS %.1f ps before repair" [file tail $sdc] $setup $hold]
+  report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+  if {$setup >= 0 && $hold >= 0} {
+    return 0
+  }
+  eco_start_route
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$setup < 0} {
+    repair_timing -setup -verbose
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  eco_adopt_new
+  eco_legalize
+  eco_route $drc_report
+  return 1
+}
+
+# Take away the routing keep-outs, fill, join the supplies and write the
+# database, DEF, netlist and extraction
+proc eco_write {dir name} {
+  foreach obstruction [$::eco_block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  file mkdir $dir
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $dir/$name.v
+  eco_extract $dir/$name.spef
+  puts "eco: $dir/$name.odb, .def, .v and .spef written"
+}
+
+# Check the final layout's design rules and antennas
+proc eco_check_layout {dir} {
+  drt::check_drc -output_file $dir/drc.rpt
+  set handle [open $dir/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  set antennas [check_antennas -report_file $dir/antennas.rpt]
+  puts "eco: $violations design rule violations, $antennas nets over the antenna ratio"
+  if {$violations > 0 || $antennas > 0} {
+    eco_fail "the layout has design rule or antenna faults"
+  }
+}

@@ -1,0 +1,207 @@
+# ECO a: out-of-order delivery in the reorder lane
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PDCP_ROOT)/flow/eco/eco_procs.tcl
+set out $::env(ECO_DIR)
+file mkdir $out
+eco_open $::env(ECO_SOURCE_ODB)
+
+# Find the registers that the edit reads or feeds
+set park_valid [eco_register u_pipe.park_valid]
+set pipe_ev_valid [eco_register u_pipe.ev_valid]
+set release_ev_valid [eco_register u_release.ev_valid]
+set state_ooo [eco_register {u_pipe.s6_state[115]}]
+set type_bit [eco_register {u_pipe.ev_data[124]}]
+set park_term [eco_pin_net $park_valid D]
+set park_driver [[eco_driver $park_term] getInst]
+puts "eco: park term [$park_term getName] from [$park_driver getName]"
+
+# Take upd_ooo from the inverter on the QN of s6_state[115]
+set upd_ooo NULL
+foreach iterm [eco_loads [eco_pin_net $state_ooo QN]] {
+  set inst [$iterm getInst]
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    set upd_ooo [eco_pin_net $inst Y]
+    set upd_ooo_driver $inst
+  }
+}
+if {$upd_ooo eq "NULL"} {
+  eco_fail "no inverter gives the true polarity of u_pipe.s6_state[115]"
+}
+puts "eco: upd_ooo [$upd_ooo getName] from [$upd_ooo_driver getName]"
+
+# Check the shared selects of the event fields. Synthesis built each as a
+# term that is high when its fields take their delivery values, and each
+# reaches only D pins of u_pipe.ev_data. They are named as read from the
+# routed lane, so each is checked before it is edited.
+set selects {
+  _016758_ {destination bit 128, handle bits 0 to 4 and 16 to 31}
+  _016783_ {bearer, handle bits 5 to 15, COUNT bits 18 to 31}
+  _017046_ {COUNT bits 0 to 11}
+  _017118_ {COUNT bits 12 to 17}
+}
+set field_bits 0
+dict for {name fields} $selects {
+  set net [eco_net $name]
+  set bits [eco_check_fanout $net {u_pipe.ev_data\[*}]
+  puts "eco: select $name of $fields reaches $bits bits of u_pipe.ev_data"
+  incr field_bits $bits
+}
+
+# Check the engine's term for a handle word and output room, as the plan
+# names it with its driver and loads
+set handle_term [eco_net _016441_]
+if {[[[eco_driver $handle_term] getInst] getName] ne "_049884_"} {
+  eco_fail "_016441_ is not driven by _049884_"
+}
+set handle_loads [lsort [lmap iterm [eco_loads $handle_term] {[$iterm getInst] getName}]]
+if {$handle_loads ne {_049885_ _056918_}} {
+  eco_fail "_016441_ feeds $handle_loads, not _049885_ and _056918_"
+}
+
+# Pair the walk select with the context flags
+set walk_names [eco_registers_matching {u_release.walk_sel[[]*}]
+if {[llength $walk_names] != 24} {
+  eco_fail "[llength $walk_names] walk select flip-flops, not 24"
+}
+set pairs {}
+for {set context 0} {$context < 24} {incr context} {
+  lappend pairs [eco_register "u_release.walk_sel\[$context\]"] [eco_register "u_context.ctx_ooo\[$context\]"]
+}
+
+eco_start_route
+
+# Raise the park's event for a bearer with the ooo flag. The park term
+# settles late in the cycle, so a buffer takes it to the six gates, each an
+# AND-OR of the term, upd_ooo and the net it gates, with no gate between.
+set park_copy [eco_new_net eco_revb_park_term]
+eco_cell eco_revb_park_term BUFx4f_ASAP7_75t_R [list $park_driver $park_valid] \
+  [dict create A $park_term Y $park_copy]
+
+proc or_into_net {name net park_copy upd_ooo} {
+  set driver [[eco_driver $net] getInst]
+  set loads [eco_loads $net]
+  set gated [eco_new_net $name]
+  set cell [eco_cell $name AO21x2_ASAP7_75t_R [list $driver [[lindex $loads 0] getInst]] \
+    [dict create A1 $park_copy A2 $upd_ooo B $net Y $gated]]
+  foreach iterm $loads {
+    eco_reconnect $iterm $gated
+  }
+  return $cell
+}
+
+# OR the event into the D nets of u_pipe.ev_valid and of the type bit
+or_into_net eco_revb_ev_valid [eco_pin_net $pipe_ev_valid D] $park_copy $upd_ooo
+or_into_net eco_revb_type [eco_pin_net $type_bit D] $park_copy $upd_ooo
+
+# Gate the field selects with the same term
+set index 0
+dict for {name fields} $selects {
+  or_into_net eco_revb_select_$index [eco_net $name] $park_copy $upd_ooo
+  incr index
+}
+
+# Read the flag of the walked context. Each OA222 is low where one of its
+# three contexts is walked with its flag set, as both registers give QN.
+set groups {}
+for {set group 0} {$group < 8} {incr group} {
+  set net [eco_new_net eco_revb_walk_group_$group]
+  set connections [dict create Y $net]
+  set anchors {}
+  foreach side {A B C} member {0 1 2} {
+    set context [expr {3 * $group + $member}]
+    set walk [lindex $pairs [expr {2 * $context}]]
+    set flag [lindex $pairs [expr {2 * $context + 1}]]
+    dict set connections ${side}1 [eco_pin_net $walk QN]
+    dict set connections ${side}2 [eco_pin_net $flag QN]
+    lappend anchors $walk $flag
+  }
+  lappend groups [eco_cell eco_revb_walk_group_$group OA222x2_ASAP7_75t_R $anchors $connections]
+}
+set clear_nets {}
+foreach half {low high} first {0 4} {
+  set net [eco_new_net eco_revb_walk_clear_$half]
+  set connections [dict create Y $net]
+  foreach pin {A B C D} group [lrange $groups $first [expr {$first + 3}]] {
+    dict set connections $pin [eco_pin_net $group Y]
+  }
+  lappend clear_nets $net
+  set clear_$half [eco_cell eco_revb_walk_clear_$half AND4x1_ASAP7_75t_R \
+    [lrange $groups $first [expr {$first + 3}]] $connections]
+}
+set walk_ooo [eco_new_net eco_revb_walk_ooo]
+set handle_driver [[eco_driver $handle_term] getInst]
+eco_cell eco_revb_walk_ooo NAND2x1_ASAP7_75t_R [list $clear_low $clear_high $handle_driver] \
+  [dict create A [lindex $clear_nets 0] B [lindex $clear_nets 1] Y $walk_ooo]
+
+# Load the engine's event only for a walk without the flag
+set release_term [eco_pin_net $release_ev_valid D]
+set release_driver [[eco_driver $release_term] getInst]
+set release_gated [eco_new_net eco_revb_release_event]
+eco_cell eco_revb_release_event AND3x1_ASAP7_75t_R [list $release_driver $release_ev_valid] \
+  [dict create A $release_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $release_gated]
+eco_reconnect [eco_pin $release_ev_valid D] $release_gated
+
+# Keep a walk with the flag from asking for a handle word. Synthesis built
+# the engine's term for no handle word, NOT hw_ok AND NOT hd_ok, as AND2
+# copies of two nets, one of them feeding _016441_; each copy is gated.
+set no_handle_driver [[eco_driver [eco_pin_net [[eco_driver $handle_term] getInst] A]] getInst]
+set no_handle_inputs [lsort [lmap iterm [$no_handle_driver getITerms] {
+  if {![$iterm isInputSignal]} continue
+  [$iterm getNet] getName
+}]]
+set copies 0
+foreach iterm [eco_loads [eco_net [lindex $no_handle_inputs 0]]] {
+  set copy [$iterm getInst]
+  if {![string match AND2* [[$copy getMaster] getName]]} continue
+  set inputs [lsort [lmap pin [$copy getITerms] {
+    if {![$pin isInputSignal]} continue
+    [$pin getNet] getName
+  }]]
+  if {$inputs ne $no_handle_inputs} continue
+  set copy_net [eco_pin_net $copy Y]
+  set copy_loads [eco_loads $copy_net]
+  set gated [eco_new_net eco_revb_no_handle_$copies]
+  eco_cell eco_revb_no_handle_$copies AND3x1_ASAP7_75t_R [list $copy] \
+    [dict create A $copy_net B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
+  foreach load $copy_loads {
+    eco_reconnect $load $gated
+  }
+  incr copies
+}
+puts "eco: $copies copies of the engine's term for no handle word gated"
+if {$copies == 0} {
+  eco_fail "no copy of the engine's term for no handle word"
+}
+
+# Let a walk with the flag clear its marks without a handle word or room
+set handle_gated [eco_new_net eco_revb_walk_release]
+eco_cell eco_revb_walk_release OR2x2_ASAP7_75t_R [list $handle_driver] \
+  [dict create A $handle_term B $walk_ooo Y $handle_gated]
+foreach iterm [eco_loads $handle_term] {
+  if {[[$iterm getInst] getName] ne "eco_revb_walk_release"} {
+    eco_reconnect $iterm $handle_gated
+  }
+}
+puts "eco: [dict size $::eco_new] cells added by the edit"
+
+# Legalize, count and route
+eco_legalize
+eco_count 150 500
+eco_route $out/route_drc.rpt
+
+# Time the functional mode on the extracted wires and repair what the edit
+# broke. Shift mode is timed in a session of its own afterwards, since the
+# two modes' constraints don't mix in one session.
+set func_sdc $::env(PDCP_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+eco_extract $out/repair.spef
+eco_repair $func_sdc $out/repair.spef $out/repair_drc.rpt $::env(ECO_HOLD_MARGIN)
+
+# Count again, write and judge the result in both modes
+eco_count 150 500
+eco_write $out $::env(DESIGN_NAME)
+eco_time $func_sdc $out/$::env(DESIGN_NAME).spef
+eco_report func
+eco_check_layout $out
+puts "eco: done"
