@@ -1,0 +1,107 @@
+# Revision B ECOs on revision A's routed partitions with laypnr
+
+.PHONY: eco-lane eco-delivery eco-timing-lane eco-timing-delivery
+
+ECO_LEVELS := pdcp_lane pdcp_delivery
+eco_script_pdcp_lane := flow/eco/lane_ooo.tcl
+eco_script_pdcp_delivery := flow/eco/delivery_beyond.tcl
+eco_files = $(eco_script_$(1)) flow/eco/eco_procs.tcl flow/grt_pins.tcl \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+# The stock flow's settings of a level, with a work folder under build/revb
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/revb/$(1)/orfs \
+  PDCP_ROOT=$(CURDIR) NUM_CORES=$(PNR_CORES) OPENROAD_EXE=$(PNR_TOOL) \
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" PDCP_REPORTS=$(CURDIR)/build/revb/$(1)/reports
+eco_results = build/revb/$(1)/orfs/results/asap7/$(1)/base
+
+define eco_level
+# Key the ECO by the revision A database, the script and the constraints
+build/revb/$(1)/eco.key: FORCE build/$(1)/route/$(1).odb
+	@mkdir -p $$(@D)
+	@python3 tools/pnr_key.py flow/$(1)/config.mk route - $$@ \
+	  flow/$(1)/config.mk build/$(1)/route/$(1).odb $(call eco_files,$(1))
+
+# Apply the ECO to a copy of the routed database
+build/revb/$(1)/$(1).def: build/revb/$(1)/eco.key
+	@rm -rf build/revb/$(1)/source && mkdir -p build/revb/$(1)/source
+	@cp build/$(1)/route/$(1).odb build/$(1)/route/$(1).sdc build/revb/$(1)/source/
+	@echo "eco: $(1), log in build/revb/$(1)/eco.log"
+	@start=$$$$(date +%s); \
+	$(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/$(eco_script_$(1)) RUN_LOG_NAME_STEM=eco_revb \
+	  ECO_SOURCE_ODB=$(CURDIR)/build/revb/$(1)/source/$(1).odb ECO_DIR=$(CURDIR)/build/revb/$(1) \
+	  ECO_HOLD_MARGIN=5 > build/revb/$(1)/eco.log 2>&1; status=$$$$?; \
+	  grep -E '^eco: ' build/revb/$(1)/eco.log; \
+	  grep -q '^eco: done' build/revb/$(1)/eco.log || { tail -n 30 build/revb/$(1)/eco.log; exit 1; }; \
+	  [ $$$$status -eq 0 ] || exit 1; \
+	  echo "eco: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+
+# Stream the GDS from the patched DEF, as the stock flow streams revision A's
+build/revb/$(1)/$(1).gds: build/revb/$(1)/$(1).def
+	@mkdir -p $(call eco_results,$(1))
+	@cp build/revb/$(1)/$(1).def $(call eco_results,$(1))/6_final.def
+	@cp build/revb/$(1)/$(1).odb $(call eco_results,$(1))/6_final.odb
+	@$(call eco_flow,$(1)) do-gds > build/revb/$(1)/gds.log 2>&1 || { tail -n 20 build/revb/$(1)/gds.log; exit 1; }
+	@cp $(call eco_results,$(1))/6_final.gds $$@
+	@echo "eco: $$@ written"
+
+# Hand-off views of the patched partition, one corner a session as for
+# revision A, and the LEF of revision A's database to compare with
+build/revb/$(1)/views/$(1).lef: build/revb/$(1)/$(1).def flow/abstract.tcl
+	@mkdir -p $$(@D) build/revb/$(1)/views_reva
+	@grep -v '^set_driving_cell' constraints/$(1)_func.sdc > build/revb/$(1)/views/$(1)_views.sdc
+	@cp build/revb/$(1)/$(1).spef build/revb/$(1)/views/$(1).spef
+	@cp build/revb/$(1)/source/$(1).sdc build/revb/$(1)/views/$(1).sdc
+	@for corner in $(PNR_VIEW_CORNERS); do \
+	  echo "eco: $(1) timing view at $$$$corner"; \
+	  $(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(MACRO_LIBS)' \
+	    ABSTRACT_ODB=$(CURDIR)/build/revb/$(1)/$(1).odb \
+	    ABSTRACT_SPEF=$(CURDIR)/build/revb/$(1)/views/$(1).spef \
+	    ABSTRACT_SDC=$(CURDIR)/build/revb/$(1)/views/$(1)_views.sdc ABSTRACT_DIR=$(CURDIR)/build/revb/$(1)/views \
+	    > build/revb/$(1)/views/abstract_$$$$corner.log 2>&1 || { tail -n 20 build/revb/$(1)/views/abstract_$$$$corner.log; exit 1; }; \
+	done
+	@$(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/lef.tcl RUN_LOG_NAME_STEM=lef_reva \
+	  LEF_ODB=$(CURDIR)/build/revb/$(1)/source/$(1).odb LEF_FILE=$(CURDIR)/build/revb/$(1)/views_reva/$(1).lef \
+	  > build/revb/$(1)/views_reva/lef.log 2>&1 || { tail -n 20 build/revb/$(1)/views_reva/lef.log; exit 1; }
+	@if cmp -s build/revb/$(1)/views/$(1).lef build/revb/$(1)/views_reva/$(1).lef; then \
+	  echo "eco: PASS, the LEF of revision B equals revision A's"; \
+	else \
+	  diff build/revb/$(1)/views_reva/$(1).lef build/revb/$(1)/views/$(1).lef | head -n 20; \
+	  echo "eco: FAIL, the LEF of revision B differs from revision A's"; rm -f $$@; exit 1; \
+	fi
+
+# Setup and hold of revision A and revision B at both corners in both modes
+.PHONY: eco-timing-$(1)
+eco-timing-$(1): build/revb/$(1)/views/$(1).lef flow/eco/timing.tcl
+	@rm -rf build/revb/$(1)/timing && mkdir -p build/revb/$(1)/timing
+	@for run in reva:func reva:shift revb:func revb:shift; do \
+	  revision=$$$${run%:*}; mode=$$$${run#*:}; \
+	  case $$$$revision in \
+	    reva) odb=build/revb/$(1)/source/$(1).odb;; \
+	    revb) odb=build/revb/$(1)/$(1).odb;; \
+	  esac; \
+	  log=build/revb/$(1)/timing/$$$${revision}_$$$$mode.log; \
+	  $(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=timing_$$$${revision}_$$$$mode \
+	    TIMING_ODB=$(CURDIR)/$$$$odb TIMING_LABEL=$$$$revision TIMING_MODE=$$$$mode \
+	    TIMING_DIR=$(CURDIR)/build/revb/$(1)/timing > $$$$log 2>&1 || { tail -n 20 $$$$log; exit 1; }; \
+	  grep -q '^timing: done' $$$$log || { tail -n 20 $$$$log; exit 1; }; \
+	  grep '^timing: ' $$$$log | grep -v done; \
+	done
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
+
+eco-lane: build/revb/pdcp_lane/views/pdcp_lane.lef build/revb/pdcp_lane/pdcp_lane.gds
+eco-delivery: build/revb/pdcp_delivery/views/pdcp_delivery.lef build/revb/pdcp_delivery/pdcp_delivery.gds
+eco-timing-lane: eco-timing-pdcp_lane
+eco-timing-delivery: eco-timing-pdcp_delivery
+
+# Equivalence of each patched netlist with revision A's RTL under the ECO's
+# patch, which the revision B sources keep in eco/
+.PHONY: eco-equiv-lane eco-equiv-delivery
+ECO_PATCH_pdcp_lane ?= eco/revb_lane.patch
+ECO_PATCH_pdcp_delivery ?= eco/revb_delivery.patch
+eco-equiv-lane: build/revb/pdcp_lane/pdcp_lane.def
+	bash tools/eco_eqcheck.sh pdcp_lane build/revb/pdcp_lane/pdcp_lane.v $(ECO_PATCH_pdcp_lane)
+eco-equiv-delivery: build/revb/pdcp_delivery/pdcp_delivery.def
+	bash tools/eco_eqcheck.sh pdcp_delivery build/revb/pdcp_delivery/pdcp_delivery.v $(ECO_PATCH_pdcp_delivery)
