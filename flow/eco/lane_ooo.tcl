@@ -31,6 +31,52 @@ if {$upd_ooo eq "NULL"} {
 }
 puts "eco: upd_ooo [$upd_ooo getName] from [$upd_ooo_driver getName]"
 
+# Take the park branch from the park term's AND, whose other inputs are the
+# valid bit with the reset and the inverted hold. The branch term is named as
+# read from the routed lane and checked to be an input of that AND.
+set park_branch [eco_net _021132_]
+set park_inputs [lmap iterm [$park_driver getITerms] {
+  if {![$iterm isInputSignal]} continue
+  [$iterm getNet] getName
+}]
+if {"_021132_" ni $park_inputs} {
+  eco_fail "_021132_ is not an input of [$park_driver getName]"
+}
+
+# Take the synchronous reset at that AND's input that the reset synchronizer
+# drives. The net named u_reset_sync.rst_n_out in the routed lane carries the
+# reset's complement, so it is not used.
+proc from_reset_sync {net depth} {
+  set driver [[eco_driver $net] getInst]
+  if {[string match u_reset_sync.* [$driver getName]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_reset_sync [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set reset_n NULL
+foreach iterm [$park_driver getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set valid_and_reset [[eco_driver [$iterm getNet]] getInst]
+  if {![string match AND2* [[$valid_and_reset getMaster] getName]]} continue
+  foreach input [$valid_and_reset getITerms] {
+    if {[$input isInputSignal] && [from_reset_sync [$input getNet] 3]} {
+      set reset_n [$input getNet]
+    }
+  }
+}
+if {$reset_n eq "NULL"} {
+  eco_fail "no reset from the reset synchronizer at the park term"
+}
+puts "eco: reset [$reset_n getName]"
+
 # Check the shared selects of the event fields. Synthesis built each as a
 # term that is high when its fields take their delivery values, and each
 # reaches only D pins of u_pipe.ev_data. They are named as read from the
@@ -72,33 +118,38 @@ for {set context 0} {$context < 24} {incr context} {
 
 eco_start_route
 
-# Raise the park's event for a bearer with the ooo flag. The park term
-# settles late in the cycle, so a buffer takes it to the six gates, each an
-# AND-OR of the term, upd_ooo and the net it gates, with no gate between.
-set park_copy [eco_new_net eco_revb_park_term]
-eco_cell eco_revb_park_term BUFx4f_ASAP7_75t_R [list $park_driver $park_valid] \
-  [dict create A $park_term Y $park_copy]
+# Raise the park's event for a bearer with the ooo flag. The valid bit
+# takes the park term itself, which the hold and empty-stage overrides clear.
+set ev_valid_term [eco_pin_net $pipe_ev_valid D]
+set ev_valid_gated [eco_new_net eco_revb_ev_valid]
+eco_cell eco_revb_ev_valid AO21x2_ASAP7_75t_R [list $park_driver $pipe_ev_valid] \
+  [dict create A1 $park_term A2 $upd_ooo B $ev_valid_term Y $ev_valid_gated]
+eco_reconnect [eco_pin $pipe_ev_valid D] $ev_valid_gated
 
-proc or_into_net {name net park_copy upd_ooo} {
+# The fields take the park branch ahead of those overrides, as the RTL's
+# event does, so they read the branch term at the park term's AND and the
+# synchronous reset of the lane
+set ooo_event [eco_new_net eco_revb_ooo_event]
+eco_cell eco_revb_ooo_event AND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
+  [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event]
+
+proc or_into_net {name net ooo_event} {
   set driver [[eco_driver $net] getInst]
   set loads [eco_loads $net]
   set gated [eco_new_net $name]
-  set cell [eco_cell $name AO21x2_ASAP7_75t_R [list $driver [[lindex $loads 0] getInst]] \
-    [dict create A1 $park_copy A2 $upd_ooo B $net Y $gated]]
+  set cell [eco_cell $name OR2x2_ASAP7_75t_R [list $driver [[lindex $loads 0] getInst]] \
+    [dict create A $net B $ooo_event Y $gated]]
   foreach iterm $loads {
     eco_reconnect $iterm $gated
   }
   return $cell
 }
 
-# OR the event into the D nets of u_pipe.ev_valid and of the type bit
-or_into_net eco_revb_ev_valid [eco_pin_net $pipe_ev_valid D] $park_copy $upd_ooo
-or_into_net eco_revb_type [eco_pin_net $type_bit D] $park_copy $upd_ooo
-
-# Gate the field selects with the same term
+# OR the event into the D net of the type bit and into the field selects
+or_into_net eco_revb_type [eco_pin_net $type_bit D] $ooo_event
 set index 0
 dict for {name fields} $selects {
-  or_into_net eco_revb_select_$index [eco_net $name] $park_copy $upd_ooo
+  or_into_net eco_revb_select_$index [eco_net $name] $ooo_event
   incr index
 }
 
