@@ -42,35 +42,93 @@ puts "eco: chain from [$chain_from getName], scan enable [$scan_enable getName],
 
 # Take the synchronous reset as the partition's reset synchronizer gives it
 set reset_n [eco_net {u_reset_sync.rst_n_out}]
-
-# Take out_valid of the configuration port in true polarity from its inverter
-set out_valid_true NULL
-foreach iterm [eco_loads [eco_pin_net $out_valid QN]] {
-  if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
-    set out_valid_true [eco_pin_net [$iterm getInst] Y]
-  }
-}
-if {$out_valid_true eq "NULL"} {
-  eco_fail "no inverter gives u_config.out_valid in true polarity"
+if {![eco_comes_from $reset_n u_reset_sync.* 2]} {
+  eco_fail "u_reset_sync.rst_n_out does not come from the reset synchronizer"
 }
 
-# Find out_free, the AND-OR whose OR input is the QN of u_config.out_valid.
-# Synthesis merged config_take into the port's logic, and out_valid AND
-# out_free equals it.
-set out_free NULL
-foreach iterm [eco_loads [eco_pin_net $out_valid QN]] {
-  set inst [$iterm getInst]
-  if {[string match AO21* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "B"} {
-    if {$out_free ne "NULL"} {
-      eco_fail "two candidates for out_free"
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
-    set out_free [eco_pin_net $inst Y]
+  }
+  return NULL
+}
+proc merge_loads {register} {
+  set d_net [eco_pin_net $register D]
+  set found {}
+  set frontier [list [eco_pin_net $register QN] 0]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net inverted]
+    foreach iterm [eco_loads $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set out [output_of $inst]
+      if {$out eq "NULL"} {
+        eco_fail "[$inst getName] on the QN of [$register getName] drives nothing"
+      }
+      if {[string match INV* $master] || [string match BUF* $master]} {
+        lappend frontier $out [expr {[string match INV* $master] ? 1 - $inverted : $inverted}]
+        continue
+      }
+      # Keep the hold mux, whose output is the register's D or feeds it
+      set feedback [expr {$out eq $d_net}]
+      foreach load [eco_loads $out] {
+        if {[[$load getInst] getName] eq [$register getName] || [output_of [$load getInst]] eq $d_net} {
+          set feedback 1
+        }
+      }
+      if {!$feedback} {
+        lappend found $iterm $inverted
+      }
+    }
+  }
+  return $found
+}
+# Find config_take, the merge's grant of the configuration word, as the
+# root of the buffers and inverters that select the word in the merge's
+# gates of bits 0 to 9. Synthesis merged it into the merge's logic, and one
+# of the ten gates takes a copy of its own, so the root that most of the
+# gates share is taken, and at least eight must share it.
+proc root_of {net} {
+  while 1 {
+    set driver [[eco_driver $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match INV* $master] && ![string match BUF* $master]} {
+      return $net
+    }
+    set net [eco_pin_net $driver A]
   }
 }
-if {$out_free eq "NULL"} {
-  eco_fail "no AND-OR on the QN of u_config.out_valid gives out_free"
+set votes [dict create]
+foreach bit {0 1 2 3 4 5 6 7 8 9} {
+  set roots {}
+  foreach {iterm inverted} [merge_loads [dict get $response $bit]] {
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend roots [[root_of [$pin getNet]] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $roots] {
+    dict incr votes $name
+  }
 }
-puts "eco: out_valid [$out_valid_true getName], out_free [$out_free getName]"
+set best {}
+set most 0
+dict for {name count} $votes {
+  if {$count > $most} {
+    set best $name
+    set most $count
+  }
+}
+if {$most < 8} {
+  eco_fail "no select is shared by eight of the merge gates of bits 0 to 9"
+}
+set config_take [eco_net $best]
+puts "eco: config_take [$config_take getName] from [[[eco_driver $config_take] getInst] getName],\
+  in $most of the ten merge gates"
 
 # Find the queue's pop term, head valid and not busy, as the inverter of the
 # AND-OR of both count bits and the busy flag
@@ -103,16 +161,22 @@ puts "eco: pop term [$pop_term getName] from [$pop_driver getName]"
 
 eco_start_route
 
-# Decode the BEYOND_WINDOW response, header 8'h43 and register 0, on the
-# port's output register, whose flip-flops give QN
-set anchors_header [lmap number {120 121 122 123 124 125 126 127} {dict get $response $number}]
-set anchors_register [lmap number {96 97 98 99 100 101 102 103 104 105 106 107} {dict get $response $number}]
+# Add a cell that drives a new net of its own name
 proc gate {name master near pins} {
   set net [eco_new_net $name]
   dict set pins Y $net
   eco_cell $name $master $near $pins
   return $net
 }
+
+# Form out_free of the port, NOT out_valid OR config_take
+set out_free [gate eco_revb_out_free OR2x2_ASAP7_75t_R [list $out_valid $pop_driver] \
+  [dict create A [eco_pin_net $out_valid QN] B $config_take]]
+
+# Decode the BEYOND_WINDOW response, header 8'h43 and register 0, on the
+# port's output register, whose flip-flops give QN
+set anchors_header [lmap number {120 121 122 123 124 125 126 127} {dict get $response $number}]
+set anchors_register [lmap number {96 97 98 99 100 101 102 103 104 105 106 107} {dict get $response $number}]
 set header_zero [gate eco_revb_response_zero AND5x1_ASAP7_75t_R $anchors_header \
   [dict create A [qn $response 127] B [qn $response 125] C [qn $response 124] D [qn $response 123] E [qn $response 122]]]
 set header_one [gate eco_revb_response_one NOR3x1_ASAP7_75t_R $anchors_header \
@@ -133,8 +197,8 @@ set hit_n [gate eco_revb_response_n INVx1_ASAP7_75t_R $response_near [dict creat
 
 # Clear the count when the response is taken into the merge
 set count_near [list $last_first $last_third $read_turn]
-set read_n [gate eco_revb_read_n NAND3x1_ASAP7_75t_R $count_near \
-  [dict create A $hit B $out_valid_true C $out_free]]
+set read_n [gate eco_revb_read_n NAND2x1_ASAP7_75t_R $count_near \
+  [dict create A $hit B $config_take]]
 set keep [gate eco_revb_keep AND2x2_ASAP7_75t_R $count_near [dict create A $reset_n B $read_n]]
 
 # Decode a beyond_window word, header 8'h31, on the merged RAM write data
@@ -158,9 +222,9 @@ set previous $chain_from
 set flops {}
 foreach bit {0 1 2 3 4 5 6 7 8} {
   if {$bit < 8} {
-    set name "u_exception.beyond_count\\\[$bit\\\]\$_SDFF_PP0_"
+    set name "u_exception.beyond_count\\\[$bit\\\]\$_SDFFE_PP0P_"
   } else {
-    set name "u_exception.beyond_seen\$_SDFF_PP0_"
+    set name "u_exception.beyond_seen\$_SDFFE_PP0P_"
   }
   set leaf [expr {$bit < 5 ? $leaf_low : $leaf_high}]
   set qn_net [eco_new_net "eco_revb_beyond_q_$bit"]
@@ -171,6 +235,9 @@ foreach bit {0 1 2 3 4 5 6 7 8} {
   set previous $qn_net
 }
 eco_reconnect [eco_pin $last_third SI] $previous
+foreach leaf [list $leaf_low $leaf_high] {
+  puts "eco: [$leaf getName] from [[[eco_driver $leaf] getInst] getName] has [llength [eco_loads $leaf]] sinks"
+}
 
 # Increment below 255, each bit toggling under the carry of the bits below.
 # ones_n is high unless every bit below is one, read from the QN pins.
@@ -235,26 +302,31 @@ eco_cell eco_revb_seen_load OA21x2_ASAP7_75t_R $count_near \
   [dict create A1 $word A2 $seen_keep B $reset_n Y [eco_pin_net $seen_flop D]]
 
 # Fill the count, the flag and the revision bit into the response as it
-# enters the merge. Each bit of the port register gives QN, so the merge
-# reads QN AND (NOT response OR QN of the new bit).
+# enters the merge. The merge reads each bit of the port register from its
+# QN, through buffers and inverters, and the register's own hold mux reads
+# the same nets, so only the merge's loads move to the filled bit.
 foreach bit {0 1 2 3 4 5 6 7 8 9} {
-  set register_net [qn $response $bit]
-  set loads {}
-  foreach iterm [eco_loads $register_net] {
-    if {[[$iterm getMTerm] getName] ne "SI"} {
-      lappend loads $iterm
+  set register [dict get $response $bit]
+  set register_net [eco_pin_net $register QN]
+  set loads [merge_loads $register]
+  if {![llength $loads]} {
+    eco_fail "no load of the merge on u_config.out_data\[$bit\]"
+  }
+  set filled [dict create]
+  foreach {iterm inverted} $loads {
+    if {![dict exists $filled $inverted]} {
+      set near [list $register [$iterm getInst]]
+      set name eco_revb_insert_${bit}_[expr {$inverted ? "true" : "inverted"}]
+      if {$bit < 9} {
+        set pins [dict create A1 $hit_n A2 [eco_pin_net [lindex $flops $bit] QN] B $register_net]
+        set master [expr {$inverted ? "OAI21x1_ASAP7_75t_R" : "OA21x2_ASAP7_75t_R"}]
+      } else {
+        set pins [dict create A $hit_n B $register_net]
+        set master [expr {$inverted ? "NAND2x1_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]
+      }
+      dict set filled $inverted [gate $name $master $near $pins]
     }
-  }
-  set near [concat [list [dict get $response $bit]] [lmap iterm $loads {$iterm getInst}]]
-  if {$bit < 9} {
-    set merged [gate eco_revb_insert_$bit OA21x2_ASAP7_75t_R $near \
-      [dict create A1 $hit_n A2 [eco_pin_net [lindex $flops $bit] QN] B $register_net]]
-  } else {
-    set merged [gate eco_revb_insert_$bit AND2x2_ASAP7_75t_R $near \
-      [dict create A $hit_n B $register_net]]
-  }
-  foreach iterm $loads {
-    eco_reconnect $iterm $merged
+    eco_reconnect $iterm [dict get $filled $inverted]
   }
 }
 puts "eco: [dict size $::eco_new] cells added by the edit"

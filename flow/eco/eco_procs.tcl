@@ -127,6 +127,33 @@ proc eco_driver {net} {
   eco_fail "net [$net getName] has no driving cell"
 }
 
+# Tell whether a net comes from an instance of a name pattern within some
+# levels of logic
+proc eco_comes_from {net pattern depth} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  if {[string match $pattern [$driver getName]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [eco_comes_from [$iterm getNet] $pattern [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {

@@ -31,51 +31,39 @@ if {$upd_ooo eq "NULL"} {
 }
 puts "eco: upd_ooo [$upd_ooo getName] from [$upd_ooo_driver getName]"
 
-# Take the park branch from the park term's AND, whose other inputs are the
-# valid bit with the reset and the inverted hold. The branch term is named as
-# read from the routed lane and checked to be an input of that AND.
-set park_branch [eco_net _021132_]
-set park_inputs [lmap iterm [$park_driver getITerms] {
-  if {![$iterm isInputSignal]} continue
-  [$iterm getNet] getName
-}]
-if {"_021132_" ni $park_inputs} {
-  eco_fail "_021132_ is not an input of [$park_driver getName]"
-}
-
-# Take the synchronous reset at that AND's input that the reset synchronizer
-# drives. The net named u_reset_sync.rst_n_out in the routed lane carries the
-# reset's complement, so it is not used.
-proc from_reset_sync {net depth} {
-  set driver [[eco_driver $net] getInst]
-  if {[string match u_reset_sync.* [$driver getName]]} {
-    return 1
-  }
-  if {$depth == 0} {
-    return 0
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_reset_sync [$iterm getNet] [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Take the synchronous reset where the reset synchronizer drives one input
+# of the AND2 of the valid bit and the reset ahead of the park term. The net
+# named u_reset_sync.rst_n_out in the routed lane carries the reset's
+# complement, so it is not used.
 set reset_n NULL
+set park_branch NULL
 foreach iterm [$park_driver getITerms] {
   if {![$iterm isInputSignal]} continue
-  set valid_and_reset [[eco_driver [$iterm getNet]] getInst]
-  if {![string match AND2* [[$valid_and_reset getMaster] getName]]} continue
-  foreach input [$valid_and_reset getITerms] {
-    if {[$input isInputSignal] && [from_reset_sync [$input getNet] 3]} {
-      set reset_n [$input getNet]
+  set input_driver [[eco_driver [$iterm getNet]] getInst]
+  set input_master [[$input_driver getMaster] getName]
+  set resets {}
+  if {[string match AND2* $input_master]} {
+    foreach input [$input_driver getITerms] {
+      if {[$input isInputSignal] && [eco_comes_from [$input getNet] u_reset_sync.* 3]} {
+        lappend resets [$input getNet]
+      }
     }
   }
+  if {[llength $resets] == 1} {
+    set reset_n [lindex $resets 0]
+  } elseif {![string match INV* $input_master]} {
+    # Take the park branch as the input that is neither the valid bit with
+    # the reset nor the inverted hold
+    if {$park_branch ne "NULL"} {
+      eco_fail "two candidates for the park branch at [$park_driver getName]"
+    }
+    set park_branch [$iterm getNet]
+  }
 }
-if {$reset_n eq "NULL"} {
-  eco_fail "no reset from the reset synchronizer at the park term"
+if {$reset_n eq "NULL" || $park_branch eq "NULL"} {
+  eco_fail "no reset or no park branch at [$park_driver getName]"
 }
-puts "eco: reset [$reset_n getName]"
+puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
 
 # Check the shared selects of the event fields. Synthesis built each as a
 # term that is high when its fields take their delivery values, and each
@@ -93,6 +81,11 @@ dict for {name fields} $selects {
   set bits [eco_check_fanout $net {u_pipe.ev_data\[*}]
   puts "eco: select $name of $fields reaches $bits bits of u_pipe.ev_data"
   incr field_bits $bits
+}
+
+# Check that they cover the 74 bits of destination, bearer, COUNT and handle
+if {$field_bits != 74} {
+  eco_fail "the selects reach $field_bits bits of u_pipe.ev_data, not 74"
 }
 
 # Check the engine's term for a handle word and output room, as the plan
@@ -249,7 +242,7 @@ set func_sdc $::env(PDCP_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
 eco_extract $out/repair.spef
 eco_repair $func_sdc $out/repair.spef $out/repair_drc.rpt $::env(ECO_HOLD_MARGIN)
 
-# Count again, write and judge the result in both modes
+# Count again, write and judge the result
 eco_count 150 500
 eco_write $out $::env(DESIGN_NAME)
 eco_time $func_sdc $out/$::env(DESIGN_NAME).spef
