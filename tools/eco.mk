@@ -96,12 +96,13 @@ eco-delivery: build/revb/pdcp_delivery/views/pdcp_delivery.lef build/revb/pdcp_d
 eco-timing-lane: eco-timing-pdcp_lane
 eco-timing-delivery: eco-timing-pdcp_delivery
 
-# Equivalence of each patched netlist with revision A's RTL under the ECO's
-# patch, which the revision B sources keep in eco/
+# Equivalence of each patched netlist with the synthesis of revision A's RTL
+# under the ECO's patch, register by register, and with that RTL itself. The
+# revision B sources keep the patches in eco/.
 .PHONY: eco-equiv-lane eco-equiv-delivery
 ECO_PATCH_pdcp_lane ?= eco/revb_lane.patch
 ECO_PATCH_pdcp_delivery ?= eco/revb_delivery.patch
 eco-equiv-lane: build/revb/pdcp_lane/pdcp_lane.def
-	bash tools/eco_eqcheck.sh pdcp_lane build/revb/pdcp_lane/pdcp_lane.v $(ECO_PATCH_pdcp_lane)
+	bash tools/eco_eqcheck.sh pdcp_lane build/revb/pdcp_lane/pdcp_lane.v $(ECO_PATCH_pdcp_lane) rtl
 eco-equiv-delivery: build/revb/pdcp_delivery/pdcp_delivery.def
-	bash tools/eco_eqcheck.sh pdcp_delivery build/revb/pdcp_delivery/pdcp_delivery.v $(ECO_PATCH_pdcp_delivery)
+	bash tools/eco_eqcheck.sh pdcp_delivery build/revb/pdcp_delivery/pdcp_delivery.v $(ECO_PATCH_pdcp_delivery) rtl
