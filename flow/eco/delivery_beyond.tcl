@@ -46,6 +46,10 @@ if {![eco_comes_from $reset_n u_reset_sync.* 2]} {
   eco_fail "u_reset_sync.rst_n_out does not come from the reset synchronizer"
 }
 
+# Find the merge's loads on a bit of the port register. The merge reads the
+# bit from its QN, through buffers and inverters, and the register's own hold
+# mux reads the same nets. Each load comes with 1 where it reads the bit in
+# true polarity.
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -54,6 +58,7 @@ proc output_of {inst} {
   }
   return NULL
 }
+
 proc merge_loads {register} {
   set d_net [eco_pin_net $register D]
   set found {}
@@ -86,6 +91,7 @@ proc merge_loads {register} {
   }
   return $found
 }
+
 # Find config_take, the merge's grant of the configuration word, as the
 # root of the buffers and inverters that select the word in the merge's
 # gates of bits 0 to 9. Synthesis merged it into the merge's logic, and one
@@ -302,9 +308,8 @@ eco_cell eco_revb_seen_load OA21x2_ASAP7_75t_R $count_near \
   [dict create A1 $word A2 $seen_keep B $reset_n Y [eco_pin_net $seen_flop D]]
 
 # Fill the count, the flag and the revision bit into the response as it
-# enters the merge. The merge reads each bit of the port register from its
-# QN, through buffers and inverters, and the register's own hold mux reads
-# the same nets, so only the merge's loads move to the filled bit.
+# enters the merge. Only the merge's loads move to the filled bit, in the
+# polarity that each reads, so the port register keeps its hold.
 foreach bit {0 1 2 3 4 5 6 7 8 9} {
   set register [dict get $response $bit]
   set register_net [eco_pin_net $register QN]

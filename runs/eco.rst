@@ -1,0 +1,309 @@
+Revision B ECO runs
+===================
+
+Revision B's two functional ECOs are applied as layout scripts to revision
+A's routed partitions. ECO a gives the reorder lane out-of-order delivery
+(``flow/eco/lane_ooo.tcl``), and ECO b gives delivery the beyond-window count
+and flag of ``BEYOND_WINDOW`` (``flow/eco/delivery_beyond.tcl``). The plan is
+the revision B ECO plan, and the RTL change that each script implements is
+the patch of its partition in ``eco/``.
+
+The runs below started from the routed lane and delivery of the last complete
+sign-off run, of commit e02adc6, copied into ``build/<level>/route/``. The
+final revision A layout will come from a new run, and the make rules read it
+from the same place, so you rebuild revision B on it with these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-lane``, ``make eco-delivery``
+     - copies the routed database to ``build/revb/<level>/source/``, runs the
+       ECO script, streams the GDS and writes the LEF and the timing views at
+       the slow, typical and fast corners; it fails unless the LEF equals
+       the one written from revision A's database
+   * - ``make eco-timing-lane``, ``make eco-timing-delivery``
+     - times revision A and revision B at both corners in the functional and
+       the shift mode, each mode in a session of its own
+   * - ``make eco-equiv-lane``, ``make eco-equiv-delivery``
+     - proves the patched netlist equal to the synthesis of revision A's RTL
+       with the partition's patch, register by register, and then to that
+       RTL itself
+
+Run them after ``make route-lane route-delivery``. Each ECO stage is keyed by
+the content of the routed database, its script and the constraints, so it
+runs again only when one of them changes. Everything is written under
+``build/revb/<level>/``, and revision A's route folders are only read. On
+four threads each ECO script took under a minute, the views and GDS of a
+partition 48 s and the timing of both revisions 25 to 40 s.
+
+Normal operation
+----------------
+
+Each script finds the registers it edits by their RTL names and checks their
+cell types, adds RVT cells beside the logic they serve and connects them. It
+removes the fillers, legalizes with every old cell locked, so that only new
+cells take the free sites, and counts the cells added and moved. It then
+takes the wires off every net whose pins changed, routes those nets
+incrementally, extracts and repairs setup and hold in the functional mode.
+After a second count it fills again and writes the database, DEF, netlist
+and SPEF, and it fails on a design rule or antenna violation. A script stops
+with an error when an object is missing, has another cell type or reaches
+further than the plan allows, and when the counts pass 150 added or 500
+moved cells with signal pins.
+
+In the lane, synthesis shares the selects of the event fields. The script
+ORs the park of an ``ooo`` bearer into the four select nets that carry the
+destination, bearer, COUNT and handle of a delivery and into the D net of
+type bit 124. The fields follow the park branch ahead of the hold and
+empty-stage overrides, as the RTL's event does, and only the D net of
+``u_pipe.ev_valid`` takes the park term that the overrides clear. The four
+select nets are named as they stand in the routed lane, and the script checks
+that each reaches only D pins of ``u_pipe.ev_data`` and that together they
+reach the 74 field bits. The flag of the walked context comes from 24 pairs
+of ``walk_sel`` and ``ctx_ooo`` in eight OA222 gates. It gates
+``u_release.ev_valid``, is ORed into the engine's term for a handle word and
+output room, ``_016441_``, and gates both copies of the term for no handle
+word. ECO a adds no flip-flop.
+
+Delivery gains ``u_exception.beyond_count[0..7]`` and
+``u_exception.beyond_seen`` with their increment, the decode of the
+``BEYOND_WINDOW`` response on the configuration port's output register, the
+decode of a ``beyond_window`` word on the exception RAM's write data, the
+insertion into bits 0 to 9 of the response at the merge's loads, and the
+decode of the clearing write on the head of the configuration queue with its
+wait for ``out_free``. Synthesis merged ``config_take`` into the merge's
+gates, so the script takes it as the root of the select that nine of the ten
+merge gates of bits 0 to 9 share.
+
+Cells added and moved
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition and ECO
+     - Cells added
+     - Cells moved
+     - Resized by repair
+   * - ``pdcp_lane``, ECO a
+     - 22
+     - 0
+     - 8, of them 2 to LVT
+   * - ``pdcp_delivery``, ECO b
+     - 78, of them 9 flip-flops
+     - 1
+     - 18, of them 8 to LVT
+
+Both counts leave out fillers, taps and decaps. Repair added no buffer.
+
+Scan order
+----------
+
+The nine flip-flops of delivery sit on the clock leaves that the plan names.
+``clknet_leaf_127_clk`` from ``clkbuf_leaf_127_clk`` takes count bits 0 to 4
+and now has 20 sinks, and ``clknet_leaf_125_clk`` from
+``clkbuf_leaf_125_clk`` takes bits 5 to 7 and the flag and has 23. Their SE
+pins join ``scan_en_tree_0_458``. They are stitched into delivery's chain 9
+between ``u_exception.last[0]`` and ``u_exception.last[2]``, and the script
+writes the order to ``build/revb/pdcp_delivery/scan_order.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Flip-flop
+   * - before
+     - ``u_exception.last[0]``
+   * - 1 to 8
+     - ``u_exception.beyond_count[0]`` to ``u_exception.beyond_count[7]``
+   * - 9
+     - ``u_exception.beyond_seen``
+   * - after
+     - ``u_exception.last[2]``
+
+Timing before and after
+-----------------------
+
+Worst slack in ps from ``make eco-timing-*``, read on one extraction of each
+layout with the project's constraints, 5% OCV and the clock tree as built.
+Every TNS is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, mode, corner
+     - Setup, A
+     - Setup, B
+     - Hold, A
+     - Hold, B
+   * - lane, functional, SS
+     - 20.0
+     - 20.0
+     - 26.5
+     - 26.6
+   * - lane, functional, FF
+     - 258.3
+     - 258.3
+     - 6.4
+     - 6.5
+   * - lane, shift, SS
+     - 2900.2
+     - 2887.8
+     - 26.5
+     - 26.6
+   * - lane, shift, FF
+     - 3412.4
+     - 3406.2
+     - 6.4
+     - 6.5
+   * - delivery, functional, SS
+     - 34.6
+     - 20.1
+     - 22.0
+     - 22.0
+   * - delivery, functional, FF
+     - 229.1
+     - 229.1
+     - 7.1
+     - 7.1
+   * - delivery, shift, SS
+     - 2964.6
+     - 2849.4
+     - 22.0
+     - 22.0
+   * - delivery, shift, FF
+     - 3449.4
+     - 3410.3
+     - 7.1
+     - 7.1
+
+The sign-off command's slack check, run alone on configurations of revision
+B's layouts, gave these worst slacks in ps against revision A's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Setup, A
+     - Setup, B
+     - Hold, A
+     - Hold, B
+   * - lane, functional, SS
+     - 27.4
+     - 27.4
+     - 28.8
+     - 28.2
+   * - lane, functional, FF
+     - 269.0
+     - 269.0
+     - 6.5
+     - 6.5
+   * - delivery, functional, SS
+     - 38.1
+     - 39.1
+     - 19.0
+     - 20.1
+   * - delivery, functional, FF
+     - 233.9
+     - 233.9
+     - 6.7
+     - 6.7
+
+The two readings differ in their extraction and in the reference of the port
+budgets, and both keep every slack positive. In the project's reading,
+delivery's worst path after the ECO runs from the merge's hold count through
+the merged header of RAM bit 124, arriving at 1,074 ps, into the word decode
+and the count's carry to ``beyond_count[2]``. Sign-off puts delivery's worst
+setup path elsewhere, 1.0 ps better than revision A's. Lines from the runs::
+
+  eco: 22 cells added by the edit
+  eco: pdcp_lane_func.sdc setup WNS -86.6 ps, hold WNS 6.3 ps before repair
+  eco: func slow setup WNS 20.0 ps TNS 0.0 ps, hold WNS 26.6 ps TNS 0.0 ps
+  eco: 78 cells added by the edit
+  eco: pdcp_delivery_func.sdc setup WNS -194.8 ps, hold WNS 7.2 ps before repair
+  eco: func slow setup WNS 20.1 ps TNS 0.0 ps, hold WNS 22.0 ps TNS 0.0 ps
+  eco: PASS, the LEF of revision B equals revision A's
+
+Equivalence
+-----------
+
+``make eco-equiv-lane`` and ``make eco-equiv-delivery`` apply the
+partition's patch to a copy of revision A's RTL and synthesize the copy.
+They prove the ECO netlist equal to that synthesis with every register
+paired by name, and then to a reference of the patched RTL as revision A's
+check does. Give them the patch with ``ECO_PATCH_pdcp_lane=FILE`` or
+``ECO_PATCH_pdcp_delivery=FILE`` until ``eco/`` holds it. Both proofs passed on both
+partitions. As controls, the check of revision A's routed lane and delivery
+against revision A's RTL passed, and the paired proof failed on revision A's
+delivery netlist under the revision B patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Against the patched synthesis
+     - Against the patched RTL
+   * - ``pdcp_lane`` after ECO a
+     - equivalent
+     - equivalent
+   * - ``pdcp_delivery`` after ECO b
+     - equivalent
+     - equivalent
+   * - revision A's ``pdcp_delivery``
+     - fails: bit 9 of the merge differs, and the new registers have no partner
+     - not run
+
+Causes and fixes
+----------------
+
+The first lane run gated the selects with one AND of the park term and
+``upd_ooo`` feeding six ORs. The park term settles at 1,129 ps, and the AND
+with six loads and the OR behind it took 190 ps, so the handle and COUNT bits
+missed setup by 89 ps.
+
+The equivalence check then answered not equivalent, with a trace of 12 cycles
+to ``rel_data[124]``, the type bit of the lane's release output. The paired
+proof against the patched synthesis named the 75 field bits of
+``u_pipe.ev_data`` and nothing else. The RTL sets the event in the park
+branch, and the hold and empty-stage overrides that follow clear only its
+valid bit, so the fields must follow the park branch itself. The script now
+takes the branch term at the AND ahead of ``u_pipe.park_valid`` with the
+lane's synchronous reset, found where the reset synchronizer drives that AND.
+The net that the routed lane names ``u_reset_sync.rst_n_out`` carries the
+reset's complement, which a first attempt took. The branch settles about
+75 ps before the park term, which also mended the setup miss.
+
+ORing the flag into ``_016441_`` lets a walk release without a handle word,
+but synthesis also built the term for no handle word, NOT ``hw_ok`` AND NOT
+``hd_ok``, as a second AND2 copy that steers the engine to wait for a handle
+and asks for it. The script finds both copies by their inputs and gates each
+with the inverted flag, two cells beyond the plan's single OR.
+
+In delivery the paired proof found three faults of the first netlist. The
+port's output register holds its value through a mux that reads its own QN,
+so moving every load of QN to the filled bit changed the register. Only the
+merge's loads move now, found through the buffers and inverters on QN. The
+net first taken as ``out_free`` was the port's term for its next valid bit,
+which synthesis had simplified where that bit does not depend on it, and the
+count cleared and the queue popped wrongly. ``out_free`` is now formed from
+the merge's own grant. Last, the new flip-flops take the names that
+synthesis of the patched RTL gives them, so that the proof pairs them.
+
+Open items
+----------
+
+- The shift mode is only timed, in a session of its own, and not repaired by
+  the scripts. It met hold at both corners in both partitions.
+- Of the sign-off checks only slack was run on revision B. The frozen
+  placement figures ``cells_added`` and ``cells_moved``, DRC and LVS of the
+  GDS, the clock tree and the scan chain flush were not run. The scripts'
+  own counts and the router's design rule and antenna checks stand in for
+  now.
+- The top was not assembled with the revision B partitions, and the revision
+  B bench was not run on the patched netlists.
+- The lane's four field selects and ``_016441_`` are named as read from the
+  routed lane of e02adc6. They are synthesis names, so a new layout run of the
+  same netlist keeps them. A new synthesis renames them, and the script then
+  stops at its checks until the names are read again.
