@@ -202,6 +202,9 @@ proc eco_check_fanout {net register_pattern {depth 6}} {
 # Add a net or a cell. A cell is placed at the mean position of the cells
 # it serves and legalized later.
 proc eco_new_net {name} {
+  # End each new net's name with _net, since a netlist reader refuses a net
+  # and a cell of one name
+  set name ${name}_net
   if {[$::eco_block findNet $name] ne "NULL"} {
     eco_fail "net $name exists already"
   }
