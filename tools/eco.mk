@@ -32,8 +32,8 @@ build/revb/$(1)/$(1).def: build/revb/$(1)/eco.key
 	  ECO_SOURCE_ODB=$(CURDIR)/build/revb/$(1)/source/$(1).odb ECO_DIR=$(CURDIR)/build/revb/$(1) \
 	  ECO_HOLD_MARGIN=5 > build/revb/$(1)/eco.log 2>&1; status=$$$$?; \
 	  grep -E '^eco: ' build/revb/$(1)/eco.log; \
-	  grep -q '^eco: done' build/revb/$(1)/eco.log || { tail -n 30 build/revb/$(1)/eco.log; exit 1; }; \
-	  [ $$$$status -eq 0 ] || exit 1; \
+	  grep -q '^eco: done' build/revb/$(1)/eco.log || { tail -n 30 build/revb/$(1)/eco.log; rm -f $$@; exit 1; }; \
+	  [ $$$$status -eq 0 ] || { rm -f $$@; exit 1; }; \
 	  echo "eco: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 
 # Stream the GDS from the patched DEF, as the stock flow streams revision A's
