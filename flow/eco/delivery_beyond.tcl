@@ -336,15 +336,77 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
 }
 puts "eco: [dict size $::eco_new] cells added by the edit"
 
-# Record the new order of the chain around the new flip-flops
-set handle [open $out/scan_order.txt w]
-puts $handle "u_exception.last\[0\]"
-foreach flop $flops {
-  puts $handle [eco_plain_name [$flop getName]]
+# Record the new order of the whole chain, from its scan-in port to its
+# scan-out port, following each link through any buffer or inverter
+proc link_source {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]]
+    }
+    if {[eco_is_flop $driver]} {
+      return [list flop $driver]
+    }
+    set net [eco_pin_net $driver A]
+  }
 }
-puts $handle "u_exception.last\[2\]"
+set order {}
+set flop [lindex $flops 0]
+while 1 {
+  set order [linsert $order 0 [eco_plain_name [$flop getName]]]
+  lassign [link_source [eco_pin_net $flop SI]] kind source
+  if {$kind eq "port"} {
+    set chain_in $source
+    break
+  }
+  set flop $source
+}
+proc link_sink {net} {
+  foreach iterm [eco_loads $net] {
+    if {[eco_is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [eco_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set found [link_sink [eco_pin_net $inst Y]]
+      if {[lindex $found 0] ne "none"} {
+        return $found
+      }
+    }
+  }
+  return [list none {}]
+}
+set flop [lindex $flops 0]
+while 1 {
+  lassign [link_sink [eco_pin_net $flop QN]] kind sink
+  if {$kind eq "port"} {
+    set chain_out $sink
+    break
+  }
+  if {$kind eq "none"} {
+    eco_fail "the chain through [$flop getName] ends on no port"
+  }
+  lappend order [eco_plain_name [$sink getName]]
+  set flop $sink
+}
+set handle [open $out/scan_order.txt w]
+puts $handle "# $chain_in to $chain_out, [llength $order] flip-flops"
+puts $handle [join $order \n]
 close $handle
-puts "eco: scan order written to $out/scan_order.txt"
+puts "eco: chain from $chain_in to $chain_out now holds [llength $order] flip-flops,\
+  order in $out/scan_order.txt"
 
 # Legalize, count and route
 eco_legalize
