@@ -80,23 +80,34 @@ merge gates of bits 0 to 9 share.
 Cells added and moved
 ---------------------
 
+The scripts count the cells with signal pins as they edit, and the sign-off
+command's frozen check, run alone on configurations of revision B's layouts
+that start from revision A's routed DEFs, gave the same counts.
+
 .. list-table::
    :header-rows: 1
 
    * - Partition and ECO
      - Cells added
      - Cells moved
-     - Resized by repair
+     - Cells resized
+     - Nets rerouted
    * - ``pdcp_lane``, ECO a
      - 22
      - 0
-     - 8, of them 2 to LVT
+     - 5
+     - 154
    * - ``pdcp_delivery``, ECO b
      - 78, of them 9 flip-flops
      - 1
-     - 18, of them 8 to LVT
+     - 4
+     - 207
 
-Both counts leave out fillers, taps and decaps. Repair added no buffer.
+Both counts leave out fillers, taps and decaps, and repair added no buffer.
+Repair also swapped 2 cells of the lane and 8 of delivery to LVT. The frozen
+check kept ports, pins, pin order, outline and clock tree in both
+partitions, with delivery's nine new sinks listed as its only clock tree
+changes.
 
 Scan order
 ----------
@@ -106,21 +117,23 @@ The nine flip-flops of delivery sit on the clock leaves that the plan names.
 and now has 20 sinks, and ``clknet_leaf_125_clk`` from
 ``clkbuf_leaf_125_clk`` takes bits 5 to 7 and the flag and has 23. Their SE
 pins join ``scan_en_tree_0_458``. They are stitched into delivery's chain 9
-between ``u_exception.last[0]`` and ``u_exception.last[2]``, and the script
-writes the order to ``build/revb/pdcp_delivery/scan_order.txt``.
+between ``u_exception.last[0]`` and ``u_exception.last[2]``. The script
+traces the whole chain from ``scan_in[9]`` to ``scan_out[9]`` after the edit
+and writes its order to ``build/revb/pdcp_delivery/scan_order.txt``. It
+holds 514 flip-flops, nine more than in revision A.
 
 .. list-table::
    :header-rows: 1
 
-   * - Position
+   * - Position in chain 9
      - Flip-flop
-   * - before
+   * - 142
      - ``u_exception.last[0]``
-   * - 1 to 8
+   * - 143 to 150
      - ``u_exception.beyond_count[0]`` to ``u_exception.beyond_count[7]``
-   * - 9
+   * - 151
      - ``u_exception.beyond_seen``
-   * - after
+   * - 152
      - ``u_exception.last[2]``
 
 Timing before and after
@@ -235,7 +248,8 @@ They prove the ECO netlist equal to that synthesis with every register
 paired by name, and then to a reference of the patched RTL as revision A's
 check does. Give them the patch with ``ECO_PATCH_pdcp_lane=FILE`` or
 ``ECO_PATCH_pdcp_delivery=FILE`` until ``eco/`` holds it. Both proofs passed on both
-partitions. As controls, the check of revision A's routed lane and delivery
+partitions. The sign-off command's equiv check, run alone with that
+synthesis as the synthesized netlist, passed on both as well. As controls, the check of revision A's routed lane and delivery
 against revision A's RTL passed, and the paired proof failed on revision A's
 delivery netlist under the revision B patch.
 
@@ -296,11 +310,9 @@ Open items
 
 - The shift mode is only timed, in a session of its own, and not repaired by
   the scripts. It met hold at both corners in both partitions.
-- Of the sign-off checks only slack was run on revision B. The frozen
-  placement figures ``cells_added`` and ``cells_moved``, DRC and LVS of the
-  GDS, the clock tree and the scan chain flush were not run. The scripts'
-  own counts and the router's design rule and antenna checks stand in for
-  now.
+- Of the sign-off checks only slack and frozen were run on revision B. DRC
+  and LVS of the GDS, the clock tree check and the scan chain flush were not
+  run. The router's design rule and antenna checks stand in for now.
 - The top was not assembled with the revision B partitions, and the revision
   B bench was not run on the patched netlists.
 - The lane's four field selects and ``_016441_`` are named as read from the
