@@ -21,8 +21,8 @@ from the same place, so you rebuild revision B on it with these targets.
    * - ``make eco-lane``, ``make eco-delivery``
      - copies the routed database to ``build/revb/<level>/source/``, runs the
        ECO script, streams the GDS and writes the LEF and the timing views at
-       the slow, typical and fast corners; it fails unless the LEF equals
-       the one written from revision A's database
+       the slow, typical and fast corners. It fails unless the LEF equals
+       the one written from revision A's database.
    * - ``make eco-timing-lane``, ``make eco-timing-delivery``
      - times revision A and revision B at both corners in the functional and
        the shift mode, each mode in a session of its own
@@ -34,9 +34,10 @@ from the same place, so you rebuild revision B on it with these targets.
 Run them after ``make route-lane route-delivery``. Each ECO stage is keyed by
 the content of the routed database, its script and the constraints, so it
 runs again only when one of them changes. Everything is written under
-``build/revb/<level>/``, and revision A's route folders are only read. On
-four threads each ECO script took under a minute, the views and GDS of a
-partition 48 s and the timing of both revisions 25 to 40 s.
+``build/revb/<level>/``, and revision A's route folders are only read. From an
+empty ``build/revb`` on four threads, ``make eco-lane eco-delivery`` took
+146 s, of which the lane's ECO script took 34 s and delivery's 24 s. The
+timing of both revisions took 63 s and both equivalence proofs 115 s.
 
 Normal operation
 ----------------
@@ -198,7 +199,7 @@ B's layouts, gave these worst slacks in ps against revision A's sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Partition
+   * - Partition, mode, corner
      - Setup, A
      - Setup, B
      - Hold, A
@@ -215,7 +216,7 @@ B's layouts, gave these worst slacks in ps against revision A's sign-off.
      - 6.5
    * - delivery, functional, SS
      - 38.1
-     - 39.1
+     - 33.3
      - 19.0
      - 20.1
    * - delivery, functional, FF
@@ -223,13 +224,33 @@ B's layouts, gave these worst slacks in ps against revision A's sign-off.
      - 233.9
      - 6.7
      - 6.7
+   * - lane, shift, SS
+     - 2912.0
+     - 2899.1
+     - 28.8
+     - 28.2
+   * - lane, shift, FF
+     - 3416.7
+     - 3409.3
+     - 6.5
+     - 6.5
+   * - delivery, shift, SS
+     - 2982.7
+     - 2871.8
+     - 19.0
+     - 20.1
+   * - delivery, shift, FF
+     - 3456.1
+     - 3417.9
+     - 6.7
+     - 6.7
 
 The two readings differ in their extraction and in the reference of the port
 budgets, and both keep every slack positive. In the project's reading,
 delivery's worst path after the ECO runs from the merge's hold count through
 the merged header of RAM bit 124, arriving at 1,074 ps, into the word decode
-and the count's carry to ``beyond_count[2]``. Sign-off puts delivery's worst
-setup path elsewhere, 1.0 ps better than revision A's. Lines from the runs::
+and the count's carry to ``beyond_count[2]``. Sign-off reads delivery's worst
+setup slack 4.8 ps below revision A's. Lines from the runs::
 
   eco: 22 cells added by the edit
   eco: pdcp_lane_func.sdc setup WNS -86.6 ps, hold WNS 6.3 ps before repair
@@ -266,7 +287,8 @@ delivery netlist under the revision B patch.
      - equivalent
      - equivalent
    * - revision A's ``pdcp_delivery``
-     - fails: bit 9 of the merge differs, and the new registers have no partner
+     - fails, as bit 9 of the merge differs and the new registers have no
+       partner
      - not run
 
 Causes and fixes
