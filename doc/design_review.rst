@@ -12,7 +12,9 @@ revision A RTL and the routed partitions. Where a finding is not a fault, the
 table gives the reason from the RTL or the routed lane. Every fault was fixed in
 the plan and the specification, and each finding names the bench run or flow
 run that covers it. The state gives the result of that run on the design as it
-stands, as recorded in the run records. The revision B bench is not built yet.
+stands, as recorded in the run records. The revision B bench runs on the
+patched RTL and passes; the ECO netlists are not yet simulated, and the
+revision B pipeline model is not written.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -133,7 +135,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        has none. ECO a reads the walked context's flag from ``ctx_ooo`` through the
        engine's one-hot ``walk_sel`` instead, with no new flip-flop.
      - revision B bench ``window``, clear without a release
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-15
      - A bearer found no free context for longer than half its SN space, and its HFN
        then stayed one too low.
@@ -180,7 +182,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        same bit (``upd_ooo``) into ``ctx_ooo``, and nothing changes it while the
        context is owned. The plan now names this one source for both users.
      - revision B bench ``config``, flag write then PDU; revision B pipeline model
-     - not a fault; not built
+     - not a fault; the bench passes on the revision B RTL, the model is not written
    * - DR-20
      - An ``ooo`` park that is held and taken again, an ``ooo`` park behind an op held
        by a full output queue, and an engine event that waits for output room. A
@@ -194,7 +196,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        its D pin is the engine's load condition.
      - revision B bench ``review``, replayed ``ooo`` park and ``ooo`` park behind a
        full output queue
-     - not a fault; not built
+     - not a fault; passes on the revision B RTL
    * - DR-21
      - Swapped pairs of an ``ooo`` bearer at one PDU a cycle. The engine's silent walk
        still read every handle word and waited for it. Read from the plan, the walk
@@ -205,7 +207,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        context's flag into the engine's term for a handle word and output room, so
        an ``ooo`` walk reads no handle word and clears one mark a cycle.
      - revision B bench ``review``, rate of ``ooo`` swapped pairs
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-22
      - Bearer 9 duplicated on both legs. Firmware reads RX_DELIV = 500, PDUs 500 to
        509 are delivered, and a write that sets ``ooo`` with RX_DELIV = 500 puts the
@@ -216,7 +218,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        not taken, because for a bearer that owns a context it needs the flush to
        write the window back to bearer state, which revision A's flush does not do.
      - revision B bench ``config``, flag change by the procedure
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-23
      - A read of ``BEYOND_WINDOW`` and then a write that clears ``seen``, while the
        merge serves the lanes or ``exc_ready`` is low. The write left delivery's
@@ -226,7 +228,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
      - Delivery takes a clearing write from its configuration queue only when no
        earlier response waits there.
      - revision B bench ``backpressure``, read then clear
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-24
      - With ``exc_ready`` low, ``beyond_window`` words wait in the lanes only after
        the 256-entry exception queue is full. Filled with such words, at least 256
@@ -235,7 +237,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
      - The case fills the queue with PDUs of a disabled bearer first and expects each
        count held at 255.
      - revision B bench ``backpressure``, read and increment at the merge
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-25
      - Two PDUs of an ``ooo`` bearer on one leg, delivered in the wrong order, passed
        a scoreboard that checked each COUNT once in any order.
@@ -243,7 +245,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
      - The scoreboard checks the deliveries of an ``ooo`` bearer in the order of each
        leg.
      - revision B bench, every run
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-26
      - A PDU on leg B meets a write that changes ``ooo``. The documents gave three
        different rules for the flag it takes.
@@ -251,7 +253,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
      - One rule in lane order: a PDU takes the flag and window of the last
        ``BEARER_CFG`` write of its bearer that its lane took before it.
      - revision B bench ``config``, flag changed mid-traffic
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-27
      - Items of the ECO plan left open or wrong: filler in the ``[frozen]`` figures,
        where the ECO writes its databases, the Vt of new cells, the pipeline model
@@ -265,7 +267,7 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        top's ``scan_in[97]``, the case reads after the clear, and the plan gives the
        timing of each new path.
      - revision B sign-off, not yet run; revision B bench ``window``, sticky flag
-     - not built; revision B
+     - passes on the revision B RTL
    * - DR-28
      - Firmware could not tell revision B from revision A, and the count's scope, the
        marking of out-of-order deliveries and the way to change the flag were not
@@ -275,4 +277,4 @@ stands, as recorded in the run records. The revision B bench is not built yet.
        only words of reason ``beyond_window``. Out-of-order deliveries are type 1,
        sub 0, with no mark. The flag changes by the procedure of DR-22.
      - revision B bench ``config``, read path
-     - not built; revision B
+     - passes on the revision B RTL
