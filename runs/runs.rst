@@ -241,9 +241,20 @@ of each decision is in the file named in the last column.
      - 0
      - 15,992 um2 design area
      - Clock tree of the lane
+   * - ``pdcp_top``
+     - frozen RTL, spines up to 16 buffers, shift hold margin 15 ps
+     - to GDS with the partitions merged
+     - +39.2 ps
+     - 0
+     - 19.2 ps
+     - 0
+     - 0
+     - 116,705 um2 design area
+     - Worst paths at netlist freeze
 
 The three rows before the last four are the flow's figures at commit
-5beb2e9, the next three at commit e02adc6 and the last at commit 97817b6,
+5beb2e9, the next three at commit e02adc6, the lane's last at commit 97817b6
+and the top's last at commit e85e3bf, the netlist freeze,
 read on extracted wires with
 the built clock trees, hold at the fast corner. Their area is the router's
 design area, which counts the macros and, at the top, the partitions. The
