@@ -224,9 +224,11 @@ Layout pictures
 ---------------
 
 The pictures in ``runs/`` show each level's routed layout. Those committed
-now were drawn from the signed-off layout of commit e02adc6, that is from
-the routed DEF of each level and the partitions' LEF views in the build
-folder of that sign-off run.
+now were drawn from the layouts of commit e85e3bf, revision A's netlist
+freeze, that is from the routed DEF of each level and the partitions' LEF
+views in the build folder of that commit's whole sign-off run. The usage
+table below was read earlier, from the layouts of commit e02adc6, and each
+congestion picture gives its own level's figures in its panel titles.
 
 .. list-table:: Pictures of each level
    :header-rows: 1
