@@ -235,3 +235,8 @@ working copy, which has no locked copy beside it. The pipeline model's patch
 (``eco/revb_model.patch`` in the revision B ECO plan) is not written, so
 ``make model-revb`` does not exist. The ``corner`` run also passes with seeds
 2 to 12, run by hand at commit ff74f0d.
+
+The bench patch was later carried onto revision A's bench as it stands at the
+netlist freeze, whose runs had gained the checks that answer revision A's
+surviving mutants. Revision B's design and bench checks of the top pass on
+it (16 of 16 bench items); its coverage and mutants were not run again.
