@@ -22,34 +22,34 @@ pdcp_lane,bench_gdesc_per_s,1.7007
 pdcp_lane,bench_interleaved_park_rate,0.901
 pdcp_lane,bench_latency_cycles,11
 pdcp_lane,bench_swapped_pair_rate,0.75
-pdcp_lane,cell_area_um2,7799.32
+pdcp_lane,cell_area_um2,7778.01
 pdcp_lane,core_area_um2,23402.6
 pdcp_lane,die_area_um2,24746.3
 pdcp_lane,excepted_endpoints,6
 pdcp_lane,exceptions,6
-pdcp_lane,hold_slack_ns,0.006532
+pdcp_lane,hold_slack_ns,0.008886
 pdcp_lane,max_delays_ns,1.176
 pdcp_lane,period_ns,1.176
-pdcp_lane,power_mw,81.5434
-pdcp_lane,setup_slack_ns,0.027358
+pdcp_lane,power_mw,81.4772
+pdcp_lane,setup_slack_ns,0.042093
 pdcp_lane,synth_cells,42654
 pdcp_lane,timed_endpoints,39859
-pdcp_lane,wire_length_um,521352
+pdcp_lane,wire_length_um,525335
 pdcp_top,bench_cycles,20876
 pdcp_top,bench_gdesc_per_s,1.7007
 pdcp_top,bench_interleaved_park_rate,0.901
 pdcp_top,bench_latency_cycles,11
 pdcp_top,bench_swapped_pair_rate,0.75
-pdcp_top,cell_area_um2,2201.99
+pdcp_top,cell_area_um2,2191.71
 pdcp_top,core_area_um2,158164
 pdcp_top,die_area_um2,161691
 pdcp_top,excepted_endpoints,42
 pdcp_top,exceptions,12
-pdcp_top,hold_slack_ns,0.010212
+pdcp_top,hold_slack_ns,0.019051
 pdcp_top,max_delays_ns,1.176
 pdcp_top,period_ns,1.176
-pdcp_top,power_mw,400.934
-pdcp_top,setup_slack_ns,0.061506
+pdcp_top,power_mw,400.755
+pdcp_top,setup_slack_ns,0.049565
 pdcp_top,synth_cells,8424
 pdcp_top,timed_endpoints,14167
-pdcp_top,wire_length_um,321921
+pdcp_top,wire_length_um,321522

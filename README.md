@@ -9,85 +9,124 @@ slow-path exception stream. It is built in ASAP7 at 850 MHz as four reorder
 lanes (`pdcp_lane`), one delivery partition (`pdcp_delivery`) and a top
 (`pdcp_top`), with 62 SRAM macros.
 
-<img src="runs/pdcp_top_route.png" alt="Routed top level with its clock wires" width="480">
+<img src="runs/pdcp_top_place.png" alt="Placed top level with its four lanes, delivery and pins" width="560">
 
 Every level goes from its RTL to GDS with scan, clock gates and clock trees,
 the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
-command whole on each level in both modes. At commit e02adc6 the lane,
-delivery and the top each end in SIGNOFF PASS, and the project's own checks
-pass. The records are in `runs/`, and the weaknesses that remain are listed
-below.
+command whole on each level in both modes. At commit e85e3bf the lane,
+delivery and the top each end in SIGNOFF PASS with their outline goals, and
+the project's own checks pass. Revision A's netlist is frozen there. The
+records are in `runs/`, and what remains open is listed below.
 
-## RTL freeze
+## Revision A netlist freeze
 
-The RTL is frozen at commit 3bce5cf, the last change to `rtl/`. A later
-change to `rtl/` needs a reason from a report, a review or a failing test. At
-the 46% starting utilization the levels have these outlines:
+Revision A's netlist is frozen at commit e85e3bf. The routed database, DEF,
+netlist and GDS that `make signoff` builds from it at each level are listed
+with their checksums in `runs/freeze.rst`, and revision B starts from exactly
+these databases. Revision A ships as frozen: a later change to its RTL,
+constraints or flow needs a reason from a report, a review or a failing test,
+and moves the freeze point, which the records then say.
 
-| Level | Die width | Die height | Die area |
-|---|---|---|---|
-| `pdcp_lane` | 168.5 um | 146.9 um | 24,746 um2 |
-| `pdcp_delivery` | 117.5 um | 129.6 um | 15,229 um2 |
-| `pdcp_top` | 492.5 um | 328.3 um | 161,690 um2 |
+The RTL has been frozen since commit 3bce5cf. The flow changed after that for
+three reasons, each from a report: the lane's clock tree (`runs/clock_tree.rst`),
+the length of the top's clock spines, which had left delivery clocked 34 ps
+ahead of the top (`runs/routing.rst`), and the shift-mode hold repair of the
+top, whose reset removal check missed at sign-off's typical corner. At the 46%
+starting utilization the levels have these outlines, which the locked limits
+now hold as goals:
+
+| Level | Die width | Die height | Die area | Goal |
+|---|---|---|---|---|
+| `pdcp_lane` | 168.5 um | 146.9 um | 24,746 um2 | 24,750 um2 |
+| `pdcp_delivery` | 117.5 um | 129.6 um | 15,229 um2 | 15,230 um2 |
+| `pdcp_top` | 492.5 um | 328.3 um | 161,691 um2 | 161,700 um2 |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | sign-off, setup at SS: lane +27.4 ps, delivery +38.1 ps, top +61.5 ps with its partitions' views; flat across the hierarchy +27.3 ps | Sign-off runs |
-| Hold at SS and FF, 8 ps, both modes | 0 ps | sign-off, hold at FF: lane +6.5 ps, delivery +6.7 ps, top +10.2 ps; flat across the hierarchy +6.3 ps at FF | Sign-off runs |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | sign-off, setup at SS: lane +42.1 ps, delivery +38.1 ps, top +49.6 ps with its partitions' views; flat across the hierarchy +35.6 ps (+105.6 ps across a partition boundary) | Sign-off runs, Worst paths at netlist freeze |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | sign-off, hold at FF: lane +8.9 ps, delivery +6.7 ps, top +19.1 ps; flat across the hierarchy +2.1 ps (+40.7 ps across a boundary) at FF | Sign-off runs |
+| Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | Sign-off runs |
 | DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | Sign-off runs |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | bench `test=latency` |
+| Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | bench `test=contexts` |
 | Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
-| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 27 and 14, delivery 28 and 17, top 27 and 17 | Bench and mutants |
+| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 28 and 16, delivery 28 and 18, top 28 and 17; every survivor is answered or listed in Bench and mutants | Bench and mutants |
 | SLVT share | 28% | 0% at every level | `make vt-share` |
 | Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | floorplan check |
 | Top outline | 3:2 | 492.5 x 328.3 um | floorplan check |
 | Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | floorplan check |
 | Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
-| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.25% in the top grid, 1.04% down to a partition's cells | Sign-off runs |
-| Clock skew at the registers, SS | 10% of the period | lane 53.2 ps, delivery 19.9 ps, top 22.2 ps | Clock trees and routing |
+| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.27% in the top grid, 1.04% down to a partition's cells | Sign-off runs |
+| Clock skew at the registers, SS | 10% of the period | lane 23.7 ps (mean insertion 310.0 ps), delivery 19.9 ps (mean insertion 245.7 ps), top 22.7 ps (mean insertion 532.6 ps) | Clock tree of the lane, clock trees and routing |
+| Partition clock offset against the top, flat | none stated | partitions within 5.8 ps of the top's registers at SS, within 20.8 ps of the top's registers at FF (delivery 33.7 ps ahead at SS at commit e02adc6) | Worst paths at netlist freeze |
 | Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | floorplan check, `make scan-shift` |
 | SRAM macros | 62 | 62 | synthesis |
 | Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,654 / 30,313 / 8,424 synthesized | Sign-off runs |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
-estimates.
+estimates. The worst paths of each level, with the stages that limit them,
+are in `runs/paths.rst` and `runs/timing.rst`.
+
+## Revision B
+
+Revision B adds two functional ECOs after the freeze: out-of-order delivery
+in the lane (ECO a) and a sticky flag with an 8-bit saturating count of
+`beyond_window` PDUs in delivery (ECO b). The plan, `doc/eco_plan.rst`, was
+read by a fresh reviewer with only the requirements, the specification and
+the plan, and its ten findings are entered as DR-19 to DR-28 in the design
+review with their fixes. The specification carries the revision B rules.
+
+The revision B RTL is built by applying `eco/revb_lane.patch` and
+`eco/revb_delivery.patch` to a copy of `rtl/` under `build/revb/`, so revision
+A's sources, netlist and mutant draw stay as they are. `eco/revb_bench.patch`
+adds the revision B cases and the reference model's rules. `make bench-revb`
+runs revision B's design, bench and mutant checks, and CI runs its bench. Its
+bench passes at every level, and its mutant runs caught 27 of 30 and 17 of 20
+at the top, 28 and 16 at the lane and 28 and 17 at delivery (`runs/revb_bench.rst`).
+
+The ECOs are layout scripts, `flow/eco/lane_ooo.tcl` and
+`flow/eco/delivery_beyond.tcl`, run by `make eco-lane eco-delivery` on the
+routed revision A partitions, writing under `build/revb/`. On the layouts of
+commit e02adc6 ECO a added 22 cells and moved none in the lane, and ECO b
+added 78 cells, 9 of them flip-flops on two existing clock leaves and in scan
+chain 9, and moved one in delivery. Both patched netlists were proved equal to
+their patched RTL, each partition's LEF equals revision A's, and both meet
+setup and hold in both modes (`runs/eco.rst`). Revision B is not yet signed
+off: its sign-off configurations carry the function checks only.
 
 ## Open items
 
-- In flat timing with sign-off's parasitics, measured on the layout of
-  commit a9b4a94, the lane's and delivery's registers were clocked about
-  45 ps ahead of the top's at both corners, where the top's flow balances
-  them on its own extraction. Flat hold at FF has 6.3 ps to spare at commit
-  e02adc6, on a top port path, since a flat analysis takes the port budgets
-  from the mean of every register in the chip. The skew is left, because it
-  gives the worst partition-to-top setup path its margin.
+- Revision B is not signed off. Its ECO scripts ran on the layouts of commit
+  e02adc6, not yet on the frozen ones, and its sign-off configurations have
+  no layout files, no `[frozen]` table and no goals on the cells added and
+  moved. The top of revision B, `make handoff`, the integration notes and
+  release 1.0 are not done, nor the revision B pipeline model. Three
+  hand-made changes to the patched logic are caught by no test, as the
+  revision B bench record says.
+- Surviving mutants without a test or a proof, each with its reason in
+  `runs/bench.rst`: lane 1, 98, 101 and 106, delivery 109, and the top's 1,
+  91, 94 and 101. The proofs of the lane's mutant 100 and delivery's 5 rest
+  on the present pipeline timing, and several new bench checks hold timing
+  that the interface does not state.
+- The egress and exception readies drive the top's output registers' enables
+  directly, which now sets the top's worst setup path (`runs/timing.rst`).
+  Registering them is an RTL change that the freeze leaves out.
+- Flat hold at FF keeps only a few ps on a top output port path, because a
+  flat analysis takes the port budgets from a register near the chip-wide
+  mean arrival; the top's own sign-off keeps +19.1 ps.
+- Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
+  ahead of its registers' mean; the lane no longer does.
 - The sign-off IR analysis draws each partition's current at the middle of
   its M6 pins. The top meets 1.5% because a pair of M7 straps runs over each
   partition's centre line, which the floorplan provides by spacing the
   partitions' centres by whole strap pitches. A partition of another width
   would need its channels chosen again.
-- The lane's clock gates raised its insertion delay from about 262 ps to
-  340 ps at SS, and its register spread to 53 ps. The partition passes
-  sign-off, but the top's tree carries the extra latency.
-- Delivery's `exc_ready` and egress readies drive their output registers'
-  enables directly instead of a register first. Their paths meet the
-  partition budget.
-- A release engine serves one context at a time, so the delivery of an
-  expiry waits for the walks of the contexts that its lane's engine serves
-  first. The PDCP receive engine interface, under Timer resolution, states
-  the lateness that the engine as built gives, 286 cycles for one timer and
-  3,575 cycles for every context of a lane due in one unit behind walks of
-  127 holes. The bench's `contexts` run checks every delivery of that case
-  on all four lanes against the bound and saw 3,440 cycles at most.
-- Nine lane mutants, five of delivery's and six of the top's survive,
-  each listed with what is known in `runs/bench.rst`. Four of the lane's
-  could not be reached by any test at the ports, by reading the RTL.
+- DRC is judged on the windows that each sign-off run samples.
 - The lane is about 1.8 times its planned size, and delivery 1.7 times.
-- Revision B (the two functional ECOs) is not started.
 
 ## Using the repository
 
@@ -96,31 +135,35 @@ bench and mutant checks, synthesizes every level, takes the lane through
 placement with its floorplan, scan and reset checks, routes all three levels
 to GDS with the partitions' views, measures their clock trees, runs the early
 sign-off of every level and proves the lane's placed netlist equal to its RTL.
-At commit e02adc6 it took 29 minutes on 15 cores, beside a sign-off run.
+At commit 28214e5, with revision B's bench, it took 35 minutes on 15 cores.
 
 `make signoff` rebuilds every level from synthesis to GDS, runs the sign-off
 command whole on the lane and delivery side by side and then on the top, and
 then the project's own checks. It runs every step and fails at the end if any
-level or check failed. From a clean checkout on 15 cores it took 166 minutes
-at commit e02adc6, of which the top's run took 99 minutes.
-`make signoff SIGNOFF_ARGS=--record` also writes the runs' figures to
-`runs/signoff.csv`.
+level or check failed. From a clean checkout on 15 cores it took 186 minutes at commit e85e3bf, most of them in the top's DRC. `make signoff SIGNOFF_ARGS=--record` also
+writes the runs' figures to `runs/signoff.csv`, and `make records` then writes
+the worst-path excerpts and the freeze checksums from its build folder.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesizes the three levels |
 | `make place-lane`, `place-delivery`, `place-top` | floorplan, power grid, scan and placement of a level |
-| `make route-lane`, `route-delivery`, `route-top` | clock tree, routing, hold ECO, fillers and GDS; the top builds the partitions and their views first |
+| `make route-lane`, `route-delivery`, `route-top` | clock tree, routing, hold ECO, fillers, GDS and pictures; the top builds the partitions and their views first |
 | `make abstract-lane`, `abstract-delivery` | a partition's LEF, GDS, netlist, SPEF, SDC and timing views at the slow, typical and fast corners |
 | `make check-floorplan-lane` (and `-delivery`, `-top`) | holds a placed level to the floorplan and scan targets |
 | `make scan-shift`, `make reset-xcheck` | flushes every scan chain and checks the outputs through reset |
 | `make clock-tree-lane` (and `-delivery`, `-top`) | clock arrival, skew and insertion delay of a routed level |
-| `make flat-timing-top` (and `-lane`, `-delivery`) | flat timing across the hierarchy from the sign-off netlists and parasitics |
+| `make flat-timing-top` (and `-lane`, `-delivery`) | flat timing across the hierarchy from the sign-off netlists and parasitics, with each partition's clock offset |
 | `make vt-share`, `make ir-top` | SLVT share of each final netlist, static IR drop of the top's grid |
+| `make pictures` | placement, clock tree and congestion pictures of each routed level |
 | `make bench` | the testbench and mutants on the RTL, through the sign-off command |
+| `make prove-mutants` | the formal proofs of surviving mutants (outside CI) |
 | `make early` | early sign-off of every level |
 | `make signoff` | everything above from a clean checkout, with whole sign-off runs |
+| `make records` | worst-path excerpts and freeze checksums from a whole run's build folder |
 | `make model` | the lane protocol models (outside CI) |
+| `make revb-sources`, `make bench-revb` | revision B's RTL and bench as patched copies, and its design, bench and mutant checks |
+| `make eco-lane`, `make eco-delivery` | the revision B ECOs on the routed partitions, with their views, timing (`eco-timing-*`) and proofs (`eco-equiv-*`) |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform. Which tool runs
@@ -128,7 +171,8 @@ each step, and their versions, are given in `tools/README.rst`.
 
 ## Documents
 
-The block specification, the interface specification and the design review
-table are in `doc/`. The table of runs and the records of the runs that decided
-something are in `runs/`, with the sign-off verdicts and figures in
-`runs/signoff.rst`.
+The block specification, the interface specification, the revision B ECO
+plan and the design review table are in `doc/`. The table of runs and the
+records of the runs that decided something are in `runs/`, with the sign-off
+verdicts and figures in `runs/signoff.rst`, the bench and mutants in
+`runs/bench.rst` and the layout pictures listed in `runs/routing.rst`.
