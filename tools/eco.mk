@@ -106,3 +106,50 @@ eco-equiv-lane: build/revb/pdcp_lane/pdcp_lane.def
 	bash tools/eco_eqcheck.sh pdcp_lane build/revb/pdcp_lane/pdcp_lane.v $(ECO_PATCH_pdcp_lane) rtl
 eco-equiv-delivery: build/revb/pdcp_delivery/pdcp_delivery.def
 	bash tools/eco_eqcheck.sh pdcp_delivery build/revb/pdcp_delivery/pdcp_delivery.v $(ECO_PATCH_pdcp_delivery) rtl
+
+# Synthesis of revision B's RTL, which the sign-off command's equivalence
+# check compares with each patched netlist. The sources come from the patched
+# copy under build/revb, and the stamp keys the run by their content.
+revb_synth_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)_revb.json)
+
+.PHONY: synth-revb
+synth-revb: build/revb/pdcp_lane/synth/pdcp_lane.v build/revb/pdcp_delivery/synth/pdcp_delivery.v
+
+define revb_synth_level
+build/revb/$(1)/synth/inputs.sha256: FORCE revb-sources
+	@mkdir -p $$(@D)
+	@{ gatesyn --version; echo "vts $(SYNTH_VTS)"; sha256sum $$(call revb_synth_files,$(1)) constraints/$(1)_func.sdc \
+	  tools/synth.tcl tools/synth_summary.py; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "synth: $(1) revision B inputs changed"; fi
+
+build/revb/$(1)/synth/$(1).v: build/revb/$(1)/synth/inputs.sha256
+	@echo "synth: $(1) revision B with $(SYNTH_VTS), log in build/revb/$(1)/synth/$(1).log"
+	@rm -rf build/revb/$(1)/synth/stages
+	@gatesyn tools/synth.tcl $(1) build/revb/$(1)/synth constraints/$(1)_func.sdc "$(SYNTH_VTS)" \
+	  $$(call revb_synth_files,$(1)) > build/revb/$(1)/synth/$(1).log 2>&1 \
+	  || { tail -n 30 build/revb/$(1)/synth/$(1).log; exit 1; }
+	@python3 tools/synth_summary.py $(1) build/revb/$(1)/synth
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call revb_synth_level,$(level))))
+
+# Revision B's top: revision A's routed top, unchanged, streamed with
+# revision B's partition layouts. Its LEFs equal revision A's, which the ECO
+# rules check, so only the merged GDS is new. The top's DEF is copied beside
+# it, and sign-off compares the copy with revision A's.
+revb_top_results = build/revb/pdcp_top/orfs/results/asap7/pdcp_top/base
+.PHONY: revb-top
+revb-top: build/revb/pdcp_top/pdcp_top.gds
+
+build/revb/pdcp_top/pdcp_top.gds: build/pdcp_top/route/pdcp_top.def build/revb/pdcp_lane/pdcp_lane.gds \
+    build/revb/pdcp_delivery/pdcp_delivery.gds build/revb/pdcp_lane/views/pdcp_lane.lef \
+    build/revb/pdcp_delivery/views/pdcp_delivery.lef
+	@rm -rf build/revb/pdcp_top/orfs && mkdir -p $(revb_top_results) build/revb/pdcp_top/orfs/logs/asap7/pdcp_top/base
+	@cp build/pdcp_top/route/pdcp_top.def $(revb_top_results)/6_final.def
+	@cp build/pdcp_top/route/pdcp_top.odb $(revb_top_results)/6_final.odb
+	@echo "eco: pdcp_top revision B GDS, log in build/revb/pdcp_top/gds.log"
+	@$(call eco_flow,pdcp_top) do-gds \
+	  ADDITIONAL_GDS="$(CURDIR)/build/revb/pdcp_lane/pdcp_lane.gds $(CURDIR)/build/revb/pdcp_delivery/pdcp_delivery.gds" \
+	  > build/revb/pdcp_top/gds.log 2>&1 || { tail -n 20 build/revb/pdcp_top/gds.log; exit 1; }
+	@cp $(revb_top_results)/6_final.gds $@
+	@cp build/pdcp_top/route/pdcp_top.def build/revb/pdcp_top/pdcp_top.def
+	@echo "eco: $@ written"
