@@ -86,3 +86,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+
+# Revision B's layout: revision A's routed partition after ECO b
+[files]
+synth = "build/revb/pdcp_delivery/synth/pdcp_delivery.v"
+def = "build/revb/pdcp_delivery/pdcp_delivery.def"
+gds = "build/revb/pdcp_delivery/pdcp_delivery.gds"
+
+# The ECO starts from revision A's routed database and keeps its boundary
+[frozen]
+start = "build/pdcp_delivery/route/pdcp_delivery.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_exception.beyond_count*", "u_exception.beyond_seen*"]
+reason = "an ECO after netlist freeze keeps the partition's boundary, so that chip integration places revision B without reopening it, and the clock buffers stay. ECO b's nine new flip-flops are the only new sinks, each on an existing leaf buffer of the tree"
+
+# Budgets of the ECO
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 500

@@ -66,3 +66,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+
+# Revision B's layout: revision A's routed partition after ECO a
+[files]
+synth = "build/revb/pdcp_lane/synth/pdcp_lane.v"
+def = "build/revb/pdcp_lane/pdcp_lane.def"
+gds = "build/revb/pdcp_lane/pdcp_lane.gds"
+
+# The ECO starts from revision A's routed database and keeps its boundary
+[frozen]
+start = "build/pdcp_lane/route/pdcp_lane.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "an ECO after netlist freeze keeps the partition's boundary, so that chip integration places revision B without reopening it, and the clock buffers stay. ECO a moves no cell of revision A"
+
+# Budgets of the ECO
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 500

@@ -107,6 +107,22 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# Hardened partitions, with revision B's views. Their LEFs equal revision
+# A's, and each partition's passing run is its revision B run.
+[[macro]]
+name = "pdcp_lane"
+lef = "build/revb/pdcp_lane/views/pdcp_lane.lef"
+gds = "build/revb/pdcp_lane/pdcp_lane.gds"
+lib = { slow = "build/revb/pdcp_lane/views/pdcp_lane_slow.lib", typical = "build/revb/pdcp_lane/views/pdcp_lane_typical.lib", fast = "build/revb/pdcp_lane/views/pdcp_lane_fast.lib" }
+report = "build/signoff/pdcp_lane_revb/report.json"
+
+[[macro]]
+name = "pdcp_delivery"
+lef = "build/revb/pdcp_delivery/views/pdcp_delivery.lef"
+gds = "build/revb/pdcp_delivery/pdcp_delivery.gds"
+lib = { slow = "build/revb/pdcp_delivery/views/pdcp_delivery_slow.lib", typical = "build/revb/pdcp_delivery/views/pdcp_delivery_typical.lib", fast = "build/revb/pdcp_delivery/views/pdcp_delivery_fast.lib" }
+report = "build/signoff/pdcp_delivery_revb/report.json"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -114,3 +130,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+
+# Revision B's top: revision A's routed top, streamed with revision B's
+# partition layouts
+[files]
+synth = "build/pdcp_top/synth/pdcp_top.v"
+def = "build/revb/pdcp_top/pdcp_top.def"
+gds = "build/revb/pdcp_top/pdcp_top.gds"
+
+# The top's own layout does not change from revision A. Its DEF is revision
+# A's file itself, which the sign-off command does not compare with itself, so
+# the start is revision A's routed netlist.
+[frozen]
+start = "build/pdcp_top/route/pdcp_top.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "revision B changes only the partitions, so the top keeps revision A's cells, connections and clock tree"
