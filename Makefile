@@ -64,33 +64,37 @@ ci:
 	$(MAKE) equiv-lane
 	@echo "ci: PASS"
 
-# Every level from synthesis to GDS, the sign-off command on each, the
-# partitions side by side and then the top, whose level check reads their
-# verdicts, then the project's own checks. Each step runs even when an
-# earlier one fails, and the target fails at the end if any did.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 7
+# Both revisions from synthesis to GDS, the sign-off command on each level,
+# then the project's own checks. Revision B's partitions come from revision
+# A's routed ones by the ECO scripts, and its top is revision A's. The two
+# revisions are signed off side by side, each with its partitions first and
+# its top after them, since a top's level check reads their verdicts. Each
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did. SIGNOFF_ARGS=--record writes the runs' figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_ARGS ?=
+OWNCHECKS := check-floorplan-lane check-floorplan-delivery check-floorplan-top scan-shift reset-xcheck \
+  clock-tree-lane clock-tree-delivery clock-tree-top vt-share flat-timing-lane flat-timing-delivery \
+  flat-timing-top ir-lane ir-delivery ir-top
+OWNCHECKS_REVB ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) -j 2 route-lane route-delivery
-	$(MAKE) route-top
+	$(MAKE) -j 3 route-top eco-lane eco-delivery
+	$(MAKE) synth-revb revb-top
 	@failed=""; \
-	echo "signoff: pdcp_lane and pdcp_delivery"; \
-	signoff run signoff/pdcp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_pdcp_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/pdcp_delivery.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_pdcp_delivery.log 2>&1 & delivery=$$!; \
-	wait $$lane || failed="$$failed pdcp_lane"; \
-	wait $$delivery || failed="$$failed pdcp_delivery"; \
-	tail -n 3 build/signoff_pdcp_lane.log build/signoff_pdcp_delivery.log; \
-	echo "signoff: pdcp_top"; \
-	signoff run signoff/pdcp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed pdcp_top"; \
-	for check in check-floorplan-lane check-floorplan-delivery check-floorplan-top scan-shift reset-xcheck \
-	    clock-tree-lane clock-tree-delivery clock-tree-top vt-share flat-timing-lane flat-timing-delivery \
-	    flat-timing-top ir-lane ir-delivery ir-top; do \
+	bash scripts/signoff_levels.sh "" $(SIGNOFF_JOBS) $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) > build/signoff_reva.log 2>&1 & reva=$$!; \
+	bash scripts/signoff_levels.sh _revb $(SIGNOFF_JOBS) $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) > build/signoff_revb.log 2>&1 & revb=$$!; \
+	wait $$reva || failed="$$failed revision-A"; \
+	wait $$revb || failed="$$failed revision-B"; \
+	cat build/signoff_reva.log build/signoff_revb.log; \
+	for check in $(OWNCHECKS) $(OWNCHECKS_REVB); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: both revisions, every level and check passed"
 
 # Records of a whole make signoff for runs/, read from its build folder:
 # the worst paths and the checksums of the layouts at netlist freeze
