@@ -17,23 +17,30 @@ set name $::env(DESIGN_NAME)
 set view $::env(ABSTRACT_DIR)/${name}_$corner.lib
 write_timing_model -corner $corner -library_name ${name}_$corner $view
 
-# Mark the checks on rst_n as recovery and removal. The model writes the
-# recovery of the partition's reset synchronizer as a setup check, and the top
-# would then time the asynchronous reset as data.
+# Mark the checks on each reset input as recovery and removal. The model
+# writes the recovery of a reset synchronizer as a setup check, and the level
+# above would then time the asynchronous reset as data. ABSTRACT_RESETS names
+# the reset inputs, rst_n alone unless set.
+set resets rst_n
+if {[info exists ::env(ABSTRACT_RESETS)]} {
+  set resets $::env(ABSTRACT_RESETS)
+}
 set handle [open $view]
 set text [read $handle]
 close $handle
-set start [string first {pin("rst_n")} $text]
-if {$start < 0} {
-  error "abstract: no rst_n pin in $view"
+foreach reset $resets {
+  set start [string first "pin(\"$reset\")" $text]
+  if {$start < 0} {
+    error "abstract: no $reset pin in $view"
+  }
+  set end [string first {pin(} $text [expr {$start + 10}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set block [string range $text $start [expr {$end - 1}]]
+  set block [string map {setup_rising recovery_rising hold_rising removal_rising} $block]
+  set text [string replace $text $start [expr {$end - 1}] $block]
 }
-set end [string first {pin(} $text [expr {$start + 10}]]
-if {$end < 0} {
-  set end [string length $text]
-}
-set block [string range $text $start [expr {$end - 1}]]
-set block [string map {setup_rising recovery_rising hold_rising removal_rising} $block]
-set text [string replace $text $start [expr {$end - 1}] $block]
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
