@@ -1,0 +1,190 @@
+# Hand-off views of revisions A and B at every level, with laypnr in the stock flow
+
+# Each pair names a revision and a level, and build/handoff/REVISION/LEVEL
+# receives its views. The revision B top joins with the entry revb/pdcp_top
+# once its merged GDS has a rule.
+HANDOFF_DIR := build/handoff
+HANDOFF_PAIRS ?= reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
+
+.PHONY: handoff handoff-record
+
+# Views of one level, and those small enough to commit under handoff/
+handoff_names = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+  $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc $(1)_pins.txt
+handoff_small = $(1).lef $(1)_pins.txt
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_names,$(notdir $(1))))
+handoff_committed = $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_small,$(notdir $(1))))
+handoff_revision = $(firstword $(subst /, ,$(1)))
+handoff_label = $(if $(filter reva,$(1)),A,B)
+
+# Routed layout and GDS of each pair, the partitions' views, and the targets
+# that make them. Revision B's top is revision A's routed top with revision
+# B's partitions.
+handoff_def_reva/pdcp_lane := build/pdcp_lane/route/pdcp_lane.def
+handoff_gds_reva/pdcp_lane := build/pdcp_lane/views/pdcp_lane.gds
+handoff_views_reva/pdcp_lane := build/pdcp_lane/views
+handoff_make_reva/pdcp_lane := abstract-lane
+handoff_def_reva/pdcp_delivery := build/pdcp_delivery/route/pdcp_delivery.def
+handoff_gds_reva/pdcp_delivery := build/pdcp_delivery/views/pdcp_delivery.gds
+handoff_views_reva/pdcp_delivery := build/pdcp_delivery/views
+handoff_make_reva/pdcp_delivery := abstract-delivery
+handoff_def_reva/pdcp_top := build/pdcp_top/route/pdcp_top.def
+handoff_gds_reva/pdcp_top := build/pdcp_top/orfs/results/asap7/pdcp_top/base/6_final.gds
+handoff_make_reva/pdcp_top := route-top
+handoff_def_revb/pdcp_lane := build/revb/pdcp_lane/pdcp_lane.def
+handoff_gds_revb/pdcp_lane := build/revb/pdcp_lane/pdcp_lane.gds
+handoff_views_revb/pdcp_lane := build/revb/pdcp_lane/views
+handoff_make_revb/pdcp_lane := eco-lane
+handoff_def_revb/pdcp_delivery := build/revb/pdcp_delivery/pdcp_delivery.def
+handoff_gds_revb/pdcp_delivery := build/revb/pdcp_delivery/pdcp_delivery.gds
+handoff_views_revb/pdcp_delivery := build/revb/pdcp_delivery/views
+handoff_make_revb/pdcp_delivery := eco-delivery
+handoff_def_revb/pdcp_top := build/pdcp_top/route/pdcp_top.def
+handoff_gds_revb/pdcp_top := build/revb/pdcp_top/pdcp_top.gds
+handoff_make_revb/pdcp_top := route-top
+
+# Routed top, read by both revisions' top views
+HANDOFF_TOP_ODB := build/pdcp_top/route/pdcp_top.odb
+HANDOFF_TOP_SPEF := build/pdcp_top/orfs/results/asap7/pdcp_top/base/6_final.spef
+HANDOFF_TOP_NETLIST := build/pdcp_top/route/pdcp_top.v
+
+# Name an existing result by its full path, so that make reads its time and
+# never walks back through the layout flow's rules, whose scripts a fresh
+# clone dates after the build. A missing result is made by its target.
+handoff_input = $(if $(wildcard $(1)),$(abspath $(1)),$(2))
+
+# A missing revision B top GDS is asked of its own rule
+handoff_gds_input = $(if $(filter revb/pdcp_top,$(1)),$(call handoff_input,$(handoff_gds_$(1)),$(handoff_gds_$(1))),\
+  $(call handoff_input,$(handoff_gds_$(1)),$(handoff_make_$(1))))
+
+# Partition views of a revision, the top's timing views read them
+handoff_parts_reva := $(handoff_views_reva/pdcp_lane) $(handoff_views_reva/pdcp_delivery)
+handoff_parts_revb := $(handoff_views_revb/pdcp_lane) $(handoff_views_revb/pdcp_delivery)
+handoff_parts_make_reva := abstract-lane abstract-delivery
+handoff_parts_make_revb := eco-lane eco-delivery
+handoff_part_libs = $(foreach folder,$(handoff_parts_$(1)),$(folder)/$(notdir $(patsubst %/views,%,$(folder)))_$(2).lib)
+handoff_part_lefs = $(foreach folder,$(handoff_parts_$(1)),$(folder)/$(notdir $(patsubst %/views,%,$(folder))).lef)
+
+# Stock flow of the top in a work folder of the hand-off, four threads, with
+# the partitions' views of the revision at each corner
+handoff_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/pdcp_top/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF_DIR)/work/$(2)/orfs \
+  PDCP_ROOT=$(CURDIR) NUM_CORES=$(PNR_CORES) OPENROAD_EXE=$(PNR_TOOL) \
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  ADDITIONAL_LEFS='$(addprefix $(CURDIR)/,$(call handoff_part_lefs,$(1)))' \
+  ADDITIONAL_LIBS='$(addprefix $(CURDIR)/,$(call handoff_part_libs,$(1),slow))' \
+  SLOW_LIB_FILES='$$$$(WC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(1),slow))' \
+  TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(1),typical))' \
+  FAST_LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(1),fast))'
+
+# Header of a hand-off LEF in place of the tool's stamp, since the LEF is committed
+handoff_lef_header = \# Written by make handoff: LEF abstract of $(notdir $(1)) at revision \
+  $(call handoff_label,$(call handoff_revision,$(1))), by write_abstract_lef in flow/abstract.tcl from $(handoff_def_$(1):.def=.odb)
+
+# Views of every level: GDS, pin order and the SDC of each mode
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(call handoff_gds_input,$(1))
+	@mkdir -p $$(@D)
+	@cp $(handoff_gds_$(1)) $$@
+	@echo "handoff: $$@"
+
+$(HANDOFF_DIR)/$(1)/$(2)_pins.txt: $(call handoff_input,$(handoff_def_$(1)),$(handoff_make_$(1))) scripts/pin_order.py
+	@mkdir -p $$(@D)
+	@python3 scripts/pin_order.py --def $(handoff_def_$(1)) --level $(2) \
+	  --revision $(call handoff_label,$(call handoff_revision,$(1))) --out $$@ || { rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(2)_func.sdc: constraints/$(2)_func.sdc
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+	@echo "handoff: $$@"
+
+$(HANDOFF_DIR)/$(1)/$(2)_shift.sdc: constraints/$(2)_shift.sdc
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+	@echo "handoff: $$@"
+endef
+
+# One view copied from the results of the flow or the ECO
+define handoff_copy
+$(1): $(call handoff_input,$(2),$(3))
+	@mkdir -p $$(@D)
+	@cp $(2) $$@
+	@echo "handoff: $$@"
+endef
+
+# Views of a partition: the LEF with its header, then timing views, netlist and SPEF
+define handoff_partition
+$(HANDOFF_DIR)/$(1)/$(2).lef: $(call handoff_input,$(handoff_views_$(1))/$(2).lef,$(handoff_make_$(1)))
+	@mkdir -p $$(@D)
+	@{ echo "$(call handoff_lef_header,$(1))"; \
+	  grep -v '^# generated-by' $(handoff_views_$(1))/$(2).lef; } > $$@
+	@echo "handoff: $$@"
+endef
+
+# Views of the top: a timing view for each corner, each in a session of its
+# own as for the partitions, from the routed top with the revision's
+# partition views and an SDC without driving cells. The slow session also
+# writes the LEF abstract and the netlist.
+define handoff_top
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/pdcp_top_$(corner).lib) \
+  $(HANDOFF_DIR)/$(1)/pdcp_top.lef $(HANDOFF_DIR)/$(1)/pdcp_top.v &: \
+    $(call handoff_input,$(HANDOFF_TOP_ODB),route-top) $(call handoff_input,$(HANDOFF_TOP_SPEF),route-top) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(call handoff_part_libs,$(call handoff_revision,$(1)),$(corner)),\
+      $(call handoff_input,$(lib),$(handoff_parts_make_$(call handoff_revision,$(1)))))) \
+    constraints/pdcp_top_func.sdc flow/abstract.tcl
+	@rm -rf $(HANDOFF_DIR)/work/$(1) && mkdir -p $(HANDOFF_DIR)/work/$(1)/views $(HANDOFF_DIR)/$(1)
+	@grep -v '^set_driving_cell' constraints/pdcp_top_func.sdc > $(HANDOFF_DIR)/work/$(1)/pdcp_top_views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $(1) timing view at $$$$corner, log in $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log"; \
+	  start=$$$$(date +%s); \
+	  $(call handoff_flow,$(call handoff_revision,$(1)),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner ABSTRACT_RESETS="rst_n tb_rst_n" \
+	    ABSTRACT_ODB=$(CURDIR)/$(HANDOFF_TOP_ODB) ABSTRACT_SPEF=$(CURDIR)/$(HANDOFF_TOP_SPEF) \
+	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_DIR)/work/$(1)/pdcp_top_views.sdc \
+	    ABSTRACT_DIR=$(CURDIR)/$(HANDOFF_DIR)/work/$(1)/views \
+	    > $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	  grep -q '^abstract: pdcp_top at '$$$$corner' written' $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log \
+	    || { tail -n 20 $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	  echo "handoff: $(1) timing view at $$$$corner took $$$$(( $$$$(date +%s) - start )) s"; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_DIR)/work/$(1)/views/pdcp_top_$$$$corner.lib $(HANDOFF_DIR)/$(1)/; done
+	@cp $(HANDOFF_DIR)/work/$(1)/views/pdcp_top.v $(HANDOFF_DIR)/$(1)/pdcp_top.v
+	@{ echo "$(call handoff_lef_header,$(1))"; \
+	  grep -v '^# generated-by' $(HANDOFF_DIR)/work/$(1)/views/pdcp_top.lef; } > $(HANDOFF_DIR)/$(1)/pdcp_top.lef
+	@echo "handoff: $(1) timing views, LEF and netlist written"
+
+$(HANDOFF_DIR)/$(1)/pdcp_top.spef: $(call handoff_input,$(HANDOFF_TOP_SPEF),route-top)
+	@mkdir -p $$(@D)
+	@cp $(HANDOFF_TOP_SPEF) $$@
+	@echo "handoff: $$@"
+endef
+
+HANDOFF_ALL_PAIRS := reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery revb/pdcp_top
+$(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_level,$(pair),$(notdir $(pair)))))
+$(foreach pair,$(filter-out %/pdcp_top,$(HANDOFF_ALL_PAIRS)),$(eval $(call handoff_partition,$(pair),$(notdir $(pair)))) \
+  $(foreach view,$(foreach corner,$(HANDOFF_CORNERS),$(notdir $(pair))_$(corner).lib) $(notdir $(pair)).v $(notdir $(pair)).spef,\
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(pair)/$(view),$(handoff_views_$(pair))/$(view),$(handoff_make_$(pair))))))
+$(foreach pair,$(filter %/pdcp_top,$(HANDOFF_ALL_PAIRS)),$(eval $(call handoff_top,$(pair))))
+
+# Checksums of every view that is not committed, rewritten when a view changes
+handoff_views = $(foreach pair,$(HANDOFF_PAIRS),$(call handoff_files,$(pair)))
+handoff_small_views = $(foreach pair,$(HANDOFF_PAIRS),$(call handoff_committed,$(pair)))
+$(HANDOFF_DIR)/checksums.txt: $(filter-out $(handoff_small_views),$(handoff_views)) scripts/handoff_views.py
+	@python3 scripts/handoff_views.py sums --root $(HANDOFF_DIR) --commit $(HANDOFF_COMMIT) --out $@ \
+	  $(filter-out $(handoff_small_views),$(handoff_views))
+
+# Every view of every pair, each present and not empty
+handoff: $(handoff_views) $(HANDOFF_DIR)/checksums.txt
+	@python3 scripts/handoff_views.py check $(handoff_views) $(HANDOFF_DIR)/checksums.txt
+
+# Commit the small views and the checksums under handoff/
+handoff-record: handoff
+	@for view in $(handoff_small_views) $(HANDOFF_DIR)/checksums.txt; do \
+	  mkdir -p $$(dirname handoff/$${view#$(HANDOFF_DIR)/}); \
+	  cp $$view handoff/$${view#$(HANDOFF_DIR)/}; \
+	  echo "handoff: recorded handoff/$${view#$(HANDOFF_DIR)/}"; \
+	done
