@@ -8,6 +8,7 @@ include tools/synth.mk
 -include tools/owncheck.mk
 -include tools/mutant_proof.mk
 -include tools/eco.mk
+-include tools/handoff.mk
 include eco/revb.mk
 
 # Judge the lane on its placement once the layout flow is present
