@@ -88,3 +88,13 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 synth = "build/pdcp_delivery/synth/pdcp_delivery.v"
 def = "build/pdcp_delivery/route/pdcp_delivery.def"
 gds = "build/pdcp_delivery/views/pdcp_delivery.gds"
+
+# Hand-off views committed under handoff/, each equal to the one that make
+# handoff builds from the routed layout of revision A
+[[rebuilt]]
+committed = "handoff/reva/pdcp_delivery/pdcp_delivery.lef"
+built = "build/handoff/reva/pdcp_delivery/pdcp_delivery.lef"
+
+[[rebuilt]]
+committed = "handoff/reva/pdcp_delivery/pdcp_delivery_pins.txt"
+built = "build/handoff/reva/pdcp_delivery/pdcp_delivery_pins.txt"

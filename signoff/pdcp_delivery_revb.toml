@@ -108,3 +108,13 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 500
+
+# Hand-off views committed under handoff/, each equal to the one that make
+# handoff builds from the routed layout of revision B
+[[rebuilt]]
+committed = "handoff/revb/pdcp_delivery/pdcp_delivery.lef"
+built = "build/handoff/revb/pdcp_delivery/pdcp_delivery.lef"
+
+[[rebuilt]]
+committed = "handoff/revb/pdcp_delivery/pdcp_delivery_pins.txt"
+built = "build/handoff/revb/pdcp_delivery/pdcp_delivery_pins.txt"

@@ -68,3 +68,13 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 synth = "build/pdcp_lane/synth/pdcp_lane.v"
 def = "build/pdcp_lane/route/pdcp_lane.def"
 gds = "build/pdcp_lane/views/pdcp_lane.gds"
+
+# Hand-off views committed under handoff/, each equal to the one that make
+# handoff builds from the routed layout of revision A
+[[rebuilt]]
+committed = "handoff/reva/pdcp_lane/pdcp_lane.lef"
+built = "build/handoff/reva/pdcp_lane/pdcp_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/reva/pdcp_lane/pdcp_lane_pins.txt"
+built = "build/handoff/reva/pdcp_lane/pdcp_lane_pins.txt"

@@ -87,3 +87,13 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 500
+
+# Hand-off views committed under handoff/, each equal to the one that make
+# handoff builds from the routed layout of revision B
+[[rebuilt]]
+committed = "handoff/revb/pdcp_lane/pdcp_lane.lef"
+built = "build/handoff/revb/pdcp_lane/pdcp_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/revb/pdcp_lane/pdcp_lane_pins.txt"
+built = "build/handoff/revb/pdcp_lane/pdcp_lane_pins.txt"

@@ -129,3 +129,13 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 synth = "build/pdcp_top/synth/pdcp_top.v"
 def = "build/pdcp_top/route/pdcp_top.def"
 gds = "build/pdcp_top/orfs/results/asap7/pdcp_top/base/6_final.gds"
+
+# Hand-off views committed under handoff/, each equal to the one that make
+# handoff builds from the routed layout of revision A
+[[rebuilt]]
+committed = "handoff/reva/pdcp_top/pdcp_top.lef"
+built = "build/handoff/reva/pdcp_top/pdcp_top.lef"
+
+[[rebuilt]]
+committed = "handoff/reva/pdcp_top/pdcp_top_pins.txt"
+built = "build/handoff/reva/pdcp_top/pdcp_top_pins.txt"
