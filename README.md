@@ -19,6 +19,12 @@ delivery and the top each end in SIGNOFF PASS with their outline goals, and
 the project's own checks pass. Revision A's netlist is frozen there. The
 records are in `runs/`, and what remains open is listed below.
 
+`make handoff` writes the hand-off views of each level, GDS, LEF, timing
+views at three corners, netlist, SPEF, the SDC of each mode and the as-built
+pin order, for revision A and for revision B's partitions, from the routed
+layouts in the build folder. The LEFs and pin orders are committed under
+`handoff/`, and sign-off compares them with the rebuilt ones.
+
 ## Revision A netlist freeze
 
 Revision A's netlist is frozen at commit e85e3bf. The routed database, DEF,
@@ -103,8 +109,8 @@ off: its sign-off configurations carry the function checks only.
 - Revision B is not signed off. Its ECO scripts ran on the layouts of commit
   e02adc6, not yet on the frozen ones, and its sign-off configurations have
   no layout files, no `[frozen]` table and no goals on the cells added and
-  moved. The top of revision B, `make handoff`, the integration notes and
-  release 1.0 are not done, nor the revision B pipeline model. Three
+  moved. The top of revision B and its hand-off views, the integration notes
+  and release 1.0 are not done, nor the revision B pipeline model. Three
   hand-made changes to the patched logic are caught by no test, as the
   revision B bench record says.
 - Surviving mutants without a test or a proof, each with its reason in
