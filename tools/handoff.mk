@@ -1,10 +1,9 @@
 # Hand-off views of revisions A and B at every level, with laypnr in the stock flow
 
 # Each pair names a revision and a level, and build/handoff/REVISION/LEVEL
-# receives its views. The revision B top joins with the entry revb/pdcp_top
-# once its merged GDS has a rule.
+# receives its views.
 HANDOFF_DIR := build/handoff
-HANDOFF_PAIRS ?= reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery
+HANDOFF_PAIRS ?= reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery revb/pdcp_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 
