@@ -85,6 +85,7 @@ signoff:
 	$(MAKE) -j 2 route-lane route-delivery
 	$(MAKE) -j 3 route-top eco-lane eco-delivery
 	$(MAKE) synth-revb revb-top
+	$(MAKE) handoff
 	@failed=""; \
 	bash scripts/signoff_levels.sh "" $(SIGNOFF_JOBS) $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) > build/signoff_reva.log 2>&1 & reva=$$!; \
 	bash scripts/signoff_levels.sh _revb $(SIGNOFF_JOBS) $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) > build/signoff_revb.log 2>&1 & revb=$$!; \

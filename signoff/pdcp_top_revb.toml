@@ -145,3 +145,13 @@ gds = "build/revb/pdcp_top/pdcp_top.gds"
 start = "build/pdcp_top/route/pdcp_top.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "revision B changes only the partitions, so the top keeps revision A's cells, connections and clock tree"
+
+# Hand-off views committed under handoff/, each equal to the one that make
+# handoff builds from the routed layout of revision B
+[[rebuilt]]
+committed = "handoff/revb/pdcp_top/pdcp_top.lef"
+built = "build/handoff/revb/pdcp_top/pdcp_top.lef"
+
+[[rebuilt]]
+committed = "handoff/revb/pdcp_top/pdcp_top_pins.txt"
+built = "build/handoff/revb/pdcp_top/pdcp_top_pins.txt"
