@@ -480,9 +480,13 @@ Hand-off set
 ``build/handoff/<revision>/<level>/``. For each it writes the GDS, the LEF,
 the Liberty views at the slow, typical and fast corners, the netlist, the SPEF,
 the SDC of each mode and the as-built pin order, which it reads from the
-routed layout. The small text views of the set are committed under
-``handoff/``. You take the pin order of the top from there rather than from
-the tables of this guide.
+routed layout. The LEFs and pin orders are committed under ``handoff/``,
+each level's sign-off run checks them against the rebuilt ones, and
+``handoff/checksums.txt`` lists the size and SHA-256 of every other view. You
+take the pin order of the top from there rather than from the tables of this
+guide. Revision B's top carries revision A's DEF, netlist, SPEF and pin order,
+with a GDS that merges revision B's partitions and timing views that read
+revision B's partition views.
 
 Changes from revision A to revision B
 -------------------------------------
@@ -632,11 +636,17 @@ revision B starts from exactly those databases.
    * - ``make eco-equiv-lane``, ``make eco-equiv-delivery``
      - the proofs that the ECO netlist equals the synthesis of the patched RTL
        register by register, and the patched RTL itself
+   * - ``make synth-revb``
+     - the synthesis of revision B's RTL, which sign-off's equivalence check
+       compares with each ECO netlist
+   * - ``make revb-top``
+     - revision B's top, which is revision A's routed top with a GDS that
+       merges revision B's partitions
    * - ``make handoff``
      - the hand-off set of every revision and level
    * - ``make signoff``
-     - every level of revision A from synthesis to GDS, the sign-off of each
-       level in both modes and the project's own checks
+     - both revisions from synthesis to GDS, the sign-off of each level of
+       each revision in both modes, and the project's own checks
 
 The ECO targets write only under ``build/revb/<level>/`` and only read
 revision A's route folders, so revision A stays as frozen.
