@@ -199,7 +199,9 @@ set response_near [concat $anchors_header [list $last_first $last_third]]
 set hit [gate eco_revb_response AND5x1_ASAP7_75t_R $response_near \
   [dict create A $header_zero B $header_one C [lindex $register_zero 0] D [lindex $register_zero 1] \
     E [lindex $register_zero 2]]]
-set hit_n [gate eco_revb_response_n INVx1_ASAP7_75t_R $response_near [dict create A $hit]]
+# Drive the ten fill gates of the response from a strong inverter, since an
+# INVx1 left 480 ps of slew at their inputs
+set hit_n [gate eco_revb_response_n INVx4_ASAP7_75t_R $response_near [dict create A $hit]]
 
 # Clear the count when the response is taken into the merge
 set count_near [list $last_first $last_third $read_turn]

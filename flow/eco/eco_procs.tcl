@@ -325,6 +325,15 @@ proc eco_report {label} {
       $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
+
+  # Stop on a slew or load over its limit, which sign-off's electrical check fails
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "eco: $label $slews slew and $loads load violations"
+  if {$slews > 0 || $loads > 0} {
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    eco_fail "$slews slews and $loads loads over their limits"
+  }
 }
 
 # Route the nets whose pins changed, with the M5 keep-outs over the SRAM pin
@@ -386,13 +395,20 @@ proc eco_repair {sdc spef drc_report hold_margin} {
   eco_time $sdc $spef
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "eco: %s setup WNS %.1f ps, hold WNS %.1f ps before repair" [file tail $sdc] $setup $hold]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "eco: %s setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations before repair" \
+    [file tail $sdc] $setup $hold $slews $loads]
   report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
     return 0
   }
   eco_start_route
   set_dont_use $::env(DONT_USE_CELLS)
+  if {$slews > 0 || $loads > 0} {
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    repair_design -verbose
+  }
   if {$setup < 0} {
     repair_timing -setup -verbose
   }
