@@ -1,7 +1,9 @@
 # Static IR drop of a placed partition
 
+# Read the placement, or the results of the stage that IR_STAGE names
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 estimate_parasitics -placement
 
 # Take the SRAMs at the planned power and the cells at the default activity

@@ -1,11 +1,14 @@
 # Floorplan and scan targets of a placed level
 
 # The level and its placed DEF come from CHECK_LEVEL and CHECK_DEF, the
-# synthesized netlist from CHECK_NETLIST or the build, and the flow's settings
-# from the checkout.
+# synthesized netlist from CHECK_NETLIST or the build, the partitions' LEF at
+# the top from the views under CHECK_VIEWS (build by default), and the flow's
+# settings from the checkout.
 
 # This check was seen to fail on a copy of the lane's DEF in which the pin
-# in_valid was moved to x = 0, the west edge (pin side check).
+# in_valid was moved to x = 0, the west edge (pin side check), and on revision
+# B's routed delivery DEF with the SI pin of beyond_count[4] taken off its
+# net, where 368 scan flip-flops were on no chain.
 
 set level $::env(CHECK_LEVEL)
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -31,9 +34,10 @@ foreach flavour {R L SL} {
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $lef_dir/$macro.lef
 }
+set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "build"}]
 if {$level eq "pdcp_top"} {
   foreach part {pdcp_lane pdcp_delivery} {
-    read_lef build/$part/views/$part.lef
+    read_lef $views/$part/views/$part.lef
   }
 }
 read_def $::env(CHECK_DEF)

@@ -4,7 +4,12 @@
 # corner from CLOCK_CORNER (SS or FF) and the parasitics from CLOCK_SPEF, or
 # from extraction when CLOCK_SPEF is "extract", or from the placement when it
 # is "placement". CLOCK_LIBS adds the partitions' timing views of the corner
-# at the top.
+# at the top. CLOCK_REFERENCE names an earlier netlist of the level, such as
+# the one an ECO started from, and CLOCK_ADDED the number of registers that
+# the level adds to it: each new register must hang on a clock net whose
+# driver the reference already holds. That comparison was seen to fail on a
+# copy of revision B's delivery database without beyond_seen (8 new registers
+# of 9), and on one where beyond_seen took its clock through an added buffer.
 
 # This check was seen to fail on the lane's routed database with the sign-off
 # parasitics of an earlier layout of the lane (3,244 loaded drivers without
@@ -53,6 +58,13 @@ if {$parasitics ni {extract placement}} {
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set vts [expr {[info exists ::env(CLOCK_VTS)] ? $::env(CLOCK_VTS) : "RVT LVT"}]
 set extra_libs [expr {[info exists ::env(CLOCK_LIBS)] ? $::env(CLOCK_LIBS) : ""}]
+set reference [expr {[info exists ::env(CLOCK_REFERENCE)] ? $::env(CLOCK_REFERENCE) : ""}]
+if {$reference ne ""} {
+  required $reference
+  if {![info exists ::env(CLOCK_ADDED)] || ![string is integer -strict $::env(CLOCK_ADDED)]} {
+    abandon "CLOCK_REFERENCE is given without a count of added registers in CLOCK_ADDED"
+  }
+}
 puts "clock_tree: $odb at $corner, parasitics $parasitics"
 
 # Read the kit's Liberty of this corner, the SRAMs' and the partitions' views
@@ -168,6 +180,82 @@ dict for {kind pins} $sinks {
   }
   verdict [expr {[llength $unclocked] == 0}] \
     "every one of [llength $pins] $kind clock pins has a clock ([llength $unclocked] without) [lrange $unclocked 0 4]"
+}
+
+# Compare the registers with the reference netlist's and find the clock
+# driver of each new one
+proc plain {name} {
+  string map {\\ {}} $name
+}
+if {$reference ne ""} {
+  set handle [open $reference]
+  set text [read $handle]
+  close $handle
+  set before {}
+  set cells_before {}
+  foreach {match master name} [regexp -all -inline -line {^\s*(\w+)_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\(} $text] {
+    set name [plain $name]
+    dict set cells_before $name 1
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
+      dict set before $name 1
+    }
+  }
+  unset text
+  set now {}
+  if {[dict exists $sinks register]} {
+    foreach pin [dict get $sinks register] {
+      dict set now [plain [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+  }
+  set added {}
+  foreach name [dict keys $now] {
+    if {![dict exists $before $name]} {
+      lappend added $name
+    }
+  }
+  set added [lsort $added]
+  set gone {}
+  foreach name [dict keys $before] {
+    if {![dict exists $now $name]} {
+      lappend gone $name
+    }
+  }
+  verdict [expr {[llength $added] == $::env(CLOCK_ADDED) && [llength $gone] == 0}] \
+    "[llength $added] registers that [file tail $reference] lacks, $::env(CLOCK_ADDED) expected, [llength $gone] of its registers gone [lrange $gone 0 4]"
+  set strays {}
+  set leaves {}
+  foreach name $added {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    set clock_net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    set driver ""
+    if {$clock_net ne "NULL"} {
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [plain [[$iterm getInst] getName]]
+        }
+      }
+    }
+    if {$driver eq "" || ![dict exists $cells_before $driver]} {
+      lappend strays "$name ([expr {$driver eq {} ? {no driver} : $driver}])"
+      continue
+    }
+    dict lappend leaves [plain [$clock_net getName]] $name
+    dict set leaf_driver [plain [$clock_net getName]] $driver
+  }
+  dict for {net names} $leaves {
+    set sink_count 0
+    foreach iterm [[$block findNet [string map {[ \\[ ] \\]} $net]] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sink_count
+      }
+    }
+    puts "clock_tree: $level leaf $net from [dict get $leaf_driver $net] takes [llength $names] new registers, $sink_count sinks in all"
+  }
+  verdict [expr {[llength $strays] == 0}] \
+    "every one of [llength $added] new registers hangs on a clock net whose driver [file tail $reference] holds ([dict size $leaves] nets) [lrange $strays 0 4]"
 }
 
 # Latency of a sink: midway between its early and late rising arrival, as

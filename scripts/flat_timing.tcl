@@ -3,13 +3,17 @@
 # The level comes from FLAT_DESIGN, its constraints from FLAT_SDC and the
 # corner from FLAT_CORNER (SS or FF). FLAT_LEVELS lists the sign-off output
 # folders of the level and of each partition, each with layout/final.v and
-# parasitics/CORNER.spef. A partition's parasitics are read for every instance
-# of it. Without partitions, the level's ports stand for the boundary.
+# parasitics/CORNER.spef. An entry NETLIST,SPEF gives a level's netlist and
+# parasitics instead, read at every corner, as for an ECO's layout. A
+# partition's parasitics are read for every instance of it. Without
+# partitions, the level's ports stand for the boundary.
 
 # This check was seen to fail on a copy of the lane's constraints with the
 # clock period cut from 1176 to 1100 ps (setup at SS, -21.7 ps), and on a
 # level folder without its FF parasitics. The clock arrival by partition was
 # seen to fail where a partition's registers were looked up by a wrong pattern.
+# A netlist and SPEF pair was seen to fail on revision B's delivery netlist
+# with revision A's SPEF, where 78 loaded drivers of the ECO had no parasitics.
 
 set failures 0
 set started [clock seconds]
@@ -72,9 +76,15 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 
 # Read each level's final netlist
 set level_of {}
+set spef_of {}
 foreach folder $::env(FLAT_LEVELS) {
-  set netlist [required $folder/layout/final.v]
-  required $folder/parasitics/$corner.spef
+  if {[regexp {^([^,]+),([^,]+)$} $folder -> netlist spef]} {
+    required $netlist
+  } else {
+    set netlist [required $folder/layout/final.v]
+    set spef $folder/parasitics/$corner.spef
+  }
+  required $spef
   set handle [open $netlist]
   set head [read $handle 4096]
   close $handle
@@ -85,7 +95,11 @@ foreach folder $::env(FLAT_LEVELS) {
     abandon "$module is given twice, in [dict get $level_of $module] and $folder"
   }
   dict set level_of $module $folder
+  dict set spef_of $module $spef
   puts "flat_timing: $module from $netlist"
+  if {[string match *,* $folder]} {
+    puts "flat_timing: $module parasitics from $spef at every corner"
+  }
   read_verilog $netlist
 }
 if {![dict exists $level_of $design]} {
@@ -104,7 +118,7 @@ dict for {module folder} $level_of {
     if {![get_property $instance is_hierarchical]} {
       abandon "$name is linked as a leaf cell, not as the netlist of $module"
     }
-    dict set partitions $name $folder
+    dict set partitions $name [dict get $spef_of $module]
   }
 }
 set leaves 0
@@ -120,10 +134,10 @@ verdict [expr {[llength $missing] == 0 && $leaves > 0}] \
   "$leaves leaf cells, [llength $missing] with pins and without Liberty [lrange $missing 0 4]"
 
 # Read the parasitics of the level and of each partition's instance
-set top_spef [dict get $level_of $design]/parasitics/$corner.spef
+set top_spef [dict get $spef_of $design]
 read_spef $top_spef
-dict for {instance folder} $partitions {
-  read_spef -path $instance $folder/parasitics/$corner.spef
+dict for {instance spef} $partitions {
+  read_spef -path $instance $spef
 }
 close [file tempfile listing]
 report_parasitic_annotation -report_unannotated > $listing

@@ -219,13 +219,46 @@ def write_cell_library(work):
     return files + [flavours]
 
 
-def level_netlists(root, level):
+def level_netlists(root, level, overrides=None):
+    """Placed netlists of a level and its partitions, where overrides names no other."""
     names = [level] + PARTITIONS.get(level, [])
-    paths = [os.path.join(root, "build", name, "place", name + ".v") for name in names]
+    overrides = overrides or {}
+    unknown = sorted(set(overrides) - set(names))
+    if unknown:
+        raise NetlistError(f"{level} holds no level {' '.join(unknown)}")
+    paths = [os.path.abspath(overrides[name]) if name in overrides else
+             os.path.join(root, "build", name, "place", name + ".v") for name in names]
     for path in paths:
         if not os.path.isfile(path):
             raise NetlistError(f"netlist {path} is missing")
     return paths
+
+
+def pairs(items, what):
+    """Read NAME=VALUE arguments into a dictionary."""
+    result = {}
+    for item in items or []:
+        name, equals, value = item.partition("=")
+        if not equals or not name or not value:
+            raise NetlistError(f"{what} {item!r} is not NAME=VALUE")
+        result[name] = value
+    return result
+
+
+def is_register(cell):
+    base = cell_base(cell)
+    return base is not None and re.match(r"^(DFF|SDF|ASYNC_DFF)", base) is not None
+
+
+def registers(module):
+    """Flip-flop instances of a module by name."""
+    return {name: (cell, pins) for cell, name, pins in module.instances if is_register(cell)}
+
+
+def reset_value(name):
+    """Reset value that synthesis writes into a register's name, or None."""
+    match = re.search(r"\$_S?DFF(?:C?E)?_[PN][PN]([01])[PN]?_$", name)
+    return int(match.group(1)) if match else None
 
 
 def load(paths):

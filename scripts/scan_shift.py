@@ -5,6 +5,12 @@
 # 101 of chain 2 and flip-flop 301 of chain 3 swapped, where the trace found
 # each chain starting at the other's scan input and the simulator saw
 # chain 3 deliver 200 cycles early and chain 2 deliver wrong bits.
+#
+# A chain given an order file is followed flop by flop. That was seen to fail
+# on a copy of revision B's delivery netlist in which beyond_count[4] took
+# the scan input of beyond_count[3], which left chain 9 with 513 of its 514
+# flip-flops and its data one cycle early, and on an order file with
+# beyond_count[1] and beyond_count[2] swapped.
 
 import argparse
 import os
@@ -47,19 +53,55 @@ def read_report(root, level):
     return chains
 
 
-def expected_chains(root, level, width):
-    """Length and end flip-flops of each scan bit, from the chain reports."""
+def read_order(path):
+    """Chain number and flip-flops, scan input first, of a chain order file."""
+    if not os.path.isfile(path):
+        raise netlist.NetlistError(f"chain order {path} is missing")
+    lines = [line.strip() for line in open(path) if line.strip()]
+    match = re.match(r"^# scan_in\[(\d+)\] to scan_out\[(\d+)\], (\d+) flip-flops$", lines[0] if lines else "")
+    if not match or match.group(1) != match.group(2):
+        raise netlist.NetlistError(f"{path}: unexpected header")
+    flops = [line.replace("\\", "") for line in lines[1:]]
+    if len(flops) != int(match.group(3)):
+        raise netlist.NetlistError(f"{path}: header gives {match.group(3)} flip-flops, the file lists {len(flops)}")
+    return int(match.group(1)), flops
+
+
+def ordered(chain, path):
+    """Take a chain's length and ends from its order file, which the trace then follows flop by flop."""
+    bit, flops = read_order(path)
+    if not flops:
+        raise netlist.NetlistError(f"{path}: no flip-flops")
+    return bit, dict(chain, length=len(flops), first=flops[0], last=flops[-1], order=flops, order_file=path)
+
+
+def expected_chains(root, level, width, orders=None):
+    """Length and end flip-flops of each scan bit, from the chain reports and order files."""
+    orders = orders or {}
     own = read_report(root, level)
     expected = {}
     for bit, chain in own.items():
         expected[bit] = dict(chain, prefix="")
+    if level in orders:
+        bit, chain = ordered({}, orders[level])
+        if bit not in own:
+            raise netlist.NetlistError(f"{level} report has no chain {bit}")
+        expected[bit] = dict(chain, domain=own[bit]["domain"], prefix="")
     if level == "pdcp_top":
         for base, count, instance, partition in TOP_PARTITION_BITS:
             inner = read_report(root, partition)
+            if partition in orders:
+                bit, chain = ordered({}, orders[partition])
+                if bit not in inner:
+                    raise netlist.NetlistError(f"{partition} report has no chain {bit}")
+                inner[bit] = dict(chain, domain=inner[bit]["domain"])
             for index in range(count):
                 if index not in inner:
                     raise netlist.NetlistError(f"{partition} report has no chain {index}")
                 expected[base + index] = dict(inner[index], prefix=instance + "/")
+    unknown = sorted(set(orders) - {level} - {part for _, _, _, part in TOP_PARTITION_BITS if level == "pdcp_top"})
+    if unknown:
+        raise netlist.NetlistError(f"chain order given for {' '.join(unknown)}, which {level} does not hold")
     missing = [bit for bit in range(width) if bit not in expected]
     if missing:
         raise netlist.NetlistError(f"no chain reported for scan bits {missing}")
@@ -134,6 +176,10 @@ def main():
     parser.add_argument("--root", default=".")
     parser.add_argument("--work", help="run folder, build/LEVEL/scan_shift by default")
     parser.add_argument("--netlist", help="netlist of the level in place of the placed one")
+    parser.add_argument("--netlist-of", action="append", metavar="LEVEL=FILE",
+                        help="netlist of the level or of a partition in place of the placed one")
+    parser.add_argument("--order", action="append", metavar="LEVEL=FILE",
+                        help="order file of one chain of the level or of a partition, followed flop by flop")
     parser.add_argument("--simulator", required=True, help="command that runs FILELIST TOP")
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
@@ -144,7 +190,8 @@ def main():
 
     # Read the netlists and the chain reports
     try:
-        paths = netlist.level_netlists(root, options.level)
+        paths = netlist.level_netlists(root, options.level, netlist.pairs(options.netlist_of, "--netlist-of"))
+        orders = {name: os.path.abspath(path) for name, path in netlist.pairs(options.order, "--order").items()}
         if options.netlist:
             if not os.path.isfile(options.netlist):
                 raise netlist.NetlistError(f"netlist {options.netlist} is missing")
@@ -155,7 +202,7 @@ def main():
         width = module.width.get("scan_out")
         if not width or module.width.get("scan_in") != width:
             raise netlist.NetlistError("scan_in and scan_out are missing or differ in width")
-        expected = expected_chains(root, options.level, width)
+        expected = expected_chains(root, options.level, width, orders)
     except (netlist.NetlistError, OSError) as error:
         print(f"scan_shift: FAIL, cannot run: {error}")
         return 1
@@ -176,9 +223,16 @@ def main():
             elif length > LONGEST_CHAIN:
                 problem = f"has {length} flip-flops, more than {LONGEST_CHAIN}"
             elif len(flops) != length:
-                problem = f"has {len(flops)} flip-flops in the netlist, {length} in the report"
+                source = os.path.basename(chain["order_file"]) if "order" in chain else "the report"
+                problem = f"has {len(flops)} flip-flops in the netlist, {length} in {source}"
             elif flops[0] != chain["prefix"] + chain["first"] or flops[-1] != chain["prefix"] + chain["last"]:
                 problem = f"runs from {flops[0]} to {flops[-1]}, unlike the report"
+            elif "order" in chain:
+                order = [chain["prefix"] + flop for flop in chain["order"]]
+                wrong = [index for index, (found, listed) in enumerate(zip(flops, order)) if found != listed]
+                if wrong:
+                    problem = (f"holds {flops[wrong[0]]} at position {wrong[0] + 1}, where "
+                               f"{os.path.basename(chain['order_file'])} lists {order[wrong[0]]}")
         except netlist.NetlistError as error:
             inversions = None
             problem = str(error)
@@ -187,7 +241,8 @@ def main():
             print(f"scan_shift: chain {bit} netlist trace FAIL, {problem}", flush=True)
         else:
             print(f"scan_shift: chain {bit} netlist trace ok, {length} flip-flops ({chain['domain']}), "
-                  f"{inversions} inverters, {'inverting' if parity else 'not inverting'}", flush=True)
+                  f"{inversions} inverters, {'inverting' if parity else 'not inverting'}"
+                  + (f", in the order of {os.path.relpath(chain['order_file'], root)}" if "order" in chain else ""), flush=True)
         table.append((length, parity))
 
     # Write the run folder: cell models, glue and chain table
