@@ -10,6 +10,7 @@ include tools/synth.mk
 -include tools/eco.mk
 -include tools/handoff.mk
 include eco/revb.mk
+-include tools/owncheck_revb.mk
 
 # Judge the lane on its placement once the layout flow is present
 ifneq ($(wildcard tools/pnr.mk),)
@@ -79,7 +80,6 @@ SIGNOFF_ARGS ?=
 OWNCHECKS := check-floorplan-lane check-floorplan-delivery check-floorplan-top scan-shift reset-xcheck \
   clock-tree-lane clock-tree-delivery clock-tree-top vt-share flat-timing-lane flat-timing-delivery \
   flat-timing-top ir-lane ir-delivery ir-top
-OWNCHECKS_REVB ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) -j 2 route-lane route-delivery
