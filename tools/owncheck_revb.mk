@@ -55,7 +55,7 @@ owncheck-revb:
 
 # Run a check into its log and show the lines that the pattern picks. A
 # check fails on its exit status, and also where its closing line is
-# missing, as after a crash.
+# missing, as after a crash. The log ends with the check's wall time.
 # Arguments: what, log, command, lines to show, closing line
 define revb_step
 echo "owncheck: $(1), log in $(2)"; start=$$$$(date +%s); \
@@ -63,7 +63,7 @@ echo "owncheck: $(1), log in $(2)"; start=$$$$(date +%s); \
 	  grep -E '$(4)' $(2); \
 	  grep -qE '$(5)' $(2) || { tail -n 20 $(2); status=1; }; \
 	  [ $$$$status -eq 0 ] || failed=1; \
-	  echo "owncheck: $(1) took $$$$(( $$$$(date +%s) - start )) s";
+	  echo "owncheck: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(2);
 endef
 revb_shown := ^(PASS|FAIL|[a-z_]+: )
 revb_closing = ^$(1): .*failures$$$$
