@@ -104,3 +104,10 @@ RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
 records:
 	python3 scripts/path_excerpts.py --commit $(RECORD_COMMIT) --out runs/paths.rst
 	python3 scripts/freeze_sums.py --commit $(RECORD_COMMIT) --out runs/freeze.rst
+
+# Record of the own checks on both revisions, read from the logs of
+# make owncheck-revb, revision A's own checks, the readings of revision A
+# on revision B's footing and the runs on bad copies under build/revb_bad
+.PHONY: records-revb
+records-revb:
+	python3 scripts/revb_checks_record.py --commit $(RECORD_COMMIT) --out runs/revb_checks.rst

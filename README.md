@@ -104,6 +104,12 @@ their patched RTL, each partition's LEF equals revision A's, and both meet
 setup and hold in both modes (`runs/eco.rst`). Revision B is not yet signed
 off: its sign-off configurations carry the function checks only.
 
+The project's own checks run on revision B too, with the suffix `-revb`:
+floorplan, scan flush, reset X check, clock tree, SLVT share, flat timing and
+IR drop. `make owncheck-revb` runs them and `make signoff` runs them last. On
+the ECO layouts built from the frozen revision A every one passed, and each
+failed once on a bad revision B input (run record Own checks on revision B).
+
 ## Open items
 
 - Revision B is not signed off. Its ECO scripts ran on the layouts of commit
