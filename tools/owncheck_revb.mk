@@ -69,24 +69,8 @@ revb_shown := ^(PASS|FAIL|[a-z_]+: )
 revb_closing = ^$(1): .*failures$$$$
 revb_closing_python = ^$(1): (PASS|FAIL), 
 
-# Synthesis of revision B's RTL, for the floorplan's starting utilization;
-# the stamp holds revision A's sources, the patches and the scripts
-define revb_synth
-build/revb/$(1)/synth/inputs.sha256: FORCE
-	@mkdir -p $$(@D)
-	@{ gatesyn --version; echo "vts $(SYNTH_VTS)"; sha256sum $(call synth_inputs,$(1)) $(REVB_PATCHES) designs/$(1)_revb.json; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "synth: revision B $(1) inputs changed"; fi
-
-build/revb/$(1)/synth/$(1).v: build/revb/$(1)/synth/inputs.sha256
-	@$(MAKE) --no-print-directory revb-sources
-	@echo "synth: revision B $(1) with $(SYNTH_VTS), log in build/revb/$(1)/synth/$(1).log"
-	@rm -rf build/revb/$(1)/synth/stages
-	@gatesyn tools/synth.tcl $(1) build/revb/$(1)/synth constraints/$(1)_func.sdc "$(SYNTH_VTS)" \
-	  $(call synth_files,$(1)_revb) > build/revb/$(1)/synth/$(1).log 2>&1 \
-	  || { tail -n 30 build/revb/$(1)/synth/$(1).log; exit 1; }
-	@python3 tools/synth_summary.py $(1) build/revb/$(1)/synth
-endef
-$(foreach level,pdcp_lane pdcp_delivery,$(eval $(call revb_synth,$(level))))
+# Synthesis of revision B's RTL, for the floorplan's starting utilization,
+# comes from the rule in eco.mk
 revb-synth-lane: build/revb/pdcp_lane/synth/pdcp_lane.v
 revb-synth-delivery: build/revb/pdcp_delivery/synth/pdcp_delivery.v
 revb_synth_netlist = $(if $(filter pdcp_top,$(1)),build/pdcp_top/synth/pdcp_top.v,build/revb/$(1)/synth/$(1).v)
