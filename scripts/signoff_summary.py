@@ -25,6 +25,10 @@ FIGURES = [
     ("branches_percent", "branch coverage, %", "{:.1f}"),
     ("mutants_percent", "mutants caught, %", "{:.1f}"),
     ("control_mutants_percent", "control mutants caught, %", "{:.1f}"),
+    ("cells_added", "cells added since revision A", "{:.0f}"),
+    ("cells_moved", "cells moved since revision A", "{:.0f}"),
+    ("cells_resized", "cells resized since revision A", "{:.0f}"),
+    ("nets_rerouted", "nets rerouted since revision A", "{:.0f}"),
 ]
 
 
