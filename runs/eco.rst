@@ -8,10 +8,12 @@ and flag of ``BEYOND_WINDOW`` (``flow/eco/delivery_beyond.tcl``). The plan is
 the revision B ECO plan, and the RTL change that each script implements is
 the patch of its partition in ``eco/``.
 
-The runs below started from the routed lane and delivery of the last complete
-sign-off run, of commit e02adc6, copied into ``build/<level>/route/``. The
-final revision A layout will come from a new run, and the make rules read it
-from the same place, so you rebuild revision B on it with these targets.
+The runs below start from the frozen layouts of revision A, commit e85e3bf,
+which ``make signoff`` rebuilds exactly and then hands to the ECO scripts.
+The figures in this record come from ``make eco-lane eco-delivery`` and the
+timing and proof targets on a build of those layouts, at the ECO scripts of
+commit cfafb75. ``make signoff`` runs the same scripts on its own build of the
+same layouts, and the sign-off of revision B reads their output.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +36,9 @@ from the same place, so you rebuild revision B on it with these targets.
 Run them after ``make route-lane route-delivery``. Each ECO stage is keyed by
 the content of the routed database, its script and the constraints, so it
 runs again only when one of them changes. Everything is written under
-``build/revb/<level>/``, and revision A's route folders are only read. From an
-empty ``build/revb`` on four threads, ``make eco-lane eco-delivery`` took
-146 s, of which the lane's ECO script took 34 s and delivery's 24 s. The
-timing of both revisions took 63 s and both equivalence proofs 115 s.
+``build/revb/<level>/``, and revision A's route folders are only read. The
+lane's ECO script took 31 s and delivery's 42 s on four threads, and the
+views of each partition about a minute more.
 
 Normal operation
 ----------------
@@ -47,9 +48,10 @@ cell types, adds RVT cells beside the logic they serve and connects them. It
 removes the fillers, legalizes with every old cell locked, so that only new
 cells take the free sites, and counts the cells added and moved. It then
 takes the wires off every net whose pins changed, routes those nets
-incrementally, extracts and repairs setup and hold in the functional mode.
-After a second count it fills again and writes the database, DEF, netlist
-and SPEF, and it fails on a design rule or antenna violation. A script stops
+incrementally, extracts and repairs slew, load, setup and hold in the
+functional mode. After a second count it fills again and writes the
+database, DEF, netlist and SPEF. It fails on a design rule or antenna
+violation, and on any slew or load over its limit. A script stops
 with an error when an object is missing, has another cell type or reaches
 further than the plan allows, and when the counts pass 150 added or 500
 moved cells with signal pins.
@@ -82,8 +84,8 @@ Cells added and moved
 ---------------------
 
 The scripts count the cells with signal pins as they edit, and the sign-off
-command's frozen check, run alone on configurations of revision B's layouts
-that start from revision A's routed DEFs, gave the same counts.
+command's frozen check, which compares each revision B layout with revision
+A's routed DEF, gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -94,21 +96,22 @@ that start from revision A's routed DEFs, gave the same counts.
      - Cells resized
      - Nets rerouted
    * - ``pdcp_lane``, ECO a
-     - 22
+     - 24
      - 0
-     - 5
-     - 154
+     - 0
+     - 187
    * - ``pdcp_delivery``, ECO b
-     - 78, of them 9 flip-flops
+     - 82, of them 9 flip-flops
      - 1
-     - 4
-     - 207
+     - 5
+     - 223
 
-Both counts leave out fillers, taps and decaps, and repair added no buffer.
-Repair also swapped 2 cells of the lane and 8 of delivery to LVT. The frozen
-check kept ports, pins, pin order, outline and clock tree in both
-partitions, with delivery's nine new sinks listed as its only clock tree
-changes.
+Both counts leave out fillers, taps and decaps. Of the lane's 24 cells, 22
+are the edit and 2 are buffers that slew repair added, and of delivery's 82,
+78 are the edit and 4 come from slew repair. The budget is 150 added and 500
+moved cells in each partition. The frozen check keeps ports, pins, pin order,
+outline and clock tree in both partitions, and the lane's placement too, with
+delivery's nine new sinks listed as its only clock tree changes.
 
 Scan order
 ----------
@@ -153,112 +156,93 @@ Every TNS is 0.
      - Hold, A
      - Hold, B
    * - lane, functional, SS
-     - 20.0
-     - 20.0
-     - 26.5
-     - 26.6
+     - 29.9
+     - 12.0
+     - 37.3
+     - 37.3
    * - lane, functional, FF
-     - 258.3
-     - 258.3
-     - 6.4
-     - 6.5
+     - 269.1
+     - 269.1
+     - 9.3
+     - 9.3
    * - lane, shift, SS
-     - 2900.2
-     - 2887.8
-     - 26.5
-     - 26.6
+     - 2936.5
+     - 2925.6
+     - 37.3
+     - 37.3
    * - lane, shift, FF
-     - 3412.4
-     - 3406.2
-     - 6.4
-     - 6.5
+     - 3432.5
+     - 3426.1
+     - 9.3
+     - 9.3
    * - delivery, functional, SS
      - 34.6
-     - 20.1
+     - 18.6
      - 22.0
-     - 22.0
+     - 22.1
    * - delivery, functional, FF
      - 229.1
-     - 229.1
+     - 229.0
      - 7.1
-     - 7.1
+     - 7.2
    * - delivery, shift, SS
      - 2964.6
-     - 2849.4
+     - 2845.8
      - 22.0
-     - 22.0
+     - 22.1
    * - delivery, shift, FF
      - 3449.4
-     - 3410.3
+     - 3408.9
      - 7.1
-     - 7.1
+     - 7.2
 
-The sign-off command's slack check, run alone on configurations of revision
-B's layouts, gave these worst slacks in ps against revision A's sign-off.
+ECO a costs the lane 17.9 ps of setup at SS. Its worst path runs from
+``u_release.word_ctx[1]`` through the engine's walk decode into the park
+branch, then through ``eco_revb_ooo_event`` (AND3x1, 82 ps) and
+``eco_revb_select_1`` (OR2x2, 93 ps, driving 34 bits of the event fields) to
+``u_pipe.ev_data[93]``. ECO b costs delivery 16.0 ps. Its worst path runs from
+the merge's hold count through the merged header of RAM bit 124 into the word
+decode and the count's carry. Sign-off's own readings of both revisions are
+in the record Sign-off runs. Lines from the runs::
+
+  eco: 22 cells added by the edit
+  eco: pdcp_lane_func.sdc setup WNS -106.3 ps, hold WNS 9.3 ps, 8 slew and 0 load violations before repair
+  eco: cells added 24, moved 0, removed 0
+  eco: func slow setup WNS 12.0 ps TNS 0.0 ps, hold WNS 37.3 ps TNS 0.0 ps
+  eco: func 0 slew and 0 load violations
+  eco: 78 cells added by the edit
+  eco: pdcp_delivery_func.sdc setup WNS -194.7 ps, hold WNS 7.2 ps, 21 slew and 0 load violations before repair
+  eco: cells added 82, moved 1, removed 0
+  eco: func slow setup WNS 18.6 ps TNS 0.0 ps, hold WNS 22.1 ps TNS 0.0 ps
+  eco: func 0 slew and 0 load violations
+  eco: PASS, the LEF of revision B equals revision A's
+
+The figures before repair are read on the placement's estimate of the new
+wires, before the incremental route.
+
+Sign-off read both revisions of each partition in the whole runs of ``make
+signoff`` at commit 3c9aa04, each on its own extraction, with the port
+budgets referenced to the partition's own clock. Worst slack in ps, both
+modes alike:
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition, mode, corner
-     - Setup, A
-     - Setup, B
-     - Hold, A
-     - Hold, B
-   * - lane, functional, SS
-     - 27.4
-     - 27.4
-     - 28.8
-     - 28.2
-   * - lane, functional, FF
-     - 269.0
-     - 269.0
-     - 6.5
-     - 6.5
-   * - delivery, functional, SS
-     - 38.1
-     - 33.3
-     - 19.0
-     - 20.1
-   * - delivery, functional, FF
-     - 233.9
-     - 233.9
-     - 6.7
-     - 6.7
-   * - lane, shift, SS
-     - 2912.0
-     - 2899.1
-     - 28.8
-     - 28.2
-   * - lane, shift, FF
-     - 3416.7
-     - 3409.3
-     - 6.5
-     - 6.5
-   * - delivery, shift, SS
-     - 2982.7
-     - 2871.8
-     - 19.0
-     - 20.1
-   * - delivery, shift, FF
-     - 3456.1
-     - 3417.9
-     - 6.7
-     - 6.7
-
-The two readings differ in their extraction and in the reference of the port
-budgets, and both keep every slack positive. In the project's reading,
-delivery's worst path after the ECO runs from the merge's hold count through
-the merged header of RAM bit 124, arriving at 1,074 ps, into the word decode
-and the count's carry to ``beyond_count[2]``. Sign-off reads delivery's worst
-setup slack 4.8 ps below revision A's. Lines from the runs::
-
-  eco: 22 cells added by the edit
-  eco: pdcp_lane_func.sdc setup WNS -86.6 ps, hold WNS 6.3 ps before repair
-  eco: func slow setup WNS 20.0 ps TNS 0.0 ps, hold WNS 26.6 ps TNS 0.0 ps
-  eco: 78 cells added by the edit
-  eco: pdcp_delivery_func.sdc setup WNS -194.8 ps, hold WNS 7.2 ps before repair
-  eco: func slow setup WNS 20.1 ps TNS 0.0 ps, hold WNS 22.0 ps TNS 0.0 ps
-  eco: PASS, the LEF of revision B equals revision A's
+   * - Partition
+     - Setup at SS, A
+     - Setup at SS, B
+     - Hold at FF, A
+     - Hold at FF, B
+   * - ``pdcp_lane``
+     - +42.1
+     - +30.0
+     - +8.9
+     - +9.4
+   * - ``pdcp_delivery``
+     - +38.1
+     - +32.8
+     - +6.7
+     - +6.7
 
 Equivalence
 -----------
@@ -267,12 +251,13 @@ Equivalence
 partition's patch to a copy of revision A's RTL and synthesize the copy.
 They prove the ECO netlist equal to that synthesis with every register
 paired by name, and then to a reference of the patched RTL as revision A's
-check does. Give them the patch with ``ECO_PATCH_pdcp_lane=FILE`` or
-``ECO_PATCH_pdcp_delivery=FILE`` until ``eco/`` holds it. Both proofs passed on both
-partitions. The sign-off command's equiv check, run alone with that
-synthesis as the synthesized netlist, passed on both as well. As controls, the check of revision A's routed lane and delivery
-against revision A's RTL passed, and the paired proof failed on revision A's
-delivery netlist under the revision B patch.
+check does. Both proofs passed on both partitions of the layouts of
+commit e85e3bf, with the ECO scripts of commit cfafb75. In the sign-off runs
+of revision B, the equiv check compares each ECO netlist with the synthesis
+of revision B's RTL (``make synth-revb``), and the rtl check compares it with
+that RTL. As controls, on the layouts of commit e02adc6, the check of revision
+A's routed lane and delivery against revision A's RTL passed, and the paired
+proof failed on revision A's delivery netlist under the revision B patch.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +278,23 @@ delivery netlist under the revision B patch.
 
 Causes and fixes
 ----------------
+
+The first sign-off run of revision B on the frozen layouts failed delivery's
+electrical check. The inverter of the decoded ``BEYOND_WINDOW`` response,
+``eco_revb_response_n``, was an INVx1 that drove the ten fill gates of bits
+0 to 9 spread along the merge, and left 463 ps of slew at their inputs
+against the limit of 320 ps::
+
+  fail slew/func/SS: 11 pins over; worst eco_revb_insert_2_inverted/A1 0.4628 ns (at most 0.32)
+
+The script now places an INVx4 there, repairs slew and load with the timing,
+and stops on any slew or load violation that is left. That check read 11
+violations on the failing layout and stopped it. The lane had no violation
+after routing, but its estimate before the route showed 8, and repair added
+two buffers there.
+
+The paragraphs below describe the first runs of the scripts, on the layouts
+of commit e02adc6.
 
 The first lane run gated the selects with one AND of the park term and
 ``upd_ooo`` feeding six ORs. The park term settles at 1,129 ps, and the AND
@@ -331,13 +333,12 @@ Open items
 ----------
 
 - The shift mode is only timed, in a session of its own, and not repaired by
-  the scripts. It met hold at both corners in both partitions.
-- Of the sign-off checks only slack and frozen were run on revision B. DRC
-  and LVS of the GDS, the clock tree check and the scan chain flush were not
-  run. The router's design rule and antenna checks stand in for now.
-- The top was not assembled with the revision B partitions, and the revision
-  B bench was not run on the patched netlists.
+  the scripts. It meets hold at both corners in both partitions.
 - The lane's four field selects and ``_016441_`` are named as read from the
-  routed lane of e02adc6. They are synthesis names, so a new layout run of the
-  same netlist keeps them. A new synthesis renames them, and the script then
-  stops at its checks until the names are read again.
+  routed lane, not found by a query, though the script checks each before the
+  edit. They are synthesis names, so a new layout run of the same netlist
+  keeps them. A new synthesis renames them, and the script then stops at its
+  checks until the names are read again.
+- ECO a leaves the lane 12.0 ps of setup at SS in the flow's own reading.
+  The two new gates on its worst path are small cells, which the repair did
+  not upsize because the path met timing.

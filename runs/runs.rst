@@ -251,8 +251,30 @@ of each decision is in the file named in the last column.
      - 0
      - 116,705 um2 design area
      - Worst paths at netlist freeze
+   * - ``pdcp_lane``, revision B
+     - frozen RTL with ECO a, as a layout script
+     - ECO on the routed lane, to GDS
+     - +12.0 ps
+     - 0
+     - 9.3 ps
+     - 0
+     - 0
+     - 24 cells added, none moved
+     - Revision B ECO runs
+   * - ``pdcp_delivery``, revision B
+     - frozen RTL with ECO b, as a layout script
+     - ECO on the routed delivery, to GDS
+     - +18.6 ps
+     - 0
+     - 7.2 ps
+     - 0
+     - 0
+     - 82 cells added, 1 moved
+     - Revision B ECO runs
 
-The three rows before the last four are the flow's figures at commit
+The two revision B rows are the ECO stage's own figures on the frozen
+layouts, with the ECO scripts of commit cfafb75. The three rows before the
+last six are the flow's figures at commit
 5beb2e9, the next three at commit e02adc6, the lane's last at commit 97817b6
 and the top's last at commit e85e3bf, the netlist freeze,
 read on extracted wires with
