@@ -559,12 +559,12 @@ Each partition may take at most 150 added and 500 moved cells.
      - Cells moved
    * - ``pdcp_lane``
      - a
-     - 22
+     - 24
      - 0
      - 0
    * - ``pdcp_delivery``
      - b
-     - 78
+     - 82
      - 9
      - 1
    * - ``pdcp_top``
@@ -573,9 +573,11 @@ Each partition may take at most 150 added and 500 moved cells.
      - 0
      - 0
 
-The lane's 22 cells are in each of the four lane instances, since they share
-one layout. ECO a adds no flip-flop, so the lane keeps its clock leaves and
-scan chains.
+Of the lane's 24 cells, 22 are the edit and 2 are buffers that slew repair
+added, and of delivery's 82, 78 are the edit and 4 come from slew repair. The
+lane's cells are in each of the four lane instances, since they share one
+layout. ECO a adds no flip-flop, so the lane keeps its clock leaves and scan
+chains.
 
 In delivery the nine new flip-flops are ``u_exception.beyond_count[0]`` to
 ``u_exception.beyond_count[7]`` and ``u_exception.beyond_seen``. Count bits 0
@@ -585,24 +587,28 @@ chain 9 between ``u_exception.last[0]`` and ``u_exception.last[2]``, in the
 order count bit 0 to 7 and then the flag, and the chain now holds 514
 flip-flops.
 
-The ECO stage times its result with its own extraction, which differs from
-sign-off's. These are the ECO stage's figures, not sign-off's.
-
-.. list-table:: Worst slack after the ECOs, the ECO stage's own analysis
+.. list-table:: Worst slack of the partitions, sign-off, commit 3c9aa04
    :header-rows: 1
 
    * - Partition
-     - Setup at SS
-     - Hold at FF
+     - Setup at SS, A
+     - Setup at SS, B
+     - Hold at FF, A
+     - Hold at FF, B
    * - ``pdcp_lane``
-     - +11.9 ps
-     - +9.3 ps
+     - +42.1 ps
+     - +30.0 ps
+     - +8.9 ps
+     - +9.4 ps
    * - ``pdcp_delivery``
-     - +20.1 ps
-     - +7.1 ps
+     - +38.1 ps
+     - +32.8 ps
+     - +6.7 ps
+     - +6.7 ps
 
-The sign-off figures of revision B, with its verdict for each level, are in
-the Figures table of the record Sign-off runs.
+The timing views of revision B carry these changes to the top. The top's
+figures and every other figure of revision B's sign-off are in the Figures
+table of the record Sign-off runs.
 
 Rebuilding the views
 --------------------
