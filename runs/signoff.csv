@@ -17,6 +17,24 @@ pdcp_delivery,setup_slack_ns,0.038091
 pdcp_delivery,synth_cells,30313
 pdcp_delivery,timed_endpoints,31711
 pdcp_delivery,wire_length_um,273540
+pdcp_delivery_revb,bench_cycles,20876
+pdcp_delivery_revb,bench_gdesc_per_s,1.7007
+pdcp_delivery_revb,bench_interleaved_park_rate,0.901
+pdcp_delivery_revb,bench_latency_cycles,11
+pdcp_delivery_revb,bench_swapped_pair_rate,0.75
+pdcp_delivery_revb,cell_area_um2,5314.21
+pdcp_delivery_revb,core_area_um2,14179.7
+pdcp_delivery_revb,die_area_um2,15228.5
+pdcp_delivery_revb,excepted_endpoints,6
+pdcp_delivery_revb,exceptions,6
+pdcp_delivery_revb,hold_slack_ns,0.006729
+pdcp_delivery_revb,max_delays_ns,1.176
+pdcp_delivery_revb,period_ns,1.176
+pdcp_delivery_revb,power_mw,69.1924
+pdcp_delivery_revb,setup_slack_ns,0.032821
+pdcp_delivery_revb,synth_cells,30484
+pdcp_delivery_revb,timed_endpoints,31747
+pdcp_delivery_revb,wire_length_um,275170
 pdcp_lane,bench_cycles,20876
 pdcp_lane,bench_gdesc_per_s,1.7007
 pdcp_lane,bench_interleaved_park_rate,0.901
@@ -35,6 +53,24 @@ pdcp_lane,setup_slack_ns,0.042093
 pdcp_lane,synth_cells,42654
 pdcp_lane,timed_endpoints,39859
 pdcp_lane,wire_length_um,525335
+pdcp_lane_revb,bench_cycles,20876
+pdcp_lane_revb,bench_gdesc_per_s,1.7007
+pdcp_lane_revb,bench_interleaved_park_rate,0.901
+pdcp_lane_revb,bench_latency_cycles,11
+pdcp_lane_revb,bench_swapped_pair_rate,0.75
+pdcp_lane_revb,cell_area_um2,7780.85
+pdcp_lane_revb,core_area_um2,23402.6
+pdcp_lane_revb,die_area_um2,24746.3
+pdcp_lane_revb,excepted_endpoints,6
+pdcp_lane_revb,exceptions,6
+pdcp_lane_revb,hold_slack_ns,0.009442
+pdcp_lane_revb,max_delays_ns,1.176
+pdcp_lane_revb,period_ns,1.176
+pdcp_lane_revb,power_mw,81.4805
+pdcp_lane_revb,setup_slack_ns,0.030047
+pdcp_lane_revb,synth_cells,42669
+pdcp_lane_revb,timed_endpoints,39859
+pdcp_lane_revb,wire_length_um,526040
 pdcp_top,bench_cycles,20876
 pdcp_top,bench_gdesc_per_s,1.7007
 pdcp_top,bench_interleaved_park_rate,0.901
@@ -53,3 +89,21 @@ pdcp_top,setup_slack_ns,0.049565
 pdcp_top,synth_cells,8424
 pdcp_top,timed_endpoints,14167
 pdcp_top,wire_length_um,321522
+pdcp_top_revb,bench_cycles,20876
+pdcp_top_revb,bench_gdesc_per_s,1.7007
+pdcp_top_revb,bench_interleaved_park_rate,0.901
+pdcp_top_revb,bench_latency_cycles,11
+pdcp_top_revb,bench_swapped_pair_rate,0.75
+pdcp_top_revb,cell_area_um2,2191.71
+pdcp_top_revb,core_area_um2,158164
+pdcp_top_revb,die_area_um2,161691
+pdcp_top_revb,excepted_endpoints,42
+pdcp_top_revb,exceptions,12
+pdcp_top_revb,hold_slack_ns,0.019051
+pdcp_top_revb,max_delays_ns,1.176
+pdcp_top_revb,period_ns,1.176
+pdcp_top_revb,power_mw,400.783
+pdcp_top_revb,setup_slack_ns,0.049565
+pdcp_top_revb,synth_cells,8424
+pdcp_top_revb,timed_endpoints,14167
+pdcp_top_revb,wire_length_um,321522

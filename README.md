@@ -14,16 +14,17 @@ lanes (`pdcp_lane`), one delivery partition (`pdcp_delivery`) and a top
 Every level goes from its RTL to GDS with scan, clock gates and clock trees,
 the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
-command whole on each level in both modes. At commit e85e3bf the lane,
-delivery and the top each end in SIGNOFF PASS with their outline goals, and
-the project's own checks pass. Revision A's netlist is frozen there. The
+command whole on each level in both modes. Revision A's netlist is frozen at
+commit e85e3bf. Revision B adds two functional ECOs as layout scripts on
+revision A's routed partitions, and revision A ships as frozen. At commit 3c9aa04 all six sign-off configurations, lane, delivery and top of each revision, end in SIGNOFF PASS with their goals, and the project's own checks of both revisions pass.
+Release 1.0 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
-`make handoff` writes the hand-off views of each level, GDS, LEF, timing
-views at three corners, netlist, SPEF, the SDC of each mode and the as-built
-pin order, for revision A and for revision B's partitions, from the routed
-layouts in the build folder. The LEFs and pin orders are committed under
-`handoff/`, and sign-off compares them with the rebuilt ones.
+`make handoff` writes the hand-off views of each level and revision, GDS,
+LEF, timing views at three corners, netlist, SPEF, the SDC of each mode and
+the as-built pin order, from the routed layouts in the build folder. The LEFs
+and pin orders are committed under `handoff/`, and sign-off compares them
+with the rebuilt ones.
 
 ## Revision A netlist freeze
 
@@ -50,28 +51,30 @@ now hold as goals:
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | sign-off, setup at SS: lane +42.1 ps, delivery +38.1 ps, top +49.6 ps with its partitions' views; flat across the hierarchy +35.6 ps (+105.6 ps across a partition boundary) | Sign-off runs, Worst paths at netlist freeze |
-| Hold at SS and FF, 8 ps, both modes | 0 ps | sign-off, hold at FF: lane +8.9 ps, delivery +6.7 ps, top +19.1 ps; flat across the hierarchy +2.1 ps (+40.7 ps across a boundary) at FF | Sign-off runs |
-| Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | Sign-off runs |
-| DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | Sign-off runs |
-| Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | bench `test=workload` |
-| In-order latency, pin to pin | 12 cycles | 11 cycles | bench `test=latency` |
-| Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | bench `test=contexts` |
-| Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
-| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 28 and 16, delivery 28 and 18, top 28 and 17; every survivor is answered or listed in Bench and mutants | Bench and mutants |
-| SLVT share | 28% | 0% at every level | `make vt-share` |
-| Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | floorplan check |
-| Top outline | 3:2 | 492.5 x 328.3 um | floorplan check |
-| Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | floorplan check |
-| Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
-| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.27% in the top grid, 1.04% down to a partition's cells | Sign-off runs |
-| Clock skew at the registers, SS | 10% of the period | lane 23.7 ps (mean insertion 310.0 ps), delivery 19.9 ps (mean insertion 245.7 ps), top 22.7 ps (mean insertion 532.6 ps) | Clock tree of the lane, clock trees and routing |
-| Partition clock offset against the top, flat | none stated | partitions within 5.8 ps of the top's registers at SS, within 20.8 ps of the top's registers at FF (delivery 33.7 ps ahead at SS at commit e02adc6) | Worst paths at netlist freeze |
-| Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | floorplan check, `make scan-shift` |
-| SRAM macros | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,654 / 30,313 / 8,424 synthesized | Sign-off runs |
+| Target | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Verdict of the sign-off command | SIGNOFF PASS | PASS at lane, delivery and top | PASS at lane, PASS at delivery, PASS at top | Sign-off runs |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +42.1 ps, delivery +38.1 ps, top +49.6 ps with its partitions' views; flat +35.6 ps (+105.6 ps across a partition boundary) | lane +30.0 ps, delivery +32.8 ps, top +49.6 ps; flat +12.0 ps | Sign-off runs, Own checks on revision B |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +8.9 ps, delivery +6.7 ps, top +19.1 ps; flat +2.1 ps (+40.7 ps across a boundary) | lane +9.4 ps, delivery +6.7 ps, top +19.1 ps; flat +1.9 ps | Sign-off runs, Own checks on revision B |
+| Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | the same, kept by the frozen check | Sign-off runs |
+| ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 24 added and 0 moved, delivery 82 added (9 flip-flops) and 1 moved, top 0 | Revision B ECO runs |
+| DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | the same | Sign-off runs |
+| Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | 1.7007 G/s | bench `test=workload` |
+| In-order latency, pin to pin | 12 cycles | 11 cycles | 11 cycles | bench `test=latency` |
+| Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | the same check passes in revision B's bench | bench `test=contexts` |
+| Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
+| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 28 and 16, delivery 28 and 18, top 28 and 17 | lane 29 and 16, delivery 28 and 18, top 28 and 17 | Sign-off runs, Bench and mutants |
+| SLVT share | 28% | 0% at every level | 0% at every level | `make vt-share`, `make vt-share-revb` |
+| Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | lane 46.0%, delivery 46.0% of revision B's synthesis | floorplan check |
+| Top outline | 3:2 | 492.5 x 328.3 um | the same | floorplan check |
+| Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | the same | floorplan check |
+| Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
+| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.27% in the top grid, 1.04% down to a partition's cells | sign-off 1.05%; own estimate 0.27% in the top grid, 0.54% down to a partition's cells | Sign-off runs, Own checks on revision B |
+| Clock skew at the registers, SS | 10% of the period | lane 23.7 ps (mean insertion 310.0 ps), delivery 19.9 ps (mean insertion 245.7 ps), top 22.7 ps (mean insertion 532.6 ps) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Clock tree of the lane, Own checks on revision B |
+| Partition clock offset against the top, flat | none stated | partitions within 5.8 ps of the top's registers at SS, within 20.8 ps at FF | the same buffers and spines | Worst paths at netlist freeze |
+| Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | delivery 514 in chain 9, flushed whole | floorplan check, `make scan-shift-revb` |
+| SRAM macros | 62 | 62 | 62 | synthesis |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,654 / 30,313 / 8,424 synthesized, 52,420 / 36,153 / 16,982 placed | 52,444 / 36,235 / 16,982 placed | Sign-off runs |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
 estimates. The worst paths of each level, with the stages that limit them,
@@ -89,36 +92,60 @@ review with their fixes. The specification carries the revision B rules.
 The revision B RTL is built by applying `eco/revb_lane.patch` and
 `eco/revb_delivery.patch` to a copy of `rtl/` under `build/revb/`, so revision
 A's sources, netlist and mutant draw stay as they are. `eco/revb_bench.patch`
-adds the revision B cases and the reference model's rules. `make bench-revb`
-runs revision B's design, bench and mutant checks, and CI runs its bench. Its
-bench passes at every level, and its mutant runs caught 27 of 30 and 17 of 20
-at the top, 28 and 16 at the lane and 28 and 17 at delivery (`runs/revb_bench.rst`).
+adds the revision B cases and the reference model's rules, and CI runs its
+bench.
 
 The ECOs are layout scripts, `flow/eco/lane_ooo.tcl` and
-`flow/eco/delivery_beyond.tcl`, run by `make eco-lane eco-delivery` on the
-routed revision A partitions, writing under `build/revb/`. On the layouts of
-commit e02adc6 ECO a added 22 cells and moved none in the lane, and ECO b
-added 78 cells, 9 of them flip-flops on two existing clock leaves and in scan
-chain 9, and moved one in delivery. Both patched netlists were proved equal to
-their patched RTL, each partition's LEF equals revision A's, and both meet
-setup and hold in both modes (`runs/eco.rst`). Revision B is not yet signed
-off: its sign-off configurations carry the function checks only.
+`flow/eco/delivery_beyond.tcl`, which `make signoff` runs on the frozen
+routed partitions (`make eco-lane eco-delivery`). ECO a adds 24 cells to the
+lane and moves none. ECO b adds 82 to delivery, 9 of them flip-flops on two
+existing clock leaves and in scan chain 9, and moves one. Both patched
+netlists are proved equal to their patched RTL, each partition's LEF equals
+revision A's, and revision B's top is revision A's routed top with revision
+B's partition views and GDS. Each revision B sign-off configuration carries
+`[frozen]` against revision A's routed layout, with goals of 150 added and
+500 moved cells in each partition. The ECO record is `runs/eco.rst`, the own
+checks on revision B are in `runs/revb_checks.rst`, and the integration guide
+for revision B is `doc/integration.rst`.
 
 The project's own checks run on revision B too, with the suffix `-revb`:
 floorplan, scan flush, reset X check, clock tree, SLVT share, flat timing and
-IR drop. `make owncheck-revb` runs them and `make signoff` runs them last. On
-the ECO layouts built from the frozen revision A every one passed, and each
-failed once on a bad revision B input (run record Own checks on revision B).
+IR drop. `make owncheck-revb` runs them alone, and `make signoff` runs them
+after revision A's. Each was seen to fail once on a bad revision B input.
+
+`make handoff` writes the hand-off views of both revisions at every level into
+`build/handoff/`, and the LEFs, as-built pin orders and the checksums of the
+other views are committed under `handoff/`.
 
 ## Open items
 
-- Revision B is not signed off. Its ECO scripts ran on the layouts of commit
-  e02adc6, not yet on the frozen ones, and its sign-off configurations have
-  no layout files, no `[frozen]` table and no goals on the cells added and
-  moved. The top of revision B and its hand-off views, the integration notes
-  and release 1.0 are not done, nor the revision B pipeline model. Three
-  hand-made changes to the patched logic are caught by no test, as the
-  revision B bench record says.
+- The whole `make signoff` of both revisions has not yet run uninterrupted.
+  At commit 3c9aa04 it ran five of the six sign-off runs and the own checks of
+  both revisions, and revision B's top was run by hand in the same build, so
+  the target itself reported revision B as failed although all six runs
+  passed (record Sign-off runs). With four threads a partition, the lanes'
+  mutant runs set its length of about four hours.
+- The record Own checks on revision B holds runs at commit a40d9fa, before
+  delivery's slew fix. At commit 3c9aa04 every revision B own check passed
+  again in `make signoff` (flat setup at SS +12.0 ps, flat hold at FF
+  +1.9 ps, IR 0.54% down to a partition's cells), but `make records-revb`
+  fails on a clean build, since it also wants revision A read on revision B's
+  extraction, which only the earlier run wrote.
+- Three hand-made changes to revision B's patched logic are caught by no
+  test, as the revision B bench record says, and the lane's protocol models
+  cover revision A only.
+- The lane's ECO script names four field selects and one engine term as read
+  from the routed lane, and checks each before the edit, instead of finding
+  them by a query. A new synthesis renames them, and the script then stops.
+- ECO a leaves the lane 12.0 ps of setup at SS in the flow's reading. Its two
+  new gates on the worst path are small cells.
+- Revision B's top shows in sign-off that its netlist and clock tree equal
+  revision A's. Its DEF is revision A's file itself, which the sign-off
+  command's frozen check does not compare with itself, so placement, wires,
+  pins and outline of the top are the same file rather than a compared one.
+- A rebuilt GDS carries the time at which it was written, so its checksum
+  differs from the one in `handoff/checksums.txt` even when the layout is the
+  same.
 - Surviving mutants without a test or a proof, each with its reason in
   `runs/bench.rst`: lane 1, 98, 101 and 106, delivery 109, and the top's 1,
   91, 94 and 101. The proofs of the lane's mutant 100 and delivery's 5 rest
@@ -149,12 +176,16 @@ to GDS with the partitions' views, measures their clock trees, runs the early
 sign-off of every level and proves the lane's placed netlist equal to its RTL.
 At commit 28214e5, with revision B's bench, it took 35 minutes on 15 cores.
 
-`make signoff` rebuilds every level from synthesis to GDS, runs the sign-off
-command whole on the lane and delivery side by side and then on the top, and
-then the project's own checks. It runs every step and fails at the end if any
-level or check failed. From a clean checkout on 15 cores it took 186 minutes at commit e85e3bf, most of them in the top's DRC. `make signoff SIGNOFF_ARGS=--record` also
-writes the runs' figures to `runs/signoff.csv`, and `make records` then writes
-the worst-path excerpts and the freeze checksums from its build folder.
+`make signoff` rebuilds every level of revision A from synthesis to GDS,
+makes revision B's partitions from them with the ECO scripts, synthesizes
+revision B's RTL, builds revision B's top and the hand-off views, runs the
+sign-off command whole on all six configurations, each revision's lane and
+delivery side by side and its top after them, and then the project's own
+checks of both revisions. It runs every step and fails at the end if any
+level or check failed. At commit 3c9aa04 it took 224 minutes from a clean checkout on 15 cores, with revision B's top run by hand beside it, as the record Sign-off runs says. `make signoff SIGNOFF_ARGS=--record` also
+writes the runs' figures to `runs/signoff.csv`, and `make records` and `make
+records-revb` then write the worst-path excerpts, the freeze checksums and
+the record of revision B's own checks from its build folder.
 
 | Command | What it does |
 |---|---|
@@ -171,11 +202,14 @@ the worst-path excerpts and the freeze checksums from its build folder.
 | `make bench` | the testbench and mutants on the RTL, through the sign-off command |
 | `make prove-mutants` | the formal proofs of surviving mutants (outside CI) |
 | `make early` | early sign-off of every level |
-| `make signoff` | everything above from a clean checkout, with whole sign-off runs |
+| `make signoff` | everything above for both revisions from a clean checkout, with whole sign-off runs |
 | `make records` | worst-path excerpts and freeze checksums from a whole run's build folder |
 | `make model` | the lane protocol models (outside CI) |
 | `make revb-sources`, `make bench-revb` | revision B's RTL and bench as patched copies, and its design, bench and mutant checks |
 | `make eco-lane`, `make eco-delivery` | the revision B ECOs on the routed partitions, with their views, timing (`eco-timing-*`) and proofs (`eco-equiv-*`) |
+| `make synth-revb`, `make revb-top` | the synthesis of revision B's RTL for the equivalence check, and revision B's top with its merged GDS |
+| `make owncheck-revb` | the project's own checks on revision B, each also a target with the suffix `-revb` |
+| `make handoff`, `make handoff-record` | the hand-off views of both revisions at every level, and the copy of the small ones and the checksums into `handoff/` |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform. Which tool runs
@@ -184,7 +218,9 @@ each step, and their versions, are given in `tools/README.rst`.
 ## Documents
 
 The block specification, the interface specification, the revision B ECO
-plan and the design review table are in `doc/`. The table of runs and the
+plan, the design review table, the integration guide for revision B and the
+release notes are in `doc/`. The hand-off views that are committed, and how
+they are built, are described in `handoff/README.rst`. The table of runs and the
 records of the runs that decided something are in `runs/`, with the sign-off
 verdicts and figures in `runs/signoff.rst`, the bench and mutants in
 `runs/bench.rst` and the layout pictures listed in `runs/routing.rst`.
