@@ -20,7 +20,7 @@ early-lane equiv-lane: place-lane
 early-top: abstract-lane abstract-delivery
 endif
 
-.PHONY: model bench ci signoff records prove-mutants
+.PHONY: model model-revb bench ci signoff records prove-mutants
 
 # Formal checks of surviving mutants against the RTL, outside CI
 # Each check applies tests/cases/mutants/NAME.patch to a copy of rtl/ in
@@ -39,6 +39,19 @@ prove-mutant-%:
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	bash model/run.sh
+
+# Revision B's pipeline model, run from a patched copy of model/
+# Its limit is 450 s, because the run took 230 to 282 s on a loaded machine.
+model-revb:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	rm -rf build/revb_model
+	mkdir -p build/revb_model
+	cp -r model build/revb_model/
+	@echo "model-revb: applying eco/revb_model.patch"
+	@patch -d build/revb_model -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -s -r - < eco/revb_model.patch \
+	  || { echo "model-revb: eco/revb_model.patch does not apply cleanly"; exit 1; }
+	MODEL_BUILD=$(CURDIR)/build/revb_model/work MODEL_LIST=pdcp_pipeline MODEL_TIME_LIMIT=$${MODEL_TIME_LIMIT:-450} \
+	  bash build/revb_model/model/run.sh
 
 # Bench, design description and mutants of the top
 bench:

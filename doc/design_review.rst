@@ -13,8 +13,9 @@ table gives the reason from the RTL or the routed lane. Every fault was fixed in
 the plan and the specification, and each finding names the bench run or flow
 run that covers it. The state gives the result of that run on the design as it
 stands, as recorded in the run records. The revision B bench runs on the
-patched RTL and passes; the ECO netlists are not yet simulated, and the
-revision B pipeline model is not written.
+patched RTL and passes, and sign-off runs it on the ECO netlists at gate
+level. The revision B pipeline model (``make model-revb``) passes, with the
+narrow flag choice that Lane protocol models gives.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -182,7 +183,9 @@ revision B pipeline model is not written.
        same bit (``upd_ooo``) into ``ctx_ooo``, and nothing changes it while the
        context is owned. The plan now names this one source for both users.
      - revision B bench ``config``, flag write then PDU; revision B pipeline model
-     - not a fault; the bench passes on the revision B RTL, the model is not written
+     - not a fault; the bench passes on the revision B RTL, and the revision B
+       pipeline model passes its check that the context's flag equals the owner's
+       last write
    * - DR-20
      - An ``ooo`` park that is held and taken again, an ``ooo`` park behind an op held
        by a full output queue, and an engine event that waits for output room. A

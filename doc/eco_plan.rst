@@ -597,9 +597,10 @@ fourth.
      - the sign-off configurations of revision B
 
 ``make revb-source`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/revb/``
-and applies the four patches there in order, and it fails if a patch does not
-apply cleanly. ``make model`` runs revision A's models as before, and
-``make model-revb`` runs those of the copy. The revision B design descriptions name the files of that copy, so you
+and applies the RTL and bench patches there in order, and it fails if a patch
+does not apply cleanly. ``make model`` runs revision A's models as before, and
+``make model-revb`` applies the model patch to a copy of its own under
+``build/revb_model/`` and runs the patched pipeline model. The revision B design descriptions name the files of that copy, so you
 select revision B by the configuration you run, and revision A's build never
 reads the copy. ``make signoff`` runs revision A as before and then
 ``make signoff-revb``, which builds the copy, runs each ECO script on revision
@@ -685,5 +686,3 @@ Open questions
   firmware's agreement before the ECO is built.
 - The timing of ECO a is an estimate from revision A's analysis until the ECO
   route is timed.
-- None of ``eco/``, the ECO scripts or the revision B configurations exist yet,
-  so no revision B case has run.

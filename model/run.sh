@@ -6,7 +6,7 @@ model_dir=$(cd "$(dirname "$0")" && pwd)
 work_dir=${MODEL_BUILD:-$model_dir/../build/model}
 time_limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-4}
-models="pdcp_messages pdcp_pipeline"
+models=${MODEL_LIST:-pdcp_messages pdcp_pipeline}
 
 # Check the tools before anything runs
 for tool in rumur cc timeout; do

@@ -232,8 +232,8 @@ revision B configurations carry no ``[files]``, no ``[frozen]`` table and no
 goals on ``cells_added`` and ``cells_moved`` yet. The top's configuration names
 no partition views for the same reason. The lock check reads N/A in this
 working copy, which has no locked copy beside it. The pipeline model's patch
-(``eco/revb_model.patch`` in the revision B ECO plan) is not written, so
-``make model-revb`` does not exist. The ``corner`` run also passes with seeds
+(``eco/revb_model.patch`` in the revision B ECO plan) was not written at
+this commit. It was written later, and Lane protocol models gives its runs. The ``corner`` run also passes with seeds
 2 to 12, run by hand at commit ff74f0d.
 
 The bench patch was later carried onto revision A's bench as it stands at the

@@ -132,8 +132,10 @@ other views are committed under `handoff/`.
   fails on a clean build, since it also wants revision A read on revision B's
   extraction, which only the earlier run wrote.
 - Three hand-made changes to revision B's patched logic are caught by no
-  test, as the revision B bench record says, and the lane's protocol models
-  cover revision A only.
+  test, as the revision B bench record says. Of the lane's protocol models
+  only the pipeline model covers revision B (`make model-revb`), with the
+  narrower flag choice given in Lane protocol models, section Revision B
+  pipeline model.
 - The lane's ECO script names four field selects and one engine term as read
   from the routed lane, and checks each before the edit, instead of finding
   them by a query. A new synthesis renames them, and the script then stops.
@@ -205,6 +207,7 @@ the record of revision B's own checks from its build folder.
 | `make signoff` | everything above for both revisions from a clean checkout, with whole sign-off runs |
 | `make records` | worst-path excerpts and freeze checksums from a whole run's build folder |
 | `make model` | the lane protocol models (outside CI) |
+| `make model-revb` | revision B's pipeline model from a patched copy of `model/` (outside CI) |
 | `make revb-sources`, `make bench-revb` | revision B's RTL and bench as patched copies, and its design, bench and mutant checks |
 | `make eco-lane`, `make eco-delivery` | the revision B ECOs on the routed partitions, with their views, timing (`eco-timing-*`) and proofs (`eco-equiv-*`) |
 | `make synth-revb`, `make revb-top` | the synthesis of revision B's RTL for the equivalence check, and revision B's top with its merged GDS |
