@@ -684,5 +684,5 @@ Open questions
 - The clear rules of ``BEYOND_WINDOW`` (count on read, flag by a write of bit 8),
   its revision bit and the flag-change procedure are the plan's choice and need
   firmware's agreement before the ECO is built.
-- The timing of ECO a is an estimate from revision A's analysis until the ECO
-  route is timed.
+- The timing of ECO a in this plan is an estimate from revision A's analysis.
+  The routed ECO's timing is in the record Revision B ECO runs.
