@@ -118,9 +118,25 @@ records:
 	python3 scripts/path_excerpts.py --commit $(RECORD_COMMIT) --out runs/paths.rst
 	python3 scripts/freeze_sums.py --commit $(RECORD_COMMIT) --out runs/freeze.rst
 
+# Readings of revision A on revision B's footing: flat timing on the
+# flow's extraction of the routed netlists, and the top's IR drop with
+# revision A's routed partitions, each into a folder of its own
+.PHONY: revb-footing
+revb-footing:
+	$(MAKE) flat-timing-lane-revb flat-timing-delivery-revb flat-timing-top-revb \
+	  REVB_CHECK_DIR=build/owncheck/reva_flow \
+	  REVB_NETLIST_pdcp_lane=build/pdcp_lane/route/pdcp_lane.v \
+	  REVB_SPEF_pdcp_lane=build/pdcp_lane/views/pdcp_lane.spef \
+	  REVB_NETLIST_pdcp_delivery=build/pdcp_delivery/route/pdcp_delivery.v \
+	  REVB_SPEF_pdcp_delivery=build/pdcp_delivery/views/pdcp_delivery.spef
+	$(MAKE) ir-top-revb REVB_CHECK_DIR=build/owncheck/reva_final \
+	  REVB_ODB_pdcp_lane=build/revb/pdcp_lane/source/pdcp_lane.odb \
+	  REVB_ODB_pdcp_delivery=build/revb/pdcp_delivery/source/pdcp_delivery.odb
+
 # Record of the own checks on both revisions, read from the logs of
-# make owncheck-revb, revision A's own checks, the readings of revision A
-# on revision B's footing and the runs on bad copies under build/revb_bad
+# make owncheck-revb, revision A's own checks and make revb-footing. The
+# runs on bad copies are read from build/revb_bad where it exists, and are
+# otherwise carried over from the committed record with their commit.
 .PHONY: records-revb
 records-revb:
 	python3 scripts/revb_checks_record.py --commit $(RECORD_COMMIT) --out runs/revb_checks.rst
