@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the PDCP receive reordering engine in ASAP7 at 850 MHz, at
-commit 3c9aa04, in two revisions. Revision A is the engine as frozen at
+commit 4dfe9f3, in two revisions. Revision A is the engine as frozen at
 its netlist freeze, commit e85e3bf. Revision B is revision A with two
 functional ECOs made as layout scripts on revision A's routed partitions.
 You place revision B. Revision A stays available as frozen, and both are
@@ -43,7 +43,7 @@ committed under ``handoff/``, with the checksums of the other views.
 Figures
 -------
 
-The figures of the release come from the sign-off runs of commit 3c9aa04 on
+The figures of the release come from the sign-off runs of commit 4dfe9f3 on
 a clean checkout, which the record Sign-off runs gives in full with the way
 they were run. The README compares both revisions with the targets.
 

@@ -221,7 +221,7 @@ The figures before repair are read on the placement's estimate of the new
 wires, before the incremental route.
 
 Sign-off read both revisions of each partition in the whole runs of ``make
-signoff`` at commit 3c9aa04, each on its own extraction, with the port
+signoff`` at commit 4dfe9f3, each on its own extraction, with the port
 budgets referenced to the partition's own clock. Worst slack in ps, both
 modes alike:
 

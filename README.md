@@ -16,7 +16,7 @@ the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
 command whole on each level in both modes. Revision A's netlist is frozen at
 commit e85e3bf. Revision B adds two functional ECOs as layout scripts on
-revision A's routed partitions, and revision A ships as frozen. At commit 3c9aa04 all six sign-off configurations, lane, delivery and top of each revision, end in SIGNOFF PASS with their goals, and the project's own checks of both revisions pass.
+revision A's routed partitions, and revision A ships as frozen. At commit 4dfe9f3, in one uninterrupted `make signoff` from a clean checkout, all six sign-off configurations, lane, delivery and top of each revision, end in SIGNOFF PASS with their goals, and the project's own checks of both revisions pass.
 Release 1.0 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
@@ -119,18 +119,13 @@ other views are committed under `handoff/`.
 
 ## Open items
 
-- The whole `make signoff` of both revisions has not yet run uninterrupted.
-  At commit 3c9aa04 it ran five of the six sign-off runs and the own checks of
-  both revisions, and revision B's top was run by hand in the same build, so
-  the target itself reported revision B as failed although all six runs
-  passed (record Sign-off runs). With four threads a partition, the lanes'
-  mutant runs set its length of about four hours.
-- The record Own checks on revision B holds runs at commit a40d9fa, before
-  delivery's slew fix. At commit 3c9aa04 every revision B own check passed
-  again in `make signoff` (flat setup at SS +12.0 ps, flat hold at FF
-  +1.9 ps, IR 0.54% down to a partition's cells), but `make records-revb`
-  fails on a clean build, since it also wants revision A read on revision B's
-  extraction, which only the earlier run wrote.
+- The record Own checks on revision B carries its runs on bad revision B
+  inputs over from commit a40d9fa, before delivery's slew fix; they were not
+  repeated at commit 4dfe9f3, whose own checks all passed.
+- The lane's revision A mutant draw caught 28 of 30 at commit 3c9aa04 and 29
+  of 30 at commit 4dfe9f3 with the same RTL, bench and draw; the earlier
+  run's survivors were not kept, so the mutant that differed is not known
+  (record Sign-off runs).
 - Three hand-made changes to revision B's patched logic are caught by no
   test, as the revision B bench record says. Of the lane's protocol models
   only the pipeline model covers revision B (`make model-revb`), with the
@@ -184,7 +179,7 @@ revision B's RTL, builds revision B's top and the hand-off views, runs the
 sign-off command whole on all six configurations, each revision's lane and
 delivery side by side and its top after them, and then the project's own
 checks of both revisions. It runs every step and fails at the end if any
-level or check failed. At commit 3c9aa04 it took 224 minutes from a clean checkout on 15 cores, with revision B's top run by hand beside it, as the record Sign-off runs says. `make signoff SIGNOFF_ARGS=--record` also
+level or check failed. At commit 4dfe9f3 it took 115 minutes from a clean checkout on 15 cores, uninterrupted, as the record Sign-off runs says. `make signoff SIGNOFF_ARGS=--record` also
 writes the runs' figures to `runs/signoff.csv`, and `make records` and `make
 records-revb` then write the worst-path excerpts, the freeze checksums and
 the record of revision B's own checks from its build folder.
