@@ -301,7 +301,8 @@ $(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_abstract,$(level))))
 build/pdcp_top/stamps/import.key: $(pnr_abstract_views)
 
 # Pictures of the routed levels, which show the placement, the clock tree
-# and the routing usage. They are drawn from this build folder, or from the
+# and the routing usage, written into the build folder. make pictures-record
+# copies them into runs/. They are drawn from this build folder, or from the
 # routed DEF and partition views of another one given as PICTURE_BUILD. The
 # rule fails unless the log holds the script's closing line, so that a
 # session that stops early fails whatever its exit code. The check was seen
@@ -309,7 +310,7 @@ build/pdcp_top/stamps/import.key: $(pnr_abstract_views)
 PICTURE_BUILD ?= build
 picture_views_pdcp_top = $(foreach part,pdcp_lane pdcp_delivery,$(PICTURE_BUILD)/$(part)/views/$(part).lef)
 picture_max_layer = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk)
-picture_files = $(foreach view,place route congestion,runs/$(1)_$(view).png)
+picture_files = $(foreach view,place route congestion,build/$(1)/pictures/$(1)_$(view).png)
 
 pictures: $(foreach level,$(PNR_LEVELS),$(call picture_files,$(level)))
 pnr-pictures: pictures
@@ -317,9 +318,9 @@ pnr-pictures: pictures
 define pnr_picture
 $(call picture_files,$(1)) &: $(PICTURE_BUILD)/$(1)/route/$(1).def $(picture_views_$(1)) \
     scripts/picture.tcl
-	@mkdir -p runs build/$(1)/pictures
+	@mkdir -p build/$(1)/pictures
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=$(PICTURE_BUILD)/$(1)/route/$(1).def \
-	  PICTURE_VIEWS=$(PICTURE_BUILD) PICTURE_DIR=runs PICTURE_MAX_LAYER=$(call picture_max_layer,$(1)) \
+	  PICTURE_VIEWS=$(PICTURE_BUILD) PICTURE_DIR=build/$(1)/pictures PICTURE_MAX_LAYER=$(call picture_max_layer,$(1)) \
 	  openroad -gui -no_splash -exit scripts/picture.tcl > build/$(1)/pictures/picture.log 2>&1; \
 	  grep -q 'all three pictures written' build/$(1)/pictures/picture.log \
 	  || { tail -n 20 build/$(1)/pictures/picture.log; echo "pnr: pictures of $(1) failed"; exit 1; }
