@@ -20,7 +20,7 @@ early-lane equiv-lane: place-lane
 early-top: abstract-lane abstract-delivery
 endif
 
-.PHONY: model model-revb bench ci signoff records prove-mutants
+.PHONY: model model-revb bench ci signoff records pictures-record prove-mutants
 
 # Formal checks of surviving mutants against the RTL, outside CI
 # Each check applies tests/cases/mutants/NAME.patch to a copy of rtl/ in
@@ -114,9 +114,17 @@ signoff:
 # Records of a whole make signoff for runs/, read from its build folder:
 # the worst paths and the checksums of the layouts at netlist freeze
 RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
-records:
+records: pictures-record
 	python3 scripts/path_excerpts.py --commit $(RECORD_COMMIT) --out runs/paths.rst
 	python3 scripts/freeze_sums.py --commit $(RECORD_COMMIT) --out runs/freeze.rst
+
+# Copy the layout pictures of the build into runs/
+RECORD_PICTURES := $(foreach level,pdcp_lane pdcp_delivery pdcp_top,$(foreach view,place route congestion,$(level)_$(view).png))
+pictures-record: pictures
+	@for picture in $(RECORD_PICTURES); do \
+	  cp build/$${picture%_*}/pictures/$$picture runs/$$picture; \
+	  echo "records: runs/$$picture"; \
+	done
 
 # Readings of revision A on revision B's footing: flat timing on the
 # flow's extraction of the routed netlists, and the top's IR drop with

@@ -88,9 +88,11 @@ GDS and pictures are written.
        ``PARTITION_slow.lib``, ``_typical.lib`` and ``_fast.lib``
    * - ``build/LEVEL/route/summary.txt``
      - slack, clock and routing figures of each stage
-   * - ``runs/LEVEL_place.png``, ``LEVEL_route.png``, ``LEVEL_congestion.png``
+   * - ``build/LEVEL/pictures/LEVEL_place.png``, ``LEVEL_route.png``,
+       ``LEVEL_congestion.png``
      - placement, clock tree and routing usage, as described under
-       Layout pictures below
+       Layout pictures below, copied into ``runs/`` by
+       ``make pictures-record``
 
 Each timing view is written in a session with only its corner loaded, from
 the functional constraints without ``set_driving_cell``, so that no arc
@@ -223,7 +225,9 @@ end of the longest spine, is the latest of the five.
 Layout pictures
 ---------------
 
-The pictures in ``runs/`` show each level's routed layout. Those committed
+The pictures in ``runs/`` show each level's routed layout. A build writes
+them into its own folder, so that a build leaves the checkout as it was, and
+``make pictures-record`` copies them into ``runs/``. Those committed
 now were drawn from the layouts of commit e85e3bf, revision A's netlist
 freeze, that is from the routed DEF of each level and the partitions' LEF
 views in the build folder of that commit's whole sign-off run. The usage

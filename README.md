@@ -195,7 +195,8 @@ the record of revision B's own checks from its build folder.
 | `make clock-tree-lane` (and `-delivery`, `-top`) | clock arrival, skew and insertion delay of a routed level |
 | `make flat-timing-top` (and `-lane`, `-delivery`) | flat timing across the hierarchy from the sign-off netlists and parasitics, with each partition's clock offset |
 | `make vt-share`, `make ir-top` | SLVT share of each final netlist, static IR drop of the top's grid |
-| `make pictures` | placement, clock tree and congestion pictures of each routed level |
+| `make pictures` | placement, clock tree and congestion pictures of each routed level, in `build/LEVEL/pictures/` |
+| `make pictures-record` | copies those pictures into `runs/` (also part of `make records`) |
 | `make bench` | the testbench and mutants on the RTL, through the sign-off command |
 | `make prove-mutants` | the formal proofs of surviving mutants (outside CI) |
 | `make early` | early sign-off of every level |
