@@ -164,6 +164,246 @@ proc eco_loads {net} {
   return $loads
 }
 
+# Find objects by what they do
+
+proc eco_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc eco_outputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc eco_inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Expand bit ranges such as {128 0-4 16-31}
+proc eco_bits {ranges} {
+  set bits {}
+  foreach range $ranges {
+    if {[regexp {^(\d+)-(\d+)$} $range -> first last]} {
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits $bit
+      }
+    } else {
+      lappend bits $range
+    }
+  }
+  return $bits
+}
+
+# Collect the nets ahead of some nets, stopping at flip-flops
+proc eco_fanin_nets {nets depth} {
+  set cone [dict create]
+  set frontier $nets
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $cone [$net getName]]} continue
+      dict set cone [$net getName] $net
+      set driver [eco_driver_inst $net]
+      if {$driver ne "NULL" && ![eco_is_flop $driver]} {
+        lappend next {*}[eco_inputs $driver]
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cone]
+}
+
+# Tell whether the fan-out of a net ends on the D pins of exactly a group of
+# flip-flops, given as a dict keyed by their names
+proc eco_reaches_exactly {net group depth} {
+  set frontier [list $net]
+  set seen [dict create]
+  set reached [dict create]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach current $frontier {
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      if {[llength [$current getBTerms]]} {
+        return 0
+      }
+      foreach iterm [eco_loads $current] {
+        set inst [$iterm getInst]
+        if {[eco_is_flop $inst]} {
+          if {![dict exists $group [$inst getName]] || [[$iterm getMTerm] getName] ne "D"} {
+            return 0
+          }
+          dict set reached [$inst getName] 1
+          continue
+        }
+        lappend next {*}[eco_outputs $inst]
+      }
+    }
+    set frontier $next
+  }
+  return [expr {[llength $frontier] == 0 && [dict size $reached] == [dict size $group]}]
+}
+
+# Return another cell of the same type on the same input nets, as gate
+# cloning leaves one, or NULL
+proc eco_copy_of {inst} {
+  set signature [lsort [lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    list [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+  }]]
+  if {![llength $signature]} {
+    return NULL
+  }
+  set master [[$inst getMaster] getName]
+  foreach iterm [eco_loads [eco_net [lindex $signature 0 1]]] {
+    set other [$iterm getInst]
+    if {[$other getName] eq [$inst getName] || [[$other getMaster] getName] ne $master} continue
+    set other_signature [lsort [lmap pin [$other getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      list [[$pin getMTerm] getName] [[$pin getNet] getName]
+    }]]
+    if {$other_signature eq $signature} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+# Find the net that selects a group of a register's bits, as the last net
+# ahead of their D pins whose fan-out ends on exactly those pins. Its loads
+# may be copies of a buffer, but copies of any other cell mean that the
+# select itself was split and the net found is only an input of its copies.
+proc eco_find_select {register ranges fields {depth 6}} {
+  set looked_for "$fields of $register (bits [join $ranges {, }])"
+  set group [dict create]
+  set d_nets {}
+  foreach bit [eco_bits $ranges] {
+    set flop [eco_register "$register\[$bit\]"]
+    dict set group [$flop getName] $bit
+    lappend d_nets [eco_pin_net $flop D]
+  }
+  set exact [dict create]
+  foreach net [eco_fanin_nets $d_nets $depth] {
+    if {[eco_reaches_exactly $net $group $depth]} {
+      dict set exact [$net getName] $net
+    }
+  }
+
+  # Keep the nets whose loads drive no other such net
+  set found {}
+  dict for {name net} $exact {
+    set last 1
+    foreach iterm [eco_loads $net] {
+      foreach out [eco_outputs [$iterm getInst]] {
+        if {[dict exists $exact [$out getName]]} {
+          set last 0
+        }
+      }
+    }
+    if {$last} {
+      lappend found $net
+    }
+  }
+  if {[llength $found] == 0} {
+    eco_fail "no net selects $looked_for: none ahead of those D pins reaches exactly them within $depth levels"
+  }
+  if {[llength $found] > 1} {
+    eco_fail "[llength $found] nets select $looked_for: [lmap net $found {$net getName}]"
+  }
+  set select [lindex $found 0]
+  foreach iterm [eco_loads $select] {
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} continue
+    set copy [eco_copy_of $load]
+    if {$copy ne "NULL"} {
+      eco_fail "the select of $looked_for is split: [$select getName] feeds [$load getName] and its copy [$copy getName]"
+    }
+  }
+  return $select
+}
+
+# Collect the registers that feed a net within some levels of logic
+proc eco_source_registers {net depth} {
+  set registers [dict create]
+  set seen [dict create]
+  set frontier [list $net]
+  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach current $frontier {
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      set driver [eco_driver_inst $current]
+      if {$driver eq "NULL"} continue
+      if {[eco_is_flop $driver]} {
+        set plain [eco_plain_name [$driver getName]]
+        dict set registers [lindex [split $plain {$}] 0] 1
+        continue
+      }
+      lappend next {*}[eco_inputs $driver]
+    }
+    set frontier $next
+  }
+  return [dict keys $registers]
+}
+
+proc eco_comes_from_all {net patterns depth} {
+  set registers [eco_source_registers $net $depth]
+  foreach pattern $patterns {
+    if {![llength [lsearch -glob -inline $registers $pattern]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Find the term ahead of a net where the registers of several patterns first
+# meet: it comes from all of them within some levels, and no input of its
+# driver does within one level less
+proc eco_find_meeting {net patterns what {reach 6} {depth 4}} {
+  set looked_for "$what, where [join $patterns { and }] meet ahead of [$net getName]"
+  set found {}
+  foreach candidate [eco_fanin_nets [list $net] $depth] {
+    if {![eco_comes_from_all $candidate $patterns $reach]} continue
+    set inner 0
+    foreach input [eco_inputs [eco_driver_inst $candidate]] {
+      if {[eco_comes_from_all $input $patterns [expr {$reach - 1}]]} {
+        set inner 1
+      }
+    }
+    if {!$inner} {
+      lappend found $candidate
+    }
+  }
+  if {[llength $found] == 0} {
+    eco_fail "no net is $looked_for within $reach levels"
+  }
+  if {[llength $found] > 1} {
+    eco_fail "[llength $found] nets are $looked_for: [lmap candidate $found {$candidate getName}]"
+  }
+  set term [lindex $found 0]
+  set copy [eco_copy_of [eco_driver_inst $term]]
+  if {$copy ne "NULL"} {
+    eco_fail "$looked_for is split: [[eco_driver_inst $term] getName] has the copy [$copy getName]"
+  }
+  return $term
+}
+
 # Check that every flip-flop that a net reaches through logic is one of a
 # register's bits, so that forcing the net changes nothing else
 proc eco_check_fanout {net register_pattern {depth 6}} {

@@ -65,21 +65,23 @@ if {$reset_n eq "NULL" || $park_branch eq "NULL"} {
 }
 puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
 
-# Check the shared selects of the event fields. Synthesis built each as a
-# term that is high when its fields take their delivery values, and each
-# reaches only D pins of u_pipe.ev_data. They are named as read from the
-# routed lane, so each is checked before it is edited.
+# Find the shared selects of the event fields. Synthesis built each as a
+# term that is high when its fields take their delivery values, so each is
+# taken as the net whose fan-out ends on exactly its group of
+# u_pipe.ev_data bits.
 set selects {
-  _016758_ {destination bit 128, handle bits 0 to 4 and 16 to 31}
-  _016783_ {bearer, handle bits 5 to 15, COUNT bits 18 to 31}
-  _017046_ {COUNT bits 0 to 11}
-  _017118_ {COUNT bits 12 to 17}
+  {destination bit 128, handle bits 0 to 4 and 16 to 31} {128 0-4 16-31}
+  {bearer, handle bits 5 to 15, COUNT bits 18 to 31} {110-118 5-15 82-95}
+  {COUNT bits 0 to 11} {64-75}
+  {COUNT bits 12 to 17} {76-81}
 }
+set select_nets {}
 set field_bits 0
-dict for {name fields} $selects {
-  set net [eco_net $name]
+foreach {fields ranges} $selects {
+  set net [eco_find_select u_pipe.ev_data $ranges $fields]
   set bits [eco_check_fanout $net {u_pipe.ev_data\[*}]
-  puts "eco: select $name of $fields reaches $bits bits of u_pipe.ev_data"
+  puts "eco: select [$net getName] of $fields reaches $bits bits of u_pipe.ev_data"
+  lappend select_nets $net
   incr field_bits $bits
 }
 
@@ -88,16 +90,24 @@ if {$field_bits != 74} {
   eco_fail "the selects reach $field_bits bits of u_pipe.ev_data, not 74"
 }
 
-# Check the engine's term for a handle word and output room, as the plan
-# names it with its driver and loads
-set handle_term [eco_net _016441_]
-if {[[[eco_driver $handle_term] getInst] getName] ne "_049884_"} {
-  eco_fail "_016441_ is not driven by _049884_"
+# Find the engine's term for a handle word and output room ahead of
+# u_release.ev_valid, where the handle word's valid bit and the output
+# queue's pointers first meet
+set handle_term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
+  "the engine's term for a handle word and output room"]
+set handle_driver [eco_driver_inst $handle_term]
+puts "eco: handle term [$handle_term getName] from [$handle_driver getName], [llength [eco_loads $handle_term]] loads"
+
+# Take the engine's term for no handle word as the input of the handle
+# term's driver that comes from the handle word's valid bit
+set no_handle_nets [lmap net [eco_inputs $handle_driver] {
+  if {![eco_comes_from_all $net {u_release.hw_valid} 6]} continue
+  set net
+}]
+if {[llength $no_handle_nets] != 1} {
+  eco_fail "[llength $no_handle_nets] inputs of [$handle_driver getName] come from u_release.hw_valid, not one"
 }
-set handle_loads [lsort [lmap iterm [eco_loads $handle_term] {[$iterm getInst] getName}]]
-if {$handle_loads ne {_049885_ _056918_}} {
-  eco_fail "_016441_ feeds $handle_loads, not _049885_ and _056918_"
-}
+set no_handle_driver [eco_driver_inst [lindex $no_handle_nets 0]]
 
 # Pair the walk select with the context flags
 set walk_names [eco_registers_matching {u_release.walk_sel[[]*}]
@@ -107,6 +117,12 @@ if {[llength $walk_names] != 24} {
 set pairs {}
 for {set context 0} {$context < 24} {incr context} {
   lappend pairs [eco_register "u_release.walk_sel\[$context\]"] [eco_register "u_context.ctx_ooo\[$context\]"]
+}
+
+# Stop here when only the queries are asked for
+if {[env_var_equals ECO_QUERY_ONLY 1]} {
+  puts "eco: queries done, no edit made"
+  exit 0
 }
 
 eco_start_route
@@ -141,8 +157,8 @@ proc or_into_net {name net ooo_event} {
 # OR the event into the D net of the type bit and into the field selects
 or_into_net eco_revb_type [eco_pin_net $type_bit D] $ooo_event
 set index 0
-dict for {name fields} $selects {
-  or_into_net eco_revb_select_$index [eco_net $name] $ooo_event
+foreach net $select_nets {
+  or_into_net eco_revb_select_$index $net $ooo_event
   incr index
 }
 
@@ -175,7 +191,6 @@ foreach half {low high} first {0 4} {
     [lrange $groups $first [expr {$first + 3}]] $connections]
 }
 set walk_ooo [eco_new_net eco_revb_walk_ooo]
-set handle_driver [[eco_driver $handle_term] getInst]
 eco_cell eco_revb_walk_ooo NAND2x1_ASAP7_75t_R [list $clear_low $clear_high $handle_driver] \
   [dict create A [lindex $clear_nets 0] B [lindex $clear_nets 1] Y $walk_ooo]
 
@@ -189,8 +204,7 @@ eco_reconnect [eco_pin $release_ev_valid D] $release_gated
 
 # Keep a walk with the flag from asking for a handle word. Synthesis built
 # the engine's term for no handle word, NOT hw_ok AND NOT hd_ok, as AND2
-# copies of two nets, one of them feeding _016441_; each copy is gated.
-set no_handle_driver [[eco_driver [eco_pin_net [[eco_driver $handle_term] getInst] A]] getInst]
+# copies of two nets, one of them feeding the handle term; each copy is gated.
 set no_handle_inputs [lsort [lmap iterm [$no_handle_driver getITerms] {
   if {![$iterm isInputSignal]} continue
   [$iterm getNet] getName
