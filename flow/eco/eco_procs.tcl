@@ -324,7 +324,7 @@ proc eco_find_select {register ranges fields {depth 6}} {
     eco_fail "no net selects $looked_for: none ahead of those D pins reaches exactly them within $depth levels"
   }
   if {[llength $found] > 1} {
-    eco_fail "[llength $found] nets select $looked_for: [lmap net $found {$net getName}]"
+    eco_fail "[llength $found] nets select $looked_for: [join [lmap net $found {$net getName}] { and }]"
   }
   set select [lindex $found 0]
   foreach iterm [eco_loads $select] {
@@ -376,7 +376,7 @@ proc eco_comes_from_all {net patterns depth} {
 # meet: it comes from all of them within some levels, and no input of its
 # driver does within one level less
 proc eco_find_meeting {net patterns what {reach 6} {depth 4}} {
-  set looked_for "$what, where [join $patterns { and }] meet ahead of [$net getName]"
+  set meeting "where [join $patterns { and }] meet within $reach levels"
   set found {}
   foreach candidate [eco_fanin_nets [list $net] $depth] {
     if {![eco_comes_from_all $candidate $patterns $reach]} continue
@@ -391,15 +391,16 @@ proc eco_find_meeting {net patterns what {reach 6} {depth 4}} {
     }
   }
   if {[llength $found] == 0} {
-    eco_fail "no net is $looked_for within $reach levels"
+    eco_fail "no net ahead of [$net getName] is $what, $meeting"
   }
   if {[llength $found] > 1} {
-    eco_fail "[llength $found] nets are $looked_for: [lmap candidate $found {$candidate getName}]"
+    eco_fail "[llength $found] nets ahead of [$net getName] are $what, $meeting: [join [lmap candidate $found {$candidate getName}] { and }]"
   }
   set term [lindex $found 0]
-  set copy [eco_copy_of [eco_driver_inst $term]]
+  set driver [eco_driver_inst $term]
+  set copy [eco_copy_of $driver]
   if {$copy ne "NULL"} {
-    eco_fail "$looked_for is split: [[eco_driver_inst $term] getName] has the copy [$copy getName]"
+    eco_fail "$what is split: [$term getName] comes from [$driver getName], which has the copy [$copy getName]"
   }
   return $term
 }

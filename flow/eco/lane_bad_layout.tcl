@@ -1,0 +1,143 @@
+# Bad copies of the routed lane for ECO a's queries
+
+source $::env(PDCP_ROOT)/flow/eco/eco_procs.tcl
+set case $::env(BAD_CASE)
+set out $::env(BAD_DIR)
+file mkdir $out
+eco_open $::env(ECO_SOURCE_ODB)
+
+set count_fields {COUNT bits 0 to 11}
+set count_ranges {64-75}
+set head_fields {destination bit 128, handle bits 0 to 4 and 16 to 31}
+set head_ranges {128 0-4 16-31}
+
+# Move every second load of a net to another net
+proc move_half {net target} {
+  set moved 0
+  set index 0
+  foreach iterm [eco_loads $net] {
+    if {$index % 2} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+    incr index
+  }
+  return $moved
+}
+
+# Add a cell beside another, with a new net on its output
+proc add_cell {master_name name beside} {
+  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation {*}[$beside getLocation]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::eco_block ${name}_net]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  dict set ::eco_new $name $inst
+  return $inst
+}
+
+# Copy a cell onto the same input nets
+proc copy_cell {inst name} {
+  set copy [add_cell [[$inst getMaster] getName] $name $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  return $copy
+}
+
+# Write what the query must do with the copy: pass and print a line, or
+# stop with a message
+proc expect {outcome text} {
+  set handle [open $::out/expect.txt w]
+  puts $handle $outcome
+  puts $handle $text
+  close $handle
+}
+
+switch $case {
+  renamed {
+    # Rename the select of the bearer, handle bits 5 to 15 and COUNT bits 18 to 31
+    set fields {bearer, handle bits 5 to 15, COUNT bits 18 to 31}
+    set select [eco_find_select u_pipe.ev_data {110-118 5-15 82-95} $fields]
+    set old_name [$select getName]
+    $select rename eco_bad_renamed
+    puts "bad: select $old_name of $fields renamed eco_bad_renamed"
+    expect pass "eco: select eco_bad_renamed of $fields reaches 34 bits"
+  }
+  buffered {
+    # Put half the loads of a select behind a buffer
+    set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
+    set buffer [add_cell BUFx2_ASAP7_75t_R eco_bad_buffer [eco_driver_inst $select]]
+    set moved [move_half $select [eco_pin_net $buffer Y]]
+    [eco_pin $buffer A] connect $select
+    puts "bad: select [$select getName] of $count_fields, $moved of its loads moved behind eco_bad_buffer"
+    expect pass "eco: select [$select getName] of $count_fields reaches 12 bits"
+  }
+  cloned {
+    # Split a select over two copies of its driver
+    set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
+    set driver [eco_driver_inst $select]
+    set copy [copy_cell $driver eco_bad_copy]
+    set moved [move_half $select [eco_pin_net $copy Y]]
+    puts "bad: select [$select getName] of $count_fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
+    expect fail "eco: FAIL, no net selects $count_fields of u_pipe.ev_data"
+  }
+  cloned_ahead {
+    # Split a select whose driver has an input of its own, so that this
+    # input alone still reaches the group
+    set select [eco_find_select u_pipe.ev_data $head_ranges $head_fields]
+    set driver [eco_driver_inst $select]
+    set copy [copy_cell $driver eco_bad_copy]
+    set moved [move_half $select [eco_pin_net $copy Y]]
+    puts "bad: select [$select getName] of $head_fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
+    expect fail "eco: FAIL, the select of $head_fields of u_pipe.ev_data (bits 128, 0-4, 16-31) is split"
+  }
+  doubled {
+    # Give the COUNT bits 0 to 11 a second net that reaches exactly them, on
+    # an input of each field gate other than the select's
+    set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
+    set driver [eco_driver_inst $select]
+    set rival [add_cell BUFx2_ASAP7_75t_R eco_bad_rival $driver]
+    [eco_pin $rival A] connect [lindex [eco_inputs $driver] 0]
+    set rival_net [eco_pin_net $rival Y]
+    set moved 0
+    foreach iterm [eco_loads $select] {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] ne [$select getName]} {
+          $pin disconnect
+          $pin connect $rival_net
+          incr moved
+          break
+        }
+      }
+    }
+    puts "bad: eco_bad_rival_net takes one other input of the $moved field gates on select [$select getName] of $count_fields"
+    expect fail "eco: FAIL, 2 nets select $count_fields of u_pipe.ev_data"
+  }
+  handle_split {
+    # Split the engine's handle term over two copies of its driver
+    set release_ev_valid [eco_register u_release.ev_valid]
+    set what "the engine's term for a handle word and output room"
+    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} $what]
+    set driver [eco_driver_inst $term]
+    set copy [copy_cell $driver eco_bad_copy]
+    set moved [move_half $term [eco_pin_net $copy Y]]
+    puts "bad: handle term [$term getName], $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
+    expect fail "eco: FAIL, $what is split"
+  }
+  default {
+    eco_fail "no bad case $case"
+  }
+}
+
+# Legalize the added cells, so that the copy also takes the whole ECO
+eco_legalize
+write_db $out/pdcp_lane.odb
+puts "bad: $out/pdcp_lane.odb written"
