@@ -10,7 +10,7 @@ eco_files = $(eco_script_$(1)) flow/eco/eco_procs.tcl flow/grt_pins.tcl \
 
 # The stock flow's settings of a level, with a work folder under build/revb
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/revb/$(1)/orfs \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/revb/$(1)/$(or $(2),orfs) \
   PDCP_ROOT=$(CURDIR) NUM_CORES=$(PNR_CORES) OPENROAD_EXE=$(PNR_TOOL) \
   ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" PDCP_REPORTS=$(CURDIR)/build/revb/$(1)/reports
 eco_results = build/revb/$(1)/orfs/results/asap7/$(1)/base
@@ -95,6 +95,43 @@ eco-lane: build/revb/pdcp_lane/views/pdcp_lane.lef build/revb/pdcp_lane/pdcp_lan
 eco-delivery: build/revb/pdcp_delivery/views/pdcp_delivery.lef build/revb/pdcp_delivery/pdcp_delivery.gds
 eco-timing-lane: eco-timing-pdcp_lane
 eco-timing-delivery: eco-timing-pdcp_delivery
+
+# ECO a's queries alone on bad copies of revision A's routed lane. A renamed
+# select and a select behind a buffer must be found. A select split over
+# copies of its driver, a second net on a select's bits and a split handle
+# term must stop the script with its message. The copy script writes what
+# each case expects into expect.txt beside the copy.
+ECO_BAD_CASES := renamed buffered cloned cloned_ahead doubled handle_split
+.PHONY: eco-lane-bad-inputs
+eco-lane-bad-inputs: build/pdcp_lane/route/pdcp_lane.odb
+	@failed=""; \
+	for case in $(ECO_BAD_CASES); do \
+	  dir=build/revb/pdcp_lane/bad/$$case; rm -rf $$dir; mkdir -p $$dir; \
+	  echo "eco-bad: $$case, logs in $$dir"; \
+	  $(call eco_flow,pdcp_lane,bad/orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/lane_bad_layout.tcl \
+	    RUN_LOG_NAME_STEM=bad_$$case ECO_SOURCE_ODB=$(CURDIR)/build/pdcp_lane/route/pdcp_lane.odb \
+	    BAD_CASE=$$case BAD_DIR=$(CURDIR)/$$dir > $$dir/copy.log 2>&1; \
+	  grep -E '^(bad|eco): ' $$dir/copy.log; \
+	  if [ ! -s $$dir/pdcp_lane.odb ] || [ ! -s $$dir/expect.txt ]; then \
+	    tail -n 20 $$dir/copy.log; echo "eco-bad: FAIL, $$case, no bad copy written"; failed="$$failed $$case"; continue; \
+	  fi; \
+	  $(call eco_flow,pdcp_lane,bad/orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_script_pdcp_lane) \
+	    RUN_LOG_NAME_STEM=query_$$case ECO_SOURCE_ODB=$(CURDIR)/$$dir/pdcp_lane.odb ECO_DIR=$(CURDIR)/$$dir \
+	    ECO_HOLD_MARGIN=5 ECO_QUERY_ONLY=1 > $$dir/eco.log 2>&1; status=$$?; \
+	  grep -E '^eco: (select|handle|FAIL|queries)' $$dir/eco.log; \
+	  outcome=$$(sed -n 1p $$dir/expect.txt); text=$$(sed -n 2p $$dir/expect.txt); \
+	  if ! grep -qF -- "$$text" $$dir/eco.log; then \
+	    echo "eco-bad: FAIL, $$case, the log lacks: $$text"; failed="$$failed $$case"; \
+	  elif [ $$outcome = pass ] && { [ $$status -ne 0 ] || ! grep -q '^eco: queries done' $$dir/eco.log; }; then \
+	    tail -n 20 $$dir/eco.log; echo "eco-bad: FAIL, $$case, the script ended with exit $$status, not at its query-only stop"; failed="$$failed $$case"; \
+	  elif [ $$outcome = fail ] && [ $$status -eq 0 ]; then \
+	    echo "eco-bad: FAIL, $$case, the queries passed"; failed="$$failed $$case"; \
+	  else \
+	    echo "eco-bad: PASS, $$case, the queries $$( [ $$outcome = pass ] && echo passed || echo stopped) as expected"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-bad: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-bad: PASS, every bad copy gave its expected answer"
 
 # Equivalence of each patched netlist with the synthesis of revision A's RTL
 # under the ECO's patch, register by register, and with that RTL itself. The
