@@ -100,7 +100,9 @@ eco-timing-delivery: eco-timing-pdcp_delivery
 # select and a select behind a buffer must be found. A select split over
 # copies of its driver, a second net on a select's bits and a split handle
 # term must stop the script with its message. The copy script writes what
-# each case expects into expect.txt beside the copy.
+# each case expects into expect.txt beside the copy. The script's own output
+# goes into a folder below, so that a script without the query-only stop
+# can't overwrite the copy.
 ECO_BAD_CASES := renamed buffered cloned cloned_ahead doubled handle_split
 .PHONY: eco-lane-bad-inputs
 eco-lane-bad-inputs: build/pdcp_lane/route/pdcp_lane.odb
@@ -116,7 +118,7 @@ eco-lane-bad-inputs: build/pdcp_lane/route/pdcp_lane.odb
 	    tail -n 20 $$dir/copy.log; echo "eco-bad: FAIL, $$case, no bad copy written"; failed="$$failed $$case"; continue; \
 	  fi; \
 	  $(call eco_flow,pdcp_lane,bad/orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_script_pdcp_lane) \
-	    RUN_LOG_NAME_STEM=query_$$case ECO_SOURCE_ODB=$(CURDIR)/$$dir/pdcp_lane.odb ECO_DIR=$(CURDIR)/$$dir \
+	    RUN_LOG_NAME_STEM=query_$$case ECO_SOURCE_ODB=$(CURDIR)/$$dir/pdcp_lane.odb ECO_DIR=$(CURDIR)/$$dir/eco \
 	    ECO_HOLD_MARGIN=5 ECO_QUERY_ONLY=1 > $$dir/eco.log 2>&1; status=$$?; \
 	  grep -E '^eco: (select|handle|FAIL|queries)' $$dir/eco.log; \
 	  outcome=$$(sed -n 1p $$dir/expect.txt); text=$$(sed -n 2p $$dir/expect.txt); \
