@@ -62,13 +62,13 @@ destination, bearer, COUNT and handle of a delivery and into the D net of
 type bit 124. The fields follow the park branch ahead of the hold and
 empty-stage overrides, as the RTL's event does, and only the D net of
 ``u_pipe.ev_valid`` takes the park term that the overrides clear. The four
-select nets are named as they stand in the routed lane, and the script checks
-that each reaches only D pins of ``u_pipe.ev_data`` and that together they
-reach the 74 field bits. The flag of the walked context comes from 24 pairs
-of ``walk_sel`` and ``ctx_ooo`` in eight OA222 gates. It gates
-``u_release.ev_valid``, is ORed into the engine's term for a handle word and
-output room, ``_016441_``, and gates both copies of the term for no handle
-word. ECO a adds no flip-flop.
+select nets are found by query, as the section Finding the lane's selects
+describes, and the script checks that together they reach the 74 field bits.
+The flag of the walked context comes from 24 pairs of ``walk_sel`` and
+``ctx_ooo`` in eight OA222 gates. It gates ``u_release.ev_valid``, is ORed
+into the engine's term for a handle word and output room (``_016441_`` in
+the routed lane), and gates both copies of the term for no handle word.
+ECO a adds no flip-flop.
 
 Delivery gains ``u_exception.beyond_count[0..7]`` and
 ``u_exception.beyond_seen`` with their increment, the decode of the
@@ -276,6 +276,87 @@ proof failed on revision A's delivery netlist under the revision B patch.
        partner
      - not run
 
+Finding the lane's selects
+--------------------------
+
+The lane's ECO script holds no net or cell name that synthesis made. Each
+field select is given as its group of ``u_pipe.ev_data`` bits, for example
+bits 64 to 75 for COUNT bits 0 to 11. The script walks back six levels of
+logic from the group's D pins and takes the last net whose fan-out ends on
+exactly those D pins and on no other pin. Such a net is refused when two of
+its loads are copies of one cell other than a buffer, because the select
+itself was then split and the net found is only an input of the copies. The
+engine's term for a handle word and output room is the net ahead of the D
+pin of ``u_release.ev_valid`` where the fan-in of ``u_release.hw_valid`` and
+of the output queue's registers (``u_output.*``) first meet within six
+levels, and its driver must have no copy. When a query finds no net, several
+or a split one, the script stops with a message that names the fields or the
+term it looked for. With ``ECO_QUERY_ONLY=1`` it stops after its queries.
+
+On revision A's routed lane from the build of commit 7594a80, the queries
+find the nets that release 1.0 named (``_016758_``, ``_016783_``,
+``_017046_``, ``_017118_`` and ``_016441_``). ``make eco-lane`` with the
+scripts of commit a22e582 wrote a DEF, netlist and SPEF byte-equal to those
+that release 1.0's script wrote in that build, and an equal LEF, so the
+equivalence proofs were not run again. The GDS differs only in the time
+stamps of its library and cell records.
+
+``make eco-lane-bad-inputs`` makes six damaged copies of the routed lane and
+runs the queries alone on each. The table gives what the script of commit
+662bd28 did, and what release 1.0's script did on the same copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Damage
+     - Script of commit 662bd28
+     - Script of release 1.0
+   * - ``renamed``
+     - the select of the bearer, handle bits 5 to 15 and COUNT bits 18 to
+       31 renamed ``eco_bad_renamed``
+     - found under its new name
+     - stopped, no net ``_016783_``
+   * - ``buffered``
+     - 6 of the 12 loads of the select of COUNT bits 0 to 11 moved behind a
+       new buffer
+     - found ahead of the buffer
+     - made the whole edit
+   * - ``cloned``
+     - the same 6 loads moved to a copy of the select's driver
+     - stopped, no net selects the bits
+     - stopped, the selects reach 68 bits, not 74
+   * - ``cloned_ahead``
+     - one of the two loads of the destination and handle select moved to a
+       copy of its driver, one of whose inputs feeds that driver alone
+     - stopped, the select is split
+     - stopped, the selects reach 53 bits, not 74
+   * - ``doubled``
+     - a new net on one other input of each of the 12 field gates of COUNT
+       bits 0 to 11
+     - stopped, two nets select the bits
+     - made the whole edit on one of them
+   * - ``handle_split``
+     - one of the two loads of the handle term moved to a copy of its driver
+     - stopped, the term is split
+     - stopped, ``_016441_`` has other loads than named
+
+Lines from the run::
+
+  eco: select eco_bad_renamed of bearer, handle bits 5 to 15, COUNT bits 18 to 31 reaches 34 bits of u_pipe.ev_data
+  eco: select _017046_ of COUNT bits 0 to 11 reaches 12 bits of u_pipe.ev_data
+  eco: FAIL, no net selects COUNT bits 0 to 11 of u_pipe.ev_data (bits 64-75): none ahead of those D pins reaches exactly them within 6 levels
+  eco: FAIL, the select of destination bit 128, handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 128, 0-4, 16-31) is split: net1587 feeds _050184_ and its copy eco_bad_copy
+  eco: FAIL, 2 nets select COUNT bits 0 to 11 of u_pipe.ev_data (bits 64-75): eco_bad_rival_net and _017046_
+  eco: FAIL, the engine's term for a handle word and output room is split: eco_bad_copy_net comes from eco_bad_copy, which has the copy _049884_
+  eco-bad: PASS, every bad copy gave its expected answer
+
+The target runs only the queries. The whole script was also run once on the
+buffered copy. The edit added its 22 cells and repair none, setup at SS was
+met with 13.8 ps, and the paired proof of its netlist against the synthesis
+of the patched RTL passed. The release 1.0 script has no query-only stop, and
+on the ``doubled`` copy it made the whole edit and gated only ``_017046_``.
+
 Causes and fixes
 ----------------
 
@@ -334,11 +415,13 @@ Open items
 
 - The shift mode is only timed, in a session of its own, and not repaired by
   the scripts. It meets hold at both corners in both partitions.
-- The lane's four field selects and ``_016441_`` are named as read from the
-  routed lane, not found by a query, though the script checks each before the
-  edit. They are synthesis names, so a new layout run of the same netlist
-  keeps them. A new synthesis renames them, and the script then stops at its
-  checks until the names are read again.
+- The groups of ``u_pipe.ev_data`` bits that the lane's four selects drive
+  were read from the routed lane. A new synthesis that shares the selects
+  over other groups stops the script at its query, and the groups must then
+  be read again.
+- The handle term's query was not seen to find no net or several, and the
+  check that exactly one input of its driver comes from
+  ``u_release.hw_valid`` was not seen to fail.
 - ECO a leaves the lane 12.0 ps of setup at SS in the flow's own reading.
   The two new gates on its worst path are small cells, which the repair did
   not upsize because the path met timing.
