@@ -299,7 +299,9 @@ find the nets that release 1.0 named (``_016758_``, ``_016783_``,
 scripts of commit a22e582 wrote a DEF, netlist and SPEF byte-equal to those
 that release 1.0's script wrote in that build, and an equal LEF, so the
 equivalence proofs were not run again. The GDS differs only in the time
-stamps of its library and cell records.
+stamps of its library and cell records. ``make eco-delivery`` reads the same
+file of procedures, and run at commit 13176fe it also wrote a DEF, netlist, SPEF and
+scan order byte-equal to release 1.0's.
 
 ``make eco-lane-bad-inputs`` makes six damaged copies of the routed lane and
 runs the queries alone on each. The table gives what the script of commit
