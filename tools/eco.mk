@@ -171,24 +171,45 @@ build/revb/$(1)/synth/$(1).v: build/revb/$(1)/synth/inputs.sha256
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call revb_synth_level,$(level))))
 
-# Revision B's top: revision A's routed top, unchanged, streamed with
-# revision B's partition layouts. Its LEFs equal revision A's, which the ECO
-# rules check, so only the merged GDS is new. The top's DEF is copied beside
-# it, and sign-off compares the copy with revision A's.
+# Revision B's top: revision A's routed top read with revision B's partition
+# abstracts by flow/eco/top_revb.tcl in laypnr, which checks each
+# partition's size and pins against revision A's abstract and writes the
+# top's own DEF and database. The GDS merge streams that DEF with revision B's
+# partition layouts.
 revb_top_results = build/revb/pdcp_top/orfs/results/asap7/pdcp_top/base
+revb_top_lefs = build/revb/pdcp_lane/views/pdcp_lane.lef build/revb/pdcp_delivery/views/pdcp_delivery.lef
+revb_top_reference_lefs = build/pdcp_lane/views/pdcp_lane.lef build/pdcp_delivery/views/pdcp_delivery.lef
 .PHONY: revb-top
 revb-top: build/revb/pdcp_top/pdcp_top.gds
 
-build/revb/pdcp_top/pdcp_top.gds: build/pdcp_top/route/pdcp_top.def build/revb/pdcp_lane/pdcp_lane.gds \
-    build/revb/pdcp_delivery/pdcp_delivery.gds build/revb/pdcp_lane/views/pdcp_lane.lef \
-    build/revb/pdcp_delivery/views/pdcp_delivery.lef
-	@rm -rf build/revb/pdcp_top/orfs && mkdir -p $(revb_top_results) build/revb/pdcp_top/orfs/logs/asap7/pdcp_top/base
-	@cp build/pdcp_top/route/pdcp_top.def $(revb_top_results)/6_final.def
-	@cp build/pdcp_top/route/pdcp_top.odb $(revb_top_results)/6_final.odb
+build/revb/pdcp_top/pdcp_top.def: build/pdcp_top/route/pdcp_top.def $(revb_top_lefs) flow/eco/top_revb.tcl
+	@rm -rf build/revb/pdcp_top/orfs build/revb/pdcp_top/pdcp_top.odb && mkdir -p build/revb/pdcp_top
+	@rm -f $@
+	@echo "eco: pdcp_top revision B layout, log in build/revb/pdcp_top/layout.log"
+	@start=$$(date +%s); \
+	$(call eco_flow,pdcp_top) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_revb.tcl RUN_LOG_NAME_STEM=top_revb \
+	  REVB_TOP_DEF=$(CURDIR)/build/pdcp_top/route/pdcp_top.def REVB_TOP_DIR=$(CURDIR)/build/revb/pdcp_top \
+	  REVB_TOP_LEFS="$(addprefix $(CURDIR)/,$(revb_top_lefs))" \
+	  REVB_TOP_REFERENCE_LEFS="$(addprefix $(CURDIR)/,$(revb_top_reference_lefs))" \
+	  > build/revb/pdcp_top/layout.log 2>&1; status=$$?; \
+	  grep -E '^(top_revb: |FAIL)' build/revb/pdcp_top/layout.log; \
+	  grep -q '^top_revb: done' build/revb/pdcp_top/layout.log || { tail -n 20 build/revb/pdcp_top/layout.log; rm -f $@; exit 1; }; \
+	  [ $$status -eq 0 ] || { rm -f $@; exit 1; }; \
+	  echo "eco: pdcp_top revision B layout took $$(( $$(date +%s) - start )) s"
+
+# The merge's LEF list stays the flow's, with revision A's partition
+# abstracts, since laypnr's check above found revision B's equal to them and
+# the merge takes the partitions' shapes from their GDS.
+build/revb/pdcp_top/pdcp_top.gds: build/revb/pdcp_top/pdcp_top.def build/revb/pdcp_lane/pdcp_lane.gds \
+    build/revb/pdcp_delivery/pdcp_delivery.gds
+	@rm -rf $(revb_top_results) && mkdir -p $(revb_top_results) build/revb/pdcp_top/orfs/logs/asap7/pdcp_top/base
+	@cp build/revb/pdcp_top/pdcp_top.def $(revb_top_results)/6_final.def
+	@cp build/revb/pdcp_top/pdcp_top.odb $(revb_top_results)/6_final.odb
 	@echo "eco: pdcp_top revision B GDS, log in build/revb/pdcp_top/gds.log"
-	@$(call eco_flow,pdcp_top) do-gds \
+	@start=$$(date +%s); \
+	$(call eco_flow,pdcp_top) do-gds \
 	  ADDITIONAL_GDS="$(CURDIR)/build/revb/pdcp_lane/pdcp_lane.gds $(CURDIR)/build/revb/pdcp_delivery/pdcp_delivery.gds" \
-	  > build/revb/pdcp_top/gds.log 2>&1 || { tail -n 20 build/revb/pdcp_top/gds.log; exit 1; }
+	  > build/revb/pdcp_top/gds.log 2>&1 || { tail -n 20 build/revb/pdcp_top/gds.log; exit 1; }; \
+	echo "eco: pdcp_top revision B GDS took $$(( $$(date +%s) - start )) s"
 	@cp $(revb_top_results)/6_final.gds $@
-	@cp build/pdcp_top/route/pdcp_top.def build/revb/pdcp_top/pdcp_top.def
 	@echo "eco: $@ written"

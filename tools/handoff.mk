@@ -19,8 +19,8 @@ handoff_revision = $(firstword $(subst /, ,$(1)))
 handoff_label = $(if $(filter reva,$(1)),A,B)
 
 # Routed layout and GDS of each pair, the partitions' views, and the targets
-# that make them. Revision B's top is revision A's routed top with revision
-# B's partitions.
+# that make them. Revision B's top is revision A's routed top, written as a
+# layout of its own with revision B's partition abstracts by make revb-top.
 handoff_def_reva/pdcp_lane := build/pdcp_lane/route/pdcp_lane.def
 handoff_gds_reva/pdcp_lane := build/pdcp_lane/views/pdcp_lane.gds
 handoff_views_reva/pdcp_lane := build/pdcp_lane/views
@@ -40,12 +40,13 @@ handoff_def_revb/pdcp_delivery := build/revb/pdcp_delivery/pdcp_delivery.def
 handoff_gds_revb/pdcp_delivery := build/revb/pdcp_delivery/pdcp_delivery.gds
 handoff_views_revb/pdcp_delivery := build/revb/pdcp_delivery/views
 handoff_make_revb/pdcp_delivery := eco-delivery
-handoff_def_revb/pdcp_top := build/pdcp_top/route/pdcp_top.def
+handoff_def_revb/pdcp_top := build/revb/pdcp_top/pdcp_top.def
 handoff_gds_revb/pdcp_top := build/revb/pdcp_top/pdcp_top.gds
-handoff_make_revb/pdcp_top := route-top
+handoff_make_revb/pdcp_top := revb-top
 
-# Routed top, read by both revisions' top views
-HANDOFF_TOP_ODB := build/pdcp_top/route/pdcp_top.odb
+# Extraction of the routed top, whose wires both revisions share. Each
+# revision's top views read its own database beside its DEF.
+handoff_top_odb = $(handoff_def_$(1):.def=.odb)
 HANDOFF_TOP_SPEF := build/pdcp_top/orfs/results/asap7/pdcp_top/base/6_final.spef
 HANDOFF_TOP_NETLIST := build/pdcp_top/route/pdcp_top.v
 
@@ -129,7 +130,7 @@ endef
 define handoff_top
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/pdcp_top_$(corner).lib) \
   $(HANDOFF_DIR)/$(1)/pdcp_top.lef $(HANDOFF_DIR)/$(1)/pdcp_top.v &: \
-    $(call handoff_input,$(HANDOFF_TOP_ODB),route-top) $(call handoff_input,$(HANDOFF_TOP_SPEF),route-top) \
+    $(call handoff_input,$(call handoff_top_odb,$(1)),$(handoff_make_$(1))) $(call handoff_input,$(HANDOFF_TOP_SPEF),route-top) \
     $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(call handoff_part_libs,$(call handoff_revision,$(1)),$(corner)),\
       $(call handoff_input,$(lib),$(handoff_parts_make_$(call handoff_revision,$(1)))))) \
     constraints/pdcp_top_func.sdc flow/abstract.tcl
@@ -140,7 +141,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/pdcp_top_$(corner).lib) 
 	  start=$$$$(date +%s); \
 	  $(call handoff_flow,$(call handoff_revision,$(1)),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner ABSTRACT_RESETS="rst_n tb_rst_n" \
-	    ABSTRACT_ODB=$(CURDIR)/$(HANDOFF_TOP_ODB) ABSTRACT_SPEF=$(CURDIR)/$(HANDOFF_TOP_SPEF) \
+	    ABSTRACT_ODB=$(CURDIR)/$(call handoff_top_odb,$(1)) ABSTRACT_SPEF=$(CURDIR)/$(HANDOFF_TOP_SPEF) \
 	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_DIR)/work/$(1)/pdcp_top_views.sdc \
 	    ABSTRACT_DIR=$(CURDIR)/$(HANDOFF_DIR)/work/$(1)/views \
 	    > $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log 2>&1 \

@@ -1,9 +1,10 @@
 # Revision B runs of the project's own checks, in laypnr, Poppy and Python
 
 # Revision B's partitions come from the ECOs under build/revb, and its top is
-# revision A's routed top holding them. Each target reads the same scripts as
-# its revision A twin and writes its log into REVB_CHECK_DIR. Every input can
-# be pointed elsewhere on the make command line, as for a bad copy.
+# revision A's routed top holding them, written as a layout of its own by
+# make revb-top. Each target reads the same scripts as its revision A twin and
+# writes its log into REVB_CHECK_DIR. Every input can be pointed elsewhere on
+# the make command line, as for a bad copy.
 REVB_CHECK_DIR ?= build/owncheck/revb
 REVB_LABEL ?= revision B
 REVB_NETLIST_pdcp_lane ?= build/revb/pdcp_lane/pdcp_lane.v
@@ -13,10 +14,10 @@ REVB_SPEF_pdcp_lane ?= build/revb/pdcp_lane/pdcp_lane.spef
 REVB_SPEF_pdcp_delivery ?= build/revb/pdcp_delivery/pdcp_delivery.spef
 REVB_DEF_pdcp_lane ?= build/revb/pdcp_lane/pdcp_lane.def
 REVB_DEF_pdcp_delivery ?= build/revb/pdcp_delivery/pdcp_delivery.def
-REVB_DEF_pdcp_top ?= build/pdcp_top/route/pdcp_top.def
+REVB_DEF_pdcp_top ?= build/revb/pdcp_top/pdcp_top.def
 REVB_ODB_pdcp_lane ?= build/revb/pdcp_lane/pdcp_lane.odb
 REVB_ODB_pdcp_delivery ?= build/revb/pdcp_delivery/pdcp_delivery.odb
-REVB_ODB_pdcp_top ?= build/pdcp_top/route/pdcp_top.odb
+REVB_ODB_pdcp_top ?= build/revb/pdcp_top/pdcp_top.odb
 REVB_VIEWS ?= build/revb
 REVB_SCAN_ORDER_pdcp_delivery ?= build/revb/pdcp_delivery/scan_order.txt
 
@@ -29,7 +30,7 @@ REVB_ADDED_pdcp_lane := 0
 REVB_ADDED_pdcp_delivery := 9
 
 REVB_CHECK_LEVELS := lane:pdcp_lane delivery:pdcp_delivery top:pdcp_top
-revb_partition_targets = $(if $(filter pdcp_top,$(1)),eco-lane eco-delivery,eco-$(patsubst pdcp_%,%,$(1)))
+revb_partition_targets = $(if $(filter pdcp_top,$(1)),eco-lane eco-delivery revb-top,eco-$(patsubst pdcp_%,%,$(1)))
 
 OWNCHECKS_REVB := check-floorplan-lane-revb check-floorplan-delivery-revb check-floorplan-top-revb \
   scan-shift-revb reset-xcheck-revb clock-tree-lane-revb clock-tree-delivery-revb clock-tree-top-revb \
@@ -202,3 +203,4 @@ ir-top-revb: ir-lane-revb ir-delivery-revb $(revb_power_files) scripts/ir_top.tc
 	exit $$$$failed
 endef
 $(eval $(revb_ir_top))
+
