@@ -35,9 +35,10 @@ revb_partition_targets = $(if $(filter pdcp_top,$(1)),eco-lane eco-delivery revb
 OWNCHECKS_REVB := check-floorplan-lane-revb check-floorplan-delivery-revb check-floorplan-top-revb \
   scan-shift-revb reset-xcheck-revb clock-tree-lane-revb clock-tree-delivery-revb clock-tree-top-revb \
   vt-share-revb flat-timing-lane-revb flat-timing-delivery-revb flat-timing-top-revb \
-  ir-lane-revb ir-delivery-revb ir-top-revb
+  ir-lane-revb ir-delivery-revb ir-top-revb gds-cells-top-revb
 
 .PHONY: owncheck-revb scan-shift-revb reset-xcheck-revb vt-share-revb revb-synth-lane revb-synth-delivery
+.PHONY: gds-cells-top-revb
 $(foreach level,lane delivery top,$(eval .PHONY: check-floorplan-$(level)-revb scan-shift-$(level)-revb \
   reset-xcheck-$(level)-revb clock-tree-$(level)-revb vt-share-$(level)-revb flat-timing-$(level)-revb ir-$(level)-revb))
 
@@ -204,3 +205,22 @@ ir-top-revb: ir-lane-revb ir-delivery-revb $(revb_power_files) scripts/ir_top.tc
 endef
 $(eval $(revb_ir_top))
 
+# Partition cells of revision B's merged top GDS, compared layer by layer
+# with revision B's partition GDS, which they must equal, and with revision
+# A's, from which they must differ
+REVB_GDS_pdcp_top ?= build/revb/pdcp_top/pdcp_top.gds
+REVB_GDS_pdcp_lane ?= build/revb/pdcp_lane/pdcp_lane.gds
+REVB_GDS_pdcp_delivery ?= build/revb/pdcp_delivery/pdcp_delivery.gds
+REVB_REFERENCE_GDS_pdcp_lane ?= build/pdcp_lane/views/pdcp_lane.gds
+REVB_REFERENCE_GDS_pdcp_delivery ?= build/pdcp_delivery/views/pdcp_delivery.gds
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+define revb_gds_cells
+gds-cells-top-revb: revb-top scripts/gds_cells.py
+	@mkdir -p $(REVB_CHECK_DIR); failed=0; \
+	$(call revb_step,partition cells of the pdcp_top GDS $(REVB_LABEL),$(REVB_CHECK_DIR)/gds_cells_pdcp_top.log,\
+	  $(GDS_PYTHON) scripts/gds_cells.py --gds $(REVB_GDS_pdcp_top) --top pdcp_top \
+	  $(foreach part,pdcp_lane pdcp_delivery,--partition $(part) $(REVB_GDS_$(part)) $(REVB_REFERENCE_GDS_$(part))),$(revb_shown),$(call revb_closing_python,gds_cells)) \
+	exit $$$$failed
+endef
+$(eval $(revb_gds_cells))
