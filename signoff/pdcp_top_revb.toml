@@ -131,16 +131,18 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
 
-# Revision B's top: revision A's routed top, streamed with revision B's
+# Revision B's top: revision A's routed top read with revision B's partition
+# abstracts and written as a layout of its own, streamed with revision B's
 # partition layouts
 [files]
 synth = "build/pdcp_top/synth/pdcp_top.v"
 def = "build/revb/pdcp_top/pdcp_top.def"
 gds = "build/revb/pdcp_top/pdcp_top.gds"
 
-# The top's own layout does not change from revision A. Its DEF is revision
-# A's file itself, which the sign-off command does not compare with itself, so
-# the start is revision A's routed netlist.
+# The top's own layout does not change from revision A. Its DEF, written by
+# its own run with revision B's partition abstracts, equals revision A's byte
+# for byte, and the sign-off command does not compare a start that is the
+# final layout itself, so the start is revision A's routed netlist.
 [frozen]
 start = "build/pdcp_top/route/pdcp_top.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
