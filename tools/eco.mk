@@ -183,8 +183,8 @@ revb_top_reference_lefs = build/pdcp_lane/views/pdcp_lane.lef build/pdcp_deliver
 revb-top: build/revb/pdcp_top/pdcp_top.gds
 
 build/revb/pdcp_top/pdcp_top.def: build/pdcp_top/route/pdcp_top.def $(revb_top_lefs) flow/eco/top_revb.tcl
-	@rm -rf build/revb/pdcp_top/orfs build/revb/pdcp_top/pdcp_top.odb && mkdir -p build/revb/pdcp_top
-	@rm -f $@
+	@rm -rf build/revb/pdcp_top/orfs && mkdir -p build/revb/pdcp_top
+	@rm -f $@ build/revb/pdcp_top/pdcp_top.odb build/revb/pdcp_top/pdcp_top.gds
 	@echo "eco: pdcp_top revision B layout, log in build/revb/pdcp_top/layout.log"
 	@start=$$(date +%s); \
 	$(call eco_flow,pdcp_top) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_revb.tcl RUN_LOG_NAME_STEM=top_revb \
