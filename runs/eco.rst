@@ -412,6 +412,123 @@ count cleared and the queue popped wrongly. ``out_free`` is now formed from
 the merge's own grant. Last, the new flip-flops take the names that
 synthesis of the patched RTL gives them, so that the proof pairs them.
 
+Revision B top
+--------------
+
+Revision B's top is revision A's routed top with revision B's partitions in
+it. ``make revb-top`` reads revision A's routed top DEF with revision B's
+partition LEFs in place of revision A's (``flow/eco/top_revb.tcl``). It
+checks that each of the five partition instances takes a revision B master
+whose size and pins, with every shape, equal revision A's abstract, and
+writes ``build/revb/pdcp_top/pdcp_top.def`` and ``.odb``. The GDS merge then
+streams that DEF with revision B's partition GDS, and the hand-off views and
+the top's own checks of revision B read the new DEF and database. The runs
+below were made at commit e209abf on copies of the layouts that ``make
+signoff`` built at commit 7594a80. Lines from the run::
+
+  top_revb: PASS, pdcp_delivery is 117.504 by 129.600 um with 1260 pins, as in revision A
+  top_revb: PASS, pdcp_lane is 168.480 by 146.880 um with 353 pins, as in revision A
+  top_revb: die 492.480 by 328.320 um, 5 partitions, 161088 cells, 862 ports, 18546 signal nets of which 18546 routed
+  eco: pdcp_top revision B layout took 1 s
+  eco: pdcp_top revision B GDS took 24 s
+
+The new DEF equals revision A's routed DEF byte for byte, its header
+included, because the partitions' abstracts are the same and the layout tool
+writes no date into a DEF. The new database is built in the DEF's order, so
+the views written from it hold the same content in another order. The top's
+LEF lists the supply pins first and its netlist declares its wires in another
+order, while the three timing views keep their checksums.
+
+.. list-table:: Revision B top before and after
+   :header-rows: 1
+
+   * - Item
+     - Commit 7594a80
+     - Commit e209abf
+   * - Top DEF
+     - a copy of revision A's routed DEF
+     - written by its own run with revision B's partition LEFs, equal to
+       revision A's byte for byte
+   * - Partition abstracts at the top
+     - not checked at the top
+     - size and every pin shape of both partitions equal revision A's
+   * - DEF that the GDS merge reads
+     - revision A's routed DEF
+     - the new DEF
+   * - Top's hand-off views and own checks
+     - revision A's routed DEF and database
+     - the new DEF and database, and the floorplan and clock tree checks
+       of the top pass on them
+   * - Frozen check
+     - revision A's routed netlist as start, 4 items pass
+     - the same, as below
+   * - Merged GDS content
+     - not checked
+     - ``make gds-cells-top-revb``, 4 checks pass
+
+Sign-off's frozen check still starts from revision A's routed netlist. A copy
+of the configuration with revision A's routed DEF as the start, and
+placement, base layers, pins, pin order, outline and the layers M1 to M7 with
+their vias added, was refused, because the sign-off command judges the start
+by its content and a DEF equal byte for byte is to it the final layout
+itself. The keep list is therefore unchanged, and the byte equality stands for
+the comparison of placement, wires, pins and outline. ``signoff run
+signoff/pdcp_top_revb.toml --only frozen --out build/signoff_frozen_top_revb
+-v`` and the copy read::
+
+  PASS  frozen       4 of 4 items passed, 18 s
+          pass ports: 0 changes
+          pass netlist: 0 changes
+          pass clock_tree: 0 changes
+          pass logic: 0 changes
+  figures: cells_added=0 cells_removed=0 cells_resized=0
+
+  ERROR frozen       0 of 1 items passed, 4 s
+          error run: frozen.start is the final layout itself
+
+``make gds-cells-top-revb`` runs ``scripts/gds_cells.py`` among revision B's
+own checks. It hashes, layer by layer, each cell's merged shapes and texts
+together with its placements of the cells below it, so that cell names do not
+matter. A new cell then counts on every layer that it draws on, even where
+the flattened shapes are unchanged, such as the wells, so the layers on which
+the partitions differ from revision A's include some that the ECOs did not
+change in the flat. Lines from the run::
+
+  gds_cells: pdcp_lane is cell pdcp_lane, placed 4 times in pdcp_top
+  PASS: pdcp_lane equals build/revb/pdcp_lane/pdcp_lane.gds in its cell tree on all 33 layers that hold shapes
+  PASS: pdcp_lane differs from build/pdcp_lane/views/pdcp_lane.gds in its cell tree on 27 layers: 1/0 1/251 2/0 3/251 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 19/0 19/251 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 88/0 98/0 100/0
+  PASS: pdcp_delivery equals build/revb/pdcp_delivery/pdcp_delivery.gds in its cell tree on all 35 layers that hold shapes
+  gds_cells: PASS, 4 checks on 2 partitions in 73 s
+
+Both scripts were seen to fail on bad inputs at the same commit, and the
+failed layout run left no DEF, database or GDS behind.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - First failing line
+   * - ``make revb-top``
+     - revision B's lane LEF with the pin ``clk`` moved up by 48 nm
+     - ``FAIL: pdcp_lane pin clk shapes is {M4 168396 74880 168480 74904} in
+       revision B and {M4 168396 74832 168480 74856} in revision A``
+   * - ``make revb-top``
+     - revision B's lane LEF made 0.216 um wider
+     - ``FAIL: pdcp_lane is 168696 146880 dbu in revision B and 168480
+       146880 in revision A``
+   * - ``make gds-cells-top-revb``
+     - revision A's merged top GDS in place of revision B's
+     - ``FAIL: pdcp_lane differs from build/revb/pdcp_lane/pdcp_lane.gds in
+       its cell tree on 27 layers``, with the same 27 layers as above, then
+       ``FAIL: pdcp_lane equals build/pdcp_lane/views/pdcp_lane.gds in its
+       cell tree on every layer``, the same two for delivery, and
+       ``gds_cells: FAIL, 4 of 4 checks failed in 70 s``
+
+The whole ``make signoff`` was not run on these changes. The partition cell
+check is not yet in the record Own checks on revision B, which is generated
+from its own list of checks.
+
 Open items
 ----------
 
@@ -427,3 +544,6 @@ Open items
 - ECO a leaves the lane 12.0 ps of setup at SS in the flow's own reading.
   The two new gates on its worst path are small cells, which the repair did
   not upsize because the path met timing.
+- Revision B's top DEF equals revision A's byte for byte, so sign-off's
+  frozen check compares the top's netlist alone. Placement, wires, pins and
+  outline rest on that equality.
