@@ -81,12 +81,12 @@ ci:
 
 # Both revisions from synthesis to GDS, the sign-off command on each level,
 # then the project's own checks. Revision B's partitions come from revision
-# A's routed ones by the ECO scripts, and its top is revision A's. The two
-# revisions are signed off side by side, each with its partitions first and
-# its top after them, since a top's level check reads their verdicts. Each
-# step runs even when an earlier one fails, and the target fails at the end
-# if any did. SIGNOFF_ARGS=--record writes the runs' figures to
-# runs/signoff.csv.
+# A's routed ones by the ECO scripts, and its top is revision A's routed top
+# written again with revision B's partition abstracts. The two revisions are
+# signed off side by side, each with its partitions first and its top after
+# them, since a top's level check reads their verdicts. Each step runs even
+# when an earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_ARGS ?=

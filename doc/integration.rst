@@ -646,8 +646,9 @@ revision B starts from exactly those databases.
      - the synthesis of revision B's RTL, which sign-off's equivalence check
        compares with each ECO netlist
    * - ``make revb-top``
-     - revision B's top, which is revision A's routed top with a GDS that
-       merges revision B's partitions
+     - revision B's top, which is revision A's routed top read with revision
+       B's partition abstracts and written as its own DEF and database, with
+       a GDS that merges revision B's partitions
    * - ``make handoff``
      - the hand-off set of every revision and level
    * - ``make signoff``

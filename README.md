@@ -101,10 +101,12 @@ routed partitions (`make eco-lane eco-delivery`). ECO a adds 24 cells to the
 lane and moves none. ECO b adds 82 to delivery, 9 of them flip-flops on two
 existing clock leaves and in scan chain 9, and moves one. Both patched
 netlists are proved equal to their patched RTL, each partition's LEF equals
-revision A's, and revision B's top is revision A's routed top with revision
-B's partition views and GDS. Each revision B sign-off configuration carries
-`[frozen]` against revision A's routed layout, with goals of 150 added and
-500 moved cells in each partition. The ECO record is `runs/eco.rst`, the own
+revision A's, and revision B's top is revision A's routed top written again
+with revision B's partition abstracts (`make revb-top`), with revision B's
+partition views and GDS. `make gds-cells-top-revb` checks that the merged
+GDS holds revision B's partitions. Each revision B sign-off configuration
+carries `[frozen]` against revision A's routed layout, with goals of 150
+added and 500 moved cells in each partition. The ECO record is `runs/eco.rst`, the own
 checks on revision B are in `runs/revb_checks.rst`, and the integration guide
 for revision B is `doc/integration.rst`.
 
@@ -136,10 +138,16 @@ other views are committed under `handoff/`.
   them by a query. A new synthesis renames them, and the script then stops.
 - ECO a leaves the lane 12.0 ps of setup at SS in the flow's reading. Its two
   new gates on the worst path are small cells.
-- Revision B's top shows in sign-off that its netlist and clock tree equal
-  revision A's. Its DEF is revision A's file itself, which the sign-off
-  command's frozen check does not compare with itself, so placement, wires,
-  pins and outline of the top are the same file rather than a compared one.
+- Revision B's top DEF is written by its own run with revision B's
+  partition abstracts and equals revision A's byte for byte. The sign-off
+  command does not compare a start equal to the final layout, so the top's
+  frozen check compares its netlist and clock tree alone, and its placement,
+  wires, pins and outline rest on that equality (record Revision B ECO runs,
+  section Revision B top).
+- The checksum of revision B's top netlist view in `handoff/checksums.txt`
+  comes from the build of commit 4dfe9f3. The view is now written from the
+  top's own database, which declares the same wires in another order, so the
+  checksum differs until `make handoff-record` runs on a whole build.
 - A rebuilt GDS carries the time at which it was written, so its checksum
   differs from the one in `handoff/checksums.txt` even when the layout is the
   same.
@@ -206,7 +214,7 @@ the record of revision B's own checks from its build folder.
 | `make model-revb` | revision B's pipeline model from a patched copy of `model/` (outside CI) |
 | `make revb-sources`, `make bench-revb` | revision B's RTL and bench as patched copies, and its design, bench and mutant checks |
 | `make eco-lane`, `make eco-delivery` | the revision B ECOs on the routed partitions, with their views, timing (`eco-timing-*`) and proofs (`eco-equiv-*`) |
-| `make synth-revb`, `make revb-top` | the synthesis of revision B's RTL for the equivalence check, and revision B's top with its merged GDS |
+| `make synth-revb`, `make revb-top` | the synthesis of revision B's RTL for the equivalence check, and revision B's top as its own DEF and database with its merged GDS |
 | `make owncheck-revb` | the project's own checks on revision B, each also a target with the suffix `-revb` |
 | `make handoff`, `make handoff-record` | the hand-off views of both revisions at every level, and the copy of the small ones and the checksums into `handoff/` |
 
