@@ -432,12 +432,18 @@ signoff`` built at commit 7594a80. Lines from the run::
   eco: pdcp_top revision B layout took 1 s
   eco: pdcp_top revision B GDS took 24 s
 
-The new DEF equals revision A's routed DEF byte for byte, its header
-included, because the partitions' abstracts are the same and the layout tool
-writes no date into a DEF. The new database is built in the DEF's order, so
-the views written from it hold the same content in another order. The top's
-LEF lists the supply pins first and its netlist declares its wires in another
-order, while the three timing views keep their checksums.
+The new DEF starts with a comment line that names it as revision B's top,
+written by this run. Apart from that line it equals revision A's routed DEF
+byte for byte, because the partitions' abstracts are the same and the layout
+tool writes no date into a DEF. A ``diff`` of the two reads::
+
+  1d0
+  < # Revision B of pdcp_top: the routed top of revision A read with revision B's partition abstracts
+
+The new database is built in the DEF's order, so the views written from it
+hold the same content in another order. The top's LEF lists the supply pins
+first and its netlist declares its wires in another order, while the three
+timing views keep their checksums.
 
 .. list-table:: Revision B top before and after
    :header-rows: 1
@@ -461,30 +467,36 @@ order, while the three timing views keep their checksums.
        of the top pass on them
    * - Frozen check
      - revision A's routed netlist as start, 4 items pass
-     - the same, as below
+     - revision A's routed DEF as start, 22 items pass, as below
    * - Merged GDS content
      - not checked
      - ``make gds-cells-top-revb``, 4 checks pass
 
-Sign-off's frozen check still starts from revision A's routed netlist. A copy
-of the configuration with revision A's routed DEF as the start, and
-placement, base layers, pins, pin order, outline and the layers M1 to M7 with
-their vias added, was refused, because the sign-off command judges the start
-by its content and a DEF equal byte for byte is to it the final layout
-itself. The keep list is therefore unchanged, and the byte equality stands for
-the comparison of placement, wires, pins and outline. ``signoff run
-signoff/pdcp_top_revb.toml --only frozen --out build/signoff_frozen_top_revb
--v`` and the copy read::
+At commit e209abf the new DEF held no header line and equalled revision A's
+byte for byte. The sign-off command judges a start by its content, so it
+refused a frozen check that started from revision A's DEF (``frozen.start is
+the final layout itself``), and the check started from revision A's routed
+netlist with four items. With the header line the frozen check starts from
+revision A's routed DEF and compares ports, netlist, clock tree, logic,
+placement, base layers, pins, pin order, outline and the wires and vias of
+M1 to M7. ``signoff run signoff/pdcp_top_revb.toml --only frozen --out
+build/so_frozen_top_revb -v``, on a copy of the layouts that ``make signoff``
+built at commit 7594a80 with the header line added, read::
 
-  PASS  frozen       4 of 4 items passed, 18 s
+  PASS  frozen       22 of 22 items passed, 49 s
           pass ports: 0 changes
           pass netlist: 0 changes
           pass clock_tree: 0 changes
           pass logic: 0 changes
-  figures: cells_added=0 cells_removed=0 cells_resized=0
-
-  ERROR frozen       0 of 1 items passed, 4 s
-          error run: frozen.start is the final layout itself
+          pass placement: 0 changes
+          pass base_layers: 0 changes
+          pass pins: 0 changes
+          pass pin_order: 0 changes
+          pass outline: 0 changes
+          pass layer/M1: 0 changes
+          ...
+          pass layer/M7: 0 changes
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
 
 ``make gds-cells-top-revb`` runs ``scripts/gds_cells.py`` among revision B's
 own checks. It hashes, layer by layer, each cell's merged shapes and texts

@@ -139,14 +139,12 @@ synth = "build/pdcp_top/synth/pdcp_top.v"
 def = "build/revb/pdcp_top/pdcp_top.def"
 gds = "build/revb/pdcp_top/pdcp_top.gds"
 
-# The top's own layout does not change from revision A. Its DEF, written by
-# its own run with revision B's partition abstracts, equals revision A's byte
-# for byte, and the sign-off command does not compare a start that is the
-# final layout itself, so the start is revision A's routed netlist.
+# The top's own layout does not change from revision A
 [frozen]
-start = "build/pdcp_top/route/pdcp_top.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "revision B changes only the partitions, so the top keeps revision A's cells, connections and clock tree"
+start = "build/pdcp_top/route/pdcp_top.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "revision B changes only the partitions, so the top keeps revision A's cells, connections, clock tree, placement, wires, pins and outline"
 
 # Hand-off views committed under handoff/, each equal to the one that make
 # handoff builds from the routed layout of revision B

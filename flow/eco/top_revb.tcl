@@ -188,6 +188,15 @@ file mkdir $out_dir
 write_def $out_dir/$design.def
 write_db $out_dir/$design.odb
 
+# Name the DEF's source in its header
+set channel [open $out_dir/$design.def r]
+set text [read $channel]
+close $channel
+set channel [open $out_dir/$design.def w]
+puts $channel "# Revision B of $design: the routed top of revision A read with revision B's partition abstracts"
+puts -nonewline $channel $text
+close $channel
+
 # Summarize the layout written
 set die [$block getDieArea]
 set cells 0

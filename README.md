@@ -138,12 +138,6 @@ other views are committed under `handoff/`.
   them by a query. A new synthesis renames them, and the script then stops.
 - ECO a leaves the lane 12.0 ps of setup at SS in the flow's reading. Its two
   new gates on the worst path are small cells.
-- Revision B's top DEF is written by its own run with revision B's
-  partition abstracts and equals revision A's byte for byte. The sign-off
-  command does not compare a start equal to the final layout, so the top's
-  frozen check compares its netlist and clock tree alone, and its placement,
-  wires, pins and outline rest on that equality (record Revision B ECO runs,
-  section Revision B top).
 - The checksum of revision B's top netlist view in `handoff/checksums.txt`
   comes from the build of commit 4dfe9f3. The view is now written from the
   top's own database, which declares the same wires in another order, so the
