@@ -8,10 +8,10 @@
 # delivery 5 needs the lane's arm timing as an assumption, which it can't take.
 
 .PHONY: mutant-proofs-delivery-top mutant-proof-top-20 mutant-proof-delivery-29 \
-        mutant-proof-delivery-101 mutant-proof-delivery-5
+        mutant-proof-delivery-101 mutant-proof-delivery-5 mutant-proof-delivery-109
 
 mutant-proofs-delivery-top: mutant-proof-top-20 mutant-proof-delivery-29 mutant-proof-delivery-101 \
-                            mutant-proof-delivery-5
+                            mutant-proof-delivery-5 mutant-proof-delivery-109
 
 # Time-base count bit 6 inverted at the adder input
 mutant-proof-top-20:
@@ -32,3 +32,7 @@ mutant-proof-delivery-5:
 	scripts/mutant_bind_check.sh pdcp_lane tests/cases/mutants/lane_arm_credit.sv
 	scripts/mutant_bind_check.sh pdcp_delivery_timers tests/cases/mutants/timers_fourth_slot.sv
 	scripts/mutant_bind_check.sh pdcp_delivery_timers tests/cases/mutants/timers_fourth_slot.sv tests/cases/mutants/delivery_5.patch
+
+# Arm arbiter pointer, by the bench's bound checker with every input free
+mutant-proof-delivery-109:
+	scripts/mutant_bind_check.sh pdcp_delivery_timers tb/pdcp_delivery_checks.sv
