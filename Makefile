@@ -10,6 +10,7 @@ include tools/synth.mk
 -include tools/eco.mk
 -include tools/handoff.mk
 include eco/revb.mk
+-include tools/bound_checks.mk
 -include tools/owncheck_revb.mk
 
 # Judge the lane on its placement once the layout flow is present
@@ -63,6 +64,8 @@ ci:
 	$(MAKE) bench
 	@echo "ci: revision B bench"
 	$(MAKE) bench-revb REVB_CHECKS=lock,design,bench REVB_JOBS=8
+	@echo "ci: bound checkers on both revisions, and the changes they catch"
+	$(MAKE) bound-checks bound-checks-revb bound-checks-caught
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: lane floorplan, placement and their checks"
