@@ -51,7 +51,7 @@ model-revb:
 	@echo "model-revb: applying eco/revb_model.patch"
 	@patch -d build/revb_model -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -s -r - < eco/revb_model.patch \
 	  || { echo "model-revb: eco/revb_model.patch does not apply cleanly"; exit 1; }
-	MODEL_BUILD=$(CURDIR)/build/revb_model/work MODEL_LIST=pdcp_pipeline MODEL_TIME_LIMIT=$${MODEL_TIME_LIMIT:-450} \
+	MODEL_BUILD=$(CURDIR)/build/revb_model/work MODEL_LIST="pdcp_messages pdcp_pipeline" MODEL_TIME_LIMIT=$${MODEL_TIME_LIMIT:-450} \
 	  bash build/revb_model/model/run.sh
 
 # Bench, design description and mutants of the top

@@ -408,3 +408,219 @@
 +
 +liveness "every mark is cleared"
 +  forall k: context_index_t do bitmap_empty(k) end;
+--- a/model/pdcp_messages.m
++++ b/model/pdcp_messages.m
+@@ -32,6 +32,7 @@
+     store: array [slot_t] of handle_t;
+     armed: boolean;
+     flushing: boolean;
++    ooo: boolean;
+   end;
+ 
+   window_t: record
+@@ -39,6 +40,7 @@
+     rx_next: count_t;
+     rx_reord: count_t;
+     recovery: boolean;
++    ooo: boolean;
+   end;
+ 
+ var
+@@ -59,6 +61,7 @@
+ 
+   config_state: enum { ConfigPending, ConfigFlushing, ConfigDone };
+   config_value: count_t;
++  config_ooo: boolean;
+   last_delivered: count_t;
+   delivered_any: boolean;
+ 
+@@ -78,6 +81,12 @@
+   return forall s: slot_t do !context.bitmap[s] end;
+ end;
+ 
++-- A set bit of an ooo context holds a handle that has already left
++function marked(s: slot_t): boolean;
++begin
++  return context.bitmap[s] & context.ooo;
++end;
++
+ -- First missing COUNT from a start, bounded at RP + window
+ function first_missing(start: count_t): count_t;
+ var c: count_t;
+@@ -104,7 +113,7 @@
+ procedure deliver(h: handle_t; c: count_t);
+ begin
+   assert handle_count(h) = c "released handle is not the one parked for its COUNT";
+-  if delivered_any then
++  if delivered_any & !window.ooo then
+     assert c > last_delivered "delivery out of COUNT order";
+   endif;
+   last_delivered := c;
+@@ -179,6 +188,7 @@
+   context.owned := true;
+   context.rp := window.rx_deliv;
+   context.armed := false;
++  context.ooo := window.ooo;
+ end;
+ 
+ procedure slow_path(h: handle_t);
+@@ -234,9 +244,14 @@
+     if !context.owned then
+       allocate();
+     endif;
++    assert context.ooo = window.ooo "context flag differs from the bearer's";
+     context.bitmap[s] := true;
+     context.store[s] := h;
+-    handle_state[h] := Parked;
++    if context.ooo then
++      deliver(h, c);
++    else
++      handle_state[h] := Parked;
++    endif;
+     if c + 1 > window.rx_next then
+       window.rx_next := c + 1;
+     endif;
+@@ -247,17 +262,22 @@
+   endif;
+ end;
+ 
+--- Release the handle parked for COUNT c
++-- Release the handle parked for COUNT c, or clear its mark
+ procedure release_slot(c: count_t);
+ var s: slot_t;
+ begin
+   s := slot_of(c);
+-  assert handle_state[context.store[s]] = Parked "released handle was not parked";
+-  deliver(context.store[s], c);
++  if context.ooo then
++    assert handle_state[context.store[s]] = Done "marked slot holds a handle that has not left";
++  else
++    assert handle_state[context.store[s]] = Parked "released handle was not parked";
++    deliver(context.store[s], c);
++  endif;
+   context.bitmap[s] := false;
+   undefine context.store[s];
+ end;
+ 
++ruleset start_ooo: boolean do
+ startstate "two legs, one context"
+ begin
+   for l: leg_t do
+@@ -271,6 +291,7 @@
+   window.rx_next := 0;
+   window.rx_reord := 0;
+   window.recovery := false;
++  window.ooo := start_ooo;
+   context.owned := false;
+   context.rp := 0;
+   for s: slot_t do
+@@ -279,6 +300,7 @@
+   undefine context.store;
+   context.armed := false;
+   context.flushing := false;
++  context.ooo := false;
+   generation := 0;
+   undefine commands;
+   command_count := 0;
+@@ -289,9 +311,11 @@
+   expiry_fresh := false;
+   config_state := ConfigPending;
+   undefine config_value;
++  undefine config_ooo;
+   undefine last_delivered;
+   delivered_any := false;
+ end;
++endruleset;
+ 
+ -- Ingress legs
+ ruleset l: leg_t do
+@@ -326,12 +350,13 @@
+ end;
+ 
+ -- Configuration write on leg A
+-ruleset v: 0..COUNTS-1 do
++ruleset v: 0..COUNTS-1; f: boolean do
+   rule "configuration write"
+     config_state = ConfigPending & isundefined(held) & !context.flushing
+   ==>
+   begin
+     config_value := v;
++    config_ooo := f;
+     if context.owned then
+       config_state := ConfigFlushing;
+       context.flushing := true;
+@@ -343,11 +368,13 @@
+       window.rx_next := v;
+       window.rx_reord := v;
+       window.recovery := false;
++      window.ooo := f;
+       context.rp := v;
+       config_state := ConfigDone;
+       undefine last_delivered;
+       delivered_any := false;
+       undefine config_value;
++      undefine config_ooo;
+     endif;
+   end;
+ endruleset;
+@@ -379,11 +406,13 @@
+     window.rx_next := config_value;
+     window.rx_reord := config_value;
+     window.recovery := false;
++    window.ooo := config_ooo;
+     context.rp := config_value;
+     config_state := ConfigDone;
+     undefine last_delivered;
+     delivered_any := false;
+     undefine config_value;
++    undefine config_ooo;
+   else
+     if context.bitmap[slot_of(context.rp)] then
+       release_slot(context.rp);
+@@ -472,11 +501,19 @@
+        & context.store[slot_of(handle_count(h))] = h)
+   end;
+ 
+-invariant "every set bit holds a parked handle"
++invariant "every set bit holds a parked handle, or a handle that has left under the flag"
+   forall s: slot_t do
+-    context.bitmap[s] -> (context.owned & handle_state[context.store[s]] = Parked)
++    context.bitmap[s] ->
++      (context.owned & (context.ooo -> handle_state[context.store[s]] = Done)
++       & (!context.ooo -> handle_state[context.store[s]] = Parked))
+   end;
+ 
++invariant "an owned context keeps its bearer's flag"
++  (context.owned & !context.flushing) -> context.ooo = window.ooo;
++
++invariant "no handle is parked under the flag"
++  context.ooo -> forall h: handle_t do handle_state[h] != Parked end;
++
+ invariant "no bit set on a free context"
+   !context.owned -> bitmap_empty();
+ 
+@@ -513,6 +550,24 @@
+ cover "stop and arm queued together"
+   command_count = 2;
+ 
++cover "mark above RX_DELIV"
++  exists s: slot_t do marked(s) & handle_count(context.store[s]) > window.rx_deliv end;
++
++cover "mark owed behind RX_DELIV"
++  exists s: slot_t do marked(s) & handle_count(context.store[s]) < window.rx_deliv end;
++
++cover "flush with marks"
++  context.flushing & context.ooo & !bitmap_empty();
++
++cover "flag change with parked handles"
++  context.flushing & !context.ooo & config_ooo & !bitmap_empty();
++
++cover "flag change with marks"
++  context.flushing & context.ooo & !config_ooo & !bitmap_empty();
++
+ -- Deadlock
+ liveness "every parked handle is released"
+   forall h: handle_t do handle_state[h] != Parked & handle_state[h] != Held end;
++
++liveness "every mark is cleared"
++  bitmap_empty();
