@@ -252,6 +252,50 @@ arbiter per lane, the configuration decoder, the global registers, the time base
 and the synchronizers. Configuration words to bearer state travel down the lane
 pipeline, so they are ordered with the bearer's PDUs on leg A.
 
+Internal invariants
+-------------------
+
+Some properties of the RTL can't be seen at the ports, because the interface
+allows either outcome there. The RTL keeps the invariants below. The
+sign-off command's bench check refuses a bind and its mutated designs are
+flattened, so checkers bound into the RTL modules run beside it:
+``make bound-checks`` runs all twelve bench runs with them in the simulator,
+and ``make bound-checks-revb`` runs revision B's.
+
+.. list-table:: Internal invariants
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Invariant
+     - Module
+     - Checked by
+   * - the arm arbiter's pointer is 3 after every cycle in reset, moves to the
+       granted lane on each grant and holds in a cycle without one; each grant
+       goes to the first requesting lane after the pointer
+     - ``pdcp_delivery_timers``
+     - the bound checker in every bench run; a model check with every input
+       free (``make mutant-proof-delivery-109``)
+   * - the lane raises ``tmr_arm_valid`` only two cycles after a cycle with
+       ``tmr_arm_ready`` high, and no arm then enters the fourth entry of
+       delivery's arm queue
+     - ``pdcp_lane``, ``pdcp_delivery_timers``
+     - model checks (``make mutant-proof-delivery-5``)
+   * - every park finds its handle word in the bank's write buffer or a free
+       entry there
+     - ``pdcp_lane_handles``
+     - k-induction (``make prove-mutant-lane_100``)
+   * - revision B: a walk of an ``ooo`` context moves RP in every cycle that
+       holds its bitmap word, until it stops, so it reads no handle word and
+       never waits for output room
+     - ``pdcp_lane_release``
+     - revision B's bound checker in every bench run
+   * - revision B: ``seen`` is set after every cycle in which a
+       ``beyond_window`` word is merged, also when a write clearing it leaves
+       the configuration decoder in that cycle, and is clear after a clearing
+       write alone
+     - ``pdcp_delivery_exception``
+     - revision B's bound checker in every bench run
+
 Sizes
 -----
 
@@ -528,6 +572,13 @@ one leg carried in that leg's order, which is the lane's order for them.
        an ``ooo`` bearer follows a park of a bearer without the flag; after
        ``egr_0_ready`` rises the ``ooo`` PDU is delivered once, and the other is
        delivered only at its gap fill
+   * - ``ooo`` walk behind a full output queue
+     - ``backpressure``
+     - 100 marks of an ``ooo`` bearer on ``egr_1``, then with ``egr_0_ready`` low
+       the gap fill followed by 64 in-order PDUs of a bearer on ``egr_0`` of the
+       same lane, which fill the lane's output queue while the engine walks the
+       marks; the gap fill leaves while ``egr_0`` is blocked, and every handle
+       leaves once
    * - rate of swapped pairs
      - ``review``
      - swapped pairs of an ``ooo`` bearer at one PDU a cycle; the lane's rate is
@@ -572,8 +623,9 @@ one leg carried in that leg's order, which is the lane's order for them.
        in between, shows ``seen`` = 0
    * - flag clear and increment
      - ``backpressure``
-     - a clearing write is swept across a ``beyond_window`` PDU over eight cycle
-       offsets and followed by a read; where the PDU's word follows that read's
+     - a clearing write is swept across a ``beyond_window`` PDU over sixteen cycle
+       offsets, which include the cycle in which both reach the merge, and
+       followed by a read; where the PDU's word follows that read's
        response on the exception stream the response shows ``seen`` = 0 and the
        next read ``seen`` = 1, and where it precedes the response either value
        passes
