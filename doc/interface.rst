@@ -645,10 +645,15 @@ split bearer whose legs interleave parks and gap fills. A bitmap write that
 loses to the release engine waits one cycle in a deferred write and costs no
 input cycle.
 
+The stall for a full write buffer is taken before a park reaches its handle
+bank. Every park therefore finds its handle word already in the bank's write
+buffer or a free entry there, and no park is lost or waits inside the bank.
+
 Delivery's exception queue gives one word per cycle while ``exc_ready`` is
 high, until it is empty. Neither delivery's merge of the lanes onto an egress
 stream nor its merge onto the exception stream promises an order between
-lanes or a share to each. Only the rates above are stated.
+lanes or a share to each. Only the rates above and the figures under Timing
+the design keeps are stated.
 
 Resets
 ------
@@ -704,6 +709,12 @@ register.
      - every cycle with ``valid`` high is a transfer; the sender registers ``ready``
        and may send for up to two cycles after it falls, and the receiver lowers
        ``ready`` early enough to take those words
+
+The lane keeps a stricter rule on ``tmr_arm_``. It raises ``tmr_arm_valid``
+only in a cycle that comes two cycles after a cycle with ``tmr_arm_ready``
+high, so it never uses the two cycles after ``ready`` falls that the credit
+rule allows. Delivery's arm queue holds four arms a lane, enough for the credit
+rule, and with the lane's timing its fourth entry is never used.
 
 .. list-table:: Ports of ``pdcp_lane``
    :header-rows: 1
@@ -802,3 +813,35 @@ blocked. In revision B a PDU that a bearer with ``ooo`` set delivers at once
 takes the same path and meets the same limit when none of the lane input
 stalls applies to it. Each lane accepts one descriptor per cycle, so two legs that address
 different lanes carry 1.7 G descriptors per second at 850 MHz.
+
+Timing the design keeps
+-----------------------
+
+The present pipeline keeps the figures below, which are tighter than the rules
+above. The testbench holds them, so a change of the pipeline must keep them or
+state new ones here. Each holds while every egress stream not named is ready.
+
+.. list-table:: Timing the design keeps
+   :header-rows: 1
+
+   * - Situation
+     - Figure
+   * - both egress streams ready, each carrying in-order PDUs of two lanes that add
+       up to one word a cycle (one lane three words for every one of the other)
+     - each leg takes N such PDUs in at most N + 8 cycles
+   * - a flush that a lane's release engine takes after one drain and ahead of a
+       drain of another context
+     - the second drain's first delivery reaches egress 1 to 10 cycles after the
+       flush's last delivery
+   * - 24 contexts of one lane whose timers fall due at one tick, each walk
+       passing one hole
+     - the first deliveries of the 24 expiries reach egress within 300 cycles of
+       one another
+   * - ``egr_0_ready`` low while a lane receives 12 pairs of in-order PDUs, each
+       pair one of a bearer on ``egr_0`` and one of a bearer on ``egr_1``
+     - 1 to 11 of the ``egr_1`` PDUs are delivered while ``egr_0`` stays
+       blocked, the same number on every lane
+   * - an expiry taken while its bearer's egress stream is blocked, with up to 40
+       PDUs of the bearer taken behind it
+     - the expiry's first delivery reaches egress within 600 cycles after the
+       stream's ready rises
