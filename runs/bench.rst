@@ -157,8 +157,9 @@ expiry lateness:
        their releases within 300 cycles of one another (231 in the run), a
        bound of the design's own
 
-Several of these checks hold the pipeline's present timing, which the
-interface does not state, and will need new figures if the pipeline changes.
+Several of these checks hold the pipeline's present timing. The interface
+now states those figures, as the section Arm arbiter survivors and stated
+timing lists, and they will need new values if the pipeline changes.
 
 .. list-table:: Mutants of the whole runs at commit e02adc6 (bars 26 of 30, 14 of 20)
    :header-rows: 1
@@ -284,9 +285,11 @@ section Mutants, holds the messages.
        rule, an arm up to two cycles after ready falls, the slot is reached
    * - delivery 109, top 91
      - the arm arbiter's pointer, not moved or stuck
-     - open. Only which lane's arm is written first changes, for a few dozen
-       cycles, and an expiry can move one timer unit later within the
-       stated D + 1 units, so no port check can hold to it
+     - caught by a checker bound into the arbiter, beside the sign-off bench,
+       as the section Arm arbiter survivors and stated timing gives. Only
+       which lane's arm is written first changes, for a few dozen cycles, and
+       an expiry can move one timer unit later within the stated D + 1 units,
+       so no port check can hold to it
    * - top 1
      - lane 1's expiry queue count never falls on a pop
      - open. A due timer can wait one more scan of 128 cycles. A ``reorder``
@@ -297,3 +300,119 @@ section Mutants, holds the messages.
        not in the current draw; applied as bit 0 stuck at 1 on every lane-1
        arm, it passes all runs, with the finding of lane 98
 
+
+Arm arbiter survivors and stated timing
+---------------------------------------
+
+Delivery's mutant 109 sticks ``grant[2]`` at 0 as the condition that moves the
+arm arbiter's pointer (``u_timers.last``), so a grant of lane 2 leaves the
+pointer where it was. The top's mutant 91 sticks bit 1 of the pointer's next
+value at 1, so the pointer stays on lane 2 or 3. Both only change which lane's
+arm is written first, so no port check can hold to them. The bench now has a
+checker bound into ``pdcp_delivery_timers`` (``tb/pdcp_delivery_checks.sv``),
+which holds the pointer to 3 after every cycle in reset, to the granted lane
+after each grant and to its value in a cycle without a grant, and each grant
+to the first requesting lane after the pointer. The specification states it
+in its section Internal invariants.
+
+The sign-off command can't carry the checker. With the file in the delivery
+configuration's bench list its design check failed with ``fail bench/inside:
+1 places where the bench reaches inside the design``. Its mutants check writes
+the mutated level as one flat module with numbered nets, so a bind finds no
+``pdcp_delivery_timers`` to go into and is dropped without a message, which
+the delivery run below shows in its ``mutants/mutated.v``. The checker
+therefore runs beside the sign-off bench in the simulator, in all twelve runs,
+through ``make bound-checks``, and ``make bound-checks-caught`` applies each
+mutant as a patch (``tests/cases/mutants/delivery_109.patch`` and
+``top_91.patch``) and passes only when a run fails on the checker's message.
+CI runs both. The same checker is proved on ``pdcp_delivery_timers`` with
+every input free by ``make mutant-proof-delivery-109`` (model check, PDR),
+and fails in seven steps on either patch.
+
+.. list-table:: Bound checker runs at commit e8a1056
+   :header-rows: 1
+
+   * - Design
+     - Runs
+     - First line of a failing run
+   * - RTL
+     - 12 of 12 pass
+     - 
+   * - delivery mutant 109
+     - 10 of 12 fail (``latency`` and ``duplicates`` pass)
+     - ``ERROR: tb/pdcp_delivery_checks.sv:47: delivery arm arbiter: pointer 0 after a grant of lane 2``
+   * - top mutant 91
+     - 12 of 12 fail
+     - ``ERROR: tb/pdcp_delivery_checks.sv:47: delivery arm arbiter: pointer 3 after a grant of lane 1``
+
+The sign-off command's own counts do not change, because its bench does not
+hold the checker. Its mutant runs of this change, on the RTL and bench of
+commit 7594a80 with ``-j 4``, gave these results.
+
+.. code-block:: text
+
+   pdcp_delivery  PASS  mutants  2 of 2 items passed, 425 s   survivors 5, 29; 101, 109
+   pdcp_top       PASS  mutants  2 of 2 items passed, 1014 s  survivors 1, 20; 91, 94, 101
+
+The bench runs of the sign-off command pass at commit e8a1056, with the same
+figures as before and 8.8 s of simulation for the twelve runs together.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 49 s
+   figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11
+            bench_swapped_pair_rate=0.75 bench_interleaved_park_rate=0.901
+
+Timing that the bench holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of the bench and its reference model that holds a figure was read
+against the interface specification. Most figures are the interface's own or
+looser than one of its rules: the 12-cycle latency, one descriptor a cycle,
+1.7 G descriptors per second, the 128-cycle memory clear, the reset levels,
+the leg order under ``LEG_POLICY``, the exception queue's word a cycle, the
+expiry window of ``D`` + 1 units with the lateness of Timer resolution, and a
+drain under load at no more than two cycles a handle. The equal release times
+of a zero-length timer after two core resets follow from a reset that clears
+every ``clk``-domain register. Five checks held figures that the interface did
+not state. Each is now stated in the interface specification, section Timing
+the design keeps, and no check was relaxed, so no mutant kill is lost.
+
+.. list-table:: Checks that held unstated timing, at commit e8a1056
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Figure held
+     - Measured
+   * - ``latency``
+     - both egress streams each fed by two lanes at one word a cycle
+     - N PDUs a leg in N + 8 cycles
+     - 384 in 384
+   * - ``contexts``
+     - a flush between two drains
+     - next drain 1 to 10 cycles after the flush
+     - 10
+   * - ``reorder``
+     - 24 lane-1 timers due at one tick
+     - first deliveries within 300 cycles
+     - 231
+   * - ``backpressure``
+     - ``egr_0`` blocked, pairs on both streams on each lane
+     - 1 to 11 ``egr_1`` words, equal on every lane
+     - 6 on every lane
+   * - ``backpressure``
+     - an expiry behind 40 fills at a blocked ``egr_0``
+     - first delivery within 600 cycles after ``egr_0`` flows
+     - 107
+
+The proof of delivery's mutant 5 rests on the lane's arm timing, which the
+interface now states under Partition ports: the lane raises
+``tmr_arm_valid`` only two cycles after a cycle with ``tmr_arm_ready`` high.
+The proof of the lane's mutant 100 rests on every park finding its handle
+word in the write buffer or a free entry, now stated under Stalls. Both are
+also listed as internal invariants in the specification.
+
+Not run here: coverage, gate-level runs and every layout check, none of which
+this change touches, and the revision B mutant runs.

@@ -54,7 +54,8 @@ order of each leg and each COUNT of it once.
        output full; reads at eight offsets behind a full exception queue with
        ``beyond_window`` words waiting in all four lanes; a read right ahead of
        a clearing write under a full queue; a clearing write swept across a
-       ``beyond_window`` PDU over eight offsets
+       ``beyond_window`` PDU over sixteen offsets; an ``ooo`` walk of 100 marks
+       while the lane's output queue is full
    * - ``resets``
      - two core resets with marks and events in flight, the first word after
        each taken in the first ready cycle (a read of a count of 17, which
@@ -191,18 +192,61 @@ the bench was run on it. Six of the nine changes fail.
    * - a write with bit 8 clear also clears ``seen``
      - ``window``
    * - an ``ooo`` walk reads its handle words
-     - none
+     - none at first; now the bound checker in ``reorder``, ``window``,
+       ``backpressure``, ``config``, ``review``, ``corner``
    * - an ``ooo`` walk waits for output room
-     - none
+     - none at first; now the bound checker in ``backpressure``, ``corner``
    * - a clear wins over a ``beyond_window`` word in the same cycle
-     - none
+     - none at first; now the bound checker in ``backpressure``
 
-The last three pass. The first two change only the engine's occupancy and
-handle-bank traffic. The swapped pairs of an ``ooo`` bearer still run at one
-descriptor a cycle, and no case blocks the output while an ``ooo`` walk is
-owed. A clear and an increment in one cycle can't be told at the ports from an
-increment just ahead of the clear, so the engine specification's case leaves
-``seen`` open there, and the bench follows it. No test catches these three.
+The last three passed the bench. The first two change only the engine's
+occupancy and handle-bank traffic, which shows at the ports only as timing
+that the interface leaves open, and a clear and an increment in one cycle
+can't be told at the ports from an increment just ahead of the clear. Each is
+now answered by a checker bound into the RTL, in revision B's
+``tb/pdcp_revb_checks.sv``, which ``eco/revb_bench.patch`` adds. One checker
+in ``pdcp_lane_release`` holds a walk of an ``ooo`` context to a move of RP in
+every cycle that holds its bitmap word, until it stops, so a handle read or a
+wait for output room fails it. One in ``pdcp_delivery_exception`` holds
+``seen`` set after every merged ``beyond_window`` word, also with a clear in
+the same cycle. The specification states both in its section Internal
+invariants.
+
+Two bench cases were needed for the checkers to meet these cycles. The
+``backpressure`` run now gives an ``ooo`` bearer on ``egr_1`` 100 marks and,
+with ``egr_0`` blocked, sends its gap fill followed by 64 in-order PDUs of a
+bearer on ``egr_0`` of the same lane, which fill the lane's output queue while
+the engine walks the marks. Before it, only the random ``corner`` run met an
+``ooo`` walk without output room. The clearing-write sweep of the same run
+took eight offsets, and in all of them the clear reached the merge about 2
+to 9 cycles ahead of the word, so the sweep now takes sixteen and crosses the
+cycle in which both arrive. The sign-off command refuses a bind in the bench,
+so the checkers run beside it in the simulator (``make bound-checks-revb``,
+all twelve runs), and ``make bound-checks-caught`` applies each change from
+``tests/cases/mutants/revb_*.patch`` to a copy of ``build/revb/rtl`` and
+passes only when a run fails on a checker's message. These are the first
+failing lines at commit e8a1056.
+
+.. code-block:: text
+
+   revb_ooo_handle_read     FAIL  test=reorder       ERROR: build/revb/tb/pdcp_revb_checks.sv:29: release engine: ooo walk of context 0 held at RP slot 2
+   revb_ooo_output_wait     FAIL  test=backpressure  ERROR: build/revb/tb/pdcp_revb_checks.sv:29: release engine: ooo walk of context 0 held at RP slot 16
+   revb_beyond_clear_first  FAIL  test=backpressure  ERROR: build/revb/tb/pdcp_revb_checks.sv:51: beyond-window count: seen clear after a beyond_window word that met a clearing write
+
+On revision B's RTL all twelve runs pass with both checkers and revision A's
+arm arbiter checker bound in. The sign-off command's design and bench checks
+of the revision B top pass at the same commit, with unchanged figures and
+9.2 s of simulation for the twelve runs together.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 74 s
+   figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11
+            bench_swapped_pair_rate=0.75 bench_interleaved_park_rate=0.901
+
+Revision B's mutant runs were not repeated with the new cases.
 
 Revision A
 ----------
@@ -233,7 +277,8 @@ goals on ``cells_added`` and ``cells_moved`` yet. The top's configuration names
 no partition views for the same reason. The lock check reads N/A in this
 working copy, which has no locked copy beside it. The pipeline model's patch
 (``eco/revb_model.patch`` in the revision B ECO plan) was not written at
-this commit. It was written later, and Lane protocol models gives its runs. The ``corner`` run also passes with seeds
+this commit. It was written later, and Lane protocol models gives its runs.
+The message model gained the flag at commit 232340d, in the same patch. The ``corner`` run also passes with seeds
 2 to 12, run by hand at commit ff74f0d.
 
 The bench patch was later carried onto revision A's bench as it stands at the
