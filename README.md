@@ -128,11 +128,13 @@ other views are committed under `handoff/`.
   of 30 at commit 4dfe9f3 with the same RTL, bench and draw; the earlier
   run's survivors were not kept, so the mutant that differed is not known
   (record Sign-off runs).
-- Three hand-made changes to revision B's patched logic are caught by no
-  test, as the revision B bench record says. Of the lane's protocol models
-  only the pipeline model covers revision B (`make model-revb`), with the
-  narrower flag choice given in Lane protocol models, section Revision B
-  pipeline model.
+- The three hand-made changes to revision B's patched logic, and delivery's
+  mutant 109 and the top's 91 in the arm arbiter, are caught only by checkers
+  bound into the RTL. The sign-off command's bench refuses a bind, so they run
+  beside it (`make bound-checks-caught`), and the sign-off mutant counts still
+  list 109 and 91 as survivors. Both protocol models cover revision B
+  (`make model-revb`) with the narrow flag choices given in Lane protocol
+  models.
 - The lane's ECO script names four field selects and one engine term as read
   from the routed lane, and checks each before the edit, instead of finding
   them by a query. A new synthesis renames them, and the script then stops.
@@ -146,10 +148,11 @@ other views are committed under `handoff/`.
   differs from the one in `handoff/checksums.txt` even when the layout is the
   same.
 - Surviving mutants without a test or a proof, each with its reason in
-  `runs/bench.rst`: lane 1, 98, 101 and 106, delivery 109, and the top's 1,
-  91, 94 and 101. The proofs of the lane's mutant 100 and delivery's 5 rest
-  on the present pipeline timing, and several new bench checks hold timing
-  that the interface does not state.
+  `runs/bench.rst`: lane 1, 98, 101 and 106, and the top's 1, 94 and 101.
+  The proofs of the lane's mutant 100 and delivery's 5 rest on the lane's arm
+  timing and the park's free entry, and the bench holds five timing figures
+  beyond the stated rules. The interface specification now states all of
+  them, so a change of the pipeline must keep them.
 - The egress and exception readies drive the top's output registers' enables
   directly, which now sets the top's worst setup path (`runs/timing.rst`).
   Registering them is an RTL change that the freeze leaves out.
@@ -201,11 +204,12 @@ the record of revision B's own checks from its build folder.
 | `make pictures-record` | copies those pictures into `runs/` (also part of `make records`) |
 | `make bench` | the testbench and mutants on the RTL, through the sign-off command |
 | `make prove-mutants` | the formal proofs of surviving mutants (outside CI) |
+| `make bound-checks`, `bound-checks-revb`, `bound-checks-caught` | the bench runs with checkers bound into the RTL of each revision, and the mutants and hand-made changes they must catch |
 | `make early` | early sign-off of every level |
 | `make signoff` | everything above for both revisions from a clean checkout, with whole sign-off runs |
 | `make records` | worst-path excerpts and freeze checksums from a whole run's build folder |
 | `make model` | the lane protocol models (outside CI) |
-| `make model-revb` | revision B's pipeline model from a patched copy of `model/` (outside CI) |
+| `make model-revb` | revision B's protocol models from a patched copy of `model/` (outside CI) |
 | `make revb-sources`, `make bench-revb` | revision B's RTL and bench as patched copies, and its design, bench and mutant checks |
 | `make eco-lane`, `make eco-delivery` | the revision B ECOs on the routed partitions, with their views, timing (`eco-timing-*`) and proofs (`eco-equiv-*`) |
 | `make synth-revb`, `make revb-top` | the synthesis of revision B's RTL for the equivalence check, and revision B's top as its own DEF and database with its merged GDS |
