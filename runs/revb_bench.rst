@@ -246,7 +246,15 @@ of the revision B top pass at the same commit, with unchanged figures and
    figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11
             bench_swapped_pair_rate=0.75 bench_interleaved_park_rate=0.901
 
-Revision B's mutant runs were not repeated with the new cases.
+The top's revision B mutant run was repeated with the new cases at the same
+commit (``-j 4``). It catches 28 of 30 and 17 of 20 in control logic, as
+before, with the same survivors, and the patched logic's mutants 12 and 105
+are still caught. Delivery's and the lane's revision B mutant runs were not
+repeated.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 985 s   survivors 1, 20; 91, 94, 101
 
 Revision A
 ----------
