@@ -208,6 +208,7 @@ if {$step eq "write"} {
   foreach pattern {{^\s*source\s} {/opt/signoff} {\mat_mean_arrival\M} {\mmean_clock_arrival\M} {clock_tree_built}} {
     lappend reaching {*}[regexp -all -inline -line ".*$pattern.*" $text]
   }
+  set reaching [lsort -unique $reaching]
   verdict [expr {![llength $reaching]}] \
     "no source line and no call of sign-off's sdc.tcl in the SDC ([llength $reaching] found) [join [lrange $reaching 0 2] {, }]"
 
