@@ -83,7 +83,7 @@ handoff_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 handoff_lef_header = \# Written by make handoff: LEF abstract of $(notdir $(1)) at revision \
   $(call handoff_label,$(call handoff_revision,$(1))), by write_abstract_lef in flow/abstract.tcl from $(handoff_def_$(1):.def=.odb)
 
-# Views of every level: GDS, pin order and the SDC of each mode
+# Views of every level: GDS and pin order
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(2).gds: $(call handoff_gds_input,$(1))
 	@mkdir -p $$(@D)
@@ -94,16 +94,6 @@ $(HANDOFF_DIR)/$(1)/$(2)_pins.txt: $(call handoff_input,$(handoff_def_$(1)),$(ha
 	@mkdir -p $$(@D)
 	@python3 scripts/pin_order.py --def $(handoff_def_$(1)) --level $(2) \
 	  --revision $(call handoff_label,$(call handoff_revision,$(1))) --out $$@ || { rm -f $$@; exit 1; }
-
-$(HANDOFF_DIR)/$(1)/$(2)_func.sdc: constraints/$(2)_func.sdc
-	@mkdir -p $$(@D)
-	@cp $$< $$@
-	@echo "handoff: $$@"
-
-$(HANDOFF_DIR)/$(1)/$(2)_shift.sdc: constraints/$(2)_shift.sdc
-	@mkdir -p $$(@D)
-	@cp $$< $$@
-	@echo "handoff: $$@"
 endef
 
 # One view copied from the results of the flow or the ECO
@@ -163,8 +153,116 @@ $(HANDOFF_DIR)/$(1)/pdcp_top.spef: $(call handoff_input,$(HANDOFF_TOP_SPEF),rout
 	@echo "handoff: $$@"
 endef
 
+# Stand-alone SDC of each mode. A laypnr session in the flow reads the
+# project's SDC on the routed layout at the three corners, records the words
+# that at_mean_arrival of the sign-off command's sdc.tcl returns, and writes
+# them out in place of its calls. A second, fresh session reads the written
+# SDC alone and must give the same worst setup and hold at each corner, and
+# the same worst slack at each port, within 0.5 ps. The modes run side by
+# side, two threads each. HANDOFF_SDC_CHECK_DIR points make
+# handoff-sdc-check at other copies of the SDCs, checked against the last
+# reference slacks. The check was seen to fail on copies of the lane's
+# functional SDC with the at_mean_arrival call left in, with the data
+# outputs' budget raised by 10 ps, and without set_propagated_clock.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_THREADS := 2
+HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_PAIRS ?= $(HANDOFF_PAIRS)
+handoff_odb = $(if $(filter %/pdcp_top,$(1)),$(HANDOFF_TOP_ODB),$(handoff_def_$(1):.def=.odb))
+handoff_spef = $(if $(filter %/pdcp_top,$(1)),$(HANDOFF_TOP_SPEF),$(handoff_views_$(1))/$(notdir $(1)).spef)
+handoff_sdc_work = $(HANDOFF_DIR)/work/$(1)/sdc
+handoff_sdc_parts = $(if $(filter %/pdcp_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach lib,$(call handoff_part_libs,$(call handoff_revision,$(1)),$(corner)),\
+    $(call handoff_input,$(lib),$(handoff_parts_make_$(call handoff_revision,$(1)))))))
+
+# The stock flow of a pair's level at the three corners; a top reads the
+# partition views of its revision
+handoff_sdc_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(notdir $(1))/config.mk WORK_HOME=$(CURDIR)/$(call handoff_sdc_work,$(1))/orfs \
+  PDCP_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_SDC_THREADS) OPENROAD_EXE=$(PNR_TOOL) \
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" CORNERS="$(HANDOFF_CORNERS)" \
+  $(if $(filter %/pdcp_top,$(1)),\
+    ADDITIONAL_LIBS='$(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),slow))' \
+    SLOW_LIB_FILES='$$$$(WC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),slow))' \
+    TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),typical))' \
+    FAST_LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),fast))',\
+    TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(MACRO_LIBS)') \
+  HANDOFF_ODB=$(CURDIR)/$(call handoff_odb,$(1)) HANDOFF_SPEF=$(CURDIR)/$(call handoff_spef,$(1)) \
+  run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl
+
+# Check the SDCs of a pair in folder $(3) against the reference slacks, both
+# modes side by side, with the logs in folder $(4). Besides its own verdicts,
+# a session fails on a warning or error of the timer while it reads the SDC,
+# and on a log without its closing line. The shell variable status holds the
+# verdict.
+handoff_sdc_check = status=0; \
+  for mode in $(HANDOFF_MODES); do \
+    $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=check_$$$$mode HANDOFF_STEP=check \
+      HANDOFF_SDC=$(abspath $(3))/$(2)_$$$$mode.sdc \
+      HANDOFF_SLACKS=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$${mode}_slacks.txt \
+      > $(4)/check_$(2)_$$$$mode.log 2>&1 & \
+  done; \
+  wait; \
+  for mode in $(HANDOFF_MODES); do \
+    log=$(4)/check_$(2)_$$$$mode.log; \
+    echo "handoff: check of $(3)/$(2)_$$$$mode.sdc, log in $$$$log"; \
+    grep -E '^(PASS|FAIL|handoff_sdc: worst)|^  ' $$$$log; \
+    if awk '/^handoff_sdc: reading /,/^handoff_sdc: read /' $$$$log | grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\]'; then \
+      echo "FAIL: the timer warned as above while it read the SDC"; status=1; \
+    fi; \
+    grep -q '^handoff_sdc: read ' $$$$log || { echo "FAIL: $$$$log does not show the SDC read"; status=1; }; \
+    if ! grep -q '^handoff_sdc: check of .* done in ' $$$$log; then \
+      tail -n 5 $$$$log; echo "FAIL: $$$$log has no closing line"; status=1; \
+    elif ! grep -q '^handoff_sdc: check of .* done in .*, 0 failures$$$$' $$$$log; then \
+      echo "FAIL: $(1) $$$$mode SDC check"; status=1; \
+    fi; \
+  done
+
+define handoff_sdc
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc) &: \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(2)_$(mode).sdc) flow/handoff_sdc.tcl \
+    $(call handoff_input,$(call handoff_odb,$(1)),$(handoff_make_$(1))) \
+    $(call handoff_input,$(call handoff_spef,$(1)),$(handoff_make_$(1))) $(call handoff_sdc_parts,$(1))
+	@rm -rf $(call handoff_sdc_work,$(1)) && mkdir -p $(call handoff_sdc_work,$(1)) $(HANDOFF_DIR)/$(1)
+	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
+	@echo "handoff: $(1) SDCs from the routed layout, logs in $(call handoff_sdc_work,$(1))"
+	@start=$$$$(date +%s); status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=write_$$$$mode HANDOFF_STEP=write \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$(2)_$$$$mode.sdc HANDOFF_OUT=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$$mode.sdc \
+	    HANDOFF_SLACKS=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$${mode}_slacks.txt \
+	    HANDOFF_REVISION=$(call handoff_label,$(call handoff_revision,$(1))) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	    > $(call handoff_sdc_work,$(1))/write_$$$$mode.log 2>&1 & \
+	done; \
+	wait; \
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(call handoff_sdc_work,$(1))/write_$$$$mode.log; \
+	  grep -E '^(FAIL|handoff_sdc: (reference|.* budgets as))' $$$$log; \
+	  grep -q '^handoff_sdc: write of .* done in .*, 0 failures$$$$' $$$$log \
+	    || { tail -n 10 $$$$log; echo "handoff: $(1) $$$$mode SDC not written"; status=1; }; \
+	done; \
+	[ $$$$status -eq 0 ] || exit 1; \
+	$(call handoff_sdc_check,$(1),$(2),$(call handoff_sdc_work,$(1)),$(call handoff_sdc_work,$(1))); \
+	[ $$$$status -eq 0 ] || { echo "handoff: $(1) SDCs fail their check"; exit 1; }; \
+	for mode in $(HANDOFF_MODES); do \
+	  cp $(call handoff_sdc_work,$(1))/$(2)_$$$$mode.sdc $(HANDOFF_DIR)/$(1)/ && echo "handoff: $(HANDOFF_DIR)/$(1)/$(2)_$$$$mode.sdc"; \
+	done; \
+	echo "handoff: $(1) SDCs written and checked in $$$$(( $$$$(date +%s) - start )) s"
+
+.PHONY: handoff-sdc-check/$(1)
+handoff-sdc-check/$(1):
+	@mkdir -p $(call handoff_sdc_work,$(1))/recheck
+	@$(call handoff_sdc_check,$(1),$(2),$(HANDOFF_SDC_CHECK_DIR)/$(1),$(call handoff_sdc_work,$(1))/recheck); \
+	[ $$$$status -eq 0 ] && echo "handoff: PASS, SDCs of $(1) in $(HANDOFF_SDC_CHECK_DIR)" \
+	  || { echo "handoff: FAIL, SDCs of $(1) in $(HANDOFF_SDC_CHECK_DIR)"; exit 1; }
+endef
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(addprefix handoff-sdc-check/,$(HANDOFF_CHECK_PAIRS))
+
 HANDOFF_ALL_PAIRS := reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery revb/pdcp_top
 $(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_level,$(pair),$(notdir $(pair)))))
+$(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_sdc,$(pair),$(notdir $(pair)))))
 $(foreach pair,$(filter-out %/pdcp_top,$(HANDOFF_ALL_PAIRS)),$(eval $(call handoff_partition,$(pair),$(notdir $(pair)))) \
   $(foreach view,$(foreach corner,$(HANDOFF_CORNERS),$(notdir $(pair))_$(corner).lib) $(notdir $(pair)).v $(notdir $(pair)).spef,\
     $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(pair)/$(view),$(handoff_views_$(pair))/$(view),$(handoff_make_$(pair))))))
