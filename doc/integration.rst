@@ -479,14 +479,58 @@ Hand-off set
 ``make handoff`` writes the hand-off set of each revision and each level into
 ``build/handoff/<revision>/<level>/``. For each it writes the GDS, the LEF,
 the Liberty views at the slow, typical and fast corners, the netlist, the SPEF,
-the SDC of each mode and the as-built pin order, which it reads from the
-routed layout. The LEFs and pin orders are committed under ``handoff/``,
+a stand-alone SDC of each mode and the as-built pin order, which it reads from
+the routed layout. The LEFs and pin orders are committed under ``handoff/``,
 each level's sign-off run checks them against the rebuilt ones, and
 ``handoff/checksums.txt`` lists the size and SHA-256 of every other view. You
 take the pin order of the top from there rather than from the tables of this
 guide. Revision B's top carries revision A's DEF, netlist, SPEF and pin order,
 with a GDS that merges revision B's partitions and timing views that read
 revision B's partition views.
+
+Hand-off constraints
+--------------------
+
+Read the SDCs in ``build/handoff/<revision>/<level>/`` when you time a routed
+level in your own flow, with the netlist and SPEF from the same folder. The
+SDCs in ``constraints/`` are the project's own, for its layout flow and
+sign-off on this machine. They take every port budget from the mean clock
+arrival at the level's registers, which a procedure of the sign-off command
+measures while the SDC is read, so they can't be read elsewhere.
+
+.. list-table:: Which SDC to read
+   :header-rows: 1
+
+   * - Task
+     - SDC
+   * - Timing a routed level, or its hand-off netlist, in your chip's flow
+     - ``build/handoff/<revision>/<level>/<level>_func.sdc`` and
+       ``<level>_shift.sdc``
+   * - Rebuilding the layout or signing it off with this project
+     - ``constraints/<level>_func.sdc`` and ``<level>_shift.sdc``
+
+A hand-off SDC is the project's SDC of that mode with the budgets fixed on the
+routed layout. Each clock's budgets count from the clock pin of one register,
+the one whose clock arrives nearest the mean of all registers at the slow,
+typical and fast corners together. A comment above it gives that pin's offset
+from the mean at each corner, and at commit 182d630 no offset was larger than
+1.31 ps (the top at the fast corner). The SDC also sets every clock as
+propagated, because the budgets assume the clock tree as routed. Its header
+names the commit, the routed database and the extraction that it was written
+from. Revision B's top SDC is written on revision A's routed top with
+revision B's partition views.
+
+``make handoff`` keeps a hand-off SDC only after a fresh timing session has
+read it alone, without a warning, and found the same worst setup and hold
+slack at each corner and the same worst slack at every port as the project's
+SDC on the same layout, within 0.5 ps. The document Tools describes this
+check under Hand-off SDCs.
+
+The ports keep the project's driving cell (``BUFx2_ASAP7_75t_R``) and 5 fF
+load, so replace them with your chip's where these differ. Sign-off times each
+corner in a session of its own and picks the register nearest the mean at
+that corner alone, so its port slacks can differ from yours by about the
+offset in the comment.
 
 Changes from revision A to revision B
 -------------------------------------

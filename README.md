@@ -21,8 +21,10 @@ Release 1.0 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
 `make handoff` writes the hand-off views of each level and revision, GDS,
-LEF, timing views at three corners, netlist, SPEF, the SDC of each mode and
-the as-built pin order, from the routed layouts in the build folder. The LEFs
+LEF, timing views at three corners, netlist, SPEF, a stand-alone SDC of each
+mode and the as-built pin order, from the routed layouts in the build folder.
+Each SDC has its port budgets fixed on the routed layout and is checked to
+time it as the project's SDC does. The LEFs
 and pin orders are committed under `handoff/`, and sign-off compares them
 with the rebuilt ones.
 
