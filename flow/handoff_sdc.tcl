@@ -36,24 +36,32 @@ proc relative {path} {
   return $path
 }
 
-foreach name {HANDOFF_STEP HANDOFF_ODB HANDOFF_SPEF HANDOFF_SDC HANDOFF_SLACKS CORNERS} {
+set step [expr {[info exists ::env(HANDOFF_STEP)] ? $::env(HANDOFF_STEP) : ""}]
+if {$step ni {write check netlist}} {
+  abandon "step '$step' is none of write, check and netlist"
+}
+set needed [dict get {write {HANDOFF_ODB HANDOFF_SPEF HANDOFF_SLACKS HANDOFF_OUT HANDOFF_REVISION HANDOFF_COMMIT}
+  check {HANDOFF_ODB HANDOFF_SPEF HANDOFF_SLACKS} netlist HANDOFF_NETLIST} $step]
+foreach name [list HANDOFF_SDC CORNERS {*}$needed] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     abandon "$name is not set"
   }
-}
-set step $::env(HANDOFF_STEP)
-if {$step ni {write check}} {
-  abandon "step $step is neither write nor check"
 }
 set sdc [required $::env(HANDOFF_SDC)]
 set design $::env(DESIGN_NAME)
 set mode [lindex [split [file rootname [file tail $sdc]] _] end]
 puts "handoff_sdc: $step, $design in $mode mode, constraints [relative $sdc]"
 
-# Load the routed level with its extraction at every corner
-read_db [required $::env(HANDOFF_ODB)]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [required $::env(HANDOFF_SPEF)]
+# Load the routed level with its extraction at every corner, or the
+# hand-off netlist alone, as an integrator reads it
+if {$step eq "netlist"} {
+  read_verilog [required $::env(HANDOFF_NETLIST)]
+  link_design $design
+} else {
+  read_db [required $::env(HANDOFF_ODB)]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [required $::env(HANDOFF_SPEF)]
+  }
 }
 
 # Worst setup and hold at each corner, overall and on the paths of each port.
@@ -86,6 +94,26 @@ proc slacks {} {
     }
   }
   return $found
+}
+
+# Refuse an SDC that reaches for another file, such as sign-off's sdc.tcl,
+# then read it alone
+proc read_alone {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set reaching {}
+  foreach pattern {{^\s*source\s} {/opt/signoff} {\mat_mean_arrival\M} {\mmean_clock_arrival\M} {clock_tree_built}} {
+    lappend reaching {*}[regexp -all -inline -line ".*$pattern.*" $text]
+  }
+  set reaching [lsort -unique $reaching]
+  verdict [expr {![llength $reaching]}] \
+    "no source line and no call of sign-off's sdc.tcl in the SDC ([llength $reaching] found) [join [lrange $reaching 0 2] {, }]"
+  puts "handoff_sdc: reading [relative $sdc]"
+  set ok [expr {![catch {uplevel #0 [list source $sdc]} message]}]
+  puts "handoff_sdc: read [relative $sdc]"
+  verdict $ok "the SDC reads without error[expr {$ok ? {} : ": $message"}]"
+  return $ok
 }
 
 if {$step eq "write"} {
@@ -199,25 +227,12 @@ if {$step eq "write"} {
     close $handle
     puts "handoff_sdc: wrote [relative $::env(HANDOFF_OUT)]"
   }
+} elseif {$step eq "netlist"} {
+  read_alone $sdc
 } else {
-  # Refuse an SDC that reaches for another file, such as sign-off's sdc.tcl
-  set handle [open $sdc]
-  set text [read $handle]
-  close $handle
-  set reaching {}
-  foreach pattern {{^\s*source\s} {/opt/signoff} {\mat_mean_arrival\M} {\mmean_clock_arrival\M} {clock_tree_built}} {
-    lappend reaching {*}[regexp -all -inline -line ".*$pattern.*" $text]
-  }
-  set reaching [lsort -unique $reaching]
-  verdict [expr {![llength $reaching]}] \
-    "no source line and no call of sign-off's sdc.tcl in the SDC ([llength $reaching] found) [join [lrange $reaching 0 2] {, }]"
-
   # Read the SDC alone. The flow's own set_propagated_clock is left out, so
   # that an SDC without one times ideal clocks and fails below.
-  puts "handoff_sdc: reading [relative $sdc]"
-  set ok [expr {![catch {source $sdc} message]}]
-  puts "handoff_sdc: read [relative $sdc]"
-  verdict $ok "the SDC reads without error[expr {$ok ? {} : ": $message"}]"
+  set ok [read_alone $sdc]
 
   # Compare with the project's constraints on the same layout
   set reference {}
