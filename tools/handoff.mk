@@ -191,10 +191,11 @@ handoff_sdc_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl
 
 # Check the SDCs of a pair in folder $(3) against the reference slacks, both
-# modes side by side, with the logs in folder $(4). Besides its own verdicts,
-# a session fails on a warning or error of the timer while it reads the SDC,
-# and on a log without its closing line. The shell variable status holds the
-# verdict.
+# modes side by side, with the logs in folder $(4). Sessions of the netlist
+# step then read each SDC on the pair's hand-off netlist alone, as an
+# integrator would. Besides its own verdicts, a session fails on a warning or
+# error of the timer while it reads the SDC, and on a log without its closing
+# line. The shell variable status holds the verdict.
 handoff_sdc_check = status=0; \
   for mode in $(HANDOFF_MODES); do \
     $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=check_$$$$mode HANDOFF_STEP=check \
@@ -204,25 +205,34 @@ handoff_sdc_check = status=0; \
   done; \
   wait; \
   for mode in $(HANDOFF_MODES); do \
-    log=$(4)/check_$(2)_$$$$mode.log; \
-    echo "handoff: check of $(3)/$(2)_$$$$mode.sdc, log in $$$$log"; \
-    grep -E '^(PASS|FAIL|handoff_sdc: worst)|^  ' $$$$log; \
-    if awk '/^handoff_sdc: reading /,/^handoff_sdc: read /' $$$$log | grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\]'; then \
-      echo "FAIL: the timer warned as above while it read the SDC"; status=1; \
-    fi; \
-    grep -q '^handoff_sdc: read ' $$$$log || { echo "FAIL: $$$$log does not show the SDC read"; status=1; }; \
-    if ! grep -q '^handoff_sdc: check of .* done in ' $$$$log; then \
-      tail -n 5 $$$$log; echo "FAIL: $$$$log has no closing line"; status=1; \
-    elif ! grep -q '^handoff_sdc: check of .* done in .*, 0 failures$$$$' $$$$log; then \
-      echo "FAIL: $(1) $$$$mode SDC check"; status=1; \
-    fi; \
+    $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=netlist_$$$$mode HANDOFF_STEP=netlist \
+      HANDOFF_SDC=$(abspath $(3))/$(2)_$$$$mode.sdc HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(2).v \
+      > $(4)/netlist_$(2)_$$$$mode.log 2>&1 & \
+  done; \
+  wait; \
+  for step in check netlist; do \
+    for mode in $(HANDOFF_MODES); do \
+      log=$(4)/$$$${step}_$(2)_$$$$mode.log; \
+      echo "handoff: $$$$step of $(3)/$(2)_$$$$mode.sdc, log in $$$$log"; \
+      grep -E '^(PASS|FAIL|handoff_sdc: worst)|^  ' $$$$log; \
+      if awk '/^handoff_sdc: reading /,/^handoff_sdc: read /' $$$$log | grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\]'; then \
+        echo "FAIL: the timer warned as above while it read the SDC"; status=1; \
+      fi; \
+      grep -q '^handoff_sdc: read ' $$$$log || { echo "FAIL: $$$$log does not show the SDC read"; status=1; }; \
+      if ! grep -q "^handoff_sdc: $$$$step of .* done in " $$$$log; then \
+        tail -n 5 $$$$log; echo "FAIL: $$$$log has no closing line"; status=1; \
+      elif ! grep -q "^handoff_sdc: $$$$step of .* done in .*, 0 failures$$$$" $$$$log; then \
+        echo "FAIL: $(1) $$$$mode SDC $$$$step"; status=1; \
+      fi; \
+    done; \
   done
 
 define handoff_sdc
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc) &: \
     $(foreach mode,$(HANDOFF_MODES),constraints/$(2)_$(mode).sdc) flow/handoff_sdc.tcl \
     $(call handoff_input,$(call handoff_odb,$(1)),$(handoff_make_$(1))) \
-    $(call handoff_input,$(call handoff_spef,$(1)),$(handoff_make_$(1))) $(call handoff_sdc_parts,$(1))
+    $(call handoff_input,$(call handoff_spef,$(1)),$(handoff_make_$(1))) $(call handoff_sdc_parts,$(1)) \
+    $(HANDOFF_DIR)/$(1)/$(2).v
 	@rm -rf $(call handoff_sdc_work,$(1)) && mkdir -p $(call handoff_sdc_work,$(1)) $(HANDOFF_DIR)/$(1)
 	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
 	@echo "handoff: $(1) SDCs from the routed layout, logs in $(call handoff_sdc_work,$(1))"
