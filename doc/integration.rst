@@ -513,7 +513,7 @@ A hand-off SDC is the project's SDC of that mode with the budgets fixed on the
 routed layout. Each clock's budgets count from the clock pin of one register,
 the one whose clock arrives nearest the mean of all registers at the slow,
 typical and fast corners together. A comment above it gives that pin's offset
-from the mean at each corner, and at commit 182d630 no offset was larger than
+from the mean at each corner, and at commit 4dafd61 no offset was larger than
 1.31 ps (the top at the fast corner). The SDC also sets every clock as
 propagated, because the budgets assume the clock tree as routed. Its header
 names the commit, the routed database and the extraction that it was written
