@@ -173,8 +173,12 @@ if {$step eq "write"} {
           set offset [expr {round(100 * (($early + $late) / 2.0 - [mean_clock_arrival $clock $corner])) / 100.0}]
           lappend offsets [format "%+.2f ps (%s)" $offset $corner]
         }
+        set listed [lindex $offsets end]
+        if {[llength $offsets] > 1} {
+          set listed "[join [lrange $offsets 0 end-1] {, }] and $listed"
+        }
         set note "# Budgets of $clock count from the clock pin below, which is off the mean\n"
-        append note "# clock arrival by [join [lrange $offsets 0 end-1] {, }] and [lindex $offsets end]\n"
+        append note "# clock arrival by $listed\n"
         append spelled " -reference_pin \[get_pins {$name}\]"
       } else {
         append spelled " $option $value"
