@@ -175,12 +175,12 @@ handoff_sdc_parts = $(if $(filter %/pdcp_top,$(1)),$(foreach corner,$(HANDOFF_CO
   $(foreach lib,$(call handoff_part_libs,$(call handoff_revision,$(1)),$(corner)),\
     $(call handoff_input,$(lib),$(handoff_parts_make_$(call handoff_revision,$(1)))))))
 
-# The stock flow of a pair's level at the three corners; a top reads the
-# partition views of its revision
+# The stock flow of a pair's level at the three corners, or at those in $(2);
+# a top reads the partition views of its revision
 handoff_sdc_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(notdir $(1))/config.mk WORK_HOME=$(CURDIR)/$(call handoff_sdc_work,$(1))/orfs \
   PDCP_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_SDC_THREADS) OPENROAD_EXE=$(PNR_TOOL) \
-  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" CORNERS="$(HANDOFF_CORNERS)" \
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" CORNERS="$(if $(2),$(2),$(HANDOFF_CORNERS))" \
   $(if $(filter %/pdcp_top,$(1)),\
     ADDITIONAL_LIBS='$(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),slow))' \
     SLOW_LIB_FILES='$$$$(WC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),slow))' \
@@ -270,9 +270,52 @@ endef
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(addprefix handoff-sdc-check/,$(HANDOFF_CHECK_PAIRS))
 
+# The hand-off SDCs at each corner in a session of its own, as sign-off
+# times them, against the project's SDC in the same kind of session. There
+# sdc.tcl picks the register nearest the mean at that corner alone, which
+# need not be the one that the hand-off SDC names. make handoff leaves this
+# comparison out, and it fails where a slack differs by more than 0.5 ps.
+define handoff_sdc_corners
+.PHONY: handoff-sdc-corners/$(1)
+handoff-sdc-corners/$(1): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
+	@rm -rf $(call handoff_sdc_work,$(1))/corners && mkdir -p $(call handoff_sdc_work,$(1))/corners
+	@echo "handoff: $(1) SDCs at one corner a session, logs in $(call handoff_sdc_work,$(1))/corners"
+	@status=0; folder=$(call handoff_sdc_work,$(1))/corners; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    { $(call handoff_sdc_flow,$(1),$$$$corner) RUN_LOG_NAME_STEM=write_$$$${mode}_$$$$corner HANDOFF_STEP=write \
+	        HANDOFF_SDC=$(CURDIR)/constraints/$(2)_$$$$mode.sdc HANDOFF_OUT=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$$corner.sdc \
+	        HANDOFF_SLACKS=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$${corner}_slacks.txt \
+	        HANDOFF_REVISION=$(call handoff_label,$(call handoff_revision,$(1))) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	        > $$$$folder/write_$$$${mode}_$$$$corner.log 2>&1; \
+	      $(call handoff_sdc_flow,$(1),$$$$corner) RUN_LOG_NAME_STEM=check_$$$${mode}_$$$$corner HANDOFF_STEP=check \
+	        HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(2)_$$$$mode.sdc \
+	        HANDOFF_SLACKS=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$${corner}_slacks.txt \
+	        > $$$$folder/check_$$$${mode}_$$$$corner.log 2>&1; } & \
+	  done; \
+	  wait; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "handoff: $(1) $$$$mode at $$$$corner alone, sign-off's sdc.tcl and then the hand-off SDC"; \
+	    grep -E '^handoff_sdc: .* budgets as' $$$$folder/write_$$$${mode}_$$$$corner.log; \
+	    grep -q '^handoff_sdc: write of .* done in .*, 0 failures$$$$' $$$$folder/write_$$$${mode}_$$$$corner.log \
+	      || { tail -n 5 $$$$folder/write_$$$${mode}_$$$$corner.log; echo "FAIL: no reference at $$$$corner"; status=1; }; \
+	    grep -E '^(FAIL|PASS: (worst|[0-9]))|^  ' $$$$folder/check_$$$${mode}_$$$$corner.log; \
+	    grep -q '^handoff_sdc: check of .* done in .*, 0 failures$$$$' $$$$folder/check_$$$${mode}_$$$$corner.log || status=1; \
+	  done; \
+	done; \
+	[ $$$$status -eq 0 ] && echo "handoff: PASS, $(1) SDCs at one corner a session" \
+	  || { echo "handoff: FAIL, $(1) SDCs at one corner a session"; exit 1; }
+endef
+
+.PHONY: handoff-sdc-corners
+handoff-sdc-corners: $(addprefix handoff-sdc-corners/,$(HANDOFF_CHECK_PAIRS))
+
 HANDOFF_ALL_PAIRS := reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery revb/pdcp_top
 $(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_level,$(pair),$(notdir $(pair)))))
-$(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_sdc,$(pair),$(notdir $(pair)))))
+$(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_sdc,$(pair),$(notdir $(pair)))) \
+  $(eval $(call handoff_sdc_corners,$(pair),$(notdir $(pair)))))
 $(foreach pair,$(filter-out %/pdcp_top,$(HANDOFF_ALL_PAIRS)),$(eval $(call handoff_partition,$(pair),$(notdir $(pair)))) \
   $(foreach view,$(foreach corner,$(HANDOFF_CORNERS),$(notdir $(pair))_$(corner).lib) $(notdir $(pair)).v $(notdir $(pair)).spef,\
     $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(pair)/$(view),$(handoff_views_$(pair))/$(view),$(handoff_make_$(pair))))))
