@@ -523,14 +523,25 @@ revision B's partition views.
 ``make handoff`` keeps a hand-off SDC only after a fresh timing session has
 read it alone, without a warning, and found the same worst setup and hold
 slack at each corner and the same worst slack at every port as the project's
-SDC on the same layout, within 0.5 ps. The document Tools describes this
-check under Hand-off SDCs.
+SDC on the same layout, with the three corners in one session, within 0.5 ps.
+The document Tools describes this check under Hand-off SDCs.
 
 The ports keep the project's driving cell (``BUFx2_ASAP7_75t_R``) and 5 fF
-load, so replace them with your chip's where these differ. Sign-off times each
-corner in a session of its own and picks the register nearest the mean at
-that corner alone, so its port slacks can differ from yours by about the
-offset in the comment.
+load, so replace them with your chip's where these differ.
+
+Sign-off times each corner in a session of its own, where the budgets count
+from the register nearest the mean at that corner alone. A port's slack
+depends on the clock path that the reference register shares with the port's
+own register, because the timer credits the common path back (clock
+reconvergence pessimism). Timed one corner a session at commit c367e4a, with
+another ``clk`` register than the hand-off SDC's at every level and corner,
+the hand-off SDCs gave the same worst setup and hold as the project's SDCs to
+within 0.51 ps, except in functional mode for the top's setup at the slow
+corner (2.99 ps more slack) and revision B's lane's setup at the typical
+corner (12.23 ps less). Single ports differed by up to 28.99 ps, on the top's
+``ing_b_ready`` at the slow corner, where the common path gave 79.69 ps of
+credit against sign-off's 55.11 ps. Keep that margin when you compare port
+slacks with sign-off's.
 
 Changes from revision A to revision B
 -------------------------------------

@@ -163,6 +163,13 @@ other views are committed under `handoff/`.
   mean arrival; the top's own sign-off keeps +19.1 ps.
 - Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
   ahead of its registers' mean; the lane no longer does.
+- The hand-off SDCs name one register for the budgets at all three corners,
+  and match the flow's timing with the three corners loaded. Timed one corner
+  a session, as sign-off does, they differ from the project's SDCs by up to
+  12.23 ps in worst setup and 28.99 ps at a port, because sign-off picks
+  another register at each corner (`make handoff-sdc-corners` fails; the
+  integration guide, section Hand-off constraints). One file a corner would
+  match sign-off.
 - The sign-off IR analysis draws each partition's current at the middle of
   its M6 pins. The top meets 1.5% because a pair of M7 straps runs over each
   partition's centre line, which the floorplan provides by spacing the
