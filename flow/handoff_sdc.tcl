@@ -47,31 +47,34 @@ foreach name [list HANDOFF_SDC CORNERS {*}$needed] {
     abandon "$name is not set"
   }
 }
+
+# Sign-off loads one corner a session, and at_mean_arrival picks its
+# register from that corner's clock tree alone, so take one corner only
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  abandon "CORNERS names [llength $corner] corners, and a hand-off SDC is written and read at one"
+}
 set sdc [required $::env(HANDOFF_SDC)]
 set design $::env(DESIGN_NAME)
-set mode [lindex [split [file rootname [file tail $sdc]] _] end]
-puts "handoff_sdc: $step, $design in $mode mode, constraints [relative $sdc]"
+set mode [expr {[string match *_shift* [file tail $sdc]] ? "shift" : "func"}]
+puts "handoff_sdc: $step, $design in $mode mode at the $corner corner, constraints [relative $sdc]"
 
-# Load the routed level with its extraction at every corner, or the
-# hand-off netlist alone, as an integrator reads it
+# Load the routed level with its extraction, or the hand-off netlist alone,
+# as an integrator reads it
 if {$step eq "netlist"} {
   read_verilog [required $::env(HANDOFF_NETLIST)]
   link_design $design
 } else {
   read_db [required $::env(HANDOFF_ODB)]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [required $::env(HANDOFF_SPEF)]
-  }
+  read_spef -corner $corner [required $::env(HANDOFF_SPEF)]
 }
 
-# Worst setup and hold at each corner, overall and on the paths of each port.
-# A clock's own port starts no data path and is left out.
-proc slacks {} {
+# Worst setup and hold, overall and on the paths of each port. A clock's own
+# port starts no data path and is left out.
+proc slacks {corner} {
   set found {}
-  foreach corner $::env(CORNERS) {
-    dict set found [list worst - $corner setup] [sta::worst_slack -max -corner $corner]
-    dict set found [list worst - $corner hold] [sta::worst_slack -min -corner $corner]
-  }
+  dict set found [list worst - $corner setup] [sta::worst_slack -max -corner $corner]
+  dict set found [list worst - $corner hold] [sta::worst_slack -min -corner $corner]
   set sources {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -82,13 +85,11 @@ proc slacks {} {
     foreach port $ports {
       set name [get_full_name $port]
       if {$name in $sources} continue
-      foreach corner $::env(CORNERS) {
-        foreach {side check} {max setup min hold} {
-          set ends [find_timing_paths $option $port -path_delay $side -scenes $corner \
-            -sort_by_slack -group_path_count 1]
-          if {[llength $ends]} {
-            dict set found [list port $name $corner $check] [get_property [lindex $ends 0] slack]
-          }
+      foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths $option $port -path_delay $side -scenes $corner \
+          -sort_by_slack -group_path_count 1]
+        if {[llength $ends]} {
+          dict set found [list port $name $corner $check] [get_property [lindex $ends 0] slack]
         }
       }
     }
@@ -109,6 +110,12 @@ proc read_alone {sdc} {
   set reaching [lsort -unique $reaching]
   verdict [expr {![llength $reaching]}] \
     "no source line and no call of sign-off's sdc.tcl in the SDC ([llength $reaching] found) [join [lrange $reaching 0 2] {, }]"
+
+  # Refuse another corner's file, whose reference pin is that corner's
+  set title [lindex [split $text \n] 0]
+  verdict [string match "*, hand-off of revision ? at the $::corner corner" $title] \
+    "the SDC's title names the $::corner corner: $title"
+
   puts "handoff_sdc: reading [relative $sdc]"
   set ok [expr {![catch {uplevel #0 [list source $sdc]} message]}]
   puts "handoff_sdc: read [relative $sdc]"
@@ -139,19 +146,17 @@ if {$step eq "write"} {
   puts "handoff_sdc: [dict size $returned] clocks with port budgets: [dict keys $returned]"
 
   # Keep the reference slacks for the check
-  set reference [slacks]
+  set reference [slacks $corner]
   set handle [open $::env(HANDOFF_SLACKS) w]
   dict for {key slack} $reference {
     puts $handle "$key $slack"
   }
   close $handle
-  foreach corner $::env(CORNERS) {
-    puts [format "handoff_sdc: reference at %s: setup %.2f ps, hold %.2f ps" $corner \
-      [dict get $reference [list worst - $corner setup]] [dict get $reference [list worst - $corner hold]]]
-  }
+  puts [format "handoff_sdc: reference at %s: setup %.2f ps, hold %.2f ps" $corner \
+    [dict get $reference [list worst - $corner setup]] [dict get $reference [list worst - $corner hold]]]
 
   # Spell out each clock's words, with the reference register's offset from
-  # the mean clock arrival at every corner
+  # the mean clock arrival
   set words {}
   set notes {}
   dict for {clock result} $returned {
@@ -164,21 +169,14 @@ if {$step eq "write"} {
         if {[llength $found] != 1 || [get_full_name $found] ne $name} {
           abandon "reference pin $name of $clock does not find itself by name"
         }
-        set offsets {}
-        foreach corner $::env(CORNERS) {
-          with_output_to_variable text [list report_arrival -scene $corner -digits 4 $value]
-          if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-            abandon "no rising arrival of $clock at $name at $corner"
-          }
-          set offset [expr {round(100 * (($early + $late) / 2.0 - [mean_clock_arrival $clock $corner])) / 100.0}]
-          lappend offsets [format "%+.2f ps (%s)" $offset $corner]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $value]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+          abandon "no rising arrival of $clock at $name at $corner"
         }
-        set listed [lindex $offsets end]
-        if {[llength $offsets] > 1} {
-          set listed "[join [lrange $offsets 0 end-1] {, }] and $listed"
-        }
+        set offset [expr {round(100 * (($early + $late) / 2.0 - [mean_clock_arrival $clock $corner])) / 100.0}]
         set note "# Budgets of $clock count from the clock pin below, which is off the mean\n"
-        append note "# clock arrival by $listed\n"
+        append note [format "# clock arrival at the %s corner by %+.2f ps\n" $corner $offset]
+        puts [format "handoff_sdc: %s reference pin %+.2f ps off the mean at %s" $clock $offset $corner]
         append spelled " -reference_pin \[get_pins {$name}\]"
       } else {
         append spelled " $option $value"
@@ -199,11 +197,13 @@ if {$step eq "write"} {
   }
   set revision $::env(HANDOFF_REVISION)
   set commit $::env(HANDOFF_COMMIT)
-  set text "$title, hand-off of revision $revision\n"
+  set text "$title, hand-off of revision $revision at the $corner corner\n"
   append text "# Generated by flow/handoff_sdc.tcl in make handoff at commit $commit from\n"
   append text "# [relative $sdc], with the port budgets of the routed run\n"
   append text "# [relative $::env(HANDOFF_ODB)] and its extraction\n"
   append text "# [relative $::env(HANDOFF_SPEF)]\n"
+  append text "# Read this file for timing at the $corner corner only. Each corner has a file of\n"
+  append text "# its own, because the register nearest the mean clock arrival differs by corner.\n"
   set replaced 0
   foreach line [lrange $lines 1 end] {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
@@ -248,38 +248,36 @@ if {$step eq "write"} {
     dict set reference [lrange $line 0 3] [lindex $line 4]
   }
   close $handle
-  if {![dict size $reference]} {
-    abandon "no reference slacks in $::env(HANDOFF_SLACKS)"
+  if {![dict exists $reference [list worst - $corner setup]]} {
+    abandon "no reference slacks at the $corner corner in [relative $::env(HANDOFF_SLACKS)]"
   }
   set found {}
   if {$ok} {
-    set found [slacks]
+    set found [slacks $corner]
   }
   set tolerance 0.5
 
   set rows {}
   set misses {}
-  foreach corner $::env(CORNERS) {
-    foreach check {setup hold} {
-      set key [list worst - $corner $check]
-      set project [dict get $reference $key]
-      if {![dict exists $found $key]} {
-        lappend rows [format "  %-8s %-6s %10.2f %10s %10s" $corner $check $project - -]
-        lappend misses "$check at $corner none"
-        continue
-      }
-      set difference [expr {[dict get $found $key] - $project}]
-      lappend rows [format "  %-8s %-6s %10.2f %10.2f %10.2f" $corner $check $project [dict get $found $key] $difference]
-      if {abs($difference) > $tolerance} {
-        lappend misses [format "%s at %s %+.2f ps" $check $corner $difference]
-      }
+  foreach check {setup hold} {
+    set key [list worst - $corner $check]
+    set project [dict get $reference $key]
+    if {![dict exists $found $key]} {
+      lappend rows [format "  %-8s %-6s %10.2f %10s %10s" $corner $check $project - -]
+      lappend misses "$check none"
+      continue
+    }
+    set difference [expr {[dict get $found $key] - $project}]
+    lappend rows [format "  %-8s %-6s %10.2f %10.2f %10.2f" $corner $check $project [dict get $found $key] $difference]
+    if {abs($difference) > $tolerance} {
+      lappend misses [format "%s %+.2f ps" $check $difference]
     }
   }
   puts "handoff_sdc: worst slack of $design in $mode mode, ps"
   puts [format "  %-8s %-6s %10s %10s %10s" corner check project hand-off difference]
   puts [join $rows \n]
   verdict [expr {![llength $misses]}] [format "worst setup and hold within %.1f ps of the project SDC's at %s%s" \
-    $tolerance [join $::env(CORNERS) {, }] [expr {[llength $misses] ? ", off: [join $misses {, }]" : ""}]]
+    $tolerance $corner [expr {[llength $misses] ? ", off: [join $misses {, }]" : ""}]]
 
   # Every port's worst slack, so that a changed budget shows where the
   # worst path of the level runs elsewhere
@@ -309,7 +307,7 @@ if {$step eq "write"} {
     $compared $tolerance $largest [llength $misses] [join [lrange $misses 0 4] {, }]]
 }
 
-puts "handoff_sdc: $step of $design in $mode mode done in [expr {[clock seconds] - $started}] s, $failures failures"
+puts "handoff_sdc: $step of $design in $mode mode at $corner done in [expr {[clock seconds] - $started}] s, $failures failures"
 if {$failures} {
   exit 1
 }
