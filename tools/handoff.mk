@@ -5,13 +5,15 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_PAIRS ?= reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery revb/pdcp_top
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 
 .PHONY: handoff handoff-record
 
 # Views of one level, and those small enough to commit under handoff/
 handoff_names = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc $(1)_pins.txt
+  $(1).v $(1).spef $(call handoff_sdc_files,$(1)) $(1)_pins.txt
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 handoff_small = $(1).lef $(1)_pins.txt
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_names,$(notdir $(1))))
 handoff_committed = $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_small,$(notdir $(1))))
@@ -153,19 +155,20 @@ $(HANDOFF_DIR)/$(1)/pdcp_top.spef: $(call handoff_input,$(HANDOFF_TOP_SPEF),rout
 	@echo "handoff: $$@"
 endef
 
-# Stand-alone SDC of each mode. A laypnr session in the flow reads the
-# project's SDC on the routed layout at the three corners, records the words
-# that at_mean_arrival of the sign-off command's sdc.tcl returns, and writes
-# them out in place of its calls. A second, fresh session reads the written
-# SDC alone and must give the same worst setup and hold at each corner, and
-# the same worst slack at each port, within 0.5 ps. The modes run side by
-# side, two threads each. HANDOFF_SDC_CHECK_DIR points make
-# handoff-sdc-check at other copies of the SDCs, checked against the last
-# reference slacks. The check was seen to fail on copies of the lane's
-# functional SDC with the at_mean_arrival call left in, with the data
-# outputs' budget raised by 10 ps, and without set_propagated_clock.
-HANDOFF_MODES := func shift
-HANDOFF_SDC_THREADS := 2
+# Stand-alone SDCs, one for each mode and corner, since sign-off times every
+# mode and corner in a laypnr session of its own and sdc.tcl picks the
+# register for the port budgets from that corner's clock tree alone. A
+# session in the flow loads the routed layout at one corner, reads the
+# project's SDC, records the words that at_mean_arrival returns and writes
+# them out in place of its calls. A fresh session at the same corner reads
+# the written SDC alone and must give the same worst setup and hold, and the
+# same worst slack at each port, within 0.5 ps. A third session reads it on
+# the pair's hand-off netlist, as an integrator would. The six chains of a
+# pair run HANDOFF_SDC_JOBS at a time, one thread each. HANDOFF_SDC_CHECK_DIR
+# points make handoff-sdc-check at other copies of the SDCs, checked against
+# the last reference slacks.
+HANDOFF_SDC_THREADS := 1
+HANDOFF_SDC_JOBS := 4
 HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_PAIRS ?= $(HANDOFF_PAIRS)
 handoff_odb = $(if $(filter %/pdcp_top,$(1)),$(HANDOFF_TOP_ODB),$(handoff_def_$(1):.def=.odb))
@@ -175,12 +178,12 @@ handoff_sdc_parts = $(if $(filter %/pdcp_top,$(1)),$(foreach corner,$(HANDOFF_CO
   $(foreach lib,$(call handoff_part_libs,$(call handoff_revision,$(1)),$(corner)),\
     $(call handoff_input,$(lib),$(handoff_parts_make_$(call handoff_revision,$(1)))))))
 
-# The stock flow of a pair's level at the three corners, or at those in $(2);
-# a top reads the partition views of its revision
+# The stock flow of a pair's level at the corner in the shell variable
+# corner; a top reads the partition views of its revision
 handoff_sdc_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(notdir $(1))/config.mk WORK_HOME=$(CURDIR)/$(call handoff_sdc_work,$(1))/orfs \
   PDCP_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_SDC_THREADS) OPENROAD_EXE=$(PNR_TOOL) \
-  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" CORNERS="$(if $(2),$(2),$(HANDOFF_CORNERS))" \
+  ASAP7_USE_VT="$(PNR_VTS)" DONT_USE_CELLS="$(PNR_DONT_USE)" CORNERS=$$$$corner \
   $(if $(filter %/pdcp_top,$(1)),\
     ADDITIONAL_LIBS='$(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),slow))' \
     SLOW_LIB_FILES='$$$$(WC_NLDM_LIB_FILES) $(addprefix $(CURDIR)/,$(call handoff_part_libs,$(call handoff_revision,$(1)),slow))' \
@@ -190,132 +193,105 @@ handoff_sdc_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   HANDOFF_ODB=$(CURDIR)/$(call handoff_odb,$(1)) HANDOFF_SPEF=$(CURDIR)/$(call handoff_spef,$(1)) \
   run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl
 
-# Check the SDCs of a pair in folder $(3) against the reference slacks, both
-# modes side by side, with the logs in folder $(4). Sessions of the netlist
-# step then read each SDC on the pair's hand-off netlist alone, as an
-# integrator would. Besides its own verdicts, a session fails on a warning or
-# error of the timer while it reads the SDC, and on a log without its closing
-# line. The shell variable status holds the verdict.
-handoff_sdc_check = status=0; \
-  for mode in $(HANDOFF_MODES); do \
-    $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=check_$$$$mode HANDOFF_STEP=check \
-      HANDOFF_SDC=$(abspath $(3))/$(2)_$$$$mode.sdc \
-      HANDOFF_SLACKS=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$${mode}_slacks.txt \
-      > $(4)/check_$(2)_$$$$mode.log 2>&1 & \
-  done; \
-  wait; \
-  for mode in $(HANDOFF_MODES); do \
-    $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=netlist_$$$$mode HANDOFF_STEP=netlist \
-      HANDOFF_SDC=$(abspath $(3))/$(2)_$$$$mode.sdc HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(2).v \
-      > $(4)/netlist_$(2)_$$$$mode.log 2>&1 & \
-  done; \
-  wait; \
-  for step in check netlist; do \
+# Run command $(1) once for every mode and corner, in the shell variables
+# mode and corner, at most HANDOFF_SDC_JOBS at a time
+handoff_sdc_each = running=0; \
+  for corner in $(HANDOFF_CORNERS); do \
     for mode in $(HANDOFF_MODES); do \
-      log=$(4)/$$$${step}_$(2)_$$$$mode.log; \
-      echo "handoff: $$$$step of $(3)/$(2)_$$$$mode.sdc, log in $$$$log"; \
-      grep -E '^(PASS|FAIL|handoff_sdc: worst)|^  ' $$$$log; \
-      if awk '/^handoff_sdc: reading /,/^handoff_sdc: read /' $$$$log | grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\]'; then \
-        echo "FAIL: the timer warned as above while it read the SDC"; status=1; \
-      fi; \
-      grep -q '^handoff_sdc: read ' $$$$log || { echo "FAIL: $$$$log does not show the SDC read"; status=1; }; \
-      if ! grep -q "^handoff_sdc: $$$$step of .* done in " $$$$log; then \
-        tail -n 5 $$$$log; echo "FAIL: $$$$log has no closing line"; status=1; \
-      elif ! grep -q "^handoff_sdc: $$$$step of .* done in .*, 0 failures$$$$" $$$$log; then \
-        echo "FAIL: $(1) $$$$mode SDC $$$$step"; status=1; \
-      fi; \
+      if [ $$$$running -ge $(HANDOFF_SDC_JOBS) ]; then wait -n; running=$$$$(( running - 1 )); fi; \
+      { $(1); } & running=$$$$(( running + 1 )); \
+    done; \
+  done; \
+  wait
+
+# Check and netlist sessions of one SDC of pair $(1) in folder $(3), with
+# the logs in folder $(4)
+handoff_sdc_test = \
+  $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=check_$$$${mode}_$$$$corner HANDOFF_STEP=check \
+    HANDOFF_SDC=$(abspath $(3))/$(2)_$$$${mode}_$$$$corner.sdc \
+    HANDOFF_SLACKS=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$${mode}_$$$${corner}_slacks.txt \
+    > $(4)/check_$(2)_$$$${mode}_$$$$corner.log 2>&1; \
+  $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=netlist_$$$${mode}_$$$$corner HANDOFF_STEP=netlist \
+    HANDOFF_SDC=$(abspath $(3))/$(2)_$$$${mode}_$$$$corner.sdc HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(2).v \
+    > $(4)/netlist_$(2)_$$$${mode}_$$$$corner.log 2>&1
+
+# Verdicts of the check and netlist sessions above. Besides its own
+# verdicts, a session fails on a warning or error of the timer while it
+# reads the SDC, and on a log without its closing line. The shell variable
+# status holds the verdict.
+handoff_sdc_verdict = \
+  for corner in $(HANDOFF_CORNERS); do \
+    for mode in $(HANDOFF_MODES); do \
+      for step in check netlist; do \
+        log=$(4)/$$$${step}_$(2)_$$$${mode}_$$$$corner.log; \
+        echo "handoff: $$$$step of $(3)/$(2)_$$$${mode}_$$$$corner.sdc at $$$$corner, log in $$$$log"; \
+        grep -E '^(PASS|FAIL|handoff_sdc: worst)|^  ' $$$$log; \
+        if awk '/^handoff_sdc: reading /,/^handoff_sdc: read /' $$$$log | grep -E '\[(WARNING|ERROR) (STA|ORD)-[0-9]+\]'; then \
+          echo "FAIL: the timer warned as above while it read the SDC"; status=1; \
+        fi; \
+        grep -q '^handoff_sdc: read ' $$$$log || { echo "FAIL: $$$$log does not show the SDC read"; status=1; }; \
+        if ! grep -q "^handoff_sdc: $$$$step of .* at $$$$corner done in " $$$$log; then \
+          tail -n 5 $$$$log; echo "FAIL: $$$$log has no closing line"; status=1; \
+        elif ! grep -q "^handoff_sdc: $$$$step of .* done in .*, 0 failures$$$$" $$$$log; then \
+          echo "FAIL: $(1) $$$$mode SDC at $$$$corner, $$$$step"; status=1; \
+        fi; \
+      done; \
     done; \
   done
 
+# Write each SDC with its reference slacks, then check it. A chain whose
+# write fails leaves no check logs, which the verdicts count as failures.
 define handoff_sdc
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc) &: \
+$(foreach file,$(call handoff_sdc_files,$(2)),$(HANDOFF_DIR)/$(1)/$(file)) &: \
     $(foreach mode,$(HANDOFF_MODES),constraints/$(2)_$(mode).sdc) flow/handoff_sdc.tcl \
     $(call handoff_input,$(call handoff_odb,$(1)),$(handoff_make_$(1))) \
     $(call handoff_input,$(call handoff_spef,$(1)),$(handoff_make_$(1))) $(call handoff_sdc_parts,$(1)) \
     $(HANDOFF_DIR)/$(1)/$(2).v
 	@rm -rf $(call handoff_sdc_work,$(1)) && mkdir -p $(call handoff_sdc_work,$(1)) $(HANDOFF_DIR)/$(1)
-	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
-	@echo "handoff: $(1) SDCs from the routed layout, logs in $(call handoff_sdc_work,$(1))"
-	@start=$$$$(date +%s); status=0; \
-	for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=write_$$$$mode HANDOFF_STEP=write \
-	    HANDOFF_SDC=$(CURDIR)/constraints/$(2)_$$$$mode.sdc HANDOFF_OUT=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$$mode.sdc \
-	    HANDOFF_SLACKS=$(CURDIR)/$(call handoff_sdc_work,$(1))/$(2)_$$$${mode}_slacks.txt \
+	@rm -f $(foreach file,$(call handoff_sdc_files,$(2)),$(HANDOFF_DIR)/$(1)/$(file)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
+	@echo "handoff: $(1) SDCs at each corner from the routed layout, logs in $(call handoff_sdc_work,$(1))"
+	@start=$$$$(date +%s); status=0; folder=$(call handoff_sdc_work,$(1)); \
+	$(call handoff_sdc_each,\
+	  $(call handoff_sdc_flow,$(1)) RUN_LOG_NAME_STEM=write_$$$${mode}_$$$$corner HANDOFF_STEP=write \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$(2)_$$$$mode.sdc \
+	    HANDOFF_OUT=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$$corner.sdc \
+	    HANDOFF_SLACKS=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$${corner}_slacks.txt \
 	    HANDOFF_REVISION=$(call handoff_label,$(call handoff_revision,$(1))) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
-	    > $(call handoff_sdc_work,$(1))/write_$$$$mode.log 2>&1 & \
+	    > $$$$folder/write_$(2)_$$$${mode}_$$$$corner.log 2>&1 \
+	  && { $(call handoff_sdc_test,$(1),$(2),$(call handoff_sdc_work,$(1)),$(call handoff_sdc_work,$(1))); }); \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$$$$folder/write_$(2)_$$$${mode}_$$$$corner.log; \
+	    echo "handoff: write of $(1) $$$$mode SDC at $$$$corner, log in $$$$log"; \
+	    grep -E '^(FAIL|handoff_sdc: (reference|.* budgets as|.* off the mean))' $$$$log; \
+	    grep -q '^handoff_sdc: write of .* done in .*, 0 failures$$$$' $$$$log \
+	      || { tail -n 10 $$$$log; echo "FAIL: $(1) $$$$mode SDC at $$$$corner not written"; status=1; }; \
+	  done; \
 	done; \
-	wait; \
-	for mode in $(HANDOFF_MODES); do \
-	  log=$(call handoff_sdc_work,$(1))/write_$$$$mode.log; \
-	  grep -E '^(FAIL|handoff_sdc: (reference|.* budgets as))' $$$$log; \
-	  grep -q '^handoff_sdc: write of .* done in .*, 0 failures$$$$' $$$$log \
-	    || { tail -n 10 $$$$log; echo "handoff: $(1) $$$$mode SDC not written"; status=1; }; \
-	done; \
-	[ $$$$status -eq 0 ] || exit 1; \
-	$(call handoff_sdc_check,$(1),$(2),$(call handoff_sdc_work,$(1)),$(call handoff_sdc_work,$(1))); \
+	$(call handoff_sdc_verdict,$(1),$(2),$(call handoff_sdc_work,$(1)),$(call handoff_sdc_work,$(1))); \
 	[ $$$$status -eq 0 ] || { echo "handoff: $(1) SDCs fail their check"; exit 1; }; \
-	for mode in $(HANDOFF_MODES); do \
-	  cp $(call handoff_sdc_work,$(1))/$(2)_$$$$mode.sdc $(HANDOFF_DIR)/$(1)/ && echo "handoff: $(HANDOFF_DIR)/$(1)/$(2)_$$$$mode.sdc"; \
+	for file in $(call handoff_sdc_files,$(2)); do \
+	  cp $$$$folder/$$$$file $(HANDOFF_DIR)/$(1)/ && echo "handoff: $(HANDOFF_DIR)/$(1)/$$$$file"; \
 	done; \
 	echo "handoff: $(1) SDCs written and checked in $$$$(( $$$$(date +%s) - start )) s"
 
 .PHONY: handoff-sdc-check/$(1)
 handoff-sdc-check/$(1):
 	@mkdir -p $(call handoff_sdc_work,$(1))/recheck
-	@$(call handoff_sdc_check,$(1),$(2),$(HANDOFF_SDC_CHECK_DIR)/$(1),$(call handoff_sdc_work,$(1))/recheck); \
-	[ $$$$status -eq 0 ] && echo "handoff: PASS, SDCs of $(1) in $(HANDOFF_SDC_CHECK_DIR)" \
+	@start=$$$$(date +%s); status=0; \
+	$(call handoff_sdc_each,$(call handoff_sdc_test,$(1),$(2),$(HANDOFF_SDC_CHECK_DIR)/$(1),$(call handoff_sdc_work,$(1))/recheck)); \
+	$(call handoff_sdc_verdict,$(1),$(2),$(HANDOFF_SDC_CHECK_DIR)/$(1),$(call handoff_sdc_work,$(1))/recheck); \
+	[ $$$$status -eq 0 ] && echo "handoff: PASS, SDCs of $(1) in $(HANDOFF_SDC_CHECK_DIR) in $$$$(( $$$$(date +%s) - start )) s" \
 	  || { echo "handoff: FAIL, SDCs of $(1) in $(HANDOFF_SDC_CHECK_DIR)"; exit 1; }
 endef
 
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(addprefix handoff-sdc-check/,$(HANDOFF_CHECK_PAIRS))
 
-# The hand-off SDCs at each corner in a session of its own, as sign-off
-# times them, against the project's SDC in the same kind of session. There
-# sdc.tcl picks the register nearest the mean at that corner alone, which
-# need not be the one that the hand-off SDC names. make handoff leaves this
-# comparison out, and it fails where a slack differs by more than 0.5 ps.
-define handoff_sdc_corners
-.PHONY: handoff-sdc-corners/$(1)
-handoff-sdc-corners/$(1): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
-	@rm -rf $(call handoff_sdc_work,$(1))/corners && mkdir -p $(call handoff_sdc_work,$(1))/corners
-	@echo "handoff: $(1) SDCs at one corner a session, logs in $(call handoff_sdc_work,$(1))/corners"
-	@status=0; folder=$(call handoff_sdc_work,$(1))/corners; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    { $(call handoff_sdc_flow,$(1),$$$$corner) RUN_LOG_NAME_STEM=write_$$$${mode}_$$$$corner HANDOFF_STEP=write \
-	        HANDOFF_SDC=$(CURDIR)/constraints/$(2)_$$$$mode.sdc HANDOFF_OUT=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$$corner.sdc \
-	        HANDOFF_SLACKS=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$${corner}_slacks.txt \
-	        HANDOFF_REVISION=$(call handoff_label,$(call handoff_revision,$(1))) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
-	        > $$$$folder/write_$$$${mode}_$$$$corner.log 2>&1; \
-	      $(call handoff_sdc_flow,$(1),$$$$corner) RUN_LOG_NAME_STEM=check_$$$${mode}_$$$$corner HANDOFF_STEP=check \
-	        HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/$(1)/$(2)_$$$$mode.sdc \
-	        HANDOFF_SLACKS=$(CURDIR)/$$$$folder/$(2)_$$$${mode}_$$$${corner}_slacks.txt \
-	        > $$$$folder/check_$$$${mode}_$$$$corner.log 2>&1; } & \
-	  done; \
-	  wait; \
-	done; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    echo "handoff: $(1) $$$$mode at $$$$corner alone, sign-off's sdc.tcl and then the hand-off SDC"; \
-	    grep -E '^handoff_sdc: .* budgets as' $$$$folder/write_$$$${mode}_$$$$corner.log; \
-	    grep -q '^handoff_sdc: write of .* done in .*, 0 failures$$$$' $$$$folder/write_$$$${mode}_$$$$corner.log \
-	      || { tail -n 5 $$$$folder/write_$$$${mode}_$$$$corner.log; echo "FAIL: no reference at $$$$corner"; status=1; }; \
-	    grep -E '^(FAIL|PASS: (worst|[0-9]))|^  ' $$$$folder/check_$$$${mode}_$$$$corner.log; \
-	    grep -q '^handoff_sdc: check of .* done in .*, 0 failures$$$$' $$$$folder/check_$$$${mode}_$$$$corner.log || status=1; \
-	  done; \
-	done; \
-	[ $$$$status -eq 0 ] && echo "handoff: PASS, $(1) SDCs at one corner a session" \
-	  || { echo "handoff: FAIL, $(1) SDCs at one corner a session"; exit 1; }
-endef
-
-.PHONY: handoff-sdc-corners
-handoff-sdc-corners: $(addprefix handoff-sdc-corners/,$(HANDOFF_CHECK_PAIRS))
-
 HANDOFF_ALL_PAIRS := reva/pdcp_lane reva/pdcp_delivery reva/pdcp_top revb/pdcp_lane revb/pdcp_delivery revb/pdcp_top
 $(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_level,$(pair),$(notdir $(pair)))))
-$(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_sdc,$(pair),$(notdir $(pair)))) \
-  $(eval $(call handoff_sdc_corners,$(pair),$(notdir $(pair)))))
+$(foreach pair,$(HANDOFF_ALL_PAIRS),$(eval $(call handoff_sdc,$(pair),$(notdir $(pair)))))
 $(foreach pair,$(filter-out %/pdcp_top,$(HANDOFF_ALL_PAIRS)),$(eval $(call handoff_partition,$(pair),$(notdir $(pair)))) \
   $(foreach view,$(foreach corner,$(HANDOFF_CORNERS),$(notdir $(pair))_$(corner).lib) $(notdir $(pair)).v $(notdir $(pair)).spef,\
     $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(pair)/$(view),$(handoff_views_$(pair))/$(view),$(handoff_make_$(pair))))))
