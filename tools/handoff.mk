@@ -166,7 +166,10 @@ endef
 # the pair's hand-off netlist, as an integrator would. The six chains of a
 # pair run HANDOFF_SDC_JOBS at a time, one thread each. HANDOFF_SDC_CHECK_DIR
 # points make handoff-sdc-check at other copies of the SDCs, checked against
-# the last reference slacks.
+# the last reference slacks. The check was seen to fail on copies of the
+# lane's SDCs with the at_mean_arrival call left in, a budget raised by
+# 10 ps, set_propagated_clock taken out, a misspelt port, and the typical
+# file in place of the slow one.
 HANDOFF_SDC_THREADS := 1
 HANDOFF_SDC_JOBS := 4
 HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_DIR)
