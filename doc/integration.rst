@@ -479,8 +479,8 @@ Hand-off set
 ``make handoff`` writes the hand-off set of each revision and each level into
 ``build/handoff/<revision>/<level>/``. For each it writes the GDS, the LEF,
 the Liberty views at the slow, typical and fast corners, the netlist, the SPEF,
-a stand-alone SDC of each mode and the as-built pin order, which it reads from
-the routed layout. The LEFs and pin orders are committed under ``handoff/``,
+a stand-alone SDC of each mode and corner and the as-built pin order, which it
+reads from the routed layout. The LEFs and pin orders are committed under ``handoff/``,
 each level's sign-off run checks them against the rebuilt ones, and
 ``handoff/checksums.txt`` lists the size and SHA-256 of every other view. You
 take the pin order of the top from there rather than from the tables of this
@@ -492,56 +492,75 @@ Hand-off constraints
 --------------------
 
 Read the SDCs in ``build/handoff/<revision>/<level>/`` when you time a routed
-level in your own flow, with the netlist and SPEF from the same folder. The
-SDCs in ``constraints/`` are the project's own, for its layout flow and
-sign-off on this machine. They take every port budget from the mean clock
-arrival at the level's registers, which a procedure of the sign-off command
-measures while the SDC is read, so they can't be read elsewhere.
+level in your own flow, with the netlist and SPEF from the same folder. There
+is one SDC for each mode and corner, ``<level>_<mode>_<corner>.sdc``, and
+you read the one of the corner that your session loads. The SDCs in
+``constraints/`` are the project's own, for its layout flow and sign-off on
+this machine. They take every port budget from the mean clock arrival at the
+level's registers, which a procedure of the sign-off command measures while
+the SDC is read, so they can't be read elsewhere.
 
 .. list-table:: Which SDC to read
    :header-rows: 1
 
    * - Task
      - SDC
-   * - Timing a routed level, or its hand-off netlist, in your chip's flow
-     - ``build/handoff/<revision>/<level>/<level>_func.sdc`` and
-       ``<level>_shift.sdc``
+   * - Timing a routed level, or its hand-off netlist, at the slow corner
+       (SS) in your chip's flow
+     - ``build/handoff/<revision>/<level>/<level>_func_slow.sdc`` and
+       ``<level>_shift_slow.sdc``
+   * - The same at the typical corner (TT)
+     - ``<level>_func_typical.sdc`` and ``<level>_shift_typical.sdc``
+   * - The same at the fast corner (FF)
+     - ``<level>_func_fast.sdc`` and ``<level>_shift_fast.sdc``
    * - Rebuilding the layout or signing it off with this project
      - ``constraints/<level>_func.sdc`` and ``<level>_shift.sdc``
 
 A hand-off SDC is the project's SDC of that mode with the budgets fixed on the
-routed layout. Each clock's budgets count from the clock pin of one register,
-the one whose clock arrives nearest the mean of all registers at the slow,
-typical and fast corners together. A comment above it gives that pin's offset
-from the mean at each corner, and at commit 4dafd61 no offset was larger than
-1.31 ps (the top at the fast corner). The SDC also sets every clock as
-propagated, because the budgets assume the clock tree as routed. Its header
-names the commit, the routed database and the extraction that it was written
-from. Revision B's top SDC is written on revision A's routed top with
-revision B's partition views.
+routed layout at one corner. Each clock's budgets count from the clock pin of
+one register, the one whose clock arrives nearest the mean of all registers
+at that corner. Every corner's clock tree has its own delays and so its own
+mean, so the reference pin differs from corner to corner. At the revision A
+lane it is ``u_context.ctx_ooo[6]$_SDFFE_PP0P_/CLK`` at the slow corner,
+``u_context.ctx_rp[416]$_SDFFE_PP0P_/CLK`` at the typical corner and
+``u_context.ctx_deliv[363]$_SDFFE_PP0P_/CLK`` at the fast corner. The title
+line names the corner, and a comment above the reference pin gives its offset
+from the mean, which at commit f0ae73d was never more than 0.02 ps. The SDC
+also sets every clock as propagated, because the budgets assume the clock
+tree as routed. Its header names the commit, the routed database and the
+extraction that it was written from. Revision B's top SDCs are written on
+revision A's routed top with revision B's partition views.
 
-``make handoff`` keeps a hand-off SDC only after a fresh timing session has
-read it alone, without a warning, and found the same worst setup and hold
-slack at each corner and the same worst slack at every port as the project's
-SDC on the same layout, with the three corners in one session, within 0.5 ps.
-The document Tools describes this check under Hand-off SDCs.
+Note that a file read at another corner than its own can keep the worst
+slacks and still move single port slacks. A port's slack depends on the clock
+path that the reference register shares with the port's own register,
+because the timer credits the common path back (clock reconvergence
+pessimism). Read at the slow corner, the lane's typical file gave the same
+worst setup and hold as the slow file but port slacks up to 25.06 ps apart.
+
+``make handoff`` writes each hand-off SDC in a timing session with only its
+corner loaded, as sign-off times each mode and corner, on the routed layout
+and the layout flow's final extraction. It keeps the SDC only after a fresh
+session at the same corner has read it alone, without a warning, and found
+the same worst setup and hold slack and the same worst slack at every port as
+the project's SDC in such a session on the same layout, within 0.5 ps. At
+commit f0ae73d every one of them agreed to 0.00 ps. The document Tools
+describes this check under Hand-off SDCs.
+
+Sign-off extracts the layout again, and its extraction moves the mean and so
+the register nearest it. In a sign-off timing run of revision A's lane at
+commit f0ae73d the budgets counted from other registers than the hand-off
+SDCs' at all three corners, and its worst setup at the slow corner was
+42.09 ps against 29.91 ps on the flow's extraction. Timed on sign-off's
+extraction with the flow's libraries, one corner a session, the hand-off
+functional SDCs gave the same worst setup and hold as the project's SDC to
+within 0.36 ps (the typical corner), but single ports differed by up to
+25.23 ps (the slow corner). Keep that margin when you compare port slacks
+with sign-off's. The other levels and the shift mode were not measured on
+sign-off's extraction.
 
 The ports keep the project's driving cell (``BUFx2_ASAP7_75t_R``) and 5 fF
 load, so replace them with your chip's where these differ.
-
-Sign-off times each corner in a session of its own, where the budgets count
-from the register nearest the mean at that corner alone. A port's slack
-depends on the clock path that the reference register shares with the port's
-own register, because the timer credits the common path back (clock
-reconvergence pessimism). Timed one corner a session at commit c367e4a, with
-another ``clk`` register than the hand-off SDC's at every level and corner,
-the hand-off SDCs gave the same worst setup and hold as the project's SDCs to
-within 0.51 ps, except in functional mode for the top's setup at the slow
-corner (2.99 ps more slack) and revision B's lane's setup at the typical
-corner (12.23 ps less). Single ports differed by up to 28.99 ps, on the top's
-``ing_b_ready`` at the slow corner, where the common path gave 79.69 ps of
-credit against sign-off's 55.11 ps. Keep that margin when you compare port
-slacks with sign-off's.
 
 Changes from revision A to revision B
 -------------------------------------
