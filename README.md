@@ -22,11 +22,14 @@ records are in `runs/`, and what remains open is listed below.
 
 `make handoff` writes the hand-off views of each level and revision, GDS,
 LEF, timing views at three corners, netlist, SPEF, a stand-alone SDC of each
-mode and the as-built pin order, from the routed layouts in the build folder.
-Each SDC has its port budgets fixed on the routed layout and is checked to
-time it as the project's SDC does. The LEFs
-and pin orders are committed under `handoff/`, and sign-off compares them
-with the rebuilt ones.
+mode and corner and the as-built pin order, from the routed layouts in the
+build folder. Each SDC has its port budgets fixed on the routed layout at its
+own corner, where the register nearest the mean clock arrival differs from
+the other corners', and is checked in a session with only that corner loaded
+to time it as the project's SDC does. You read the file of the corner that
+your timing session loads (the integration guide, section Hand-off
+constraints). The LEFs and pin orders are committed under `handoff/`, and
+sign-off compares them with the rebuilt ones.
 
 ## Revision A netlist freeze
 
@@ -163,13 +166,12 @@ other views are committed under `handoff/`.
   mean arrival; the top's own sign-off keeps +19.1 ps.
 - Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
   ahead of its registers' mean; the lane no longer does.
-- The hand-off SDCs name one register for the budgets at all three corners,
-  and match the flow's timing with the three corners loaded. Timed one corner
-  a session, as sign-off does, they differ from the project's SDCs by up to
-  12.23 ps in worst setup and 28.99 ps at a port, because sign-off picks
-  another register at each corner (`make handoff-sdc-corners` fails; the
-  integration guide, section Hand-off constraints). One file a corner would
-  match sign-off.
+- The hand-off SDCs, one a mode and corner, match the project's SDCs to
+  0.00 ps on the flow's final extraction. Sign-off extracts the layout again
+  and picks other registers for the budgets. On revision A's lane, timed on
+  sign-off's extraction, they kept the worst slacks within 0.36 ps but single
+  ports differed by up to 25.23 ps (the integration guide, section Hand-off
+  constraints). The other levels were not measured there.
 - The sign-off IR analysis draws each partition's current at the middle of
   its M6 pins. The top meets 1.5% because a pair of M7 straps runs over each
   partition's centre line, which the floorplan provides by spacing the
