@@ -57,6 +57,12 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# Lane bench, which drives the timer port as delivery can't
+[[extra_bench]]
+top = "pdcp_lane_tb"
+files = ["tb/pdcp_word_pkg.sv", "tb/pdcp_lane_tb.sv"]
+plusargs = ["+test=generations", "+test=gaps"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
