@@ -171,6 +171,22 @@ most 128 between them and only an expiry opens a larger one, and the next
 expiry needs a new arm, which comes only after RP has caught up. During a flush
 RP runs at most 128 past RX_DELIV.
 
+The lane also keeps these internal invariants, which no port shows at once:
+
+- The expiry queue's count for the next cycle equals the number of expiries
+  that the queue holds in that cycle.
+- The early owner check of an op or a free, made a cycle ahead, agrees with
+  the context table in the op's update cycle.
+- An op whose bearer owns no context passes its context number on unchanged.
+- A delivery at RX_DELIV sets the context's work flag whenever RX_NEXT lies
+  more than one above the delivered COUNT.
+- In the cycle after an allocation, the context's RX_REORD equals the
+  RX_DELIV written by the allocation, unless an arm wrote it in that cycle.
+
+You can run the bench with checks of these invariants bound into the RTL by
+``tests/cases/mutants/bench.sh``. The sign-off bench can't hold them, because
+the sign-off command refuses a bench that reaches inside the design.
+
 Window rules from the model check
 ---------------------------------
 
