@@ -416,3 +416,130 @@ also listed as internal invariants in the specification.
 
 Not run here: coverage, gate-level runs and every layout check, none of which
 this change touches, and the revision B mutant runs.
+Tests for the survivors at commit 7594a80
+-----------------------------------------
+
+The survivors of the draws at commit 7594a80 with neither a test nor a proof
+were lane 1, 98, 101 and 106 and top 1, 94 and 101. Lane 98 shows at the
+lane's ports, so it got a test there, which counts in the sign-off. The others
+change only state inside a lane that no port sequence was found to show, so
+each got a check of that state bound into the lane's RTL.
+
+The lane bench (``pdcp_lane_tb``) drives the lane's ports in place of the top
+and delivery, and sends expiries of its own choice. It is an extra bench of
+the lane configurations of both revisions, with two runs. ``generations`` arms
+each of the 24 contexts nine times and checks that every arm carries the
+generation after the last. It then sends an expiry for each of the eight arms
+before the current one, which the lane must ignore, and one of the current
+arm, which must release the parked COUNT. ``gaps`` fills RX_DELIV while
+RX_NEXT lies 8,192 and 8,193 above it, and sends PDUs of a disabled bearer
+while four contexts are owned.
+
+The bound checks, and the invariants they hold, are listed in the engine
+specification, section Lane. They can't count in the sign-off. Its mutant
+check simulates a flattened netlist whose internal nets have no names, where a
+bind finds nothing, and its design check refuses a bench that binds into the
+design. Listed in the bench files, the checks gave:
+
+.. code-block:: text
+
+   fail bench/inside: 3 places where the bench reaches inside the design: tb/pdcp_lane_checks.sv:116
+        bind pdcp_lane_input, tb/pdcp_lane_checks.sv:124 bind pdcp_lane_pipe, tb/pdcp_lane_checks.sv:144
+        bind pdcp_lane_context
+
+They run instead through ``tests/cases/mutants/bench.sh``, which runs each
+bench of a level through the sign-off's bench check with the checks added.
+``make bench-checks`` passed all 14 runs of the lane's benches and all 12 of
+the top's on the RTL. ``make bench-mutants`` applies each mutation as a patch to
+a copy of the RTL. The script fails on ``lane_control.patch``, which changes
+only a comment (``bench: FAIL, lane_control passes every run``).
+
+.. list-table:: Survivors of the draws at commit 7594a80 and their tests
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Test
+     - Outcome
+   * - lane 98
+     - bit 2 of context 10's generation stuck at 1 on an arm
+     - ``generations`` at the lane's ports
+     - caught in the sign-off's own mutant run (``pdcp_lane_tb.test=generations``):
+       ``context 10 armed with generation 12 after 7``, and the stale expiry
+       released COUNT 17
+   * - lane 1
+     - ``u_pipe.ahead[13]`` stuck at 0 in the successor test
+     - the work flag at a delivery below RX_NEXT, reached by ``gaps``
+     - caught by the bound check in ``gaps``: ``bearer 0 delivered COUNT
+       0x00000000 with RX_NEXT 0x02000 and set no work``. Survives the sign-off
+   * - lane 101
+     - a disabled bearer's PDU passes on the context that a park would take
+     - the context number of an op without a context
+     - caught by the bound check in ``gaps`` and in the top bench's
+       ``backpressure``: ``bearer 7 owns no context but passes on context 1,
+       not 0``. Survives the sign-off
+   * - lane 106
+     - RX_REORD of context 14 not written at its allocation
+     - RX_REORD in the cycle after an allocation
+     - caught by the bound check in ``contexts`` and ``corner``: ``context 14
+       allocated at RX_DELIV 0x000111d4 holds RX_REORD 0x00000000``. Survives
+       the sign-off
+   * - top 1
+     - ``u_lane1.u_input.exp_pop`` stuck at 0 in the expiry queue's count
+     - the count against the queue's occupancy a cycle later
+     - caught by the bound check in 8 of 12 runs: ``expiry queue holds 0, its
+       count said 1``. Survives the sign-off
+   * - top 94
+     - lane 1's early owner check takes context 21 as selected and owned
+     - the early owner check against the context table
+     - caught by the bound check in 4 of 12 runs: ``op of bearer 0 at context 0
+       found the owner live, the table says gone``. Survives the sign-off
+   * - top 101
+     - lane 1's early owner check finds every owner live
+     - the same
+     - caught by the same check in all 12 runs. Survives the sign-off
+
+The mutant runs below used four jobs on a loaded machine. The lane's first run
+is of commit 7594a80 as it stands, the second adds the lane bench (commit
+fb54c56). The top's bench is that of commit 7594a80.
+
+.. list-table:: Mutant runs (bars 26 of 30, 14 of 20)
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``pdcp_lane``, commit 7594a80, 754 s
+     - 28 of 30, 1 proved equivalent
+     - 16 of 20, 1 proved equivalent
+     - 1, 19; 98, 100, 101, 106
+   * - ``pdcp_lane``, commit fb54c56, 517 s
+     - 29 of 30, 2 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 1; 100, 101, 106
+   * - ``pdcp_top``, 1047 s
+     - 28 of 30
+     - 17 of 20
+     - 1, 20; 91, 94, 101
+   * - ``pdcp_lane_revb``, commit fb54c56, 525 s
+     - 29 of 30, 2 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 1; 100, 101, 106
+
+Revision B's lane run catches mutant 98 with the same run of the lane bench,
+and ``make bench-revb REVB_CHECKS=lock,design,bench`` passes its design and
+bench checks with the new files. The lane's coverage check with the lane
+bench passes (lines 99.3% and branches 98.1% by the top bench alone). Its
+gate-level check runs only the top bench, so the lane bench has not been run on
+a netlist. That check passed its 24 runs on the lane netlists of commit
+7594a80.
+
+Mutant 19 of the lane survived the first run and was proved equivalent in the
+second, on the same RTL, so the lane draw's verdicts still vary between runs.
+At a release only the design's own bench counts, and both runs with the lane
+bench note 96.7% and 80.0% by the top bench alone, so mutant 98 counts as a
+survivor there. At the sign-off lane 1, 101 and 106 and top 1, 94 and 101
+still survive, each caught only by its bound check. Lane 19 and 100 and top 20
+keep the proofs recorded above, which were not run again (``make
+prove-mutants``), and top 91 is not answered here.

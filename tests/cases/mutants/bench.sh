@@ -1,14 +1,9 @@
 #!/usr/bin/env bash
 # Benches of one level with the bound state checks
 # Usage: tests/cases/mutants/bench.sh LEVEL [NAME]
-# Runs every bench of LEVEL (pdcp_lane or pdcp_top), the level's own and each
-# extra bench of its configuration, through the sign-off bench check with
-# tb/pdcp_lane_checks.sv added to the bench files. The sign-off's design check
-# refuses a bench that reaches inside the design, so these runs stay outside
-# the level's configuration. Without NAME every run must pass. With NAME the
-# RTL is first copied to build/mutants/NAME-bench and NAME.patch applied
-# there, and some run must fail, which is the kill. A missing report or a
-# bench that ran nothing fails either way.
+# Without NAME every run of the level's benches must pass with
+# tb/pdcp_lane_checks.sv added. With NAME the copy patched by NAME.patch must
+# fail some run. A missing report or a bench that ran nothing fails.
 set -euo pipefail
 
 level=$1
