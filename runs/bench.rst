@@ -420,10 +420,11 @@ Tests for the survivors at commit 7594a80
 -----------------------------------------
 
 The survivors of the draws at commit 7594a80 with neither a test nor a proof
-were lane 1, 98, 101 and 106 and top 1, 94 and 101. Lane 98 shows at the
-lane's ports, so it got a test there, which counts in the sign-off. The others
-change only state inside a lane that no port sequence was found to show, so
-each got a check of that state bound into the lane's RTL.
+were lane 1, 98, 101 and 106 and top 1, 94 and 101. Lane 98 and lane 1 show at
+the lane's ports, so they got tests there, which count in the sign-off. The
+others change only state inside a lane that no port sequence was found to
+show, so each got a check of that state bound into the lane's RTL. Lane 1 has
+both.
 
 The lane bench (``pdcp_lane_tb``) drives the lane's ports in place of the top
 and delivery, and sends expiries of its own choice. It is an extra bench of
@@ -432,8 +433,11 @@ each of the 24 contexts nine times and checks that every arm carries the
 generation after the last. It then sends an expiry for each of the eight arms
 before the current one, which the lane must ignore, and one of the current
 arm, which must release the parked COUNT. ``gaps`` fills RX_DELIV while
-RX_NEXT lies 8,192 and 8,193 above it, and sends PDUs of a disabled bearer
-while four contexts are owned.
+RX_NEXT lies 8,192 and 8,193 above it and checks that the parked COUNT above
+leaves as soon after the fill as for a bearer with RX_NEXT two above (4 cycles
+in the run). That is the pipeline's present timing, which the interface leaves
+open. The run also sends PDUs of a disabled bearer while four contexts are
+owned.
 
 The bound checks, and the invariants they hold, are listed in the engine
 specification, section Lane. They can't count in the sign-off. Its mutant
@@ -469,9 +473,12 @@ only a comment (``bench: FAIL, lane_control passes every run``).
        released COUNT 17
    * - lane 1
      - ``u_pipe.ahead[13]`` stuck at 0 in the successor test
-     - the work flag at a delivery below RX_NEXT, reached by ``gaps``
-     - caught by the bound check in ``gaps``: ``bearer 0 delivered COUNT
-       0x00000000 with RX_NEXT 0x02000 and set no work``. Survives the sign-off
+     - ``gaps`` at the lane's ports, and the work flag at a delivery below
+       RX_NEXT
+     - caught in the sign-off's own mutant run (``pdcp_lane_tb.test=gaps``):
+       ``bearer 0, RX_NEXT 8192 above: COUNT 1 left 8 cycles after COUNT 0,
+       bearer 5's 4``. The bound check gives ``bearer 0 delivered COUNT
+       0x00000000 with RX_NEXT 0x02000 and set no work``
    * - lane 101
      - a disabled bearer's PDU passes on the context that a park would take
      - the context number of an op without a context
@@ -501,7 +508,8 @@ only a comment (``bench: FAIL, lane_control passes every run``).
 
 The mutant runs below used four jobs on a loaded machine. The lane's first run
 is of commit 7594a80 as it stands, the second adds the lane bench (commit
-fb54c56). The top's bench is that of commit 7594a80.
+fb54c56) and the third its fill timing (commit f67a676). The top's bench is
+that of commit 7594a80.
 
 .. list-table:: Mutant runs (bars 26 of 30, 14 of 20)
    :header-rows: 1
@@ -518,6 +526,10 @@ fb54c56). The top's bench is that of commit 7594a80.
      - 29 of 30, 2 proved equivalent
      - 17 of 20, 1 proved equivalent
      - 1; 100, 101, 106
+   * - ``pdcp_lane``, commit f67a676, 437 s
+     - 30 of 30, 2 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 100, 101, 106
    * - ``pdcp_top``, 1047 s
      - 28 of 30
      - 17 of 20
@@ -526,20 +538,24 @@ fb54c56). The top's bench is that of commit 7594a80.
      - 29 of 30, 2 proved equivalent
      - 17 of 20, 1 proved equivalent
      - 1; 100, 101, 106
+   * - ``pdcp_lane_revb``, commit f67a676, 460 s
+     - 30 of 30, 2 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 100, 101, 106
 
-Revision B's lane run catches mutant 98 with the same run of the lane bench,
-and ``make bench-revb REVB_CHECKS=lock,design,bench`` passes its design and
+Revision B's lane runs catch mutants 98 and 1 with the same runs of the lane
+bench, and ``make bench-revb REVB_CHECKS=lock,design,bench`` passes its design and
 bench checks with the new files. The lane's coverage check with the lane
-bench passes (lines 99.3% and branches 98.1% by the top bench alone). Its
+bench of commit fb54c56 passes (lines 99.3% and branches 98.1% by the top bench alone). Its
 gate-level check runs only the top bench, so the lane bench has not been run on
 a netlist. That check passed its 24 runs on the lane netlists of commit
 7594a80.
 
 Mutant 19 of the lane survived the first run and was proved equivalent in the
-second, on the same RTL, so the lane draw's verdicts still vary between runs.
-At a release only the design's own bench counts, and both runs with the lane
-bench note 96.7% and 80.0% by the top bench alone, so mutant 98 counts as a
-survivor there. At the sign-off lane 1, 101 and 106 and top 1, 94 and 101
+later ones, on the same RTL, so the lane draw's verdicts still vary between runs.
+At a release only the design's own bench counts, and every run with the lane
+bench notes 96.7% and 80.0% by the top bench alone, so mutants 1 and 98 count
+as survivors there. At the sign-off lane 101 and 106 and top 1, 94 and 101
 still survive, each caught only by its bound check. Lane 19 and 100 and top 20
 keep the proofs recorded above, which were not run again (``make
 prove-mutants``), and top 91 is not answered here.
