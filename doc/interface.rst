@@ -845,3 +845,7 @@ state new ones here. Each holds while every egress stream not named is ready.
        PDUs of the bearer taken behind it
      - the expiry's first delivery reaches egress within 600 cycles after the
        stream's ready rises
+   * - a lane's fill at RX_DELIV that frees one parked COUNT, with RX_NEXT
+       anywhere from 2 to 8,193 above RX_DELIV
+     - the parked COUNT leaves the lane's release port the same number of
+       cycles after the filled one, whatever the distance to RX_NEXT
