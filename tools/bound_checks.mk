@@ -4,9 +4,10 @@
 # mutated designs are flattened, so these runs go beside it in the simulator.
 # Each target runs all twelve bench runs of the top. A target on a change
 # passes only when some run fails on a checker's own message.
-BOUND_CHECKERS := tb/pdcp_delivery_checks.sv
-BOUND_CHECKERS_REVB := $(REVB_DIR)/tb/pdcp_delivery_checks.sv $(REVB_DIR)/tb/pdcp_revb_checks.sv
-BOUND_MUTANTS := delivery_109 top_91
+BOUND_CHECKERS := tb/pdcp_delivery_checks.sv tb/pdcp_lane_checks.sv
+BOUND_CHECKERS_REVB := $(REVB_DIR)/tb/pdcp_delivery_checks.sv $(REVB_DIR)/tb/pdcp_lane_checks.sv \
+  $(REVB_DIR)/tb/pdcp_revb_checks.sv
+BOUND_MUTANTS := delivery_109 top_91 lane_101 lane_106 top_1 top_94 top_101
 BOUND_CHANGES_REVB := revb_ooo_handle_read revb_ooo_output_wait revb_beyond_clear_first
 
 .PHONY: bound-checks bound-checks-revb bound-checks-caught
