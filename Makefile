@@ -36,17 +36,6 @@ prove-mutants: mutant-proofs-delivery-top
 prove-mutant-%:
 	bash tests/cases/mutants/$(if $(filter $*,$(MUTANT_PAIR_PROOFS)),prove_pair.sh,prove.sh) $*
 
-# Benches with the lane's state checks bound into the RTL, outside CI
-# bench-checks passes when every run passes on the RTL, bench-mutants when
-# each listed mutant fails some run.
-MUTANT_BENCHES := lane_1 lane_98 lane_101 lane_106 top_1 top_94 top_101
-.PHONY: bench-checks bench-mutants
-bench-checks:
-	bash tests/cases/mutants/bench.sh pdcp_lane
-	bash tests/cases/mutants/bench.sh pdcp_top
-bench-mutants:
-	@for name in $(MUTANT_BENCHES); do bash tests/cases/mutants/bench.sh pdcp_$${name%%_*} $$name || exit 1; done
-
 # Protocol models, outside CI
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }

@@ -184,8 +184,8 @@ The lane also keeps these internal invariants, which no port shows at once:
   RX_DELIV written by the allocation, unless an arm wrote it in that cycle.
 
 You can run the bench with checks of these invariants bound into the RTL by
-``tests/cases/mutants/bench.sh``. The sign-off bench can't hold them, because
-the sign-off command refuses a bench that reaches inside the design.
+``make bound-checks``. The sign-off bench can't hold them, because the
+sign-off command refuses a bench that reaches inside the design.
 
 Window rules from the model check
 ---------------------------------

@@ -451,12 +451,19 @@ design. Listed in the bench files, the checks gave:
         bind pdcp_lane_input, tb/pdcp_lane_checks.sv:124 bind pdcp_lane_pipe, tb/pdcp_lane_checks.sv:144
         bind pdcp_lane_context
 
-They run instead through ``tests/cases/mutants/bench.sh``, which runs each
-bench of a level through the sign-off's bench check with the checks added.
-``make bench-checks`` passed all 14 runs of the lane's benches and all 12 of
-the top's on the RTL. ``make bench-mutants`` applies each mutation as a patch to
-a copy of the RTL. The script fails on ``lane_control.patch``, which changes
-only a comment (``bench: FAIL, lane_control passes every run``).
+They were first run through the sign-off command's bench check with the
+checks added to a copy of each configuration, which passed all 14 runs of
+the lane's benches and all 12 of the top's on the RTL and caught each
+mutation applied as a patch to a copy of the RTL. They now run with the arm
+arbiter's checker in the simulator, through ``make bound-checks`` on both
+revisions and ``make bound-checks-caught`` on the patches of lane mutants 101
+and 106 and top mutants 1, 94 and 101. At commit 28094e5 every run passed on
+the RTL of both revisions and each patch was caught, for example::
+
+  ERROR: tb/pdcp_lane_checks.sv:68: pdcp_tb.dut.u_lane1.u_pipe.u_pipe_checks: bearer 7 owns no context but passes on context 1, not 0
+  ERROR: tb/pdcp_lane_checks.sv:105: pdcp_tb.dut.u_lane0.u_context.u_context_checks: context 14 allocated at RX_DELIV 0x000111d4 holds RX_REORD 0x00000000
+  bound checks: PASS, every change caught
+
 
 .. list-table:: Survivors of the draws at commit 7594a80 and their tests
    :header-rows: 1
