@@ -83,9 +83,10 @@ ci:
 	@echo "ci: PASS"
 
 # Both revisions from synthesis to GDS, the sign-off command on each level,
-# then the project's own checks. Revision B's partitions come from revision
-# A's routed ones by the ECO scripts, and its top is revision A's routed top
-# written again with revision B's partition abstracts. The two revisions are
+# then the project's own checks and the bound-checker runs of the bench.
+# Revision B's partitions come from revision A's routed ones by the ECO
+# scripts, and its top is revision A's routed top written again with
+# revision B's partition abstracts. The two revisions are
 # signed off side by side, each with its partitions first and its top after
 # them, since a top's level check reads their verdicts. Each step runs even
 # when an earlier one fails, and the target fails at the end if any did.
@@ -108,7 +109,7 @@ signoff:
 	wait $$reva || failed="$$failed revision-A"; \
 	wait $$revb || failed="$$failed revision-B"; \
 	cat build/signoff_reva.log build/signoff_revb.log; \
-	for check in $(OWNCHECKS) $(OWNCHECKS_REVB); do \
+	for check in $(OWNCHECKS) $(OWNCHECKS_REVB) bound-checks bound-checks-revb bound-checks-caught; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
