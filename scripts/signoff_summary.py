@@ -1,8 +1,10 @@
 """Tables of the sign-off verdicts and figures of whole runs, for runs/"""
 
 import argparse
+import csv
 import json
 import os
+import re
 import sys
 
 FIGURES = [
@@ -50,6 +52,58 @@ def table(header, rows):
         for cell in row[1:]:
             lines.append(f"     - {cell}")
     return "\n".join(lines)
+
+
+def mutant_record(folder, report):
+    """Counts and numbers of one run's mutants, or an error text"""
+    check = report["checks"].get("mutants")
+    if check is None:
+        return "has no mutants check"
+    if check["status"] in ("n/a", "na") or not check.get("items"):
+        return f"has no mutant items (mutants reads {check['status'].upper()})"
+    counts = {}
+    for item in check["items"]:
+        match = re.search(r"(\d+) of (\d+) caught", item.get("text", ""))
+        if match is None:
+            return f"gives no count in mutants item {item['name']!r}"
+        counts[item["name"]] = f"{match.group(1)} of {match.group(2)}"
+    for draw in ("all", "control"):
+        if draw not in counts:
+            return f"has no mutants item {draw!r}"
+
+    # take the numbers from the table beside the report
+    path = os.path.join(folder, "mutants", "mutants.csv")
+    if not os.path.exists(path):
+        return f"has no table {path}"
+    verdicts = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            if not row.get("number", "").isdigit() or row.get("draw") not in counts or not row.get("verdict"):
+                return f"has a row that cannot be read in {path}: {row}"
+            verdicts.setdefault(row["verdict"], []).append((row["draw"], int(row["number"])))
+    if not verdicts:
+        return f"has an empty table {path}"
+
+    # the survivors that the report names must be the table's
+    noted = set()
+    for note in check.get("notes") or []:
+        match = re.match(r"survivor (\d+) \((\w+)\)", note)
+        if match:
+            noted.add((match.group(2), int(match.group(1))))
+    survivors = set(verdicts.get("survived", []))
+    if noted != survivors:
+        return f"names survivors {sorted(noted)} in its notes and {sorted(survivors)} in {path}"
+
+    record = {"counts": counts}
+    for verdict in ("survived", "equivalent", "set aside"):
+        numbers = verdicts.get(verdict, [])
+        text = []
+        for draw, label in (("all", ""), ("control", " in control logic")):
+            chosen = sorted(number for kind, number in numbers if kind == draw)
+            if chosen:
+                text.append(", ".join(str(number) for number in chosen) + label)
+        record[verdict] = ", and ".join(text) if text else "none"
+    return record
 
 
 def main():
@@ -138,6 +192,22 @@ def main():
                 misses += 1
     if not misses:
         out.append("None.")
+    out.append("")
+
+    # survivors of each level's draw, kept with the run
+    out.append("Mutants")
+    out.append("-------")
+    out.append("")
+    rows = []
+    for folder, report in zip(arguments.levels, reports):
+        record = mutant_record(folder, report)
+        if isinstance(record, str):
+            print(f"signoff_summary: {report['name']} {record}", file=sys.stderr)
+            return 1
+        print(f"signoff_summary: {report['name']} mutant survivors {record['survived']}", file=sys.stderr)
+        rows.append([report["name"], record["counts"]["all"], record["counts"]["control"], record["survived"],
+                     record["equivalent"], record["set aside"]])
+    out.append(table(["Level", "All modules", "Control logic", "Survivors", "Proved equivalent", "Set aside"], rows))
     out.append("")
 
     # quote the command's reason for each check that reads N/A
