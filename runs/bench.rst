@@ -572,11 +572,11 @@ Repeatability of the lane's draw
 The lane's revision A draw caught 28 of 30 in the whole run of commit
 3c9aa04 and 29 of 30 in that of commit 4dfe9f3, with the same RTL, bench and
 draw. To find the mutant that moves, the lane's mutants check was run alone
-five times at the RTL, bench and draw of commit 7594a80, each on four threads
+six times at the RTL, bench and draw of commit 7594a80, each on four threads
 with an output folder of its own (``signoff run signoff/pdcp_lane.toml --only
 mutants -j 4 --out FOLDER``). Other builds shared the machine throughout, so
-no run was idle. The first run started on a quiet machine, and the others ran
-two at a time beside each other and beside a full build.
+no run was idle. Runs 1 and 6 ran alone, and runs 2 to 5 ran two at a time
+beside a full build. The load is the one-minute load average of 15 cores.
 
 .. list-table:: Lane mutant runs at commit 7594a80 (bars 26 of 30, 14 of 20)
    :header-rows: 1
@@ -587,65 +587,100 @@ two at a time beside each other and beside a full build.
      - Load at end
      - Caught, all modules and control logic
      - Survivors
+     - Mutant 19
    * - 1, alone
      - 16:47 to 16:59
      - 2.8
      - 34.7
      - 29 of 30, 16 of 20
      - 1, and 98, 100, 101, 106 in control logic
+     - set aside
    * - 2, beside 3, with ``patience = 3``
      - 17:10 to 17:24
      - 26.6
      - 27.9
      - 28 of 30, 16 of 20
      - 1, 19, and 98, 100, 101, 106 in control logic
+     - survived
    * - 3, beside 2
      - 17:10 to 17:25
      - 26.6
      - 26.5
      - 28 of 30, 16 of 20
      - 1, 19, and 98, 100, 101, 106 in control logic
+     - survived
    * - 4, beside 5
      - 17:29 to 17:42
      - 24.6
      - 30.3
      - 28 of 30, 16 of 20
      - 1, 19, and 98, 100, 101, 106 in control logic
+     - survived
    * - 5, beside 4
      - 17:29 to 17:43
      - 24.2
      - 27.0
      - 28 of 30, 16 of 20
      - 1, 19, and 98, 100, 101, 106 in control logic
-
-The load rose to between 51 and 57 during every run.
+     - survived
+   * - 6, alone
+     - 18:17 to 18:25
+     - 9.3
+     - 13.2
+     - 29 of 30, 16 of 20
+     - 1, and 98, 100, 101, 106 in control logic
+     - proved equivalent
 
 Mutant 19 is the only one whose verdict changes. It inverts bit 8 of context
 22's t-Reordering duration in reset, and the project's own proof shows it
 equivalent at the lane's ports (``make prove-mutant-lane_19`` passed again,
-in 82 s). Mutants 6 and 95 were proved equivalent in all five runs. Every
-other mutant was caught in all five, although whether a run failed or hung,
-and which run caught it first, differed from run to run.
+in 82 s). Mutants 6 and 95 were proved equivalent in all six runs. Every
+other mutant was caught in all six, although whether a run failed or hung,
+and which run caught it first, differed from run to run. The whole run of
+``make signoff`` at commit 7594a80, in which both revisions of the lane ran
+beside both revisions of delivery, gave the survivors of run 6 at both
+revisions and proved mutant 19 equivalent at both.
 
-The sign-off command decides mutant 19 in its analysis of mutants that change
-only a RAM's idle pins, and allows that analysis 22 s of processor time. In
-run 1 the analysis proved its property at 22.01 s, just inside the limit, and
-19 was set aside. In runs 2 to 5 the command posed the harder form of the
-analysis under the same name, the one that run 1 tried next and that ran out
-of time there too. It ran out at the limit, after 31.8 to 34.0 s of wall time,
-and a last proof of 20 s also ended undecided, so 19 counted as a survivor.
-The load at that moment was 46 in run 1 and 30 to 35 in the others, so the
-instantaneous load does not choose the form. The processor time of identical
-work also varies. The bench's unmutated ``config`` run took between 5.3 and
-10.3 s of processor time across these runs, so a limit in processor time
-does not protect a proof that needs nearly all of it.
+The sign-off command decides mutant 19 by two proofs in its analysis of
+mutants that change only a RAM's idle pins, a looser one and then a strict
+one, each allowed 22 s of processor time. Each proof came in one of two
+forms, whose searches differ from their first step. The quick form proved
+its property in 5 to 22 s, and the slow form had not finished when the
+limit stopped it. In run 6 and in the whole run both proofs took the quick
+form, so mutant 19 was proved equivalent. In run 1 the looser proof took the
+quick form and finished at 22.01 s, just inside the limit, and the strict one
+took the slow form, so mutant 19 was set aside. In runs 2 to 5 the looser
+proof took the slow form and stopped after 31.8 to 34.0 s of wall time, and a
+last proof of 20 s also ended undecided, so mutant 19 counted as a survivor.
+The slow form came only on the busier machine, but the load does not
+separate the two forms cleanly (run 1's looser proof took the quick form at a
+load of 40), and the command's logs do not say why it poses one or the other.
+Even the quick form can run into the limit under load, since the processor
+time of identical work varies. The bench's unmutated ``config`` run took
+between 5.3 and 10.3 s of processor time across these runs.
 
 Run 2 had ``patience = 3`` in the lane's configuration. Its proofs kept their
 limits of 20 and 22 s, and its verdicts matched run 3, so that setting does
 not reach the mutant proofs and was not kept. No other setting of the
 configuration was found that bears on these proofs, and the bench, the RTL
-and the draw were left as they are. The variation therefore remains: the lane reads 29 of 30
-when the command's analysis of mutant 19 finishes, and 28 of 30 when it does
-not. Both are above the bar of 26. Every record of the sign-off tables now
-lists each level's survivors, with those proved equivalent or set aside, so a
-differing count names its mutant.
+and the draw were left as they are. The variation therefore remains. The
+lane reads 29 of 30 when the command finishes its analysis of mutant 19, and
+28 of 30 when it does not, both above the bar of 26. When you need the count
+to repeat, run the sign-off on an otherwise quiet machine. Every record of
+the sign-off tables now lists each level's survivors, with those proved
+equivalent or set aside, so a differing count names its mutant. The script
+that writes those tables was seen to fail on two bad copies of run 1's
+report, one without the mutants check and one whose notes leave out
+survivor 98:
+
+.. code-block:: text
+
+   signoff_summary: pdcp_lane has no mutants check
+   signoff_summary: pdcp_lane names survivors [('all', 1), ('control', 100),
+     ('control', 101), ('control', 106)] in its notes and [('all', 1),
+     ('control', 98), ('control', 100), ('control', 101), ('control', 106)]
+     in .../dropped/mutants/mutants.csv
+
+Delivery does not share the risk. In the whole run of commit 7594a80, every
+proof that decided a delivery mutant, at both revisions, finished in under
+1 s against the same limits.
