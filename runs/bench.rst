@@ -572,11 +572,12 @@ Repeatability of the lane's draw
 The lane's revision A draw caught 28 of 30 in the whole run of commit
 3c9aa04 and 29 of 30 in that of commit 4dfe9f3, with the same RTL, bench and
 draw. To find the mutant that moves, the lane's mutants check was run alone
-six times at the RTL, bench and draw of commit 7594a80, each on four threads
+seven times at the RTL, bench and draw of commit 7594a80, each on four threads
 with an output folder of its own (``signoff run signoff/pdcp_lane.toml --only
 mutants -j 4 --out FOLDER``). Other builds shared the machine throughout, so
-no run was idle. Runs 1 and 6 ran alone, and runs 2 to 5 ran two at a time
-beside a full build. The load is the one-minute load average of 15 cores.
+no run was idle. Runs 1 and 6 ran alone, runs 2 to 5 ran two at a time
+beside a full build, and run 7 ran beside the top's own mutants check
+(``signoff run signoff/pdcp_top.toml --only mutants -j 4``). The load is the one-minute load average of 15 cores.
 
 .. list-table:: Lane mutant runs at commit 7594a80 (bars 26 of 30, 14 of 20)
    :header-rows: 1
@@ -630,12 +631,19 @@ beside a full build. The load is the one-minute load average of 15 cores.
      - 29 of 30, 16 of 20
      - 1, and 98, 100, 101, 106 in control logic
      - proved equivalent
+   * - 7, beside the top's mutants check
+     - 18:31 to 18:40
+     - 17.2
+     - 42.3
+     - 29 of 30, 16 of 20
+     - 1, and 98, 100, 101, 106 in control logic
+     - proved equivalent
 
 Mutant 19 is the only one whose verdict changes. It inverts bit 8 of context
 22's t-Reordering duration in reset, and the project's own proof shows it
 equivalent at the lane's ports (``make prove-mutant-lane_19`` passed again,
-in 82 s). Mutants 6 and 95 were proved equivalent in all six runs. Every
-other mutant was caught in all six, although whether a run failed or hung,
+in 82 s). Mutants 6 and 95 were proved equivalent in all seven runs. Every
+other mutant was caught in all seven, although whether a run failed or hung,
 and which run caught it first, differed from run to run. The whole run of
 ``make signoff`` at commit 7594a80, in which both revisions of the lane ran
 beside both revisions of delivery, gave the survivors of run 6 at both
@@ -643,16 +651,18 @@ revisions and proved mutant 19 equivalent at both.
 
 The sign-off command decides mutant 19 by two proofs in its analysis of
 mutants that change only a RAM's idle pins, a looser one and then a strict
-one, each allowed 22 s of processor time. Each proof came in one of two
-forms, whose searches differ from their first step. The quick form proved
-its property in 5 to 22 s, and the slow form had not finished when the
-limit stopped it. In run 6 and in the whole run both proofs took the quick
-form, so mutant 19 was proved equivalent. In run 1 the looser proof took the
-quick form and finished at 22.01 s, just inside the limit, and the strict one
-took the slow form, so mutant 19 was set aside. In runs 2 to 5 the looser
-proof took the slow form and stopped after 31.8 to 34.0 s of wall time, and a
-last proof of 20 s also ended undecided, so mutant 19 counted as a survivor.
-The slow form came only on the busier machine, but the load does not
+one, each allowed 22 s of processor time. Each proof came in one of two forms,
+whose searches differ from their first step. The quick form proved its
+property in 5 to 22 s, and the slow form had not finished when the limit
+stopped it. In runs 6 and 7 and in the whole run both proofs took the quick
+form, so mutant 19 was proved equivalent. Runs 6 and 7 therefore gave the same
+survivor list, once alone and once beside another mutants check, but run 7's
+looser proof finished at 21.01 s, close to the limit. In run 1 the looser
+proof took the quick form and finished at 22.01 s, just inside the limit, and
+the strict one took the slow form, so mutant 19 was set aside. In runs 2 to 5
+the looser proof took the slow form and stopped after 31.8 to 34.0 s of wall
+time, and a last proof of 20 s also ended undecided, so mutant 19 counted as a
+survivor. The slow form came only on the busier machine, but the load does not
 separate the two forms cleanly (run 1's looser proof took the quick form at a
 load of 40), and the command's logs do not say why it poses one or the other.
 Even the quick form can run into the limit under load, since the processor
