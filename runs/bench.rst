@@ -693,4 +693,9 @@ survivor 98:
 
 Delivery does not share the risk. In the whole run of commit 7594a80, every
 proof that decided a delivery mutant, at both revisions, finished in under
-1 s against the same limits.
+1 s against the same limits. Neither does the top, as far as the mutants
+check beside run 7 shows. It caught 28 of 30 and 17 of 20, with survivors 1,
+20, 91, 94 and 101 and none proved equivalent or set aside. Its one analysis
+that ended near the limit found a difference for mutant 20 at 18.0 s, and
+that mutant stays a survivor whether the analysis finishes or not. The top's
+whole run was not finished when this record was written.
