@@ -569,15 +569,16 @@ prove-mutants``), and top 91 is not answered here.
 Repeatability of the lane's draw
 --------------------------------
 
-The lane's revision A draw caught 28 of 30 in the whole run of commit
-3c9aa04 and 29 of 30 in that of commit 4dfe9f3, with the same RTL, bench and
-draw. To find the mutant that moves, the lane's mutants check was run alone
-seven times at the RTL, bench and draw of commit 7594a80, each on four threads
-with an output folder of its own (``signoff run signoff/pdcp_lane.toml --only
-mutants -j 4 --out FOLDER``). Other builds shared the machine throughout, so
-no run was idle. Runs 1 and 6 ran alone, runs 2 to 5 ran two at a time
-beside a full build, and run 7 ran beside the top's own mutants check
-(``signoff run signoff/pdcp_top.toml --only mutants -j 4``). The load is the one-minute load average of 15 cores.
+The lane's revision A draw caught 28 of 30 in the whole run of commit 3c9aa04
+and 29 of 30 in that of commit 4dfe9f3, with the same RTL, bench and draw. To
+find the mutant that moves, the lane's mutants check was run without the other
+checks seven times at the RTL, bench and draw of commit 7594a80, each on four
+threads with an output folder of its own (``signoff run signoff/pdcp_lane.toml
+--only mutants -j 4 --out FOLDER``). Other builds shared the machine
+throughout, so no run was idle. Runs 1 and 6 ran alone, runs 2 to 5 ran two at
+a time beside a full build, and run 7 ran beside the top's own mutants check
+(``signoff run signoff/pdcp_top.toml --only mutants -j 4``). The load is the
+one-minute load average of 15 cores.
 
 .. list-table:: Lane mutant runs at commit 7594a80 (bars 26 of 30, 14 of 20)
    :header-rows: 1
@@ -667,7 +668,7 @@ separate the two forms cleanly (run 1's looser proof took the quick form at a
 load of 40), and the command's logs do not say why it poses one or the other.
 Even the quick form can run into the limit under load, since the processor
 time of identical work varies. The bench's unmutated ``config`` run took
-between 5.3 and 10.3 s of processor time across these runs.
+between 5.3 and 10.3 s of processor time across runs 1 to 3.
 
 Run 2 had ``patience = 3`` in the lane's configuration. Its proofs kept their
 limits of 20 and 22 s, and its verdicts matched run 3, so that setting does
