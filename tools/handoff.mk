@@ -174,7 +174,7 @@ HANDOFF_SDC_THREADS := 1
 HANDOFF_SDC_JOBS := 4
 HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_PAIRS ?= $(HANDOFF_PAIRS)
-handoff_odb = $(if $(filter %/pdcp_top,$(1)),$(HANDOFF_TOP_ODB),$(handoff_def_$(1):.def=.odb))
+handoff_odb = $(handoff_def_$(1):.def=.odb)
 handoff_spef = $(if $(filter %/pdcp_top,$(1)),$(HANDOFF_TOP_SPEF),$(handoff_views_$(1))/$(notdir $(1)).spef)
 handoff_sdc_work = $(HANDOFF_DIR)/work/$(1)/sdc
 handoff_sdc_parts = $(if $(filter %/pdcp_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),\
