@@ -224,3 +224,11 @@ gds-cells-top-revb: revb-top scripts/gds_cells.py
 	exit $$$$failed
 endef
 $(eval $(revb_gds_cells))
+# Revision B targets on bad copies of their inputs under build/revb_bad,
+# each of which must fail. The database edits run in laypnr, since
+# OpenROAD can't read its databases. REVB_BAD_ARGS passes options such as
+# --only CASE.
+REVB_BAD_ARGS ?=
+.PHONY: revb-bad
+revb-bad: eco-lane eco-delivery scripts/revb_bad_inputs.py scripts/revb_bad_db.tcl
+	python3 scripts/revb_bad_inputs.py --tool $(OWNCHECK_TOOL) --make "$(MAKE)" $(REVB_BAD_ARGS)
