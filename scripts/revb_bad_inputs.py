@@ -1,5 +1,16 @@
 #!/usr/bin/env python3
 # Revision B checks on bad inputs
+#
+# Seen to fail when asked for a register that the build lacks: with
+# --flag-register u_exception.beyond_lost the database edit printed "FAIL: 0
+# flip-flops of register u_exception.beyond_lost in
+# build/revb/pdcp_delivery/pdcp_delivery.odb, 1 expected", and with
+# --count-register u_exception.beyond_cnt the netlist edit printed "no bad
+# copy chain_skip, 0 flip-flops of register u_exception.beyond_cnt[3] in
+# build/revb/pdcp_delivery/pdcp_delivery.v, 1 expected". On a build without
+# the top's sign-off folder, flat-timing-top-revb failed on the stale SPEF
+# only for the missing build/signoff/pdcp_top/layout/final.v, and counted as
+# a miss.
 
 import argparse
 import gzip
@@ -302,7 +313,6 @@ def main():
         except BadCopy as error:
             print(f"FAIL: no bad copy {case}, {error}", flush=True)
             misses.append(f"no bad copy {case}")
-            shutil.rmtree(folder, ignore_errors=True)
             continue
 
         # Run every target on it
