@@ -119,6 +119,9 @@ The project's own checks run on revision B too, with the suffix `-revb`:
 floorplan, scan flush, reset X check, clock tree, SLVT share, flat timing and
 IR drop. `make owncheck-revb` runs them alone, and `make signoff` runs them
 after revision A's. Each was seen to fail once on a bad revision B input.
+`make revb-bad` makes those bad copies again from the build's revision B
+outputs under `build/revb_bad/` and passes only when every target fails on
+its copy for the reason that copy brings.
 
 `make handoff` writes the hand-off views of both revisions at every level into
 `build/handoff/`, and the LEFs, as-built pin orders and the checksums of the
@@ -127,8 +130,11 @@ other views are committed under `handoff/`.
 ## Open items
 
 - The record Own checks on revision B carries its runs on bad revision B
-  inputs over from commit a40d9fa, before delivery's slew fix; they were not
-  repeated at commit 4dfe9f3, whose own checks all passed.
+  inputs over from commit a40d9fa, before delivery's slew fix. `make
+  revb-bad` repeated all 15 at commit fbb26d9 on the build of commit
+  7594a80, and each target failed as expected, but that build's `make
+  signoff` stopped before its own checks, so the record was not written
+  again from it.
 - The lane's revision A mutant draw caught 28 of 30 at commit 3c9aa04 and 29
   of 30 at commit 4dfe9f3 with the same RTL, bench and draw; the earlier
   run's survivors were not kept, so the mutant that differed is not known
@@ -225,6 +231,7 @@ the record of revision B's own checks from its build folder.
 | `make eco-lane`, `make eco-delivery` | the revision B ECOs on the routed partitions, with their views, timing (`eco-timing-*`) and proofs (`eco-equiv-*`) |
 | `make synth-revb`, `make revb-top` | the synthesis of revision B's RTL for the equivalence check, and revision B's top as its own DEF and database with its merged GDS |
 | `make owncheck-revb` | the project's own checks on revision B, each also a target with the suffix `-revb` |
+| `make revb-bad` | the revision B checks on bad copies of their inputs, each of which must fail |
 | `make handoff`, `make handoff-record` | the hand-off views of both revisions at every level, and the copy of the small ones and the checksums into `handoff/` |
 
 The project needs the machine's `signoff` command, which is the project's
