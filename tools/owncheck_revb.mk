@@ -224,6 +224,7 @@ gds-cells-top-revb: revb-top scripts/gds_cells.py
 	exit $$$$failed
 endef
 $(eval $(revb_gds_cells))
+
 # Revision B targets on bad copies of their inputs under build/revb_bad,
 # each of which must fail. The database edits run in laypnr, since
 # OpenROAD can't read its databases. REVB_BAD_ARGS passes options such as
