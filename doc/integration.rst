@@ -661,7 +661,7 @@ chain 9 between ``u_exception.last[0]`` and ``u_exception.last[2]``, in the
 order count bit 0 to 7 and then the flag, and the chain now holds 514
 flip-flops.
 
-.. list-table:: Worst slack of the partitions, sign-off, commit 4dfe9f3
+.. list-table:: Worst slack of the partitions, sign-off, commit 995d218
    :header-rows: 1
 
    * - Partition

@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 read again as chip integration reads it. The
+layouts of both revisions are unchanged: every partition and both tops have
+the same cells, wires, pins and outlines as in release 1.0, and the timing
+views keep their checksums. What changes for you is listed below. The figures
+come from one ``make signoff`` of commit 995d218 on a clean checkout, which
+the record Sign-off runs gives in full.
+
+.. list-table:: Changes for an integrator
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Hand-off SDC
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, which needed the sign-off
+       command's helper script
+     - ``LEVEL_MODE_CORNER.sdc`` for each mode and corner, which stand alone,
+       with each port budget counted from a named register clock pin
+   * - Revision B's top
+     - revision A's routed DEF, copied
+     - a DEF and database of its own, written with revision B's partition
+       abstracts, equal to revision A's apart from one header line and
+       compared with it by the frozen check
+   * - Revision B's top LEF and netlist views
+     - written from revision A's database
+     - written from revision B's own database, so the LEF lists the supply
+       pins first and the netlist declares its wires in another order, with
+       the same pins, shapes and connections
+   * - Revision B's merged GDS
+     - not checked apart from sign-off's DRC and LVS
+     - its partition cells are checked to equal revision B's partition GDS
+   * - Interface specification
+     - the interface rules
+     - also the timing that the design keeps beyond them, which the
+       testbench holds
+   * - Specification
+     - the engine rules
+     - also the internal invariants that checkers bound into the RTL hold
+
+ECO a now finds its four field selects and its engine term in the routed
+lane by what they drive, not by their synthesis names, and writes the same
+netlist and DEF as before. The testbench gains a lane-level bench and
+checkers bound into the RTL, and each surviving mutant of release 1.0 now has
+a test, a bound check or a proof, as the README says.
+
 Release 1.0
 -----------
 

@@ -240,7 +240,7 @@ of the revision B top pass at the same commit, with unchanged figures and
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the checkout, so nothing was compared; paraphrased)
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        16 of 16 items passed, 74 s
    figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11

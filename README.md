@@ -16,8 +16,8 @@ the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
 command whole on each level in both modes. Revision A's netlist is frozen at
 commit e85e3bf. Revision B adds two functional ECOs as layout scripts on
-revision A's routed partitions, and revision A ships as frozen. At commit 4dfe9f3, in one uninterrupted `make signoff` from a clean checkout, all six sign-off configurations, lane, delivery and top of each revision, end in SIGNOFF PASS with their goals, and the project's own checks of both revisions pass.
-Release 1.0 holds both revisions, as the release notes in `doc/` say. The
+revision A's routed partitions, and revision A ships as frozen. At commit 995d218, in one uninterrupted `make signoff` from a clean checkout, all six sign-off configurations, lane, delivery and top of each revision, end in SIGNOFF PASS with their goals, and the project's own checks of both revisions and the bound-checker runs pass. The figures below come from that run.
+Release 1.1 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
 `make handoff` writes the hand-off views of each level and revision, GDS,
@@ -56,6 +56,9 @@ now hold as goals:
 
 ## Targets and results
 
+The figures in this table come from one `make signoff` of commit 995d218 from a
+clean checkout (record Sign-off runs).
+
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | PASS at lane, delivery and top | PASS at lane, PASS at delivery, PASS at top | Sign-off runs |
@@ -68,7 +71,7 @@ now hold as goals:
 | In-order latency, pin to pin | 12 cycles | 11 cycles | 11 cycles | bench `test=latency` |
 | Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | the same check passes in revision B's bench | bench `test=contexts` |
 | Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
-| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 28 and 16, delivery 28 and 18, top 28 and 17 | lane 29 and 16, delivery 28 and 18, top 28 and 17 | Sign-off runs, Bench and mutants |
+| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 30 and 17, delivery 28 and 18, top 28 and 17 | lane 30 and 17, delivery 28 and 18, top 28 and 17 | Sign-off runs, Bench and mutants |
 | SLVT share | 28% | 0% at every level | 0% at every level | `make vt-share`, `make vt-share-revb` |
 | Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | lane 46.0%, delivery 46.0% of revision B's synthesis | floorplan check |
 | Top outline | 3:2 | 492.5 x 328.3 um | the same | floorplan check |
@@ -129,41 +132,50 @@ other views are committed under `handoff/`.
 
 ## Open items
 
-- The record Own checks on revision B carries its runs on bad revision B
-  inputs over from commit a40d9fa, before delivery's slew fix. `make
-  revb-bad` repeated all 15 at commit fbb26d9 on the build of commit
-  7594a80, and each target failed as expected, but that build's `make
-  signoff` stopped before its own checks, so the record was not written
-  again from it.
-- The lane's revision A mutant draw caught 28 of 30 at commit 3c9aa04 and 29
-  of 30 at commit 4dfe9f3 with the same RTL, bench and draw; the earlier
-  run's survivors were not kept, so the mutant that differed is not known
-  (record Sign-off runs).
-- The three hand-made changes to revision B's patched logic, and delivery's
-  mutant 109 and the top's 91 in the arm arbiter, are caught only by checkers
-  bound into the RTL. The sign-off command's bench refuses a bind, so they run
-  beside it (`make bound-checks-caught`), and the sign-off mutant counts still
-  list 109 and 91 as survivors. Both protocol models cover revision B
-  (`make model-revb`) with the narrow flag choices given in Lane protocol
-  models.
-- The lane's ECO script names four field selects and one engine term as read
-  from the routed lane, and checks each before the edit, instead of finding
-  them by a query. A new synthesis renames them, and the script then stops.
+- tool: the lane's mutant draw reads 29 or 30 of 30 by whether the
+  sign-off command's own proofs of mutant 19 end inside a processor-time cap
+  of about 22 s, which `patience` does not raise and which a busy machine can
+  miss. Only mutant 19 changes its verdict, and every record now lists each
+  run's survivors. `make prove-mutant-lane_19` proves 19 equivalent at the
+  lane's ports, so the lane is answered whichever way the command decides.
+  Run sign-off on an otherwise quiet machine (record Bench and mutants,
+  section Repeatability of the lane's draw).
+- The sign-off command's mutant counts still list lane mutants 101 and 106,
+  delivery's 109 and the top's 1, 91, 94 and 101 as survivors, and its counts
+  hold none of revision B's three hand-made changes. Each is caught by a
+  checker bound into the RTL, which the command's bench refuses, so these
+  checkers run beside it in the simulator (`make bound-checks-caught`, run by
+  `make signoff` and CI). The invariants they hold are stated in the
+  specification, section Internal invariants.
+- Lane mutants 1 and 98 are caught by the lane's own testbench, an extra
+  bench of the lane configurations, which the command counts in a normal
+  run but not at a release.
+- ECO a's queries find each field select by the group of `u_pipe.ev_data`
+  bits that it drives, and those groups were read from this layout. A new
+  synthesis that groups the bits otherwise stops the script at its query,
+  with a message naming the fields. Three branches of the engine term's
+  query were never seen to fail.
 - ECO a leaves the lane 12.0 ps of setup at SS in the flow's reading. Its two
   new gates on the worst path are small cells.
-- The checksum of revision B's top netlist view in `handoff/checksums.txt`
-  comes from the build of commit 4dfe9f3. The view is now written from the
-  top's own database, which declares the same wires in another order, so the
-  checksum differs until `make handoff-record` runs on a whole build.
+- The hand-off SDCs, one a mode and corner, match the project's SDCs to
+  0.00 ps on the flow's final extraction. Sign-off extracts the layout again
+  and picks other registers for the budgets. On revision A's lane, timed on
+  sign-off's extraction, they kept the worst slacks within 0.36 ps but single
+  ports differed by up to 25.23 ps (the integration guide, section Hand-off
+  constraints). The other levels were not measured there.
+- Revision B's own database of the top, written from its DEF with the
+  partition abstracts, gives the top's clock tree check 22.4 ps of skew and
+  544.8 ps of insertion delay at SS where revision A's routed database gives
+  22.7 ps and 539.0 ps, although the frozen check finds the two layouts
+  equal. Its extraction of the same wires differs from the flow's database.
+  Setting the platform's layer RC on it gave 22.9 ps and 530.5 ps, so that is
+  not the whole cause, which is not found. Sign-off of revision B's top reads
+  the DEF and passes.
 - A rebuilt GDS carries the time at which it was written, so its checksum
   differs from the one in `handoff/checksums.txt` even when the layout is the
   same.
-- Surviving mutants without a test or a proof, each with its reason in
-  `runs/bench.rst`: lane 1, 98, 101 and 106, and the top's 1, 94 and 101.
-  The proofs of the lane's mutant 100 and delivery's 5 rest on the lane's arm
-  timing and the park's free entry, and the bench holds five timing figures
-  beyond the stated rules. The interface specification now states all of
-  them, so a change of the pipeline must keep them.
+- The message model's new liveness property, that every mark is cleared, was
+  never seen to fail on its own.
 - The egress and exception readies drive the top's output registers' enables
   directly, which now sets the top's worst setup path (`runs/timing.rst`).
   Registering them is an RTL change that the freeze leaves out.
@@ -172,12 +184,6 @@ other views are committed under `handoff/`.
   mean arrival; the top's own sign-off keeps +19.1 ps.
 - Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
   ahead of its registers' mean; the lane no longer does.
-- The hand-off SDCs, one a mode and corner, match the project's SDCs to
-  0.00 ps on the flow's final extraction. Sign-off extracts the layout again
-  and picks other registers for the budgets. On revision A's lane, timed on
-  sign-off's extraction, they kept the worst slacks within 0.36 ps but single
-  ports differed by up to 25.23 ps (the integration guide, section Hand-off
-  constraints). The other levels were not measured there.
 - The sign-off IR analysis draws each partition's current at the middle of
   its M6 pins. The top meets 1.5% because a pair of M7 straps runs over each
   partition's centre line, which the floorplan provides by spacing the
@@ -201,7 +207,7 @@ revision B's RTL, builds revision B's top and the hand-off views, runs the
 sign-off command whole on all six configurations, each revision's lane and
 delivery side by side and its top after them, and then the project's own
 checks of both revisions. It runs every step and fails at the end if any
-level or check failed. At commit 4dfe9f3 it took 115 minutes from a clean checkout on 15 cores, uninterrupted, as the record Sign-off runs says. `make signoff SIGNOFF_ARGS=--record` also
+level or check failed. At commit 995d218 it took 116 minutes from a clean checkout on 15 cores, uninterrupted, and left the checkout clean, as the record Sign-off runs says. `make signoff SIGNOFF_ARGS=--record` also
 writes the runs' figures to `runs/signoff.csv`, and `make records` and `make
 records-revb` then write the worst-path excerpts, the freeze checksums and
 the record of revision B's own checks from its build folder.
