@@ -226,8 +226,25 @@ module pdcp_lane_release #(
   assign park_same_slot = park_valid && (park_bank == rp[3:2]) && (park_addr == {ctx, rp[6:4]})
                           && (park_slot == rp[1:0]);
 
-  // pick the lowest context with work
+  // pick the next context with work after the one served last, in turn
+  // walk_sel still holds the context served last, so the contexts above it
+  // come first and the lowest ones after them.
+  logic [NUM_CONTEXTS-1:0] above_last;
+  logic [NUM_CONTEXTS-1:0] pick_above;
+  logic                    others;
+
   assign pick_cand = ctx_work & ctx_owned;
+
+  always_comb begin
+    above_last = '0;
+    for (int i = 1; i < NUM_CONTEXTS; i++) begin
+      above_last[i] = above_last[i-1] | walk_sel[i-1];
+    end
+  end
+
+  assign pick_above = pick_cand & above_last;
+  // another context has work for the engine
+  assign others     = |(pick_cand & ~walk_sel);
 
   always_comb begin
     pick_valid = 1'b0;
@@ -241,7 +258,26 @@ module pdcp_lane_release #(
         pick_sel[i] = 1'b1;
       end
     end
+    if (|pick_above) begin
+      for (int i = NUM_CONTEXTS - 1; i >= 0; i--) begin
+        if (pick_above[i]) begin
+          pick        = 5'(i);
+          pick_sel    = '0;
+          pick_sel[i] = 1'b1;
+        end
+      end
+    end
   end
+
+  // steps of the walk since the context was picked, up to the window
+  // Once a walk has taken a window's steps and another context has work, it
+  // yields at the next bitmap word, where its clears are written and the
+  // table holds its RP, so the context resumes from the table when its turn
+  // comes again.
+  logic [7:0] visit_steps;
+  logic       yield_walk;
+
+  assign yield_walk = others && visit_steps[7];
 
   // write pending clears whenever the bitmap port is free
   assign bm_clr_req  = dirty;
@@ -275,7 +311,9 @@ module pdcp_lane_release #(
         end else if (!flushing && (parked == 8'd0)) begin
           eng_rp_jump = 1'b1;
         end else if (!word_ok) begin
-          if (!dirty && !take_seen) begin
+          if (!dirty && yield_walk) begin
+            state_next = IDLE;
+          end else if (!dirty && !take_seen) begin
             state_next = READ_BITMAP;
           end
         end else if (flushing && (parked == 8'd0)) begin
@@ -303,7 +341,11 @@ module pdcp_lane_release #(
         state_next = WALK;
       end
       STOP: begin
-        if (flushing || (work && !at_deliv)) begin
+        // leave a context that has more work, with its work flag, while
+        // another context waits for the engine
+        if (!flushing && work && !at_deliv && others) begin
+          state_next = IDLE;
+        end else if (flushing || (work && !at_deliv)) begin
           state_next = WALK;
         end else if (!work) begin
           state_next = IDLE;
@@ -409,18 +451,22 @@ module pdcp_lane_release #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state    <= IDLE;
-      ctx      <= '0;
-      walk_sel <= '0;
-      info_sel <= '0;
-      ooo      <= 1'b0;
+      state       <= IDLE;
+      ctx         <= '0;
+      walk_sel    <= '0;
+      info_sel    <= '0;
+      ooo         <= 1'b0;
+      visit_steps <= '0;
     end else begin
       state <= state_next;
       if ((state == IDLE) && pick_valid && !dirty) begin
-        ctx      <= pick;
-        walk_sel <= pick_sel;
-        info_sel <= pick_sel;
-        ooo      <= ctx_ooo[pick];
+        ctx         <= pick;
+        walk_sel    <= pick_sel;
+        info_sel    <= pick_sel;
+        ooo         <= ctx_ooo[pick];
+        visit_steps <= '0;
+      end else if (eng_en && (eng_rp_jump || eng_rp_inc) && !visit_steps[7]) begin
+        visit_steps <= visit_steps + 8'd1;
       end
     end
   end
