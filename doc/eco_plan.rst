@@ -92,9 +92,8 @@ RX_DELIV moves over marked COUNTs, at a gap fill or an expiry, the release
 engine walks them and clears each mark without a delivery and without reading
 the handle store. Out-of-order deliveries are type 1, sub 0 with no mark of
 their own. A flush of an ``ooo`` context delivers nothing and clears the marks.
-A copy of a COUNT that was delivered out of order is discarded as a duplicate
-before RX_DELIV has passed it and as stale afterwards, so every handle still
-leaves the engine exactly once.
+A later copy of a COUNT that was delivered out of order is discarded and never
+delivered, so every handle still leaves the engine exactly once.
 
 The flag changes only through a ``BEARER_CFG`` write. A write to a bearer that
 owns a context is a flush under the old flag. With the old flag clear, the

@@ -265,10 +265,9 @@ partition synchronizes it inside its own layout.
      - delivery
 
 During a ``rst_n`` reset the valid and ready outputs fall at once. Both
-ingress readies stay low until every partition has cleared its memories,
-which takes 128 cycles, and rise two cycles after the last partition reports
-its clear done. The first transfer can take place in the cycle after
-``ing_a_ready`` rises.
+ingress readies stay low while every partition clears its memories, and rise
+at the edge that the interface specification gives under Stalls. The first
+transfer can take place in the cycle after ``ing_a_ready`` rises.
 
 The top has 102 scan chains of at most 600 flip-flops each. Chains 0 to 7 are
 the top's own, and chain 7 is in the ``tb_clk`` domain. Lane ``k`` takes

@@ -74,7 +74,10 @@ Descriptor format
 -----------------
 
 All words on all five streams share one header layout. Bits not listed are
-reserved: the engine ignores them on input and drives them low on output.
+reserved: the engine ignores them on input and drives them low on output,
+except in a rejected word (type 6), which carries bits [119:0] as received.
+The engine ignores the fields that a word's type does not use, and the SN bits
+above the bearer's SN size.
 
 .. list-table:: Header fields
    :header-rows: 1
@@ -226,9 +229,10 @@ read response (type 4) on the exception stream.
 A write to a register not listed, to a space not listed (4 to 15) or to a
 read-only register has no effect. In revision B ``BEYOND_WINDOW`` takes a write
 (see Beyond-window count, revision B). A read of a register or space not listed
-returns one read response with data 0. Read responses of space 2 and rejected
-words reach the exception stream in leg order through delivery's configuration
-path.
+returns one read response with data 0. Responses of spaces 1 to 15 and
+rejected words reach the exception stream in leg order through delivery's
+configuration path, and a lane's slow-path words and space-0 responses in that
+lane's order. No other order is promised.
 
 .. list-table:: ``BEARER_CFG`` (space 0, reg 0), read-write
    :header-rows: 1
@@ -429,7 +433,8 @@ run across COUNT 2^32.
 
 A PDU that needs a context (park, or ``beyond_window``) and whose bearer owns
 none takes a free one. If none is free, the PDU goes to the slow path with
-reason ``no_context`` and sets the bearer's ``recovery`` bit. From then on every
+reason ``no_context`` and sets the bearer's ``recovery`` bit. The window and the
+timer stay as they were. From then on every
 PDU of the bearer goes to the slow path with reason ``recovery`` until firmware
 writes ``BEARER_CFG``. This keeps the engine from deriving a COUNT with a wrong
 HFN after a long loss.
@@ -445,7 +450,11 @@ expiry RX_DELIV moves to max(RX_DELIV, RX_REORD) at once, every parked handle be
 delivered in COUNT order (holes are skipped), then the run of parked COUNTs from
 RX_REORD, and the timer restarts if RX_DELIV is still below RX_NEXT. A PDU that
 arrives for a skipped hole after the expiry is stale. A context is freed when
-RX_DELIV = RX_NEXT, nothing is owed and the timer is stopped.
+RX_DELIV = RX_NEXT, nothing is owed and the timer is stopped. It is free for
+another bearer's PDU that arrives after the walk's last delivery has left on
+egress, or, for an ``ooo`` context in revision B, 16 cycles plus one cycle for
+each mark after the PDU or expiry that started the walk, while the lane's other
+contexts have no work for the engine. An earlier PDU may meet ``no_context``.
 
 Out-of-order delivery, revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,9 +478,9 @@ a park, and the PDU takes a reorder context as a park does, including
 still owed. When RX_DELIV moves over it, at a gap fill or an expiry, the release
 engine clears the slot and delivers nothing for it, one slot a cycle and without
 reading the handle store, and where the PDU actions wait for the engine to
-release a slot, they wait for this clear. A copy of the COUNT that arrives before
-RX_DELIV has passed it is discarded as a duplicate, and one that arrives later as
-stale. Every handle therefore still leaves the engine exactly once.
+release a slot, they wait for this clear. A later copy of the COUNT is
+discarded and never delivered, as the row on the engine's clear under Where
+requests meet says. Every handle therefore still leaves the engine exactly once.
 
 A delivery at once is type 1, sub 0, like every other delivery, and carries no
 mark of its own. The packet processor tells these deliveries apart by the
@@ -509,7 +518,9 @@ Timer resolution
 ``now`` is a 16-bit count of timer units. A timer armed with duration ``D`` > 0
 expires when ``now`` reaches the value at the arm plus ``D`` + 1, so it never
 expires early and expires at most one timer unit late. With ``D`` = 0 it expires
-at the next scan. After a reset the first timer unit is a whole one. A write of
+at the next scan. ``tb_clk`` may stop. ``now`` then stands still, so a timer
+with ``D`` > 0 waits, and one with ``D`` = 0 still expires at the next scan.
+After a reset the first timer unit is a whole one. A write of
 ``TIMER_UNIT`` applies to the unit in progress, which ends at the next tick if
 its count has already reached the new value.
 
@@ -576,8 +587,9 @@ Where requests meet
      - a stop cancels a pending arm, also one that delivery takes in the same cycle; an expiry
        whose generation is not the context's current one is ignored
    * - counter read and update on one word
-     - the read returns the count including every event that left delivery's merge before the
-       read was taken; the read may keep the bearer's lane out of the merge for one cycle
+     - the read counts every event of the bearer that the merge took before the read, and
+       behind a stalled stream up to four of these have not yet left on egress; the read may
+       keep the bearer's lane out of the merge for one cycle
    * - exception queue read and write
      - first in, first out; an entry written into an empty queue can leave in the next cycle
    * - ``BEARER_CFG`` write that changes ``ooo`` and PDU of that bearer (revision B)
@@ -585,8 +597,8 @@ Where requests meet
        before it; on leg A that is every write ahead of it, also when the PDU is the next word,
        and between a leg-B PDU and the write the lane's order is free
    * - PDU delivered out of order and the engine's clear of its slot (revision B)
-     - a copy of the COUNT that the update stage takes before RX_DELIV has passed it is a
-       duplicate, and a later one is stale, whether or not the engine has cleared the slot yet;
+     - a copy that the lane takes before RX_DELIV has passed the COUNT is a duplicate, one
+       taken after the engine has cleared the slot is stale, and one in between is either;
        neither is delivered
    * - ``BEYOND_WINDOW`` read and ``beyond_window`` PDU (revision B)
      - never counted and read in one cycle, because the exception queue takes one word a cycle;
@@ -602,8 +614,9 @@ Stalls
 ------
 
 ``ing_a_ready`` and ``ing_b_ready`` are low during a ``clk`` reset and until
-every partition has cleared its memories. They rise two cycles after the last
-partition reports its clear done. A leg's ready falls when the word at the head
+every partition has cleared its memories. Both ingress readies rise together at
+the 133rd rising edge of ``clk`` after ``rst_n`` is released, or the 134th when
+the release falls close to an edge. A leg's ready falls when the word at the head
 of the leg can't move on and a second word has arrived behind it, and it rises
 in the cycle after the head moves on. Inside a lane, the input stops only for
 these reasons:
@@ -650,7 +663,9 @@ bank. Every park therefore finds its handle word already in the bank's write
 buffer or a free entry there, and no park is lost or waits inside the bank.
 
 Delivery's exception queue gives one word per cycle while ``exc_ready`` is
-high, until it is empty. Neither delivery's merge of the lanes onto an egress
+high, until it is empty. Its RAM has one port, so while new words wait to enter,
+reads and writes take turns and the queue gives at least one word every two
+cycles. Neither delivery's merge of the lanes onto an egress
 stream nor its merge onto the exception stream promises an order between
 lanes or a share to each. Only the rates above and the figures under Timing
 the design keeps are stated.
