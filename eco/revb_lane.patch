@@ -35,7 +35,7 @@
        next     = next     | ({18{info_sel[i]}} & ctx_next[i]);
        work     = work     | (info_sel[i] & ctx_work[i]);
        egress   = egress   | (info_sel[i] & ctx_egress[i]);
-@@ -319,10 +322,11 @@ module pdcp_lane_release #(
+@@ -320,10 +323,11 @@ module pdcp_lane_release #(
          end else if (flushing && (parked == 8'd0)) begin
            state_next = FLUSH_END;
          end else if (bit_set) begin
@@ -49,7 +49,7 @@
              release_now = 1'b1;
              eng_release = 1'b1;
              eng_rp_inc  = 1'b1;
-@@ -445,17 +449,12 @@ module pdcp_lane_release #(
+@@ -446,17 +450,12 @@ module pdcp_lane_release #(
    assign hd_rd_addr = prefetch ? {ctx, rp_step[6:4]} : {ctx, rp[6:4]};
  
    // engine state
@@ -67,15 +67,15 @@
        visit_steps <= '0;
      end else begin
        state <= state_next;
-@@ -463,7 +462,6 @@ module pdcp_lane_release #(
+@@ -464,7 +463,6 @@ module pdcp_lane_release #(
          ctx         <= pick;
          walk_sel    <= pick_sel;
          info_sel    <= pick_sel;
 -        ooo         <= ctx_ooo[pick];
          visit_steps <= '0;
-       end else if (eng_en && (eng_rp_jump || eng_rp_inc) && !visit_steps[7]) begin
-         visit_steps <= visit_steps + 8'd1;
-@@ -578,7 +576,7 @@ module pdcp_lane_release #(
+       end else if (eng_en && (eng_rp_jump || eng_rp_inc) && !visit_steps[10]) begin
+         visit_steps <= visit_steps + 11'd1;
+@@ -579,7 +577,7 @@ module pdcp_lane_release #(
        ev_valid <= 1'b0;
        ev_data  <= '0;
      end else begin

@@ -269,15 +269,16 @@ module pdcp_lane_release #(
     end
   end
 
-  // steps of the walk since the context was picked, up to the window
-  // Once a walk has taken a window's steps and another context has work, it
-  // yields at the next bitmap word, where its clears are written and the
-  // table holds its RP, so the context resumes from the table when its turn
-  // comes again.
-  logic [7:0] visit_steps;
-  logic       yield_walk;
+  // steps of the walk since the context was picked
+  // Once a walk has taken 1,024 steps and another context has work, it yields
+  // at the next bitmap word, where its clears are written and the table holds
+  // its RP, so the context resumes from the table when its turn comes again.
+  // Each context served in between costs the input a cycle for its bitmap
+  // read, so the limit keeps a lane at one descriptor a cycle within 2.3%.
+  logic [10:0] visit_steps;
+  logic        yield_walk;
 
-  assign yield_walk = others && visit_steps[7];
+  assign yield_walk = others && visit_steps[10];
 
   // write pending clears whenever the bitmap port is free
   assign bm_clr_req  = dirty;
@@ -465,8 +466,8 @@ module pdcp_lane_release #(
         info_sel    <= pick_sel;
         ooo         <= ctx_ooo[pick];
         visit_steps <= '0;
-      end else if (eng_en && (eng_rp_jump || eng_rp_inc) && !visit_steps[7]) begin
-        visit_steps <= visit_steps + 8'd1;
+      end else if (eng_en && (eng_rp_jump || eng_rp_inc) && !visit_steps[10]) begin
+        visit_steps <= visit_steps + 11'd1;
       end
     end
   end
