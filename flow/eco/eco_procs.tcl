@@ -166,6 +166,33 @@ proc eco_loads {net} {
 
 # Find objects by what they do
 
+# Return the true output of a register whose flip-flop gives only QN, from
+# an inverter on its QN net or behind the buffers on it
+proc eco_true_output {register} {
+  set flop [eco_register $register]
+  foreach iterm [eco_buffered_loads [eco_pin_net $flop QN]] {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      return [eco_pin_net $inst Y]
+    }
+  }
+  eco_fail "no inverter gives the true polarity of $register"
+}
+
+# Return the loads of a net and of the buffers behind it, the buffers left out
+proc eco_buffered_loads {net} {
+  set loads {}
+  foreach iterm [eco_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[eco_buffered_loads [eco_pin_net $inst Y]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc eco_driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -193,6 +220,37 @@ proc eco_inputs {inst} {
     }
   }
   return $nets
+}
+
+# Split a net into the literals that it ANDs, each a net and 1 for its true
+# or 0 for its inverted value. The split passes inverters and buffers, the
+# net's own AND, NAND, NOR or OR gate and the gates of these kinds behind it,
+# all of them with shared set and otherwise those whose output has no other
+# load. It stops at flip-flops and at a net that a register of the pattern
+# stop drives within three levels of logic.
+proc eco_and_literals {net shared stop {true 1} {root 1}} {
+  set driver [eco_driver_inst $net]
+  if {$driver eq "NULL" || [eco_is_flop $driver] || [eco_comes_from_all $net [list $stop] 3]} {
+    return [list [list $net $true]]
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^(INV|BUF|HB)} $master -> kind]} {
+    set input_true [expr {$kind eq "INV" ? !$true : $true}]
+    return [eco_and_literals [lindex [eco_inputs $driver] 0] $shared $stop $input_true $root]
+  }
+  set split [expr {$root || $shared || [llength [eco_loads $net]] == 1}]
+  if {$split && [regexp {^(AND|NAND|NOR|OR)\d} $master -> kind]} {
+    set inverting [expr {$kind in {NAND NOR}}]
+    set conjunction [expr {$kind in {AND NOR}}]
+    if {$conjunction == $true} {
+      set literals {}
+      foreach input [eco_inputs $driver] {
+        lappend literals {*}[eco_and_literals $input $shared $stop [expr {$true != $inverting}] 0]
+      }
+      return $literals
+    }
+  }
+  return [list [list $net $true]]
 }
 
 # Expand bit ranges such as {128 0-4 16-31}
@@ -285,11 +343,63 @@ proc eco_copy_of {inst} {
   return NULL
 }
 
+# Return the register of the flip-flop that drives a net through buffers
+# and inverters, or an empty string
+proc eco_buffered_source {net} {
+  set driver [eco_driver_inst $net]
+  while {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    set driver [eco_driver_inst [lindex [eco_inputs $driver] 0]]
+  }
+  if {$driver eq "NULL" || ![eco_is_flop $driver]} {
+    return {}
+  }
+  return [lindex [split [eco_plain_name [$driver getName]] {$}] 0]
+}
+
+# Return the nets that carry a signal through buffers and inverters: the
+# net itself, or with upstream set the first net ahead of it that no buffer
+# or inverter drives, and every buffer's and inverter's output behind it
+proc eco_buffered_family {net {upstream 1}} {
+  set driver [eco_driver_inst $net]
+  while {$upstream && $driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    set net [lindex [eco_inputs $driver] 0]
+    set driver [eco_driver_inst $net]
+  }
+  set family [list $net]
+  for {set index 0} {$index < [llength $family]} {incr index} {
+    foreach iterm [eco_loads [lindex $family $index]] {
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+        lappend family {*}[eco_outputs $load]
+      }
+    }
+  }
+  return $family
+}
+
+# Tell whether a net, or a buffer or inverter behind it, loads a cell that
+# takes a bit of a register on another input
+proc eco_meets_register {net pattern} {
+  foreach member [eco_buffered_family $net 0] {
+    foreach iterm [eco_loads $member] {
+      foreach input [eco_inputs [$iterm getInst]] {
+        if {[$input getName] ne [$member getName] && [string match $pattern [eco_buffered_source $input]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Find the net that selects a group of a register's bits, as the last net
 # ahead of their D pins whose fan-out ends on exactly those pins. Its loads
 # may be copies of a buffer, but copies of any other cell mean that the
 # select itself was split and the net found is only an input of its copies.
-proc eco_find_select {register ranges fields {depth 6}} {
+# A group that carries the data of several events can have a select for
+# each. Given a data register, the one whose loads take a bit of it is then
+# kept.
+proc eco_find_select {register ranges fields {data {}} {depth 6}} {
   set looked_for "$fields of $register (bits [join $ranges {, }])"
   set group [dict create]
   set d_nets {}
@@ -320,6 +430,17 @@ proc eco_find_select {register ranges fields {depth 6}} {
       lappend found $net
     }
   }
+  if {[llength $found] > 1 && $data ne ""} {
+    set reading [lmap net $found {
+      if {![eco_meets_register $net "$data\\\[*"]} continue
+      set net
+    }]
+    puts "eco: [llength $found] nets select $looked_for, [llength $reading] of them beside bits of $data"
+    if {[llength $reading] == 0} {
+      eco_fail "no net that selects $looked_for meets a bit of $data: [join [lmap net $found {$net getName}] { and }]"
+    }
+    set found $reading
+  }
   if {[llength $found] == 0} {
     eco_fail "no net selects $looked_for: none ahead of those D pins reaches exactly them within $depth levels"
   }
@@ -336,6 +457,53 @@ proc eco_find_select {register ranges fields {depth 6}} {
     }
   }
   return $select
+}
+
+# Tell how a cell passes the polarity of an input: 1 when it keeps it, 0
+# when it inverts it, or an empty string for a cell that does neither
+proc eco_cell_sense {master} {
+  if {[regexp {^(INV|NAND|NOR|AOI|OAI|MAJI)} $master]} {
+    return 0
+  }
+  if {[regexp {^(AND|OR|AO|OA|BUF|HB|MAJx)} $master]} {
+    return 1
+  }
+  return {}
+}
+
+# Return the polarity in which a net reaches the flip-flops of its fan-out,
+# 1 or 0, or stop when paths disagree or pass a cell of neither kind
+proc eco_select_sense {net what {depth 6}} {
+  set frontier [list [list $net 1]]
+  set seen [dict create]
+  set senses [dict create]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry current sense
+      if {[dict exists $seen "[$current getName] $sense"]} continue
+      dict set seen "[$current getName] $sense" 1
+      foreach iterm [eco_loads $current] {
+        set inst [$iterm getInst]
+        if {[eco_is_flop $inst]} {
+          dict set senses $sense 1
+          continue
+        }
+        set cell [eco_cell_sense [[$inst getMaster] getName]]
+        if {$cell eq ""} {
+          eco_fail "$what [$net getName] passes [$inst getName], a [[$inst getMaster] getName] that neither keeps nor inverts it"
+        }
+        foreach out [eco_outputs $inst] {
+          lappend next [list $out [expr {$cell ? $sense : !$sense}]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[dict size $senses] != 1} {
+    eco_fail "$what [$net getName] reaches its flip-flops both inverted and not"
+  }
+  return [lindex [dict keys $senses] 0]
 }
 
 # Collect the registers that feed a net within some levels of logic

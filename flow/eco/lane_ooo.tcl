@@ -11,83 +11,93 @@ eco_open $::env(ECO_SOURCE_ODB)
 set park_valid [eco_register u_pipe.park_valid]
 set pipe_ev_valid [eco_register u_pipe.ev_valid]
 set release_ev_valid [eco_register u_release.ev_valid]
-set state_ooo [eco_register {u_pipe.s6_state[115]}]
 set type_bit [eco_register {u_pipe.ev_data[124]}]
+set destination_bit [eco_register {u_pipe.ev_data[128]}]
 set park_term [eco_pin_net $park_valid D]
 set park_driver [[eco_driver $park_term] getInst]
 puts "eco: park term [$park_term getName] from [$park_driver getName]"
 
-# Take upd_ooo from the inverter on the QN of s6_state[115]
-set upd_ooo NULL
-foreach iterm [eco_loads [eco_pin_net $state_ooo QN]] {
-  set inst [$iterm getInst]
-  if {[string match INV* [[$inst getMaster] getName]]} {
-    set upd_ooo [eco_pin_net $inst Y]
-    set upd_ooo_driver $inst
-  }
-}
-if {$upd_ooo eq "NULL"} {
-  eco_fail "no inverter gives the true polarity of u_pipe.s6_state[115]"
-}
+# Take upd_ooo and the egress flag in their true polarity
+set upd_ooo [eco_true_output {u_pipe.s6_state[115]}]
+set upd_ooo_driver [eco_driver_inst $upd_ooo]
 puts "eco: upd_ooo [$upd_ooo getName] from [$upd_ooo_driver getName]"
+set egress [eco_true_output {u_pipe.s6_state[114]}]
+puts "eco: egress [$egress getName] from [[eco_driver_inst $egress] getName]"
 
-# Take the synchronous reset where the reset synchronizer drives one input
-# of the AND2 of the valid bit and the reset ahead of the park term. The net
-# named u_reset_sync.rst_n_out in the routed lane carries the reset's
-# complement, so it is not used.
+# Split the park term into the literals that it ANDs. The park branch is
+# the one true literal without the synchronous reset in its fan-in. The
+# hold and empty-stage overrides enter inverted, and the literal that holds
+# the reset, alone or with the valid bit and the overrides, is split down to
+# the net that the reset synchronizer drives. The net named
+# u_reset_sync.rst_n_out can carry the reset's complement, so the reset is
+# not taken by name.
 set reset_n NULL
 set park_branch NULL
-foreach iterm [$park_driver getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set input_driver [[eco_driver [$iterm getNet]] getInst]
-  set input_master [[$input_driver getMaster] getName]
-  set resets {}
-  if {[string match AND2* $input_master]} {
-    foreach input [$input_driver getITerms] {
-      if {[$input isInputSignal] && [eco_comes_from [$input getNet] u_reset_sync.* 3]} {
-        lappend resets [$input getNet]
+set resets {}
+foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
+  lassign $literal net true
+  if {[eco_comes_from_all $net {u_reset_sync.*} 6]} {
+    foreach inner [eco_and_literals $net 1 u_reset_sync.* $true] {
+      lassign $inner inner_net inner_true
+      if {$inner_true && [eco_comes_from_all $inner_net {u_reset_sync.*} 3]
+          && [$inner_net getName] ni $resets} {
+        lappend resets [$inner_net getName]
+        set reset_n $inner_net
       }
     }
-  }
-  if {[llength $resets] == 1} {
-    set reset_n [lindex $resets 0]
-  } elseif {![string match INV* $input_master]} {
-    # Take the park branch as the input that is neither the valid bit with
-    # the reset nor the inverted hold
+  } elseif {$true} {
     if {$park_branch ne "NULL"} {
-      eco_fail "two candidates for the park branch at [$park_driver getName]"
+      eco_fail "two candidates for the park branch in [$park_term getName], [$park_branch getName] and [$net getName]"
     }
-    set park_branch [$iterm getNet]
+    set park_branch $net
   }
 }
-if {$reset_n eq "NULL" || $park_branch eq "NULL"} {
-  eco_fail "no reset or no park branch at [$park_driver getName]"
+if {[llength $resets] != 1} {
+  eco_fail "[llength $resets] true literals of the park term [$park_term getName] come from the reset synchronizer, not one"
+}
+if {$park_branch eq "NULL"} {
+  eco_fail "no true literal of the park term [$park_term getName] is free of the reset"
 }
 puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
 
-# Find the shared selects of the event fields. Synthesis built each as a
-# term that is high when its fields take their delivery values, so each is
-# taken as the net whose fan-out ends on exactly its group of
-# u_pipe.ev_data bits.
+# Find the shared selects of the event fields, each as the net whose
+# fan-out ends on exactly its group of u_pipe.ev_data bits. The handle's
+# group also carries the data of other events, and its delivery select is
+# the one whose field gates read the op register, which holds the handle.
 set selects {
-  {destination bit 128, handle bits 0 to 4 and 16 to 31} {128 0-4 16-31}
-  {bearer, handle bits 5 to 15, COUNT bits 18 to 31} {110-118 5-15 82-95}
-  {COUNT bits 0 to 11} {64-75}
-  {COUNT bits 12 to 17} {76-81}
+  {handle bits 0 to 4 and 16 to 31} {0-4 16-31} u_pipe.s6
+  {bearer, handle bits 5 to 15, COUNT bits 18 to 31} {110-118 5-15 82-95} {}
+  {COUNT bits 0 to 11} {64-75} {}
+  {COUNT bits 12 to 17} {76-81} {}
 }
 set select_nets {}
 set field_bits 0
-foreach {fields ranges} $selects {
-  set net [eco_find_select u_pipe.ev_data $ranges $fields]
+foreach {fields ranges data} $selects {
+  set net [eco_find_select u_pipe.ev_data $ranges $fields $data]
   set bits [eco_check_fanout $net {u_pipe.ev_data\[*}]
-  puts "eco: select [$net getName] of $fields reaches $bits bits of u_pipe.ev_data"
-  lappend select_nets $net
+
+  # Take the delivery value of the select from the polarity in which it
+  # reaches its bits. The fields are zero in the park branch, so only the
+  # value that can raise them gives the delivery's fields.
+  set sense [eco_select_sense $net "the select of $fields"]
+  puts "eco: select [$net getName] of $fields reaches $bits bits of u_pipe.ev_data, [expr {$sense ? "high" : "low"}] for the delivery"
+  lappend select_nets $net $sense
   incr field_bits $bits
 }
 
-# Check that they cover the 74 bits of destination, bearer, COUNT and handle
-if {$field_bits != 74} {
-  eco_fail "the selects reach $field_bits bits of u_pipe.ev_data, not 74"
+# Check that they cover the 73 bits of bearer, COUNT and handle
+if {$field_bits != 73} {
+  eco_fail "the selects reach $field_bits bits of u_pipe.ev_data, not 73"
+}
+
+# Check that the D nets of the type bit and of destination bit 128 load
+# their own flip-flops alone. Destination bit 128 has a select of its own,
+# and a query by group finds only its D net, so the edit takes the egress
+# flag into that D net.
+foreach {register flop} [list {u_pipe.ev_data[124]} $type_bit {u_pipe.ev_data[128]} $destination_bit] {
+  if {[llength [eco_loads [eco_pin_net $flop D]]] != 1} {
+    eco_fail "the D net of $register has other loads"
+  }
 }
 
 # Find the engine's term for a handle word and output room ahead of
@@ -98,16 +108,48 @@ set handle_term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.h
 set handle_driver [eco_driver_inst $handle_term]
 puts "eco: handle term [$handle_term getName] from [$handle_driver getName], [llength [eco_loads $handle_term]] loads"
 
-# Take the engine's term for no handle word as the input of the handle
-# term's driver that comes from the handle word's valid bit
-set no_handle_nets [lmap net [eco_inputs $handle_driver] {
-  if {![eco_comes_from_all $net {u_release.hw_valid} 6]} continue
-  set net
-}]
-if {[llength $no_handle_nets] != 1} {
-  eco_fail "[llength $no_handle_nets] inputs of [$handle_driver getName] come from u_release.hw_valid, not one"
+# Find the engine's terms for no handle word, NOT hw_ok AND NOT hd_ok. The
+# handle term's driver takes hw_ok and hd_ok as the inputs that come from
+# u_release.hw_valid and u_release.hd_pend, and every net beside it that
+# ANDs the complements of both is such a term.
+set handle_inputs {}
+set no_handle_literals {}
+foreach register {u_release.hw_valid u_release.hd_pend} {
+  set inputs [lmap net [eco_inputs $handle_driver] {
+    if {![eco_comes_from_all $net [list $register] 6]} continue
+    set net
+  }]
+  if {[llength $inputs] != 1} {
+    eco_fail "[llength $inputs] inputs of [$handle_driver getName] come from $register, not one"
+  }
+  lappend handle_inputs [lindex $inputs 0]
+  lappend no_handle_literals {*}[eco_and_literals [lindex $inputs 0] 0 {} 0 0]
 }
-set no_handle_driver [eco_driver_inst [lindex $no_handle_nets 0]]
+set no_handle_nets {}
+foreach net [eco_buffered_family [lindex $handle_inputs 0]] {
+  foreach iterm [eco_loads $net] {
+    set load [$iterm getInst]
+    if {$load eq $handle_driver || [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} continue
+    foreach term [eco_outputs $load] {
+      set literals [lmap literal [eco_and_literals $term 0 {}] {
+        list [[lindex $literal 0] getName] [lindex $literal 1]
+      }]
+      set found 1
+      foreach literal $no_handle_literals {
+        if {[list [[lindex $literal 0] getName] [lindex $literal 1]] ni $literals} {
+          set found 0
+        }
+      }
+      if {$found && $term ni $no_handle_nets} {
+        lappend no_handle_nets $term
+      }
+    }
+  }
+}
+if {![llength $no_handle_nets]} {
+  eco_fail "no net beside [$handle_driver getName] ANDs NOT hw_ok and NOT hd_ok"
+}
+puts "eco: [llength $no_handle_nets] terms for no handle word: [join [lmap net $no_handle_nets {$net getName}] {, }]"
 
 # Pair the walk select with the context flags
 set walk_names [eco_registers_matching {u_release.walk_sel[[]*}]
@@ -136,31 +178,50 @@ eco_cell eco_revb_ev_valid AO21x2_ASAP7_75t_R [list $park_driver $pipe_ev_valid]
 eco_reconnect [eco_pin $pipe_ev_valid D] $ev_valid_gated
 
 # The fields take the park branch ahead of those overrides, as the RTL's
-# event does, so they read the branch term at the park term's AND and the
-# synchronous reset of the lane
+# event does, so they read the branch term and the synchronous reset of the
+# lane. Selects that are low for the delivery take the event's complement.
 set ooo_event [eco_new_net eco_revb_ooo_event]
 eco_cell eco_revb_ooo_event AND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
   [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event]
+set ooo_event_n NULL
 
-proc or_into_net {name net ooo_event} {
+proc force_net {name net sense event} {
   set driver [[eco_driver $net] getInst]
   set loads [eco_loads $net]
   set gated [eco_new_net $name]
-  set cell [eco_cell $name OR2x2_ASAP7_75t_R [list $driver [[lindex $loads 0] getInst]] \
-    [dict create A $net B $ooo_event Y $gated]]
+  set master [expr {$sense ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]
+  set cell [eco_cell $name $master [list $driver [[lindex $loads 0] getInst]] \
+    [dict create A $net B $event Y $gated]]
   foreach iterm $loads {
     eco_reconnect $iterm $gated
   }
   return $cell
 }
 
-# OR the event into the D net of the type bit and into the field selects
-or_into_net eco_revb_type [eco_pin_net $type_bit D] $ooo_event
+# Force the D net of the type bit and the field selects to their delivery
+# values under the event
+force_net eco_revb_type [eco_pin_net $type_bit D] 1 $ooo_event
 set index 0
-foreach net $select_nets {
-  or_into_net eco_revb_select_$index $net $ooo_event
+foreach {net sense} $select_nets {
+  if {$sense} {
+    force_net eco_revb_select_$index $net 1 $ooo_event
+  } else {
+    if {$ooo_event_n eq "NULL"} {
+      set ooo_event_n [eco_new_net eco_revb_ooo_event_n]
+      eco_cell eco_revb_ooo_event_n NAND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
+        [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event_n]
+    }
+    force_net eco_revb_select_$index $net 0 $ooo_event_n
+  }
   incr index
 }
+
+# Give destination bit 128 the egress flag under the event
+set destination_term [eco_pin_net $destination_bit D]
+set destination_gated [eco_new_net eco_revb_destination]
+eco_cell eco_revb_destination AO21x2_ASAP7_75t_R [list [eco_driver_inst $destination_term] $destination_bit] \
+  [dict create A1 $ooo_event A2 $egress B $destination_term Y $destination_gated]
+eco_reconnect [eco_pin $destination_bit D] $destination_gated
 
 # Read the flag of the walked context. Each OA222 is low where one of its
 # three contexts is walked with its flag set, as both registers give QN.
@@ -202,35 +263,17 @@ eco_cell eco_revb_release_event AND3x1_ASAP7_75t_R [list $release_driver $releas
   [dict create A $release_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $release_gated]
 eco_reconnect [eco_pin $release_ev_valid D] $release_gated
 
-# Keep a walk with the flag from asking for a handle word. Synthesis built
-# the engine's term for no handle word, NOT hw_ok AND NOT hd_ok, as AND2
-# copies of two nets, one of them feeding the handle term; each copy is gated.
-set no_handle_inputs [lsort [lmap iterm [$no_handle_driver getITerms] {
-  if {![$iterm isInputSignal]} continue
-  [$iterm getNet] getName
-}]]
-set copies 0
-foreach iterm [eco_loads [eco_net [lindex $no_handle_inputs 0]]] {
-  set copy [$iterm getInst]
-  if {![string match AND2* [[$copy getMaster] getName]]} continue
-  set inputs [lsort [lmap pin [$copy getITerms] {
-    if {![$pin isInputSignal]} continue
-    [$pin getNet] getName
-  }]]
-  if {$inputs ne $no_handle_inputs} continue
-  set copy_net [eco_pin_net $copy Y]
-  set copy_loads [eco_loads $copy_net]
-  set gated [eco_new_net eco_revb_no_handle_$copies]
-  eco_cell eco_revb_no_handle_$copies AND3x1_ASAP7_75t_R [list $copy] \
-    [dict create A $copy_net B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
-  foreach load $copy_loads {
+# Keep a walk with the flag from asking for a handle word
+set index 0
+foreach net $no_handle_nets {
+  set loads [eco_loads $net]
+  set gated [eco_new_net eco_revb_no_handle_$index]
+  eco_cell eco_revb_no_handle_$index AND3x1_ASAP7_75t_R [list [eco_driver_inst $net]] \
+    [dict create A $net B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
+  foreach load $loads {
     eco_reconnect $load $gated
   }
-  incr copies
-}
-puts "eco: $copies copies of the engine's term for no handle word gated"
-if {$copies == 0} {
-  eco_fail "no copy of the engine's term for no handle word"
+  incr index
 }
 
 # Let a walk with the flag clear its marks without a handle word or room
