@@ -8,8 +8,8 @@ eco_open $::env(ECO_SOURCE_ODB)
 
 set count_fields {COUNT bits 0 to 11}
 set count_ranges {64-75}
-set head_fields {destination bit 128, handle bits 0 to 4 and 16 to 31}
-set head_ranges {128 0-4 16-31}
+set head_fields {handle bits 0 to 4 and 16 to 31}
+set head_ranges {0-4 16-31}
 
 # Move every second load of a net to another net
 proc move_half {net target} {
@@ -92,29 +92,34 @@ switch $case {
   cloned_ahead {
     # Split a select whose driver has an input of its own, so that this
     # input alone still reaches the group
-    set select [eco_find_select u_pipe.ev_data $head_ranges $head_fields]
+    set select [eco_find_select u_pipe.ev_data $head_ranges $head_fields u_pipe.s6]
     set driver [eco_driver_inst $select]
     set copy [copy_cell $driver eco_bad_copy]
     set moved [move_half $select [eco_pin_net $copy Y]]
     puts "bad: select [$select getName] of $head_fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
-    expect fail "eco: FAIL, the select of $head_fields of u_pipe.ev_data (bits 128, 0-4, 16-31) is split"
+    expect fail "eco: FAIL, the select of $head_fields of u_pipe.ev_data (bits 0-4, 16-31) is split"
   }
   doubled {
     # Give the COUNT bits 0 to 11 a second net that reaches exactly them, on
-    # an input of each field gate other than the select's
+    # an input of each field gate other than the select's, where the field
+    # gates are the loads of the select and of its buffers
     set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
     set driver [eco_driver_inst $select]
     set rival [add_cell BUFx2_ASAP7_75t_R eco_bad_rival $driver]
     [eco_pin $rival A] connect [lindex [eco_inputs $driver] 0]
     set rival_net [eco_pin_net $rival Y]
+    set family [lmap net [eco_buffered_family $select 0] {$net getName}]
     set moved 0
-    foreach iterm [eco_loads $select] {
-      foreach pin [[$iterm getInst] getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] ne [$select getName]} {
-          $pin disconnect
-          $pin connect $rival_net
-          incr moved
-          break
+    foreach member [eco_buffered_family $select 0] {
+      foreach iterm [eco_loads $member] {
+        if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] ni $family} {
+            $pin disconnect
+            $pin connect $rival_net
+            incr moved
+            break
+          }
         }
       }
     }
