@@ -729,10 +729,19 @@ proc eco_extract {spef} {
 }
 
 proc eco_report {label} {
+  set missed {}
   foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
     puts [format "eco: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+      $label $corner $setup [sta::total_negative_slack -max -corner $corner] \
+      $hold [sta::total_negative_slack -min -corner $corner]]
+    if {$setup < 0 || $hold < 0} {
+      lappend missed $corner
+    }
+  }
+  if {[llength $missed]} {
+    eco_fail "$label misses setup or hold at [join $missed { and }]"
   }
 
   # Stop on a slew or load over its limit, which sign-off's electrical check fails
@@ -798,9 +807,53 @@ proc eco_adopt_new {} {
   }
 }
 
+# Put back every old cell that the repair moved, with its old cell type,
+# and return their names. An old cell that the repair widened in place
+# over such a cell's site takes its old type too.
+proc eco_restore_moved {} {
+  set restored {}
+  set boxes {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name]} continue
+    lassign [dict get $::eco_before $name] x y orient master
+    lassign [$inst getLocation] nx ny
+    if {$nx == $x && $ny == $y && [$inst getOrient] eq $orient} continue
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend restored $name
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $restored]} {
+    return {}
+  }
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name] || $name in $restored} continue
+    set master [lindex [dict get $::eco_before $name] 3]
+    if {[[$inst getMaster] getName] eq $master} continue
+    set box [$inst getBBox]
+    foreach other $boxes {
+      lassign $other x1 y1 x2 y2
+      if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend restored $name
+        break
+      }
+    }
+  }
+  return $restored
+}
+
 # Repair hold and setup on the extracted wires of one mode, then legalize
-# and route what changed
-proc eco_repair {sdc spef drc_report hold_margin} {
+# and route what changed. With keep_placement set, an old cell that the
+# repair moves is put back as it was and kept from the next round of
+# repair, until a round moves none.
+proc eco_repair {sdc spef drc_report hold_margin {keep_placement 0}} {
   eco_time $sdc $spef
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -818,11 +871,20 @@ proc eco_repair {sdc spef drc_report hold_margin} {
     report_check_types -max_slew -max_capacitance -violators -digits 1
     repair_design -verbose
   }
-  if {$setup < 0} {
-    repair_timing -setup -verbose
-  }
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+  for {set round 1} {$round <= 5} {incr round} {
+    if {$setup < 0} {
+      repair_timing -setup -verbose
+    }
+    if {$hold < 0} {
+      repair_timing -hold -hold_margin $hold_margin -verbose
+    }
+    if {!$keep_placement} break
+    set restored [eco_restore_moved]
+    if {![llength $restored]} break
+    puts "eco: repair round $round put back [llength $restored] old cells that it moved or widened onto a moved cell's site, and keeps them: [join $restored {, }]"
+    set_dont_touch [get_cells $restored]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
   }
   eco_adopt_new
   eco_legalize

@@ -297,10 +297,11 @@ eco_route $out/route_drc.rpt
 # two modes' constraints don't mix in one session.
 set func_sdc $::env(PDCP_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
 eco_extract $out/repair.spef
-eco_repair $func_sdc $out/repair.spef $out/repair_drc.rpt $::env(ECO_HOLD_MARGIN)
+eco_repair $func_sdc $out/repair.spef $out/repair_drc.rpt $::env(ECO_HOLD_MARGIN) 1
 
-# Count again, write and judge the result
-eco_count 150 500
+# Count again, write and judge the result. The lane's sign-off keeps
+# revision A's placement, so no old cell may move.
+eco_count 150 0
 eco_write $out $::env(DESIGN_NAME)
 eco_time $func_sdc $out/$::env(DESIGN_NAME).spef
 eco_report func
