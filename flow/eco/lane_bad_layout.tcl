@@ -137,6 +137,79 @@ switch $case {
     puts "bad: handle term [$term getName], $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
     expect fail "eco: FAIL, $what is split"
   }
+  inverted {
+    # Put half the loads of the select of COUNT bits 12 to 17 behind an
+    # inverter, so that it reaches its bits in both polarities
+    set fields {COUNT bits 12 to 17}
+    set select [eco_find_select u_pipe.ev_data {76-81} $fields]
+    set inverter [add_cell INVx2_ASAP7_75t_R eco_bad_inverter [eco_driver_inst $select]]
+    set moved [move_half $select [eco_pin_net $inverter Y]]
+    [eco_pin $inverter A] connect $select
+    puts "bad: select [$select getName] of $fields, $moved of its loads moved behind eco_bad_inverter"
+    expect fail "eco: FAIL, the select of $fields [$select getName] reaches its flip-flops both inverted and not"
+  }
+  no_handle_lost {
+    # Give the gate that ANDs NOT hw_ok and NOT hd_ok its hw_ok on the pin
+    # of hd_ok, so that no net beside the handle term is that term
+    set release_ev_valid [eco_register u_release.ev_valid]
+    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
+      "the engine's term for a handle word and output room"]
+    set driver [eco_driver_inst $term]
+    set families {}
+    foreach register {u_release.hw_valid u_release.hd_pend} {
+      foreach input [eco_inputs $driver] {
+        if {[eco_comes_from_all $input [list $register] 6]} {
+          lappend families [lmap net [eco_buffered_family $input] {$net getName}]
+        }
+      }
+    }
+    lassign $families hw_family hd_family
+    set changed {}
+    foreach name $hw_family {
+      foreach iterm [eco_loads [eco_net $name]] {
+        set gate [$iterm getInst]
+        if {$gate eq $driver} continue
+        foreach pin [$gate getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] in $hd_family} {
+            $pin disconnect
+            $pin connect [eco_net $name]
+            lappend changed [$gate getName]
+          }
+        }
+      }
+    }
+    puts "bad: hw_ok takes the pin of hd_ok at [join $changed {, }]"
+    expect fail "eco: FAIL, no net beside [$driver getName] ANDs NOT hw_ok and NOT hd_ok"
+  }
+  reset_lost {
+    # Give the AND2 of the reset and the valid bit ahead of the park term the
+    # valid bit on both pins, so that the park term loses its reset
+    set park_term [eco_pin_net [eco_register u_pipe.park_valid] D]
+    set cone [lmap net [eco_fanin_nets [list $park_term] 4] {$net getName}]
+    set changed {}
+    foreach name $cone {
+      set gate [eco_driver_inst [eco_net $name]]
+      if {$gate eq "NULL" || ![string match AND2* [[$gate getMaster] getName]]} continue
+      set resets {}
+      set others {}
+      foreach pin [$gate getITerms] {
+        if {![$pin isInputSignal]} continue
+        if {[eco_comes_from_all [$pin getNet] {u_reset_sync.*} 3]} {
+          lappend resets $pin
+        } else {
+          lappend others [$pin getNet]
+        }
+      }
+      if {[llength $resets] == 1 && [llength $others] == 1} {
+        set pin [lindex $resets 0]
+        $pin disconnect
+        $pin connect [lindex $others 0]
+        lappend changed [$gate getName]
+      }
+    }
+    puts "bad: the reset pin of [join $changed {, }] takes the other input"
+    expect fail "eco: FAIL, 0 true literals of the park term [$park_term getName] come from the reset synchronizer, not one"
+  }
   default {
     eco_fail "no bad case $case"
   }
