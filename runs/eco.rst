@@ -8,12 +8,15 @@ and flag of ``BEYOND_WINDOW`` (``flow/eco/delivery_beyond.tcl``). The plan is
 the revision B ECO plan, and the RTL change that each script implements is
 the patch of its partition in ``eco/``.
 
-The runs below start from the frozen layouts of revision A, commit e85e3bf,
-which ``make signoff`` rebuilds exactly and then hands to the ECO scripts.
-The figures in this record come from ``make eco-lane eco-delivery`` and the
-timing and proof targets on a build of those layouts, at the ECO scripts of
-commit cfafb75. ``make signoff`` runs the same scripts on its own build of the
-same layouts, and the sign-off of revision B reads their output.
+Delivery's runs below start from the frozen layout of revision A, commit
+e85e3bf, and its figures come from ``make eco-delivery`` and the timing and
+proof targets on a build of that layout, at the ECO scripts of commit
+cfafb75. Revision A's lane was laid out again from synthesis after its
+release engine changed at commit 2500434, and the lane's figures come from
+``make route-lane``, ``make eco-lane`` and the lane's timing, proof and
+bad-input targets on a build of commit 0559617's lane, at the ECO scripts of
+commit d707878. ``make signoff`` runs the same scripts on its own build, and
+the sign-off of revision B reads their output.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,7 @@ Run them after ``make route-lane route-delivery``. Each ECO stage is keyed by
 the content of the routed database, its script and the constraints, so it
 runs again only when one of them changes. Everything is written under
 ``build/revb/<level>/``, and revision A's route folders are only read. The
-lane's ECO script took 31 s and delivery's 42 s on four threads, and the
+lane's ECO script took 15 s and delivery's 42 s on four threads, and the
 views of each partition about a minute more.
 
 Normal operation
@@ -51,24 +54,31 @@ takes the wires off every net whose pins changed, routes those nets
 incrementally, extracts and repairs slew, load, setup and hold in the
 functional mode. After a second count it fills again and writes the
 database, DEF, netlist and SPEF. It fails on a design rule or antenna
-violation, and on any slew or load over its limit. A script stops
-with an error when an object is missing, has another cell type or reaches
-further than the plan allows, and when the counts pass 150 added or 500
-moved cells with signal pins.
+violation, on any slew or load over its limit and on a missed setup or hold
+check at either corner. A script stops with an error when an object is
+missing, has another cell type or reaches further than the plan allows, and
+when the counts pass 150 added or 500 moved cells with signal pins. The
+lane's sign-off keeps revision A's placement, so the lane's script allows no
+moved cell. Its repair puts every old cell that a round moves back as it was,
+with its old cell type, keeps it from resizing and repairs again.
 
 In the lane, synthesis shares the selects of the event fields. The script
-ORs the park of an ``ooo`` bearer into the four select nets that carry the
-destination, bearer, COUNT and handle of a delivery and into the D net of
-type bit 124. The fields follow the park branch ahead of the hold and
-empty-stage overrides, as the RTL's event does, and only the D net of
-``u_pipe.ev_valid`` takes the park term that the overrides clear. The four
-select nets are found by query, as the section Finding the lane's selects
-describes, and the script checks that together they reach the 74 field bits.
-The flag of the walked context comes from 24 pairs of ``walk_sel`` and
-``ctx_ooo`` in eight OA222 gates. It gates ``u_release.ev_valid``, is ORed
-into the engine's term for a handle word and output room (``_016441_`` in
-the routed lane), and gates both copies of the term for no handle word.
-ECO a adds no flip-flop.
+forces the four select nets that carry the bearer, COUNT and handle of a
+delivery to their delivery values under the park of an ``ooo`` bearer, and
+ORs that park into the D net of type bit 124. Two of the selects are low for
+the delivery and take an AND with the park's complement, the other two an
+OR. Destination bit 128 has a select of its own, so the park ANDed with the
+egress flag is ORed into its D net. The fields follow the park branch ahead
+of the hold and empty-stage overrides, as the RTL's event does, and only the
+D net of ``u_pipe.ev_valid`` takes the park term that the overrides clear.
+The selects are found by query, as the section Finding the lane's selects
+describes, and the script checks that together they reach the 73 bits of
+bearer, COUNT and handle. The flag of the walked context comes from 24 pairs
+of ``walk_sel`` and ``ctx_ooo`` in eight OA222 gates. It gates
+``u_release.ev_valid`` and the term for no handle word, and is ORed into the
+engine's term for a handle word and output room. That term also enables RP
+and the walk's step count, so a walk with the flag counts its steps as the
+patched RTL does. ECO a adds no flip-flop.
 
 Delivery gains ``u_exception.beyond_count[0..7]`` and
 ``u_exception.beyond_seen`` with their increment, the decode of the
@@ -96,22 +106,24 @@ A's routed DEF, gives the figures below.
      - Cells resized
      - Nets rerouted
    * - ``pdcp_lane``, ECO a
-     - 24
+     - 28
      - 0
-     - 0
-     - 187
+     - 36
+     - 260
    * - ``pdcp_delivery``, ECO b
      - 82, of them 9 flip-flops
      - 1
      - 5
      - 223
 
-Both counts leave out fillers, taps and decaps. Of the lane's 24 cells, 22
-are the edit and 2 are buffers that slew repair added, and of delivery's 82,
-78 are the edit and 4 come from slew repair. The budget is 150 added and 500
-moved cells in each partition. The frozen check keeps ports, pins, pin order,
-outline and clock tree in both partitions, and the lane's placement too, with
-delivery's nine new sinks listed as its only clock tree changes.
+Both counts leave out fillers, taps and decaps. Of the lane's 28 cells, 23
+are the edit and 5 are buffers that slew repair added, and of delivery's 82,
+78 are the edit and 4 come from slew repair. The lane's 36 resized cells are
+old cells that setup repair gave another size or threshold voltage in place.
+The budget is 150 added and 500 moved cells in each partition. The frozen
+check keeps ports, pins, pin order, outline and clock tree in both
+partitions, and the lane's placement too, with delivery's nine new sinks
+listed as its only clock tree changes.
 
 Scan order
 ----------
@@ -156,25 +168,25 @@ Every TNS is 0.
      - Hold, A
      - Hold, B
    * - lane, functional, SS
-     - 29.9
-     - 12.0
-     - 37.3
-     - 37.3
+     - 27.1
+     - 6.9
+     - 27.5
+     - 27.9
    * - lane, functional, FF
-     - 269.1
-     - 269.1
-     - 9.3
-     - 9.3
+     - 248.7
+     - 248.9
+     - 9.4
+     - 9.7
    * - lane, shift, SS
-     - 2936.5
-     - 2925.6
-     - 37.3
-     - 37.3
+     - 2877.5
+     - 2877.5
+     - 27.5
+     - 27.9
    * - lane, shift, FF
-     - 3432.5
-     - 3426.1
-     - 9.3
-     - 9.3
+     - 3390.0
+     - 3389.8
+     - 9.4
+     - 9.7
    * - delivery, functional, SS
      - 34.6
      - 18.6
@@ -196,19 +208,24 @@ Every TNS is 0.
      - 7.1
      - 7.2
 
-ECO a costs the lane 17.9 ps of setup at SS. Its worst path runs from
-``u_release.word_ctx[1]`` through the engine's walk decode into the park
-branch, then through ``eco_revb_ooo_event`` (AND3x1, 82 ps) and
-``eco_revb_select_1`` (OR2x2, 93 ps, driving 34 bits of the event fields) to
-``u_pipe.ev_data[93]``. ECO b costs delivery 16.0 ps. Its worst path runs from
+ECO a costs the lane 20.2 ps of setup at SS. Its worst path runs from
+``u_pipe.s6[5]`` through the pipe's decode into the park branch, whose
+AND4x2 drives 19 loads (89 ps), then through ``eco_revb_ooo_event_n``
+(NAND3x2, 46 ps) and ``eco_revb_select_1`` (AND2x4, 44 ps) into the select of
+34 bits of the event fields and on to ``u_pipe.ev_data[94]``. Before the
+edit the park branch drove 17 loads, and the worst path through it kept
+57.1 ps. ECO b costs delivery 16.0 ps. Its worst path runs from
 the merge's hold count through the merged header of RAM bit 124 into the word
 decode and the count's carry. Sign-off's own readings of both revisions are
 in the record Sign-off runs. Lines from the runs::
 
-  eco: 22 cells added by the edit
-  eco: pdcp_lane_func.sdc setup WNS -106.3 ps, hold WNS 9.3 ps, 8 slew and 0 load violations before repair
-  eco: cells added 24, moved 0, removed 0
-  eco: func slow setup WNS 12.0 ps TNS 0.0 ps, hold WNS 37.3 ps TNS 0.0 ps
+  eco: 23 cells added by the edit
+  eco: pdcp_lane_func.sdc setup WNS -241.8 ps, hold WNS 9.4 ps, 9 slew and 0 load violations before repair
+  eco: repair round 1 put back 3 old cells that it moved or widened onto a moved cell's site, and keeps them: _043976_, _047712_, rebuffer14408
+  eco: repair round 2 put back 2 old cells that it moved or widened onto a moved cell's site, and keeps them: _049267_, rebuffer3624
+  eco: repair round 3 put back 3 old cells that it moved or widened onto a moved cell's site, and keeps them: rebuffer5585, remap9007, rebuffer14409
+  eco: cells added 28, moved 0, removed 0
+  eco: func slow setup WNS 6.9 ps TNS 0.0 ps, hold WNS 27.9 ps TNS 0.0 ps
   eco: func 0 slew and 0 load violations
   eco: 78 cells added by the edit
   eco: pdcp_delivery_func.sdc setup WNS -194.7 ps, hold WNS 7.2 ps, 21 slew and 0 load violations before repair
@@ -217,13 +234,17 @@ in the record Sign-off runs. Lines from the runs::
   eco: func 0 slew and 0 load violations
   eco: PASS, the LEF of revision B equals revision A's
 
-The figures before repair are read on the placement's estimate of the new
-wires, before the incremental route.
+The figures before repair are read on the extraction of the incremental
+route.
 
-Sign-off read both revisions of each partition in the whole runs of ``make
-signoff`` at commit 4dfe9f3, each on its own extraction, with the port
-budgets referenced to the partition's own clock. Worst slack in ps, both
-modes alike:
+Sign-off read both revisions of delivery in the whole runs of ``make
+signoff`` at commit 4dfe9f3. Revision B's lane was read by ``signoff run
+signoff/pdcp_lane_revb.toml --only frozen,slack,electrical --out
+build/sg_lane_revb_x -j 4``, on a DEF and netlist byte-equal to those that
+``make eco-lane`` writes at commit d707878. Sign-off was not run on revision
+A's new lane. Each run reads its own extraction, with the port budgets
+referenced to the partition's own clock. Worst slack in ps, both modes
+alike:
 
 .. list-table::
    :header-rows: 1
@@ -234,10 +255,10 @@ modes alike:
      - Hold at FF, A
      - Hold at FF, B
    * - ``pdcp_lane``
-     - +42.1
-     - +30.0
-     - +8.9
-     - +9.4
+     - not run
+     - +25.4
+     - not run
+     - +8.3
    * - ``pdcp_delivery``
      - +38.1
      - +32.8
@@ -251,13 +272,23 @@ Equivalence
 partition's patch to a copy of revision A's RTL and synthesize the copy.
 They prove the ECO netlist equal to that synthesis with every register
 paired by name, and then to a reference of the patched RTL as revision A's
-check does. Both proofs passed on both partitions of the layouts of
-commit e85e3bf, with the ECO scripts of commit cfafb75. In the sign-off runs
+check does. Both proofs passed on delivery's layout of commit e85e3bf with
+the ECO scripts of commit cfafb75, and on the lane routed from commit 0559617
+with the scripts of commit d707878, where they took 33 s. In the sign-off runs
 of revision B, the equiv check compares each ECO netlist with the synthesis
 of revision B's RTL (``make synth-revb``), and the rtl check compares it with
 that RTL. As controls, on the layouts of commit e02adc6, the check of revision
 A's routed lane and delivery against revision A's RTL passed, and the paired
 proof failed on revision A's delivery netlist under the revision B patch.
+On the lane routed from commit 0559617 the paired proof failed on revision
+A's routed netlist, and on the netlist of a copy of the script that ORs the
+park into every select, as the old rule of the script did::
+
+  [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (55): u_pipe.ev_data[0]$_SDFF_PP0_:data, u_pipe.ev_data[1]$_SDFF_PP0_:data, u_pipe.ev_data[2]$_SDFF_PP0_:data, u_pipe.ev_data[3]$_SDFF_PP0_:data and 51 more
+  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+
+The 55 points are the bits of the two selects that are low for the
+delivery. That copy also needed 221 added cells to meet setup.
 
 .. list-table::
    :header-rows: 1
@@ -275,89 +306,135 @@ proof failed on revision A's delivery netlist under the revision B patch.
      - fails, as bit 9 of the merge differs and the new registers have no
        partner
      - not run
+   * - revision A's ``pdcp_lane`` routed from commit 0559617
+     - fails, 1,384 points differ
+     - not run
+   * - ``pdcp_lane`` with every select ORed
+     - fails at the 55 bits of the two low selects
+     - not run
 
 Finding the lane's selects
 --------------------------
 
-The lane's ECO script holds no net or cell name that synthesis made. Each
-field select is given as its group of ``u_pipe.ev_data`` bits, for example
-bits 64 to 75 for COUNT bits 0 to 11. The script walks back six levels of
-logic from the group's D pins and takes the last net whose fan-out ends on
-exactly those D pins and on no other pin. Such a net is refused when two of
-its loads are copies of one cell other than a buffer, because the select
-itself was then split and the net found is only an input of the copies. The
-engine's term for a handle word and output room is the net ahead of the D
-pin of ``u_release.ev_valid`` where the fan-in of ``u_release.hw_valid`` and
-of the output queue's registers (``u_output.*``) first meet within six
-levels, and its driver must have no copy. When a query finds no net, several
-or a split one, the script stops with a message that names the fields or the
-term it looked for. With ``ECO_QUERY_ONLY=1`` it stops after its queries.
+The lane's ECO script holds no net or cell name that synthesis made. It
+finds each net by what it does:
 
-On revision A's routed lane from the build of commit 7594a80, the queries
-find the nets that release 1.0 named (``_016758_``, ``_016783_``,
-``_017046_``, ``_017118_`` and ``_016441_``). ``make eco-lane`` with the
-scripts of commit a22e582 wrote a DEF, netlist and SPEF byte-equal to those
-that release 1.0's script wrote in that build, and an equal LEF, so the
-equivalence proofs were not run again. The GDS differs only in the time
-stamps of its library and cell records. ``make eco-delivery`` reads the same
-file of procedures, and run at commit 13176fe it also wrote a DEF, netlist, SPEF and
-scan order byte-equal to release 1.0's.
+- ``upd_ooo`` and the egress flag are the outputs of an inverter on the QN
+  net of ``u_pipe.s6_state[115]`` and ``[114]``, or behind the buffers on it.
+- The park term, the D net of ``u_pipe.park_valid``, is split into the
+  literals that it ANDs, through inverters, buffers, its own AND, NAND, NOR
+  or OR gate and such gates with no other load. The park branch is the one
+  true literal whose fan-in holds no register of the reset synchronizer
+  within six levels. The literal that holds the reset is split further, down
+  to a true literal that the reset synchronizer drives within three levels.
+- Each field select is given as its group of ``u_pipe.ev_data`` bits, for
+  example bits 64 to 75 for COUNT bits 0 to 11. The script walks back six
+  levels of logic from the group's D pins and takes the last net whose
+  fan-out ends on exactly those D pins and on no other pin. Such a net is
+  refused when two of its loads are copies of one cell other than a buffer,
+  because the select itself was then split and the net found is only an
+  input of the copies. Where a group carries the data of several events and
+  has a net for each, the group names the register that holds the
+  delivery's data, and the one net whose field gates read it is kept. The
+  handle's group names the op register ``u_pipe.s6``.
+- The delivery value of a select comes from the cells between it and its
+  bits. AND, OR, AO, OA and buffers keep the polarity, and inverters, NAND,
+  NOR, AOI and OAI invert it. A select that passes any other cell or that
+  reaches its bits in both polarities stops the script.
+- The engine's term for a handle word and output room is the net ahead of
+  the D pin of ``u_release.ev_valid`` where the fan-in of
+  ``u_release.hw_valid`` and of the output queue's registers
+  (``u_output.*``) first meet within six levels, and its driver must have no
+  copy.
+- The terms for no handle word are the nets beside the handle term, on
+  ``hw_ok`` and its buffers and inverters, whose literals hold the
+  complements of both of the handle term's inputs from
+  ``u_release.hw_valid`` and ``u_release.hd_pend``.
 
-``make eco-lane-bad-inputs`` makes six damaged copies of the routed lane and
-runs the queries alone on each. The table gives what the script of commit
-662bd28 did, and what release 1.0's script did on the same copies.
+When a query finds no net, several or a split one, the script stops with a
+message that names the fields or the term it looked for. With
+``ECO_QUERY_ONLY=1`` it stops after its queries.
+
+On the lane routed from commit 0559617 the queries found the nets below.
+Destination bit 128 is no longer in a group with handle bits, so the script
+reaches it through its D net, and the handle's group has two more exact
+nets, which select the data of the read events::
+
+  eco: park term _039368_ from _071746_
+  eco: upd_ooo net1639 from rebuffer1639
+  eco: egress _017129_ from _049550_
+  eco: reset net4971, park branch _026257_
+  eco: 3 nets select handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 0-4, 16-31), 1 of them beside bits of u_pipe.s6
+  eco: select net12598 of handle bits 0 to 4 and 16 to 31 reaches 21 bits of u_pipe.ev_data, low for the delivery
+  eco: select _016536_ of bearer, handle bits 5 to 15, COUNT bits 18 to 31 reaches 34 bits of u_pipe.ev_data, low for the delivery
+  eco: select _016812_ of COUNT bits 0 to 11 reaches 12 bits of u_pipe.ev_data, high for the delivery
+  eco: select _016842_ of COUNT bits 12 to 17 reaches 6 bits of u_pipe.ev_data, high for the delivery
+  eco: handle term _023026_ from _055428_, 2 loads
+  eco: 1 terms for no handle word: net8685
+
+On the layout of commit 7594a80 the earlier queries found the nets that
+release 1.0 named, and its six damaged copies gave their expected answers
+with the script of commit 662bd28.
+
+``make eco-lane-bad-inputs`` makes nine damaged copies of the routed lane
+and runs the queries alone on each. The table gives what the script of
+commit d707878 did on copies of the lane routed from commit 0559617. The
+target took 21 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Copy
      - Damage
-     - Script of commit 662bd28
-     - Script of release 1.0
+     - Answer
    * - ``renamed``
      - the select of the bearer, handle bits 5 to 15 and COUNT bits 18 to
        31 renamed ``eco_bad_renamed``
      - found under its new name
-     - stopped, no net ``_016783_``
    * - ``buffered``
-     - 6 of the 12 loads of the select of COUNT bits 0 to 11 moved behind a
-       new buffer
-     - found ahead of the buffer
-     - made the whole edit
+     - the one field gate on the select of COUNT bits 0 to 11 moved behind a
+       new buffer, beside the buffer that serves the other eleven
+     - found ahead of the buffers
    * - ``cloned``
-     - the same 6 loads moved to a copy of the select's driver
+     - that field gate moved to a copy of the select's driver
      - stopped, no net selects the bits
-     - stopped, the selects reach 68 bits, not 74
    * - ``cloned_ahead``
-     - one of the two loads of the destination and handle select moved to a
-       copy of its driver, one of whose inputs feeds that driver alone
+     - 10 of the 21 field gates of the handle select moved to a copy of its
+       driver, an inverter whose input feeds that driver alone
      - stopped, the select is split
-     - stopped, the selects reach 53 bits, not 74
    * - ``doubled``
      - a new net on one other input of each of the 12 field gates of COUNT
-       bits 0 to 11
+       bits 0 to 11, behind the select and its buffer
      - stopped, two nets select the bits
-     - made the whole edit on one of them
    * - ``handle_split``
      - one of the two loads of the handle term moved to a copy of its driver
      - stopped, the term is split
-     - stopped, ``_016441_`` has other loads than named
+   * - ``inverted``
+     - two of the loads of the select of COUNT bits 12 to 17 moved behind a
+       new inverter
+     - stopped, the select reaches its bits in both polarities
+   * - ``no_handle_lost``
+     - the NOR2 of ``hw_ok`` and ``hd_ok`` given ``hw_ok`` on both pins
+     - stopped, no term for no handle word
+   * - ``reset_lost``
+     - the AND2 of the reset and the valid bit ahead of the park term given
+       the valid bit on both pins
+     - stopped, no literal of the park term comes from the reset
 
 Lines from the run::
 
-  eco: select eco_bad_renamed of bearer, handle bits 5 to 15, COUNT bits 18 to 31 reaches 34 bits of u_pipe.ev_data
-  eco: select _017046_ of COUNT bits 0 to 11 reaches 12 bits of u_pipe.ev_data
+  eco: select eco_bad_renamed of bearer, handle bits 5 to 15, COUNT bits 18 to 31 reaches 34 bits of u_pipe.ev_data, low for the delivery
+  eco: select _016812_ of COUNT bits 0 to 11 reaches 12 bits of u_pipe.ev_data, high for the delivery
   eco: FAIL, no net selects COUNT bits 0 to 11 of u_pipe.ev_data (bits 64-75): none ahead of those D pins reaches exactly them within 6 levels
-  eco: FAIL, the select of destination bit 128, handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 128, 0-4, 16-31) is split: net1587 feeds _050184_ and its copy eco_bad_copy
-  eco: FAIL, 2 nets select COUNT bits 0 to 11 of u_pipe.ev_data (bits 64-75): eco_bad_rival_net and _017046_
-  eco: FAIL, the engine's term for a handle word and output room is split: eco_bad_copy_net comes from eco_bad_copy, which has the copy _049884_
+  eco: FAIL, the select of handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 0-4, 16-31) is split: net12597 feeds rebuffer13795 and its copy eco_bad_copy
+  eco: FAIL, 2 nets select COUNT bits 0 to 11 of u_pipe.ev_data (bits 64-75): eco_bad_rival_net and _016812_
+  eco: FAIL, the engine's term for a handle word and output room is split: _023026_ comes from _055428_, which has the copy eco_bad_copy
+  eco: FAIL, the select of COUNT bits 12 to 17 _016842_ reaches its flip-flops both inverted and not
+  eco: FAIL, no net beside _055428_ ANDs NOT hw_ok and NOT hd_ok
+  eco: FAIL, 0 true literals of the park term _039368_ come from the reset synchronizer, not one
   eco-bad: PASS, every bad copy gave its expected answer
 
-The target runs only the queries. The whole script was also run once on the
-buffered copy. The edit added its 22 cells and repair none, setup at SS was
-met with 13.8 ps, and the paired proof of its netlist against the synthesis
-of the patched RTL passed. The release 1.0 script has no query-only stop, and
-on the ``doubled`` copy it made the whole edit and gated only ``_017046_``.
+The target runs only the queries.
 
 Causes and fixes
 ----------------
@@ -372,9 +449,65 @@ against the limit of 320 ps::
 
 The script now places an INVx4 there, repairs slew and load with the timing,
 and stops on any slew or load violation that is left. That check read 11
-violations on the failing layout and stopped it. The lane had no violation
-after routing, but its estimate before the route showed 8, and repair added
-two buffers there.
+violations on the failing layout and stopped it. On the lane routed from
+commit 0559617, the edit left 9 slew violations before repair, and repair
+added five buffers there.
+
+The release engine of commit 2500434 changed revision A's lane, which was
+laid out again from synthesis. ``make route-lane`` at commit 0559617 met
+timing with +27.1 ps of setup at SS and 8.3 ps of hold at FF, and wrote a
+lane of 167.616 by 146.880 um, 0.864 um narrower than before. ECO a, with
+the script of commit 0559617, then stopped at its first query::
+
+  eco: park term _039368_ from _071746_
+  eco: FAIL, no inverter gives the true polarity of u_pipe.s6_state[115]
+
+Repair had put two buffers between that register's QN and its inverter.
+Each later query also rested on a structure of the old layout, and the table
+gives what each found before and after the fix of commit fad3f2b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Query
+     - Old layout
+     - Lane routed from commit 0559617
+     - Fix
+   * - ``upd_ooo``
+     - an inverter on QN
+     - the inverter behind two buffers
+     - looks through buffers
+   * - reset and park branch
+     - inputs of the park term's gate, the reset in an AND2 with the valid
+       bit and the hold inverted
+     - a NOR2 of the inverted branch and a NAND2 of that AND2 and the
+       inverted hold
+     - splits the park term into literals
+   * - selects
+     - four nets, each the only exact net of its group, all high for the
+       delivery
+     - bit 128 apart, three exact nets for the handle's group, two selects
+       low for the delivery
+     - bit 128 through its D net, the op register among several nets, the
+       polarity read from the cells
+   * - term for no handle word
+     - two AND2 copies, one an input of the handle term's gate
+     - one NOR2 of ``hw_ok`` and ``hd_ok`` beside it, where the old search
+       for AND2 copies, which ran in the edit after the query-only stop,
+       would find none
+     - searched among the queries by its literals
+
+The repair that followed the edit then widened and moved three old cells,
+and sign-off's frozen check, which keeps the lane's placement, failed::
+
+  fail placement: 3 changes: _043976_ (was 127.278 82.35 MX, is 126.792 82.89 MX), _047712_ (was 129.276 80.46 R0, is 129.276 81.0 R0), rebuffer14408 (was 130.086 80.46 R0, is 130.572 80.46 R0)
+
+The setup at SS was 1.1 ps. Locking every old cell during repair left it at
+-39.9 ps. Since commit 1dc298d the repair puts moved cells back with their
+old type and repairs again, which ended at +6.9 ps with no cell moved, and
+the frozen check passed 6 of 6 items. The script also stops now on a missed
+setup or hold check. With the lane locked it had printed -39.9 ps and ended
+with ``eco: done``.
 
 The paragraphs below describe the first runs of the scripts, on the layouts
 of commit e02adc6.
@@ -546,16 +679,38 @@ Open items
 
 - The shift mode is only timed, in a session of its own, and not repaired by
   the scripts. It meets hold at both corners in both partitions.
-- The groups of ``u_pipe.ev_data`` bits that the lane's four selects drive
-  were read from the routed lane. A new synthesis that shares the selects
-  over other groups stops the script at its query, and the groups must then
-  be read again.
-- The handle term's query was not seen to find no net or several, and the
-  check that exactly one input of its driver comes from
-  ``u_release.hw_valid`` was not seen to fail.
-- ECO a leaves the lane 12.0 ps of setup at SS in the flow's own reading.
-  The two new gates on its worst path are small cells, which the repair did
-  not upsize because the path met timing.
+- The groups of ``u_pipe.ev_data`` bits that the lane's four selects drive,
+  and the handle group's data register, were read from the lane routed from
+  commit 0559617. A new synthesis that shares the selects over other groups
+  stops the script at its query, and the groups must then be read again.
+- These stops were never seen: the handle term's query finding no net or
+  several, more or fewer than one input of its driver coming from
+  ``u_release.hw_valid`` or ``u_release.hd_pend``, no inverter on a QN
+  after the fix, two candidates for the park branch or none, two reset
+  literals, no select of the handle's group beside ``u_pipe.s6``, a select
+  through a cell that neither keeps nor inverts, a D net of bit 124 or 128
+  with other loads, and the 73-bit sum.
+- The polarity of a select is read from cell kinds along its paths. It
+  tells a select that can raise its bits, not that the bits then take the
+  delivery's data. Only the proofs show that.
+- ECO a leaves the lane 6.9 ps of setup at SS in the flow's reading and
+  25.4 ps in sign-off's. Its worst path runs through the park branch, whose
+  gate drives 19 loads, and the two cells that force the select of 34 bits.
+- The lane's repair may put a moved cell back for at most five rounds. A
+  cell that is moved again in the last round is put back, and the repair
+  does not run after it.
+- Sign-off was not run on revision A's new lane. The whole sign-off of
+  revision B's lane, ``signoff run signoff/pdcp_lane_revb.toml --out
+  build/sg_lane_revb_whole -j 4``, ended in SIGNOFF FAIL after 35 minutes.
+  Its layout checks passed, among them frozen, equiv, rtl, lvs, drc, slack,
+  electrical and routing, with the figures above. The bench's
+  ``test=review`` failed on revision B's RTL, and coverage, mutants,
+  gatesim and record failed with it::
+
+    fail run/test=review: BENCH FAIL: 1 errors, after: 4215.4 ns ERROR swapped pairs of one bearer took 0.965 descriptors per cycle, not one
+
+  The rebuilt check failed too, as the committed hand-off LEF and pin order
+  hold the lane's old width.
 - Revision B's top DEF equals revision A's byte for byte, so sign-off's
   frozen check compares the top's netlist alone. Placement, wires, pins and
   outline rest on that equality.

@@ -271,10 +271,33 @@ of each decision is in the file named in the last column.
      - 0
      - 82 cells added, 1 moved
      - Revision B ECO runs
+   * - ``pdcp_lane``
+     - release engine of commit 2500434
+     - to GDS, with the hold ECO
+     - +27.1 ps
+     - 0
+     - 8.3 ps
+     - 0
+     - 0
+     - 15,947 um2 design area
+     - Revision B ECO runs
+   * - ``pdcp_lane``, revision B
+     - release engine of commit 2500434 with ECO a
+     - ECO on the routed lane, to GDS
+     - +6.9 ps
+     - 0
+     - 9.7 ps
+     - 0
+     - 0
+     - 28 cells added, none moved
+     - Revision B ECO runs
 
-The two revision B rows are the ECO stage's own figures on the frozen
-layouts, with the ECO scripts of commit cfafb75. The three rows before the
-last six are the flow's figures at commit
+The two revision B rows before the last two are the ECO stage's own figures
+on the frozen layouts, with the ECO scripts of commit cfafb75. The last two
+rows are the lane laid out again at commit 0559617, with the flow's figures,
+and ECO a on it with the scripts of commit d707878, with the ECO stage's own
+figures. The three rows before the
+last eight are the flow's figures at commit
 5beb2e9, the next three at commit e02adc6, the lane's last at commit 97817b6
 and the top's last at commit e85e3bf, the netlist freeze,
 read on extracted wires with
