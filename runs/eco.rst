@@ -11,7 +11,9 @@ the patch of its partition in ``eco/``.
 Delivery's runs below start from the frozen layout of revision A, commit
 e85e3bf, and its figures come from ``make eco-delivery`` and the timing and
 proof targets on a build of that layout, at the ECO scripts of commit
-cfafb75. Revision A's lane was laid out again from synthesis after its
+cfafb75. ``make route-delivery eco-delivery`` at commit c88fd28, with the
+procedures that ECO a's fixes changed, gave the same counts and worst
+slacks (82 added, 1 moved, 18.6 ps of setup at SS). Revision A's lane was laid out again from synthesis after its
 release engine changed at commit 2500434, and the lane's figures come from
 ``make route-lane``, ``make eco-lane`` and the lane's timing, proof and
 bad-input targets on a build of commit 0559617's lane, at the ECO scripts of
