@@ -284,13 +284,10 @@ A's routed lane and delivery against revision A's RTL passed, and the paired
 proof failed on revision A's delivery netlist under the revision B patch.
 On the lane routed from commit 0559617 the paired proof failed on revision
 A's routed netlist, and on the netlist of a copy of the script that ORs the
-park into every select, as the old rule of the script did::
-
-  [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (55): u_pipe.ev_data[0]$_SDFF_PP0_:data, u_pipe.ev_data[1]$_SDFF_PP0_:data, u_pipe.ev_data[2]$_SDFF_PP0_:data, u_pipe.ev_data[3]$_SDFF_PP0_:data and 51 more
-  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-
-The 55 points are the bits of the two selects that are low for the
-delivery. That copy also needed 221 added cells to meet setup.
+park into every select, as the old rule of the script did. That proof named
+55 points that differ, the D pins of the ``u_pipe.ev_data`` bits of the two
+selects that are low for the delivery, and the tools guide gives its lines.
+That copy also needed 221 added cells to meet setup.
 
 .. list-table::
    :header-rows: 1
