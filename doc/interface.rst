@@ -527,9 +527,10 @@ its count has already reached the new value.
 The lateness of an expiry is the number of ``clk`` cycles from the edge at
 which ``now`` reaches the timer's due value to the transfer on egress of the
 first delivery that the expiry releases. The lane's release engine walks from
-RP to the new RX_DELIV one slot a cycle and serves one context at a time, the
-lowest first, so a delivery waits for the holes below it and for the walks of
-the contexts served before it. The bounds below hold for walks that pass 127
+RP to the new RX_DELIV one slot a cycle and serves the contexts that have work
+one at a time and in turn, each time the next one above the context it served
+last, so a delivery waits for the holes below it and for the walks of the
+contexts served before it. The bounds below hold for walks that pass 127
 holes before their delivery, the longest walk there is, while the egress
 streams are ready and the lane's contexts have no other work for the engine.
 Other stalls of the lane pipeline, as listed under Stalls, add their length.
@@ -564,6 +565,17 @@ every four cycles, and the pipeline takes one every four cycles. An expiry that
 the lane's expiry queue turns away comes back one scan later, while the engine
 is still busy with the walks before it, so it adds nothing to the last
 delivery.
+
+While other contexts of the lane have work for the engine, for example a
+bearer whose PDUs keep moving its RX_DELIV, a context waits for at most one
+visit of each of them before the engine serves it. A visit ends where the walk
+reaches RX_DELIV, or, once it has taken 1,024 steps, at the next bitmap word,
+so it passes at most 1,087 slots. A handle that a gap fill releases then
+leaves within 1,300 cycles for each other context of the lane with engine
+work, and the lateness of an expiry's first delivery grows by at most 1,300
+cycles for each. A walk yields only after 1,024 steps because every context
+served in between costs the lane input one cycle for its bitmap read, so the
+lane keeps taking one descriptor a cycle within 2.3%.
 
 Where requests meet
 -------------------
@@ -864,3 +876,12 @@ state new ones here. Each holds while every egress stream not named is ready.
        anywhere from 2 to 8,193 above RX_DELIV
      - the parked COUNT leaves the lane's release port the same number of
        cycles after the filled one, whatever the distance to RX_NEXT
+   * - a gap fill that releases one parked handle of a context, while another
+       context of the lane walks behind a stream of swapped pairs, one pair every
+       2 to 8 cycles
+     - the handle leaves within 1,300 cycles of the gap fill, and within
+       12 cycles where a pair comes every 3 cycles or less often
+   * - an expiry that releases one parked handle of a context, while another
+       context of the lane walks behind a stream of swapped pairs, one pair every
+       2 or 4 cycles
+     - the delivery reaches egress within 1,586 cycles of the due tick
