@@ -5,7 +5,9 @@ create_clock -name clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan off in functional use
+# Scan controls
+# The chip ties scan_mode and scan_en low in functional use. The shift mode
+# times scan_en as a data input.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -10,7 +10,9 @@ create_clock -name tb_clk -period 8000 [get_ports tb_clk]
 set_clock_uncertainty -setup 35 [get_clocks tb_clk]
 set_clock_uncertainty -hold 8 [get_clocks tb_clk]
 
-# Hold scan off in functional use
+# Scan controls
+# The chip ties scan_mode and scan_en low in functional use. The shift mode
+# times scan_en as a data input.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -8,9 +8,11 @@ create_clock -name tb_clk -period 10000 [get_ports tb_clk]
 set_clock_uncertainty -setup 35 [get_clocks tb_clk]
 set_clock_uncertainty -hold 8 [get_clocks tb_clk]
 
-# Hold scan_mode and scan_en high while shifting
+# Scan controls
+# The tester holds scan_mode high through shift and capture. scan_en is left
+# free and timed at the ports below, for its fall ahead of the capture edge
+# and its rise after it.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -23,10 +25,12 @@ set_load 5 [all_outputs]
 # Tester ports of the core clock
 # Every port takes 40% of the shift period (4000 ps) outside. scan_mode
 # bypasses the reset synchronizers, so the tester drives rst_n as a
-# synchronous input here.
+# synchronous input here. scan_en counts from clk alone, also into the
+# time-base chain, because a delay against tb_clk would fall under the tick
+# crossing's bound below.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports -filter "direction == input" {ing_* egr_* exc_* rst_n}]
+set core_inputs [get_ports -filter "direction == input" {ing_* egr_* exc_* rst_n scan_en}]
 set core_outputs [get_ports -filter "direction == output" {ing_* egr_* exc_*}]
 for {set bit 0} {$bit < 102} {incr bit} {
   if {$bit != 7} {
