@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PDCP_ROOT)/flow/stage_report.tcl
+source $::env(PDCP_ROOT)/flow/scan_enable.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set block [ord::get_db_block]
 
@@ -22,6 +23,7 @@ set_propagated_clock [all_clocks]
 set margin $::env(ECO_HOLD_MARGIN)
 set before [sta::worst_slack -min]
 puts [format "eco: hold WNS %.1f ps before repair, margin %.1f ps" $before $margin]
+report_scan_enable eco_before
 if {$before >= $margin} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_2_route.odb
@@ -75,5 +77,6 @@ foreach corner $::env(CORNERS) {
 source $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 puts [format "eco: hold WNS %.1f ps after repair" [sta::worst_slack -min]]
+report_scan_enable eco_after
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "eco: done"

@@ -158,8 +158,9 @@ proc new_buffer {name x y} {
 
 # Buffer a scan control as a tree: a BUFx4 for each cluster of at most 24
 # loads, then for each cluster of at most 12 buffers, up to the port. Buffers
-# that repair put on the net during placement are taken out first. Case
-# analysis holds these nets constant, so repair leaves their slew alone.
+# that repair put on the net during placement are taken out first. The
+# shift-mode repair after the clock tree (shift_mode.tcl), which times
+# scan_en, sizes and buffers its tree to the limits.
 proc buffer_scan_control {port through_inverters} {
   set block [ord::get_db_block]
   set root [port_net $port]

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PDCP_ROOT)/flow/stage_report.tcl
+source $::env(PDCP_ROOT)/flow/scan_enable.tcl
 set stage $::env(SHIFT_STAGE)
 read_db $::env(RESULTS_DIR)/[dict get {cts 4_1_cts.odb final 6_final.odb} $stage]
 
@@ -25,6 +26,11 @@ if {$stage eq "cts"} {
   set_dont_use $::env(DONT_USE_CELLS)
   estimate_parasitics -placement
   read_shift_constraints
+  report_scan_enable shift_tree
+
+  # Repair slew, capacitance and fanout here too, because only shift mode
+  # times scan_en and so reaches its tree
+  repair_design -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -32,6 +38,7 @@ if {$stage eq "cts"} {
   check_placement -verbose
   estimate_parasitics -placement
   report_stage cts_shift $::env(PDCP_REPORTS)
+  report_scan_enable cts_shift
   write_db $::env(RESULTS_DIR)/4_cts.odb
 } else {
   foreach corner $::env(CORNERS) {
@@ -39,5 +46,6 @@ if {$stage eq "cts"} {
   }
   read_shift_constraints
   report_stage final_shift $::env(PDCP_REPORTS)
+  report_scan_enable final_shift
 }
 puts "shift: $stage done"
