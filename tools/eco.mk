@@ -49,7 +49,7 @@ build/revb/$(1)/$(1).gds: build/revb/$(1)/$(1).def
 # revision A, and the LEF of revision A's database to compare with
 build/revb/$(1)/views/$(1).lef: build/revb/$(1)/$(1).def flow/abstract.tcl
 	@mkdir -p $$(@D) build/revb/$(1)/views_reva
-	@grep -v '^set_driving_cell' constraints/$(1)_func.sdc > build/revb/$(1)/views/$(1)_views.sdc
+	@$(call pnr_view_sdc,$(1)) > build/revb/$(1)/views/$(1)_views.sdc
 	@cp build/revb/$(1)/$(1).spef build/revb/$(1)/views/$(1).spef
 	@cp build/revb/$(1)/source/$(1).sdc build/revb/$(1)/views/$(1).sdc
 	@for corner in $(PNR_VIEW_CORNERS); do \

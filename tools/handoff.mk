@@ -117,8 +117,8 @@ endef
 
 # Views of the top: a timing view for each corner, each in a session of its
 # own as for the partitions, from the routed top with the revision's
-# partition views and an SDC without driving cells. The slow session also
-# writes the LEF abstract and the netlist.
+# partition views and the same SDC as the partitions' views. The slow session
+# also writes the LEF abstract and the netlist.
 define handoff_top
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/pdcp_top_$(corner).lib) \
   $(HANDOFF_DIR)/$(1)/pdcp_top.lef $(HANDOFF_DIR)/$(1)/pdcp_top.v &: \
@@ -127,7 +127,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/pdcp_top_$(corner).lib) 
       $(call handoff_input,$(lib),$(handoff_parts_make_$(call handoff_revision,$(1)))))) \
     constraints/pdcp_top_func.sdc flow/abstract.tcl
 	@rm -rf $(HANDOFF_DIR)/work/$(1) && mkdir -p $(HANDOFF_DIR)/work/$(1)/views $(HANDOFF_DIR)/$(1)
-	@grep -v '^set_driving_cell' constraints/pdcp_top_func.sdc > $(HANDOFF_DIR)/work/$(1)/pdcp_top_views.sdc
+	@$(call pnr_view_sdc,pdcp_top) > $(HANDOFF_DIR)/work/$(1)/pdcp_top_views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $(1) timing view at $$$$corner, log in $(HANDOFF_DIR)/work/$(1)/abstract_$$$$corner.log"; \
 	  start=$$$$(date +%s); \

@@ -121,11 +121,12 @@ pnr_files_global_place = flow/scan.tcl
 pnr_files_resize =
 pnr_files_detail_place =
 pnr_files_repair = flow/place_repair.tcl
-pnr_files_cts = flow/cts_pre.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/stage_report.tcl \
+pnr_files_cts = flow/cts_pre.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/scan_enable.tcl flow/stage_report.tcl \
   constraints/$(1)_shift.sdc
 pnr_files_grt = flow/grt_pins.tcl flow/grt_report.tcl flow/stage_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
-pnr_files_route = flow/eco_hold.tcl flow/stage_report.tcl constraints/$(1)_shift.sdc
-pnr_files_finish = flow/route_final.tcl flow/shift_mode.tcl flow/stage_report.tcl
+pnr_files_route = flow/eco_hold.tcl flow/scan_enable.tcl flow/stage_report.tcl constraints/$(1)_shift.sdc
+pnr_files_finish = flow/route_final.tcl flow/shift_mode.tcl flow/scan_enable.tcl flow/stage_report.tcl \
+  constraints/$(1)_shift.sdc
 pnr_previous_import := -
 pnr_previous_floorplan := import
 pnr_previous_macros := floorplan
@@ -276,11 +277,16 @@ $(foreach level,pdcp_lane pdcp_delivery,$(eval $(call pnr_ir,$(level))))
 # Hand-off views of a routed partition: LEF, GDS, netlist, SPEF, SDC and a
 # timing view for each corner, each in a session of its own and from an SDC
 # without driving cells, so that no arc counts the port's driver. With
-# several corners loaded, the fast view took the slow clock-to-output.
+# several corners loaded, the fast view took the slow clock-to-output. The
+# views' SDC also leaves scan_en free, since a view written with scan_en
+# held at 0 had no arc on it, and the level above then left scan_en into
+# the partition untimed in shift mode.
+pnr_view_sdc = grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]' constraints/$(1)_func.sdc
+
 define pnr_abstract
 build/$(1)/views/$(1).lef: build/$(1)/route/$(1).def flow/abstract.tcl
 	@mkdir -p $$(@D)
-	@grep -v '^set_driving_cell' constraints/$(1)_func.sdc > build/$(1)/views/$(1)_views.sdc
+	@$(call pnr_view_sdc,$(1)) > build/$(1)/views/$(1)_views.sdc
 	@cp $(call pnr_results,$(1))/6_final.spef build/$(1)/views/$(1).spef
 	@cp $(call pnr_results,$(1))/6_final.gds build/$(1)/views/$(1).gds
 	@cp $(call pnr_results,$(1))/5_route.sdc build/$(1)/views/$(1).sdc
