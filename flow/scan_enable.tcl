@@ -23,7 +23,9 @@ proc scan_enable_buffers {} {
 }
 
 # Report setup and hold of the scan flip-flops' SE pins at each corner, and
-# stop where one of them has no check, since shift mode must time every one
+# stop where one of them has no check, since shift mode must time every one.
+# The lane's final shift step stopped here with shift constraints that held
+# scan_en at 1.
 proc report_scan_enable {stage} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
   set buffers [scan_enable_buffers]

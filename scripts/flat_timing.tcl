@@ -1,12 +1,12 @@
 # Flat timing across the hierarchy
 
-# The level comes from FLAT_DESIGN, its constraints from FLAT_SDC and the
-# corner from FLAT_CORNER (SS or FF). FLAT_LEVELS lists the sign-off output
-# folders of the level and of each partition, each with layout/final.v and
-# parasitics/CORNER.spef. An entry NETLIST,SPEF gives a level's netlist and
-# parasitics instead, read at every corner, as for an ECO's layout. A
-# partition's parasitics are read for every instance of it. Without
-# partitions, the level's ports stand for the boundary.
+# The level comes from FLAT_DESIGN, its constraints from FLAT_SDC, whose name
+# ends in _shift.sdc for shift mode, and the corner from FLAT_CORNER (SS or
+# FF). FLAT_LEVELS lists the sign-off output folders of the level and of each
+# partition, each with layout/final.v and parasitics/CORNER.spef. An entry
+# NETLIST,SPEF gives a level's netlist and parasitics instead, read at every
+# corner, as for an ECO's layout. A partition's parasitics are read for every
+# instance of it. Without partitions, the level's ports stand for the boundary.
 
 # This check was seen to fail on a copy of the lane's constraints with the
 # clock period cut from 1176 to 1100 ps (setup at SS, -21.7 ps), and on a
@@ -14,6 +14,8 @@
 # seen to fail where a partition's registers were looked up by a wrong pattern.
 # A netlist and SPEF pair was seen to fail on revision B's delivery netlist
 # with revision A's SPEF, where 78 loaded drivers of the ECO had no parasitics.
+# The SE check was seen to fail on the lane with shift constraints that held
+# scan_en at 1, where none of its 9,229 SE pins was timed.
 
 set failures 0
 set started [clock seconds]
@@ -53,7 +55,8 @@ if {$corner ni {SS TT FF}} {
 set sdc [required $::env(FLAT_SDC)]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set vts [expr {[info exists ::env(FLAT_VTS)] ? $::env(FLAT_VTS) : "RVT LVT"}]
-puts "flat_timing: $design at $corner, constraints $sdc"
+set mode [expr {[string match *_shift* [file tail $sdc]] ? "shift" : "func"}]
+puts "flat_timing: $design at $corner in $mode mode, constraints $sdc"
 
 # Read the kit's Liberty of this corner and the SRAMs' typical views
 if {[info commands suppress_msg] ne ""} {
@@ -230,6 +233,58 @@ foreach {side check} {max setup min hold} {
       $check $corner $label $slack [get_full_name $start] [get_full_name $end]]
     puts "flat_timing: worst $check path at $corner, $label"
     report_checks -path_delay $side -from $start {*}$through -to $end \
+      -format full_clock_expanded -digits 1
+  }
+}
+
+# Scan enable pins
+# Shift mode times scan_en, so every SE pin of a scan flip-flop, in the level
+# and in each partition, must have a setup and a hold check that is met.
+# The functional constraints hold scan_en at 0 and time none of them.
+if {$mode eq "shift"} {
+  set scan_cells [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*" *]
+  set enables [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == SE"]
+  puts "flat_timing: [llength $enables] SE pins of scan flip-flops"
+  foreach {side check} {max setup min hold} {
+    set paths {}
+    if {[llength $enables]} {
+      set paths [find_timing_paths -to $enables -path_delay $side -sort_by_slack \
+        -group_path_count [llength $enables] -endpoint_path_count 1]
+    }
+    if {![llength $paths]} {
+      verdict 0 "$check at $corner, SE pins: none of [llength $enables] timed"
+      continue
+    }
+    set first [lindex $paths 0]
+    set slack [get_property $first slack]
+    verdict [expr {[llength $paths] == [llength $enables] && $slack >= 0}] [format \
+      "%s at %s, SE pins: %d of %d timed, worst slack %+.1f ps, %s to %s" $check $corner [llength $paths] \
+      [llength $enables] $slack [get_full_name [get_property $first startpoint]] [get_full_name [get_property $first endpoint]]]
+
+    # Show the worst SE slack of the level and of each partition instance.
+    # The paths come sorted, so the first of each owner is its worst.
+    set counts {}
+    set worst_of {}
+    foreach path $paths {
+      set name [get_full_name [get_property $path endpoint]]
+      set owner $design
+      foreach instance [dict keys $partitions] {
+        if {[string first $instance/ $name] == 0} {
+          set owner $instance
+          break
+        }
+      }
+      dict incr counts $owner
+      if {![dict exists $worst_of $owner]} {
+        dict set worst_of $owner [get_property $path slack]
+      }
+    }
+    foreach owner [lsort [dict keys $worst_of]] {
+      puts [format "flat_timing: %s at %s on the SE pins of %s: %d pins, worst slack %+.1f ps" $check $corner \
+        $owner [dict get $counts $owner] [dict get $worst_of $owner]]
+    }
+    puts "flat_timing: worst $check path to an SE pin at $corner"
+    report_checks -path_delay $side -from [get_property $first startpoint] -to [get_property $first endpoint] \
       -format full_clock_expanded -digits 1
   }
 }
