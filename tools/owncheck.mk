@@ -37,19 +37,26 @@ echo "owncheck: $(1), log in $(2)"; \
 endef
 
 # Flat timing: a partition alone against its own constraints, the top with
-# every partition's netlist and parasitics
+# every partition's netlist and parasitics, in functional mode and, with the
+# SE pins that only it times, in shift mode
 flat_levels_pdcp_top = $(SIGNOFF_OUT_pdcp_top) $(SIGNOFF_OUT_pdcp_lane) $(SIGNOFF_OUT_pdcp_delivery)
 flat_levels_pdcp_lane = $(SIGNOFF_OUT_pdcp_lane)
 flat_levels_pdcp_delivery = $(SIGNOFF_OUT_pdcp_delivery)
 FLAT_SDC_pdcp_top ?= constraints/pdcp_top_func.sdc
 FLAT_SDC_pdcp_lane ?= constraints/pdcp_lane_func.sdc
 FLAT_SDC_pdcp_delivery ?= constraints/pdcp_delivery_func.sdc
+FLAT_SHIFT_SDC_pdcp_top ?= constraints/pdcp_top_shift.sdc
+FLAT_SHIFT_SDC_pdcp_lane ?= constraints/pdcp_lane_shift.sdc
+FLAT_SHIFT_SDC_pdcp_delivery ?= constraints/pdcp_delivery_shift.sdc
 
 define owncheck_flat
 flat-timing-$(1): scripts/flat_timing.tcl
 	@mkdir -p $(OWNCHECK_DIR); failed=0; \
 	$(foreach corner,$(OWNCHECK_CORNERS),$(call owncheck_step,flat timing of $(2) at $(corner),$(OWNCHECK_DIR)/flat_$(2)_$(corner).log,\
 	  FLAT_DESIGN=$(2) FLAT_CORNER=$(corner) FLAT_LEVELS="$(flat_levels_$(2))" FLAT_SDC=$(FLAT_SDC_$(2)) \
+	  $(owncheck_timer) scripts/flat_timing.tcl,flat_timing)) \
+	$(foreach corner,$(OWNCHECK_CORNERS),$(call owncheck_step,flat timing of $(2) in shift mode at $(corner),$(OWNCHECK_DIR)/flat_$(2)_shift_$(corner).log,\
+	  FLAT_DESIGN=$(2) FLAT_CORNER=$(corner) FLAT_LEVELS="$(flat_levels_$(2))" FLAT_SDC=$(FLAT_SHIFT_SDC_$(2)) \
 	  $(owncheck_timer) scripts/flat_timing.tcl,flat_timing)) \
 	exit $$$$failed
 endef

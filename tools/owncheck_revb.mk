@@ -147,6 +147,9 @@ flat-timing-$(1)-revb: $(call revb_partition_targets,$(2)) scripts/flat_timing.t
 	$(foreach corner,$(OWNCHECK_CORNERS),$(call revb_step,flat timing of $(2) $(REVB_LABEL) at $(corner),$(REVB_CHECK_DIR)/flat_$(2)_$(corner).log,\
 	  FLAT_DESIGN=$(2) FLAT_CORNER=$(corner) FLAT_LEVELS="$(revb_flat_$(2))" FLAT_SDC=$(FLAT_SDC_$(2)) \
 	  $(owncheck_timer) scripts/flat_timing.tcl,$(revb_shown),$(call revb_closing,flat_timing))) \
+	$(foreach corner,$(OWNCHECK_CORNERS),$(call revb_step,flat timing of $(2) $(REVB_LABEL) in shift mode at $(corner),$(REVB_CHECK_DIR)/flat_$(2)_shift_$(corner).log,\
+	  FLAT_DESIGN=$(2) FLAT_CORNER=$(corner) FLAT_LEVELS="$(revb_flat_$(2))" FLAT_SDC=$(FLAT_SHIFT_SDC_$(2)) \
+	  $(owncheck_timer) scripts/flat_timing.tcl,$(revb_shown),$(call revb_closing,flat_timing))) \
 	exit $$$$failed
 endef
 
