@@ -29,7 +29,12 @@ if {$stage eq "cts"} {
   report_scan_enable shift_tree
 
   # Repair slew, capacitance and fanout here too, because only shift mode
-  # times scan_en and so reaches its tree
+  # times scan_en and so reaches its tree. Hold the output ports to 250 ps
+  # of slew in this session, since no constraint limits a port's own wire
+  # and the level above adds its wire and buffer to the pin's load. A lane
+  # output driven across 33 fF of wire read 326 ps at sign-off, and the
+  # top's net from it then broke the kit's 320 ps limit at every lane.
+  set_max_transition 250 [all_outputs]
   repair_design -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
