@@ -305,6 +305,24 @@ if {$step eq "write"} {
   verdict [expr {$compared > 0 && ![llength $misses]}] [format \
     "%d port slacks within %.1f ps of the project SDC's, largest difference %.2f ps, %d off %s" \
     $compared $tolerance $largest [llength $misses] [join [lrange $misses 0 4] {, }]]
+
+  # Shift mode times scan_en as a data input, so its file must give scan_en
+  # a budget on both sides. This failed on a copy of the lane's slow shift
+  # file with scan_en left out of the data inputs.
+  if {$mode eq "shift"} {
+    set timed {}
+    set untimed 0
+    foreach check {setup hold} {
+      set key [list port scan_en $corner $check]
+      if {[dict exists $found $key]} {
+        lappend timed [format "%s %+.2f ps" $check [dict get $found $key]]
+      } else {
+        lappend timed "$check none"
+        incr untimed
+      }
+    }
+    verdict [expr {!$untimed}] "scan_en is timed in shift mode at $corner: [join $timed {, }]"
+  }
 }
 
 puts "handoff_sdc: $step of $design in $mode mode at $corner done in [expr {[clock seconds] - $started}] s, $failures failures"
