@@ -220,7 +220,8 @@ existing clock leaves, named under Cells added and moved by the ECOs.
        of every clock gate
    * - ``scan_en``
      - low
-     - high
+     - high while the chains shift, and low across each capture edge, timed
+       against ``clk`` as the window below gives
    * - ``rst_n``
      - asserts asynchronously and is released through the reset
        synchronizers, so hold it low across two rising edges of ``clk``
@@ -275,6 +276,40 @@ chains ``8 + 20k`` to ``27 + 20k`` and delivery takes chains 88 to 101. In
 revision B the longest chain is delivery's chain 9, which is the top's chain
 97, at 514 flip-flops. The lane's chains hold at most 462 and the top's own at
 most 376.
+
+In scan shift ``scan_en`` is timed as a data input against ``clk``, with the
+budget of the other tester inputs. It reaches the SE pin of every scan
+flip-flop of every level through a buffer tree in each level, also the pins
+of chain 7, which ``tb_clk`` clocks. Each change of ``scan_en``, its fall
+ahead of a capture edge and its rise after it, must therefore reach the top's
+port inside the window of the table, counted like the port budgets from the
+mean clock arrival at the top's registers. The top's timing views carry the
+setup and hold checks of ``scan_en`` against ``clk``.
+
+.. list-table:: Window of ``scan_en`` at the top's port around a rising edge of ``clk``
+   :header-rows: 1
+
+   * - Limit
+     - Budget
+     - Worst slack of revision A
+     - What the engine needs
+   * - settled before the edge
+     - 6,000 ps, from the 4,000 ps outside of the 10 ns period
+     - 3,655.9 ps at SS, on an SE pin in ``u_delivery``
+     - 2,344.1 ps before the edge
+   * - held after the edge
+     - 0 ps
+     - 51.6 ps at FF, on an SE pin of the top's own
+     - none, since the change may come 51.6 ps before the edge
+
+The slacks are the worst over all 46,615 SE pins in the flat analysis of
+revision A's whole engine in shift mode (``make flat-timing-top``), on the
+extraction of the sign-off slack runs of commit 52986ae. Revision B's top was
+not measured. Its delivery, with the nine flip-flops of the ECO on the same
+tree, kept all 7,069 SE pins timed with 2,615.2 ps of setup at SS and 18.7 ps
+of hold at FF in the flow's extraction. You meet the window when
+``scan_en`` changes no earlier than a rising edge of ``clk`` and settles
+6.0 ns before the next one. Of those 6.0 ns the engine itself uses 2.34 ns.
 
 Port budgets
 ------------
