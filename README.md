@@ -41,10 +41,13 @@ constraints or flow needs a reason from a report, a review or a failing test,
 and moves the freeze point, which the records then say.
 
 The RTL has been frozen since commit 3bce5cf. The flow changed after that for
-three reasons, each from a report: the lane's clock tree (`runs/clock_tree.rst`),
+four reasons, each from a report: the lane's clock tree (`runs/clock_tree.rst`),
 the length of the top's clock spines, which had left delivery clocked 34 ps
-ahead of the top (`runs/routing.rst`), and the shift-mode hold repair of the
-top, whose reset removal check missed at sign-off's typical corner. At the 46%
+ahead of the top (`runs/routing.rst`), the shift-mode hold repair of the
+top, whose reset removal check missed at sign-off's typical corner, and
+`scan_en`, which no mode timed. Shift mode now gives `scan_en` the tester
+inputs' budget at every level, its repair sizes the SE trees, and the timing
+views carry the checks of `scan_en`. At the 46%
 starting utilization the levels have these outlines, which the locked limits
 now hold as goals:
 
@@ -57,12 +60,15 @@ now hold as goals:
 ## Targets and results
 
 The figures in this table come from one `make signoff` of commit 995d218 from a
-clean checkout (record Sign-off runs).
+clean checkout (record Sign-off runs), except those of the SE pins, which come
+from the sign-off command's slack and electrical runs and the flat timing of
+commit 52986ae.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | PASS at lane, delivery and top | PASS at lane, PASS at delivery, PASS at top | Sign-off runs |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +42.1 ps, delivery +38.1 ps, top +49.6 ps with its partitions' views; flat +35.6 ps (+105.6 ps across a partition boundary) | lane +30.0 ps, delivery +32.8 ps, top +49.6 ps; flat +12.0 ps | Sign-off runs, Own checks on revision B |
+| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,615 timed; flat setup +3,655.9 ps at SS, hold +51.6 ps at FF; at sign-off lane +3,133.5 and +24.0 ps, delivery +2,632.4 and +17.7 ps, top +4,358.0 and +55.7 ps | delivery's 7,069 timed, +2,632.3 and +17.6 ps; lane and top not built, since ECO a stops at its queries | sign-off slack runs, `make flat-timing-top` |
 | Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +8.9 ps, delivery +6.7 ps, top +19.1 ps; flat +2.1 ps (+40.7 ps across a boundary) | lane +9.4 ps, delivery +6.7 ps, top +19.1 ps; flat +1.9 ps | Sign-off runs, Own checks on revision B |
 | Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | the same, kept by the frozen check | Sign-off runs |
 | ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 24 added and 0 moved, delivery 82 added (9 flip-flops) and 1 moved, top 0 | Revision B ECO runs |
