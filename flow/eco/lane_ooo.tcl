@@ -25,15 +25,18 @@ set egress [eco_true_output {u_pipe.s6_state[114]}]
 puts "eco: egress [$egress getName] from [[eco_driver_inst $egress] getName]"
 
 # Split the park term into the literals that it ANDs. The park branch is
-# the one true literal without the synchronous reset in its fan-in. The
-# hold and empty-stage overrides enter inverted, and the literal that holds
-# the reset, alone or with the valid bit and the overrides, is split down to
-# the net that the reset synchronizer drives. The net named
+# the one true literal without the synchronous reset in its fan-in and
+# without u_pipe.t_valid, which every term of the hold override reads. The
+# hold override can enter inverted, or true as a literal of its own, which
+# the timer stage's valid bit then tells from the branch. The literal that
+# holds the reset, alone or with the valid bit and the overrides, is split
+# down to the net that the reset synchronizer drives. The net named
 # u_reset_sync.rst_n_out can carry the reset's complement, so the reset is
 # not taken by name.
 set reset_n NULL
-set park_branch NULL
 set resets {}
+set branches {}
+set holds {}
 foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
   lassign $literal net true
   if {[eco_comes_from_all $net {u_reset_sync.*} 6]} {
@@ -45,18 +48,24 @@ foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
         set reset_n $inner_net
       }
     }
-  } elseif {$true} {
-    if {$park_branch ne "NULL"} {
-      eco_fail "two candidates for the park branch in [$park_term getName], [$park_branch getName] and [$net getName]"
-    }
-    set park_branch $net
+  } elseif {$true && [eco_comes_from_all $net u_pipe.t_valid 12]} {
+    lappend holds [$net getName]
+  } elseif {$true && $net ni $branches} {
+    lappend branches $net
   }
 }
 if {[llength $resets] != 1} {
   eco_fail "[llength $resets] true literals of the park term [$park_term getName] come from the reset synchronizer, not one"
 }
-if {$park_branch eq "NULL"} {
-  eco_fail "no true literal of the park term [$park_term getName] is free of the reset"
+if {[llength $branches] > 1} {
+  eco_fail "[llength $branches] candidates for the park branch in [$park_term getName], [join [lmap net $branches {$net getName}] { and }]"
+}
+if {![llength $branches]} {
+  eco_fail "no true literal of the park term [$park_term getName] is free of the reset and of u_pipe.t_valid"
+}
+set park_branch [lindex $branches 0]
+if {[llength $holds]} {
+  puts "eco: hold override [join $holds {, }] beside the park branch"
 }
 puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
 
