@@ -287,35 +287,74 @@ proc eco_fanin_nets {nets depth} {
   return [dict values $cone]
 }
 
-# Tell whether the fan-out of a net ends on the D pins of exactly a group of
-# flip-flops, given as a dict keyed by their names
-proc eco_reaches_exactly {net group depth} {
-  set frontier [list $net]
+# Return the flip-flop pins that the fan-out of some loads ends on within
+# some levels, each as a list of the instance and the pin, and 1 ahead of
+# them when the fan-out reaches a port or goes on past the last level
+proc eco_fanout_ends {loads depth} {
+  set ends {}
+  set open 0
   set seen [dict create]
-  set reached [dict create]
+  set frontier $loads
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
     set next {}
-    foreach current $frontier {
-      if {[dict exists $seen [$current getName]]} continue
-      dict set seen [$current getName] 1
-      if {[llength [$current getBTerms]]} {
-        return 0
+    foreach iterm $frontier {
+      set inst [$iterm getInst]
+      if {[eco_is_flop $inst]} {
+        lappend ends [list $inst [[$iterm getMTerm] getName]]
+        continue
       }
-      foreach iterm [eco_loads $current] {
-        set inst [$iterm getInst]
-        if {[eco_is_flop $inst]} {
-          if {![dict exists $group [$inst getName]] || [[$iterm getMTerm] getName] ne "D"} {
-            return 0
-          }
-          dict set reached [$inst getName] 1
-          continue
+      foreach net [eco_outputs $inst] {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]]} {
+          set open 1
         }
-        lappend next {*}[eco_outputs $inst]
+        lappend next {*}[eco_loads $net]
       }
     }
     set frontier $next
   }
-  return [expr {[llength $frontier] == 0 && [dict size $reached] == [dict size $group]}]
+  if {[llength $frontier]} {
+    set open 1
+  }
+  return [list $open $ends]
+}
+
+# Return the loads of a net whose fan-out ends on the D pins of a group of
+# flip-flops, given as a dict keyed by their names. Together they must reach
+# every flip-flop of the group and nothing else, and each other load must
+# reach no bit of the group's register, or the answer is empty.
+proc eco_group_loads {net group register depth} {
+  set group_loads {}
+  set reached [dict create]
+  foreach iterm [eco_loads $net] {
+    lassign [eco_fanout_ends [list $iterm] $depth] open ends
+    set in_group [expr {!$open && [llength $ends]}]
+    set in_register 0
+    foreach end $ends {
+      lassign $end inst pin
+      if {[dict exists $group [$inst getName]] && $pin eq "D"} {
+        set in_register 1
+      } else {
+        set in_group 0
+        if {[string match "$register\\\[*" [eco_plain_name [$inst getName]]]} {
+          set in_register 1
+        }
+      }
+    }
+    if {$in_group} {
+      lappend group_loads $iterm
+      foreach end $ends {
+        dict set reached [[lindex $end 0] getName] 1
+      }
+    } elseif {$in_register} {
+      return {}
+    }
+  }
+  if {[dict size $reached] != [dict size $group]} {
+    return {}
+  }
+  return $group_loads
 }
 
 # Return another cell of the same type on the same input nets, as gate
@@ -393,12 +432,14 @@ proc eco_meets_register {net pattern} {
 }
 
 # Find the net that selects a group of a register's bits, as the last net
-# ahead of their D pins whose fan-out ends on exactly those pins. Its loads
-# may be copies of a buffer, but copies of any other cell mean that the
-# select itself was split and the net found is only an input of its copies.
-# A group that carries the data of several events can have a select for
-# each. Given a data register, the one whose loads take a bit of it is then
-# kept.
+# ahead of their D pins whose fan-out ends on exactly those pins, apart from
+# loads whose fan-out reaches no bit of the register, and return it with the
+# loads that lead to the group. Those loads may be copies of a buffer, but
+# copies of any other cell mean that the select itself was split and the net
+# found is only an input of its copies. A copy of the select's own driver
+# means the same. A group that carries the data of several events can have a
+# select for each. Given a data register, the one whose loads take a bit of
+# it is then kept.
 proc eco_find_select {register ranges fields {data {}} {depth 6}} {
   set looked_for "$fields of $register (bits [join $ranges {, }])"
   set group [dict create]
@@ -410,16 +451,18 @@ proc eco_find_select {register ranges fields {data {}} {depth 6}} {
   }
   set exact [dict create]
   foreach net [eco_fanin_nets $d_nets $depth] {
-    if {[eco_reaches_exactly $net $group $depth]} {
-      dict set exact [$net getName] $net
+    set loads [eco_group_loads $net $group $register $depth]
+    if {[llength $loads]} {
+      dict set exact [$net getName] [list $net $loads]
     }
   }
 
   # Keep the nets whose loads drive no other such net
   set found {}
-  dict for {name net} $exact {
+  dict for {name entry} $exact {
+    lassign $entry net loads
     set last 1
-    foreach iterm [eco_loads $net] {
+    foreach iterm $loads {
       foreach out [eco_outputs [$iterm getInst]] {
         if {[dict exists $exact [$out getName]]} {
           set last 0
@@ -427,17 +470,28 @@ proc eco_find_select {register ranges fields {data {}} {depth 6}} {
       }
     }
     if {$last} {
-      lappend found $net
+      lappend found $entry
+    }
+  }
+  foreach entry $found {
+    lassign $entry net loads
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} continue
+      set copy [eco_copy_of $load]
+      if {$copy ne "NULL"} {
+        eco_fail "the select of $looked_for is split: [$net getName] feeds [$load getName] and its copy [$copy getName]"
+      }
     }
   }
   if {[llength $found] > 1 && $data ne ""} {
-    set reading [lmap net $found {
-      if {![eco_meets_register $net "$data\\\[*"]} continue
-      set net
+    set reading [lmap entry $found {
+      if {![eco_meets_register [lindex $entry 0] "$data\\\[*"]} continue
+      set entry
     }]
     puts "eco: [llength $found] nets select $looked_for, [llength $reading] of them beside bits of $data"
     if {[llength $reading] == 0} {
-      eco_fail "no net that selects $looked_for meets a bit of $data: [join [lmap net $found {$net getName}] { and }]"
+      eco_fail "no net that selects $looked_for meets a bit of $data: [join [lmap entry $found {[lindex $entry 0] getName}] { and }]"
     }
     set found $reading
   }
@@ -445,18 +499,21 @@ proc eco_find_select {register ranges fields {data {}} {depth 6}} {
     eco_fail "no net selects $looked_for: none ahead of those D pins reaches exactly them within $depth levels"
   }
   if {[llength $found] > 1} {
-    eco_fail "[llength $found] nets select $looked_for: [join [lmap net $found {$net getName}] { and }]"
+    eco_fail "[llength $found] nets select $looked_for: [join [lmap entry $found {[lindex $entry 0] getName}] { and }]"
   }
-  set select [lindex $found 0]
-  foreach iterm [eco_loads $select] {
-    set load [$iterm getInst]
-    if {[string match BUF* [[$load getMaster] getName]]} continue
-    set copy [eco_copy_of $load]
+  lassign [lindex $found 0] select loads
+  set side [expr {[llength [eco_loads $select]] - [llength $loads]}]
+  if {$side} {
+    puts "eco: $side loads of [$select getName] lead away from $fields and keep the select as it is"
+  }
+  set driver [eco_driver_inst $select]
+  if {$driver ne "NULL" && ![string match BUF* [[$driver getMaster] getName]]} {
+    set copy [eco_copy_of $driver]
     if {$copy ne "NULL"} {
-      eco_fail "the select of $looked_for is split: [$select getName] feeds [$load getName] and its copy [$copy getName]"
+      eco_fail "the select of $looked_for is split: [$select getName] comes from [$driver getName], which has the copy [$copy getName]"
     }
   }
-  return $select
+  return [list $select $loads]
 }
 
 # Tell how a cell passes the polarity of an input: 1 when it keeps it, 0
@@ -471,30 +528,32 @@ proc eco_cell_sense {master} {
   return {}
 }
 
-# Return the polarity in which a net reaches the flip-flops of its fan-out,
-# 1 or 0, or stop when paths disagree or pass a cell of neither kind
-proc eco_select_sense {net what {depth 6}} {
-  set frontier [list [list $net 1]]
+# Return the polarity in which a net reaches the flip-flops of its fan-out
+# through some of its loads, 1 or 0, or stop when paths disagree or pass a
+# cell of neither kind
+proc eco_select_sense {net loads what {depth 6}} {
+  set frontier [lmap iterm $loads {list $iterm 1}]
   set seen [dict create]
   set senses [dict create]
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
     set next {}
     foreach entry $frontier {
-      lassign $entry current sense
-      if {[dict exists $seen "[$current getName] $sense"]} continue
-      dict set seen "[$current getName] $sense" 1
-      foreach iterm [eco_loads $current] {
-        set inst [$iterm getInst]
-        if {[eco_is_flop $inst]} {
-          dict set senses $sense 1
-          continue
-        }
-        set cell [eco_cell_sense [[$inst getMaster] getName]]
-        if {$cell eq ""} {
-          eco_fail "$what [$net getName] passes [$inst getName], a [[$inst getMaster] getName] that neither keeps nor inverts it"
-        }
-        foreach out [eco_outputs $inst] {
-          lappend next [list $out [expr {$cell ? $sense : !$sense}]]
+      lassign $entry iterm sense
+      set inst [$iterm getInst]
+      if {[eco_is_flop $inst]} {
+        dict set senses $sense 1
+        continue
+      }
+      set cell [eco_cell_sense [[$inst getMaster] getName]]
+      if {$cell eq ""} {
+        eco_fail "$what [$net getName] passes [$inst getName], a [[$inst getMaster] getName] that neither keeps nor inverts it"
+      }
+      set out_sense [expr {$cell ? $sense : !$sense}]
+      foreach out [eco_outputs $inst] {
+        if {[dict exists $seen "[$out getName] $out_sense"]} continue
+        dict set seen "[$out getName] $out_sense" 1
+        foreach load [eco_loads $out] {
+          lappend next [list $load $out_sense]
         }
       }
     }
@@ -573,39 +632,21 @@ proc eco_find_meeting {net patterns what {reach 6} {depth 4}} {
   return $term
 }
 
-# Check that every flip-flop that a net reaches through logic is one of a
-# register's bits, so that forcing the net changes nothing else
-proc eco_check_fanout {net register_pattern {depth 6}} {
-  set frontier [list $net]
-  set seen [dict create]
-  set ends 0
-  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
-    set next {}
-    foreach current $frontier {
-      if {[dict exists $seen [$current getName]]} continue
-      dict set seen [$current getName] 1
-      foreach iterm [eco_loads $current] {
-        set inst [$iterm getInst]
-        if {[eco_is_flop $inst]} {
-          if {![string match $register_pattern [eco_plain_name [$inst getName]]] || [[$iterm getMTerm] getName] ne "D"} {
-            eco_fail "net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName]"
-          }
-          incr ends
-          continue
-        }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
-          }
-        }
-      }
+# Check that every flip-flop that some loads of a net reach through logic
+# is one of a register's bits, so that forcing the net at those loads
+# changes nothing else, and return their count
+proc eco_check_fanout {net loads register_pattern {depth 6}} {
+  lassign [eco_fanout_ends $loads $depth] open ends
+  if {$open} {
+    eco_fail "net [$net getName] reaches a port or further than $depth levels"
+  }
+  foreach end $ends {
+    lassign $end inst pin
+    if {![string match $register_pattern [eco_plain_name [$inst getName]]] || $pin ne "D"} {
+      eco_fail "net [$net getName] reaches [$inst getName]/$pin"
     }
-    set frontier $next
   }
-  if {[llength $frontier]} {
-    eco_fail "net [$net getName] reaches further than $depth levels"
-  }
-  return $ends
+  return [llength $ends]
 }
 
 # Add a net or a cell. A cell is placed at the mean position of the cells

@@ -11,11 +11,11 @@ set count_ranges {64-75}
 set head_fields {handle bits 0 to 4 and 16 to 31}
 set head_ranges {0-4 16-31}
 
-# Move every second load of a net to another net
-proc move_half {net target} {
+# Move every second load of a list to another net
+proc move_half {loads target} {
   set moved 0
   set index 0
-  foreach iterm [eco_loads $net] {
+  foreach iterm $loads {
     if {$index % 2} {
       $iterm disconnect
       $iterm connect $target
@@ -65,7 +65,7 @@ switch $case {
   renamed {
     # Rename the select of the bearer, handle bits 5 to 15 and COUNT bits 18 to 31
     set fields {bearer, handle bits 5 to 15, COUNT bits 18 to 31}
-    set select [eco_find_select u_pipe.ev_data {110-118 5-15 82-95} $fields]
+    set select [lindex [eco_find_select u_pipe.ev_data {110-118 5-15 82-95} $fields] 0]
     set old_name [$select getName]
     $select rename eco_bad_renamed
     puts "bad: select $old_name of $fields renamed eco_bad_renamed"
@@ -73,29 +73,33 @@ switch $case {
   }
   buffered {
     # Put half the loads of a select behind a buffer
-    set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
+    lassign [eco_find_select u_pipe.ev_data $count_ranges $count_fields] select loads
     set buffer [add_cell BUFx2_ASAP7_75t_R eco_bad_buffer [eco_driver_inst $select]]
-    set moved [move_half $select [eco_pin_net $buffer Y]]
+    set moved [move_half $loads [eco_pin_net $buffer Y]]
     [eco_pin $buffer A] connect $select
     puts "bad: select [$select getName] of $count_fields, $moved of its loads moved behind eco_bad_buffer"
     expect pass "eco: select [$select getName] of $count_fields reaches 12 bits"
   }
   cloned {
-    # Split a select over two copies of its driver
-    set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
+    # Split a select over two copies of its driver. The select of COUNT bits
+    # 12 to 17 is taken, since that of bits 0 to 11 comes from a buffer,
+    # whose copies the query accepts. Each field gate of bits 77 to 81 takes
+    # the select twice, so the old driver still reaches every bit.
+    set fields {COUNT bits 12 to 17}
+    lassign [eco_find_select u_pipe.ev_data {76-81} $fields] select loads
     set driver [eco_driver_inst $select]
     set copy [copy_cell $driver eco_bad_copy]
-    set moved [move_half $select [eco_pin_net $copy Y]]
-    puts "bad: select [$select getName] of $count_fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
-    expect fail "eco: FAIL, no net selects $count_fields of u_pipe.ev_data"
+    set moved [move_half $loads [eco_pin_net $copy Y]]
+    puts "bad: select [$select getName] of $fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
+    expect fail "eco: FAIL, the select of $fields of u_pipe.ev_data (bits 76-81) is split"
   }
   cloned_ahead {
     # Split a select whose driver has an input of its own, so that this
     # input alone still reaches the group
-    set select [eco_find_select u_pipe.ev_data $head_ranges $head_fields u_pipe.s6]
+    lassign [eco_find_select u_pipe.ev_data $head_ranges $head_fields u_pipe.s6] select loads
     set driver [eco_driver_inst $select]
     set copy [copy_cell $driver eco_bad_copy]
-    set moved [move_half $select [eco_pin_net $copy Y]]
+    set moved [move_half $loads [eco_pin_net $copy Y]]
     puts "bad: select [$select getName] of $head_fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
     expect fail "eco: FAIL, the select of $head_fields of u_pipe.ev_data (bits 0-4, 16-31) is split"
   }
@@ -103,7 +107,7 @@ switch $case {
     # Give the COUNT bits 0 to 11 a second net that reaches exactly them, on
     # an input of each field gate other than the select's, where the field
     # gates are the loads of the select and of its buffers
-    set select [eco_find_select u_pipe.ev_data $count_ranges $count_fields]
+    set select [lindex [eco_find_select u_pipe.ev_data $count_ranges $count_fields] 0]
     set driver [eco_driver_inst $select]
     set rival [add_cell BUFx2_ASAP7_75t_R eco_bad_rival $driver]
     [eco_pin $rival A] connect [lindex [eco_inputs $driver] 0]
@@ -133,7 +137,7 @@ switch $case {
     set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} $what]
     set driver [eco_driver_inst $term]
     set copy [copy_cell $driver eco_bad_copy]
-    set moved [move_half $term [eco_pin_net $copy Y]]
+    set moved [move_half [eco_loads $term] [eco_pin_net $copy Y]]
     puts "bad: handle term [$term getName], $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
     expect fail "eco: FAIL, $what is split"
   }
@@ -141,9 +145,9 @@ switch $case {
     # Put half the loads of the select of COUNT bits 12 to 17 behind an
     # inverter, so that it reaches its bits in both polarities
     set fields {COUNT bits 12 to 17}
-    set select [eco_find_select u_pipe.ev_data {76-81} $fields]
+    lassign [eco_find_select u_pipe.ev_data {76-81} $fields] select loads
     set inverter [add_cell INVx2_ASAP7_75t_R eco_bad_inverter [eco_driver_inst $select]]
-    set moved [move_half $select [eco_pin_net $inverter Y]]
+    set moved [move_half $loads [eco_pin_net $inverter Y]]
     [eco_pin $inverter A] connect $select
     puts "bad: select [$select getName] of $fields, $moved of its loads moved behind eco_bad_inverter"
     expect fail "eco: FAIL, the select of $fields [$select getName] reaches its flip-flops both inverted and not"

@@ -70,9 +70,11 @@ if {[llength $holds]} {
 puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
 
 # Find the shared selects of the event fields, each as the net whose
-# fan-out ends on exactly its group of u_pipe.ev_data bits. The handle's
-# group also carries the data of other events, and its delivery select is
-# the one whose field gates read the op register, which holds the handle.
+# fan-out ends on exactly its group of u_pipe.ev_data bits. A select can
+# also feed logic that reaches no bit of u_pipe.ev_data, and only its loads
+# towards the group are forced. The handle's group also carries the data of
+# other events, and its delivery select is the one whose field gates read
+# the op register, which holds the handle.
 set selects {
   {handle bits 0 to 4 and 16 to 31} {0-4 16-31} u_pipe.s6
   {bearer, handle bits 5 to 15, COUNT bits 18 to 31} {110-118 5-15 82-95} {}
@@ -82,15 +84,15 @@ set selects {
 set select_nets {}
 set field_bits 0
 foreach {fields ranges data} $selects {
-  set net [eco_find_select u_pipe.ev_data $ranges $fields $data]
-  set bits [eco_check_fanout $net {u_pipe.ev_data\[*}]
+  lassign [eco_find_select u_pipe.ev_data $ranges $fields $data] net loads
+  set bits [eco_check_fanout $net $loads {u_pipe.ev_data\[*}]
 
   # Take the delivery value of the select from the polarity in which it
   # reaches its bits. The fields are zero in the park branch, so only the
   # value that can raise them gives the delivery's fields.
-  set sense [eco_select_sense $net "the select of $fields"]
+  set sense [eco_select_sense $net $loads "the select of $fields"]
   puts "eco: select [$net getName] of $fields reaches $bits bits of u_pipe.ev_data, [expr {$sense ? "high" : "low"}] for the delivery"
-  lappend select_nets $net $sense
+  lappend select_nets $net $loads $sense
   incr field_bits $bits
 }
 
@@ -194,9 +196,8 @@ eco_cell eco_revb_ooo_event AND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_drive
   [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event]
 set ooo_event_n NULL
 
-proc force_net {name net sense event} {
+proc force_net {name net loads sense event} {
   set driver [[eco_driver $net] getInst]
-  set loads [eco_loads $net]
   set gated [eco_new_net $name]
   set master [expr {$sense ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]
   set cell [eco_cell $name $master [list $driver [[lindex $loads 0] getInst]] \
@@ -209,18 +210,19 @@ proc force_net {name net sense event} {
 
 # Force the D net of the type bit and the field selects to their delivery
 # values under the event
-force_net eco_revb_type [eco_pin_net $type_bit D] 1 $ooo_event
+set type_term [eco_pin_net $type_bit D]
+force_net eco_revb_type $type_term [eco_loads $type_term] 1 $ooo_event
 set index 0
-foreach {net sense} $select_nets {
+foreach {net loads sense} $select_nets {
   if {$sense} {
-    force_net eco_revb_select_$index $net 1 $ooo_event
+    force_net eco_revb_select_$index $net $loads 1 $ooo_event
   } else {
     if {$ooo_event_n eq "NULL"} {
       set ooo_event_n [eco_new_net eco_revb_ooo_event_n]
       eco_cell eco_revb_ooo_event_n NAND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
         [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event_n]
     }
-    force_net eco_revb_select_$index $net 0 $ooo_event_n
+    force_net eco_revb_select_$index $net $loads 0 $ooo_event_n
   }
   incr index
 }
