@@ -119,48 +119,59 @@ set handle_term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.h
 set handle_driver [eco_driver_inst $handle_term]
 puts "eco: handle term [$handle_term getName] from [$handle_driver getName], [llength [eco_loads $handle_term]] loads"
 
-# Find the engine's terms for no handle word, NOT hw_ok AND NOT hd_ok. The
-# handle term's driver takes hw_ok and hd_ok as the inputs that come from
-# u_release.hw_valid and u_release.hd_pend, and every net beside it that
-# ANDs the complements of both is such a term.
-set handle_inputs {}
-set no_handle_literals {}
-foreach register {u_release.hw_valid u_release.hd_pend} {
-  set inputs [lmap net [eco_inputs $handle_driver] {
-    if {![eco_comes_from_all $net [list $register] 6]} continue
-    set net
-  }]
-  if {[llength $inputs] != 1} {
-    eco_fail "[llength $inputs] inputs of [$handle_driver getName] come from $register, not one"
+# Find the handle word, hw_ok OR hd_ok, as the one true literal of the
+# handle term that comes from both u_release.hw_valid and
+# u_release.hd_pend. The patch reads it only where the walk meets a marked
+# bit, so every load of it must also read the walked word.
+set handle_words {}
+foreach literal [eco_and_literals $handle_term 0 {}] {
+  lassign $literal net true
+  if {$true && [eco_comes_from_all $net {u_release.hw_valid u_release.hd_pend} 6]} {
+    lappend handle_words $net
   }
-  lappend handle_inputs [lindex $inputs 0]
-  lappend no_handle_literals {*}[eco_and_literals [lindex $inputs 0] 0 {} 0 0]
 }
-set no_handle_nets {}
-foreach net [eco_buffered_family [lindex $handle_inputs 0]] {
-  foreach iterm [eco_loads $net] {
-    set load [$iterm getInst]
-    if {$load eq $handle_driver || [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} continue
-    foreach term [eco_outputs $load] {
-      set literals [lmap literal [eco_and_literals $term 0 {}] {
-        list [[lindex $literal 0] getName] [lindex $literal 1]
-      }]
-      set found 1
-      foreach literal $no_handle_literals {
-        if {[list [[lindex $literal 0] getName] [lindex $literal 1]] ni $literals} {
-          set found 0
-        }
-      }
-      if {$found && $term ni $no_handle_nets} {
-        lappend no_handle_nets $term
-      }
+if {[llength $handle_words] != 1} {
+  eco_fail "[llength $handle_words] true literals of the handle term [$handle_term getName] come from both u_release.hw_valid and u_release.hd_pend, not one"
+}
+set handle_word [lindex $handle_words 0]
+set handle_word_loads [eco_loads $handle_word]
+foreach iterm $handle_word_loads {
+  set load [$iterm getInst]
+  set walked 0
+  foreach net [eco_inputs $load] {
+    if {$net ne $handle_word && [eco_comes_from_all $net {u_release.word_bits*} 6]} {
+      set walked 1
     }
   }
+  if {!$walked} {
+    eco_fail "the handle word [$handle_word getName] also feeds [$load getName], which reads no bit of the walked word"
+  }
 }
-if {![llength $no_handle_nets]} {
-  eco_fail "no net beside [$handle_driver getName] ANDs NOT hw_ok and NOT hd_ok"
+
+# Find output room as the input of the handle term's driver that comes from
+# the output queue. It must enter the term true, and the loads that take it
+# beside the handle word are the release's own gates.
+set rooms [lmap net [eco_inputs $handle_driver] {
+  if {![eco_comes_from_all $net {u_output.*} 6]} continue
+  set net
+}]
+if {[llength $rooms] != 1} {
+  eco_fail "[llength $rooms] inputs of [$handle_driver getName] come from the output queue, not one"
 }
-puts "eco: [llength $no_handle_nets] terms for no handle word: [join [lmap net $no_handle_nets {$net getName}] {, }]"
+set room [lindex $rooms 0]
+set term_literals [lmap literal [eco_and_literals $handle_term 0 {}] {
+  list [[lindex $literal 0] getName] [lindex $literal 1]
+}]
+foreach literal [eco_and_literals $room 0 {} 1 0] {
+  if {[list [[lindex $literal 0] getName] [lindex $literal 1]] ni $term_literals} {
+    eco_fail "output room [$room getName] does not enter the handle term [$handle_term getName] true"
+  }
+}
+set room_loads [lmap iterm [eco_loads $room] {
+  if {$handle_word ni [eco_inputs [$iterm getInst]]} continue
+  set iterm
+}]
+puts "eco: handle word [$handle_word getName] with [llength $handle_word_loads] loads, output room [$room getName] with [llength $room_loads] loads beside it"
 
 # Pair the walk select with the context flags
 set walk_names [eco_registers_matching {u_release.walk_sel[[]*}]
@@ -274,26 +285,14 @@ eco_cell eco_revb_release_event AND3x1_ASAP7_75t_R [list $release_driver $releas
   [dict create A $release_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $release_gated]
 eco_reconnect [eco_pin $release_ev_valid D] $release_gated
 
-# Keep a walk with the flag from asking for a handle word
-set index 0
-foreach net $no_handle_nets {
-  set loads [eco_loads $net]
-  set gated [eco_new_net eco_revb_no_handle_$index]
-  eco_cell eco_revb_no_handle_$index AND3x1_ASAP7_75t_R [list [eco_driver_inst $net]] \
-    [dict create A $net B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
-  foreach load $loads {
-    eco_reconnect $load $gated
-  }
-  incr index
-}
-
-# Let a walk with the flag clear its marks without a handle word or room
-set handle_gated [eco_new_net eco_revb_walk_release]
-eco_cell eco_revb_walk_release OR2x2_ASAP7_75t_R [list $handle_driver] \
-  [dict create A $handle_term B $walk_ooo Y $handle_gated]
-foreach iterm [eco_loads $handle_term] {
-  if {[[$iterm getInst] getName] ne "eco_revb_walk_release"} {
-    eco_reconnect $iterm $handle_gated
+# Let a walk with the flag take the release branch without a handle word
+# or room, as the patch ORs the flag into both
+foreach {name net loads} [list handle_word $handle_word $handle_word_loads room $room $room_loads] {
+  set gated [eco_new_net eco_revb_$name]
+  eco_cell eco_revb_$name OR2x2_ASAP7_75t_R [list [eco_driver_inst $net] [[lindex $loads 0] getInst]] \
+    [dict create A $net B $walk_ooo Y $gated]
+  foreach iterm $loads {
+    eco_reconnect $iterm $gated
   }
 }
 puts "eco: [dict size $::eco_new] cells added by the edit"
