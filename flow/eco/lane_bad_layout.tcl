@@ -52,6 +52,18 @@ proc copy_cell {inst name} {
   return $copy
 }
 
+# Return the true literal of the handle term that comes from both hw_valid
+# and hd_pend
+proc handle_word {term} {
+  foreach literal [eco_and_literals $term 0 {}] {
+    lassign $literal net true
+    if {$true && [eco_comes_from_all $net {u_release.hw_valid u_release.hd_pend} 6]} {
+      return $net
+    }
+  }
+  eco_fail "no literal of the handle term [$term getName] comes from both hw_valid and hd_pend"
+}
+
 # Write what the query must do with the copy: pass and print a line, or
 # stop with a message
 proc expect {outcome text} {
@@ -152,38 +164,94 @@ switch $case {
     puts "bad: select [$select getName] of $fields, $moved of its loads moved behind eco_bad_inverter"
     expect fail "eco: FAIL, the select of $fields [$select getName] reaches its flip-flops both inverted and not"
   }
-  no_handle_lost {
-    # Give the gate that ANDs NOT hw_ok and NOT hd_ok its hw_ok on the pin
-    # of hd_ok, so that no net beside the handle term is that term
+  handle_word_lost {
+    # Give the gate of the handle word the input from hw_valid on the pin
+    # that comes from hd_pend, so that no literal of the handle term joins both
     set release_ev_valid [eco_register u_release.ev_valid]
     set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
       "the engine's term for a handle word and output room"]
-    set driver [eco_driver_inst $term]
-    set families {}
-    foreach register {u_release.hw_valid u_release.hd_pend} {
-      foreach input [eco_inputs $driver] {
-        if {[eco_comes_from_all $input [list $register] 6]} {
-          lappend families [lmap net [eco_buffered_family $input] {$net getName}]
-        }
+    set word [handle_word $term]
+    set gate [eco_driver_inst $word]
+    set hw_net NULL
+    set hd_pins {}
+    foreach pin [$gate getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      if {[eco_comes_from_all [$pin getNet] u_release.hw_valid 6]} {
+        set hw_net [$pin getNet]
+      } elseif {[eco_comes_from_all [$pin getNet] u_release.hd_pend 6]} {
+        lappend hd_pins $pin
       }
     }
-    lassign $families hw_family hd_family
-    set changed {}
-    foreach name $hw_family {
-      foreach iterm [eco_loads [eco_net $name]] {
-        set gate [$iterm getInst]
-        if {$gate eq $driver} continue
-        foreach pin [$gate getITerms] {
-          if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] in $hd_family} {
-            $pin disconnect
-            $pin connect [eco_net $name]
-            lappend changed [$gate getName]
-          }
-        }
+    foreach pin $hd_pins {
+      $pin disconnect
+      $pin connect $hw_net
+    }
+    puts "bad: [llength $hd_pins] pins of [$gate getName], the gate of the handle word [$word getName], take hw_ok"
+    expect fail "eco: FAIL, 0 true literals of the handle term [$term getName] come from both u_release.hw_valid and u_release.hd_pend, not one"
+  }
+  handle_word_shared {
+    # Give the handle word a load that reads output room alone, beside the
+    # gates of the walked bit
+    set release_ev_valid [eco_register u_release.ev_valid]
+    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
+      "the engine's term for a handle word and output room"]
+    set word [handle_word $term]
+    set room NULL
+    foreach net [eco_inputs [eco_driver_inst $term]] {
+      if {[eco_comes_from_all $net {u_output.*} 6]} {
+        set room $net
       }
     }
-    puts "bad: hw_ok takes the pin of hd_ok at [join $changed {, }]"
-    expect fail "eco: FAIL, no net beside [$driver getName] ANDs NOT hw_ok and NOT hd_ok"
+    set gate [add_cell AND2x2_ASAP7_75t_R eco_bad_shared [eco_driver_inst $word]]
+    [eco_pin $gate A] connect $word
+    [eco_pin $gate B] connect $room
+    puts "bad: the handle word [$word getName] and output room [$room getName] feed eco_bad_shared"
+    expect fail "eco: FAIL, the handle word [$word getName] also feeds eco_bad_shared, which reads no bit of the walked word"
+  }
+  branch_merged {
+    # Merge the park branch and the hold override into one AND2 that takes
+    # both of their pins at the park term's gate
+    set park_term [eco_pin_net [eco_register u_pipe.park_valid] D]
+    set gate [eco_driver_inst $park_term]
+    set branch_pin NULL
+    set hold_pin NULL
+    foreach pin [$gate getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      set net [$pin getNet]
+      if {[eco_comes_from_all $net {u_reset_sync.*} 6]} continue
+      if {[eco_comes_from_all $net u_pipe.t_valid 12]} {
+        set hold_pin $pin
+      } else {
+        set branch_pin $pin
+      }
+    }
+    if {$branch_pin eq "NULL" || $hold_pin eq "NULL"} {
+      eco_fail "the gate of the park term [$park_term getName] takes no branch and hold override on pins of their own"
+    }
+    set merged [add_cell AND2x2_ASAP7_75t_R eco_bad_merged $gate]
+    [eco_pin $merged A] connect [$branch_pin getNet]
+    [eco_pin $merged B] connect [$hold_pin getNet]
+    foreach pin [list $branch_pin $hold_pin] {
+      $pin disconnect
+      $pin connect [eco_pin_net $merged Y]
+    }
+    puts "bad: the park branch and the hold override of [$gate getName] merged in eco_bad_merged"
+    expect fail "eco: FAIL, no true literal of the park term [$park_term getName] is free of the reset and of u_pipe.t_valid"
+  }
+  select_leak {
+    # Give the select of COUNT bits 12 to 17 a load beside its group that
+    # reaches bit 82 of the event
+    set fields {COUNT bits 12 to 17}
+    set select [lindex [eco_find_select u_pipe.ev_data {76-81} $fields] 0]
+    set flop [eco_register {u_pipe.ev_data[82]}]
+    set gate [add_cell AND2x2_ASAP7_75t_R eco_bad_leak $flop]
+    [eco_pin $gate A] connect $select
+    [eco_pin $gate B] connect [eco_pin_net $flop D]
+    set pin [eco_pin $flop D]
+    $pin disconnect
+    $pin connect [eco_pin_net $gate Y]
+    puts "bad: select [$select getName] of $fields reaches u_pipe.ev_data\[82\] through eco_bad_leak"
+    expect fail "eco: FAIL, no net selects $fields of u_pipe.ev_data"
   }
   reset_lost {
     # Give the AND2 of the reset and the valid bit ahead of the park term the
