@@ -99,13 +99,16 @@ eco-timing-delivery: eco-timing-pdcp_delivery
 # ECO a's queries alone on bad copies of revision A's routed lane. A renamed
 # select and a select behind a buffer must be found. A select split over
 # copies of its driver, a second net on a select's bits, a split handle
-# term, a select that reaches its bits in both polarities, a lost term for
-# no handle word and a park term without its reset must stop the script
+# term, a select that reaches its bits in both polarities, a select whose
+# other load reaches another event bit, a handle word without hd_ok, a
+# handle word with a load outside the walk, a park branch merged with the
+# hold override and a park term without its reset must stop the script
 # with its message. The copy script writes what each case expects into
 # expect.txt beside the copy. The script's own output goes into a folder
 # below, so that a script without the query-only stop can't overwrite the
 # copy.
-ECO_BAD_CASES := renamed buffered cloned cloned_ahead doubled handle_split inverted no_handle_lost reset_lost
+ECO_BAD_CASES := renamed buffered cloned cloned_ahead doubled handle_split inverted select_leak \
+  handle_word_lost handle_word_shared branch_merged reset_lost
 .PHONY: eco-lane-bad-inputs
 eco-lane-bad-inputs: build/pdcp_lane/route/pdcp_lane.odb
 	@failed=""; \
