@@ -156,12 +156,12 @@ proc new_buffer {name x y} {
   return $inst
 }
 
-# Buffer a scan control as a tree: a BUFx4 for each cluster of at most 24
-# loads, then for each cluster of at most 12 buffers, up to the port. Buffers
+# Buffer a scan control as a tree: a BUFx4 for each cluster of at most
+# leaf_limit loads, then for each cluster of at most 12 buffers, up to the port. Buffers
 # that repair put on the net during placement are taken out first. The
 # shift-mode repair after the clock tree (shift_mode.tcl), which times
 # scan_en, sizes and buffers its tree to the limits.
-proc buffer_scan_control {port through_inverters} {
+proc buffer_scan_control {port through_inverters leaf_limit} {
   set block [ord::get_db_block]
   set root [port_net $port]
   set nets [list [list $root 0]]
@@ -200,7 +200,7 @@ proc buffer_scan_control {port through_inverters} {
   puts "scan: [llength $sinks] $port loads, [llength $old_buffers] buffers from placement removed"
 
   set level 0
-  set limit 24
+  set limit $leaf_limit
   while {[llength $sinks] > $limit} {
     set parents {}
     set index 0
@@ -333,7 +333,12 @@ if {$placed && !$stitched} {
 
   # Buffer scan_en, and scan_mode, which drives the clock gates' test enables
   # and the reset synchronizers' bypass
-  buffer_scan_control scan_en 1
-  buffer_scan_control scan_mode 0
+  buffer_scan_control scan_en 1 24
+
+  # Give scan_mode leaves of at most six loads. Its 25 or so clock gate test
+  # enables lie all over a partition, and a lane's leaf of 13 of them read
+  # 337 ps of slew at sign-off. Case analysis holds the net constant in both
+  # modes, so repair never buffers it.
+  buffer_scan_control scan_mode 0 6
   global_connect
 }

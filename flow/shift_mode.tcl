@@ -35,13 +35,7 @@ if {$stage eq "cts"} {
   # output driven across 33 fF of wire read 326 ps at sign-off, and the
   # top's net from it then broke the kit's 320 ps limit at every lane.
   set_max_transition 250 [all_outputs]
-
-  # Free scan_mode while repair runs. Its case analysis holds the net constant
-  # in both modes, so repair would leave its tree alone, and a lane's leaf
-  # cluster of clock gate test enables read 337 ps of slew at sign-off.
-  unset_case_analysis [get_ports scan_mode]
   repair_design -verbose
-  set_case_analysis 1 [get_ports scan_mode]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
