@@ -230,13 +230,16 @@ proc eco_inputs {inst} {
 # stop drives within three levels of logic.
 proc eco_and_literals {net shared stop {true 1} {root 1}} {
   set driver [eco_driver_inst $net]
-  if {$driver eq "NULL" || [eco_is_flop $driver] || [eco_comes_from_all $net [list $stop] 3]} {
+  if {$driver eq "NULL" || [eco_is_flop $driver]} {
     return [list [list $net $true]]
   }
   set master [[$driver getMaster] getName]
   if {[regexp {^(INV|BUF|HB)} $master -> kind]} {
     set input_true [expr {$kind eq "INV" ? !$true : $true}]
     return [eco_and_literals [lindex [eco_inputs $driver] 0] $shared $stop $input_true $root]
+  }
+  if {[eco_comes_from_all $net [list $stop] 3]} {
+    return [list [list $net $true]]
   }
   set split [expr {$root || $shared || [llength [eco_loads $net]] == 1}]
   if {$split && [regexp {^(AND|NAND|NOR|OR)\d} $master -> kind]} {

@@ -39,7 +39,7 @@ set branches {}
 set holds {}
 foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
   lassign $literal net true
-  if {[eco_comes_from_all $net {u_reset_sync.*} 6]} {
+  if {[eco_comes_from_all $net {u_reset_sync.*} 10]} {
     foreach inner [eco_and_literals $net 1 u_reset_sync.* $true] {
       lassign $inner inner_net inner_true
       if {$inner_true && [eco_comes_from_all $inner_net {u_reset_sync.*} 3]
@@ -113,16 +113,26 @@ foreach {register flop} [list {u_pipe.ev_data[124]} $type_bit {u_pipe.ev_data[12
 
 # Find the engine's term for a handle word and output room ahead of
 # u_release.ev_valid, where the handle word's valid bit and the output
-# queue's pointers first meet
+# queue's pointers first meet. Repair can put a gate and two inverters
+# between it and the D pin, so the search goes back six levels.
 set handle_term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
-  "the engine's term for a handle word and output room"]
+  "the engine's term for a handle word and output room" 6 6]
 set handle_driver [eco_driver_inst $handle_term]
 puts "eco: handle term [$handle_term getName] from [$handle_driver getName], [llength [eco_loads $handle_term]] loads"
 
 # Find the handle word, hw_ok OR hd_ok, as the one true literal of the
 # handle term that comes from both u_release.hw_valid and
 # u_release.hd_pend. The patch reads it only where the walk meets a marked
-# bit, so every load of it must also read the walked word.
+# bit, so every load of it must also read the walked word, or feed only
+# gates that do, as where repair split the term into two gates.
+proc reads_walked_word {load exclude} {
+  foreach net [eco_inputs $load] {
+    if {$net ne $exclude && [eco_comes_from_all $net {u_release.word_bits*} 6]} {
+      return 1
+    }
+  }
+  return 0
+}
 set handle_words {}
 foreach literal [eco_and_literals $handle_term 0 {}] {
   lassign $literal net true
@@ -137,10 +147,20 @@ set handle_word [lindex $handle_words 0]
 set handle_word_loads [eco_loads $handle_word]
 foreach iterm $handle_word_loads {
   set load [$iterm getInst]
-  set walked 0
-  foreach net [eco_inputs $load] {
-    if {$net ne $handle_word && [eco_comes_from_all $net {u_release.word_bits*} 6]} {
-      set walked 1
+  set walked [reads_walked_word $load $handle_word]
+  if {!$walked} {
+    set output NULL
+    foreach pin [$load getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
+    set next_loads [expr {$output eq "NULL" ? {} : [eco_loads $output]}]
+    set walked [expr {[llength $next_loads] > 0}]
+    foreach next $next_loads {
+      if {![reads_walked_word [$next getInst] $output]} {
+        set walked 0
+      }
     }
   }
   if {!$walked} {
