@@ -138,6 +138,20 @@ other views are committed under `handoff/`.
 
 ## Open items
 
+- Not signed off at this commit. The release engine now serves contexts in
+  turn and `scan_en` is timed in shift mode, so every level is laid out again,
+  and the figures in the table above still come from release 1.1 except
+  where a row names another run. No whole `make signoff` of this commit has
+  run: one start stopped at ECO a's queries on the new lane, which were then
+  mended (the patched lane is proved equal to revision B's RTL). Five bad
+  copies of `make eco-lane-bad-inputs` no longer fail for their old reasons,
+  the bound-checker runs and both mutant draws were not run on the new RTL,
+  and the freeze records, hand-off LEFs and pin orders still describe release
+  1.1. The ECO scripts as they ran on release 1.1's layout are those of
+  commit 995d218.
+- The 250 ps limit on output port slew is set only inside the shift-mode
+  repair step, not in any SDC, and `scan_mode` stays constant in both modes,
+  so its tree is never timed.
 - tool: the lane's mutant draw reads 29 or 30 of 30 by whether the
   sign-off command's own proofs of mutant 19 end inside a processor-time cap
   of about 22 s, which `patience` does not raise and which a busy machine can
