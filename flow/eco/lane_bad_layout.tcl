@@ -143,10 +143,13 @@ switch $case {
     expect fail "eco: FAIL, 2 nets select $count_fields of u_pipe.ev_data"
   }
   handle_split {
-    # Split the engine's handle term over two copies of its driver
+    # Split the engine's handle term over two copies of its driver. The
+    # search goes back six levels, as ECO a's does. A term with one load
+    # keeps it, and the copy then stands beside its driver on the same
+    # inputs, which the query must also refuse.
     set release_ev_valid [eco_register u_release.ev_valid]
     set what "the engine's term for a handle word and output room"
-    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} $what]
+    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} $what 6 6]
     set driver [eco_driver_inst $term]
     set copy [copy_cell $driver eco_bad_copy]
     set moved [move_half [eco_loads $term] [eco_pin_net $copy Y]]
@@ -169,7 +172,7 @@ switch $case {
     # that comes from hd_pend, so that no literal of the handle term joins both
     set release_ev_valid [eco_register u_release.ev_valid]
     set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
-      "the engine's term for a handle word and output room"]
+      "the engine's term for a handle word and output room" 6 6]
     set word [handle_word $term]
     set gate [eco_driver_inst $word]
     set hw_net NULL
@@ -194,7 +197,7 @@ switch $case {
     # gates of the walked bit
     set release_ev_valid [eco_register u_release.ev_valid]
     set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
-      "the engine's term for a handle word and output room"]
+      "the engine's term for a handle word and output room" 6 6]
     set word [handle_word $term]
     set room NULL
     foreach net [eco_inputs [eco_driver_inst $term]] {
@@ -218,7 +221,7 @@ switch $case {
     foreach pin [$gate getITerms] {
       if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
       set net [$pin getNet]
-      if {[eco_comes_from_all $net {u_reset_sync.*} 6]} continue
+      if {[eco_comes_from_all $net {u_reset_sync.*} 10]} continue
       if {[eco_comes_from_all $net u_pipe.t_valid 12]} {
         set hold_pin $pin
       } else {
@@ -255,7 +258,9 @@ switch $case {
   }
   reset_lost {
     # Give the AND2 of the reset and the valid bit ahead of the park term the
-    # valid bit on both pins, so that the park term loses its reset
+    # valid bit on both pins, so that the park term loses its reset. The
+    # reset can reach that AND2 through a chain of buffers and inverters, so
+    # a pin counts as the reset's within ten levels, as in ECO a's query.
     set park_term [eco_pin_net [eco_register u_pipe.park_valid] D]
     set cone [lmap net [eco_fanin_nets [list $park_term] 4] {$net getName}]
     set changed {}
@@ -266,7 +271,7 @@ switch $case {
       set others {}
       foreach pin [$gate getITerms] {
         if {![$pin isInputSignal]} continue
-        if {[eco_comes_from_all [$pin getNet] {u_reset_sync.*} 3]} {
+        if {[eco_comes_from_all [$pin getNet] {u_reset_sync.*} 10]} {
           lappend resets $pin
         } else {
           lappend others [$pin getNet]
@@ -278,6 +283,9 @@ switch $case {
         $pin connect [lindex $others 0]
         lappend changed [$gate getName]
       }
+    }
+    if {![llength $changed]} {
+      eco_fail "no AND2 within four levels ahead of the park term [$park_term getName] takes the reset on one pin"
     }
     puts "bad: the reset pin of [join $changed {, }] takes the other input"
     expect fail "eco: FAIL, 0 true literals of the park term [$park_term getName] come from the reset synchronizer, not one"
