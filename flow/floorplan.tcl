@@ -106,6 +106,23 @@ puts [format "floorplan: %s has %.1f um2 of standard cells, %d scan candidates, 
 puts [format "floorplan: growth scan %.1f, hold %.1f, clock tree %.1f, repair %.1f, total %.1f um2" \
   $scan_growth $hold_growth $tree_growth $repair_growth [expr {$grown_area - $cell_area}]]
 
+# Keep a partition's core as it was at the netlist freeze, where the die
+# area goals were set. A later RTL change moves the derived width by a
+# fraction of a percent, and a lane of another width no longer puts its
+# centre a whole number of top strap pitches from delivery's.
+proc keep_frozen_outline {width height min_width} {
+  upvar core_width core_width core_height core_height
+  puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um kept" \
+    $core_width $core_height $width $height]
+  if {abs($height - $core_height) > 1e-3} {
+    error "floorplan: the derived core height differs from the frozen one, so the macro plan would change"
+  }
+  if {$width < $min_width - 1e-3} {
+    error [format "floorplan: the macros need a core %.3f um wide" $min_width]
+  }
+  set core_width $width
+}
+
 # Size the core from the macro arrangement
 switch $::env(DESIGN_NAME) {
   pdcp_lane {
@@ -125,6 +142,7 @@ switch $::env(DESIGN_NAME) {
     set blocked [blocked_area [dict get $arrangement plan] 1e6 $core_height]
     set core_width [expr {($cell_area / $target_utilization + $blocked) / $core_height}]
     set core_width [round_up [expr {max($core_width, [dict get $arrangement min_width])}] $x_step]
+    keep_frozen_outline 164.160 142.560 [dict get $arrangement min_width]
   }
   pdcp_delivery {
     # Height from the tallest column with a strip above and below it for the
@@ -134,6 +152,7 @@ switch $::env(DESIGN_NAME) {
     set blocked [blocked_area [dict get [delivery_plan 1000.0 $core_height] plan] 1e6 $core_height]
     set core_width [expr {($cell_area / $target_utilization + $blocked) / $core_height}]
     set core_width [round_up [expr {max($core_width, [dict get $arrangement min_width])}] $x_step]
+    keep_frozen_outline 113.184 125.280 [dict get $arrangement min_width]
   }
   pdcp_top {
     # A 3:2 die around the partitions: the port strip is at least 20 um tall,

@@ -6,12 +6,11 @@ set ::pin_channel 18.0
 set ::partition_channel 10.0
 
 # Pitch of the top's M7 supply straps, and the narrowest channel beside the
-# delivery column: 7.5 um, which leaves 3.5 um of cells and wires between the
-# 2 um halos of a lane and of delivery. The top puts a pair of straps over the centre line of
+# delivery column. The top puts a pair of straps over the centre line of
 # every partition (see the power grid script), so the partitions' centres
 # must lie a whole number of pitches apart.
 set ::top_strap_pitch 10.8
-set ::least_column_channel 7.5
+set ::least_column_channel 8.0
 
 # Snap a plan offset down to the grid: x to a common multiple of the site and
 # the M5 pitch, y to the M4 pitch, so that the SRAM pins land on tracks. The
@@ -148,7 +147,7 @@ proc top_plan {core_width core_height} {
   lassign [macro_size [lindex $lanes 0]] lane_width lane_height
   lassign [macro_size $delivery] delivery_width delivery_height
 
-  # Channels beside the delivery column: the narrowest, from 7.5 um up, that
+  # Channels beside the delivery column: the narrowest, from 8 um up, that
   # puts delivery's centre a whole number of strap pitches from each lane's
   # centre. Any extra width goes to the west and east margins.
   set half_sum [expr {($lane_width + $delivery_width) / 2.0}]
