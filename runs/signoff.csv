@@ -3,107 +3,107 @@ pdcp_delivery,bench_cycles,20876
 pdcp_delivery,bench_gdesc_per_s,1.7007
 pdcp_delivery,bench_interleaved_park_rate,0.901
 pdcp_delivery,bench_latency_cycles,11
-pdcp_delivery,bench_swapped_pair_rate,0.75
-pdcp_delivery,cell_area_um2,5303.45
+pdcp_delivery,bench_swapped_pair_rate,0.624
+pdcp_delivery,cell_area_um2,5308.9
 pdcp_delivery,core_area_um2,14179.7
 pdcp_delivery,die_area_um2,15228.5
 pdcp_delivery,excepted_endpoints,6
-pdcp_delivery,exceptions,6
-pdcp_delivery,hold_slack_ns,0.006666
+pdcp_delivery,exceptions,5
+pdcp_delivery,hold_slack_ns,0.003907
 pdcp_delivery,max_delays_ns,1.176
 pdcp_delivery,period_ns,1.176
-pdcp_delivery,power_mw,69.1782
-pdcp_delivery,setup_slack_ns,0.038091
+pdcp_delivery,power_mw,69.1756
+pdcp_delivery,setup_slack_ns,0.045117
 pdcp_delivery,synth_cells,30313
-pdcp_delivery,timed_endpoints,31711
-pdcp_delivery,wire_length_um,273540
+pdcp_delivery,timed_endpoints,38771
+pdcp_delivery,wire_length_um,273848
 pdcp_delivery_revb,bench_cycles,20876
 pdcp_delivery_revb,bench_gdesc_per_s,1.7007
 pdcp_delivery_revb,bench_interleaved_park_rate,0.901
 pdcp_delivery_revb,bench_latency_cycles,11
-pdcp_delivery_revb,bench_swapped_pair_rate,0.75
-pdcp_delivery_revb,cell_area_um2,5314.21
+pdcp_delivery_revb,bench_swapped_pair_rate,0.624
+pdcp_delivery_revb,cell_area_um2,5319.56
 pdcp_delivery_revb,core_area_um2,14179.7
 pdcp_delivery_revb,die_area_um2,15228.5
 pdcp_delivery_revb,excepted_endpoints,6
-pdcp_delivery_revb,exceptions,6
-pdcp_delivery_revb,hold_slack_ns,0.006729
+pdcp_delivery_revb,exceptions,5
+pdcp_delivery_revb,hold_slack_ns,0.003847
 pdcp_delivery_revb,max_delays_ns,1.176
 pdcp_delivery_revb,period_ns,1.176
-pdcp_delivery_revb,power_mw,69.1924
-pdcp_delivery_revb,setup_slack_ns,0.032821
+pdcp_delivery_revb,power_mw,69.1901
+pdcp_delivery_revb,setup_slack_ns,0.027282
 pdcp_delivery_revb,synth_cells,30484
-pdcp_delivery_revb,timed_endpoints,31747
-pdcp_delivery_revb,wire_length_um,275170
+pdcp_delivery_revb,timed_endpoints,38816
+pdcp_delivery_revb,wire_length_um,275512
 pdcp_lane,bench_cycles,20876
 pdcp_lane,bench_gdesc_per_s,1.7007
 pdcp_lane,bench_interleaved_park_rate,0.901
 pdcp_lane,bench_latency_cycles,11
-pdcp_lane,bench_swapped_pair_rate,0.75
-pdcp_lane,cell_area_um2,7778.01
+pdcp_lane,bench_swapped_pair_rate,0.624
+pdcp_lane,cell_area_um2,7720.58
 pdcp_lane,core_area_um2,23402.6
 pdcp_lane,die_area_um2,24746.3
 pdcp_lane,excepted_endpoints,6
-pdcp_lane,exceptions,6
-pdcp_lane,hold_slack_ns,0.008886
+pdcp_lane,exceptions,5
+pdcp_lane,hold_slack_ns,0.005438
 pdcp_lane,max_delays_ns,1.176
 pdcp_lane,period_ns,1.176
-pdcp_lane,power_mw,81.4772
-pdcp_lane,setup_slack_ns,0.042093
-pdcp_lane,synth_cells,42654
-pdcp_lane,timed_endpoints,39859
-pdcp_lane,wire_length_um,525335
+pdcp_lane,power_mw,81.208
+pdcp_lane,setup_slack_ns,0.059743
+pdcp_lane,synth_cells,42503
+pdcp_lane,timed_endpoints,49135
+pdcp_lane,wire_length_um,512006
 pdcp_lane_revb,bench_cycles,20876
 pdcp_lane_revb,bench_gdesc_per_s,1.7007
 pdcp_lane_revb,bench_interleaved_park_rate,0.901
 pdcp_lane_revb,bench_latency_cycles,11
-pdcp_lane_revb,bench_swapped_pair_rate,0.75
-pdcp_lane_revb,cell_area_um2,7780.85
+pdcp_lane_revb,bench_swapped_pair_rate,0.624
+pdcp_lane_revb,cell_area_um2,7723.62
 pdcp_lane_revb,core_area_um2,23402.6
 pdcp_lane_revb,die_area_um2,24746.3
 pdcp_lane_revb,excepted_endpoints,6
-pdcp_lane_revb,exceptions,6
-pdcp_lane_revb,hold_slack_ns,0.009442
+pdcp_lane_revb,exceptions,5
+pdcp_lane_revb,hold_slack_ns,0.005437
 pdcp_lane_revb,max_delays_ns,1.176
 pdcp_lane_revb,period_ns,1.176
-pdcp_lane_revb,power_mw,81.4805
-pdcp_lane_revb,setup_slack_ns,0.030047
-pdcp_lane_revb,synth_cells,42669
-pdcp_lane_revb,timed_endpoints,39859
-pdcp_lane_revb,wire_length_um,526040
+pdcp_lane_revb,power_mw,81.2112
+pdcp_lane_revb,setup_slack_ns,0.027264
+pdcp_lane_revb,synth_cells,42386
+pdcp_lane_revb,timed_endpoints,49135
+pdcp_lane_revb,wire_length_um,512971
 pdcp_top,bench_cycles,20876
 pdcp_top,bench_gdesc_per_s,1.7007
 pdcp_top,bench_interleaved_park_rate,0.901
 pdcp_top,bench_latency_cycles,11
-pdcp_top,bench_swapped_pair_rate,0.75
-pdcp_top,cell_area_um2,2191.71
+pdcp_top,bench_swapped_pair_rate,0.624
+pdcp_top,cell_area_um2,2181.52
 pdcp_top,core_area_um2,158164
 pdcp_top,die_area_um2,161691
 pdcp_top,excepted_endpoints,42
-pdcp_top,exceptions,12
-pdcp_top,hold_slack_ns,0.019051
+pdcp_top,exceptions,11
+pdcp_top,hold_slack_ns,0.018951
 pdcp_top,max_delays_ns,1.176
 pdcp_top,period_ns,1.176
-pdcp_top,power_mw,400.755
-pdcp_top,setup_slack_ns,0.049565
+pdcp_top,power_mw,399.478
+pdcp_top,setup_slack_ns,0.083555
 pdcp_top,synth_cells,8424
-pdcp_top,timed_endpoints,14167
-pdcp_top,wire_length_um,321522
+pdcp_top,timed_endpoints,16811
+pdcp_top,wire_length_um,320537
 pdcp_top_revb,bench_cycles,20876
 pdcp_top_revb,bench_gdesc_per_s,1.7007
 pdcp_top_revb,bench_interleaved_park_rate,0.901
 pdcp_top_revb,bench_latency_cycles,11
-pdcp_top_revb,bench_swapped_pair_rate,0.75
-pdcp_top_revb,cell_area_um2,2191.71
+pdcp_top_revb,bench_swapped_pair_rate,0.624
+pdcp_top_revb,cell_area_um2,2181.52
 pdcp_top_revb,core_area_um2,158164
 pdcp_top_revb,die_area_um2,161691
 pdcp_top_revb,excepted_endpoints,42
-pdcp_top_revb,exceptions,12
-pdcp_top_revb,hold_slack_ns,0.019051
+pdcp_top_revb,exceptions,11
+pdcp_top_revb,hold_slack_ns,0.018951
 pdcp_top_revb,max_delays_ns,1.176
 pdcp_top_revb,period_ns,1.176
-pdcp_top_revb,power_mw,400.783
-pdcp_top_revb,setup_slack_ns,0.049565
+pdcp_top_revb,power_mw,399.505
+pdcp_top_revb,setup_slack_ns,0.083555
 pdcp_top_revb,synth_cells,8424
-pdcp_top_revb,timed_endpoints,14167
-pdcp_top_revb,wire_length_um,321522
+pdcp_top_revb,timed_endpoints,16811
+pdcp_top_revb,wire_length_um,320537
