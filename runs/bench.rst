@@ -2,25 +2,26 @@ Bench and mutants
 =================
 
 The engine's testbench runs twelve times on the RTL through the sign-off
-command (``make bench``), in Verilator, together in about 8 s of wall time.
-Every run ends in BENCH PASS on the RTL of this record. The random run passes
-with its listed seed and also with seeds 2 to 20, which were run by hand.
+command (``make bench``), in Verilator. Every run ends in BENCH PASS on the
+RTL of this record. The random run passes with its listed seed and also with
+seeds 2 to 20, which were run by hand on an earlier RTL. The figures below
+are those of the bench check in the whole sign-off run of the top at commit
+a670e18, where it took 366 s beside the other checks:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 8 s
-   PASS  bench        16 of 16 items passed, 41 s
-   PASS  mutants      2 of 2 items passed, 676 s
+   PASS  bench        16 of 16 items passed, 366 s
    figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11
-            bench_swapped_pair_rate=0.75 bench_interleaved_park_rate=0.901
+            bench_swapped_pair_rate=0.624 bench_interleaved_park_rate=0.901
 
 The sustained workload carries 1.7007 G descriptors per second with the legs on
 different lanes, which is both legs at the full clock rate. The longest
 pin-to-pin latency of an in-order PDU is 11 cycles. Swapped pairs on eight
-bearers a lane run at 0.75 descriptors a cycle, and interleaved parks of a split
-bearer at 0.90. Neither has a stated limit. One bearer of swapped pairs, and a
-split bearer, run at 0.987, which the bench holds to at least 0.97.
+bearers a lane run at 0.624 descriptors a cycle, against 0.75 before the
+release engine served contexts in turn, since each context that the engine
+turns to costs one bitmap read cycle. Interleaved parks of a split bearer run
+at 0.90. Neither has a stated limit. One bearer of swapped pairs, and a split
+bearer, run at 0.990, which the bench holds to at least 0.97.
 
 Faults the bench found
 ----------------------
@@ -700,3 +701,77 @@ check beside run 7 shows. It caught 28 of 30 and 17 of 20, with survivors 1,
 that ended near the limit found a difference for mutant 20 at 18.0 s, and
 that mutant stays a survivor whether the analysis finishes or not. The top's
 whole run was not finished when this record was written.
+
+Draws at the netlist freeze, commit a670e18
+-------------------------------------------
+
+The whole ``make signoff`` of commit a670e18 drew each level's mutants again
+from the RTL with the release engine that serves contexts in turn. Each level
+ran its mutants check inside its whole sign-off run, the lane and delivery of
+both revisions side by side on four threads each, and the tops after them on
+seven.
+
+.. list-table:: Mutant draws of commit a670e18 (bars 26 of 30, 14 of 20)
+   :header-rows: 1
+
+   * - Configuration
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``pdcp_lane``, 3,009 s
+     - 29 of 30, 2 proved equivalent
+     - 16 of 20, 1 proved equivalent
+     - 15; 100, 101, 106, 110
+   * - ``pdcp_lane_revb``, 3,084 s
+     - 30 of 30
+     - 16 of 20
+     - 100, 101, 106, 110
+   * - ``pdcp_delivery``, 1,520 s
+     - 28 of 30
+     - 18 of 20
+     - 5, 29; 101, 109
+   * - ``pdcp_delivery_revb``, 1,709 s
+     - 28 of 30
+     - 18 of 20
+     - 5, 30; 101, 109
+   * - ``pdcp_top``, 1,816 s
+     - 28 of 30
+     - 17 of 20
+     - 1, 20; 91, 94, 101
+   * - ``pdcp_top_revb``, 2,005 s
+     - 28 of 30
+     - 17 of 20
+     - 1, 20; 91, 94, 101
+
+Mutant 19 of the lane was proved equivalent by the command in both lane
+runs. The answers to the survivors are these:
+
+.. list-table:: Survivors of the draws of commit a670e18
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - lane 100, top 20, delivery 5 and 29 (30 in revision B)
+     - proved equivalent at the ports by ``make prove-mutants``, which passed
+       on the RTL of commit a670e18
+   * - lane 101 and 106, delivery 109, top 1, 91, 94 and 101
+     - caught by the checkers bound into the RTL (``make
+       bound-checks-caught``, which passed in the same run)
+   * - lane 15
+     - open. It holds bit 40 of ``u_pipe.bw_prev_clr`` at 0, the release
+       engine's bitmap clear of the previous cycle, which the pipeline
+       merges into a bitmap word that it read before that clear was written.
+       No run of the bench makes that bit of the bypass change an output.
+       Why the runs miss it was not analysed.
+   * - lane 110
+     - open. It sends the release engine from the end of a flush to ``WALK``
+       in place of ``IDLE`` when the walk neither yields nor has a dirty
+       word. The contexts run reads the drain behind a flush 10 cycles after
+       the flush with and without the mutant, so the extra state costs no
+       cycle that the bench sees. The draw before the repair caught the same
+       line through that handover, which then took 19 cycles against a bound
+       of 10.
+
+Neither open survivor has a test, because this release changes the testbench
+only by the release engine's test. Both draws of the lane still meet their
+bars.

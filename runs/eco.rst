@@ -8,17 +8,13 @@ and flag of ``BEYOND_WINDOW`` (``flow/eco/delivery_beyond.tcl``). The plan is
 the revision B ECO plan, and the RTL change that each script implements is
 the patch of its partition in ``eco/``.
 
-Delivery's runs below start from the frozen layout of revision A, commit
-e85e3bf, and its figures come from ``make eco-delivery`` and the timing and
-proof targets on a build of that layout, at the ECO scripts of commit
-cfafb75. ``make route-delivery eco-delivery`` at commit c88fd28, with the
-procedures that ECO a's fixes changed, gave the same counts and worst
-slacks (82 added, 1 moved, 18.6 ps of setup at SS). Revision A's lane was laid out again from synthesis after its
-release engine changed at commit 2500434, and the lane's figures come from
-``make route-lane``, ``make eco-lane`` and the lane's timing, proof and
-bad-input targets on a build of commit 0559617's lane, at the ECO scripts of
-commit d707878. ``make signoff`` runs the same scripts on its own build, and
-the sign-off of revision B reads their output.
+The runs below start from the frozen layouts of revision A at commit
+a670e18, and their figures come from the whole ``make signoff`` of that
+commit, which ran ``make eco-lane eco-delivery`` on its own build, and from
+``make eco-timing-lane eco-timing-delivery eco-equiv-lane
+eco-equiv-delivery`` on the same build after it. The sign-off of revision B
+reads their output. Sections that name another commit record earlier runs of
+the scripts.
 
 .. list-table::
    :header-rows: 1
@@ -108,24 +104,23 @@ A's routed DEF, gives the figures below.
      - Cells resized
      - Nets rerouted
    * - ``pdcp_lane``, ECO a
-     - 28
+     - 24
      - 0
-     - 36
-     - 260
+     - 7
+     - 162
    * - ``pdcp_delivery``, ECO b
-     - 82, of them 9 flip-flops
-     - 1
-     - 5
-     - 223
+     - 83, of them 9 flip-flops
+     - 2
+     - 12
+     - 262
 
-Both counts leave out fillers, taps and decaps. Of the lane's 28 cells, 23
-are the edit and 5 are buffers that slew repair added, and of delivery's 82,
-78 are the edit and 4 come from slew repair. The lane's 36 resized cells are
-old cells that setup repair gave another size or threshold voltage in place.
-The budget is 150 added and 500 moved cells in each partition. The frozen
-check keeps ports, pins, pin order, outline and clock tree in both
-partitions, and the lane's placement too, with delivery's nine new sinks
-listed as its only clock tree changes.
+Both counts leave out fillers, taps and decaps. Of the lane's 24 cells, 23
+are the edit and 1 was added by repair, and of delivery's 83, 78 are the edit
+and 5 were added by repair. The resized cells are old cells that repair gave
+another size or threshold voltage in place. The budget is 150 added and 500
+moved cells in each partition. The frozen check keeps ports, pins, pin order,
+outline and clock tree in both partitions, and the lane's placement too, with
+delivery's nine new sinks listed as its only clock tree changes.
 
 Scan order
 ----------
@@ -170,83 +165,77 @@ Every TNS is 0.
      - Hold, A
      - Hold, B
    * - lane, functional, SS
-     - 27.1
-     - 6.9
-     - 27.5
-     - 27.9
+     - 47.1
+     - 9.1
+     - 22.1
+     - 22.1
    * - lane, functional, FF
-     - 248.7
-     - 248.9
-     - 9.4
-     - 9.7
+     - 259.6
+     - 259.6
+     - 5.7
+     - 5.7
    * - lane, shift, SS
-     - 2877.5
-     - 2877.5
-     - 27.5
-     - 27.9
+     - 2821.6
+     - 2798.7
+     - 22.1
+     - 22.1
    * - lane, shift, FF
-     - 3390.0
-     - 3389.8
-     - 9.4
-     - 9.7
+     - 3348.6
+     - 3336.6
+     - 5.7
+     - 5.7
    * - delivery, functional, SS
-     - 34.6
-     - 18.6
-     - 22.0
-     - 22.1
+     - 41.3
+     - 10.9
+     - 19.1
+     - 19.1
    * - delivery, functional, FF
-     - 229.1
-     - 229.0
-     - 7.1
-     - 7.2
+     - 235.3
+     - 235.3
+     - 5.6
+     - 5.6
    * - delivery, shift, SS
-     - 2964.6
-     - 2845.8
-     - 22.0
-     - 22.1
+     - 2615.0
+     - 2614.9
+     - 19.1
+     - 19.1
    * - delivery, shift, FF
-     - 3449.4
-     - 3408.9
-     - 7.1
-     - 7.2
+     - 3299.9
+     - 3299.8
+     - 5.6
+     - 5.6
 
-ECO a costs the lane 20.2 ps of setup at SS. Its worst path runs from
-``u_pipe.s6[5]`` through the pipe's decode into the park branch, whose
-AND4x2 drives 19 loads (89 ps), then through ``eco_revb_ooo_event_n``
-(NAND3x2, 46 ps) and ``eco_revb_select_1`` (AND2x4, 44 ps) into the select of
-34 bits of the event fields and on to ``u_pipe.ev_data[94]``. Before the
-edit the park branch drove 17 loads, and the worst path through it kept
-57.1 ps. ECO b costs delivery 16.0 ps. Its worst path runs from
-the merge's hold count through the merged header of RAM bit 124 into the word
-decode and the count's carry. Sign-off's own readings of both revisions are
-in the record Sign-off runs. Lines from the runs::
+ECO a costs the lane 38.0 ps of setup at SS. Its worst path runs from
+``u_pipe.c_rp[4]`` through the window compares into the park branch, then
+through ``eco_revb_ooo_event`` (AND3x1, 44 ps), a slew buffer that repair
+added (47 ps) and ``eco_revb_select_1`` (OR2x2, 55 ps) into the select of
+the event fields and on to ``u_pipe.ev_data[84]``. ECO b costs delivery
+30.4 ps. Its worst path runs from a lane queue's input word through the
+merge's free test, ``eco_revb_out_free`` and ``eco_revb_pop`` into the
+configuration path's output register ``u_config.out_data[20]``. Sign-off's
+own readings of both revisions are in the record Sign-off runs. Lines from
+the runs::
 
   eco: 23 cells added by the edit
-  eco: pdcp_lane_func.sdc setup WNS -241.8 ps, hold WNS 9.4 ps, 9 slew and 0 load violations before repair
-  eco: repair round 1 put back 3 old cells that it moved or widened onto a moved cell's site, and keeps them: _043976_, _047712_, rebuffer14408
-  eco: repair round 2 put back 2 old cells that it moved or widened onto a moved cell's site, and keeps them: _049267_, rebuffer3624
-  eco: repair round 3 put back 3 old cells that it moved or widened onto a moved cell's site, and keeps them: rebuffer5585, remap9007, rebuffer14409
-  eco: cells added 28, moved 0, removed 0
-  eco: func slow setup WNS 6.9 ps TNS 0.0 ps, hold WNS 27.9 ps TNS 0.0 ps
+  eco: pdcp_lane_func.sdc setup WNS -227.6 ps, hold WNS 5.7 ps, 5 slew and 0 load violations before repair
+  eco: repair round 1 put back 1 old cells that it moved or widened onto a moved cell's site, and keeps them: remap10602
+  eco: cells added 24, moved 0, removed 0
+  eco: func slow setup WNS 9.1 ps TNS 0.0 ps, hold WNS 22.1 ps TNS 0.0 ps
   eco: func 0 slew and 0 load violations
   eco: 78 cells added by the edit
-  eco: pdcp_delivery_func.sdc setup WNS -194.7 ps, hold WNS 7.2 ps, 21 slew and 0 load violations before repair
-  eco: cells added 82, moved 1, removed 0
-  eco: func slow setup WNS 18.6 ps TNS 0.0 ps, hold WNS 22.1 ps TNS 0.0 ps
+  eco: chain from scan_in[9] to scan_out[9] now holds 514 flip-flops
+  eco: pdcp_delivery_func.sdc setup WNS -211.1 ps, hold WNS 5.6 ps, 27 slew and 0 load violations before repair
+  eco: cells added 83, moved 2, removed 0
+  eco: func slow setup WNS 10.9 ps TNS 0.0 ps, hold WNS 19.1 ps TNS 0.0 ps
   eco: func 0 slew and 0 load violations
-  eco: PASS, the LEF of revision B equals revision A's
 
 The figures before repair are read on the extraction of the incremental
 route.
 
-Sign-off read both revisions of delivery in the whole runs of ``make
-signoff`` at commit 4dfe9f3. Revision B's lane was read by ``signoff run
-signoff/pdcp_lane_revb.toml --only frozen,slack,electrical --out
-build/sg_lane_revb_x -j 4``, on a DEF and netlist byte-equal to those that
-``make eco-lane`` writes at commit d707878. Sign-off was not run on revision
-A's new lane. Each run reads its own extraction, with the port budgets
-referenced to the partition's own clock. Worst slack in ps, both modes
-alike:
+Sign-off read both revisions of both partitions in the whole run of ``make
+signoff`` at commit a670e18. Each run reads its own extraction, with the port
+budgets referenced to the partition's own clock. Worst slack in ps, both
+modes alike:
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +246,15 @@ alike:
      - Hold at FF, A
      - Hold at FF, B
    * - ``pdcp_lane``
-     - not run
-     - +25.4
-     - not run
-     - +8.3
+     - +59.7
+     - +27.3
+     - +5.4
+     - +5.4
    * - ``pdcp_delivery``
-     - +38.1
-     - +32.8
-     - +6.7
-     - +6.7
+     - +45.1
+     - +27.3
+     - +3.9
+     - +3.8
 
 Equivalence
 -----------
@@ -274,9 +263,10 @@ Equivalence
 partition's patch to a copy of revision A's RTL and synthesize the copy.
 They prove the ECO netlist equal to that synthesis with every register
 paired by name, and then to a reference of the patched RTL as revision A's
-check does. Both proofs passed on delivery's layout of commit e85e3bf with
-the ECO scripts of commit cfafb75, and on the lane routed from commit 0559617
-with the scripts of commit d707878, where they took 33 s. In the sign-off runs
+check does. All four proofs passed on the layouts of commit a670e18, and
+the two targets took 94 s together. Earlier, they passed on delivery's layout
+of commit e85e3bf with the ECO scripts of commit cfafb75, and on the lane
+routed from commit 0559617 with the scripts of commit d707878. In the sign-off runs
 of revision B, the equiv check compares each ECO netlist with the synthesis
 of revision B's RTL (``make synth-revb``), and the rtl check compares it with
 that RTL. As controls, on the layouts of commit e02adc6, the check of revision
@@ -353,6 +343,28 @@ finds each net by what it does:
 When a query finds no net, several or a split one, the script stops with a
 message that names the fields or the term it looked for. With
 ``ECO_QUERY_ONLY=1`` it stops after its queries.
+
+On the lane of commit a670e18, the netlist freeze, the queries found the
+nets below::
+
+  eco: park term _040342_ from _073568_
+  eco: upd_ooo _043305_ from _076531_
+  eco: egress _021285_ from _054540_
+  eco: hold override _014690_ beside the park branch
+  eco: reset u_reset_sync.rst_n_out, park branch _027275_
+  eco: select _017300_ of handle bits 0 to 4 and 16 to 31 reaches 21 bits of u_pipe.ev_data, low for the delivery
+  eco: select _017168_ of bearer, handle bits 5 to 15, COUNT bits 18 to 31 reaches 34 bits of u_pipe.ev_data, high for the delivery
+  eco: select net3896 of COUNT bits 0 to 11 reaches 12 bits of u_pipe.ev_data, high for the delivery
+  eco: 1 loads of _017538_ lead away from COUNT bits 12 to 17 and keep the select as it is
+  eco: select _017538_ of COUNT bits 12 to 17 reaches 6 bits of u_pipe.ev_data, high for the delivery
+  eco: handle term _015894_ from _049216_, 1 loads
+  eco: handle word _012261_ with 3 loads, output room _015036_ with 2 loads beside it
+
+On the same build, ``make eco-lane-bad-inputs`` made its twelve damaged
+copies of that lane, and each gave its expected answer in 33 s. The handle
+term has one load there, so the ``handle_split`` copy puts a copy of its
+driver beside it with no load of its own. The query still refuses that
+copy, but it is a weaker case than a split of two loads.
 
 On the lane routed from commit 0559617 the queries found the nets below.
 Destination bit 128 is no longer in a group with handle bits, so the script

@@ -291,15 +291,69 @@ of each decision is in the file named in the last column.
      - 0
      - 28 cells added, none moved
      - Revision B ECO runs
+   * - ``pdcp_lane``
+     - release engine serving contexts in turn, commit a670e18
+     - to GDS, with the hold ECO
+     - +47.1 ps
+     - 0
+     - 5.7 ps
+     - 0
+     - 0
+     - 15,935 um2 design area
+     - Sign-off runs
+   * - ``pdcp_delivery``
+     - commit a670e18, ``scan_en`` timed in shift mode
+     - to GDS, with the hold ECO
+     - +42.7 ps
+     - 0
+     - 5.5 ps
+     - 0
+     - 0
+     - 9,320 um2 design area
+     - Sign-off runs
+   * - ``pdcp_top``
+     - commit a670e18
+     - to GDS with the partitions merged
+     - +72.5 ps
+     - 0
+     - 19.2 ps
+     - 0
+     - 0
+     - 116,695 um2 design area
+     - Sign-off runs
+   * - ``pdcp_lane``, revision B
+     - commit a670e18 with ECO a
+     - ECO on the routed lane, to GDS
+     - +9.1 ps
+     - 0
+     - 5.7 ps
+     - 0
+     - 0
+     - 24 cells added, none moved
+     - Revision B ECO runs
+   * - ``pdcp_delivery``, revision B
+     - commit a670e18 with ECO b
+     - ECO on the routed delivery, to GDS
+     - +10.9 ps
+     - 0
+     - 5.6 ps
+     - 0
+     - 0
+     - 83 cells added, 2 moved
+     - Revision B ECO runs
 
-The two revision B rows before the last two are the ECO stage's own figures
-on the frozen layouts, with the ECO scripts of commit cfafb75. The last two
-rows are the lane laid out again at commit 0559617, with the flow's figures,
+The last five rows come from the whole ``make signoff`` of commit a670e18,
+revision A's netlist freeze: the flow's final figures of each level, and the
+ECO stage's own figures of revision B. The rows before them are earlier runs.
+The two revision B rows before the last seven are the ECO stage's own figures
+on the frozen layouts of commit e85e3bf, with the ECO scripts of commit
+cfafb75. The two rows before the last five are the lane laid out again at
+commit 0559617, with the flow's figures,
 and ECO a on it with the scripts of commit d707878, with the ECO stage's own
 figures. The three rows before the
-last eight are the flow's figures at commit
+last thirteen are the flow's figures at commit
 5beb2e9, the next three at commit e02adc6, the lane's last at commit 97817b6
-and the top's last at commit e85e3bf, the netlist freeze,
+and the top's last at commit e85e3bf, the netlist freeze of release 1.1,
 read on extracted wires with
 the built clock trees, hold at the fast corner. Their area is the router's
 design area, which counts the macros and, at the top, the partitions. The
