@@ -48,7 +48,7 @@ Outline
 
 The die of every level starts at the origin, and its core lies 2.16 um inside
 the die on every side. The figures are those of revision A's netlist freeze at
-commit e85e3bf, and neither ECO changes them. The sign-off configurations hold
+commit a670e18, and neither ECO changes them. The sign-off configurations hold
 each die area as a goal.
 
 .. list-table:: Die and core of each level
@@ -295,21 +295,21 @@ setup and hold checks of ``scan_en`` against ``clk``.
      - What the engine needs
    * - settled before the edge
      - 6,000 ps, from the 4,000 ps outside of the 10 ns period
-     - 3,655.9 ps at SS, on an SE pin in ``u_delivery``
-     - 2,344.1 ps before the edge
+     - 3,680.6 ps at SS, on an SE pin in ``u_delivery``
+     - 2,319.4 ps before the edge
    * - held after the edge
      - 0 ps
-     - 51.6 ps at FF, on an SE pin of the top's own
-     - none, since the change may come 51.6 ps before the edge
+     - 82.6 ps at FF, on an SE pin of the top's own
+     - none, since the change may come 82.6 ps before the edge
 
-The slacks are the worst over all 46,615 SE pins in the flat analysis of
+The slacks are the worst over all 46,627 SE pins in the flat analysis of
 revision A's whole engine in shift mode (``make flat-timing-top``), on the
-extraction of the sign-off slack runs of commit 52986ae. Revision B's top was
-not measured. Its delivery, with the nine flip-flops of the ECO on the same
-tree, kept all 7,069 SE pins timed with 2,615.2 ps of setup at SS and 18.7 ps
-of hold at FF in the flow's extraction. You meet the window when
-``scan_en`` changes no earlier than a rising edge of ``clk`` and settles
-6.0 ns before the next one. Of those 6.0 ns the engine itself uses 2.34 ns.
+sign-off extraction of the whole run of commit a670e18. Revision B's engine,
+with the nine flip-flops of ECO b on the same tree, keeps all 46,636 SE pins
+timed with 3,662.2 ps of setup at SS and 83.2 ps of hold at FF in the same
+run. You meet the window when ``scan_en`` changes no earlier than a rising
+edge of ``clk`` and settles 6.0 ns before the next one. Of those 6.0 ns the
+engine itself uses 2.32 ns.
 
 Port budgets
 ------------
@@ -433,10 +433,10 @@ IR analysis each ``fakeram_256x128`` counts 2.0 mW, each
 ``fakeregfile_128x64`` 1.0 mW and each ``fakeregfile_64x64`` 0.8 mW.
 
 The measured figures of revision A come from the whole ``make signoff`` of
-commit e85e3bf, revision A's netlist freeze, as the record Sign-off runs gives
+commit a670e18, revision A's netlist freeze, as the record Sign-off runs gives
 them in its Figures table and under The project's own checks.
 
-.. list-table:: IR drop of revision A, commit e85e3bf
+.. list-table:: IR drop of revision A, commit a670e18
    :header-rows: 1
 
    * - Share
@@ -454,9 +454,9 @@ them in its Figures table and under The project's own checks.
    * - the top's grid
      - 1.5%
      - 1.05% on each rail
-     - 0.27% in the top's grid, and 1.04% down to a partition's cells
+     - 0.26% in the top's grid, and 1.04% down to a partition's cells
 
-Sign-off reported 400.76 mW for the top, 81.48 mW for the lane and 69.18 mW
+Sign-off reported 399.48 mW for the top, 81.21 mW for the lane and 69.18 mW
 for delivery in the same run. Revision B keeps revision A's grid. Its own IR
 drop and power are those of revision B's sign-off, in the Figures table of the
 record Sign-off runs.
@@ -653,7 +653,7 @@ cell is added.
 Cells added and moved by the ECOs
 ---------------------------------
 
-Both ECOs ran on the frozen layouts of commit e85e3bf. The counts take only
+Both ECOs ran on the frozen layouts of commit a670e18. The counts take only
 cells with signal pins, so filler, tap and decap cells are in neither figure.
 Each partition may take at most 150 added and 500 moved cells.
 
@@ -672,17 +672,17 @@ Each partition may take at most 150 added and 500 moved cells.
      - 0
    * - ``pdcp_delivery``
      - b
-     - 82
+     - 83
      - 9
-     - 1
+     - 2
    * - ``pdcp_top``
      - none
      - 0
      - 0
      - 0
 
-Of the lane's 24 cells, 22 are the edit and 2 are buffers that slew repair
-added, and of delivery's 82, 78 are the edit and 4 come from slew repair. The
+Of the lane's 24 cells, 23 are the edit and 1 was added by repair, and of
+delivery's 83, 78 are the edit and 5 were added by repair. The
 lane's cells are in each of the four lane instances, since they share one
 layout. ECO a adds no flip-flop, so the lane keeps its clock leaves and scan
 chains.
@@ -695,7 +695,7 @@ chain 9 between ``u_exception.last[0]`` and ``u_exception.last[2]``, in the
 order count bit 0 to 7 and then the flag, and the chain now holds 514
 flip-flops.
 
-.. list-table:: Worst slack of the partitions, sign-off, commit 995d218
+.. list-table:: Worst slack of the partitions, sign-off, commit a670e18
    :header-rows: 1
 
    * - Partition
@@ -704,15 +704,15 @@ flip-flops.
      - Hold at FF, A
      - Hold at FF, B
    * - ``pdcp_lane``
-     - +42.1 ps
-     - +30.0 ps
-     - +8.9 ps
-     - +9.4 ps
+     - +59.7 ps
+     - +27.3 ps
+     - +5.4 ps
+     - +5.4 ps
    * - ``pdcp_delivery``
-     - +38.1 ps
-     - +32.8 ps
-     - +6.7 ps
-     - +6.7 ps
+     - +45.1 ps
+     - +27.3 ps
+     - +3.9 ps
+     - +3.8 ps
 
 The timing views of revision B carry these changes to the top. The top's
 figures and every other figure of revision B's sign-off are in the Figures
@@ -723,7 +723,7 @@ Rebuilding the views
 
 Every layout stage is keyed by the content of its inputs, so a target runs a
 stage again only when one of them has changed. The record Revision A netlist
-freeze lists the routed databases of commit e85e3bf with their checksums, and
+freeze lists the routed databases of commit a670e18 with their checksums, and
 revision B starts from exactly those databases.
 
 .. list-table:: Make targets

@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 moves revision A's netlist freeze to commit a670e18, because two
+faults needed changes to the RTL and the constraints. Every level of both
+revisions is laid out again and signed off by one ``make signoff`` of that
+commit, which the record Sign-off runs gives in full. The outlines, pins and
+pin order are those of release 1.1.
+
+.. list-table:: Changes for an integrator
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Lane release engine
+     - served the lowest context with work, so a context that kept receiving
+       PDUs could hold back another's released handles without bound
+     - serves the contexts with work in turn, and a walk yields after 1,024
+       steps while another context waits (interface specification, Timer
+       resolution)
+   * - ``scan_en``
+     - held constant by case analysis in both modes, so its SE pins were
+       never timed
+     - timed as a tester input in shift mode at every level, with the window
+       given in the integration guide, section Clocks and resets
+   * - Swapped pairs on eight bearers of every lane, at line rate
+     - 0.75 descriptors a cycle into each lane
+     - 0.624, since each context that the engine turns to costs the lane one
+       bitmap read cycle; one bearer of swapped pairs and a split bearer take
+       0.990, against 0.987
+   * - Cells added by the ECOs
+     - lane 24 added and 0 moved, delivery 82 added and 1 moved
+     - lane 24 added and 0 moved, delivery 83 added and 2 moved
+
 Release 1.1
 -----------
 

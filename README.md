@@ -15,9 +15,13 @@ Every level goes from its RTL to GDS with scan, clock gates and clock trees,
 the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
 command whole on each level in both modes. Revision A's netlist is frozen at
-commit e85e3bf. Revision B adds two functional ECOs as layout scripts on
-revision A's routed partitions, and revision A ships as frozen. At commit 995d218, in one uninterrupted `make signoff` from a clean checkout, all six sign-off configurations, lane, delivery and top of each revision, end in SIGNOFF PASS with their goals, and the project's own checks of both revisions and the bound-checker runs pass. The figures below come from that run.
-Release 1.1 holds both revisions, as the release notes in `doc/` say. The
+commit a670e18. Revision B adds two functional ECOs as layout scripts on
+revision A's routed partitions, and revision A ships as frozen. At commit
+a670e18, in one uninterrupted `make signoff` from a clean checkout, all six
+sign-off configurations, lane, delivery and top of each revision, end in
+SIGNOFF PASS with their goals, and the project's own checks of both
+revisions and the bound-checker runs pass. The figures below come from that
+run. Release 1.2 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
 `make handoff` writes the hand-off views of each level and revision, GDS,
@@ -33,23 +37,17 @@ sign-off compares them with the rebuilt ones.
 
 ## Revision A netlist freeze
 
-Revision A's netlist is frozen at commit e85e3bf. The routed database, DEF,
+Revision A's netlist is frozen at commit a670e18. The routed database, DEF,
 netlist and GDS that `make signoff` builds from it at each level are listed
 with their checksums in `runs/freeze.rst`, and revision B starts from exactly
 these databases. Revision A ships as frozen: a later change to its RTL,
 constraints or flow needs a reason from a report, a review or a failing test,
 and moves the freeze point, which the records then say.
 
-The RTL has been frozen since commit 3bce5cf. The flow changed after that for
-four reasons, each from a report: the lane's clock tree (`runs/clock_tree.rst`),
-the length of the top's clock spines, which had left delivery clocked 34 ps
-ahead of the top (`runs/routing.rst`), the shift-mode hold repair of the
-top, whose reset removal check missed at sign-off's typical corner, and
-`scan_en`, which no mode timed. Shift mode now gives `scan_en` the tester
-inputs' budget at every level, its repair sizes the SE trees, and the timing
-views carry the checks of `scan_en`. At the 46%
-starting utilization the levels have these outlines, which the locked limits
-now hold as goals:
+Each partition's core is fixed in the floorplan, 164.160 x 142.560 um for the
+lane and 113.184 x 125.280 um for delivery, and the floorplan stops if the
+macros no longer fit it. The levels have these outlines, which the locked
+limits hold as goals:
 
 | Level | Die width | Die height | Die area | Goal |
 |---|---|---|---|---|
@@ -59,36 +57,35 @@ now hold as goals:
 
 ## Targets and results
 
-The figures in this table come from one `make signoff` of commit 995d218 from a
-clean checkout (record Sign-off runs), except those of the SE pins, which come
-from the sign-off command's slack and electrical runs and the flat timing of
-commit 52986ae.
+The figures in this table come from one `make signoff` of commit a670e18 from
+a clean checkout (record Sign-off runs) and the bench runs inside it.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | PASS at lane, delivery and top | PASS at lane, PASS at delivery, PASS at top | Sign-off runs |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +42.1 ps, delivery +38.1 ps, top +49.6 ps with its partitions' views; flat +35.6 ps (+105.6 ps across a partition boundary) | lane +30.0 ps, delivery +32.8 ps, top +49.6 ps; flat +12.0 ps | Sign-off runs, Own checks on revision B |
-| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,615 timed; flat setup +3,655.9 ps at SS, hold +51.6 ps at FF; at sign-off lane +3,133.5 and +24.0 ps, delivery +2,632.4 and +17.7 ps, top +4,358.0 and +55.7 ps | delivery's 7,069 timed, +2,632.3 and +17.6 ps; lane and top not built, since ECO a stops at its queries | sign-off slack runs, `make flat-timing-top` |
-| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +8.9 ps, delivery +6.7 ps, top +19.1 ps; flat +2.1 ps (+40.7 ps across a boundary) | lane +9.4 ps, delivery +6.7 ps, top +19.1 ps; flat +1.9 ps | Sign-off runs, Own checks on revision B |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +59.7 ps, delivery +45.1 ps, top +83.6 ps with its partitions' views; flat +54.8 ps (+148.0 ps across a partition boundary) | lane +27.3 ps, delivery +27.3 ps, top +83.6 ps; flat +9.1 ps | Sign-off runs, Own checks on revision B |
+| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,627 timed, flat across the hierarchy: setup +3,680.6 ps at SS, hold +82.6 ps at FF | all 46,636 timed: setup +3,662.2 ps at SS, hold +83.2 ps at FF | `make flat-timing-top`, `make flat-timing-top-revb` |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +5.4 ps, delivery +3.9 ps, top +19.0 ps; flat +3.5 ps (+32.8 ps across a boundary) | lane +5.4 ps, delivery +3.8 ps, top +19.0 ps; flat +4.2 ps | Sign-off runs, Own checks on revision B |
 | Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | the same, kept by the frozen check | Sign-off runs |
-| ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 24 added and 0 moved, delivery 82 added (9 flip-flops) and 1 moved, top 0 | Revision B ECO runs |
+| ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 24 added and 0 moved, delivery 83 added (9 flip-flops) and 2 moved, top 0 | Revision B ECO runs |
 | DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | the same | Sign-off runs |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | 11 cycles | bench `test=latency` |
 | Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | the same check passes in revision B's bench | bench `test=contexts` |
+| Wait of a released handle while another context of the lane walks behind swapped pairs | 1,300 cycles, and 12 with a pair every 3 cycles or less often; an expiry's delivery within 1,586 cycles of the due tick (interface, Timing the design keeps) | 4 to 11 cycles for a pair every 3 to 8 cycles, 1,102 for a pair every 2; expiries 180 and 73 cycles | the same check passes in revision B's bench | bench `test=contexts` |
 | Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
-| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 30 and 17, delivery 28 and 18, top 28 and 17 | lane 30 and 17, delivery 28 and 18, top 28 and 17 | Sign-off runs, Bench and mutants |
+| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 29 and 16, delivery 28 and 18, top 28 and 17 | lane 30 and 16, delivery 28 and 18, top 28 and 17 | Sign-off runs, Bench and mutants |
 | SLVT share | 28% | 0% at every level | 0% at every level | `make vt-share`, `make vt-share-revb` |
-| Starting utilization of a partition | 46% | lane 45.9%, delivery 46.0% | lane 46.0%, delivery 46.0% of revision B's synthesis | floorplan check |
+| Starting utilization of a partition | 46% | lane 46.3%, delivery 46.0% | lane 46.0%, delivery 46.0% of revision B's synthesis | floorplan check |
 | Top outline | 3:2 | 492.5 x 328.3 um | the same | floorplan check |
 | Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | the same | floorplan check |
 | Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
-| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.27% in the top grid, 1.04% down to a partition's cells | sign-off 1.05%; own estimate 0.27% in the top grid, 0.54% down to a partition's cells | Sign-off runs, Own checks on revision B |
-| Clock skew at the registers, SS | 10% of the period | lane 23.7 ps (mean insertion 310.0 ps), delivery 19.9 ps (mean insertion 245.7 ps), top 22.7 ps (mean insertion 532.6 ps) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Clock tree of the lane, Own checks on revision B |
-| Partition clock offset against the top, flat | none stated | partitions within 5.8 ps of the top's registers at SS, within 20.8 ps at FF | the same buffers and spines | Worst paths at netlist freeze |
+| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.26% in the top grid, 1.04% down to a partition's cells | sign-off 1.05%; own estimate 0.26% in the top grid, 0.59% down to a partition's cells | Sign-off runs, Own checks on revision B |
+| Clock skew at the registers, SS | 10% of the period | lane 23.2 ps (mean insertion 298.1 ps), delivery 20.2 ps (mean insertion 243.6 ps), top 23.7 ps (mean insertion 524.6 ps) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Sign-off runs, Own checks on revision B |
+| Partition clock offset against the top, flat | none stated | partitions within 13.5 ps of the top's registers at SS, within 19.0 ps at FF | within 12.2 ps at SS and 18.9 ps at FF | Sign-off runs, Own checks on revision B |
 | Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | delivery 514 in chain 9, flushed whole | floorplan check, `make scan-shift-revb` |
 | SRAM macros | 62 | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,654 / 30,313 / 8,424 synthesized, 52,420 / 36,153 / 16,982 placed | 52,444 / 36,235 / 16,982 placed | Sign-off runs |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,503 / 30,313 / 8,424 synthesized, 51,634 / 36,167 / 16,815 placed | 51,658 / 36,250 / 16,815 placed | Sign-off runs |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
 estimates. The worst paths of each level, with the stages that limit them,
@@ -112,8 +109,8 @@ bench.
 The ECOs are layout scripts, `flow/eco/lane_ooo.tcl` and
 `flow/eco/delivery_beyond.tcl`, which `make signoff` runs on the frozen
 routed partitions (`make eco-lane eco-delivery`). ECO a adds 24 cells to the
-lane and moves none. ECO b adds 82 to delivery, 9 of them flip-flops on two
-existing clock leaves and in scan chain 9, and moves one. Both patched
+lane and moves none. ECO b adds 83 to delivery, 9 of them flip-flops on two
+existing clock leaves and in scan chain 9, and moves two. Both patched
 netlists are proved equal to their patched RTL, each partition's LEF equals
 revision A's, and revision B's top is revision A's routed top written again
 with revision B's partition abstracts (`make revb-top`), with revision B's
@@ -138,28 +135,41 @@ other views are committed under `handoff/`.
 
 ## Open items
 
-- Not signed off at this commit. The release engine now serves contexts in
-  turn and `scan_en` is timed in shift mode, so every level is laid out again,
-  and the figures in the table above still come from release 1.1 except
-  where a row names another run. No whole `make signoff` of this commit has
-  run: one start stopped at ECO a's queries on the new lane, which were then
-  mended (the patched lane is proved equal to revision B's RTL). Five bad
-  copies of `make eco-lane-bad-inputs` no longer fail for their old reasons,
-  the bound-checker runs and both mutant draws were not run on the new RTL,
-  and the freeze records, hand-off LEFs and pin orders still describe release
-  1.1. The ECO scripts as they ran on release 1.1's layout are those of
-  commit 995d218.
+- The lane's mutants 15 and 110 survive both the sign-off command's draw
+  and the project's bench at commit a670e18, and have neither a test nor a
+  proof. Mutant 15 holds bit 40 of `u_pipe.bw_prev_clr` at 0. Mutant 110
+  sends the release engine from the end of a flush to `WALK` instead of
+  `IDLE` when the walk neither yields nor has a dirty word; the contexts run
+  reads its flush handover in 10 cycles with and without it. Tests for them
+  would change the testbench beyond the release engine's test, which this
+  release leaves out. Both draws still meet their bars (record Bench and
+  mutants).
+- The ECO scripts in the tree are those that ran on the layout of commit
+  a670e18. Those that ran on release 1.1's layout are the scripts of commit
+  995d218.
+- One bad copy of ECO a's queries is weaker than the others: on this layout
+  the handle term has one load, so its split copy stands beside its driver
+  with no load of its own. The query still refuses it.
+- With swapped pairs on several bearers of every lane at line rate (the
+  bench's review run), a lane takes 0.624 descriptors a cycle, where release
+  1.1's whole run read 0.75. Each context that the release engine turns to
+  costs the lane input one cycle for its bitmap read (interface, Stalls),
+  and the engine now turns between the contexts in turn. No limit is stated
+  for this case. One bearer of swapped pairs and a split bearer still run at
+  0.990.
 - The 250 ps limit on output port slew is set only inside the shift-mode
   repair step, not in any SDC, and `scan_mode` stays constant in both modes,
   so its tree is never timed.
-- tool: the lane's mutant draw reads 29 or 30 of 30 by whether the
-  sign-off command's own proofs of mutant 19 end inside a processor-time cap
-  of about 22 s, which `patience` does not raise and which a busy machine can
-  miss. Only mutant 19 changes its verdict, and every record now lists each
-  run's survivors. `make prove-mutant-lane_19` proves 19 equivalent at the
-  lane's ports, so the lane is answered whichever way the command decides.
-  Run sign-off on an otherwise quiet machine (record Bench and mutants,
-  section Repeatability of the lane's draw).
+- tool: the lane's mutant draw counts mutant 19 as proved equivalent or as a
+  survivor by whether the sign-off command's own proofs of it end inside a
+  processor-time cap of about 22 s, which `patience` does not raise and
+  which a busy machine can miss. Only mutant 19 changes its verdict, and
+  every record lists each run's survivors. In the run of commit a670e18 the
+  command proved it equivalent in both lane runs. `make
+  prove-mutant-lane_19` proves 19 equivalent at the lane's ports, so the lane
+  is answered whichever way the command decides. Run sign-off on an
+  otherwise quiet machine (record Bench and mutants, section Repeatability
+  of the lane's draw).
 - The sign-off command's mutant counts still list lane mutants 101 and 106,
   delivery's 109 and the top's 1, 91, 94 and 101 as survivors, and its counts
   hold none of revision B's three hand-made changes. Each is caught by a
@@ -175,8 +185,8 @@ other views are committed under `handoff/`.
   synthesis that groups the bits otherwise stops the script at its query,
   with a message naming the fields. Three branches of the engine term's
   query were never seen to fail.
-- ECO a leaves the lane 12.0 ps of setup at SS in the flow's reading. Its two
-  new gates on the worst path are small cells.
+- ECO a leaves the lane 9.1 ps of setup at SS in the flow's reading, and
+  sign-off reads +27.3 ps.
 - The hand-off SDCs, one a mode and corner, match the project's SDCs to
   0.00 ps on the flow's final extraction. Sign-off extracts the layout again
   and picks other registers for the budgets. On revision A's lane, timed on
@@ -201,7 +211,7 @@ other views are committed under `handoff/`.
   Registering them is an RTL change that the freeze leaves out.
 - Flat hold at FF keeps only a few ps on a top output port path, because a
   flat analysis takes the port budgets from a register near the chip-wide
-  mean arrival; the top's own sign-off keeps +19.1 ps.
+  mean arrival; the top's own sign-off keeps +19.0 ps.
 - Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
   ahead of its registers' mean; the lane no longer does.
 - The sign-off IR analysis draws each partition's current at the middle of
@@ -219,7 +229,7 @@ bench and mutant checks, synthesizes every level, takes the lane through
 placement with its floorplan, scan and reset checks, routes all three levels
 to GDS with the partitions' views, measures their clock trees, runs the early
 sign-off of every level and proves the lane's placed netlist equal to its RTL.
-At commit 28214e5, with revision B's bench, it took 35 minutes on 15 cores.
+At commit a670e18 it took 30 minutes on 15 cores.
 
 `make signoff` rebuilds every level of revision A from synthesis to GDS,
 makes revision B's partitions from them with the ECO scripts, synthesizes
@@ -227,7 +237,9 @@ revision B's RTL, builds revision B's top and the hand-off views, runs the
 sign-off command whole on all six configurations, each revision's lane and
 delivery side by side and its top after them, and then the project's own
 checks of both revisions. It runs every step and fails at the end if any
-level or check failed. At commit 995d218 it took 116 minutes from a clean checkout on 15 cores, uninterrupted, and left the checkout clean, as the record Sign-off runs says. `make signoff SIGNOFF_ARGS=--record` also
+level or check failed. At commit a670e18 it took 127 minutes from a clean
+checkout on 15 cores, uninterrupted, as the record Sign-off runs says.
+`make signoff SIGNOFF_ARGS=--record` also
 writes the runs' figures to `runs/signoff.csv`, and `make records` and `make
 records-revb` then write the worst-path excerpts, the freeze checksums and
 the record of revision B's own checks from its build folder.
