@@ -1,6 +1,6 @@
 --- a/rtl/pdcp_lane_pipe.sv
 +++ b/rtl/pdcp_lane_pipe.sv
-@@ -888,6 +888,11 @@ module pdcp_lane_pipe #(
+@@ -903,6 +903,11 @@ module pdcp_lane_pipe #(
                end else begin
                  do_park  = 1'b1;
                  upd_park = 1'b1;
@@ -14,7 +14,7 @@
            end else begin
 --- a/rtl/pdcp_lane_release.sv
 +++ b/rtl/pdcp_lane_release.sv
-@@ -147,10 +147,12 @@ module pdcp_lane_release #(
+@@ -153,10 +153,12 @@ module pdcp_lane_release #(
    logic [NUM_CONTEXTS-1:0] pick_sel;
    logic                    egress;
    logic [8:0]              owner;
@@ -27,7 +27,7 @@
      next     = '0;
      work     = 1'b0;
      egress   = 1'b0;
-@@ -158,6 +160,7 @@ module pdcp_lane_release #(
+@@ -164,6 +166,7 @@ module pdcp_lane_release #(
      for (int i = 0; i < NUM_CONTEXTS; i++) begin
        parked   = parked   | ({8{walk_sel[i]}} & ctx_parked[i]);
        flushing = flushing | (walk_sel[i] & ctx_flush[i]);
@@ -35,7 +35,7 @@
        next     = next     | ({18{info_sel[i]}} & ctx_next[i]);
        work     = work     | (info_sel[i] & ctx_work[i]);
        egress   = egress   | (info_sel[i] & ctx_egress[i]);
-@@ -320,10 +323,11 @@ module pdcp_lane_release #(
+@@ -329,10 +332,11 @@ module pdcp_lane_release #(
          end else if (flushing && (parked == 8'd0)) begin
            state_next = FLUSH_END;
          end else if (bit_set) begin
@@ -49,7 +49,7 @@
              release_now = 1'b1;
              eng_release = 1'b1;
              eng_rp_inc  = 1'b1;
-@@ -446,17 +450,12 @@ module pdcp_lane_release #(
+@@ -455,17 +459,12 @@ module pdcp_lane_release #(
    assign hd_rd_addr = prefetch ? {ctx, rp_step[6:4]} : {ctx, rp[6:4]};
  
    // engine state
@@ -67,7 +67,7 @@
        visit_steps <= '0;
      end else begin
        state <= state_next;
-@@ -464,7 +463,6 @@ module pdcp_lane_release #(
+@@ -473,7 +472,6 @@ module pdcp_lane_release #(
          ctx         <= pick;
          walk_sel    <= pick_sel;
          info_sel    <= pick_sel;
@@ -75,7 +75,7 @@
          visit_steps <= '0;
        end else if (eng_en && (eng_rp_jump || eng_rp_inc) && !visit_steps[10]) begin
          visit_steps <= visit_steps + 11'd1;
-@@ -579,7 +577,7 @@ module pdcp_lane_release #(
+@@ -593,7 +591,7 @@ module pdcp_lane_release #(
        ev_valid <= 1'b0;
        ev_data  <= '0;
      end else begin

@@ -162,6 +162,7 @@ module pdcp_lane #(
   logic                          eng_bm_rd_req;
   logic [5:0]                    eng_bm_rd_addr;
   logic                          eng_clr_req;
+  logic                          eng_clr_urgent;
   logic [5:0]                    eng_clr_addr;
   logic [63:0]                   eng_clr_mask;
   logic                          eng_clr_grant;
@@ -188,6 +189,9 @@ module pdcp_lane #(
   logic [63:0]                   def_set;
 
   logic                          park_valid;
+  logic                          park_next_valid;
+  logic [5:0]                    park_next_addr;
+  logic [5:0]                    park_next_bit;
   logic [1:0]                    park_bank;
   logic [7:0]                    park_addr;
   logic [1:0]                    park_slot;
@@ -198,6 +202,9 @@ module pdcp_lane #(
   logic [7:0]                    hold_addr;
   logic [3:0][1:0]               buf_valid;
   logic [3:0][1:0][7:0]          buf_addr;
+  logic                          wait_valid;
+  logic [1:0]                    wait_bank;
+  logic                          wait_fill;
   logic                          hd_rd_req;
   logic [1:0]                    hd_rd_bank;
   logic [7:0]                    hd_rd_addr;
@@ -275,6 +282,7 @@ module pdcp_lane #(
     .eng_bm_rd_req     (eng_bm_rd_req),
     .eng_bm_rd_addr    (eng_bm_rd_addr),
     .eng_clr_req       (eng_clr_req),
+    .eng_clr_urgent    (eng_clr_urgent),
     .eng_clr_addr      (eng_clr_addr),
     .eng_clr_mask      (eng_clr_mask),
     .eng_clr_grant     (eng_clr_grant),
@@ -360,11 +368,17 @@ module pdcp_lane #(
     .park_slot         (park_slot),
     .park_handle       (park_handle),
     .park_occupied     (park_occupied),
+    .park_next_valid   (park_next_valid),
+    .park_next_addr    (park_next_addr),
+    .park_next_bit     (park_next_bit),
     .hold_valid        (hold_valid),
     .hold_bank         (hold_bank),
     .hold_addr         (hold_addr),
     .buf_valid         (buf_valid),
     .buf_addr          (buf_addr),
+    .wait_valid        (wait_valid),
+    .wait_bank         (wait_bank),
+    .wait_fill         (wait_fill),
     .out_used          (out_used),
     .ev_valid          (pipe_ev_valid),
     .ev_data           (pipe_ev_data)
@@ -489,6 +503,7 @@ module pdcp_lane #(
     .bm_rd_addr     (eng_bm_rd_addr),
     .bm_rd_data     (bm_rd_data),
     .bm_clr_req     (eng_clr_req),
+    .bm_clr_urgent  (eng_clr_urgent),
     .bm_clr_addr    (eng_clr_addr),
     .bm_clr_mask    (eng_clr_mask),
     .bm_clr_grant   (eng_clr_grant),
@@ -508,6 +523,9 @@ module pdcp_lane #(
     .park_addr      (park_addr),
     .park_slot      (park_slot),
     .park_handle    (park_handle),
+    .park_next_valid (park_next_valid),
+    .park_next_addr  (park_next_addr),
+    .park_next_bit   (park_next_bit),
     .hd_rd_req      (hd_rd_req),
     .hd_rd_bank     (hd_rd_bank),
     .hd_rd_addr     (hd_rd_addr),
@@ -533,6 +551,9 @@ module pdcp_lane #(
     .hold_addr     (hold_addr),
     .buf_valid     (buf_valid),
     .buf_addr      (buf_addr),
+    .wait_valid    (wait_valid),
+    .wait_bank     (wait_bank),
+    .wait_fill     (wait_fill),
     .eng_rd_req    (hd_rd_req),
     .eng_rd_bank   (hd_rd_bank),
     .eng_rd_addr   (hd_rd_addr),

@@ -21,6 +21,9 @@ module pdcp_lane_handles (
   // buffer state for the update stage
   output logic [3:0][1:0]          buf_valid,
   output logic [3:0][1:0][7:0]     buf_addr,
+  output logic                     wait_valid,
+  output logic [1:0]               wait_bank,
+  output logic                     wait_fill,
 
   // release engine read
   input  logic                     eng_rd_req,
@@ -33,6 +36,7 @@ module pdcp_lane_handles (
   logic [3:0][1:0][3:0]            buf_known;
   logic [3:0][1:0]                 buf_readback;
   logic [3:0][1:0][3:0][31:0]      buf_data;
+  logic [3:0][1:0]                 buf_retire;
   logic [3:0][127:0]               ram_rd;
   logic [3:0]                      ram_en;
   logic [3:0]                      ram_we;
@@ -44,13 +48,16 @@ module pdcp_lane_handles (
   logic [3:0]                      rb_pending_entry;
   logic [3:0]                      wb_issue;
   logic [3:0]                      wb_entry;
+  logic [3:0][1:0]                 in_use;
   logic                            eng_pending;
   logic [1:0]                      eng_pending_bank;
   logic [7:0]                      eng_pending_addr;
-  logic                            park_hit;
-  logic                            park_hit_entry;
-  logic                            park_free_found;
-  logic                            park_free_entry;
+
+  // park that found no entry, waiting for one
+  logic                            wait_take;
+  logic [7:0]                      wait_addr;
+  logic [1:0]                      wait_slot;
+  logic [31:0]                     wait_handle;
 
   // handle banks
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -64,7 +71,21 @@ module pdcp_lane_handles (
     );
   end
 
-  // arbitrate each bank: engine read, then read-back, then write-back
+  // keep the words that a park or the op behind it merges into now
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 2; e++) begin
+        in_use[b][e] = (park_valid && (park_bank == 2'(b)) && (park_addr == buf_addr[b][e]))
+                       || (hold_valid && (hold_bank == 2'(b)) && (hold_addr == buf_addr[b][e]))
+                       || (wait_valid && (wait_bank == 2'(b)) && (wait_addr == buf_addr[b][e]));
+      end
+    end
+  end
+
+  // arbitrate each bank: engine read, then the write-back of a returned
+  // read-back, then a read-back, then a write-back
+  // A returned read-back is written back in the cycle it arrives, merged with
+  // the handles the buffer knows, unless a park merges into its word.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       ram_en[b]   = 1'b0;
@@ -77,6 +98,16 @@ module pdcp_lane_handles (
       wb_entry[b] = 1'b0;
       if (eng_rd_req && (eng_rd_bank == 2'(b))) begin
         ram_en[b] = 1'b1;
+      end else if (rb_pending[b] && !in_use[b][rb_pending_entry[b]]) begin
+        wb_issue[b] = 1'b1;
+        wb_entry[b] = rb_pending_entry[b];
+        ram_en[b]   = 1'b1;
+        ram_we[b]   = 1'b1;
+        ram_addr[b] = buf_addr[b][rb_pending_entry[b]];
+        for (int s = 0; s < 4; s++) begin
+          ram_wd[b][32*s +: 32] = buf_known[b][rb_pending_entry[b]][s] ? buf_data[b][rb_pending_entry[b]][s]
+                                                                        : ram_rd[b][32*s +: 32];
+        end
       end else begin
         for (int e = 1; e >= 0; e--) begin
           if (buf_valid[b][e] && buf_readback[b][e] && !(rb_pending[b] && (rb_pending_entry[b] == 1'(e)))) begin
@@ -89,9 +120,7 @@ module pdcp_lane_handles (
           ram_addr[b] = buf_addr[b][rb_entry[b]];
         end else begin
           for (int e = 1; e >= 0; e--) begin
-            if (buf_valid[b][e] && !buf_readback[b][e]
-                && !(park_valid && (park_bank == 2'(b)) && (park_addr == buf_addr[b][e]))
-                && !(hold_valid && (hold_bank == 2'(b)) && (hold_addr == buf_addr[b][e]))) begin
+            if (buf_valid[b][e] && !buf_readback[b][e] && !in_use[b][e]) begin
               wb_issue[b] = 1'b1;
               wb_entry[b] = 1'(e);
             end
@@ -107,23 +136,68 @@ module pdcp_lane_handles (
     end
   end
 
-  // find the entry of the parked word, or a free one
+  // an entry written back in this cycle takes a park in this cycle
   always_comb begin
-    park_hit        = 1'b0;
-    park_hit_entry  = 1'b0;
-    park_free_found = 1'b0;
-    park_free_entry = 1'b0;
-    for (int e = 1; e >= 0; e--) begin
-      if (buf_valid[park_bank][e] && (buf_addr[park_bank][e] == park_addr)) begin
-        park_hit       = 1'b1;
-        park_hit_entry = 1'(e);
-      end
-      if (!buf_valid[park_bank][e]) begin
-        park_free_found = 1'b1;
-        park_free_entry = 1'(e);
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 2; e++) begin
+        buf_retire[b][e] = wb_issue[b] && (wb_entry[b] == 1'(e));
       end
     end
   end
+
+  // find the entry of a parked word, or a free one
+  function automatic logic [3:0] place(
+    input logic [3:0][1:0]      valid,
+    input logic [3:0][1:0][7:0] addr,
+    input logic [3:0][1:0]      retire,
+    input logic [1:0]           bank,
+    input logic [7:0]           word
+  );
+    logic hit;
+    logic hit_entry;
+    logic free;
+    logic free_entry;
+    hit        = 1'b0;
+    hit_entry  = 1'b0;
+    free       = 1'b0;
+    free_entry = 1'b0;
+    for (int e = 1; e >= 0; e--) begin
+      if (valid[bank][e] && !retire[bank][e] && (addr[bank][e] == word)) begin
+        hit       = 1'b1;
+        hit_entry = 1'(e);
+      end
+      if (!valid[bank][e] || retire[bank][e]) begin
+        free       = 1'b1;
+        free_entry = 1'(e);
+      end
+    end
+    return {hit, hit_entry, free, free_entry};
+  endfunction
+
+  // the park of the action stage goes first; the waiting park goes in a
+  // cycle without a park into its bank, and reads its word back
+  logic park_hit;
+  logic park_hit_entry;
+  logic park_free_found;
+  logic park_free_entry;
+  logic park_placed;
+  logic wait_try;
+  logic wait_hit;
+  logic wait_hit_entry;
+  logic wait_free_found;
+  logic wait_free_entry;
+  logic wait_placed;
+
+  assign {park_hit, park_hit_entry, park_free_found, park_free_entry} =
+    place(buf_valid, buf_addr, buf_retire, park_bank, park_addr);
+  assign {wait_hit, wait_hit_entry, wait_free_found, wait_free_entry} =
+    place(buf_valid, buf_addr, buf_retire, wait_bank, wait_addr);
+
+  assign park_placed = park_valid && (park_hit || park_free_found);
+  assign wait_fill   = park_valid && !park_hit && !park_free_found;
+  assign wait_try    = wait_valid && !(park_valid && (park_bank == wait_bank));
+  assign wait_placed = wait_try && (wait_hit || wait_free_found);
+  assign wait_take   = wait_fill;
 
   // update the write buffers
   always_ff @(posedge clk) begin
@@ -134,6 +208,11 @@ module pdcp_lane_handles (
       buf_readback     <= '0;
       rb_pending       <= '0;
       rb_pending_entry <= '0;
+      wait_valid       <= 1'b0;
+      wait_bank        <= '0;
+      wait_addr        <= '0;
+      wait_slot        <= '0;
+      wait_handle      <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         rb_pending[b]       <= rb_issue[b];
@@ -151,16 +230,40 @@ module pdcp_lane_handles (
         end
       end
 
+      // merge the waiting park into its word, or take a free entry
+      if (wait_placed) begin
+        if (wait_hit) begin
+          buf_known[wait_bank][wait_hit_entry][wait_slot] <= 1'b1;
+        end else begin
+          buf_valid[wait_bank][wait_free_entry]    <= 1'b1;
+          buf_addr[wait_bank][wait_free_entry]     <= wait_addr;
+          buf_known[wait_bank][wait_free_entry]    <= 4'b0001 << wait_slot;
+          buf_readback[wait_bank][wait_free_entry] <= 1'b1;
+        end
+      end
+
       // merge a park into its word, or take a free entry
-      if (park_valid) begin
+      if (park_placed) begin
         if (park_hit) begin
           buf_known[park_bank][park_hit_entry][park_slot] <= 1'b1;
-        end else if (park_free_found) begin
+        end else begin
           buf_valid[park_bank][park_free_entry]    <= 1'b1;
           buf_addr[park_bank][park_free_entry]     <= park_addr;
           buf_known[park_bank][park_free_entry]    <= 4'b0001 << park_slot;
           buf_readback[park_bank][park_free_entry] <= |(park_occupied & ~(4'b0001 << park_slot));
         end
+      end
+
+      // keep a park that found no entry; the update stage lets one through
+      // only while none waits
+      if (wait_take) begin
+        wait_valid  <= 1'b1;
+        wait_bank   <= park_bank;
+        wait_addr   <= park_addr;
+        wait_slot   <= park_slot;
+        wait_handle <= park_handle;
+      end else if (wait_placed) begin
+        wait_valid <= 1'b0;
       end
     end
   end
@@ -168,12 +271,14 @@ module pdcp_lane_handles (
   // clock each bank's handles only when a read-back or a park reaches it
   for (genvar b = 0; b < 4; b++) begin : g_buffer
     logic                  park_here;
+    logic                  wait_here;
     logic                  buffer_clock_enable;
     logic                  buffer_clk;
     logic [1:0][3:0][31:0] bank_data;
 
-    assign park_here           = park_valid && (park_bank == 2'(b));
-    assign buffer_clock_enable = rst_n && (rb_pending[b] || park_here);
+    assign park_here           = park_placed && (park_bank == 2'(b));
+    assign wait_here           = wait_placed && (wait_bank == 2'(b));
+    assign buffer_clock_enable = rst_n && (rb_pending[b] || park_here || wait_here);
 
     pdcp_clock_gate u_buffer_gate (
       .clk         (clk),
@@ -182,7 +287,7 @@ module pdcp_lane_handles (
       .gated_clk   (buffer_clk)
     );
 
-    // merge a returned read-back into the slots the buffer lacks, then the park
+    // merge a returned read-back into the slots the buffer lacks, then the parks
     always_ff @(posedge buffer_clk) begin
       if (rb_pending[b]) begin
         for (int s = 0; s < 4; s++) begin
@@ -191,10 +296,11 @@ module pdcp_lane_handles (
           end
         end
       end
-      if (park_here && park_hit) begin
-        bank_data[park_hit_entry][park_slot] <= park_handle;
-      end else if (park_here && park_free_found) begin
-        bank_data[park_free_entry][park_slot] <= park_handle;
+      if (wait_here) begin
+        bank_data[wait_hit ? wait_hit_entry : wait_free_entry][wait_slot] <= wait_handle;
+      end
+      if (park_here) begin
+        bank_data[park_hit ? park_hit_entry : park_free_entry][park_slot] <= park_handle;
       end
     end
 
@@ -214,7 +320,8 @@ module pdcp_lane_handles (
     end
   end
 
-  // overlay the buffered handles on the word read for the engine
+  // overlay the buffered handles and the waiting park on the word read for
+  // the engine
   always_comb begin
     eng_rd_valid = eng_pending;
     for (int s = 0; s < 4; s++) begin
@@ -224,6 +331,10 @@ module pdcp_lane_handles (
             && buf_known[eng_pending_bank][e][s]) begin
           eng_rd_data[s] = buf_data[eng_pending_bank][e][s];
         end
+      end
+      if (wait_valid && (wait_bank == eng_pending_bank) && (wait_addr == eng_pending_addr)
+          && (wait_slot == 2'(s))) begin
+        eng_rd_data[s] = wait_handle;
       end
     end
   end

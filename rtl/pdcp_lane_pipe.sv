@@ -41,6 +41,7 @@ module pdcp_lane_pipe #(
   input  logic                          eng_bm_rd_req,
   input  logic [5:0]                    eng_bm_rd_addr,
   input  logic                          eng_clr_req,
+  input  logic                          eng_clr_urgent,
   input  logic [5:0]                    eng_clr_addr,
   input  logic [63:0]                   eng_clr_mask,
   output logic                          eng_clr_grant,
@@ -134,11 +135,17 @@ module pdcp_lane_pipe #(
   output logic [1:0]                    park_slot,
   output logic [31:0]                   park_handle,
   output logic [3:0]                    park_occupied,
+  output logic                          park_next_valid,
+  output logic [5:0]                    park_next_addr,
+  output logic [5:0]                    park_next_bit,
   output logic                          hold_valid,
   output logic [1:0]                    hold_bank,
   output logic [7:0]                    hold_addr,
   input  logic [3:0][1:0]               buf_valid,
   input  logic [3:0][1:0][7:0]          buf_addr,
+  input  logic                          wait_valid,
+  input  logic [1:0]                    wait_bank,
+  input  logic                          wait_fill,
 
   // output queue
   input  logic [3:0]                    out_used,
@@ -726,9 +733,13 @@ module pdcp_lane_pipe #(
     free_sel[free_pick_any] = 1'b1;
   end
 
+  // A park has room when its word is in the buffer or in the park ahead of
+  // it, when its bank has an entry left after the park ahead and the waiting
+  // park take theirs, or when the handle store can keep it waiting.
   always_comb begin
-    logic hit;
-    logic s7_hit;
+    logic       hit;
+    logic       s7_hit;
+    logic [1:0] taken;
     hit    = 1'b0;
     s7_hit = 1'b0;
     free_entries = '0;
@@ -744,15 +755,19 @@ module pdcp_lane_pipe #(
       end
     end
     s7_park_alloc = park_valid && !s7_hit;
+    taken = {1'b0, s7_park_alloc && (park_bank == tgt_bank)} + {1'b0, wait_valid && (wait_bank == tgt_bank)};
     space_ok = hit
                || (park_valid && (park_bank == tgt_bank) && (park_addr == tgt_addr))
-               || (free_entries > ((s7_park_alloc && (park_bank == tgt_bank)) ? 2'd1 : 2'd0));
+               || (free_entries > taken)
+               || (!wait_valid && !wait_fill);
   end
 
   assign upd_parked_value = c_parked + 8'd1;
 
   // hold a park that would meet a full deferred write in the engine's turn
-  // Only a third bitmap word in two cycles does this, which one bearer never makes.
+  // The engine takes a turn only while its clears hold it back, at the end of
+  // a visit or before it reads another word, and a third bitmap word must
+  // then come within two cycles.
   logic park_blocked;
 
   assign park_blocked = eng_turn_next && def_valid_next && ({tgt_ctx, sn[6]} != def_addr_next)
@@ -972,6 +987,11 @@ module pdcp_lane_pipe #(
       hold        = 1'b0;
     end
   end
+
+  // the park that the action stage takes in the next cycle
+  assign park_next_valid = do_park;
+  assign park_next_addr  = {rec_ctx, sn[6]};
+  assign park_next_bit   = sn[5:0];
 
   // write the table entry of the bearer, or the one it takes
   assign upd_sel = upd_alloc ? free_sel : s6_sel;
@@ -1543,8 +1563,9 @@ module pdcp_lane_pipe #(
 
   // share the bitmap write port between parks and the engine's clears
   // A park that loses the port waits in a one-entry deferred write, which
-  // every read merges. The engine goes first in the cycle after it lost, so
-  // it wins at least every second contested cycle.
+  // every read merges. The engine writes its clears in cycles without a park.
+  // While they hold it back, it goes first in the cycle after it lost, so it
+  // then wins at least every second contested cycle.
   logic [63:0] park_mask;
   logic        park_any;
   logic [5:0]  park_first;
@@ -1590,7 +1611,7 @@ module pdcp_lane_pipe #(
     end
   end
 
-  assign eng_turn_next = eng_clr_req && !e_hit;
+  assign eng_turn_next = eng_clr_urgent && !e_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -62,6 +62,7 @@ module pdcp_lane_release #(
   output logic [5:0]                    bm_rd_addr,
   input  logic [63:0]                   bm_rd_data,
   output logic                          bm_clr_req,
+  output logic                          bm_clr_urgent,
   output logic [5:0]                    bm_clr_addr,
   output logic [63:0]                   bm_clr_mask,
   input  logic                          bm_clr_grant,
@@ -83,6 +84,11 @@ module pdcp_lane_release #(
   input  logic [7:0]                    park_addr,
   input  logic [1:0]                    park_slot,
   input  logic [31:0]                   park_handle,
+
+  // park in the update stage, in the action stage next cycle
+  input  logic                          park_next_valid,
+  input  logic [5:0]                    park_next_addr,
+  input  logic [5:0]                    park_next_bit,
 
   // handle store read
   output logic                          hd_rd_req,
@@ -281,9 +287,12 @@ module pdcp_lane_release #(
   assign yield_walk = others && visit_steps[10];
 
   // write pending clears whenever the bitmap port is free
-  assign bm_clr_req  = dirty;
-  assign bm_clr_addr = {word_ctx, word_half};
-  assign bm_clr_mask = clear_pending;
+  // Within its word a walk goes on with clears pending, as every read merges
+  // them. They hold the engine back elsewhere, and then it asks for a turn.
+  assign bm_clr_req    = dirty;
+  assign bm_clr_urgent = dirty && !((state == WALK) && word_ok);
+  assign bm_clr_addr   = {word_ctx, word_half};
+  assign bm_clr_mask   = clear_pending;
 
   // walk one slot per cycle from RP up to RX_DELIV
   // The timer stage moves RX_DELIV over a run at once, so the walk only
@@ -538,6 +547,11 @@ module pdcp_lane_release #(
         if (park_hits_word) begin
           bits[park_bm_bit] = 1'b1;
           pend[park_bm_bit] = 1'b0;
+        end
+        // a slot parked again drops its clear before the action stage, so
+        // that no op behind the park sees the slot cleared
+        if (park_next_valid && word_valid && (park_next_addr == {word_ctx, word_half})) begin
+          pend[park_next_bit] = 1'b0;
         end
         if (release_now) begin
           bits[rp[5:0]] = 1'b0;
