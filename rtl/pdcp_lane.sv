@@ -202,8 +202,8 @@ module pdcp_lane #(
   logic [7:0]                    hold_addr;
   logic [3:0][1:0]               buf_valid;
   logic [3:0][1:0][7:0]          buf_addr;
-  logic                          wait_valid;
-  logic [1:0]                    wait_bank;
+  logic [3:0]                    wait_banks;
+  logic                          wait_room;
   logic                          wait_fill;
   logic                          hd_rd_req;
   logic [1:0]                    hd_rd_bank;
@@ -376,8 +376,8 @@ module pdcp_lane #(
     .hold_addr         (hold_addr),
     .buf_valid         (buf_valid),
     .buf_addr          (buf_addr),
-    .wait_valid        (wait_valid),
-    .wait_bank         (wait_bank),
+    .wait_banks        (wait_banks),
+    .wait_room         (wait_room),
     .wait_fill         (wait_fill),
     .out_used          (out_used),
     .ev_valid          (pipe_ev_valid),
@@ -551,8 +551,8 @@ module pdcp_lane #(
     .hold_addr     (hold_addr),
     .buf_valid     (buf_valid),
     .buf_addr      (buf_addr),
-    .wait_valid    (wait_valid),
-    .wait_bank     (wait_bank),
+    .wait_banks    (wait_banks),
+    .wait_room     (wait_room),
     .wait_fill     (wait_fill),
     .eng_rd_req    (hd_rd_req),
     .eng_rd_bank   (hd_rd_bank),

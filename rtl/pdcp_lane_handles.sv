@@ -21,8 +21,8 @@ module pdcp_lane_handles (
   // buffer state for the update stage
   output logic [3:0][1:0]          buf_valid,
   output logic [3:0][1:0][7:0]     buf_addr,
-  output logic                     wait_valid,
-  output logic [1:0]               wait_bank,
+  output logic [3:0]               wait_banks,
+  output logic                     wait_room,
   output logic                     wait_fill,
 
   // release engine read
@@ -53,11 +53,13 @@ module pdcp_lane_handles (
   logic [1:0]                      eng_pending_bank;
   logic [7:0]                      eng_pending_addr;
 
-  // park that found no entry, waiting for one
+  // parks that found no entry, waiting for one
   logic                            wait_take;
-  logic [7:0]                      wait_addr;
-  logic [1:0]                      wait_slot;
-  logic [31:0]                     wait_handle;
+  logic [1:0]                      wait_valid;
+  logic [1:0][1:0]                 wait_bank;
+  logic [1:0][7:0]                 wait_addr;
+  logic [1:0][1:0]                 wait_slot;
+  logic [1:0][31:0]                wait_handle;
 
   // handle banks
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -77,7 +79,8 @@ module pdcp_lane_handles (
       for (int e = 0; e < 2; e++) begin
         in_use[b][e] = (park_valid && (park_bank == 2'(b)) && (park_addr == buf_addr[b][e]))
                        || (hold_valid && (hold_bank == 2'(b)) && (hold_addr == buf_addr[b][e]))
-                       || (wait_valid && (wait_bank == 2'(b)) && (wait_addr == buf_addr[b][e]));
+                       || (wait_valid[0] && (wait_bank[0] == 2'(b)) && (wait_addr[0] == buf_addr[b][e]))
+                       || (wait_valid[1] && (wait_bank[1] == 2'(b)) && (wait_addr[1] == buf_addr[b][e]));
       end
     end
   end
@@ -85,7 +88,8 @@ module pdcp_lane_handles (
   // arbitrate each bank: engine read, then the write-back of a returned
   // read-back, then a read-back, then a write-back
   // A returned read-back is written back in the cycle it arrives, merged with
-  // the handles the buffer knows, unless a park merges into its word.
+  // the handles the buffer holds. Where the engine takes the port or a park
+  // merges into the word in that cycle, the word is read back again later.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       ram_en[b]   = 1'b0;
@@ -174,30 +178,75 @@ module pdcp_lane_handles (
     return {hit, hit_entry, free, free_entry};
   endfunction
 
-  // the park of the action stage goes first; the waiting park goes in a
+  // the park of the action stage goes first; one waiting park goes in a
   // cycle without a park into its bank, and reads its word back
-  logic park_hit;
-  logic park_hit_entry;
-  logic park_free_found;
-  logic park_free_entry;
-  logic park_placed;
-  logic wait_try;
-  logic wait_hit;
-  logic wait_hit_entry;
-  logic wait_free_found;
-  logic wait_free_entry;
-  logic wait_placed;
+  logic       park_hit;
+  logic       park_hit_entry;
+  logic       park_free_found;
+  logic       park_free_entry;
+  logic       park_placed;
+  logic       wait_sel;
+  logic       wait_try;
+  logic [1:0] try_bank;
+  logic [7:0] try_addr;
+  logic [1:0] try_slot;
+  logic       wait_hit;
+  logic       wait_hit_entry;
+  logic       wait_free_found;
+  logic       wait_free_entry;
+  logic       wait_placed;
+  logic [1:0] wait_stale;
+  logic       take_sel;
+
+  // the waiting parks take turns at trying
+  logic       wait_turn;
+  logic [1:0] wait_can;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      wait_can[w] = wait_valid[w] && !(park_valid && (park_bank == wait_bank[w]));
+    end
+  end
+
+  assign wait_sel = wait_can[wait_turn] ? wait_turn : !wait_turn;
+  assign try_bank = wait_bank[wait_sel];
+  assign try_addr = wait_addr[wait_sel];
+  assign try_slot = wait_slot[wait_sel];
 
   assign {park_hit, park_hit_entry, park_free_found, park_free_entry} =
     place(buf_valid, buf_addr, buf_retire, park_bank, park_addr);
   assign {wait_hit, wait_hit_entry, wait_free_found, wait_free_entry} =
-    place(buf_valid, buf_addr, buf_retire, wait_bank, wait_addr);
+    place(buf_valid, buf_addr, buf_retire, try_bank, try_addr);
 
   assign park_placed = park_valid && (park_hit || park_free_found);
   assign wait_fill   = park_valid && !park_hit && !park_free_found;
-  assign wait_try    = wait_valid && !(park_valid && (park_bank == wait_bank));
+  assign wait_try    = wait_can[wait_sel];
   assign wait_placed = wait_try && (wait_hit || wait_free_found);
   assign wait_take   = wait_fill;
+  // a park that finds no entry waits in a free place; the update stage lets
+  // it through only while one will be free
+  assign take_sel    = wait_valid[0];
+
+  // a park into a waiting park's slot is of a later COUNT, so the waiting
+  // handle has left and is dropped
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      wait_stale[w] = wait_valid[w] && park_valid && (park_bank == wait_bank[w]) && (park_addr == wait_addr[w])
+                      && (park_slot == wait_slot[w]);
+    end
+  end
+
+  // tell the update stage whether a park may wait after this cycle, and the
+  // banks that waiting parks may take an entry in
+  assign wait_room  = ({1'b0, wait_valid[0]} + {1'b0, wait_valid[1]} + {1'b0, wait_fill}) < 2'd2;
+  always_comb begin
+    wait_banks = '0;
+    for (int w = 0; w < 2; w++) begin
+      if (wait_valid[w]) begin
+        wait_banks[wait_bank[w]] = 1'b1;
+      end
+    end
+  end
 
   // update the write buffers
   always_ff @(posedge clk) begin
@@ -208,7 +257,8 @@ module pdcp_lane_handles (
       buf_readback     <= '0;
       rb_pending       <= '0;
       rb_pending_entry <= '0;
-      wait_valid       <= 1'b0;
+      wait_valid       <= '0;
+      wait_turn        <= 1'b0;
       wait_bank        <= '0;
       wait_addr        <= '0;
       wait_slot        <= '0;
@@ -217,12 +267,6 @@ module pdcp_lane_handles (
       for (int b = 0; b < 4; b++) begin
         rb_pending[b]       <= rb_issue[b];
         rb_pending_entry[b] <= rb_entry[b];
-
-        // mark a returned read-back as merged
-        if (rb_pending[b]) begin
-          buf_known[b][rb_pending_entry[b]]    <= 4'b1111;
-          buf_readback[b][rb_pending_entry[b]] <= 1'b0;
-        end
 
         // retire a written-back entry
         if (wb_issue[b]) begin
@@ -233,12 +277,12 @@ module pdcp_lane_handles (
       // merge the waiting park into its word, or take a free entry
       if (wait_placed) begin
         if (wait_hit) begin
-          buf_known[wait_bank][wait_hit_entry][wait_slot] <= 1'b1;
+          buf_known[try_bank][wait_hit_entry][try_slot] <= 1'b1;
         end else begin
-          buf_valid[wait_bank][wait_free_entry]    <= 1'b1;
-          buf_addr[wait_bank][wait_free_entry]     <= wait_addr;
-          buf_known[wait_bank][wait_free_entry]    <= 4'b0001 << wait_slot;
-          buf_readback[wait_bank][wait_free_entry] <= 1'b1;
+          buf_valid[try_bank][wait_free_entry]    <= 1'b1;
+          buf_addr[try_bank][wait_free_entry]     <= try_addr;
+          buf_known[try_bank][wait_free_entry]    <= 4'b0001 << try_slot;
+          buf_readback[try_bank][wait_free_entry] <= 1'b1;
         end
       end
 
@@ -254,21 +298,24 @@ module pdcp_lane_handles (
         end
       end
 
-      // keep a park that found no entry; the update stage lets one through
-      // only while none waits
+      // keep a park that found no entry
+      wait_turn <= !wait_turn;
+      for (int w = 0; w < 2; w++) begin
+        if ((wait_placed && (wait_sel == 1'(w))) || wait_stale[w]) begin
+          wait_valid[w] <= 1'b0;
+        end
+      end
       if (wait_take) begin
-        wait_valid  <= 1'b1;
-        wait_bank   <= park_bank;
-        wait_addr   <= park_addr;
-        wait_slot   <= park_slot;
-        wait_handle <= park_handle;
-      end else if (wait_placed) begin
-        wait_valid <= 1'b0;
+        wait_valid[take_sel]  <= 1'b1;
+        wait_bank[take_sel]   <= park_bank;
+        wait_addr[take_sel]   <= park_addr;
+        wait_slot[take_sel]   <= park_slot;
+        wait_handle[take_sel] <= park_handle;
       end
     end
   end
 
-  // clock each bank's handles only when a read-back or a park reaches it
+  // clock each bank's handles only when a park reaches it
   for (genvar b = 0; b < 4; b++) begin : g_buffer
     logic                  park_here;
     logic                  wait_here;
@@ -277,8 +324,8 @@ module pdcp_lane_handles (
     logic [1:0][3:0][31:0] bank_data;
 
     assign park_here           = park_placed && (park_bank == 2'(b));
-    assign wait_here           = wait_placed && (wait_bank == 2'(b));
-    assign buffer_clock_enable = rst_n && (rb_pending[b] || park_here || wait_here);
+    assign wait_here           = wait_placed && (try_bank == 2'(b));
+    assign buffer_clock_enable = rst_n && (park_here || wait_here);
 
     pdcp_clock_gate u_buffer_gate (
       .clk         (clk),
@@ -287,17 +334,10 @@ module pdcp_lane_handles (
       .gated_clk   (buffer_clk)
     );
 
-    // merge a returned read-back into the slots the buffer lacks, then the parks
+    // take the handles of the parks
     always_ff @(posedge buffer_clk) begin
-      if (rb_pending[b]) begin
-        for (int s = 0; s < 4; s++) begin
-          if (!buf_known[b][rb_pending_entry[b]][s]) begin
-            bank_data[rb_pending_entry[b]][s] <= ram_rd[b][32*s +: 32];
-          end
-        end
-      end
       if (wait_here) begin
-        bank_data[wait_hit ? wait_hit_entry : wait_free_entry][wait_slot] <= wait_handle;
+        bank_data[wait_hit ? wait_hit_entry : wait_free_entry][try_slot] <= wait_handle[wait_sel];
       end
       if (park_here) begin
         bank_data[park_hit ? park_hit_entry : park_free_entry][park_slot] <= park_handle;
@@ -332,9 +372,11 @@ module pdcp_lane_handles (
           eng_rd_data[s] = buf_data[eng_pending_bank][e][s];
         end
       end
-      if (wait_valid && (wait_bank == eng_pending_bank) && (wait_addr == eng_pending_addr)
-          && (wait_slot == 2'(s))) begin
-        eng_rd_data[s] = wait_handle;
+      for (int w = 0; w < 2; w++) begin
+        if (wait_valid[w] && (wait_bank[w] == eng_pending_bank) && (wait_addr[w] == eng_pending_addr)
+            && (wait_slot[w] == 2'(s))) begin
+          eng_rd_data[s] = wait_handle[w];
+        end
       end
     end
   end

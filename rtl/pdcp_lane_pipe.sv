@@ -143,8 +143,8 @@ module pdcp_lane_pipe #(
   output logic [7:0]                    hold_addr,
   input  logic [3:0][1:0]               buf_valid,
   input  logic [3:0][1:0][7:0]          buf_addr,
-  input  logic                          wait_valid,
-  input  logic [1:0]                    wait_bank,
+  input  logic [3:0]                    wait_banks,
+  input  logic                          wait_room,
   input  logic                          wait_fill,
 
   // output queue
@@ -329,7 +329,9 @@ module pdcp_lane_pipe #(
   // keep room in the output queue for every op in flight
   assign pipe_events = {2'd0, s4.valid} + {2'd0, s5.valid} + {2'd0, s6.valid} + {2'd0, ev_valid};
   assign out_block   = ({1'b0, out_used} + {2'd0, pipe_events} + {4'd0, eng_ev_valid} + 5'd2) > 5'd8;
-  assign eng_out_ok  = !out_block;
+  // While the output queue holds two events or more, the engine releases at
+  // most every second cycle, so that the ops of the input find room between.
+  assign eng_out_ok  = !out_block && ((out_used < 4'd2) || !eng_ev_valid);
 
   assign issue_block = !init_done || eng_bm_rd_req || t_rd_req || out_block;
 
@@ -734,8 +736,9 @@ module pdcp_lane_pipe #(
   end
 
   // A park has room when its word is in the buffer or in the park ahead of
-  // it, when its bank has an entry left after the park ahead and the waiting
-  // park take theirs, or when the handle store can keep it waiting.
+  // it, unless that park is about to wait, when its bank has an entry left
+  // after the park ahead and a waiting park take theirs, or when the handle
+  // store can keep it waiting.
   always_comb begin
     logic       hit;
     logic       s7_hit;
@@ -755,11 +758,11 @@ module pdcp_lane_pipe #(
       end
     end
     s7_park_alloc = park_valid && !s7_hit;
-    taken = {1'b0, s7_park_alloc && (park_bank == tgt_bank)} + {1'b0, wait_valid && (wait_bank == tgt_bank)};
+    taken = {1'b0, s7_park_alloc && (park_bank == tgt_bank)} + {1'b0, wait_banks[tgt_bank]};
     space_ok = hit
-               || (park_valid && (park_bank == tgt_bank) && (park_addr == tgt_addr))
+               || (park_valid && !wait_fill && (park_bank == tgt_bank) && (park_addr == tgt_addr))
                || (free_entries > taken)
-               || (!wait_valid && !wait_fill);
+               || wait_room;
   end
 
   assign upd_parked_value = c_parked + 8'd1;
