@@ -1,6 +1,6 @@
 --- a/rtl/pdcp_lane_pipe.sv
 +++ b/rtl/pdcp_lane_pipe.sv
-@@ -903,6 +903,11 @@ module pdcp_lane_pipe #(
+@@ -906,6 +906,11 @@ module pdcp_lane_pipe #(
                end else begin
                  do_park  = 1'b1;
                  upd_park = 1'b1;
