@@ -12,6 +12,7 @@ include tools/synth.mk
 include eco/revb.mk
 -include tools/bound_checks.mk
 -include tools/owncheck_revb.mk
+-include tools/draws.mk
 
 # Judge the lane on its placement once the layout flow is present
 ifneq ($(wildcard tools/pnr.mk),)

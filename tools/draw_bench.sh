@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Draws of the review run's swapped pairs on eight bearers a lane, in Poppy
+#
+# Usage: tools/draw_bench.sh DESIGN_JSON OUT_DIR "PLUSARGS" SEED...
+# Runs the bench's review test once for each seed with the extra plusargs,
+# and reads FIGURE swapped_pair_rate_windows from each log. Every draw must
+# finish and print the figure, and its only error may be the bar of 0.75,
+# below which the draw is listed as a miss. The script fails when a draw
+# crashes, times out, prints no figure or reports any other error.
+set -euo pipefail
+
+if [ $# -lt 4 ]; then
+  echo "usage: $0 DESIGN_JSON OUT_DIR \"PLUSARGS\" SEED..." >&2
+  exit 2
+fi
+design=$1
+out=$2
+extra=$3
+shift 3
+jobs=${DRAW_JOBS:-8}
+timeout_s=${DRAW_TIMEOUT_S:-900}
+rm -rf "$out"
+mkdir -p "$out"
+
+# The file list of the design and its bench, with the clock gate model first
+python3 - "$design" "$out" <<'EOF'
+import glob, json, os, sys
+design, out = sys.argv[1:3]
+description = json.load(open(design))
+rtl_dir = os.path.dirname(description["files"][0])
+files = ["tests/cases/mutants/clock_gate_model.sv"] + sorted(glob.glob(rtl_dir + "/macros/*.sv"))
+files += description["files"] + description["bench"]["files"]
+with open(out + "/files.f", "w") as handle:
+    handle.write("\n".join(files) + "\n")
+with open(out + "/top.txt", "w") as handle:
+    handle.write(description["bench"]["top"] + "\n")
+with open(out + "/period.txt", "w") as handle:
+    handle.write(str(description["clocks"][0]["period_ns"]) + "\n")
+EOF
+top=$(cat "$out/top.txt")
+period=$(cat "$out/period.txt")
+
+run_one() {
+  local out=$1 top=$2 period=$3 timeout_s=$4 extra=$5 seed=$6
+  local status=0
+  # shellcheck disable=SC2086
+  timeout "$timeout_s" poppy sim -f "$out/files.f" --top "$top" --threads 1 +test=review +seed="$seed" \
+    +period_ns="$period" $extra > "$out/seed_$seed.log" 2>&1 || status=$?
+  local figure log=$out/seed_$seed.log
+  figure=$(grep -m 1 '^FIGURE swapped_pair_rate_windows ' "$log" | cut -d' ' -f3 || true)
+  # a draw counts only from a finished run whose one error, if any, is the bar
+  if [ -z "$figure" ] || ! grep -q -E '^BENCH (PASS|FAIL)' "$log" \
+     || grep -E 'ERROR' "$log" | grep -v -q -E 'swapped pairs with random windows took|checks failed'; then
+    echo "NOFIGURE seed $seed (exit $status)"
+  else
+    echo "DRAW seed $seed $figure"
+  fi
+}
+export -f run_one
+printf '%s\n' "$@" | xargs -P "$jobs" -I {} bash -c 'run_one "$@"' _ "$out" "$top" "$period" "$timeout_s" "$extra" {} \
+  | sort -k3 -n > "$out/draws.txt"
+
+if grep -q '^NOFIGURE' "$out/draws.txt"; then
+  grep '^NOFIGURE' "$out/draws.txt"
+  echo "draws: FAIL, $(grep -c '^NOFIGURE' "$out/draws.txt") draws did not finish with a figure alone"
+  exit 1
+fi
+count=$(grep -c '^DRAW' "$out/draws.txt")
+if [ "$count" -ne $# ]; then
+  echo "draws: FAIL, $count of $# draws read"
+  exit 1
+fi
+awk -v design="$design" -v extra="$extra" '
+  { rate = $4 + 0; if (n == 0 || rate < low) low = rate; if (n == 0 || rate > high) high = rate; n++
+    if (rate < 0.75) { misses = misses " " $3 "(" $4 ")" } }
+  END { printf "draws: %s %s: %d draws, %.3f to %.3f descriptors a cycle, below 0.75:%s\n",
+               design, (extra == "" ? "random windows" : extra), n, low, high, (misses == "" ? " none" : misses) }
+' "$out/draws.txt"
