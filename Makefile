@@ -29,7 +29,9 @@ endif
 # build/mutants/NAME and passes only on a proof. A single-design check runs
 # through prove.sh, a comparison of the original and mutated copies through
 # prove_pair.sh.
-MUTANT_PROOFS := lane_100
+# lane_100 answered a survivor of the lane draw of commit a670e18, in a
+# handle store that the lane no longer has; its files stay and run there.
+MUTANT_PROOFS :=
 MUTANT_PAIR_PROOFS := lane_19
 prove-mutants: mutant-proofs-delivery-top
 	@for name in $(MUTANT_PROOFS); do bash tests/cases/mutants/prove.sh $$name || exit 1; done

@@ -59,7 +59,7 @@ narrow flag choice that Lane protocol models gives.
      - A write buffer per bank with forwarding and idle-cycle write-back, and an
        input stall when it fills.
      - bench ``duplicates`` prints the rate
-     - passes; 0.90 a cycle
+     - passes; 1.008 a cycle
    * - DR-05
      - Swapped pairs on all lanes give one arm or stop per lane per cycle, which a
        single-port timer table shared with the scanner could not take.
@@ -73,8 +73,9 @@ narrow flag choice that Lane protocol models gives.
        cycles on swapped pairs.
      - medium
      - The release engine writes the context table directly.
-     - bench ``review`` measures the lane's rate
-     - passes; 0.98 a cycle for one bearer, 0.78 for eight interleaved
+     - bench ``review`` measures the lane's rate, with a bar of 0.75 for eight
+       interleaved bearers
+     - passes; 1.000 a cycle for one bearer, 0.865 for eight interleaved
    * - DR-07
      - A ``rst_n`` pulse cleared the flip-flops but left bearer state, bitmap and
        timers in the macros, so a later owner of a context discarded good PDUs.

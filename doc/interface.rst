@@ -574,8 +574,9 @@ so it passes at most 1,087 slots. A handle that a gap fill releases then
 leaves within 1,300 cycles for each other context of the lane with engine
 work, and the lateness of an expiry's first delivery grows by at most 1,300
 cycles for each. A walk yields only after 1,024 steps because every context
-served in between costs the lane input one cycle for its bitmap read, so the
-lane keeps taking one descriptor a cycle within 2.3%.
+served in between costs the lane input one cycle for its bitmap read: the yields
+of a long walk cost the input at most 24 cycles in 1,024, or 2.3%, and the other
+stalls under Stalls come on top.
 
 Where requests meet
 -------------------
@@ -642,8 +643,9 @@ these reasons:
      - until the clear ends
    * - output queue in delivery full
      - while full
-   * - a handle bank's write buffer full
-     - until a write-back
+   * - a park that finds no entry in its handle bank's write buffer while two parks
+       already wait for one
+     - the park is taken again, about four cycles
    * - hold: COUNT at or above RP + 128
      - until the engine releases that slot
    * - hold: COUNT at or above RX_DELIV + 128 during a drain
@@ -659,9 +661,11 @@ these reasons:
        right behind any gap fill, park or expiry of its context
      - about four cycles
    * - the release engine and the pipeline need the lane output or a handle bank in one cycle
-     - one cycle; the engine wins at least every second such cycle
-   * - parks into two bitmap words other than the one the engine is clearing, within two cycles
-     - the second park is taken again, about four cycles
+     - one cycle; the engine wins at least every second such cycle, and while the lane's
+       output queue holds two events or more it releases at most every second cycle
+   * - a park into a third bitmap word within two cycles, while the engine's pending clears
+       hold it back at the end of a visit or before it reads another bitmap word
+     - the park is taken again, about four cycles
 
 In-order traffic on bearers that own no context meets none of these, so a lane
 takes one descriptor per cycle. A lane also takes one descriptor per cycle for
@@ -670,9 +674,39 @@ split bearer whose legs interleave parks and gap fills. A bitmap write that
 loses to the release engine waits one cycle in a deferred write and costs no
 input cycle.
 
-The stall for a full write buffer is taken before a park reaches its handle
-bank. Every park therefore finds its handle word already in the bank's write
-buffer or a free entry there, and no park is lost or waits inside the bank.
+Swapped pairs on several bearers of a lane keep the release engine behind the
+input, so nearly every PDU parks and each bearer's walk waits its turn. With
+eight bearers a lane, each bearer's PDUs one position at a time and both legs
+at line rate with every egress stream ready, a lane takes:
+
+.. list-table:: Swapped pairs on eight bearers a lane
+   :header-rows: 1
+
+   * - Windows
+     - Descriptors a cycle into each lane
+   * - RX_DELIV 0, 300, ..., 2,100, one lost COUNT a bearer
+     - 0.865
+   * - random RX_DELIV and SN sizes, ``t_reordering`` 20, 48 draws
+     - 0.797 to 0.863; revision B with random ``ooo`` flags 0.744 to 0.839
+   * - RX_DELIV of every bearer equal modulo 128, so that the parks of one position
+       all go to one handle bank
+     - 0.62
+
+The lane keeps 0.75 on the first load and on the random draws of revision A. It
+falls below 0.75 where the parks of one position crowd into one handle bank, and
+in one of the 48 draws of revision B, where the ``ooo`` deliveries and the
+engine's releases also share the lane output.
+
+A handle bank takes one read or write a cycle, and a park into a word that holds
+other parked handles costs it a read-back as well as the write. Where the parks
+of one position crowd into one bank, that bank sets the rate.
+
+A park that finds no entry in its handle bank's write buffer waits in the handle
+store, which keeps two such parks and lets one into the buffer each cycle that
+its bank takes no other park. The update stage lets a park through only where
+its word is in the buffer, an entry is left for it, or a waiting place is free,
+so no park is lost. A park into a waiting park's slot is of a later COUNT, whose
+predecessor has left, and drops the waiting handle.
 
 Delivery's exception queue gives one word per cycle while ``exc_ready`` is
 high, until it is empty. Its RAM has one port, so while new words wait to enter,
@@ -879,8 +913,8 @@ state new ones here. Each holds while every egress stream not named is ready.
    * - a gap fill that releases one parked handle of a context, while another
        context of the lane walks behind a stream of swapped pairs, one pair every
        2 to 8 cycles
-     - the handle leaves within 1,300 cycles of the gap fill, and within
-       12 cycles where a pair comes every 3 cycles or less often
+     - the handle reaches egress within 1,300 cycles of the gap fill's own delivery
+       there
    * - an expiry that releases one parked handle of a context, while another
        context of the lane walks behind a stream of swapped pairs, one pair every
        2 or 4 cycles

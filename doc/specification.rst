@@ -128,9 +128,11 @@ Bearer state is 128 bits a bearer in two 64-bit halves. The bank is
 ``index[8:7]`` of the lane-local bearer index and the address ``index[6:0]``.
 The bitmap word of a COUNT is ``{context, COUNT[6]}``. A handle word holds four
 consecutive COUNTs of one context in bank ``COUNT[3:2]`` at address
-``{context, COUNT[6:4]}``. Each handle bank has a write buffer that merges
-parks, forwards to the release engine and writes back in cycles where the bank
-is idle.
+``{context, COUNT[6:4]}``. Each handle bank has a write buffer of two words
+that merges parks, forwards to the release engine and writes back in cycles
+where the bank is idle; a word with other parked handles is read back and
+written in the cycle the read returns. Two parks that find no entry wait beside
+the buffers and go in, in turn, when their bank has room.
 
 .. list-table:: Lane memories
    :header-rows: 1
@@ -296,10 +298,11 @@ and ``make bound-checks-revb`` runs revision B's.
        delivery's arm queue
      - ``pdcp_lane``, ``pdcp_delivery_timers``
      - model checks (``make mutant-proof-delivery-5``)
-   * - every park finds its handle word in the bank's write buffer or a free
-       entry there
+   * - every park finds its handle word in the bank's write buffer, a free
+       entry there or a free waiting place
      - ``pdcp_lane_handles``
-     - k-induction (``make prove-mutant-lane_100``)
+     - the bench's scoreboard, which sees a lost park as a missing handle; no
+       proof
    * - revision B: a walk of an ``ooo`` context moves RP in every cycle that
        holds its bitmap word, until it stops, so it reads no handle word and
        never waits for output room
@@ -577,11 +580,11 @@ one leg carried in that leg's order, which is the lane's order for them.
      - a bearer duplicated on both legs changes ``ooo`` by the procedure of the
        interface specification; the late leg-B copies below the written
        RX_DELIV are stale discards, and every handle leaves once
-   * - replayed park
+   * - parks beside a drain
      - ``review``
      - two ``ooo`` bearers park into two bitmap words other than the one the
-       engine is clearing, within two cycles; the second park is taken again,
-       and each PDU is delivered exactly once
+       engine is clearing, within two cycles, while the engine walks its
+       word; each PDU is delivered exactly once
    * - park behind a full output queue
      - ``backpressure``
      - with ``egr_0_ready`` low until the lane's output queue is full, a park of

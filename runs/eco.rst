@@ -725,3 +725,32 @@ Open items
 - Revision B's top DEF equals revision A's byte for byte, so sign-off's
   frozen check compares the top's netlist alone. Placement, wires, pins and
   outline rest on that equality.
+
+ECO a on the lane of commit f2df06a
+-----------------------------------
+
+The lane RTL that repairs swapped pairs on several bearers (commits 135477f
+and f2df06a) was synthesized and laid out in the build folder and ECO a run
+on it with the scripts of commit a670e18. The layout reached GDS with the
+flow's final figures of the Runs record. ECO a stopped at its first query:
+
+.. code-block:: text
+
+   eco: park term _043732_ from _077891_
+   eco: FAIL, no true literal of the park term _043732_ is free of the reset and of u_pipe.t_valid
+
+Read on the netlist, the park term is an AND2 of the reset and one AND3 that
+synthesis shares between the park branch, the hold override (it reads
+``u_pipe.t_valid``) and the valid bit of ``u_pipe.s6``, so the query's split,
+which keeps shared gates whole, finds no branch. A trial edit that split that
+gate once more found the branch, and then stopped where the engine's term for
+a handle word and output room is looked for: with the new output sharing
+rule, the engine's room also reads its own event register, and no net where
+``u_release.hw_valid`` and ``u_output.*`` meet lies within six levels ahead of
+``u_release.ev_valid``; at eight levels the term found held no literal from
+both ``u_release.hw_valid`` and ``u_release.hd_pend``. An earlier netlist of the
+repair in the build folder had given the park term through an OR gate of the
+reset's complement, which the query, taking only true literals of the reset,
+also refused. The trial edits are not in the
+tree; the queries need reading again on the new netlist before revision B
+can be laid out.

@@ -341,8 +341,30 @@ of each decision is in the file named in the last column.
      - 0
      - 83 cells added, 2 moved
      - Revision B ECO runs
+   * - ``pdcp_lane``
+     - commit f2df06a, swapped pairs on several bearers
+     - to GDS in the build folder, no sign-off
+     - +34.3 ps
+     - 0
+     - 9.2 ps
+     - 0
+     - 0
+     - 16,327 um2 design area
+     - Revision B ECO runs
+   * - ``pdcp_lane``, revision B
+     - commit f2df06a with ECO a
+     - stopped at ECO a's queries
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no cell added
+     - Revision B ECO runs
 
-The last five rows come from the whole ``make signoff`` of commit a670e18,
+The last two rows are the lane laid out from the RTL of commit f2df06a in
+the build folder, with the flow's final figures, and ECO a's queries on it
+with the scripts of commit a670e18. The five rows before them come from the whole ``make signoff`` of commit a670e18,
 revision A's netlist freeze: the flow's final figures of each level, and the
 ECO stage's own figures of revision B. The rows before them are earlier runs.
 The two revision B rows before the last seven are the ECO stage's own figures

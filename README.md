@@ -24,6 +24,41 @@ revisions and the bound-checker runs pass. The figures below come from that
 run. Release 1.2 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
+## Not signed off: the lane's rate for swapped pairs on several bearers
+
+The commits after the records of commit a670e18, from commit 80ad743 on,
+change the lane's RTL so that swapped pairs on eight bearers a lane keep at
+least 0.75 descriptors a cycle. They are not signed off. Commit a670e18 and
+release 1.2 remain the signed-off state, and every figure in the table below
+and in `runs/` comes from there. What the new RTL has been through:
+
+- The bench, all twelve runs, passes on both revisions in the simulator, as
+  do the lane's own bench and `make bound-checks bound-checks-revb
+  bound-checks-caught`. The review run now fails on commit a670e18's RTL
+  (0.624 and 0.54 to 0.57 descriptors a cycle) and passes on the new one:
+  0.865 on the review load, and 0.857 and 0.792 on its random-window draw of
+  revision A and B.
+- `make swapped-pair-draws`: 48 random-window draws of revision A take 0.797
+  to 0.863, and of revision B 0.744 to 0.839, with draw 35 below 0.75; with
+  every bearer's RX_DELIV equal modulo 128 the lane takes 0.62 in both
+  revisions.
+- The sign-off command's lock, design, bench and mutant checks of the lane
+  pass: the draws keep 90.0% and 70.0% against bars of 26 of 30 and 14 of 20,
+  with survivors 19 and 24, and 94, 101, 104, 107 and 108.
+- Synthesis gives the lane 6,359.6 um2 of standard cells, 47.4% of its rows
+  (46.3% at commit a670e18). A layout of the lane of commit f2df06a in the
+  build folder, not a sign-off run, routed with 0 DRC at +34.3 ps of setup at
+  SS and +9.2 ps of hold at FF in the flow's reading (+47.1 and +8.5 at
+  commit a670e18).
+
+Not run: the whole `make signoff`, the layouts of delivery and the top, and
+revision B. ECO a's queries stop on the new lane netlist: the park term now
+reads the reset through an OR gate's complement, the park branch shares a
+gate with the hold override, and the engine's term for a handle word and
+output room now also reads the engine's own event register, so no term where
+`u_release.hw_valid` and `u_output.*` meet is found within six levels. The
+ECO scripts in the tree are still those that ran on commit a670e18's layout.
+
 `make handoff` writes the hand-off views of each level and revision, GDS,
 LEF, timing views at three corners, netlist, SPEF, a stand-alone SDC of each
 mode and corner and the as-built pin order, from the routed layouts in the
@@ -150,13 +185,29 @@ other views are committed under `handoff/`.
 - One bad copy of ECO a's queries is weaker than the others: on this layout
   the handle term has one load, so its split copy stands beside its driver
   with no load of its own. The query still refuses it.
-- With swapped pairs on several bearers of every lane at line rate (the
-  bench's review run), a lane takes 0.624 descriptors a cycle, where release
-  1.1's whole run read 0.75. Each context that the release engine turns to
-  costs the lane input one cycle for its bitmap read (interface, Stalls),
-  and the engine now turns between the contexts in turn. No limit is stated
-  for this case. One bearer of swapped pairs and a split bearer still run at
-  0.990.
+- At commit a670e18, swapped pairs on eight bearers of every lane run at
+  0.624 descriptors a cycle. The lane RTL from commit 80ad743 on (section Not
+  signed off) takes 0.865 there, and one bearer of swapped pairs 1.000, but
+  still falls below 0.75 where the parks of one position crowd into one
+  handle bank (0.62 with every RX_DELIV equal modulo 128) and in one of 48
+  random draws of revision B (0.744). A handle bank takes one access a cycle
+  and a park into a word with other parked handles costs a read-back too;
+  buffering enough words to merge such parks would take the lane past its
+  starting utilization of 46% within 2 points in its frozen outline.
+- ECO a must be queried again for the new lane netlist before revision B
+  can be laid out and either revision signed off (section Not signed off).
+- The new lane mutant draw's survivors 24, 94, 101, 104, 107 and 108 have no
+  test or proof: 24 keeps a pending clear that the earlier drop seems to make
+  redundant, which is not proved, 94, 101 and 107 change which handle-buffer entry is free or in
+  use, 104 never drops a waiting handle whose slot is parked again, and 108
+  skips RX_REORD at one context's allocation. The testbench may change only
+  by the swapped-pair test here. `lane_100`'s proof answered the earlier
+  draw and runs only at commit a670e18.
+- In the review run of revision B, the test of two `ooo` parks into other
+  bitmap words during a drain no longer sees the second park taken again,
+  because the engine no longer asks for the bitmap port while it walks its
+  word; the replay is exercised elsewhere in that run (specification,
+  revision B tests).
 - The 250 ps limit on output port slew is set only inside the shift-mode
   repair step, not in any SDC, and `scan_mode` stays constant in both modes,
   so its tree is never timed.
@@ -170,9 +221,10 @@ other views are committed under `handoff/`.
   is answered whichever way the command decides. Run sign-off on an
   otherwise quiet machine (record Bench and mutants, section Repeatability
   of the lane's draw).
-- The sign-off command's mutant counts still list lane mutants 101 and 106,
-  delivery's 109 and the top's 1, 91, 94 and 101 as survivors, and its counts
-  hold none of revision B's three hand-made changes. Each is caught by a
+- At commit a670e18, the sign-off command's mutant counts still list lane
+  mutants 101 and 106, delivery's 109 and the top's 1, 91, 94 and 101 as
+  survivors, and its counts hold none of revision B's three hand-made
+  changes. Each is caught by a
   checker bound into the RTL, which the command's bench refuses, so these
   checkers run beside it in the simulator (`make bound-checks-caught`, run by
   `make signoff` and CI). The invariants they hold are stated in the
