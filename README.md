@@ -51,6 +51,14 @@ and in `runs/` comes from there. What the new RTL has been through:
   SS and +9.2 ps of hold at FF in the flow's reading (+47.1 and +8.5 at
   commit a670e18).
 
+The top's mutant draw, which `make bench` and CI run, fails at commit
+b2866aa: it keeps 13 of 20 control mutants against a bar of 14. Its new
+survivors are lane mutants of the handle store's waiting parks and write-back
+guard (94, 99, 105), of the park's room (106) and of the update stage's early
+window (95, 103), beside delivery's 91; the review run's load with aligned
+windows (commit d0e3586) did not kill 94, 99, 105 or 106 when each was applied
+to every lane by hand. CI therefore fails on this branch.
+
 Not run: the whole `make signoff`, the layouts of delivery and the top, and
 revision B. ECO a's queries stop on the new lane netlist: the park term now
 reads the reset through an OR gate's complement, the park branch shares a
