@@ -52,16 +52,18 @@ proc copy_cell {inst name} {
   return $copy
 }
 
-# Return the true literal of the handle term that comes from both hw_valid
-# and hd_pend
-proc handle_word {term} {
-  foreach literal [eco_and_literals $term 0 {}] {
-    lassign $literal net true
-    if {$true && [eco_comes_from_all $net {u_release.hw_valid u_release.hd_pend} 6]} {
-      return $net
-    }
-  }
-  eco_fail "no literal of the handle term [$term getName] comes from both hw_valid and hd_pend"
+# Find the handle word and the engine's release term as ECO a's queries do
+set handle_what "the handle word"
+set release_what "the engine's release term of a handle word and output room"
+proc handle_word {} {
+  set release_ev_valid [eco_register u_release.ev_valid]
+  return [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_release.hd_pend} \
+    $::handle_what 6 9]
+}
+proc release_term {} {
+  set release_ev_valid [eco_register u_release.ev_valid]
+  return [eco_find_meeting [eco_pin_net $release_ev_valid D] \
+    {u_release.hw_valid u_release.hd_pend u_output.* u_pipe.s4*} $::release_what 10 9]
 }
 
 # Write what the query must do with the copy: pass and print a line, or
@@ -143,18 +145,15 @@ switch $case {
     expect fail "eco: FAIL, 2 nets select $count_fields of u_pipe.ev_data"
   }
   handle_split {
-    # Split the engine's handle term over two copies of its driver. The
-    # search goes back six levels, as ECO a's does. A term with one load
-    # keeps it, and the copy then stands beside its driver on the same
-    # inputs, which the query must also refuse.
-    set release_ev_valid [eco_register u_release.ev_valid]
-    set what "the engine's term for a handle word and output room"
-    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} $what 6 6]
+    # Split the engine's release term over two copies of its driver. A term
+    # with one load keeps it, and the copy then stands beside its driver on
+    # the same inputs, which the query must also refuse.
+    set term [release_term]
     set driver [eco_driver_inst $term]
     set copy [copy_cell $driver eco_bad_copy]
     set moved [move_half [eco_loads $term] [eco_pin_net $copy Y]]
-    puts "bad: handle term [$term getName], $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
-    expect fail "eco: FAIL, $what is split"
+    puts "bad: release term [$term getName], $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
+    expect fail "eco: FAIL, $release_what is split"
   }
   inverted {
     # Put half the loads of the select of COUNT bits 12 to 17 behind an
@@ -168,12 +167,10 @@ switch $case {
     expect fail "eco: FAIL, the select of $fields [$select getName] reaches its flip-flops both inverted and not"
   }
   handle_word_lost {
-    # Give the gate of the handle word the input from hw_valid on the pin
-    # that comes from hd_pend, so that no literal of the handle term joins both
-    set release_ev_valid [eco_register u_release.ev_valid]
-    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
-      "the engine's term for a handle word and output room" 6 6]
-    set word [handle_word $term]
+    # Give the gate of the handle word the input from hw_valid on the pins
+    # that come from hd_pend, so that no net ahead of the engine's event
+    # joins both
+    set word [handle_word]
     set gate [eco_driver_inst $word]
     set hw_net NULL
     set hd_pins {}
@@ -185,25 +182,32 @@ switch $case {
         lappend hd_pins $pin
       }
     }
+    if {$hw_net eq "NULL" || ![llength $hd_pins]} {
+      eco_fail "the gate of the handle word [$word getName] takes no hw_ok and hd_ok on pins of their own"
+    }
     foreach pin $hd_pins {
       $pin disconnect
       $pin connect $hw_net
     }
     puts "bad: [llength $hd_pins] pins of [$gate getName], the gate of the handle word [$word getName], take hw_ok"
-    expect fail "eco: FAIL, 0 true literals of the handle term [$term getName] come from both u_release.hw_valid and u_release.hd_pend, not one"
+    expect fail "is $handle_what, where u_release.hw_valid and u_release.hd_pend meet"
   }
   handle_word_shared {
     # Give the handle word a load that reads output room alone, beside the
     # gates of the walked bit
-    set release_ev_valid [eco_register u_release.ev_valid]
-    set term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
-      "the engine's term for a handle word and output room" 6 6]
-    set word [handle_word $term]
+    set word [handle_word]
+    set term [release_term]
     set room NULL
-    foreach net [eco_inputs [eco_driver_inst $term]] {
-      if {[eco_comes_from_all $net {u_output.*} 6]} {
-        set room $net
+    foreach sense {1 0} {
+      foreach literal [eco_and_literals $term 0 {} $sense] {
+        set net [lindex $literal 0]
+        if {[eco_comes_from_all $net {u_output.*} 6] && ![eco_comes_from_all $net u_release.hw_valid 9]} {
+          set room $net
+        }
       }
+    }
+    if {$room eq "NULL"} {
+      eco_fail "no literal of the release term [$term getName] reads output room alone"
     }
     set gate [add_cell AND2x2_ASAP7_75t_R eco_bad_shared [eco_driver_inst $word]]
     [eco_pin $gate A] connect $word
@@ -213,19 +217,34 @@ switch $case {
   }
   branch_merged {
     # Merge the park branch and the hold override into one AND2 that takes
-    # both of their pins at the park term's gate
+    # both of their pins at the park term's gate, or at the AND gate behind
+    # it that the park's next-cycle copy shares
     set park_term [eco_pin_net [eco_register u_pipe.park_valid] D]
-    set gate [eco_driver_inst $park_term]
+    set gates [list [eco_driver_inst $park_term]]
     set branch_pin NULL
     set hold_pin NULL
-    foreach pin [$gate getITerms] {
-      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-      set net [$pin getNet]
-      if {[eco_comes_from_all $net {u_reset_sync.*} 10]} continue
-      if {[eco_comes_from_all $net u_pipe.t_valid 12]} {
-        set hold_pin $pin
-      } else {
-        set branch_pin $pin
+    for {set index 0} {$index < [llength $gates] && $branch_pin eq "NULL"} {incr index} {
+      set gate [lindex $gates $index]
+      set hold_pin NULL
+      foreach pin [$gate getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        set sources [eco_source_registers $net 4]
+        if {$index == 0 && [eco_comes_from_all $net {u_reset_sync.*} 10]} continue
+        if {[eco_comes_from_all $net u_pipe.t_valid 12]} {
+          set hold_pin $pin
+          set driver [eco_driver_inst $net]
+          if {$driver ne "NULL" && ![eco_is_flop $driver] && [regexp {^AND\d} [[$driver getMaster] getName]]} {
+            lappend gates $driver
+          }
+        } elseif {[llength $sources] == 1 && [lindex $sources 0] eq {u_pipe.s6[109]}} {
+          continue
+        } else {
+          set branch_pin $pin
+        }
+      }
+      if {$hold_pin eq "NULL"} {
+        set branch_pin NULL
       }
     }
     if {$branch_pin eq "NULL" || $hold_pin eq "NULL"} {

@@ -37,6 +37,7 @@ set reset_n NULL
 set resets {}
 set branches {}
 set holds {}
+set valids {}
 foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
   lassign $literal net true
   if {[eco_comes_from_all $net {u_reset_sync.*} 10]} {
@@ -49,7 +50,25 @@ foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
       }
     }
   } elseif {$true && [eco_comes_from_all $net u_pipe.t_valid 12]} {
-    lappend holds [$net getName]
+    # An AND gate that the park's next-cycle copy shares may take the
+    # override, the op's valid bit and the branch together. Each of its
+    # inputs is then a literal, taken whole.
+    set driver [eco_driver_inst $net]
+    if {$driver eq "NULL" || [eco_is_flop $driver]
+        || ![regexp {^AND\d} [[$driver getMaster] getName]]} {
+      lappend holds [$net getName]
+      continue
+    }
+    foreach input [eco_inputs $driver] {
+      set sources [eco_source_registers $input 4]
+      if {[eco_comes_from_all $input u_pipe.t_valid 12]} {
+        lappend holds [$input getName]
+      } elseif {[llength $sources] == 1 && [lindex $sources 0] eq {u_pipe.s6[109]}} {
+        lappend valids [$input getName]
+      } elseif {$input ni $branches} {
+        lappend branches $input
+      }
+    }
   } elseif {$true && $net ni $branches} {
     lappend branches $net
   }
@@ -66,6 +85,9 @@ if {![llength $branches]} {
 set park_branch [lindex $branches 0]
 if {[llength $holds]} {
   puts "eco: hold override [join $holds {, }] beside the park branch"
+}
+if {[llength $valids]} {
+  puts "eco: the op's valid bit [join $valids {, }] beside the park branch"
 }
 puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
 
@@ -111,20 +133,49 @@ foreach {register flop} [list {u_pipe.ev_data[124]} $type_bit {u_pipe.ev_data[12
   }
 }
 
-# Find the engine's term for a handle word and output room ahead of
-# u_release.ev_valid, where the handle word's valid bit and the output
-# queue's pointers first meet. Repair can put a gate and two inverters
-# between it and the D pin, so the search goes back six levels.
-set handle_term [eco_find_meeting [eco_pin_net $release_ev_valid D] {u_release.hw_valid u_output.*} \
-  "the engine's term for a handle word and output room" 6 6]
-set handle_driver [eco_driver_inst $handle_term]
-puts "eco: handle term [$handle_term getName] from [$handle_driver getName], [llength [eco_loads $handle_term]] loads"
+# Find the handle word, hw_ok OR hd_ok, ahead of u_release.ev_valid as the
+# net where u_release.hw_valid and u_release.hd_pend first meet. Repair can
+# put buffers between it and its loads, so its loads are those of its
+# buffered family.
+set release_d [eco_pin_net $release_ev_valid D]
+set handle_word [eco_find_meeting $release_d {u_release.hw_valid u_release.hd_pend} \
+  "the handle word" 6 9]
+set handle_driver [eco_driver_inst $handle_word]
+puts "eco: handle word [$handle_word getName] from [$handle_driver getName]"
 
-# Find the handle word, hw_ok OR hd_ok, as the one true literal of the
-# handle term that comes from both u_release.hw_valid and
-# u_release.hd_pend. The patch reads it only where the walk meets a marked
-# bit, so every load of it must also read the walked word, or feed only
-# gates that do, as where repair split the term into two gates.
+# Find the engine's release term, the handle word AND output room, as the
+# net where the handle word, the output queue and the ops in flight that
+# output room counts first meet. It must be a conjunction of true literals
+# in one polarity, which the edit takes: high for the release, or low.
+set release_term [eco_find_meeting $release_d {u_release.hw_valid u_release.hd_pend u_output.* u_pipe.s4*} \
+  "the engine's release term of a handle word and output room" 10 9]
+set release_sense -1
+foreach sense {1 0} {
+  set literals [eco_and_literals $release_term 0 {} $sense]
+  if {[llength $literals] < 2} continue
+  set all_true 1
+  foreach literal $literals {
+    if {![lindex $literal 1]} {
+      set all_true 0
+    }
+  }
+  if {$all_true} {
+    set release_sense $sense
+  }
+}
+if {$release_sense < 0} {
+  eco_fail "the release term [$release_term getName] is no conjunction of true literals in either polarity"
+}
+set term_cone [lmap net [eco_fanin_nets [list $release_term] 9] {$net getName}]
+if {[$handle_word getName] ni $term_cone} {
+  eco_fail "the release term [$release_term getName] does not read the handle word [$handle_word getName]"
+}
+set release_loads [eco_loads $release_term]
+puts "eco: release term [$release_term getName] from [[eco_driver_inst $release_term] getName], [expr {$release_sense ? "high" : "low"}] for the release, [llength $release_loads] loads"
+
+# The handle word's loads outside the release term are read only where the
+# walk meets a marked bit, so every one of them must also read the walked
+# word, or feed only gates that do, as where repair split a term in two.
 proc reads_walked_word {load exclude} {
   foreach net [eco_inputs $load] {
     if {$net ne $exclude && [eco_comes_from_all $net {u_release.word_bits*} 6]} {
@@ -133,65 +184,53 @@ proc reads_walked_word {load exclude} {
   }
   return 0
 }
-set handle_words {}
-foreach literal [eco_and_literals $handle_term 0 {}] {
-  lassign $literal net true
-  if {$true && [eco_comes_from_all $net {u_release.hw_valid u_release.hd_pend} 6]} {
-    lappend handle_words $net
-  }
-}
-if {[llength $handle_words] != 1} {
-  eco_fail "[llength $handle_words] true literals of the handle term [$handle_term getName] come from both u_release.hw_valid and u_release.hd_pend, not one"
-}
-set handle_word [lindex $handle_words 0]
-set handle_word_loads [eco_loads $handle_word]
-foreach iterm $handle_word_loads {
-  set load [$iterm getInst]
-  set walked [reads_walked_word $load $handle_word]
-  if {!$walked} {
-    set output NULL
-    foreach pin [$load getITerms] {
-      if {[$pin isOutputSignal]} {
-        set output [$pin getNet]
+set handle_word_loads {}
+set family [list $handle_word]
+for {set index 0} {$index < [llength $family]} {incr index} {
+  set net [lindex $family $index]
+  foreach iterm [eco_loads $net] {
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend family {*}[eco_outputs $load]
+      continue
+    }
+    if {[regexp {^INV} $master]} {
+      eco_fail "the handle word [$handle_word getName] reaches [$load getName], an inverter"
+    }
+    set inside 0
+    foreach output [eco_outputs $load] {
+      if {[$output getName] in $term_cone} {
+        set inside 1
       }
     }
-    set next_loads [expr {$output eq "NULL" ? {} : [eco_loads $output]}]
-    set walked [expr {[llength $next_loads] > 0}]
-    foreach next $next_loads {
-      if {![reads_walked_word [$next getInst] $output]} {
-        set walked 0
+    if {$inside} continue
+    set walked [reads_walked_word $load $net]
+    if {!$walked} {
+      set output NULL
+      foreach pin [$load getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      set next_loads [expr {$output eq "NULL" ? {} : [eco_loads $output]}]
+      set walked [expr {[llength $next_loads] > 0}]
+      foreach next $next_loads {
+        if {![reads_walked_word [$next getInst] $output]} {
+          set walked 0
+        }
       }
     }
-  }
-  if {!$walked} {
-    eco_fail "the handle word [$handle_word getName] also feeds [$load getName], which reads no bit of the walked word"
-  }
-}
-
-# Find output room as the input of the handle term's driver that comes from
-# the output queue. It must enter the term true, and the loads that take it
-# beside the handle word are the release's own gates.
-set rooms [lmap net [eco_inputs $handle_driver] {
-  if {![eco_comes_from_all $net {u_output.*} 6]} continue
-  set net
-}]
-if {[llength $rooms] != 1} {
-  eco_fail "[llength $rooms] inputs of [$handle_driver getName] come from the output queue, not one"
-}
-set room [lindex $rooms 0]
-set term_literals [lmap literal [eco_and_literals $handle_term 0 {}] {
-  list [[lindex $literal 0] getName] [lindex $literal 1]
-}]
-foreach literal [eco_and_literals $room 0 {} 1 0] {
-  if {[list [[lindex $literal 0] getName] [lindex $literal 1]] ni $term_literals} {
-    eco_fail "output room [$room getName] does not enter the handle term [$handle_term getName] true"
+    if {!$walked} {
+      eco_fail "the handle word [$handle_word getName] also feeds [$load getName], which reads no bit of the walked word"
+    }
+    lappend handle_word_loads $iterm
   }
 }
-set room_loads [lmap iterm [eco_loads $room] {
-  if {$handle_word ni [eco_inputs [$iterm getInst]]} continue
-  set iterm
-}]
-puts "eco: handle word [$handle_word getName] with [llength $handle_word_loads] loads, output room [$room getName] with [llength $room_loads] loads beside it"
+if {![llength $handle_word_loads]} {
+  eco_fail "the handle word [$handle_word getName] has no load outside the release term [$release_term getName]"
+}
+puts "eco: handle word [$handle_word getName] with [llength $handle_word_loads] loads outside the release term"
 
 # Pair the walk select with the context flags
 set walk_names [eco_registers_matching {u_release.walk_sel[[]*}]
@@ -298,22 +337,34 @@ eco_cell eco_revb_walk_ooo NAND2x1_ASAP7_75t_R [list $clear_low $clear_high $han
   [dict create A [lindex $clear_nets 0] B [lindex $clear_nets 1] Y $walk_ooo]
 
 # Load the engine's event only for a walk without the flag
-set release_term [eco_pin_net $release_ev_valid D]
-set release_driver [[eco_driver $release_term] getInst]
+set event_term [eco_pin_net $release_ev_valid D]
+set event_driver [[eco_driver $event_term] getInst]
 set release_gated [eco_new_net eco_revb_release_event]
-eco_cell eco_revb_release_event AND3x1_ASAP7_75t_R [list $release_driver $release_ev_valid] \
-  [dict create A $release_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $release_gated]
+eco_cell eco_revb_release_event AND3x1_ASAP7_75t_R [list $event_driver $release_ev_valid] \
+  [dict create A $event_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $release_gated]
 eco_reconnect [eco_pin $release_ev_valid D] $release_gated
 
 # Let a walk with the flag take the release branch without a handle word
-# or room, as the patch ORs the flag into both
-foreach {name net loads} [list handle_word $handle_word $handle_word_loads room $room $room_loads] {
-  set gated [eco_new_net eco_revb_$name]
-  eco_cell eco_revb_$name OR2x2_ASAP7_75t_R [list [eco_driver_inst $net] [[lindex $loads 0] getInst]] \
-    [dict create A $net B $walk_ooo Y $gated]
-  foreach iterm $loads {
-    eco_reconnect $iterm $gated
-  }
+# or room, as the patch ORs the flag into both: the handle word's other
+# loads take it, and the release term's loads take the term forced to the
+# release
+set gated [eco_new_net eco_revb_handle_word]
+eco_cell eco_revb_handle_word OR2x2_ASAP7_75t_R [list $handle_driver [[lindex $handle_word_loads 0] getInst]] \
+  [dict create A $handle_word B $walk_ooo Y $gated]
+foreach iterm $handle_word_loads {
+  eco_reconnect $iterm $gated
+}
+set gated [eco_new_net eco_revb_release_term]
+set near [list [eco_driver_inst $release_term] [[lindex $release_loads 0] getInst]]
+if {$release_sense} {
+  eco_cell eco_revb_release_term OR2x2_ASAP7_75t_R $near \
+    [dict create A $release_term B $walk_ooo Y $gated]
+} else {
+  eco_cell eco_revb_release_term AND3x1_ASAP7_75t_R $near \
+    [dict create A $release_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
+}
+foreach iterm $release_loads {
+  eco_reconnect $iterm $gated
 }
 puts "eco: [dict size $::eco_new] cells added by the edit"
 
