@@ -98,7 +98,7 @@ eco-timing-delivery: eco-timing-pdcp_delivery
 
 # ECO a's queries alone on bad copies of revision A's routed lane. A renamed
 # select and a select behind a buffer must be found. A select split over
-# copies of its driver, a second net on a select's bits, a split handle
+# copies of its driver, a second net on a select's bits, a split release
 # term, a select that reaches its bits in both polarities, a select whose
 # other load reaches another event bit, a handle word without hd_ok, a
 # handle word with a load outside the walk, a park branch merged with the
