@@ -480,7 +480,8 @@ proc eco_find_select {register ranges fields {data {}} {depth 6}} {
     lassign $entry net loads
     foreach iterm $loads {
       set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]]} continue
+      # buffers and inverters that repair put side by side are no split
+      if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} continue
       set copy [eco_copy_of $load]
       if {$copy ne "NULL"} {
         eco_fail "the select of $looked_for is split: [$net getName] feeds [$load getName] and its copy [$copy getName]"

@@ -38,6 +38,7 @@ set resets {}
 set branches {}
 set holds {}
 set valids {}
+set branch_sense [dict create]
 foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
   lassign $literal net true
   if {[eco_comes_from_all $net {u_reset_sync.*} 10]} {
@@ -52,7 +53,9 @@ foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
   } elseif {$true && [eco_comes_from_all $net u_pipe.t_valid 12]} {
     # An AND gate that the park's next-cycle copy shares may take the
     # override, the op's valid bit and the branch together. Each of its
-    # inputs is then a literal, taken whole.
+    # inputs is then a literal, taken whole, except one that reads the
+    # override: a gate of one load there may join the override and the
+    # branch, and is split once more, so the branch may enter it inverted.
     set driver [eco_driver_inst $net]
     if {$driver eq "NULL" || [eco_is_flop $driver]
         || ![regexp {^AND\d} [[$driver getMaster] getName]]} {
@@ -62,15 +65,25 @@ foreach literal [eco_and_literals $park_term 0 u_reset_sync.*] {
     foreach input [eco_inputs $driver] {
       set sources [eco_source_registers $input 4]
       if {[eco_comes_from_all $input u_pipe.t_valid 12]} {
-        lappend holds [$input getName]
+        foreach inner [eco_and_literals $input 0 u_reset_sync.* 1 0] {
+          lassign $inner inner_net inner_true
+          if {[eco_comes_from_all $inner_net u_pipe.t_valid 12]} {
+            lappend holds [$inner_net getName]
+          } elseif {$inner_net ni $branches} {
+            lappend branches $inner_net
+            dict set branch_sense [$inner_net getName] $inner_true
+          }
+        }
       } elseif {[llength $sources] == 1 && [lindex $sources 0] eq {u_pipe.s6[109]}} {
         lappend valids [$input getName]
       } elseif {$input ni $branches} {
         lappend branches $input
+        dict set branch_sense [$input getName] 1
       }
     }
   } elseif {$true && $net ni $branches} {
     lappend branches $net
+    dict set branch_sense [$net getName] 1
   }
 }
 if {[llength $resets] != 1} {
@@ -83,13 +96,14 @@ if {![llength $branches]} {
   eco_fail "no true literal of the park term [$park_term getName] is free of the reset and of u_pipe.t_valid"
 }
 set park_branch [lindex $branches 0]
+set park_branch_true [dict get $branch_sense [$park_branch getName]]
 if {[llength $holds]} {
   puts "eco: hold override [join $holds {, }] beside the park branch"
 }
 if {[llength $valids]} {
   puts "eco: the op's valid bit [join $valids {, }] beside the park branch"
 }
-puts "eco: reset [$reset_n getName], park branch [$park_branch getName]"
+puts "eco: reset [$reset_n getName], park branch [$park_branch getName][expr {$park_branch_true ? {} : {, inverted}}]"
 
 # Find the shared selects of the event fields, each as the net whose
 # fan-out ends on exactly its group of u_pipe.ev_data bits. A select can
@@ -261,6 +275,12 @@ eco_reconnect [eco_pin $pipe_ev_valid D] $ev_valid_gated
 # The fields take the park branch ahead of those overrides, as the RTL's
 # event does, so they read the branch term and the synchronous reset of the
 # lane. Selects that are low for the delivery take the event's complement.
+if {!$park_branch_true} {
+  set branch_true_net [eco_new_net eco_revb_park_branch]
+  eco_cell eco_revb_park_branch INVx1_ASAP7_75t_R [list [eco_driver_inst $park_branch] $park_driver] \
+    [dict create A $park_branch Y $branch_true_net]
+  set park_branch $branch_true_net
+}
 set ooo_event [eco_new_net eco_revb_ooo_event]
 eco_cell eco_revb_ooo_event AND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
   [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event]
