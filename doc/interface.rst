@@ -574,8 +574,9 @@ so it passes at most 1,087 slots. A handle that a gap fill releases then
 leaves within 1,300 cycles for each other context of the lane with engine
 work, and the lateness of an expiry's first delivery grows by at most 1,300
 cycles for each. A walk yields only after 1,024 steps because every context
-served in between costs the lane input one cycle for its bitmap read, so the
-lane keeps taking one descriptor a cycle within 2.3%.
+served in between costs the lane input one cycle for its bitmap read: the yields
+of a long walk cost the input at most 24 cycles in 1,024, or 2.3%, and the other
+stalls under Stalls come on top.
 
 Where requests meet
 -------------------
@@ -879,8 +880,8 @@ state new ones here. Each holds while every egress stream not named is ready.
    * - a gap fill that releases one parked handle of a context, while another
        context of the lane walks behind a stream of swapped pairs, one pair every
        2 to 8 cycles
-     - the handle leaves within 1,300 cycles of the gap fill, and within
-       12 cycles where a pair comes every 3 cycles or less often
+     - the handle reaches egress within 1,300 cycles of the gap fill's own delivery
+       there
    * - an expiry that releases one parked handle of a context, while another
        context of the lane walks behind a stream of swapped pairs, one pair every
        2 or 4 cycles

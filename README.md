@@ -156,7 +156,14 @@ other views are committed under `handoff/`.
   costs the lane input one cycle for its bitmap read (interface, Stalls),
   and the engine now turns between the contexts in turn. No limit is stated
   for this case. One bearer of swapped pairs and a split bearer still run at
-  0.990.
+  0.990. A repair of the lane's RTL, with a bar of 0.75 in the review run, is
+  kept on the branch `lane-rate` and is not part of this state: it takes
+  0.865 on this load and 0.797 to 0.863 over 48 random-window draws of
+  revision A, but 0.744 on one of 48 draws of revision B and 0.62 where every
+  RX_DELIV is equal modulo 128; its top-level mutant draw keeps 13 of 20
+  control mutants against a bar of 14, and ECO a's queries stop on its lane
+  netlist, so it was neither laid out whole nor signed off (its README,
+  section Not signed off).
 - The 250 ps limit on output port slew is set only inside the shift-mode
   repair step, not in any SDC, and `scan_mode` stays constant in both modes,
   so its tree is never timed.
