@@ -3,9 +3,10 @@
 #
 # Usage: tools/draw_bench.sh DESIGN_JSON OUT_DIR "PLUSARGS" SEED...
 # Runs the bench's review test once for each seed with the extra plusargs,
-# and reads FIGURE swapped_pair_rate_windows from each log. Every draw must
-# finish and print the figure, and its only error may be the bar of 0.75,
-# below which the draw is listed as a miss. The script fails when a draw
+# and reads the figures of its random-window, aligned-window and
+# two-positions loads from each log. Every draw must finish and print the
+# three figures, and its only errors may be the bars of 0.75, below which the
+# draw is listed as a miss; the aligned load has no bar and is listed too. The script fails when a draw
 # crashes, times out, prints no figure or reports any other error.
 set -euo pipefail
 
@@ -46,14 +47,16 @@ run_one() {
   # shellcheck disable=SC2086
   timeout "$timeout_s" poppy sim -f "$out/files.f" --top "$top" --threads 1 +test=review +seed="$seed" \
     +period_ns="$period" $extra > "$out/seed_$seed.log" 2>&1 || status=$?
-  local figure log=$out/seed_$seed.log
-  figure=$(grep -m 1 '^FIGURE swapped_pair_rate_windows ' "$log" | cut -d' ' -f3 || true)
-  # a draw counts only from a finished run whose one error, if any, is the bar
-  if [ -z "$figure" ] || ! grep -q -E '^BENCH (PASS|FAIL)' "$log" \
-     || grep -E 'ERROR' "$log" | grep -v -q -E 'swapped pairs with random windows took|checks failed'; then
+  local log=$out/seed_$seed.log windows aligned bursts
+  windows=$(grep -m 1 '^FIGURE swapped_pair_rate_windows ' "$log" | cut -d' ' -f3 || true)
+  aligned=$(grep -m 1 '^FIGURE swapped_pair_rate_aligned ' "$log" | cut -d' ' -f3 || true)
+  bursts=$(grep -m 1 '^FIGURE swapped_pair_rate_bursts ' "$log" | cut -d' ' -f3 || true)
+  # a draw counts only from a finished run whose one error, if any, is a bar
+  if [ -z "$windows" ] || [ -z "$aligned" ] || [ -z "$bursts" ] || ! grep -q -E '^BENCH (PASS|FAIL)' "$log" \
+     || grep -E 'ERROR' "$log" | grep -v -q -E 'swapped pairs with (random windows|two positions a bearer at a time) took|checks failed'; then
     echo "NOFIGURE seed $seed (exit $status)"
   else
-    echo "DRAW seed $seed $figure"
+    echo "DRAW seed $seed $windows $aligned $bursts"
   fi
 }
 export -f run_one
@@ -71,8 +74,15 @@ if [ "$count" -ne $# ]; then
   exit 1
 fi
 awk -v design="$design" -v extra="$extra" '
-  { rate = $4 + 0; if (n == 0 || rate < low) low = rate; if (n == 0 || rate > high) high = rate; n++
-    if (rate < 0.75) { misses = misses " " $3 "(" $4 ")" } }
-  END { printf "draws: %s %s: %d draws, %.3f to %.3f descriptors a cycle, below 0.75:%s\n",
-               design, (extra == "" ? "random windows" : extra), n, low, high, (misses == "" ? " none" : misses) }
+  function range(name, column,    i, low, high, misses) {
+    for (i = 1; i <= n; i++) {
+      if (i == 1 || rate[i, column] < low) low = rate[i, column]
+      if (i == 1 || rate[i, column] > high) high = rate[i, column]
+      if (rate[i, column] < 0.75) misses = misses " " seed[i] "(" rate[i, column] ")"
+    }
+    printf "draws: %s %s: %d draws, %s %.3f to %.3f descriptors a cycle, below 0.75:%s\n",
+           design, (extra == "" ? "as drawn" : extra), n, name, low, high, (misses == "" ? " none" : misses)
+  }
+  { n++; seed[n] = $3; rate[n, 1] = $4 + 0; rate[n, 2] = $5 + 0; rate[n, 3] = $6 + 0 }
+  END { range("random windows", 1); range("aligned windows", 2); range("two positions a bearer at a time", 3) }
 ' "$out/draws.txt"
