@@ -50,6 +50,11 @@ export POST_CTS_TCL = $(PDCP_ROOT)/flow/cts_repair.tcl
 export CTS_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_func.sdc
 export SHIFT_SDC_FILE = $(PDCP_ROOT)/constraints/pdcp_top_shift.sdc
 export HOLD_SLACK_MARGIN = 10
+# Repair setup after the clock tree to 80 ps on the placement estimate. The
+# routed wires of the config paths from delivery through the arbiter's
+# fan-out trees read up to 61 ps worse than that estimate, so a smaller
+# margin left the routed top below zero.
+export SETUP_SLACK_MARGIN = 80
 
 # Repair shift-mode hold on the routed top to 15 ps. rst_n is a synchronous
 # input in shift mode, and its removal check at the reset synchronizers, which
