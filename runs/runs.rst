@@ -341,39 +341,80 @@ of each decision is in the file named in the last column.
      - 0
      - 83 cells added, 2 moved
      - Revision B ECO runs
+   * - ``pdcp_top``
+     - commit 451e348, the lane of the swapped-pair repair
+     - to GDS, stopped at the flow's final check
+     - -10.9 ps
+     - -106.8 ps
+     - 14.8 ps
+     - 0
+     - 0
+     - 116,991 um2 design area
+     - Sign-off runs
    * - ``pdcp_lane``
-     - commit f2df06a, swapped pairs on several bearers
-     - to GDS in the build folder, no sign-off
-     - +34.3 ps
+     - commit 920105e, the swapped-pair repair
+     - to GDS, with the hold ECO
+     - +35.4 ps
      - 0
-     - 9.2 ps
+     - 10.3 ps
      - 0
      - 0
-     - 16,327 um2 design area
-     - Revision B ECO runs
+     - 16,194 um2 design area
+     - Sign-off runs
+   * - ``pdcp_delivery``
+     - commit 920105e
+     - to GDS, with the hold ECO
+     - +42.7 ps
+     - 0
+     - 5.5 ps
+     - 0
+     - 0
+     - 9,320 um2 design area
+     - Sign-off runs
+   * - ``pdcp_top``
+     - commit 920105e, setup repaired to 80 ps after the clock tree
+     - to GDS with the partitions merged
+     - +23.8 ps
+     - 0
+     - 15.2 ps
+     - 0
+     - 0
+     - 117,014 um2 design area
+     - Sign-off runs
    * - ``pdcp_lane``, revision B
-     - commit f2df06a with ECO a
-     - stopped at ECO a's queries
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - no cell added
+     - commit 920105e with ECO a
+     - ECO on the routed lane, to GDS
+     - +10.6 ps
+     - 0
+     - 10.1 ps
+     - 0
+     - 0
+     - 24 cells added, none moved
+     - Revision B ECO runs
+   * - ``pdcp_delivery``, revision B
+     - commit 920105e with ECO b
+     - ECO on the routed delivery, to GDS
+     - +10.9 ps
+     - 0
+     - 5.6 ps
+     - 0
+     - 0
+     - 83 cells added, 2 moved
      - Revision B ECO runs
 
-The last two rows are the lane laid out from the RTL of commit f2df06a in
-the build folder, with the flow's final figures, and ECO a's queries on it
-with the scripts of commit a670e18. The five rows before them come from the whole ``make signoff`` of commit a670e18,
+The last five rows come from the whole ``make signoff`` of commit 920105e,
 revision A's netlist freeze: the flow's final figures of each level, and the
-ECO stage's own figures of revision B. The rows before them are earlier runs.
-The two revision B rows before the last seven are the ECO stage's own figures
+ECO stage's own figures of revision B. The row before them is the top of the
+first start, of commit 451e348, which stopped at the flow's check of the
+routed top. The five rows before that come from the whole ``make signoff`` of
+commit a670e18, the freeze of release 1.2. The rows before them are earlier runs.
+The two revision B rows before the last thirteen are the ECO stage's own figures
 on the frozen layouts of commit e85e3bf, with the ECO scripts of commit
-cfafb75. The two rows before the last five are the lane laid out again at
+cfafb75. The two rows before the last eleven are the lane laid out again at
 commit 0559617, with the flow's figures,
 and ECO a on it with the scripts of commit d707878, with the ECO stage's own
 figures. The three rows before the
-last thirteen are the flow's figures at commit
+last nineteen are the flow's figures at commit
 5beb2e9, the next three at commit e02adc6, the lane's last at commit 97817b6
 and the top's last at commit e85e3bf, the netlist freeze of release 1.1,
 read on extracted wires with
