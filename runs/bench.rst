@@ -6,22 +6,72 @@ command (``make bench``), in Verilator. Every run ends in BENCH PASS on the
 RTL of this record. The random run passes with its listed seed and also with
 seeds 2 to 20, which were run by hand on an earlier RTL. The figures below
 are those of the bench check in the whole sign-off run of the top at commit
-a670e18, where it took 366 s beside the other checks:
+920105e, where it took 491 s beside the other checks:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 366 s
+   PASS  bench        16 of 16 items passed, 491 s
    figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11
-            bench_swapped_pair_rate=0.624 bench_interleaved_park_rate=0.901
+            bench_swapped_pair_rate=0.865 bench_swapped_pair_rate_windows=0.857
+            bench_swapped_pair_rate_aligned=0.632 bench_swapped_pair_rate_bursts=0.932
+            bench_interleaved_park_rate=1.008
 
 The sustained workload carries 1.7007 G descriptors per second with the legs on
 different lanes, which is both legs at the full clock rate. The longest
 pin-to-pin latency of an in-order PDU is 11 cycles. Swapped pairs on eight
-bearers a lane run at 0.624 descriptors a cycle, against 0.75 before the
-release engine served contexts in turn, since each context that the engine
-turns to costs one bitmap read cycle. Interleaved parks of a split bearer run
-at 0.90. Neither has a stated limit. One bearer of swapped pairs, and a split
-bearer, run at 0.990, which the bench holds to at least 0.97.
+bearers a lane run at 0.865 descriptors a cycle on the review load, 0.857 with
+random windows and SN sizes, 0.932 with aligned windows and two positions of a
+bearer at a time, and 0.632 with aligned windows one position at a time; the
+review run holds the first three to 0.75, and prints the last.
+Interleaved parks of a split bearer run at 1.008. One bearer of swapped pairs
+runs at 1.000, and a split bearer at 1.003, which the bench holds to at least
+0.97.
+
+Swapped pairs on eight bearers a lane
+-------------------------------------
+
+The review run's swapped-pair loads fail on the RTL of commit a670e18: the
+review load took 0.624 descriptors a cycle and the random windows 0.542 to
+0.573. The load of two positions a bearer at a time was added against the
+top's control mutant 106, which inverts ``park_valid && !wait_fill &&
+(park_bank == tgt_bank)`` in the park's room of lane 0. A trial copy of the
+load on other bearers failed on that mutant with seeds 1 to 5, each time a
+handle leaving twice, and with the load in the review run the top's control
+draw rose from 13 to 14 of 20. ``make swapped-pair-draws``
+runs the review run with 48 seeds on each revision and lists the draws below
+0.75 (interface specification, Stalls).
+
+The survivors of the new handle store in the lane's and the top's draws of
+commit 920105e have no test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and mutant
+     - Change
+     - What is known
+   * - lane 24
+     - bit 42 of a pending clear kept where a park into its slot drops it
+     - the park a cycle earlier already drops the clear; not proved
+   * - lane 94, top 94
+     - which handle-buffer entry counts as free, or kept from write-back
+       by a park into it
+     - a retiring entry takes the park in the same cycle, so the change
+       seems to move only write-backs; not proved
+   * - lane 101, lane 107
+     - an entry's write-back guard stuck
+     - not analysed
+   * - lane 104, top 105
+     - a waiting handle whose slot is parked again is not dropped
+     - needs a park into a waiting park's slot, a later COUNT, which no
+       load was seen to make
+   * - top 99
+     - the op behind a park does not keep its word from write-back
+     - needs the word written back and its entry taken by another park in
+       the same cycle, with both waiting places taken; not seen
+   * - lane 108
+     - RX_REORD not written at context 14's allocation
+     - not analysed
 
 Faults the bench found
 ----------------------

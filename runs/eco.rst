@@ -694,10 +694,11 @@ Open items
   and the handle group's data register, were read from the lane routed from
   commit 0559617. A new synthesis that shares the selects over other groups
   stops the script at its query, and the groups must then be read again.
-- These stops were never seen: the handle term's query finding no net or
-  several, more or fewer than one input of its driver coming from
-  ``u_release.hw_valid`` or ``u_release.hd_pend``, no inverter on a QN
-  after the fix, two candidates for the park branch or none, two reset
+- These stops were never seen: the handle word's or the release term's
+  query finding several nets, a release term that is no conjunction in
+  either polarity or does not read the handle word, a handle word that
+  reaches an inverter or has no load outside the release term, no inverter
+  on a QN after the fix, two candidates for the park branch, two reset
   literals, no select of the handle's group beside ``u_pipe.s6``, a select
   through a cell that neither keeps nor inverts, a D net of bit 124 or 128
   with other loads, and the 73-bit sum.
@@ -726,31 +727,105 @@ Open items
   frozen check compares the top's netlist alone. Placement, wires, pins and
   outline rest on that equality.
 
-ECO a on the lane of commit f2df06a
------------------------------------
+ECO a on the lane of the swapped-pair repair
+--------------------------------------------
 
 The lane RTL that repairs swapped pairs on several bearers (commits 135477f
-and f2df06a) was synthesized and laid out in the build folder and ECO a run
-on it with the scripts of commit a670e18. The layout reached GDS with the
-flow's final figures of the Runs record. ECO a stopped at its first query:
-
-.. code-block:: text
+and f2df06a) gives a netlist on which the queries of commit a670e18 stopped
+at their first step::
 
    eco: park term _043732_ from _077891_
    eco: FAIL, no true literal of the park term _043732_ is free of the reset and of u_pipe.t_valid
 
-Read on the netlist, the park term is an AND2 of the reset and one AND3 that
-synthesis shares between the park branch, the hold override (it reads
-``u_pipe.t_valid``) and the valid bit of ``u_pipe.s6``, so the query's split,
-which keeps shared gates whole, finds no branch. A trial edit that split that
-gate once more found the branch, and then stopped where the engine's term for
-a handle word and output room is looked for: with the new output sharing
-rule, the engine's room also reads its own event register, and no net where
-``u_release.hw_valid`` and ``u_output.*`` meet lies within six levels ahead of
-``u_release.ev_valid``; at eight levels the term found held no literal from
-both ``u_release.hw_valid`` and ``u_release.hd_pend``. An earlier netlist of the
-repair in the build folder had given the park term through an OR gate of the
-reset's complement, which the query, taking only true literals of the reset,
-also refused. The trial edits are not in the
-tree; the queries need reading again on the new netlist before revision B
-can be laid out.
+Read on that netlist, the park term is an AND2 of the reset and one AND3 that
+synthesis shares with the park's next-cycle copy for the release engine: the
+AND3 takes the op's valid bit (``u_pipe.s6[109]``), the park branch and the
+hold override. The query kept that shared gate whole, and since it reads
+``u_pipe.t_valid`` took it for the hold override. The engine's handle and
+room term had changed too: output room now also reads the engine's own event
+register, synthesis merged the handle word into an AO32 with the room's
+terms, and no net where ``u_release.hw_valid`` and ``u_output.*`` meet lay
+within six levels ahead of ``u_release.ev_valid``.
+
+The queries of commit f044265 on:
+
+- take the inputs of an AND gate behind the park term that reads the hold
+  override each as a literal: the one from the valid bit alone is the valid
+  bit, one that reads ``u_pipe.t_valid`` is the override, split once more
+  where it is a gate of one load, and the rest is the park branch, taken
+  through an inverter where it enters inverted (commit 75d1a64);
+- find the handle word, hw_ok OR hd_ok, where ``u_release.hw_valid`` and
+  ``u_release.hd_pend`` first meet ahead of ``u_release.ev_valid``, and the
+  release term where the handle word, the output queue and the ops in
+  flight that output room counts (``u_pipe.s4``) first meet; the release
+  term must be a conjunction of true literals in one polarity and read the
+  handle word;
+- force the release term to the release at its loads for a walk with the
+  flag, in its polarity, and OR the flag into the handle word's loads
+  outside it, which must each read the walked word as before;
+- take buffers and inverters that repair put side by side on a select as no
+  split (commit 75d1a64).
+
+On the lane that synthesis and the flow built from the RTL of commit f2df06a
+in the build folder, the queries read::
+
+   eco: hold override _012860_ beside the park branch
+   eco: the op's valid bit net8958 beside the park branch
+   eco: reset u_reset_sync.rst_n_out, park branch net9645
+   eco: handle word _010806_ from _045073_
+   eco: release term _010808_ from _045075_, low for the release, 2 loads
+   eco: handle word _010806_ with 1 loads outside the release term
+   eco: 23 cells added by the edit
+
+and ``make eco-equiv-lane`` proved the patched netlist equal to the
+synthesis of the patched RTL, register by register, and to the patched RTL.
+The bad copies follow the release term and the shared gate: the split
+release term now moves one of its two loads to the copy, the lost hd_ok
+stops the handle word's query, and the merged branch is made at the shared
+AND gate. ``make eco-lane-bad-inputs`` passed all twelve cases there. The
+layouts of the whole sign-off run are in the record Sign-off runs.
+
+In the whole ``make signoff`` of commit 920105e (record Sign-off runs) the
+queries read the same nets on the lane that the run built, which equals the
+one above, and the ECOs gave:
+
+.. list-table:: ECOs on the layouts of commit 920105e
+   :header-rows: 1
+
+   * - Partition
+     - Added by the edit
+     - Added by repair
+     - Moved
+     - Resized
+     - Setup at SS, flow
+     - Hold at FF, flow
+     - Setup at SS and hold at FF, sign-off
+   * - ``pdcp_lane``, ECO a
+     - 23
+     - 1
+     - 0
+     - 4
+     - +10.6 ps
+     - +10.1 ps
+     - +25.3 ps, +9.9 ps
+   * - ``pdcp_delivery``, ECO b
+     - 78
+     - 5
+     - 2
+     - 12
+     - +10.9 ps
+     - +5.6 ps
+     - +27.3 ps, +3.8 ps
+
+``make eco-equiv-lane eco-equiv-delivery`` proved both patched netlists
+equal to the synthesis of the patched RTL and to the patched RTL, and ``make
+eco-lane-bad-inputs`` passed its twelve cases on that lane.
+
+A trial of the bank mapping ``COUNT[3:2] XOR context[2:1]`` (README, Open
+items), laid out in the build folder, gave a netlist whose park branch enters
+a NOR2 with the hold override, which the queries of commit 75d1a64 take, and
+then two nets that select the handle bits beside ``u_pipe.s6``, where the
+query stopped::
+
+   eco: reset u_reset_sync.rst_n_out, park branch _018653_, inverted
+   eco: FAIL, 2 nets select handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 0-4, 16-31): _019318_ and _019382_

@@ -228,7 +228,7 @@ Layout pictures
 The pictures in ``runs/`` show each level's routed layout. A build writes
 them into its own folder, so that a build leaves the checkout as it was, and
 ``make pictures-record`` copies them into ``runs/``. Those committed
-now were drawn from the layouts of commit a670e18, revision A's netlist
+now were drawn from the layouts of commit 920105e, revision A's netlist
 freeze, that is from the routed DEF of each level and the partitions' LEF
 views in the build folder of that commit's whole sign-off run. The usage
 table below was read earlier, from the layouts of commit e02adc6, and each

@@ -2,8 +2,11 @@ Worst paths at netlist freeze
 =============================
 
 This record reads the worst paths of the whole sign-off runs of commit
-a670e18, revision A's netlist freeze. The excerpts themselves are in the
-worst-path record, which ``make records`` writes from the runs' timing reports
+a670e18, the netlist freeze of release 1.2. The worst paths of commit
+920105e, the freeze of release 1.3, are in the worst-path record and were
+not read again here, beyond the top's config paths from delivery that the
+flow's first start of commit 451e348 failed on (record Sign-off runs). The
+excerpts themselves are in the worst-path record, which ``make records`` writes from the runs' timing reports
 and the flat timing check. Slack is at SS with 5% OCV and 35 ps of setup
 uncertainty, or at FF with 8 ps of hold uncertainty, on sign-off's own
 extraction.
