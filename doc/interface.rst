@@ -677,7 +677,9 @@ input cycle.
 Swapped pairs on several bearers of a lane keep the release engine behind the
 input, so nearly every PDU parks and each bearer's walk waits its turn. With
 eight bearers a lane, each bearer's PDUs one position at a time and both legs
-at line rate with every egress stream ready, a lane takes:
+at line rate with every egress stream ready, a lane takes the rates below,
+which the bench's review run and ``make swapped-pair-draws`` (48 draws a
+revision) read at commit 920105e:
 
 .. list-table:: Swapped pairs on eight bearers a lane
    :header-rows: 1
@@ -686,16 +688,20 @@ at line rate with every egress stream ready, a lane takes:
      - Descriptors a cycle into each lane
    * - RX_DELIV 0, 300, ..., 2,100, one lost COUNT a bearer
      - 0.865
-   * - random RX_DELIV and SN sizes, ``t_reordering`` 20, 48 draws
+   * - random RX_DELIV and SN sizes, ``t_reordering`` 20
      - 0.797 to 0.863; revision B with random ``ooo`` flags 0.744 to 0.839
    * - RX_DELIV of every bearer equal modulo 128, so that the parks of one position
        all go to one handle bank
-     - 0.62
+     - 0.632; revision B 0.620 to 0.641
+   * - the same windows, with two positions of a bearer sent back to back, one bearer
+       after another
+     - 0.932; revision B 0.822 to 0.869
 
-The lane keeps 0.75 on the first load and on the random draws of revision A. It
-falls below 0.75 where the parks of one position crowd into one handle bank, and
-in one of the 48 draws of revision B, where the ``ooo`` deliveries and the
-engine's releases also share the lane output.
+The lane keeps 0.75 on the first load, on the random draws of revision A and
+where each bearer sends two positions at a time. It falls below 0.75 where the
+parks of one position crowd into one handle bank, and in one of the 48 draws of
+revision B, where the ``ooo`` deliveries and the engine's releases also share
+the lane output.
 
 A handle bank takes one read or write a cycle, and a park into a word that holds
 other parked handles costs it a read-back as well as the write. Where the parks

@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 moves revision A's netlist freeze to commit 920105e, because the
+lane's handle store and release engine change so that swapped pairs on
+several bearers of a lane keep 0.75 descriptors a cycle again. Every level of
+both revisions is laid out again and signed off by one ``make signoff`` of
+that commit, which the record Sign-off runs gives in full. The outlines, pins
+and pin order are those of release 1.2.
+
+.. list-table:: Changes for an integrator
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Swapped pairs on eight bearers of every lane, at line rate, RX_DELIV
+       0, 300, ..., 2,100
+     - 0.624 descriptors a cycle into each lane
+     - 0.865 (interface specification, Stalls)
+   * - The same with random windows, SN sizes and ``ooo`` flags
+     - 0.54 to 0.57
+     - 0.797 to 0.863 in revision A and 0.744 to 0.839 in revision B over 48
+       draws each
+   * - The same with every RX_DELIV equal modulo 128
+     - not stated
+     - 0.632, and 0.620 to 0.641 in revision B: the parks of one position
+       crowd into one handle bank, an open item
+   * - A park that finds its handle bank's write buffer full
+     - stalls the input until a write-back
+     - waits in the handle store, which keeps two such parks; the input is
+       held only where both places are taken
+   * - Release engine's bitmap clears
+     - took the bitmap port in turn with the parks
+     - written in cycles without a park, and the engine asks for a turn only
+       while its clears hold it back
+   * - Cells added by the ECOs
+     - lane 24 added and 0 moved, delivery 83 added and 2 moved
+     - the same counts on the new layouts; ECO a's queries read the new lane
+       netlist
+   * - The top's setup repair after its clock tree
+     - to 0 ps on the placement estimate
+     - to 80 ps, so that the routed top keeps its setup; 20,626 cells placed
+       against 16,815
+
 Release 1.2
 -----------
 

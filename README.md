@@ -15,57 +15,14 @@ Every level goes from its RTL to GDS with scan, clock gates and clock trees,
 the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
 command whole on each level in both modes. Revision A's netlist is frozen at
-commit a670e18. Revision B adds two functional ECOs as layout scripts on
+commit 920105e. Revision B adds two functional ECOs as layout scripts on
 revision A's routed partitions, and revision A ships as frozen. At commit
-a670e18, in one uninterrupted `make signoff` from a clean checkout, all six
+920105e, in one uninterrupted `make signoff` from a clean checkout, all six
 sign-off configurations, lane, delivery and top of each revision, end in
 SIGNOFF PASS with their goals, and the project's own checks of both
 revisions and the bound-checker runs pass. The figures below come from that
-run. Release 1.2 holds both revisions, as the release notes in `doc/` say. The
+run. Release 1.3 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
-
-## Not signed off: the lane's rate for swapped pairs on several bearers
-
-The commits after the records of commit a670e18, from commit 80ad743 on,
-change the lane's RTL so that swapped pairs on eight bearers a lane keep at
-least 0.75 descriptors a cycle. They are not signed off. Commit a670e18 and
-release 1.2 remain the signed-off state, and every figure in the table below
-and in `runs/` comes from there. What the new RTL has been through:
-
-- The bench, all twelve runs, passes on both revisions in the simulator, as
-  do the lane's own bench and `make bound-checks bound-checks-revb
-  bound-checks-caught`. The review run now fails on commit a670e18's RTL
-  (0.624 and 0.54 to 0.57 descriptors a cycle) and passes on the new one:
-  0.865 on the review load, and 0.857 and 0.792 on its random-window draw of
-  revision A and B.
-- `make swapped-pair-draws`: 48 random-window draws of revision A take 0.797
-  to 0.863, and of revision B 0.744 to 0.839, with draw 35 below 0.75; with
-  every bearer's RX_DELIV equal modulo 128 the lane takes 0.62 in both
-  revisions.
-- The sign-off command's lock, design, bench and mutant checks of the lane
-  pass: the draws keep 90.0% and 70.0% against bars of 26 of 30 and 14 of 20,
-  with survivors 19 and 24, and 94, 101, 104, 107 and 108.
-- Synthesis gives the lane 6,359.6 um2 of standard cells, 47.4% of its rows
-  (46.3% at commit a670e18). A layout of the lane of commit f2df06a in the
-  build folder, not a sign-off run, routed with 0 DRC at +34.3 ps of setup at
-  SS and +9.2 ps of hold at FF in the flow's reading (+47.1 and +8.5 at
-  commit a670e18).
-
-The top's mutant draw, which `make bench` and CI run, fails at commit
-b2866aa: it keeps 13 of 20 control mutants against a bar of 14. Its new
-survivors are lane mutants of the handle store's waiting parks and write-back
-guard (94, 99, 105), of the park's room (106) and of the update stage's early
-window (95, 103), beside delivery's 91; the review run's load with aligned
-windows (commit d0e3586) did not kill 94, 99, 105 or 106 when each was applied
-to every lane by hand. CI therefore fails on this branch.
-
-Not run: the whole `make signoff`, the layouts of delivery and the top, and
-revision B. ECO a's queries stop on the new lane netlist: the park term now
-reads the reset through an OR gate's complement, the park branch shares a
-gate with the hold override, and the engine's term for a handle word and
-output room now also reads the engine's own event register, so no term where
-`u_release.hw_valid` and `u_output.*` meet is found within six levels. The
-ECO scripts in the tree are still those that ran on commit a670e18's layout.
 
 `make handoff` writes the hand-off views of each level and revision, GDS,
 LEF, timing views at three corners, netlist, SPEF, a stand-alone SDC of each
@@ -80,7 +37,7 @@ sign-off compares them with the rebuilt ones.
 
 ## Revision A netlist freeze
 
-Revision A's netlist is frozen at commit a670e18. The routed database, DEF,
+Revision A's netlist is frozen at commit 920105e. The routed database, DEF,
 netlist and GDS that `make signoff` builds from it at each level are listed
 with their checksums in `runs/freeze.rst`, and revision B starts from exactly
 these databases. Revision A ships as frozen: a later change to its RTL,
@@ -100,35 +57,37 @@ limits hold as goals:
 
 ## Targets and results
 
-The figures in this table come from one `make signoff` of commit a670e18 from
+The figures in this table come from one `make signoff` of commit 920105e from
 a clean checkout (record Sign-off runs) and the bench runs inside it.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | PASS at lane, delivery and top | PASS at lane, PASS at delivery, PASS at top | Sign-off runs |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +59.7 ps, delivery +45.1 ps, top +83.6 ps with its partitions' views; flat +54.8 ps (+148.0 ps across a partition boundary) | lane +27.3 ps, delivery +27.3 ps, top +83.6 ps; flat +9.1 ps | Sign-off runs, Own checks on revision B |
-| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,627 timed, flat across the hierarchy: setup +3,680.6 ps at SS, hold +82.6 ps at FF | all 46,636 timed: setup +3,662.2 ps at SS, hold +83.2 ps at FF | `make flat-timing-top`, `make flat-timing-top-revb` |
-| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +5.4 ps, delivery +3.9 ps, top +19.0 ps; flat +3.5 ps (+32.8 ps across a boundary) | lane +5.4 ps, delivery +3.8 ps, top +19.0 ps; flat +4.2 ps | Sign-off runs, Own checks on revision B |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +43.2 ps, delivery +45.1 ps, top +45.5 ps with its partitions' views; flat +42.5 ps (+42.5 ps across a partition boundary) | lane +25.3 ps, delivery +27.3 ps, top +45.4 ps; flat +10.6 ps | Sign-off runs, Own checks on revision B |
+| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,991 timed, flat across the hierarchy: setup +3,614.6 ps at SS, hold +62.6 ps at FF | all 47,000 timed: setup +3,596.8 ps at SS, hold +62.6 ps at FF | `make flat-timing-top`, `make flat-timing-top-revb` |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +10.3 ps, delivery +3.9 ps, top +14.5 ps; flat +10.2 ps (+54.8 ps across a boundary) | lane +9.9 ps, delivery +3.8 ps, top +14.5 ps; flat +10.1 ps | Sign-off runs, Own checks on revision B |
 | Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | the same, kept by the frozen check | Sign-off runs |
 | ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 24 added and 0 moved, delivery 83 added (9 flip-flops) and 2 moved, top 0 | Revision B ECO runs |
 | DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | the same | Sign-off runs |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | 11 cycles | bench `test=latency` |
+| Swapped pairs on eight bearers a lane, both legs at line rate | one descriptor a cycle; the bench's bar is 0.75 | 0.865 on the review load, 0.797 to 0.863 over 48 random-window draws, 0.932 with two positions a bearer at a time; 0.632 with aligned windows (open items) | 0.865, 0.744 to 0.839 (draw 35 below 0.75), 0.822 to 0.869; 0.620 to 0.641 | bench `test=review`, `make swapped-pair-draws` |
+| One bearer of swapped pairs, and a split bearer | one descriptor a cycle | 1.000 and 1.003 | the same check passes in revision B's bench | bench `test=review` |
 | Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | the same check passes in revision B's bench | bench `test=contexts` |
-| Wait of a released handle while another context of the lane walks behind swapped pairs | 1,300 cycles, and 12 with a pair every 3 cycles or less often; an expiry's delivery within 1,586 cycles of the due tick (interface, Timing the design keeps) | 4 to 11 cycles for a pair every 3 to 8 cycles, 1,102 for a pair every 2; expiries 180 and 73 cycles | the same check passes in revision B's bench | bench `test=contexts` |
-| Line and branch coverage of each level | 90% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | lane 99.3% and 98.1%, delivery 100% and 100%, top 99.5% and 98.7% | Sign-off runs |
-| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 29 and 16, delivery 28 and 18, top 28 and 17 | lane 30 and 16, delivery 28 and 18, top 28 and 17 | Sign-off runs, Bench and mutants |
+| Wait of a released handle while another context of the lane walks behind swapped pairs, from the gap fill's delivery on egress | 1,300 cycles; an expiry's delivery within 1,586 cycles of the due tick (interface, Timing the design keeps) | 1,118 cycles for a pair every 2 cycles, 4 to 11 for a pair every 3 to 8, which the bench holds to 12; expiries 79 and 109 cycles after the due tick | the same check passes in revision B's bench | bench `test=contexts` |
+| Line and branch coverage of each level | 90% | lane 99.2% and 98.1%, delivery 100% and 100%, top 99.4% and 98.7% | lane 99.2% and 98.2%, delivery 100% and 100%, top 99.4% and 98.7% | Sign-off runs |
+| Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 28 and 15, delivery 28 and 18, top 28 and 14 | lane 28 and 15, delivery 28 and 18, top 28 and 14 | Sign-off runs, Bench and mutants |
 | SLVT share | 28% | 0% at every level | 0% at every level | `make vt-share`, `make vt-share-revb` |
-| Starting utilization of a partition | 46% | lane 46.3%, delivery 46.0% | lane 46.0%, delivery 46.0% of revision B's synthesis | floorplan check |
+| Starting utilization of a partition | 46% | lane 47.3%, delivery 46.0% | lane 47.6%, delivery 46.0% of revision B's synthesis | floorplan check |
 | Top outline | 3:2 | 492.5 x 328.3 um | the same | floorplan check |
 | Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | the same | floorplan check |
 | Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
-| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.26% in the top grid, 1.04% down to a partition's cells | sign-off 1.05%; own estimate 0.26% in the top grid, 0.59% down to a partition's cells | Sign-off runs, Own checks on revision B |
-| Clock skew at the registers, SS | 10% of the period | lane 23.2 ps (mean insertion 298.1 ps), delivery 20.2 ps (mean insertion 243.6 ps), top 23.7 ps (mean insertion 524.6 ps) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Sign-off runs, Own checks on revision B |
-| Partition clock offset against the top, flat | none stated | partitions within 13.5 ps of the top's registers at SS, within 19.0 ps at FF | within 12.2 ps at SS and 18.9 ps at FF | Sign-off runs, Own checks on revision B |
-| Scan chains | 600 flip-flops | lane 462, delivery 505, top 376 and 8 | delivery 514 in chain 9, flushed whole | floorplan check, `make scan-shift-revb` |
+| Static IR drop of the top | 1.5% | sign-off 1.06% on each rail; own estimate 0.23% in the top grid, 0.82% down to a partition's cells | sign-off 1.06%; own estimate 0.23% in the top grid, 0.59% down to a partition's cells | Sign-off runs, Own checks on revision B |
+| Clock skew at the registers, SS | 10% of the period | lane 25.0 ps (mean insertion 337.6 ps), delivery 20.2 ps (mean insertion 243.6 ps), top 30.6 ps (mean insertion 577.7 ps) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Sign-off runs, Own checks on revision B |
+| Partition clock offset against the top, flat | none stated | partitions within 15.3 ps of the top's registers at SS, within 11.4 ps at FF | within 14.5 ps at SS and 11.3 ps at FF | Sign-off runs, Own checks on revision B |
+| Scan chains | 600 flip-flops | lane 467, delivery 505, top 376 and 8 | delivery 514 in chain 9, flushed whole | floorplan check, `make scan-shift-revb` |
 | SRAM macros | 62 | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 42,503 / 30,313 / 8,424 synthesized, 51,634 / 36,167 / 16,815 placed | 51,658 / 36,250 / 16,815 placed | Sign-off runs |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 43,526 / 30,313 / 8,424 synthesized, 53,301 / 36,167 / 20,626 placed | 53,325 / 36,250 / 20,626 placed | Sign-off runs |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
 estimates. The worst paths of each level, with the stages that limit them,
@@ -178,44 +137,56 @@ other views are committed under `handoff/`.
 
 ## Open items
 
-- The lane's mutants 15 and 110 survive both the sign-off command's draw
-  and the project's bench at commit a670e18, and have neither a test nor a
-  proof. Mutant 15 holds bit 40 of `u_pipe.bw_prev_clr` at 0. Mutant 110
-  sends the release engine from the end of a flush to `WALK` instead of
-  `IDLE` when the walk neither yields nor has a dirty word; the contexts run
-  reads its flush handover in 10 cycles with and without it. Tests for them
-  would change the testbench beyond the release engine's test, which this
-  release leaves out. Both draws still meet their bars (record Bench and
-  mutants).
+- The lane's draws catch 27 of 30 and 14 of 20 in control logic by the
+  lane's bench alone, in both revisions, against bars of 26 and 14; with the
+  lane's own testbench, which the command counts outside a release, 28 and 15.
+  Survivors 24, 94, 101, 104, 107 and 108 have no test or proof: 24 keeps
+  bit 42 of a pending clear that the earlier drop of a re-parked slot seems
+  to make redundant, which is not proved; 94, 101 and 107 change which
+  handle-buffer entry is free or may be written back; 104 never drops a
+  waiting handle whose slot is parked again; and 108 skips RX_REORD at
+  context 14's allocation. The testbench could change only by the
+  swapped-pair test here.
+- The top's draws catch 28 of 30 and 14 of 20 in control logic in both
+  revisions, at the bar. Survivors 1, 91, 95 and 103 change the same
+  expressions as the earlier draw's 1, 91, 94 and 101, which the bound
+  checkers catch (below). Survivors 20, 94, 99 and 105 have no test or
+  proof: 20 keeps the time base's period, as worked out by hand; 94 and 99
+  change which handle-buffer entry a park or the op behind it keeps from
+  write-back; 105 never drops a waiting handle whose slot is parked again.
+  The review run's load of two positions a bearer at a time catches the
+  park's room mutant 106, which the earlier loads left.
 - The ECO scripts in the tree are those that ran on the layout of commit
-  a670e18. Those that ran on release 1.1's layout are the scripts of commit
-  995d218.
-- One bad copy of ECO a's queries is weaker than the others: on this layout
-  the handle term has one load, so its split copy stands beside its driver
-  with no load of its own. The query still refuses it.
-- At commit a670e18, swapped pairs on eight bearers of every lane run at
-  0.624 descriptors a cycle. The lane RTL from commit 80ad743 on (section Not
-  signed off) takes 0.865 there, and one bearer of swapped pairs 1.000, but
-  still falls below 0.75 where the parks of one position crowd into one
-  handle bank (0.62 with every RX_DELIV equal modulo 128) and in one of 48
-  random draws of revision B (0.744). A handle bank takes one access a cycle
-  and a park into a word with other parked handles costs a read-back too;
-  buffering enough words to merge such parks would take the lane past its
-  starting utilization of 46% within 2 points in its frozen outline.
-- ECO a must be queried again for the new lane netlist before revision B
-  can be laid out and either revision signed off (section Not signed off).
-- The new lane mutant draw's survivors 24, 94, 101, 104, 107 and 108 have no
-  test or proof: 24 keeps a pending clear that the earlier drop seems to make
-  redundant, which is not proved, 94, 101 and 107 change which handle-buffer entry is free or in
-  use, 104 never drops a waiting handle whose slot is parked again, and 108
-  skips RX_REORD at one context's allocation. The testbench may change only
-  by the swapped-pair test here. `lane_100`'s proof answered the earlier
-  draw and runs only at commit a670e18.
+  920105e. Those that ran on release 1.2's layout are the scripts of commit
+  a670e18, and release 1.1's those of commit 995d218.
+- Swapped pairs on eight bearers of every lane keep 0.75 descriptors a cycle
+  on the review load (0.865), on 48 random-window draws of revision A (0.797
+  to 0.863) and where each bearer sends two positions at a time (0.932), but
+  not where every bearer's RX_DELIV is equal modulo 128 (0.632, and 0.620 to
+  0.641 in revision B), nor in one of 48 random draws of revision B (draw 35,
+  0.744). With aligned windows the parks of one position crowd into one
+  handle bank, which takes one access a cycle, and a park into a word with
+  other parked handles costs a read-back too. Buffering enough words to
+  merge such parks would take the lane past its starting utilization of 46%
+  within 2 points in its frozen outline. A bank of `COUNT[3:2] XOR
+  context[2:1]` in place of `COUNT[3:2]` was tried in the simulator on both
+  revisions: 0.865 on the review load, 0.877 and 0.796 or more with aligned
+  windows, and at least 0.793 and 0.777 over 48 random draws of each. It is
+  not in this release: its lane netlist stopped ECO a's select query (record
+  Revision B ECO runs), and the top's control mutant draw kept 13 of 20 on
+  it against a bar of 14, with mutant 106 no longer caught.
 - In the review run of revision B, the test of two `ooo` parks into other
   bitmap words during a drain no longer sees the second park taken again,
   because the engine no longer asks for the bitmap port while it walks its
   word; the replay is exercised elsewhere in that run (specification,
   revision B tests).
+- The top repairs setup after its clock tree to 80 ps on the placement
+  estimate, because its routed config paths from delivery's `cfg_ready`
+  through the arbiter's fan-out trees, which also carry hold buffers, read
+  up to 61 ps worse than that estimate; a first run with the new lane and
+  no margin ended at -10.9 ps at SS in the flow's reading (record Runs).
+  The top now places 20,626 cells, 7,204 of them hold buffers, against
+  16,815 cells at commit a670e18; what added them was not read.
 - The 250 ps limit on output port slew is set only inside the shift-mode
   repair step, not in any SDC, and `scan_mode` stays constant in both modes,
   so its tree is never timed.
@@ -223,30 +194,31 @@ other views are committed under `handoff/`.
   survivor by whether the sign-off command's own proofs of it end inside a
   processor-time cap of about 22 s, which `patience` does not raise and
   which a busy machine can miss. Only mutant 19 changes its verdict, and
-  every record lists each run's survivors. In the run of commit a670e18 the
-  command proved it equivalent in both lane runs. `make
+  every record lists each run's survivors. In the run of commit 920105e the
+  command counted it a survivor in both lane runs. `make
   prove-mutant-lane_19` proves 19 equivalent at the lane's ports, so the lane
   is answered whichever way the command decides. Run sign-off on an
   otherwise quiet machine (record Bench and mutants, section Repeatability
   of the lane's draw).
-- At commit a670e18, the sign-off command's mutant counts still list lane
-  mutants 101 and 106, delivery's 109 and the top's 1, 91, 94 and 101 as
-  survivors, and its counts hold none of revision B's three hand-made
-  changes. Each is caught by a
-  checker bound into the RTL, which the command's bench refuses, so these
-  checkers run beside it in the simulator (`make bound-checks-caught`, run by
-  `make signoff` and CI). The invariants they hold are stated in the
-  specification, section Internal invariants.
-- Lane mutants 1 and 98 are caught by the lane's own testbench, an extra
+- The sign-off command's mutant counts list the top's 1, 91, 95 and 103 as
+  survivors, and hold none of revision B's three hand-made changes. Each is
+  caught by a checker bound into the RTL, which the command's bench refuses,
+  so these checkers run beside it in the simulator (`make
+  bound-checks-caught`, run by `make signoff` and CI), on hand-made copies
+  of the same changes. The copies of the earlier draws' lane mutants 101 and
+  106 and delivery's 109 are caught there too. The invariants they hold are
+  stated in the specification, section Internal invariants.
+- Lane mutants 1 and 99 are caught by the lane's own testbench, an extra
   bench of the lane configurations, which the command counts in a normal
   run but not at a release.
 - ECO a's queries find each field select by the group of `u_pipe.ev_data`
   bits that it drives, and those groups were read from this layout. A new
   synthesis that groups the bits otherwise stops the script at its query,
-  with a message naming the fields. Three branches of the engine term's
-  query were never seen to fail.
-- ECO a leaves the lane 9.1 ps of setup at SS in the flow's reading, and
-  sign-off reads +27.3 ps.
+  with a message naming the fields. Several stops of the handle word's and
+  the release term's queries were never seen (record Revision B ECO runs,
+  Open items).
+- ECO a leaves the lane 10.6 ps of setup at SS in the flow's reading, and
+  sign-off reads +25.3 ps.
 - The hand-off SDCs, one a mode and corner, match the project's SDCs to
   0.00 ps on the flow's final extraction. Sign-off extracts the layout again
   and picks other registers for the budgets. On revision A's lane, timed on
@@ -267,11 +239,12 @@ other views are committed under `handoff/`.
 - The message model's new liveness property, that every mark is cleared, was
   never seen to fail on its own.
 - The egress and exception readies drive the top's output registers' enables
-  directly, which now sets the top's worst setup path (`runs/timing.rst`).
-  Registering them is an RTL change that the freeze leaves out.
-- Flat hold at FF keeps only a few ps on a top output port path, because a
-  flat analysis takes the port budgets from a register near the chip-wide
-  mean arrival; the top's own sign-off keeps +19.0 ps.
+  directly. Registering them is an RTL change that the freeze leaves out.
+- Flat hold at FF keeps +10.2 ps over all paths, on a scan path inside
+  delivery, and +54.8 ps across a partition boundary. A flat analysis takes
+  the port budgets from a register near the chip-wide mean arrival, so the
+  top's port paths read otherwise than in the top's own sign-off (+14.5
+  ps).
 - Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
   ahead of its registers' mean; the lane no longer does.
 - The sign-off IR analysis draws each partition's current at the middle of
@@ -297,7 +270,7 @@ revision B's RTL, builds revision B's top and the hand-off views, runs the
 sign-off command whole on all six configurations, each revision's lane and
 delivery side by side and its top after them, and then the project's own
 checks of both revisions. It runs every step and fails at the end if any
-level or check failed. At commit a670e18 it took 127 minutes from a clean
+level or check failed. At commit 920105e it took 148 minutes from a clean
 checkout on 15 cores, uninterrupted, as the record Sign-off runs says.
 `make signoff SIGNOFF_ARGS=--record` also
 writes the runs' figures to `runs/signoff.csv`, and `make records` and `make
