@@ -262,7 +262,8 @@ bench and mutant checks, synthesizes every level, takes the lane through
 placement with its floorplan, scan and reset checks, routes all three levels
 to GDS with the partitions' views, measures their clock trees, runs the early
 sign-off of every level and proves the lane's placed netlist equal to its RTL.
-At commit 409917b it took 25 minutes on 15 cores, with an empty home folder.
+At commit 920105e it took 23 minutes on 15 cores, with an empty home folder,
+beside the checks that ran after that commit's whole sign-off.
 
 `make signoff` rebuilds every level of revision A from synthesis to GDS,
 makes revision B's partitions from them with the ECO scripts, synthesizes
