@@ -127,8 +127,9 @@ by the op ahead and by the engine forwarded in.
 Bearer state is 128 bits a bearer in two 64-bit halves. The bank is
 ``index[8:7]`` of the lane-local bearer index and the address ``index[6:0]``.
 The bitmap word of a COUNT is ``{context, COUNT[6]}``. A handle word holds four
-consecutive COUNTs of one context in bank ``COUNT[3:2]`` at address
-``{context, COUNT[6:4]}``. Each handle bank has a write buffer of two words
+consecutive COUNTs of one context in bank ``COUNT[3:2] XOR context[2:1]`` at
+address ``{context, COUNT[6:4]}``, so that the parks of contexts whose windows
+are aligned fall into different banks. Each handle bank has a write buffer of two words
 that merges parks, forwards to the release engine and writes back in cycles
 where the bank is idle; a word with other parked handles is read back and
 written in the cycle the read returns. Two parks that find no entry wait beside

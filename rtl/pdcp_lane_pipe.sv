@@ -659,8 +659,10 @@ module pdcp_lane_pipe #(
   logic [NUM_CONTEXTS-1:0] free_sel;
 
   // handle buffer room for a park
+  // A handle word's bank is COUNT[3:2] XOR context[2:1], so that the parks
+  // of contexts whose windows are aligned fall into different banks.
   assign tgt_ctx  = owned ? cx : free_pick_any;
-  assign tgt_bank = sn[3:2];
+  assign tgt_bank = sn[3:2] ^ tgt_ctx[2:1];
   assign tgt_addr = {tgt_ctx, sn[6:4]};
 
   // pick the free context for an allocation a cycle ahead
@@ -1212,7 +1214,7 @@ module pdcp_lane_pipe #(
       s8_rec_valid  <= s7_rec_valid;
       ev_valid      <= out_valid;
       park_valid    <= do_park;
-      park_bank     <= sn[3:2];
+      park_bank     <= sn[3:2] ^ rec_ctx[2:1];
       park_addr     <= {rec_ctx, sn[6:4]};
       park_slot     <= sn[1:0];
       park_occupied <= owned ? slot_group : 4'd0;

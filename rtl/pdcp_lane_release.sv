@@ -203,7 +203,7 @@ module pdcp_lane_release #(
   // a park in the action stage is not yet in the word, so look at it too
   assign bit_set       = word_bits[rp[5:0]]
                          || (park_valid && (park_bm_addr == {ctx, rp[6]}) && (park_bm_bit == rp[5:0]));
-  assign hw_ok         = hw_valid && (hw_bank == rp[3:2]) && (hw_addr == {ctx, rp[6:4]});
+  assign hw_ok         = hw_valid && (hw_bank == (rp[3:2] ^ ctx[2:1])) && (hw_addr == {ctx, rp[6:4]});
 
   // read the next handle word while the last slot of this one is walked
   // The word arrives with the first slot of the next word, which releases
@@ -216,20 +216,21 @@ module pdcp_lane_release #(
   logic [6:0]  rp_step;
 
   assign rp_step  = rp[6:0] + 7'd1;
-  assign hd_ok    = hd_pend && hd_rd_valid && (hd_pend_bank == rp[3:2]) && (hd_pend_addr == {ctx, rp[6:4]});
+  assign hd_ok    = hd_pend && hd_rd_valid && (hd_pend_bank == (rp[3:2] ^ ctx[2:1])) && (hd_pend_addr == {ctx, rp[6:4]});
   assign prefetch = (state == WALK) && word_ok && hw_ok && (rp[1:0] == 2'd3);
   // wait while an op of the context is in the update or the timer stage
   assign yield         = (s6_ctx_valid && (s6_ctx == ctx)) || (tmr_pend_valid && (tmr_pend_ctx == ctx));
 
   // decode the park in the action stage
   assign park_bm_addr        = {park_addr[7:3], park_addr[2]};
-  assign park_bm_bit         = {park_addr[1:0], park_bank, park_slot};
+  // the bank is COUNT[3:2] XOR context[2:1], and the address holds the context
+  assign park_bm_bit         = {park_addr[1:0], park_bank ^ park_addr[5:4], park_slot};
   assign park_hits_word      = park_valid && word_valid && (park_bm_addr == {word_ctx, word_half});
 
   // take the handle of a slot parked in this very cycle from the action stage
   logic park_same_slot;
 
-  assign park_same_slot = park_valid && (park_bank == rp[3:2]) && (park_addr == {ctx, rp[6:4]})
+  assign park_same_slot = park_valid && (park_bank == (rp[3:2] ^ ctx[2:1])) && (park_addr == {ctx, rp[6:4]})
                           && (park_slot == rp[1:0]);
 
   // pick the next context with work after the one served last, in turn
@@ -451,7 +452,7 @@ module pdcp_lane_release #(
   assign eng_rp_value     = eng_rp_jump ? deliv[17:0] : rp + 18'd1;
   assign eng_parked_value = parked - 8'd1;
   assign bm_rd_addr = {ctx, rp[6]};
-  assign hd_rd_bank = prefetch ? rp_step[3:2] : rp[3:2];
+  assign hd_rd_bank = (prefetch ? rp_step[3:2] : rp[3:2]) ^ ctx[2:1];
   assign hd_rd_addr = prefetch ? {ctx, rp_step[6:4]} : {ctx, rp[6:4]};
 
   // engine state
@@ -575,10 +576,10 @@ module pdcp_lane_release #(
         hw_valid <= 1'b0;
       end else if (hd_ok) begin
         hw_valid <= 1'b1;
-        hw_bank  <= rp[3:2];
+        hw_bank  <= rp[3:2] ^ ctx[2:1];
         hw_addr  <= {ctx, rp[6:4]};
         hw_data  <= hd_rd_data;
-        if (park_valid && (park_bank == rp[3:2]) && (park_addr == {ctx, rp[6:4]})) begin
+        if (park_valid && (park_bank == (rp[3:2] ^ ctx[2:1])) && (park_addr == {ctx, rp[6:4]})) begin
           hw_data[park_slot] <= park_handle;
         end
       end else if (park_valid && hw_valid && (park_bank == hw_bank) && (park_addr == hw_addr)) begin
