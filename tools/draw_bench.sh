@@ -3,11 +3,12 @@
 #
 # Usage: tools/draw_bench.sh DESIGN_JSON OUT_DIR "PLUSARGS" SEED...
 # Runs the bench's review test once for each seed with the extra plusargs,
-# and reads the figures of its random-window, aligned-window and
-# two-positions loads from each log. Every draw must finish and print the
-# three figures, and its only errors may be the bars of 0.75, below which the
-# draw is listed as a miss; the aligned load has no bar and is listed too. The script fails when a draw
-# crashes, times out, prints no figure or reports any other error.
+# and reads the figures of its five loads of random windows, aligned windows,
+# two positions a bearer at a time, every RX_DELIV 0 and RX_DELIV equal
+# modulo 16 from each log. Every draw must finish and print the five figures,
+# and its only errors may be the bars of 0.75, below which the draw is listed
+# as a miss. The script fails when a draw crashes, times out, prints no figure
+# or reports any other error.
 set -euo pipefail
 
 if [ $# -lt 4 ]; then
@@ -47,16 +48,17 @@ run_one() {
   # shellcheck disable=SC2086
   timeout "$timeout_s" poppy sim -f "$out/files.f" --top "$top" --threads 1 +test=review +seed="$seed" \
     +period_ns="$period" $extra > "$out/seed_$seed.log" 2>&1 || status=$?
-  local log=$out/seed_$seed.log windows aligned bursts
-  windows=$(grep -m 1 '^FIGURE swapped_pair_rate_windows ' "$log" | cut -d' ' -f3 || true)
-  aligned=$(grep -m 1 '^FIGURE swapped_pair_rate_aligned ' "$log" | cut -d' ' -f3 || true)
-  bursts=$(grep -m 1 '^FIGURE swapped_pair_rate_bursts ' "$log" | cut -d' ' -f3 || true)
-  # a draw counts only from a finished run whose one error, if any, is a bar
-  if [ -z "$windows" ] || [ -z "$aligned" ] || [ -z "$bursts" ] || ! grep -q -E '^BENCH (PASS|FAIL)' "$log" \
-     || grep -E 'ERROR' "$log" | grep -v -q -E 'swapped pairs with (random windows|two positions a bearer at a time) took|checks failed'; then
+  local log=$out/seed_$seed.log figure value figures=""
+  for figure in windows aligned bursts zero mod16; do
+    value=$(grep -m 1 "^FIGURE swapped_pair_rate_$figure " "$log" | cut -d' ' -f3 || true)
+    figures="$figures ${value:-none}"
+  done
+  # a draw counts only from a finished run whose errors, if any, are bars
+  if [[ "$figures" == *none* ]] || ! grep -q -E '^BENCH (PASS|FAIL)' "$log" \
+     || grep -E 'ERROR' "$log" | grep -v -q -E 'swapped pairs with [^.]* took [0-9.]+ descriptors per cycle, below 0.75|checks failed'; then
     echo "NOFIGURE seed $seed (exit $status)"
   else
-    echo "DRAW seed $seed $windows $aligned $bursts"
+    echo "DRAW seed $seed$figures"
   fi
 }
 export -f run_one
@@ -83,6 +85,9 @@ awk -v design="$design" -v extra="$extra" '
     printf "draws: %s %s: %d draws, %s %.3f to %.3f descriptors a cycle, below 0.75:%s\n",
            design, (extra == "" ? "as drawn" : extra), n, name, low, high, (misses == "" ? " none" : misses)
   }
-  { n++; seed[n] = $3; rate[n, 1] = $4 + 0; rate[n, 2] = $5 + 0; rate[n, 3] = $6 + 0 }
-  END { range("random windows", 1); range("aligned windows", 2); range("two positions a bearer at a time", 3) }
+  { n++; seed[n] = $3; for (c = 1; c <= 5; c++) rate[n, c] = $(c + 3) + 0 }
+  END {
+    range("random windows", 1); range("aligned windows", 2); range("two positions a bearer at a time", 3)
+    range("every RX_DELIV 0", 4); range("RX_DELIV equal modulo 16", 5)
+  }
 ' "$out/draws.txt"
