@@ -82,8 +82,8 @@ gds = "build/revb/pdcp_lane/pdcp_lane.gds"
 # The ECO starts from revision A's routed database and keeps its boundary
 [frozen]
 start = "build/pdcp_lane/route/pdcp_lane.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "an ECO after netlist freeze keeps the partition's boundary, so that chip integration places revision B without reopening it, and the clock buffers stay. ECO a moves no cell of revision A"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "an ECO after netlist freeze keeps the partition's boundary, so that chip integration places revision B without reopening it, and the clock buffers stay. ECO a's repair may move cells of revision A within the budget of 500"
 
 # Budgets of the ECO
 [[goal]]

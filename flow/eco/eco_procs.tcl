@@ -419,19 +419,32 @@ proc eco_buffered_family {net {upstream 1}} {
   return $family
 }
 
-# Tell whether a net, or a buffer or inverter behind it, loads a cell that
-# takes a bit of a register on another input
-proc eco_meets_register {net pattern} {
-  foreach member [eco_buffered_family $net 0] {
-    foreach iterm [eco_loads $member] {
-      foreach input [eco_inputs [$iterm getInst]] {
-        if {[$input getName] ne [$member getName] && [string match $pattern [eco_buffered_source $input]]} {
-          return 1
-        }
+# Count the gates behind a select's loads towards its group, looking through
+# buffers and inverters, and those of them that take a bit of a register on
+# another input; return both counts
+proc eco_gates_reading {loads pattern} {
+  set gates 0
+  set reading 0
+  set pending $loads
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set load [$iterm getInst]
+    set own [[$iterm getNet] getName]
+    if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+      foreach out [eco_outputs $load] {
+        lappend pending {*}[eco_loads $out]
+      }
+      continue
+    }
+    incr gates
+    foreach input [eco_inputs $load] {
+      if {[$input getName] ne $own && [string match $pattern [eco_buffered_source $input]]} {
+        incr reading
+        break
       }
     }
   }
-  return 0
+  return [list $reading $gates]
 }
 
 # Find the net that selects a group of a register's bits, as the last net
@@ -441,8 +454,9 @@ proc eco_meets_register {net pattern} {
 # copies of any other cell mean that the select itself was split and the net
 # found is only an input of its copies. A copy of the select's own driver
 # means the same. A group that carries the data of several events can have a
-# select for each. Given a data register, the one whose loads take a bit of
-# it is then kept.
+# select for each. Given a data register, the one whose gates towards the
+# group all take a bit of it is then kept; a select of other data can share a
+# gate with it, so meeting the register at one gate is not enough.
 proc eco_find_select {register ranges fields {data {}} {depth 6}} {
   set looked_for "$fields of $register (bits [join $ranges {, }])"
   set group [dict create]
@@ -490,12 +504,14 @@ proc eco_find_select {register ranges fields {data {}} {depth 6}} {
   }
   if {[llength $found] > 1 && $data ne ""} {
     set reading [lmap entry $found {
-      if {![eco_meets_register [lindex $entry 0] "$data\\\[*"]} continue
+      lassign [eco_gates_reading [lindex $entry 1] "$data\\\[*"] beside gates
+      puts "eco: [[lindex $entry 0] getName] selects $looked_for through $gates gates, $beside of them beside bits of $data"
+      if {!$gates || $beside != $gates} continue
       set entry
     }]
-    puts "eco: [llength $found] nets select $looked_for, [llength $reading] of them beside bits of $data"
+    puts "eco: [llength $found] nets select $looked_for, [llength $reading] of them with every gate beside bits of $data"
     if {[llength $reading] == 0} {
-      eco_fail "no net that selects $looked_for meets a bit of $data: [join [lmap entry $found {[lindex $entry 0] getName}] { and }]"
+      eco_fail "no net that selects $looked_for has every gate beside a bit of $data: [join [lmap entry $found {[lindex $entry 0] getName}] { and }]"
     }
     set found $reading
   }

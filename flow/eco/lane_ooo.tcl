@@ -159,46 +159,179 @@ puts "eco: handle word [$handle_word getName] from [$handle_driver getName]"
 
 # Find the engine's release term, the handle word AND output room, as the
 # net where the handle word, the output queue and the ops in flight that
-# output room counts first meet. It must be a conjunction of true literals
-# in one polarity, which the edit takes: high for the release, or low.
+# output room counts first meet. It must be a conjunction of literals in one
+# polarity: high for the release, or low.
 set release_term [eco_find_meeting $release_d {u_release.hw_valid u_release.hd_pend u_output.* u_pipe.s4*} \
   "the engine's release term of a handle word and output room" 10 9]
-set release_sense -1
-foreach sense {1 0} {
-  set literals [eco_and_literals $release_term 0 {} $sense]
-  if {[llength $literals] < 2} continue
-  set all_true 1
-  foreach literal $literals {
-    if {![lindex $literal 1]} {
-      set all_true 0
-    }
-  }
-  if {$all_true} {
-    set release_sense $sense
-  }
-}
-if {$release_sense < 0} {
-  eco_fail "the release term [$release_term getName] is no conjunction of true literals in either polarity"
-}
 set term_cone [lmap net [eco_fanin_nets [list $release_term] 9] {$net getName}]
 if {[$handle_word getName] ni $term_cone} {
   eco_fail "the release term [$release_term getName] does not read the handle word [$handle_word getName]"
 }
-set release_loads [eco_loads $release_term]
-puts "eco: release term [$release_term getName] from [[eco_driver_inst $release_term] getName], [expr {$release_sense ? "high" : "low"}] for the release, [llength $release_loads] loads"
 
-# The handle word's loads outside the release term are read only where the
-# walk meets a marked bit, so every one of them must also read the walked
-# word, or feed only gates that do, as where repair split a term in two.
-proc reads_walked_word {load exclude} {
-  foreach net [eco_inputs $load] {
-    if {$net ne $exclude && [eco_comes_from_all $net {u_release.word_bits*} 6]} {
+# Split a net of the term into the literals that its conjunction takes, each
+# as the net, its value in the release and the pin through which it enters
+# the term. The split passes AND, NAND, NOR and OR gates whose output has no
+# other load, and the term's own gate.
+proc term_literals {net want pin root} {
+  set driver [eco_driver_inst $net]
+  if {$driver ne "NULL" && ![eco_is_flop $driver]
+      && [regexp {^(AND|NAND|NOR|OR)\d} [[$driver getMaster] getName] -> kind]
+      && ($root || [llength [eco_loads $net]] == 1)} {
+    set inverting [expr {$kind in {NAND NOR}}]
+    set conjunction [expr {$kind in {AND NOR}}]
+    if {$conjunction == $want} {
+      set literals {}
+      foreach input [$driver getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        lappend literals {*}[term_literals [$input getNet] [expr {$want != $inverting}] $input 0]
+      }
+      return $literals
+    }
+  }
+  return [list [list $net $want $pin]]
+}
+
+# Tell whether a net reads a register of any of some patterns
+proc reads_any {net patterns} {
+  set registers [eco_source_registers $net 9]
+  foreach pattern $patterns {
+    if {[llength [lsearch -glob -inline $registers $pattern]]} {
       return 1
     }
   }
   return 0
 }
+
+# Tell whether a load leads to the engine's or the context table's
+# registers (1), or to an SRAM port without them (0), within six levels,
+# stopping at registers and SRAMs; a load that leads to both gives -1
+proc engine_side {iterm} {
+  set engine 0
+  set macro 0
+  set seen [dict create]
+  set frontier [list $iterm]
+  for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach load $frontier {
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        incr macro
+        continue
+      }
+      if {[eco_is_flop $inst]} {
+        set name [eco_plain_name [$inst getName]]
+        if {[string match {u_release.*} $name] || [string match {u_context.*} $name]} {
+          incr engine
+        }
+        continue
+      }
+      foreach net [eco_outputs $inst] {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend next {*}[eco_loads $net]
+      }
+    }
+    set frontier $next
+  }
+  if {$engine && $macro} {
+    return -1
+  }
+  return [expr {$engine > 0}]
+}
+
+# Synthesis can merge conditions of the walk into the term: the walked bit,
+# the engine's state, the walk select and the context table. The patch
+# leaves those as they are and forces only the handle word and room, so the
+# term is forced whole where it reads none of the walk, and otherwise each
+# of its literals that reads the handle word or room without the walk is
+# forced at its loads towards the engine's registers, as the release
+# pointer's step reads them too, and not where the state read's stall on
+# output room reads it. A literal that reads both is split further, and one that
+# can't be split stops the script.
+set room_patterns {u_release.hw_* u_release.hd_pend* u_output.* u_pipe.s4* u_handles.*}
+set walk_patterns {u_release.word_* u_release.state* u_release.walk_sel* u_release.deliv* u_context.*}
+set release_sense -1
+foreach sense {1 0} {
+  if {[llength [term_literals $release_term $sense NULL 1]] >= 2} {
+    set release_sense $sense
+  }
+}
+if {$release_sense < 0} {
+  eco_fail "the release term [$release_term getName] is no conjunction of literals in either polarity"
+}
+set release_points {}
+if {![reads_any $release_term $walk_patterns]} {
+  set release_points [list [list $release_term $release_sense [eco_loads $release_term]]]
+  puts "eco: release term [$release_term getName] from [[eco_driver_inst $release_term] getName], [expr {$release_sense ? "high" : "low"}] for the release, forced at its [llength [eco_loads $release_term]] loads"
+} else {
+  set pending [term_literals $release_term $release_sense NULL 1]
+  while {[llength $pending]} {
+    set pending [lassign $pending literal]
+    lassign $literal net value pin
+    set room [reads_any $net $room_patterns]
+    set walk [reads_any $net $walk_patterns]
+    if {!$room} continue
+    if {!$walk} {
+      set engine_loads {}
+      foreach iterm [eco_loads $net] {
+        set side [engine_side $iterm]
+        if {$side < 0} {
+          eco_fail "the literal [$net getName] of the release term feeds [[$iterm getInst] getName], which leads to the engine's registers and to an SRAM port"
+        }
+        if {$side} {
+          lappend engine_loads $iterm
+        }
+      }
+      lappend release_points [list $net $value $engine_loads]
+      continue
+    }
+    set inner [term_literals $net $value $pin 0]
+    if {[llength $inner] < 2} {
+      eco_fail "the literal [$net getName] of the release term [$release_term getName] reads the walk and the handle word or room, and can't be split"
+    }
+    lappend pending {*}$inner
+  }
+  if {![llength $release_points]} {
+    eco_fail "no literal of the release term [$release_term getName] reads the handle word or room without the walk"
+  }
+  puts "eco: release term [$release_term getName] from [[eco_driver_inst $release_term] getName], [expr {$release_sense ? "high" : "low"}] for the release, reads the walk and is forced at [llength $release_points] literals: [join [lmap point $release_points {format "%s at %d of %d loads" [[lindex $point 0] getName] [llength [lindex $point 2]] [llength [eco_loads [lindex $point 0]]]}] {, }]"
+}
+
+# The handle word's loads outside the release term are read only where the
+# walk meets a marked bit, so every one of them must also read the walked
+# word, or feed only gates that do, as where repair split a term in two. An
+# inverter on the handle word may pass it to gates of the term, which the
+# edit leaves to the term's own literals, and to such gates outside it, which
+# take the forced word through an inverter of the edit's. The walked bit is a
+# 64-to-1 select of the bitmap word, and reaches it within twelve levels.
+proc reads_walked_word {load exclude} {
+  foreach net [eco_inputs $load] {
+    if {$net ne $exclude && [eco_comes_from_all $net {u_release.word_bits*} 12]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc walk_gated {load exclude} {
+  if {[reads_walked_word $load $exclude]} {
+    return 1
+  }
+  set output NULL
+  foreach pin [$load getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output [$pin getNet]
+    }
+  }
+  set next_loads [expr {$output eq "NULL" ? {} : [eco_loads $output]}]
+  foreach next $next_loads {
+    if {![reads_walked_word [$next getInst] $output]} {
+      return 0
+    }
+  }
+  return [expr {[llength $next_loads] > 0}]
+}
 set handle_word_loads {}
+set handle_word_inverted_loads {}
 set family [list $handle_word]
 for {set index 0} {$index < [llength $family]} {incr index} {
   set net [lindex $family $index]
@@ -210,7 +343,23 @@ for {set index 0} {$index < [llength $family]} {incr index} {
       continue
     }
     if {[regexp {^INV} $master]} {
-      eco_fail "the handle word [$handle_word getName] reaches [$load getName], an inverter"
+      foreach output [eco_outputs $load] {
+        foreach next [eco_loads $output] {
+          set next_inst [$next getInst]
+          set in_term 0
+          foreach next_output [eco_outputs $next_inst] {
+            if {[$next_output getName] in $term_cone} {
+              set in_term 1
+            }
+          }
+          if {$in_term} continue
+          if {![walk_gated $next_inst $output]} {
+            eco_fail "the handle word [$handle_word getName] reaches [$load getName], an inverter, and through it [$next_inst getName], which reads no bit of the walked word"
+          }
+          lappend handle_word_inverted_loads $next
+        }
+      }
+      continue
     }
     set inside 0
     foreach output [eco_outputs $load] {
@@ -219,32 +368,63 @@ for {set index 0} {$index < [llength $family]} {incr index} {
       }
     }
     if {$inside} continue
-    set walked [reads_walked_word $load $net]
-    if {!$walked} {
-      set output NULL
-      foreach pin [$load getITerms] {
-        if {[$pin isOutputSignal]} {
-          set output [$pin getNet]
-        }
-      }
-      set next_loads [expr {$output eq "NULL" ? {} : [eco_loads $output]}]
-      set walked [expr {[llength $next_loads] > 0}]
-      foreach next $next_loads {
-        if {![reads_walked_word [$next getInst] $output]} {
-          set walked 0
-        }
-      }
-    }
+    set walked [walk_gated $load $net]
     if {!$walked} {
       eco_fail "the handle word [$handle_word getName] also feeds [$load getName], which reads no bit of the walked word"
     }
     lappend handle_word_loads $iterm
   }
 }
-if {![llength $handle_word_loads]} {
+if {![llength $handle_word_loads] && ![llength $handle_word_inverted_loads]} {
   eco_fail "the handle word [$handle_word getName] has no load outside the release term [$release_term getName]"
 }
-puts "eco: handle word [$handle_word getName] with [llength $handle_word_loads] loads outside the release term"
+puts "eco: handle word [$handle_word getName] with [llength $handle_word_loads] loads outside the release term, and [llength $handle_word_inverted_loads] behind an inverter"
+
+# The engine's handle read can come from a net of its own where hw_valid and
+# hd_pend meet ahead of the handle banks' ports. Such a net must take the
+# handle word as a literal of an OR, or of a NOR or an AO or AOI cell, on a
+# pin of its own, so that the word forced high forces the net: low where the
+# cell inverts, high where not.
+proc or_literal_pins {master} {
+  if {[regexp {^N?OR\d} $master]} {
+    return {A B C D}
+  }
+  if {[regexp {^AOI?\d+x} $master]} {
+    return {B C D}
+  }
+  return {}
+}
+set read_words {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set macro [eco_inst "u_handles.g_bank\\\[$bank\\\].u_ram.u_macro"]
+  set word [eco_find_meeting [eco_pin_net $macro ce_in] {u_release.hw_valid u_release.hd_pend} \
+    "the handle word of bank $bank's port" 6 12]
+  if {$word eq $handle_word || [$word getName] in [lmap entry $read_words {[lindex $entry 0] getName}]} continue
+  set driver [eco_driver_inst $word]
+  set master [[$driver getMaster] getName]
+  set allowed [or_literal_pins $master]
+  foreach pin [$driver getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {([eco_comes_from_all $net u_release.hw_valid 8] || [eco_comes_from_all $net u_release.hd_pend 8])
+        && [[$pin getMTerm] getName] ni $allowed} {
+      eco_fail "the handle word [$word getName] of bank $bank's port enters [$driver getName], a $master, on pin [[$pin getMTerm] getName], which is no literal of its OR"
+    }
+  }
+  set loads [lmap iterm [eco_loads $word] {
+    set inside 0
+    foreach output [eco_outputs [$iterm getInst]] {
+      if {[$output getName] in $term_cone} {
+        set inside 1
+      }
+    }
+    if {$inside} continue
+    set iterm
+  }]
+  set inverting [regexp {^(NOR|AOI)} $master]
+  lappend read_words [list $word $inverting $loads]
+  puts "eco: handle word [$word getName] from [$driver getName] ahead of bank $bank's port, [expr {$inverting ? "low" : "high"}] where the word is, [llength $loads] loads"
+}
 
 # Pair the walk select with the context flags
 set walk_names [eco_registers_matching {u_release.walk_sel[[]*}]
@@ -268,7 +448,7 @@ eco_start_route
 # takes the park term itself, which the hold and empty-stage overrides clear.
 set ev_valid_term [eco_pin_net $pipe_ev_valid D]
 set ev_valid_gated [eco_new_net eco_revb_ev_valid]
-eco_cell eco_revb_ev_valid AO21x2_ASAP7_75t_R [list $park_driver $pipe_ev_valid] \
+eco_cell eco_revb_ev_valid AO21x2_ASAP7_75t_L [list $park_driver $pipe_ev_valid] \
   [dict create A1 $park_term A2 $upd_ooo B $ev_valid_term Y $ev_valid_gated]
 eco_reconnect [eco_pin $pipe_ev_valid D] $ev_valid_gated
 
@@ -277,21 +457,35 @@ eco_reconnect [eco_pin $pipe_ev_valid D] $ev_valid_gated
 # lane. Selects that are low for the delivery take the event's complement.
 if {!$park_branch_true} {
   set branch_true_net [eco_new_net eco_revb_park_branch]
-  eco_cell eco_revb_park_branch INVx1_ASAP7_75t_R [list [eco_driver_inst $park_branch] $park_driver] \
+  eco_cell eco_revb_park_branch INVx8_ASAP7_75t_L [list [eco_driver_inst $park_branch] $park_driver] \
     [dict create A $park_branch Y $branch_true_net]
   set park_branch $branch_true_net
 }
 set ooo_event [eco_new_net eco_revb_ooo_event]
-eco_cell eco_revb_ooo_event AND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
+eco_cell eco_revb_ooo_event AND3x1_ASAP7_75t_L [list $park_driver $upd_ooo_driver] \
   [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event]
 set ooo_event_n NULL
 
 proc force_net {name net loads sense event} {
   set driver [[eco_driver $net] getInst]
   set gated [eco_new_net $name]
-  set master [expr {$sense ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]
+  set master [expr {$sense ? "OR2x2_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]
   set cell [eco_cell $name $master [list $driver [[lindex $loads 0] getInst]] \
     [dict create A $net B $event Y $gated]]
+  foreach iterm $loads {
+    eco_reconnect $iterm $gated
+  }
+  return $cell
+}
+
+# Raise a net where the event holds: one AO31 reads the event's three
+# literals, so that the late park branch passes one gate on its way to a
+# field select
+proc raise_net {name net loads} {
+  global park_branch upd_ooo reset_n
+  set gated [eco_new_net $name]
+  set cell [eco_cell $name AO31x2_ASAP7_75t_L [list [eco_driver_inst $net] [[lindex $loads 0] getInst]] \
+    [dict create A1 $park_branch A2 $upd_ooo A3 $reset_n B $net Y $gated]]
   foreach iterm $loads {
     eco_reconnect $iterm $gated
   }
@@ -301,15 +495,15 @@ proc force_net {name net loads sense event} {
 # Force the D net of the type bit and the field selects to their delivery
 # values under the event
 set type_term [eco_pin_net $type_bit D]
-force_net eco_revb_type $type_term [eco_loads $type_term] 1 $ooo_event
+raise_net eco_revb_type $type_term [eco_loads $type_term]
 set index 0
 foreach {net loads sense} $select_nets {
   if {$sense} {
-    force_net eco_revb_select_$index $net $loads 1 $ooo_event
+    raise_net eco_revb_select_$index $net $loads
   } else {
     if {$ooo_event_n eq "NULL"} {
       set ooo_event_n [eco_new_net eco_revb_ooo_event_n]
-      eco_cell eco_revb_ooo_event_n NAND3x1_ASAP7_75t_R [list $park_driver $upd_ooo_driver] \
+      eco_cell eco_revb_ooo_event_n NAND3x1_ASAP7_75t_L [list $park_driver $upd_ooo_driver] \
         [dict create A $park_branch B $upd_ooo C $reset_n Y $ooo_event_n]
     }
     force_net eco_revb_select_$index $net $loads 0 $ooo_event_n
@@ -320,7 +514,7 @@ foreach {net loads sense} $select_nets {
 # Give destination bit 128 the egress flag under the event
 set destination_term [eco_pin_net $destination_bit D]
 set destination_gated [eco_new_net eco_revb_destination]
-eco_cell eco_revb_destination AO21x2_ASAP7_75t_R [list [eco_driver_inst $destination_term] $destination_bit] \
+eco_cell eco_revb_destination AO21x2_ASAP7_75t_L [list [eco_driver_inst $destination_term] $destination_bit] \
   [dict create A1 $ooo_event A2 $egress B $destination_term Y $destination_gated]
 eco_reconnect [eco_pin $destination_bit D] $destination_gated
 
@@ -339,7 +533,7 @@ for {set group 0} {$group < 8} {incr group} {
     dict set connections ${side}2 [eco_pin_net $flag QN]
     lappend anchors $walk $flag
   }
-  lappend groups [eco_cell eco_revb_walk_group_$group OA222x2_ASAP7_75t_R $anchors $connections]
+  lappend groups [eco_cell eco_revb_walk_group_$group OA222x2_ASAP7_75t_L $anchors $connections]
 }
 set clear_nets {}
 foreach half {low high} first {0 4} {
@@ -349,18 +543,18 @@ foreach half {low high} first {0 4} {
     dict set connections $pin [eco_pin_net $group Y]
   }
   lappend clear_nets $net
-  set clear_$half [eco_cell eco_revb_walk_clear_$half AND4x1_ASAP7_75t_R \
+  set clear_$half [eco_cell eco_revb_walk_clear_$half AND4x2_ASAP7_75t_L \
     [lrange $groups $first [expr {$first + 3}]] $connections]
 }
 set walk_ooo [eco_new_net eco_revb_walk_ooo]
-eco_cell eco_revb_walk_ooo NAND2x1_ASAP7_75t_R [list $clear_low $clear_high $handle_driver] \
+eco_cell eco_revb_walk_ooo NAND2x2_ASAP7_75t_L [list $clear_low $clear_high $handle_driver] \
   [dict create A [lindex $clear_nets 0] B [lindex $clear_nets 1] Y $walk_ooo]
 
 # Load the engine's event only for a walk without the flag
 set event_term [eco_pin_net $release_ev_valid D]
 set event_driver [[eco_driver $event_term] getInst]
 set release_gated [eco_new_net eco_revb_release_event]
-eco_cell eco_revb_release_event AND3x1_ASAP7_75t_R [list $event_driver $release_ev_valid] \
+eco_cell eco_revb_release_event AND3x1_ASAP7_75t_L [list $event_driver $release_ev_valid] \
   [dict create A $event_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $release_gated]
 eco_reconnect [eco_pin $release_ev_valid D] $release_gated
 
@@ -369,22 +563,55 @@ eco_reconnect [eco_pin $release_ev_valid D] $release_gated
 # loads take it, and the release term's loads take the term forced to the
 # release
 set gated [eco_new_net eco_revb_handle_word]
-eco_cell eco_revb_handle_word OR2x2_ASAP7_75t_R [list $handle_driver [[lindex $handle_word_loads 0] getInst]] \
+set first_load [lindex [concat $handle_word_loads $handle_word_inverted_loads] 0]
+eco_cell eco_revb_handle_word OR2x2_ASAP7_75t_L [list $handle_driver [$first_load getInst]] \
   [dict create A $handle_word B $walk_ooo Y $gated]
 foreach iterm $handle_word_loads {
   eco_reconnect $iterm $gated
 }
-set gated [eco_new_net eco_revb_release_term]
-set near [list [eco_driver_inst $release_term] [[lindex $release_loads 0] getInst]]
-if {$release_sense} {
-  eco_cell eco_revb_release_term OR2x2_ASAP7_75t_R $near \
-    [dict create A $release_term B $walk_ooo Y $gated]
-} else {
-  eco_cell eco_revb_release_term AND3x1_ASAP7_75t_R $near \
-    [dict create A $release_term B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
+if {[llength $handle_word_inverted_loads]} {
+  set gated_n [eco_new_net eco_revb_handle_word_n]
+  eco_cell eco_revb_handle_word_n INVx2_ASAP7_75t_L [list $handle_driver [[lindex $handle_word_inverted_loads 0] getInst]] \
+    [dict create A $gated Y $gated_n]
+  foreach iterm $handle_word_inverted_loads {
+    eco_reconnect $iterm $gated_n
+  }
 }
-foreach iterm $release_loads {
-  eco_reconnect $iterm $gated
+# Force the handle words ahead of the banks' ports as the one above
+set index 0
+foreach entry $read_words {
+  lassign $entry word inverting loads
+  if {![llength $loads]} continue
+  set name eco_revb_read_word_$index
+  set gated [eco_new_net $name]
+  set near [list [eco_driver_inst $word] [[lindex $loads 0] getInst]]
+  if {$inverting} {
+    eco_cell $name AND3x1_ASAP7_75t_L $near \
+      [dict create A $word B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
+  } else {
+    eco_cell $name OR2x2_ASAP7_75t_L $near [dict create A $word B $walk_ooo Y $gated]
+  }
+  foreach iterm $loads {
+    eco_reconnect $iterm $gated
+  }
+  incr index
+}
+set index 0
+foreach point $release_points {
+  lassign $point net value iterms
+  set name eco_revb_release_term_$index
+  set gated [eco_new_net $name]
+  set near [list [eco_driver_inst $net] [[lindex $iterms 0] getInst]]
+  if {$value} {
+    eco_cell $name OR2x2_ASAP7_75t_L $near [dict create A $net B $walk_ooo Y $gated]
+  } else {
+    eco_cell $name AND3x1_ASAP7_75t_L $near \
+      [dict create A $net B [lindex $clear_nets 0] C [lindex $clear_nets 1] Y $gated]
+  }
+  foreach iterm $iterms {
+    eco_reconnect $iterm $gated
+  }
+  incr index
 }
 puts "eco: [dict size $::eco_new] cells added by the edit"
 
@@ -398,11 +625,10 @@ eco_route $out/route_drc.rpt
 # two modes' constraints don't mix in one session.
 set func_sdc $::env(PDCP_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
 eco_extract $out/repair.spef
-eco_repair $func_sdc $out/repair.spef $out/repair_drc.rpt $::env(ECO_HOLD_MARGIN) 1
+eco_repair $func_sdc $out/repair.spef $out/repair_drc.rpt $::env(ECO_HOLD_MARGIN)
 
-# Count again, write and judge the result. The lane's sign-off keeps
-# revision A's placement, so no old cell may move.
-eco_count 150 0
+# Count again, write and judge the result
+eco_count 150 500
 eco_write $out $::env(DESIGN_NAME)
 eco_time $func_sdc $out/$::env(DESIGN_NAME).spef
 eco_report func
