@@ -97,15 +97,17 @@ switch $case {
   cloned {
     # Split a select over two copies of its driver. The select of COUNT bits
     # 12 to 17 is taken, since that of bits 0 to 11 comes from a buffer,
-    # whose copies the query accepts. Each field gate of bits 77 to 81 takes
-    # the select twice, so the old driver still reaches every bit.
+    # whose copies the query accepts. Its driver's inputs also lead away
+    # from the group, so no net ahead of the two copies reaches exactly the
+    # group, and the query stops there; the split itself is found in the
+    # case cloned_ahead.
     set fields {COUNT bits 12 to 17}
     lassign [eco_find_select u_pipe.ev_data {76-81} $fields] select loads
     set driver [eco_driver_inst $select]
     set copy [copy_cell $driver eco_bad_copy]
     set moved [move_half $loads [eco_pin_net $copy Y]]
     puts "bad: select [$select getName] of $fields, $moved of its loads moved to eco_bad_copy, a copy of [$driver getName]"
-    expect fail "eco: FAIL, the select of $fields of u_pipe.ev_data (bits 76-81) is split"
+    expect fail "eco: FAIL, no net selects $fields of u_pipe.ev_data (bits 76-81)"
   }
   cloned_ahead {
     # Split a select whose driver has an input of its own, so that this
@@ -217,8 +219,9 @@ switch $case {
   }
   branch_merged {
     # Merge the park branch and the hold override into one AND2 that takes
-    # both of their pins at the park term's gate, or at the AND gate behind
-    # it that the park's next-cycle copy shares
+    # both of their pins at the park term's gate, at the AND gate behind it
+    # that the park's next-cycle copy shares, or at a NOR of one load behind
+    # that gate
     set park_term [eco_pin_net [eco_register u_pipe.park_valid] D]
     set gates [list [eco_driver_inst $park_term]]
     set branch_pin NULL
@@ -234,7 +237,9 @@ switch $case {
         if {[eco_comes_from_all $net u_pipe.t_valid 12]} {
           set hold_pin $pin
           set driver [eco_driver_inst $net]
-          if {$driver ne "NULL" && ![eco_is_flop $driver] && [regexp {^AND\d} [[$driver getMaster] getName]]} {
+          if {$driver ne "NULL" && ![eco_is_flop $driver]
+              && ([regexp {^AND\d} [[$driver getMaster] getName]]
+                  || ([regexp {^NOR\d} [[$driver getMaster] getName]] && [llength [eco_loads $net]] == 1))} {
             lappend gates $driver
           }
         } elseif {[llength $sources] == 1 && [lindex $sources 0] eq {u_pipe.s6[109]}} {
