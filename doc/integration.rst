@@ -647,8 +647,8 @@ behaviour in its sections marked revision B.
      - unchanged, except delivery's chain 9 (the top's chain 97), which grows
        from 505 to 514 flip-flops
 
-New cells are RVT, and LVT where repair after the ECO route needs it. No SLVT
-cell is added.
+ECO a's new cells in the lane are LVT, and ECO b's in delivery RVT, with LVT
+where repair after the ECO route needs it. No SLVT cell is added.
 
 Cells added and moved by the ECOs
 ---------------------------------

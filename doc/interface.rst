@@ -676,36 +676,46 @@ input cycle.
 
 Swapped pairs on several bearers of a lane keep the release engine behind the
 input, so nearly every PDU parks and each bearer's walk waits its turn. With
-eight bearers a lane, each bearer's PDUs one position at a time and both legs
-at line rate with every egress stream ready, a lane takes the rates below,
-which the bench's review run and ``make swapped-pair-draws`` (48 draws a
-revision) read at commit 920105e:
+eight bearers a lane, both legs at line rate and every egress stream ready, a
+lane takes the rates below, which the bench's review run and ``make
+swapped-pair-draws`` (48 draws a revision, random SN sizes, ``t_reordering``
+20 and, in revision B, random ``ooo`` flags) read at commit 3a3c3b5:
 
 .. list-table:: Swapped pairs on eight bearers a lane
    :header-rows: 1
 
-   * - Windows
-     - Descriptors a cycle into each lane
+   * - Windows and order
+     - Revision A
+     - Revision B
    * - RX_DELIV 0, 300, ..., 2,100, one lost COUNT a bearer
      - 0.865
-   * - random RX_DELIV and SN sizes, ``t_reordering`` 20
-     - 0.797 to 0.863; revision B with random ``ooo`` flags 0.744 to 0.839
-   * - RX_DELIV of every bearer equal modulo 128, so that the parks of one position
-       all go to one handle bank
-     - 0.632; revision B 0.620 to 0.641
-   * - the same windows, with two positions of a bearer sent back to back, one bearer
-       after another
-     - 0.932; revision B 0.822 to 0.869
+     - 0.865
+   * - random RX_DELIV
+     - 0.793 to 0.862
+     - 0.777 to 0.839
+   * - RX_DELIV of every bearer equal modulo 128
+     - 0.877
+     - 0.796 to 0.852
+   * - the same windows, two positions of a bearer back to back
+     - 0.948
+     - 0.828 to 0.875
+   * - every RX_DELIV 0, 12-bit SNs
+     - 0.879
+     - 0.789 to 0.852
+   * - RX_DELIV of every bearer equal modulo 16
+     - 0.860 to 0.874
+     - 0.791 to 0.840
 
-The lane keeps 0.75 on the first load, on the random draws of revision A and
-where each bearer sends two positions at a time. It falls below 0.75 where the
-parks of one position crowd into one handle bank, and in one of the 48 draws of
-revision B, where the ``ooo`` deliveries and the engine's releases also share
-the lane output.
-
-A handle bank takes one read or write a cycle, and a park into a word that holds
-other parked handles costs it a read-back as well as the write. Where the parks
-of one position crowd into one bank, that bank sets the rate.
+The lane keeps 0.75 on every one of these loads. A handle bank takes one read
+or write a cycle, and a park into a word that holds other parked handles costs
+it a read-back as well as the write. The bank of a handle word is
+``COUNT[3:2] XOR context[2:1]``, so bearers whose windows are aligned park into
+different banks as long as their contexts differ in bits 2 and 1. Contexts
+are taken lowest first, so the eight bearers of a lane that start together
+hold contexts 0 to 7 and spread over all four banks. Where the windows of a
+lane's bearers differ by exactly the amount that maps their contexts onto one
+bank, the parks of one position still share a bank and the lane can fall
+below 0.75. No rate is stated for such a load.
 
 A park that finds no entry in its handle bank's write buffer waits in the handle
 store, which keeps two such parks and lets one into the buffer each cycle that

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 moves revision A's netlist freeze to commit 3a3c3b5, because the
+lane's handle bank now depends on the context as well as the COUNT, so that
+swapped pairs on eight bearers of a lane keep 0.75 descriptors a cycle where
+the bearers' windows are aligned. Every level of both revisions is laid out
+again and signed off by one ``make signoff`` of that commit, which the record
+Sign-off runs gives in full. The outlines, pins and pin order are those of
+release 1.3.
+
+.. list-table:: Changes for an integrator
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Handle bank of a parked COUNT
+     - ``COUNT[3:2]``
+     - ``COUNT[3:2] XOR context[2:1]`` (specification)
+   * - Swapped pairs on eight bearers a lane, every RX_DELIV equal modulo 128
+     - 0.632, and 0.620 to 0.641 in revision B
+     - 0.877, and 0.796 to 0.852 in revision B (interface specification,
+       Stalls)
+   * - The same with every RX_DELIV 0, or equal modulo 16
+     - not stated
+     - 0.879 and 0.860 to 0.874, and 0.789 to 0.852 and 0.791 to 0.840 in
+       revision B
+   * - The same with random windows, SN sizes and ``ooo`` flags
+     - 0.797 to 0.863, and 0.744 to 0.839 in revision B
+     - 0.793 to 0.862, and 0.777 to 0.839 in revision B
+   * - Cells added and moved by ECO a in the lane
+     - 24 added and 0 moved
+     - 26 added and 10 moved; the lane's revision B frozen check keeps its
+       ports, pins, pin order, outline and clock tree, and no longer its
+       placement
+
 Release 1.3
 -----------
 

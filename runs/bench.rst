@@ -41,6 +41,47 @@ draw rose from 13 to 14 of 20. ``make swapped-pair-draws``
 runs the review run with 48 seeds on each revision and lists the draws below
 0.75 (interface specification, Stalls).
 
+With the bank ``COUNT[3:2] XOR context[2:1]`` (commit 85d8ac0) the review
+run holds every swapped-pair load to 0.75: the aligned windows get a bar,
+and two loads join them, every RX_DELIV 0 with 12-bit SNs and RX_DELIV equal
+modulo 16 with random SN sizes. On the RTL before the new bank they fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Before the new bank, revision A
+     - Commit 3a3c3b5, revision A
+     - Commit 3a3c3b5, revision B
+   * - aligned windows, one position at a time
+     - 0.632
+     - 0.877
+     - 0.816 (0.796 to 0.852 over 48 draws)
+   * - every RX_DELIV 0
+     - 0.664
+     - 0.879
+     - 0.820 (0.789 to 0.852)
+   * - RX_DELIV equal modulo 16
+     - 0.641
+     - 0.871 (0.860 to 0.874)
+     - 0.820 (0.791 to 0.840)
+
+The new bank spreads the load of two positions a bearer at a time too, which
+then read 0.948 and no longer caught the top's control mutant 106, so the
+draw kept 13 of 20. The review run now adds parks of four bearers into one
+handle bank: eight bearers park once in turn and take contexts 0 to 7, and
+those of contexts 0, 1, 4 and 5, whose windows lie 8 apart modulo 16 where
+context[2:1] differs, park COUNTs 2 to 127 one a bearer in turn and two for
+one bearer of each turn, behind a held-back first COUNT. Run alone in the
+simulator, it passed on the RTL and failed on a hand-made copy of mutant 106
+with handles delivered for the wrong COUNT. The draws of the top at commit
+3a3c3b5 then caught 14 of 20 in both revisions. Two earlier tries of such a
+load did not catch 106: one bearer's parks into two banks never filled both
+waiting places, and swapped pairs of five bearers held in two banks by
+parked bearers ran at 0.938. A third, with eighteen contexts held by parked
+bearers, could not run, as the bench's model refuses an allocation that may
+find no free context.
+
 The survivors of the new handle store in the lane's and the top's draws of
 commit 920105e have no test:
 

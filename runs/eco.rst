@@ -45,7 +45,8 @@ Normal operation
 ----------------
 
 Each script finds the registers it edits by their RTL names and checks their
-cell types, adds RVT cells beside the logic they serve and connects them. It
+cell types, adds cells beside the logic they serve (RVT in delivery, LVT in
+the lane) and connects them. It
 removes the fillers, legalizes with every old cell locked, so that only new
 cells take the free sites, and counts the cells added and moved. It then
 takes the wires off every net whose pins changed, routes those nets
@@ -56,9 +57,7 @@ violation, on any slew or load over its limit and on a missed setup or hold
 check at either corner. A script stops with an error when an object is
 missing, has another cell type or reaches further than the plan allows, and
 when the counts pass 150 added or 500 moved cells with signal pins. The
-lane's sign-off keeps revision A's placement, so the lane's script allows no
-moved cell. Its repair puts every old cell that a round moves back as it was,
-with its old cell type, keeps it from resizing and repairs again.
+repair after the edit may move old cells within that budget.
 
 In the lane, synthesis shares the selects of the event fields. The script
 forces the four select nets that carry the bearer, COUNT and handle of a
@@ -829,3 +828,70 @@ query stopped::
 
    eco: reset u_reset_sync.rst_n_out, park branch _018653_, inverted
    eco: FAIL, 2 nets select handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 0-4, 16-31): _019318_ and _019382_
+
+ECO a on the lane of the context bank
+-------------------------------------
+
+With the bank ``COUNT[3:2] XOR context[2:1]`` (commit 85d8ac0) the lane's
+netlist stopped the queries of commit 75d1a64 at the handle select, as in the
+trial above. Read on that netlist, ``_019382_`` is the select of a
+configuration read's data, which meets an op bit only because it shares two
+AO221 gates with the delivery's select ``_019318_``. The release term
+``net2526`` is an OR2 of an OR3 and a room term, and the OR3 also takes the
+walked bit and the engine's state, so the term is no conjunction of true
+literals. The handle word reaches the release decision through an inverter,
+and a second net where ``u_release.hw_valid`` and ``u_release.hd_pend`` meet,
+an AOI211, asks for the handle read at the banks' ports.
+
+The queries of commit 2c08ce0 on:
+
+- keep, of several selects of a group, the one whose every gate towards the
+  group takes a bit of the data register (21 of 21 gates for ``_019318_``,
+  2 of 23 for ``_019382_``);
+- take the release term as a conjunction of literals in either polarity,
+  force it whole where it reads none of the walk (the walked word, the
+  engine's state, the walk select, RX_DELIV and the context table), and
+  otherwise force each literal that reads the handle word or room without
+  the walk, at its loads that lead to the engine's and the context table's
+  registers within six levels. The room term's third load, which stalls the
+  state read on output room, is left as it is;
+- OR the flag into the handle word's loads outside the term, and feed a gate
+  behind an inverter on the handle word from an inverter of the edit's;
+- find the net where ``hw_valid`` and ``hd_pend`` meet ahead of each handle
+  bank's port and force it where the word enters it on a pin of its own OR
+  term: low behind a NOR or AOI, high behind an OR or AO;
+- give each field select an AO31 of the park branch, ``upd_ooo`` and the
+  reset, and build the new cells in LVT.
+
+On the lane of the build folder the queries read::
+
+   eco: _019318_ selects handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 0-4, 16-31) through 21 gates, 21 of them beside bits of u_pipe.s6
+   eco: _019382_ selects handle bits 0 to 4 and 16 to 31 of u_pipe.ev_data (bits 0-4, 16-31) through 23 gates, 2 of them beside bits of u_pipe.s6
+   eco: release term net2526 from remap13070, low for the release, reads the walk and is forced at 2 literals: _018663_ at 2 of 2 loads, _014569_ at 2 of 3 loads
+   eco: handle word _012066_ with 1 loads outside the release term, and 1 behind an inverter
+   eco: handle word net8834 from remap12716 ahead of bank 0's port, low where the word is, 1 loads
+
+The ooo delivery's fields follow the park branch, which arrives late, as the
+engine's writes of the walked context are forwarded into the update stage.
+With the lane's placement held, the repair after the edit ended between
+-40 ps and -82 ps at SS in four arrangements of the edit's cells, repairs
+allowed more effort or area added 273 and 1,438 cells, over the budget, and
+a second setup repair of revision A's lane, aimed at ``u_pipe.park_valid``,
+made the branch no earlier. The script now
+lets the repair move cells of revision A, within the budget of 500, and the
+lane's revision B frozen check keeps ports, pins, pin order, outline and
+clock tree but no longer the placement. In the build folder the edit added
+26 cells, the repair moved 10, and the flow read +16.9 ps of setup at SS and
++9.4 ps of hold at FF.
+
+Each step of this change was judged by ``make eco-equiv-lane``. Forcing the
+handle word alone left the bank ports different from the patched RTL,
+forcing the room term at all its loads changed the state read, and the
+version above was proved equal to the synthesis of the patched RTL and to
+the patched RTL. ``make eco-lane-bad-inputs`` passed its twelve cases after
+two of them followed the netlist: the branch is merged in a NOR of one load
+behind the shared AND gate, and the copy that splits the select of COUNT
+bits 12 to 17 now stops the query as no net selecting the group, since the
+driver's inputs also lead away from it. The split itself is still found in
+the case ``cloned_ahead``. The new stops of the release term's literal split
+and of the banks' handle word were not seen on a bad copy.

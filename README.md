@@ -154,27 +154,21 @@ other views are committed under `handoff/`.
   proof: 20 keeps the time base's period, as worked out by hand; 94 and 99
   change which handle-buffer entry a park or the op behind it keeps from
   write-back; 105 never drops a waiting handle whose slot is parked again.
-  The review run's load of two positions a bearer at a time catches the
-  park's room mutant 106, which the earlier loads left.
+  The review run's parks of four bearers into one handle bank catch the
+  park's room mutant 106, which the new bank spread out of the load of two
+  positions a bearer at a time.
 - The ECO scripts in the tree are those that ran on the layout of commit
-  920105e. Those that ran on release 1.2's layout are the scripts of commit
-  a670e18, and release 1.1's those of commit 995d218.
-- Swapped pairs on eight bearers of every lane keep 0.75 descriptors a cycle
-  on the review load (0.865), on 48 random-window draws of revision A (0.797
-  to 0.863) and where each bearer sends two positions at a time (0.932), but
-  not where every bearer's RX_DELIV is equal modulo 128 (0.632, and 0.620 to
-  0.641 in revision B), nor in one of 48 random draws of revision B (draw 35,
-  0.744). With aligned windows the parks of one position crowd into one
-  handle bank, which takes one access a cycle, and a park into a word with
-  other parked handles costs a read-back too. Buffering enough words to
-  merge such parks would take the lane past its starting utilization of 46%
-  within 2 points in its frozen outline. A bank of `COUNT[3:2] XOR
-  context[2:1]` in place of `COUNT[3:2]` was tried in the simulator on both
-  revisions: 0.865 on the review load, 0.877 and 0.796 or more with aligned
-  windows, and at least 0.793 and 0.777 over 48 random draws of each. It is
-  not in this release: its lane netlist stopped ECO a's select query (record
-  Revision B ECO runs), and the top's control mutant draw kept 13 of 20 on
-  it against a bar of 14, with mutant 106 no longer caught.
+  3a3c3b5. Those that ran on release 1.3's layout are the scripts of commit
+  920105e, release 1.2's those of commit a670e18, and release 1.1's those of
+  commit 995d218.
+- A handle word's bank is `COUNT[3:2] XOR context[2:1]`, so bearers with
+  aligned windows park into different banks while their contexts differ in
+  bits 2 and 1, and every swapped-pair load of the review run and of `make
+  swapped-pair-draws` keeps 0.75 (interface, Stalls). Where the windows of a
+  lane's bearers differ by exactly the amount that maps their contexts onto
+  one bank, the parks of one position still crowd one bank, which takes one
+  access a cycle. The review run builds such a case for four bearers only to
+  check the handle store's room, and no rate is stated or measured for it.
 - In the review run of revision B, the test of two `ooo` parks into other
   bitmap words during a drain no longer sees the second park taken again,
   because the engine no longer asks for the bitmap port while it walks its
@@ -215,8 +209,9 @@ other views are committed under `handoff/`.
   bits that it drives, and those groups were read from this layout. A new
   synthesis that groups the bits otherwise stops the script at its query,
   with a message naming the fields. Several stops of the handle word's and
-  the release term's queries were never seen (record Revision B ECO runs,
-  Open items).
+  the release term's queries, among them the new split of the release term
+  into its literals and the handle word ahead of the banks' ports, were never
+  seen on a bad copy (record Revision B ECO runs).
 - ECO a leaves the lane 10.6 ps of setup at SS in the flow's reading, and
   sign-off reads +25.3 ps.
 - The hand-off SDCs, one a mode and corner, match the project's SDCs to
