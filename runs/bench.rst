@@ -6,23 +6,25 @@ command (``make bench``), in Verilator. Every run ends in BENCH PASS on the
 RTL of this record. The random run passes with its listed seed and also with
 seeds 2 to 20, which were run by hand on an earlier RTL. The figures below
 are those of the bench check in the whole sign-off run of the top at commit
-920105e, where it took 491 s beside the other checks:
+3a3c3b5, where it took 387 s beside the other checks:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 491 s
+   PASS  bench        16 of 16 items passed, 387 s
    figures: bench_gdesc_per_s=1.7007 bench_cycles=20876 bench_latency_cycles=11
-            bench_swapped_pair_rate=0.865 bench_swapped_pair_rate_windows=0.857
-            bench_swapped_pair_rate_aligned=0.632 bench_swapped_pair_rate_bursts=0.932
+            bench_swapped_pair_rate=0.865 bench_swapped_pair_rate_windows=0.855
+            bench_swapped_pair_rate_aligned=0.877 bench_swapped_pair_rate_bursts=0.948
+            bench_swapped_pair_rate_zero=0.879 bench_swapped_pair_rate_mod16=0.871
             bench_interleaved_park_rate=1.008
 
 The sustained workload carries 1.7007 G descriptors per second with the legs on
 different lanes, which is both legs at the full clock rate. The longest
 pin-to-pin latency of an in-order PDU is 11 cycles. Swapped pairs on eight
-bearers a lane run at 0.865 descriptors a cycle on the review load, 0.857 with
-random windows and SN sizes, 0.932 with aligned windows and two positions of a
-bearer at a time, and 0.632 with aligned windows one position at a time; the
-review run holds the first three to 0.75, and prints the last.
+bearers a lane run at 0.865 descriptors a cycle on the review load, 0.855 with
+random windows and SN sizes, 0.877 with aligned windows, 0.948 with aligned
+windows and two positions of a bearer at a time, 0.879 with every RX_DELIV 0
+and 0.871 with RX_DELIV equal modulo 16, and the review run holds every one
+to 0.75.
 Interleaved parks of a split bearer run at 1.008. One bearer of swapped pairs
 runs at 1.000, and a split bearer at 1.003, which the bench holds to at least
 0.97.
