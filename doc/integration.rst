@@ -48,7 +48,7 @@ Outline
 
 The die of every level starts at the origin, and its core lies 2.16 um inside
 the die on every side. The figures are those of revision A's netlist freeze at
-commit 920105e, and neither ECO changes them. The sign-off configurations hold
+commit 3a3c3b5, and neither ECO changes them. The sign-off configurations hold
 each die area as a goal.
 
 .. list-table:: Die and core of each level
@@ -295,21 +295,21 @@ setup and hold checks of ``scan_en`` against ``clk``.
      - What the engine needs
    * - settled before the edge
      - 6,000 ps, from the 4,000 ps outside of the 10 ns period
-     - 3,614.6 ps at SS, on an SE pin in ``u_delivery``
-     - 2,385.4 ps before the edge
+     - 3,985.1 ps at SS, on an SE pin in ``u_delivery``
+     - 2,014.9 ps before the edge
    * - held after the edge
      - 0 ps
-     - 62.6 ps at FF, on an SE pin of the top's own
-     - none, since the change may come 62.6 ps before the edge
+     - 60.2 ps at FF, on an SE pin of the top's own
+     - none, since the change may come 60.2 ps before the edge
 
 The slacks are the worst over all 46,991 SE pins in the flat analysis of
 revision A's whole engine in shift mode (``make flat-timing-top``), on the
-sign-off extraction of the whole run of commit 920105e. Revision B's engine,
+sign-off extraction of the whole run of commit 3a3c3b5. Revision B's engine,
 with the nine flip-flops of ECO b on the same tree, keeps all 47,000 SE pins
-timed with 3,596.8 ps of setup at SS and 62.6 ps of hold at FF in the same
+timed with 3,969.6 ps of setup at SS and 59.9 ps of hold at FF in the same
 run. You meet the window when ``scan_en`` changes no earlier than a rising
 edge of ``clk`` and settles 6.0 ns before the next one. Of those 6.0 ns the
-engine itself uses 2.39 ns.
+engine itself uses 2.03 ns.
 
 Port budgets
 ------------
@@ -433,10 +433,10 @@ IR analysis each ``fakeram_256x128`` counts 2.0 mW, each
 ``fakeregfile_128x64`` 1.0 mW and each ``fakeregfile_64x64`` 0.8 mW.
 
 The measured figures of revision A come from the whole ``make signoff`` of
-commit 920105e, revision A's netlist freeze, as the record Sign-off runs gives
+commit 3a3c3b5, revision A's netlist freeze, as the record Sign-off runs gives
 them in its Figures table and under The project's own checks.
 
-.. list-table:: IR drop of revision A, commit 920105e
+.. list-table:: IR drop of revision A, commit 3a3c3b5
    :header-rows: 1
 
    * - Share
@@ -453,10 +453,10 @@ them in its Figures table and under The project's own checks.
      - pass
    * - the top's grid
      - 1.5%
-     - 1.06% on each rail
-     - 0.23% in the top's grid, and 0.82% down to a partition's cells
+     - 1.05% on each rail
+     - 0.23% in the top's grid, and 1.04% down to a partition's cells
 
-Sign-off reported 402.60 mW for the top, 81.84 mW for the lane and 69.18 mW
+Sign-off reported 400.54 mW for the top, 81.45 mW for the lane and 69.18 mW
 for delivery in the same run. Revision B keeps revision A's grid. Its own IR
 drop and power are those of revision B's sign-off, in the Figures table of the
 record Sign-off runs.
@@ -653,7 +653,7 @@ where repair after the ECO route needs it. No SLVT cell is added.
 Cells added and moved by the ECOs
 ---------------------------------
 
-Both ECOs ran on the frozen layouts of commit 920105e. The counts take only
+Both ECOs ran on the frozen layouts of commit 3a3c3b5. The counts take only
 cells with signal pins, so filler, tap and decap cells are in neither figure.
 Each partition may take at most 150 added and 500 moved cells.
 
@@ -667,9 +667,9 @@ Each partition may take at most 150 added and 500 moved cells.
      - Cells moved
    * - ``pdcp_lane``
      - a
-     - 24
+     - 26
      - 0
-     - 0
+     - 10
    * - ``pdcp_delivery``
      - b
      - 83
@@ -681,8 +681,8 @@ Each partition may take at most 150 added and 500 moved cells.
      - 0
      - 0
 
-Of the lane's 24 cells, 23 are the edit and 1 was added by repair, and of
-delivery's 83, 78 are the edit and 5 were added by repair. The
+The lane's 26 cells are the edit, and its repair moved 10 cells of revision
+A. Of delivery's 83, 78 are the edit and 5 were added by repair. The
 lane's cells are in each of the four lane instances, since they share one
 layout. ECO a adds no flip-flop, so the lane keeps its clock leaves and scan
 chains.
@@ -695,7 +695,7 @@ chain 9 between ``u_exception.last[0]`` and ``u_exception.last[2]``, in the
 order count bit 0 to 7 and then the flag, and the chain now holds 514
 flip-flops.
 
-.. list-table:: Worst slack of the partitions, sign-off, commit 920105e
+.. list-table:: Worst slack of the partitions, sign-off, commit 3a3c3b5
    :header-rows: 1
 
    * - Partition
@@ -704,10 +704,10 @@ flip-flops.
      - Hold at FF, A
      - Hold at FF, B
    * - ``pdcp_lane``
-     - +43.2 ps
-     - +25.3 ps
-     - +10.3 ps
-     - +9.9 ps
+     - +52.5 ps
+     - +31.8 ps
+     - +8.7 ps
+     - +8.7 ps
    * - ``pdcp_delivery``
      - +45.1 ps
      - +27.3 ps
@@ -723,7 +723,7 @@ Rebuilding the views
 
 Every layout stage is keyed by the content of its inputs, so a target runs a
 stage again only when one of them has changed. The record Revision A netlist
-freeze lists the routed databases of commit 920105e with their checksums, and
+freeze lists the routed databases of commit 3a3c3b5 with their checksums, and
 revision B starts from exactly those databases.
 
 .. list-table:: Make targets

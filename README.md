@@ -15,13 +15,13 @@ Every level goes from its RTL to GDS with scan, clock gates and clock trees,
 the partitions are hardened and used at the top through their own views, and
 `make signoff` rebuilds all of it from a clean checkout and runs the sign-off
 command whole on each level in both modes. Revision A's netlist is frozen at
-commit 920105e. Revision B adds two functional ECOs as layout scripts on
+commit 3a3c3b5. Revision B adds two functional ECOs as layout scripts on
 revision A's routed partitions, and revision A ships as frozen. At commit
-920105e, in one uninterrupted `make signoff` from a clean checkout, all six
+3a3c3b5, in one uninterrupted `make signoff` from a clean checkout, all six
 sign-off configurations, lane, delivery and top of each revision, end in
 SIGNOFF PASS with their goals, and the project's own checks of both
 revisions and the bound-checker runs pass. The figures below come from that
-run. Release 1.3 holds both revisions, as the release notes in `doc/` say. The
+run. Release 1.4 holds both revisions, as the release notes in `doc/` say. The
 records are in `runs/`, and what remains open is listed below.
 
 `make handoff` writes the hand-off views of each level and revision, GDS,
@@ -37,7 +37,7 @@ sign-off compares them with the rebuilt ones.
 
 ## Revision A netlist freeze
 
-Revision A's netlist is frozen at commit 920105e. The routed database, DEF,
+Revision A's netlist is frozen at commit 3a3c3b5. The routed database, DEF,
 netlist and GDS that `make signoff` builds from it at each level are listed
 with their checksums in `runs/freeze.rst`, and revision B starts from exactly
 these databases. Revision A ships as frozen: a later change to its RTL,
@@ -57,37 +57,37 @@ limits hold as goals:
 
 ## Targets and results
 
-The figures in this table come from one `make signoff` of commit 920105e from
+The figures in this table come from one `make signoff` of commit 3a3c3b5 from
 a clean checkout (record Sign-off runs) and the bench runs inside it.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | PASS at lane, delivery and top | PASS at lane, PASS at delivery, PASS at top | Sign-off runs |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +43.2 ps, delivery +45.1 ps, top +45.5 ps with its partitions' views; flat +42.5 ps (+42.5 ps across a partition boundary) | lane +25.3 ps, delivery +27.3 ps, top +45.4 ps; flat +10.6 ps | Sign-off runs, Own checks on revision B |
-| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,991 timed, flat across the hierarchy: setup +3,614.6 ps at SS, hold +62.6 ps at FF | all 47,000 timed: setup +3,596.8 ps at SS, hold +62.6 ps at FF | `make flat-timing-top`, `make flat-timing-top-revb` |
-| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +10.3 ps, delivery +3.9 ps, top +14.5 ps; flat +10.2 ps (+54.8 ps across a boundary) | lane +9.9 ps, delivery +3.8 ps, top +14.5 ps; flat +10.1 ps | Sign-off runs, Own checks on revision B |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | 1.176 ns | setup at SS: lane +52.5 ps, delivery +45.1 ps, top +71.8 ps with its partitions' views; flat +52.6 ps (+145.7 ps across a partition boundary) | lane +31.8 ps, delivery +27.3 ps, top +71.8 ps; flat +10.9 ps | Sign-off runs, Own checks on revision B |
+| Setup and hold of every SE pin in scan shift, SS and FF | 0 ps, with every SE pin timed | all 46,991 timed, flat across the hierarchy: setup +3,985.1 ps at SS, hold +60.2 ps at FF | all 47,000 timed: setup +3,969.6 ps at SS, hold +59.9 ps at FF | `make flat-timing-top`, `make flat-timing-top-revb` |
+| Hold at SS and FF, 8 ps, both modes | 0 ps | hold at FF: lane +8.7 ps, delivery +3.9 ps, top +19.2 ps; flat +8.7 ps (+35.9 ps across a boundary) | lane +8.7 ps, delivery +3.8 ps, top +19.2 ps; flat +9.4 ps | Sign-off runs, Own checks on revision B |
 | Outline at 46% starting utilization (goal) | lane 24,750, delivery 15,230, top 161,700 um2 | 24,746, 15,229 and 161,691 um2 | the same, kept by the frozen check | Sign-off runs |
-| ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 24 added and 0 moved, delivery 83 added (9 flip-flops) and 2 moved, top 0 | Revision B ECO runs |
+| ECO budget per partition (goal) | 150 cells added, 500 moved | none | lane 26 added and 10 moved, delivery 83 added (9 flip-flops) and 2 moved, top 0 | Revision B ECO runs |
 | DRC with the kit's deck, LVS trace | 0 | 0 markers and a clean trace at every level, on the windows that each run samples | the same | Sign-off runs |
 | Descriptor rate, legs on different lanes | 1.7 G/s | 1.7007 G/s | 1.7007 G/s | bench `test=workload` |
 | In-order latency, pin to pin | 12 cycles | 11 cycles | 11 cycles | bench `test=latency` |
-| Swapped pairs on eight bearers a lane, both legs at line rate | one descriptor a cycle; the bench's bar is 0.75 | 0.865 on the review load, 0.797 to 0.863 over 48 random-window draws, 0.932 with two positions a bearer at a time; 0.632 with aligned windows (open items) | 0.865, 0.744 to 0.839 (draw 35 below 0.75), 0.822 to 0.869; 0.620 to 0.641 | bench `test=review`, `make swapped-pair-draws` |
+| Swapped pairs on eight bearers a lane, both legs at line rate | one descriptor a cycle; the bench's bar is 0.75 on every load | 0.865 on the review load; over 48 draws 0.793 to 0.862 with random windows, 0.877 with RX_DELIV equal modulo 128, 0.948 with two positions a bearer at a time, 0.879 with every RX_DELIV 0, 0.860 to 0.874 with RX_DELIV equal modulo 16 | 0.865; 0.777 to 0.839, 0.796 to 0.852, 0.828 to 0.875, 0.789 to 0.852, 0.791 to 0.840 | bench `test=review`, `make swapped-pair-draws` |
 | One bearer of swapped pairs, and a split bearer | one descriptor a cycle | 1.000 and 1.003 | the same check passes in revision B's bench | bench `test=review` |
 | Expiry lateness, 24 contexts of a lane due in one unit, walks of 127 holes | 3,575 cycles (interface, Timer resolution) | 3,423 cycles | the same check passes in revision B's bench | bench `test=contexts` |
 | Wait of a released handle while another context of the lane walks behind swapped pairs, from the gap fill's delivery on egress | 1,300 cycles; an expiry's delivery within 1,586 cycles of the due tick (interface, Timing the design keeps) | 1,118 cycles for a pair every 2 cycles, 4 to 11 for a pair every 3 to 8, which the bench holds to 12; expiries 79 and 109 cycles after the due tick | the same check passes in revision B's bench | bench `test=contexts` |
-| Line and branch coverage of each level | 90% | lane 99.2% and 98.1%, delivery 100% and 100%, top 99.4% and 98.7% | lane 99.2% and 98.2%, delivery 100% and 100%, top 99.4% and 98.7% | Sign-off runs |
+| Line and branch coverage of each level | 90% | lane 99.2% and 98.1%, delivery 100% and 100%, top 99.4% and 98.7% | the same | Sign-off runs |
 | Mutants caught at each level | 26 of 30, 14 of 20 in control | lane 28 and 15, delivery 28 and 18, top 28 and 14 | lane 28 and 15, delivery 28 and 18, top 28 and 14 | Sign-off runs, Bench and mutants |
 | SLVT share | 28% | 0% at every level | 0% at every level | `make vt-share`, `make vt-share-revb` |
-| Starting utilization of a partition | 46% | lane 47.3%, delivery 46.0% | lane 47.6%, delivery 46.0% of revision B's synthesis | floorplan check |
+| Starting utilization of a partition | 46% | lane 47.5%, delivery 46.0% | lane 46.9%, delivery 46.0% of revision B's synthesis | floorplan check |
 | Top outline | 3:2 | 492.5 x 328.3 um | the same | floorplan check |
 | Channels between partitions | 12 um | 8.21 um beside delivery, 10.03 um between lanes | the same | floorplan check |
 | Static IR drop of a partition | 1.5% | sign-off: lane 0.65%, delivery 0.40% | sign-off: lane 0.65%, delivery 0.40% | Sign-off runs |
-| Static IR drop of the top | 1.5% | sign-off 1.06% on each rail; own estimate 0.23% in the top grid, 0.82% down to a partition's cells | sign-off 1.06%; own estimate 0.23% in the top grid, 0.59% down to a partition's cells | Sign-off runs, Own checks on revision B |
-| Clock skew at the registers, SS | 10% of the period | lane 25.0 ps (mean insertion 337.6 ps), delivery 20.2 ps (mean insertion 243.6 ps), top 30.6 ps (mean insertion 577.7 ps) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Sign-off runs, Own checks on revision B |
-| Partition clock offset against the top, flat | none stated | partitions within 15.3 ps of the top's registers at SS, within 11.4 ps at FF | within 14.5 ps at SS and 11.3 ps at FF | Sign-off runs, Own checks on revision B |
+| Static IR drop of the top | 1.5% | sign-off 1.05% on each rail; own estimate 0.23% in the top grid, 1.04% down to a partition's cells | sign-off 1.05%; own estimate 0.23% in the top grid, 0.59% down to a partition's cells | Sign-off runs, Own checks on revision B |
+| Clock skew at the registers, SS | 10% of the period | sign-off: lane 34.3 ps, delivery 20.2 ps, top 25.5 ps; insertion delay 314.8, 257.3 and 519.2 ps (own check) | the clock buffers of revision A, with delivery's nine new flip-flops on two existing leaves | Sign-off runs, Own checks on revision B |
+| Partition clock offset against the top, flat | none stated | partitions within 13.2 ps of the top's registers at SS, within 14.2 ps at FF | within 12.4 ps at SS and 13.6 ps at FF | Sign-off runs, Own checks on revision B |
 | Scan chains | 600 flip-flops | lane 467, delivery 505, top 376 and 8 | delivery 514 in chain 9, flushed whole | floorplan check, `make scan-shift-revb` |
 | SRAM macros | 62 | 62 | 62 | synthesis |
-| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 43,526 / 30,313 / 8,424 synthesized, 53,301 / 36,167 / 20,626 placed | 53,325 / 36,250 / 20,626 placed | Sign-off runs |
+| Cells, lane / delivery / top | 24,000 / 18,000 / 12,000 planned | 44,065 / 30,313 / 8,424 synthesized, 54,812 / 36,167 / 17,010 placed | 54,838 / 36,250 / 17,010 placed | Sign-off runs |
 
 Figures near the SRAMs rest on the kit's typical-only SRAM views and are
 estimates. The worst paths of each level, with the stages that limit them,
@@ -110,8 +110,8 @@ bench.
 
 The ECOs are layout scripts, `flow/eco/lane_ooo.tcl` and
 `flow/eco/delivery_beyond.tcl`, which `make signoff` runs on the frozen
-routed partitions (`make eco-lane eco-delivery`). ECO a adds 24 cells to the
-lane and moves none. ECO b adds 83 to delivery, 9 of them flip-flops on two
+routed partitions (`make eco-lane eco-delivery`). ECO a adds 26 cells to the
+lane and its repair moves 10. ECO b adds 83 to delivery, 9 of them flip-flops on two
 existing clock leaves and in scan chain 9, and moves two. Both patched
 netlists are proved equal to their patched RTL, each partition's LEF equals
 revision A's, and revision B's top is revision A's routed top written again
@@ -140,13 +140,13 @@ other views are committed under `handoff/`.
 - The lane's draws catch 27 of 30 and 14 of 20 in control logic by the
   lane's bench alone, in both revisions, against bars of 26 and 14; with the
   lane's own testbench, which the command counts outside a release, 28 and 15.
-  Survivors 24, 94, 101, 104, 107 and 108 have no test or proof: 24 keeps
+  Survivors 24, 94, 101, 104, 107 and 109 have no test or proof: 24 keeps
   bit 42 of a pending clear that the earlier drop of a re-parked slot seems
   to make redundant, which is not proved; 94, 101 and 107 change which
   handle-buffer entry is free or may be written back; 104 never drops a
-  waiting handle whose slot is parked again; and 108 skips RX_REORD at
-  context 14's allocation. The testbench could change only by the
-  swapped-pair test here.
+  waiting handle whose slot is parked again; and 109 skips RX_REORD at
+  context 14's allocation. The testbench could change only in the review
+  run's loads of swapped pairs and of the handle banks.
 - The top's draws catch 28 of 30 and 14 of 20 in control logic in both
   revisions, at the bar. Survivors 1, 91, 95 and 103 change the same
   expressions as the earlier draw's 1, 91, 94 and 101, which the bound
@@ -179,8 +179,9 @@ other views are committed under `handoff/`.
   through the arbiter's fan-out trees, which also carry hold buffers, read
   up to 61 ps worse than that estimate; a first run with the new lane and
   no margin ended at -10.9 ps at SS in the flow's reading (record Runs).
-  The top now places 20,626 cells, 7,204 of them hold buffers, against
-  16,815 cells at commit a670e18; what added them was not read.
+  The top placed 20,626 cells at commit 920105e, 7,204 of them hold
+  buffers, and places 17,010 at commit 3a3c3b5, against 16,815 at commit
+  a670e18; what added the cells at commit 920105e was not read.
 - The 250 ps limit on output port slew is set only inside the shift-mode
   repair step, not in any SDC, and `scan_mode` stays constant in both modes,
   so its tree is never timed.
@@ -188,8 +189,8 @@ other views are committed under `handoff/`.
   survivor by whether the sign-off command's own proofs of it end inside a
   processor-time cap of about 22 s, which `patience` does not raise and
   which a busy machine can miss. Only mutant 19 changes its verdict, and
-  every record lists each run's survivors. In the run of commit 920105e the
-  command counted it a survivor in both lane runs. `make
+  every record lists each run's survivors. In the runs of commits 920105e
+  and 3a3c3b5 the command counted it a survivor in both lane runs. `make
   prove-mutant-lane_19` proves 19 equivalent at the lane's ports, so the lane
   is answered whichever way the command decides. Run sign-off on an
   otherwise quiet machine (record Bench and mutants, section Repeatability
@@ -212,8 +213,10 @@ other views are committed under `handoff/`.
   the release term's queries, among them the new split of the release term
   into its literals and the handle word ahead of the banks' ports, were never
   seen on a bad copy (record Revision B ECO runs).
-- ECO a leaves the lane 10.6 ps of setup at SS in the flow's reading, and
-  sign-off reads +25.3 ps.
+- ECO a leaves the lane 16.9 ps of setup at SS in the flow's reading, and
+  sign-off reads +31.8 ps. Its repair moves 10 cells of revision A, because
+  the ooo delivery's fields follow the late park branch and the repair could
+  not close them with revision A's placement held.
 - The hand-off SDCs, one a mode and corner, match the project's SDCs to
   0.00 ps on the flow's final extraction. Sign-off extracts the layout again
   and picks other registers for the budgets. On revision A's lane, timed on
@@ -235,11 +238,10 @@ other views are committed under `handoff/`.
   never seen to fail on its own.
 - The egress and exception readies drive the top's output registers' enables
   directly. Registering them is an RTL change that the freeze leaves out.
-- Flat hold at FF keeps +10.2 ps over all paths, on a scan path inside
-  delivery, and +54.8 ps across a partition boundary. A flat analysis takes
-  the port budgets from a register near the chip-wide mean arrival, so the
-  top's port paths read otherwise than in the top's own sign-off (+14.5
-  ps).
+- Flat hold at FF keeps +8.7 ps over all paths and +35.9 ps across a
+  partition boundary. A flat analysis takes the port budgets from a register
+  near the chip-wide mean arrival, so the top's port paths read otherwise than
+  in the top's own sign-off (+19.2 ps).
 - Delivery still hangs its SRAM clock pins on the built tree, about 32 ps
   ahead of its registers' mean; the lane no longer does.
 - The sign-off IR analysis draws each partition's current at the middle of
@@ -257,8 +259,8 @@ bench and mutant checks, synthesizes every level, takes the lane through
 placement with its floorplan, scan and reset checks, routes all three levels
 to GDS with the partitions' views, measures their clock trees, runs the early
 sign-off of every level and proves the lane's placed netlist equal to its RTL.
-At commit 920105e it took 23 minutes on 15 cores, with an empty home folder,
-beside the checks that ran after that commit's whole sign-off.
+At commit e0aa98a it took 26 minutes on 15 cores, with an empty home folder,
+beside the checks that ran after the whole sign-off of commit 3a3c3b5.
 
 `make signoff` rebuilds every level of revision A from synthesis to GDS,
 makes revision B's partitions from them with the ECO scripts, synthesizes
@@ -266,7 +268,7 @@ revision B's RTL, builds revision B's top and the hand-off views, runs the
 sign-off command whole on all six configurations, each revision's lane and
 delivery side by side and its top after them, and then the project's own
 checks of both revisions. It runs every step and fails at the end if any
-level or check failed. At commit 920105e it took 148 minutes from a clean
+level or check failed. At commit 3a3c3b5 it took 146 minutes from a clean
 checkout on 15 cores, uninterrupted, as the record Sign-off runs says.
 `make signoff SIGNOFF_ARGS=--record` also
 writes the runs' figures to `runs/signoff.csv`, and `make records` and `make
